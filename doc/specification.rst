@@ -1,0 +1,765 @@
+Krakow-FXS specification
+========================
+
+Krakow-FXS is the FlexE calendar-slot and packet hybrid switch of a 400G metro
+transport chip. Four 100G FlexE instances arrive on the west edge from the
+FlexE shim and four leave on the east edge to the FlexE mux. Every ingress slot
+is either hard-sliced (TDM), in which case its blocks are written to a fixed
+row and read back for one egress slot with a constant latency, or a packet
+client slot, in which case idles are dropped and the remaining blocks are
+packed into two-block cells and linked onto queues. Egress slots are either
+TDM slots, packet slots that name a source bank, or unused.
+
+The block is built in ASAP7 and clocked at 1.09375 GHz (period 914.286 ps)
+from its own PLL. It is split into three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``fxs_switch``
+     - 1
+     - PLL, reset synchronizers, APB slave and bridge, lane input registers,
+       crossbar, four egress stages with packet buffers, interrupt
+   * - Ingress bank partition
+     - ``ingress_bank``
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - input register, calendar check, slot maps, TDM writes, packing, cell
+       buffer, queues, read lanes
+   * - Egress controller partition
+     - ``egress_controller``
+     - 1 (``u_controller``)
+     - round counter, slot-owner tables, TDM reads, packet scheduling,
+       crossbar and egress-stage commands
+
+The sizing parameter ``CLASSES`` (classes per egress, 4 to 8) is set once in
+``rtl/fxs_parameters.vh``. Each bank holds ``4 x CLASSES`` queues.
+
+Blocks and words
+----------------
+
+A block is 66 bits. Bits [1:0] are the sync header, 2'b01 for a data block and
+2'b10 for a control block. Bits [65:2] are the payload. In a control block,
+bits [9:2] are the block type. The other two header values are invalid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Definition
+   * - Start
+     - control, type 8'h78
+   * - Terminate
+     - control, type 8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1 or 8'hFF
+   * - Idle
+     - control, type 8'h1E, bits [65:10] all zero
+   * - Error
+     - control, type 8'h1E, bits [65:10] eight 7-bit codes 7'h1E
+       (``{8{7'h1E}}``)
+
+A word carries two blocks, block 0 in bits [65:0] and block 1 in bits
+[131:66], a valid bit per block, the slot number of block 0 and a calendar
+marker. Block 1 carries the next slot. The parity of a stored block is the even
+parity of its payload (the XOR of bits [65:2]).
+
+Calendar and rates
+------------------
+
+An instance has 20 slots of 5G and carries 10 blocks every 7 cycles. A round of
+20 slots lasts 14 cycles. The position of a cycle in its round (0 to 13) fixes
+which slots its word carries. The pattern is the same on the west and east
+edges and for every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - Valid
+     - 11
+     - 01
+     - 11
+     - 01
+     - 11
+     - 01
+     - 01
+     - 11
+     - 01
+     - 11
+     - 01
+     - 11
+     - 01
+     - 01
+   * - Slot of block 0
+     - 0
+     - 2
+     - 3
+     - 5
+     - 6
+     - 8
+     - 9
+     - 10
+     - 12
+     - 13
+     - 15
+     - 16
+     - 18
+     - 19
+
+The marker is asserted on the word at position 0. All four ingress instances
+present the same position in the same cycle. The block moves 80 blocks per
+round in each direction, 5.71 blocks per cycle.
+
+Round counter
+~~~~~~~~~~~~~
+
+One free-running round counter in the egress controller times the whole block.
+It holds a position (0 to 13) and a round number modulo 4. It starts when the
+first marker of instance 0 is seen after the core reset, and is aligned again
+only when software sets ``CALENDAR_CONTROL.realign``, at the next marker of
+instance 0. Until it starts, no bank accepts words and the east outputs show no
+valid block.
+
+The counter is sent to every bank on ``calendar_*``. In every cycle the values
+at a bank's ports describe the word at that bank's ``in_*`` ports in the same
+cycle, so the bank registers both at one edge. The egress calendar (slot, valid
+and marker on the east edge) is the same counter delayed by ``K = W + R``
+cycles, where ``W = 3`` is the write pipeline from the west input register to
+the macro write and ``R = 5`` the read pipeline from the macro read to the east
+output register.
+
+Calendar check
+~~~~~~~~~~~~~~
+
+Each bank compares the valid bits, slot field and marker of every word with the
+pattern at the counter's position. A mismatch sets the bank's calendar alarm,
+counts in ``CALENDAR_ERRORS`` and raises the bank's interrupt. While the alarm
+is set the bank writes no TDM row, so every read of its TDM rows finds a stale
+round tag and gives an error block, and it accepts no packet block, so its
+frames in reception are aborted. The alarm clears when the controller realigns.
+
+Ingress bank
+------------
+
+Pipeline
+~~~~~~~~
+
+A word at ``in_*`` in cycle t is captured by the west input register at the end
+of cycle t. The slot map lookup and calendar check are registered at the end of
+t + 1, the TDM write request at the end of t + 2, and the macro writes the TDM
+block at the end of t + 3. Packet blocks go from the lookup stage to the packer.
+
+Slot maps
+~~~~~~~~~
+
+Slot maps A and B hold 20 entries each. An entry is unused, TDM with its
+sub-bank, or packet with a client number (0 to 19), egress (0 to 3) and class
+(0 to ``CLASSES - 1``, class 0 first). ``calendar_table`` names the set that
+applies to the word at ``in_*``. A client is the set of slots with one client
+number. Every slot of a client must name the same egress and class; the queue
+of a frame is taken from the entry of its start block.
+
+Memories
+~~~~~~~~
+
+Each bank holds two sub-banks of 256 rows. Sub-bank k (k = 0, 1) is built from
+``u_sram_k0`` (rows 0 to 127) and ``u_sram_k1`` (rows 128 to 255), both
+``sram_128x64`` around a two-port 128 x 64 macro. A row holds one 64-bit
+payload. The sync header (2 bits) and the payload parity of every row are kept
+in flops beside the macros, 3 x 256 per sub-bank, with a 2-bit round tag for
+each of the 40 TDM rows of each sub-bank. ``u_link`` (``sram_64x64``) holds the
+next-cell links, four 16-bit entries a word, written through the bit mask.
+
+Rows 0 to 39 of each sub-bank are the TDM region. Slot s of round r is written
+at row ``20 x (r mod 2) + s`` of the sub-bank that its slot-map entry names,
+with round tag ``r mod 4``. Rows 40 to 255 form 216 packet cells. Cell c holds
+its first block at row c of sub-bank 0 and its second at row c of sub-bank 1.
+
+TDM writes
+~~~~~~~~~~
+
+A TDM block is written in the fixed cycle of its slot. The two TDM slots of a
+word must name different sub-banks. If they name the same one, block 0 is
+written, block 1 is lost, and ``TDM_WRITE_CONFLICTS`` counts it.
+
+Packet path
+~~~~~~~~~~~
+
+On a packet slot, blocks outside a frame are dropped (idles, ordered sets and
+any other block before a start block). A frame is a start block and every block
+of the same client up to and including a terminate block. Blocks are packed per
+client into cells of two blocks in arrival order, with a residue of at most one
+block per client. The last cell of a frame holds one block when the frame's
+length is odd. Cells enter a cell queue of eight entries and are written one a
+cycle.
+
+A cell is allocated from the upper half (cells 128 to 255) while any upper cell
+is free, otherwise from the lower half (cells 40 to 127). Both blocks of an
+upper cell are written in one cycle. The two blocks of a lower cell are written
+independently, each in a cycle in which its own lower macro takes no TDM write.
+TDM writes always win a lower macro. A cell leaves the head of the cell queue
+when both its blocks are written, so cells are written in order.
+
+Frames are stored and forwarded. A frame's cells are chained as they are
+written, and the whole frame is appended to its queue, with its length in
+blocks, when its last cell is written. A queue therefore holds only complete
+frames, and frames of clients that share a queue never interleave.
+
+Frame sizes and aborts
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame has 10 to 191 blocks (64 to 1,518 bytes). A frame that ends with fewer
+than 10 blocks is a runt. Its cells are freed instead of appended, and
+``RUNTS`` counts it.
+
+A frame in reception is aborted when one of its cells would exceed its client's
+quota (``CLIENT_QUOTA``, cells of the frame in reception), when no cell is free,
+when it reaches 192 blocks, when a start block of its client arrives before its
+terminate block, when its cell finds the cell queue full, when a slot of its
+client changes entry at a calendar switch, or when the bank's calendar alarm is
+set. An aborted frame of 10 blocks or more is appended with the sync header of
+its last stored block set to 2'b00, so that it is read out ending in an error
+block. A shorter one is freed. In both cases ``FRAMES_ABORTED`` counts it and
+the client drops its blocks until its next start block. A frame that starts
+again after a start block inside a frame begins with that start block.
+
+Queues and the dequeue loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Queue ``q = egress x CLASSES + class`` keeps a head cell, a tail cell and a
+frame count. The link entry of a cell (bits [7:0]) names the next cell of its
+frame. The link entry of a frame's last cell names the next frame's first cell
+and holds that frame's length in bits [15:8], written when that frame is
+appended. The dequeue of a frame's last cell therefore yields the next head and
+the next frame's length together.
+
+A packet read names a queue and a sub-bank. It reads the queue's head cell in
+that sub-bank. A read with ``pop`` dequeues the head cell after it (head becomes
+the cell named by the link entry, and the cell is freed). A read with ``end``
+also ends the head frame. If frames remain, the bank reports the new head
+frame's length on ``status_head_*``. The dequeue loop (head register, link
+read, next head) closes in one cycle, with at most eight gates besides the link
+macro's read, so one queue can give a cell every cycle. At most one pop per bank
+is issued in a cycle.
+
+The link macro is read once a cycle for the dequeue and written through a write
+queue of four entries with a read bypass, since one cycle can need a chain write
+and an append. A packet read of a queue with no frame is refused. The lane then
+carries an error flag, ``status_refused`` pulses and ``REFUSED_READS`` counts
+it. In normal operation no read is refused.
+
+Each frame's length reaches the controller exactly once: on ``status_append_*``
+with ``status_append_head`` set when the frame is appended to an empty queue, or
+on ``status_head_*`` when the frame before it ends.
+
+Read side
+~~~~~~~~~
+
+Each sub-bank takes at most one read a cycle, TDM or packet, as the controller
+names it on ``read_*``. A read at the bank's ports in cycle t samples the macro
+address at the end of t + 1, and its block appears on the sub-bank's lane
+(``lane_*``) in cycle t + 3 with its parity and an error flag. A TDM read names
+a row and the round tag it expects. A row whose tag differs gives the error
+flag.
+
+Egress controller
+-----------------
+
+Slot-owner tables
+~~~~~~~~~~~~~~~~~
+
+Tables A and B hold, for each egress instance, 20 entries: unused, packet with
+its source bank, or TDM with source bank, source slot and source sub-bank.
+
+TDM reads
+~~~~~~~~~
+
+Every read reaches the east output register with the same latency. A TDM read
+takes the block of its source slot written exactly one round earlier: for an
+egress slot at position p of round r + 1, the read is issued in the cycle in
+which the west word of position p of round r + 1 is in the bank's lookup stage,
+for row ``20 x (r mod 2) + source slot`` with tag ``r mod 4``. At the bank's
+ports the read comes two cycles after the west word of position p of round
+r + 1 was at ``in_*``, so it samples the macro at the edge of that word's TDM
+write. The read reaches
+the macro between 1 and 27 cycles after the write and before the row is written
+again.
+
+The latency of a TDM connection from the west input register to the east output
+register is ``14 + (egress position - ingress position) + K`` cycles, with
+``K = 8``. It is constant per connection and lies between 9 and 35 cycles, under
+two rounds plus 12 cycles (40).
+
+Two TDM reads that meet in one sub-bank are a provisioning error. The lower
+egress lane (``2 x egress + lane``) is served, the other slot carries an error
+block, ``TDM_READ_CONFLICTS`` counts it and the controller interrupt is raised.
+
+Packet streams
+~~~~~~~~~~~~~~
+
+An egress packet slot names its source bank. The frames that bank b queues for
+egress e leave in the packet slots of e that name b, so each pair (e, b) is a
+packet stream with a rate of its own. Several streams of one egress send frames
+at the same time, each in its own slots. A pair with no slot leaves its queues
+unserved.
+
+At a frame boundary each stream chooses, among its bank's queues for its
+egress, the highest class that holds a complete frame (strict priority, class 0
+first). It then reads exactly that frame's blocks, in order,
+block i from sub-bank ``i mod 2`` of cell ``i / 2``. It may start the next frame
+of the same queue before that frame's length has arrived, since a queued frame
+has at least 10 blocks, but issues at most 10 reads into a frame whose length is
+not yet known. A stream therefore changes queue only at a known boundary, and
+no read is refused.
+
+Packet buffer and read scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each egress stage has a packet buffer of 16 blocks. A packet slot receives the
+next buffer entry of its egress 5 cycles before the cycle in which a TDM read
+for that slot would be issued, and the read that fills it must be issued at
+least one cycle before that TDM read time. The controller names the entry with
+the read, so blocks of several streams can arrive in any order and leave in slot
+order.
+
+In each cycle, TDM reads take their sub-banks and egress lanes first. Each
+remaining sub-bank lane serves at most one stream of its bank whose next block
+lies in that sub-bank and that has a buffer entry waiting, and each egress takes
+at most as many packet blocks as it has egress lanes left (two minus its TDM
+blocks in that cycle). Ties rotate round robin. A stream may read both blocks
+of its head cell in one cycle.
+
+A packet slot whose entry is not filled in time carries an idle block if its
+stream is between frames. If its stream is inside a frame, the slot carries an
+error block, ``UNDERRUNS`` counts it, and the rest of that frame is read from the
+bank and discarded.
+
+Provisioning rules
+~~~~~~~~~~~~~~~~~~
+
+Software keeps these rules. The block does not check them, and each rule says
+what breaks when it is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - The two TDM slots of one word name different sub-banks.
+     - A TDM write conflict loses block 1.
+   * - No two TDM egress slots of one position read one sub-bank of one bank.
+     - The later egress lane gets an error block.
+   * - For each bank and sub-bank, TDM reads plus half the packet slots that
+       name the bank, rounded up, plus 2 are at most 14 per round.
+     - Packet streams of the bank underrun.
+   * - For each bank and sub-bank, at least half the bank's packet slots,
+       rounded up, plus 2 positions of a round carry no TDM write to that
+       sub-bank.
+     - Lower cells are not written in time and frames are aborted.
+   * - For each bank and egress, the packet slots of the egress that name the
+       bank are at least the slots of the bank's clients for that egress.
+     - The bank's buffer fills and frames are aborted.
+   * - Each client's quota is at most 96 cells, and quotas of the clients that
+       may hold a 1,518-byte frame at once sum to at most 192 cells.
+     - Frames find no free cell and are aborted.
+
+Buffer sizing
+~~~~~~~~~~~~~
+
+A stream whose slots drain at least as fast as its clients fill it holds at
+most one longest frame of each client waiting or in reception, because the read
+of a frame starts as soon as it completes and lags the arrival by at most one
+frame time. Two clients with 1,518-byte frames therefore hold at most
+``2 x 96 = 192`` cells, which leaves 24 of the 216 cells for half cells and for
+frames being read. The reference model's buffer run gives the figure for the
+workload of the testbench.
+
+Calendar switch
+---------------
+
+Software writes the inactive table set in every bank and in the controller,
+then sets ``CALENDAR_CONTROL.switch``. At the next round boundary the banks take
+the new set (``calendar_table`` changes at position 0 of round R), and the
+controller takes it one round later, so every TDM block is read exactly once
+under the tables it was written with. An unchanged connection keeps its
+latency, a moved one changes it once, and no block is lost or repeated.
+``CALENDAR_STATUS.active`` tells which set is in use, and
+``CALENDAR_STATUS.pending`` is set from the request until the controller has
+switched. Writes to the active set, and to either set while a switch is
+pending, are refused with PSLVERR. A packet slot whose entry changes at the
+switch aborts the frame in reception of its old client.
+
+Top level
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - PLL output pin at the top, port ``clk`` of the partitions
+     - 0.914286 ns
+     - func
+   * - ``ref_clk``
+     - port ``ref_clk``, PLL reference only
+     - 6.4 ns
+     - func
+   * - ``apb_clk``
+     - port ``apb_clk``
+     - 10 ns
+     - func, scan_shift
+   * - ``scan_clk``
+     - port ``ref_clk`` through the PLL bypass at the top, port ``clk`` of the
+       partitions
+     - 10 ns
+     - scan_shift
+
+The PLL multiplies ``ref_clk`` by 7. Its configuration and lock status live on
+the APB side and never cross the bridge. The core reset is ``reset_n``
+synchronized to ``core_clk`` and held until the synchronized PLL lock. The APB
+reset is ``apb_reset_n`` synchronized to ``apb_clk``. In ``scan_mode`` the PLL
+is bypassed, the synchronized resets are held inactive and clock-gate test
+enables follow ``scan_enable``. Core flops have synchronous resets or none.
+
+``west_clk`` and ``east_clk`` forward the core clock to the FlexE shim and mux.
+Each is tapped from the clock trunk near its edge at a latency equal to the
+mean latency of that edge's port registers, and the west inputs and east
+outputs are timed against it with 366 ps outside the block at both corners.
+
+A reset of one domain alone:
+
+- During a core reset the ingress ports accept no word, the east outputs show no
+  valid block, and the APB side answers every access to core registers with
+  PSLVERR. After it the round counter starts again at the next marker of
+  instance 0, and the tables are at their reset values.
+- During an APB reset the core keeps switching with its active tables. The PLL
+  configuration returns to its reset value, which is the running setting, so the
+  PLL stays locked. An access in the first cycle after either reset is served
+  normally.
+
+APB and the configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave answers accesses to the top's own registers in the APB domain.
+An access to a core address passes through a handshake bridge to the core
+configuration bus, which writes and reads the partitions' tables and counters.
+The request is a level held until the core acknowledges, and the core acts on a
+request only after it has seen the request low since its own reset ended. An
+access waiting on the core ends with PSLVERR as soon as the synchronized core
+reset or loss of lock is seen on the APB side, and its request is withdrawn.
+
+Crossbar and egress stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's two lanes are registered at the top on arrival. The crossbar
+connects the eight sub-bank lanes to eight egress lanes (two per egress) as the
+controller's ``crossbar_*`` commands name, and packet blocks are written into
+their egress's packet buffer at the entry the command names. Each egress stage
+then builds the east word from the controller's ``output_*`` commands: a TDM
+block from its egress lane, a packet block from the buffer, an idle block or an
+error block. It sends an error block in place of any block with a parity error,
+an invalid sync header or a lane error flag, and counts parity errors. A write
+to ``PARITY_INJECT`` inverts one payload bit of the next non-idle block of the
+named egress, for test. The east word is registered at the east edge.
+
+Latency per connection
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (cycle end)
+     - Event
+   * - t
+     - west input register (bank)
+   * - t + 3
+     - TDM macro write
+   * - read issue + 1
+     - macro read
+   * - read issue + 2
+     - bank lane register
+   * - read issue + 3
+     - top lane input register
+   * - read issue + 4
+     - crossbar register
+   * - read issue + 5
+     - egress stage register, packet buffer write
+   * - read issue + 6
+     - east output register
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Blocks per round per direction
+     - 80
+     - 4 instances x 20 slots
+   * - Reads per bank per round
+     - 28
+     - 2 sub-banks x 14 cycles, against at most 20 blocks arriving
+   * - Packet cells per bank
+     - 216
+     - rows 40 to 255
+   * - Longest frame
+     - 191 blocks, 96 cells
+     - 1,518 bytes plus preamble in 66-bit blocks
+   * - Shortest frame
+     - 10 blocks, 5 cells
+     - 64 bytes plus preamble
+   * - TDM latency
+     - 9 to 35 cycles
+     - 1 to 27 cycles in the TDM region plus K = 8
+   * - Packet buffer per egress
+     - 16 blocks
+     - an entry lives at most 11 cycles, in which at most 16 slots pass
+   * - Link entries
+     - 16 bits
+     - 8-bit next cell and 8-bit next frame length
+
+Partition interfaces
+--------------------
+
+Every partition input is registered at its first flop and every output comes
+from a flop, so every path between partitions is registered at both ends. All
+partition ports are in ``core_clk``. Buses for several lanes are packed with
+lane 0 in the lowest bits. A bank's sub-bank lane k is lane ``2 x bank + k`` of
+the controller, and egress lane j of egress e is lane ``2 x e + j``.
+
+Ingress bank
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset_n``
+     - in
+     - 1
+     - core clock, synchronous reset (active low)
+   * - ``scan_mode``, ``scan_enable``
+     - in
+     - 1
+     - test mode, scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - scan chains (outputs tied low in the RTL, stitched in the flow)
+   * - ``in_data``, ``in_valid``, ``in_slot``, ``in_marker``
+     - in
+     - 132, 2, 5, 1
+     - ingress word
+   * - ``calendar_valid``
+     - in
+     - 1
+     - round counter running
+   * - ``calendar_position``, ``calendar_round``
+     - in
+     - 4, 2
+     - position and round (modulo 4) of the word at ``in_*`` in this cycle
+   * - ``calendar_table``
+     - in
+     - 1
+     - table set (0 = A) for the word at ``in_*``
+   * - ``calendar_pending``
+     - in
+     - 1
+     - a switch is pending, so every table write is refused
+   * - ``calendar_realign``
+     - in
+     - 1
+     - one-cycle pulse when the counter realigns, clears the alarm
+   * - ``read_valid``, ``read_tdm``, ``read_pop``, ``read_end``
+     - in
+     - 2 each
+     - read of sub-bank k, TDM or packet, pop the head cell after it, end the
+       head frame
+   * - ``read_row``, ``read_tag``
+     - in
+     - 12, 4
+     - TDM row (6 bits) and expected round tag (2 bits) per sub-bank
+   * - ``read_queue``
+     - in
+     - 10
+     - packet queue (5 bits) per sub-bank
+   * - ``lane_valid``, ``lane_error``, ``lane_parity``
+     - out
+     - 2 each
+     - read result per sub-bank, three cycles after the read
+   * - ``lane_data``
+     - out
+     - 132
+     - block per sub-bank (66 bits)
+   * - ``status_marker``
+     - out
+     - 1
+     - ``in_marker`` two cycles later
+   * - ``status_alarm``
+     - out
+     - 1
+     - calendar alarm
+   * - ``status_append_valid``, ``status_append_queue``,
+       ``status_append_length``, ``status_append_head``
+     - out
+     - 1, 5, 8, 1
+     - a frame was appended to a queue; with ``head`` it is the queue's only
+       frame and the length is its own
+   * - ``status_head_valid``, ``status_head_queue``, ``status_head_length``
+     - out
+     - 1, 5, 8
+     - a read with ``end`` left frames in the queue; length of the new head
+       frame
+   * - ``status_refused``
+     - out
+     - 1
+     - a packet read found its queue empty
+   * - ``cfg_*``
+     - 
+     - 
+     - configuration bus
+
+Egress controller
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset_n``, ``scan_mode``, ``scan_enable``
+     - in
+     - 1
+     - as for the bank
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``calendar_*``
+     - out
+     - 1, 4, 2, 1, 1, 1
+     - to every bank, as the bank's inputs
+   * - ``read_valid``, ``read_tdm``, ``read_pop``, ``read_end``
+     - out
+     - 8 each
+     - per sub-bank lane
+   * - ``read_row``, ``read_tag``, ``read_queue``
+     - out
+     - 48, 16, 40
+     - per sub-bank lane
+   * - ``status_marker``, ``status_alarm``, ``status_append_valid``,
+       ``status_append_head``, ``status_head_valid``, ``status_refused``
+     - in
+     - 4 each
+     - per bank
+   * - ``status_append_queue``, ``status_head_queue``
+     - in
+     - 20 each
+     - per bank
+   * - ``status_append_length``, ``status_head_length``
+     - in
+     - 32 each
+     - per bank
+   * - ``crossbar_valid``, ``crossbar_packet``
+     - out
+     - 8 each
+     - per egress lane: take a block, and write it into the packet buffer
+       rather than pass it as a TDM block
+   * - ``crossbar_source``, ``crossbar_address``
+     - out
+     - 24, 32
+     - per egress lane: sub-bank lane (3 bits), packet buffer entry (4 bits)
+   * - ``output_kind``, ``output_address``
+     - out
+     - 16, 32
+     - per egress lane: 0 idle, 1 TDM, 2 packet, 3 error, and the buffer entry
+   * - ``output_valid``, ``output_slot``, ``output_marker``
+     - out
+     - 8, 20, 4
+     - per egress: the egress calendar
+   * - ``cfg_*``
+     - 
+     - 
+     - configuration bus
+
+A read at the controller's ports in cycle t is at the bank's ports in the same
+cycle. Its block is at the bank's ``lane_*`` in cycle t + 3 and is registered at
+the top at the end of t + 3. The ``crossbar_*`` command for it is at the
+controller's ports in cycle t + 3 and is registered at the top at the end of
+t + 3, beside the data, and the crossbar register takes the block at the end of
+t + 4. The ``output_*`` command for the slot is at the controller's ports in
+cycle t + 4, registered at the top at the end of t + 4, and selects the block
+that the egress stage register takes at the end of t + 5. The east output
+register takes it at the end of t + 6. A packet block written into the buffer
+at the end of t + 5 can be selected for an egress stage capture from t + 6 on.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle request to this partition (the top decodes the window)
+   * - ``cfg_write``, ``cfg_address``, ``cfg_wdata``
+     - in
+     - 1, 9, 32
+     - write or read, word address in the partition's window, write data
+   * - ``cfg_ready``
+     - out
+     - 1
+     - one-cycle answer, 2 to 8 cycles after the request
+   * - ``cfg_rdata``, ``cfg_error``
+     - out
+     - 32, 1
+     - read data and refusal, valid with ``cfg_ready``
+   * - ``cfg_interrupt``
+     - out
+     - 1
+     - any enabled interrupt status bit is set
+
+A partition has at most one request outstanding. An error answer means that
+the address is unmapped, the register is read-only, or the write was refused,
+and nothing changed.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.

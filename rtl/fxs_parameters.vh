@@ -1,0 +1,9 @@
+localparam integer CLASSES = 8;
+localparam integer QUEUES = 4 * CLASSES;
+localparam integer CLIENTS = 20;
+localparam integer SLOTS = 20;
+localparam integer POSITIONS = 14;
+localparam integer BANK_SCAN_CHAINS = 6;
+localparam integer CONTROLLER_SCAN_CHAINS = 4;
+localparam integer TOP_SCAN_CHAINS = 6;
+localparam integer SCAN_CHAINS = 4 * BANK_SCAN_CHAINS + CONTROLLER_SCAN_CHAINS + TOP_SCAN_CHAINS;
