@@ -218,12 +218,12 @@ Top, core domain
      - ``ERROR_BLOCKS[e]``
      - RO
      - 0
-     - error blocks sent on egress e, any cause
+     - blocks equal to the error block sent on egress e, any cause
    * - 0x130 + 4 x e
      - ``BLOCKS_SENT[e]``
      - RO
      - 0
-     - non-idle blocks sent on egress e
+     - blocks other than the idle block sent on egress e
 
 ``apb_irq`` is the OR of the enabled status bits of every partition and of the
 egress stages, synchronized to ``apb_clk``.
@@ -276,7 +276,7 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``WORDS_RECEIVED``
      - RO
      - 0
-     - words accepted while the counter runs
+     - words received while the counter runs, alarm included
    * - 0x194
      - ``TDM_BLOCKS``
      - RO
@@ -286,7 +286,7 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``PACKET_BLOCKS``
      - RO
      - 0
-     - packet blocks taken into frames
+     - packet blocks taken into frames, aborted frames included
    * - 0x19C
      - ``BLOCKS_DROPPED``
      - RO
@@ -415,7 +415,7 @@ Offsets are from 0xA00.
      - ``FRAMES_SENT``
      - RO
      - 0
-     - frames whose last block was read
+     - frames whose last block was read, discarded frames included
    * - 0x420 + 4 x e
      - ``PACKET_BLOCKS[e]``
      - RO
@@ -451,8 +451,9 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - APB write to the table set in use
-     - Refused with PSLVERR; the table is unchanged.
+   * - APB write to the table set in use while the round counter runs
+     - Refused with PSLVERR; the table is unchanged. Before the counter runs
+       both sets can be written.
    * - APB write to either table set while a switch is pending
      - Refused with PSLVERR. Software polls ``CALENDAR_STATUS.pending``.
    * - ``CALENDAR_CONTROL.switch`` while a switch is pending

@@ -131,19 +131,22 @@ Round counter
 ~~~~~~~~~~~~~
 
 One free-running round counter in the egress controller times the whole block.
-It holds a position (0 to 13) and a round number modulo 4. It starts when the
-first marker of instance 0 is seen after the core reset, and is aligned again
-only when software sets ``CALENDAR_CONTROL.realign``, at the next marker of
-instance 0. Until it starts, no bank accepts words and the east outputs show no
-valid block.
+It holds a position (0 to 13) and a round number modulo 4. It starts after the
+first marker of instance 0 is seen following the core reset: the next position
+0 begins round 0. It is aligned again only when software sets
+``CALENDAR_CONTROL.realign``, in the same way at the next marker of instance 0.
+Until it runs, no bank accepts words and the east outputs show no valid block.
+Banks accept words from round 0. TDM reads and the east calendar begin with
+round 1, so the east outputs show no valid block during round 0.
 
 The counter is sent to every bank on ``calendar_*``. In every cycle the values
 at a bank's ports describe the word at that bank's ``in_*`` ports in the same
 cycle, so the bank registers both at one edge. The egress calendar (slot, valid
 and marker on the east edge) is the same counter delayed by ``K = W + R``
-cycles, where ``W = 3`` is the write pipeline from the west input register to
-the macro write and ``R = 5`` the read pipeline from the macro read to the east
-output register.
+cycles between the west input register and the east output register, where
+``W = 3`` is the write pipeline from the west input register to the macro write
+and ``R = 5`` the read pipeline from the macro read to the east output register.
+Between the west and east ports the delay is therefore 9 cycles.
 
 Calendar check
 ~~~~~~~~~~~~~~
@@ -151,9 +154,11 @@ Calendar check
 Each bank compares the valid bits, slot field and marker of every word with the
 pattern at the counter's position. A mismatch sets the bank's calendar alarm,
 counts in ``CALENDAR_ERRORS`` and raises the bank's interrupt. While the alarm
-is set the bank writes no TDM row, so every read of its TDM rows finds a stale
-round tag and gives an error block, and it accepts no packet block, so its
-frames in reception are aborted. The alarm clears when the controller realigns.
+is set the bank still writes its TDM rows, with their round tags, but with the
+sync header 2'b00, so every read of them gives an error block however long the
+alarm lasts. The 2-bit tag alone would repeat after four rounds. The bank also
+accepts no packet block, so its frames in reception are aborted. The alarm
+clears when the controller realigns. Round tags reset to 2'b11.
 
 Ingress bank
 ------------
@@ -325,26 +330,30 @@ egress, the highest class that holds a complete frame (strict priority, class 0
 first). It then reads exactly that frame's blocks, in order,
 block i from sub-bank ``i mod 2`` of cell ``i / 2``. It may start the next frame
 of the same queue before that frame's length has arrived, since a queued frame
-has at least 10 blocks, but issues at most 10 reads into a frame whose length is
-not yet known. A stream therefore changes queue only at a known boundary, and
+has at least 10 blocks, but issues at most 9 reads into a frame whose length is
+not yet known, because the tenth may be the last and must carry ``end``. The
+length reaches the controller within four cycles of the read that ended the
+frame before, in which at most 8 reads can be issued. A stream therefore changes queue only at a known boundary, and
 no read is refused.
 
 Packet buffer and read scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each egress stage has a packet buffer of 16 blocks. A packet slot receives the
-next buffer entry of its egress 5 cycles before the cycle in which a TDM read
-for that slot would be issued, and the read that fills it must be issued at
-least one cycle before that TDM read time. The controller names the entry with
-the read, so blocks of several streams can arrive in any order and leave in slot
-order.
+Each egress stage has a packet buffer of 24 blocks. A packet slot receives the
+next buffer entry of its egress 10 cycles before the cycle T in which a TDM read
+for that slot would be issued, and the read that fills it must be issued by
+T - 1. The entry is free again after the slot has left the egress stage, so it
+lives 16 cycles, in which at most 23 slots pass. The controller names the entry
+with the read, so blocks of several streams can arrive in any order and leave
+in slot order.
 
 In each cycle, TDM reads take their sub-banks and egress lanes first. Each
 remaining sub-bank lane serves at most one stream of its bank whose next block
-lies in that sub-bank and that has a buffer entry waiting, and each egress takes
-at most as many packet blocks as it has egress lanes left (two minus its TDM
-blocks in that cycle). Ties rotate round robin. A stream may read both blocks
-of its head cell in one cycle.
+lies in that sub-bank and that has a buffer entry waiting, choosing the stream
+whose oldest waiting entry has the earliest deadline. Each egress takes at most
+as many packet blocks as it has egress lanes left (two minus its TDM blocks in
+that cycle), again earliest deadline first. Remaining ties rotate round robin.
+A stream may read both blocks of its head cell in one cycle.
 
 A packet slot whose entry is not filled in time carries an idle block if its
 stream is between frames. If its stream is inside a frame, the slot carries an
@@ -376,8 +385,8 @@ what breaks when it is not kept.
    * - For each bank and egress, the packet slots of the egress that name the
        bank are at least the slots of the bank's clients for that egress.
      - The bank's buffer fills and frames are aborted.
-   * - Each client's quota is at most 96 cells, and quotas of the clients that
-       may hold a 1,518-byte frame at once sum to at most 192 cells.
+   * - The quotas of a bank's clients, each capped at the cells of the longest
+       frame that client sends, sum to at most 192 cells.
      - Frames find no free cell and are aborted.
 
 Buffer sizing
@@ -402,8 +411,10 @@ under the tables it was written with. An unchanged connection keeps its
 latency, a moved one changes it once, and no block is lost or repeated.
 ``CALENDAR_STATUS.active`` tells which set is in use, and
 ``CALENDAR_STATUS.pending`` is set from the request until the controller has
-switched. Writes to the active set, and to either set while a switch is
-pending, are refused with PSLVERR. A packet slot whose entry changes at the
+switched. Once the round counter runs, writes to the active set, and to either
+set while a switch is pending, are refused with PSLVERR. While it is not
+running, after a core reset, both sets can be written, so software loads set A
+before the first marker, or loads set B and switches. A packet slot whose entry changes at the
 switch aborts the frame in reception of its old client.
 
 Top level
@@ -538,8 +549,8 @@ Main sizes and margins
      - 9 to 35 cycles
      - 1 to 27 cycles in the TDM region plus K = 8
    * - Packet buffer per egress
-     - 16 blocks
-     - an entry lives at most 11 cycles, in which at most 16 slots pass
+     - 24 blocks
+     - an entry lives 16 cycles, in which at most 23 slots pass
    * - Link entries
      - 16 bits
      - 8-bit next cell and 8-bit next frame length
@@ -698,11 +709,11 @@ Egress controller
        rather than pass it as a TDM block
    * - ``crossbar_source``, ``crossbar_address``
      - out
-     - 24, 32
-     - per egress lane: sub-bank lane (3 bits), packet buffer entry (4 bits)
+     - 24, 40
+     - per egress lane: sub-bank lane (3 bits), packet buffer entry (5 bits)
    * - ``output_kind``, ``output_address``
      - out
-     - 16, 32
+     - 16, 40
      - per egress lane: 0 idle, 1 TDM, 2 packet, 3 error, and the buffer entry
    * - ``output_valid``, ``output_slot``, ``output_marker``
      - out
