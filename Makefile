@@ -1,0 +1,153 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 8
+RTL_DIR ?= rtl
+BUILD = build
+LEVELS = ingress_bank egress_controller fxs_switch
+PARTITIONS = ingress_bank egress_controller
+
+# sources of each level; the top needs every module to black-box its partitions
+COMMON_RTL = $(addprefix $(RTL_DIR)/,fxs_parameters.vh clock_gate.v synchronizer.v)
+ingress_bank_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/ingress_bank.v $(RTL_DIR)/bank_*.v $(RTL_DIR)/sram_*.v))
+egress_controller_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/egress_controller.v $(RTL_DIR)/controller_*.v))
+fxs_switch_RTL = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh))
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+# DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all synth place reports check test-check-floorplan ci early clean FORCE
+all: place
+
+# synthesis
+
+$(BUILD)/%/1_synth.digest: FORCE
+	scripts/digest $@ flow/$*/config.mk constraints/$*.func.sdc $($*_RTL)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.digest
+	rm -rf $(BUILD)/$*/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory $(CURDIR)/$(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$*/orfs \
+	    PROJECT_DIR=$(CURDIR) RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) \
+	    VERILOG_FILES="$(abspath $(filter %.v,$($*_RTL)))" \
+	    DONT_USE_CELLS="$(DONT_USE_CELLS)" > $(BUILD)/$*/1_synth.log 2>&1
+	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/1_synth_stat.txt
+	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+# layout stages: each reads the database of the one before and writes its own
+
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+global_place_sources = flow/scan_stitch.tcl
+fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
+    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/abstract,.lef _slow.lib _fast.lib))
+
+define stage
+$(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $($(1)_views)
+	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) flow/$(1)/settings.tcl \
+	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $($(1)_views)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
+	mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial \
+	    $(OPENROAD) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
+	mv $$@.partial $$@
+endef
+
+define level_stages
+$(call stage,$(1),2_1_floorplan,floorplan,1_synth.v)
+$(call stage,$(1),2_2_macros,macros,2_1_floorplan.odb)
+$(call stage,$(1),2_3_power,power,2_2_macros.odb)
+$(call stage,$(1),2_4_pins,pins,2_3_power.odb)
+$(call stage,$(1),2_5_taps,taps,2_4_pins.odb)
+$(call stage,$(1),2_6_scan,scan,2_5_taps.odb)
+$(call stage,$(1),3_1_global_place,global_place,2_6_scan.odb)
+$(call stage,$(1),3_2_detail_place,detail_place,3_1_global_place.odb)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_2_detail_place.odb)
+
+# partition abstracts for the top, one session a corner
+
+$(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
+	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
+	    $(BUILD)/$*/3_2_detail_place.odb
+
+$(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
+
+$(BUILD)/%/abstract.lef: $(BUILD)/%/abstract.digest
+	for corner in slow fast; do \
+	    LEVEL=$* INPUT=$(BUILD)/$*/3_2_detail_place.odb OUTPUT=$(BUILD)/$*/abstract CORNERS=$$corner \
+	        $(OPENROAD) flow/abstract.tcl > $(BUILD)/$*/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# reports and pictures of the placed levels
+
+$(BUILD)/%/reports/placed.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
+	scripts/digest $@ flow/report.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
+	    $(BUILD)/$*/3_2_detail_place.odb $(BUILD)/$*/logs/3_1_global_place.log
+
+$(BUILD)/%/reports/placed.txt: $(BUILD)/%/reports/placed.digest
+	LEVEL=$* INPUT=$(BUILD)/$*/3_2_detail_place.odb GLOBAL_PLACE_LOG=$(BUILD)/$*/logs/3_1_global_place.log OUTPUT=$@.partial \
+	    $(OPENROAD) flow/report.tcl > $(BUILD)/$*/logs/report.log 2>&1
+	for part in setup hold electrical def; do mv $@.partial.$$part $(BUILD)/$*/reports/placed.$$part; done
+	mv $@.partial $@
+
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+ingress_bank_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeregfile_64x64.lef)
+fxs_switch_lefs = $(filter %.lef,$(fxs_switch_views))
+
+$(BUILD)/%/reports/placed.png: $(BUILD)/%/reports/placed.txt scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$*/reports/placed.def $@ $(PLATFORM_LEFS) $($*_lefs)
+
+reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/placed.png)
+
+# floorplan and scan targets
+
+check-floorplan-%: $(BUILD)/%/3_2_detail_place.odb
+	LEVEL=$* INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/logs/check_floorplan.log
+
+check: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# each damaged copy of the placed bank must fail the check with the message of its fault
+FAULTS = orientation:planned pin_side:edge_between chain:without_reaching
+
+test-check-floorplan: $(BUILD)/ingress_bank/3_2_detail_place.odb
+	mkdir -p $(BUILD)/ingress_bank/faults
+	for entry in $(FAULTS); do \
+	    fault=$${entry%%:*}; expected=$${entry#*:}; \
+	    LEVEL=ingress_bank INPUT=$< FAULT=$$fault OUTPUT=$(BUILD)/ingress_bank/faults/$$fault.odb \
+	        $(OPENROAD) scripts/floorplan_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.log 2>&1 || exit 1; \
+	    if LEVEL=ingress_bank INPUT=$(BUILD)/ingress_bank/faults/$$fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(BUILD)/ingress_bank/faults/$$fault.check 2>&1; then \
+	        echo "check_floorplan passed the $$fault fault"; exit 1; \
+	    fi; \
+	    grep "^FAIL.*$${expected//_/ }" $(BUILD)/ingress_bank/faults/$$fault.check || exit 1; \
+	done
+
+# continuous integration: the bank through global placement, whose stages stop on an unmatched constraint,
+# an illegal macro, an unconnected supply or an unconstrained endpoint, and the early sign-off of every level
+
+ci: $(BUILD)/ingress_bank/3_1_global_place.odb early
+
+early_input_ingress_bank = $(BUILD)/ingress_bank/3_1_global_place.odb
+early_input_egress_controller = $(BUILD)/egress_controller/2_6_scan.odb
+early_input_fxs_switch = $(BUILD)/fxs_switch/1_synth.v
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: FORCE
+	$(MAKE) --no-print-directory $(early_input_$*)
+	signoff run signoff/$*.toml --early $(early_input_$*) --out $(BUILD)/signoff/$*.early
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,31 @@
+# views
+set macro_lefs {}
+set macro_libs [dict create slow {} fast {}]
+
+# floorplan
+set utilization 0.58
+set core_height 102.87
+
+# macros
+set macro_halo 2.0
+set macro_orientations {}
+
+# routing
+set top_routing_layer M6
+
+# power
+set strap_pitch 5.4
+
+# pins, from south to north in fractions of the edge
+set pin_layer M6
+set pin_groups {
+    {west 0.02 0.98 {read_* status_* calendar_*}}
+    {east 0.40 0.98 {crossbar_* output_*}}
+    {east 0.02 0.38 {clk reset_n scan_* cfg_*}}
+}
+
+# placement
+set place_density 0.66
+
+# scan
+set sync_first_stage {*stage?0?.sync_q*}

@@ -1,0 +1,64 @@
+source flow/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# partitions and the PLL, found by master
+set banks {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        ingress_bank { lappend banks [list [$inst getName] $inst] }
+        egress_controller { set controller $inst }
+        core_pll { set pll $inst }
+    }
+}
+set banks [lsort -index 0 -dictionary $banks]
+if {[llength $banks] != 4 || ![info exists controller] || ![info exists pll]} {
+    utl::error FLW 211 "expected four banks, a controller and a PLL"
+}
+
+# 0.108 um and 2.16 um keep every copy on the site and track grids
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# banks from north to south, the northern two upright, the southern two mirrored about the x axis
+set bank_master [[lindex $banks 0 1] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set index 0
+foreach entry $banks {
+    set y [snap [expr {$die_height - $edge_margin - ($index + 1) * $bank_height - $index * $bank_channel}] 2.16]
+    place_macro -macro_name [lindex $entry 0] -location [list [snap $edge_margin 0.108] $y] \
+        -orientation [expr {$index < 2 ? "R0" : "MX"}] -exact
+    incr index
+}
+
+# controller east of the bank column, centred on it
+set controller_height [expr {double([[$controller getMaster] getHeight]) / $dbu}]
+set controller_x [snap [expr {$edge_margin + $bank_width + $controller_channel}] 0.108]
+place_macro -macro_name [$controller getName] -orientation R0 -exact \
+    -location [list $controller_x [snap [expr {($die_height - $controller_height) / 2}] 2.16]]
+
+# PLL on the south edge, centred in the east region, with its ring inside the die
+set controller_east [expr {$controller_x + double([[$controller getMaster] getWidth]) / $dbu}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set pll_width [expr {double([[$pll getMaster] getWidth]) / $dbu}]
+set pll_x [snap [expr {($controller_east + $die_width - $pll_width) / 2}] 0.108]
+place_macro -macro_name [$pll getName] -location [list $pll_x [snap $pll_ring 2.16]] -orientation R0 -exact
+
+# keep-outs: the halo of each partition and the ring around the PLL
+foreach inst [concat [lmap entry $banks {lindex $entry 1}] $controller] {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+set box [$pll getBBox]
+set ring [expr {round($pll_ring * $dbu)}]
+odb::dbBlockage_create $block [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+check_macros
+
+write_db $::env(OUTPUT)

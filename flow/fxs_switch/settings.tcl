@@ -1,0 +1,32 @@
+# views
+set macro_lefs [list views/core_pll.lef build/ingress_bank/abstract.lef build/egress_controller/abstract.lef]
+set macro_libs [dict create \
+    slow [list views/core_pll_ss.lib build/ingress_bank/abstract_slow.lib build/egress_controller/abstract_slow.lib] \
+    fast [list views/core_pll_ff.lib build/ingress_bank/abstract_fast.lib build/egress_controller/abstract_fast.lib]]
+
+# floorplan: edge margins, channels and the east region
+set edge_margin 8.0
+set bank_channel 8.0
+set controller_channel 10.0
+set east_region 100.0
+
+# macros
+set macro_halo 2.0
+set macro_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX u_controller R0 core_pll R0}
+set pll_ring 10.0
+
+# routing
+set top_routing_layer M7
+
+# power
+set strap_pitch 5.4
+
+# pins: horizontal layer on the west and east edges, vertical on the north and south
+set pin_layer M6
+set vertical_pin_layer M7
+
+# placement
+set place_density 0.60
+
+# scan
+set sync_first_stage {*stage?0?.sync_q*}

@@ -1,0 +1,440 @@
+"""Short cases for the Krakow-FXS reference model."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ERROR, FIRST_SLOT, IDLE, K, POSITIONS,
+                       PREVIOUS_SCHEME, SLOTS, VALID, Switch, Word, decode_owner, is_start, is_terminate, parity_event,
+                       realign_event, reset_event, switch_event, write_event)
+from provisioning import check_rules, failed
+from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
+                     tdm_client_block)
+
+ROUND = POSITIONS
+
+
+def run(tables, ingress, rounds, events=(), **options):
+    switch = Switch(**options)
+    tables.apply(switch)
+    return switch.run(rounds * ROUND, ingress, events)
+
+
+def east_blocks(result, egress):
+    """(cycle, slot, block) of every valid east block of one egress."""
+    blocks = []
+    for u, word in enumerate(result.east[egress]):
+        if word is None:
+            continue
+        blocks.append((u, word.slot, word.block0))
+        if word.valid == 3:
+            blocks.append((u, word.slot + 1, word.block1))
+    return blocks
+
+
+def east_frames(result, owners):
+    """Frames per stream as they appear on the east edge, split at start, terminate and error blocks."""
+    frames = {}
+    for e in range(4):
+        current = {}
+        for _, slot, block in east_blocks(result, e):
+            kind, bank, _, _ = decode_owner(owners[e][slot])
+            if kind != ENTRY_PACKET:
+                continue
+            if is_start(block):
+                current[bank] = [block]
+            elif bank in current:
+                current[bank].append(block)
+                if is_terminate(block) or block == ERROR:
+                    frames.setdefault((e, bank), []).append(tuple(current.pop(bank)))
+    return frames
+
+
+def counter(result, name):
+    return result.counters[name]
+
+
+def test_calendar_pattern():
+    slots = [FIRST_SLOT[p] + j for p in range(POSITIONS) for j in range(2 if VALID[p] == 3 else 1)]
+    assert slots == list(range(SLOTS))
+    assert K == 8
+
+
+def test_tdm_latency_extremes():
+    tables = Tables()
+    tables.connect(0, 0, 0, 1, 19)
+    tables.connect(1, 19, 1, 2, 0)
+    ingress = Ingress()
+    ingress.tdm(0, [0])
+    ingress.tdm(1, [19])
+    result = run(tables, ingress, 12)
+    assert result.latencies() == {(1, 19, 0, 0): {35}, (2, 0, 1, 19): {9}}
+
+    arrivals = [(u, block) for u, slot, block in east_blocks(result, 1) if slot == 19 and block != ERROR]
+    assert len(arrivals) >= 9
+    for u, block in arrivals:
+        round_index = block >> 2 & 0xFFFFFFFFFFFF
+        written = round_index * ROUND
+        assert block == tdm_block(0, 0, round_index)
+        assert u == written + 35 + 1
+
+
+def test_east_calendar_starts_with_round_one():
+    tables = Tables()
+    tables.connect(0, 0, 0, 0, 0)
+    ingress = Ingress()
+    ingress.tdm(0, [0])
+    result = run(tables, ingress, 6)
+    start = result.timeline.running.index(True)
+    assert start == ROUND
+    first_word = min(u for u, word in enumerate(result.east[0]) if word is not None)
+    assert first_word == start + ROUND + K + 1
+    first = [block for u, slot, block in east_blocks(result, 0) if slot == 0]
+    assert first and all(block != ERROR for block in first)
+    assert first[0] == tdm_block(0, 0, 1)
+
+
+def test_tdm_write_conflict_loses_block_one():
+    tables = Tables()
+    tables.connect(0, 0, 0, 0, 0)
+    tables.connect(0, 1, 0, 0, 1)
+    ingress = Ingress()
+    ingress.tdm(0, [0, 1])
+    result = run(tables, ingress, 8)
+    rounds_run = sum(result.timeline.running) // ROUND
+    assert counter(result, "bank0.TDM_WRITE_CONFLICTS") == rounds_run
+    slot1 = [block for _, slot, block in east_blocks(result, 0) if slot == 1]
+    assert slot1 and all(block == ERROR for block in slot1)
+    slot0 = [block for _, slot, block in east_blocks(result, 0) if slot == 0]
+    assert all(block != ERROR for block in slot0[1:])
+
+
+def test_tdm_read_conflict_serves_lower_lane():
+    tables = Tables()
+    tables.connect(0, 0, 0, 0, 0)
+    tables.connect(0, 0, 0, 1, 0)
+    ingress = Ingress()
+    ingress.tdm(0, [0])
+    result = run(tables, ingress, 8)
+    lower = [block for _, slot, block in east_blocks(result, 0) if slot == 0]
+    upper = [block for _, slot, block in east_blocks(result, 1) if slot == 0]
+    assert all(block != ERROR for block in lower[1:])
+    assert all(block == ERROR for block in upper)
+    assert counter(result, "controller.TDM_READ_CONFLICTS") == len(upper)
+    assert counter(result, "controller.INTERRUPT_STATUS") & 1
+
+
+def packet_case(frames_by_client, slots_by_client, quotas=None, egress_slots=None, classes_by_client=None):
+    tables = Tables()
+    ingress = Ingress()
+    for client, frames in frames_by_client.items():
+        slots = slots_by_client[client]
+        traffic_class = (classes_by_client or {}).get(client, 0)
+        tables.client(0, slots, client, 0, traffic_class)
+        ingress.client(0, slots, Client(frames, gap=1, delay=2 * len(slots)))
+    all_slots = sorted(s for slots in slots_by_client.values() for s in slots)
+    tables.packet_slots(0, 0, egress_slots or all_slots)
+    for client, quota in (quotas or {}).items():
+        tables.quotas[0][client] = quota
+    return tables, ingress
+
+
+def test_frames_of_clients_sharing_a_queue_pass_whole():
+    rng = seeded(3)
+    frames = {0: [make_frame(n, rng) for n in (64, 65, 300)], 1: [make_frame(n, rng) for n in (1518, 71, 64)]}
+    tables, ingress = packet_case(frames, {0: [0, 1, 3], 1: [4, 6, 7]})
+    result = run(tables, ingress, 150)
+    sent = result.frames[(0, 0)]
+    assert [(f.client, f.sequence, f.status) for f in sent if f.client == 0] == [(0, 0, "ok"), (0, 1, "ok"),
+                                                                                 (0, 2, "ok")]
+    for frame in sent:
+        assert frame.blocks == tuple(frames[frame.client][frame.sequence])
+    assert sorted(east_frames(result, tables.owners[0])[(0, 0)]) == sorted(f.blocks for f in sent)
+    assert counter(result, "controller.FRAMES_SENT") == 6
+    assert counter(result, "bank0.FRAMES_APPENDED") == 6
+    assert counter(result, "bank0.CELLS_IN_USE") == 0
+
+
+def test_packet_counters_cover_every_packet_block():
+    rng = seeded(4)
+    tables, ingress = packet_case({0: [make_frame(100, rng)]}, {0: [2, 5]})
+    result = run(tables, ingress, 60)
+    running_rounds = sum(result.timeline.running) / ROUND
+    taken = counter(result, "bank0.PACKET_BLOCKS")
+    dropped = counter(result, "bank0.BLOCKS_DROPPED")
+    assert taken == 100 // 8 + 2
+    assert taken + dropped == round(2 * running_rounds)
+
+
+def test_runt_is_freed_and_counted():
+    rng = seeded(5)
+    frames = [make_frame_of_blocks(9, rng), make_frame(64, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1]})
+    result = run(tables, ingress, 40)
+    assert counter(result, "bank0.RUNTS") == 1
+    assert counter(result, "bank0.FRAMES_APPENDED") == 1
+    assert [f.sequence for f in result.frames[(0, 0)]] == [1]
+    assert counter(result, "bank0.CELLS_IN_USE") == 0
+
+
+def test_quota_abort_ends_in_error_block():
+    rng = seeded(6)
+    frames = [make_frame_of_blocks(30, rng), make_frame(64, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1]}, quotas={0: 10})
+    result = run(tables, ingress, 60)
+    first, second = result.frames[(0, 0)]
+    assert first.status == "aborted"
+    assert first.blocks == tuple(frames[0][:19]) + (ERROR,)
+    assert second.status == "ok" and second.blocks == tuple(frames[1])
+    assert counter(result, "bank0.FRAMES_ABORTED") == 1
+    assert counter(result, "bank0.FRAMES_APPENDED") == 2
+    assert result.abort_reasons[0] == {"quota": 1}
+
+
+def test_start_inside_frame_aborts_and_restarts():
+    rng = seeded(7)
+    unfinished = make_frame(200, rng)[:-1]
+    frames = [unfinished + make_frame(64, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1]})
+    result = run(tables, ingress, 60)
+    first, second = result.frames[(0, 0)]
+    assert len(unfinished) % 2 == 0
+    assert first.status == "aborted" and first.blocks == tuple(unfinished[:-1]) + (ERROR,)
+    assert second.status == "ok" and second.blocks == tuple(frames[0][len(unfinished):])
+    assert result.abort_reasons[0] == {"start inside frame": 1}
+
+
+def test_frame_of_192_blocks_is_aborted():
+    rng = seeded(8)
+    frames = [make_frame_of_blocks(200, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1, 3, 4]})
+    result = run(tables, ingress, 120)
+    (frame,) = result.frames[(0, 0)]
+    assert frame.status == "aborted"
+    assert len(frame.blocks) == 190
+    assert result.abort_reasons[0] == {"length": 1}
+
+
+def test_strict_priority_between_classes():
+    rng = seeded(9)
+    tables = Tables()
+    ingress = Ingress()
+    first = make_frame(64, rng)
+    waiting = {0: make_frame(64, rng), 1: make_frame(64, rng)}
+    tables.client(0, [6, 7], 2, 0, 2)
+    ingress.client(0, [6, 7], Client([first], delay=4))
+    for client, traffic_class, slots in ((0, 1, [0, 3]), (1, 0, [1, 4])):
+        tables.client(0, slots, client, 0, traffic_class)
+        ingress.client(0, slots, Client([waiting[client]], delay=16))
+    tables.packet_slots(0, 0, [8])
+    result = run(tables, ingress, 60)
+    assert [f.client for f in result.frames[(0, 0)]] == [2, 1, 0]
+
+
+def test_calendar_error_sets_alarm_until_realign():
+    tables = Tables()
+    tables.connect(1, 0, 0, 2, 0)
+    ingress = Ingress()
+    ingress.tdm(1, [0])
+    bad_cycle = 5 * ROUND + 3
+    ingress.overrides[(1, bad_cycle)] = Word(3, 3, 0, 0, 0)
+    realign = 6 * ROUND + 6
+    result = run(tables, ingress, 12, events=[realign_event(realign)])
+    assert counter(result, "bank1.CALENDAR_ERRORS") == 1
+    assert counter(result, "bank1.INTERRUPT_STATUS") & 1
+    assert counter(result, "controller.INTERRUPT_STATUS") & 8
+    assert counter(result, "bank1.BANK_STATUS") & 1 == 0
+    assert result.timeline.realign[7 * ROUND]
+    errors = [u for u, slot, block in east_blocks(result, 2) if block == ERROR]
+    assert errors == [7 * ROUND + K + 1]
+
+
+def test_alarm_longer_than_four_rounds_gives_only_error_blocks():
+    tables = Tables()
+    tables.connect(1, 0, 0, 2, 0)
+    ingress = Ingress()
+    ingress.tdm(1, [0])
+    ingress.overrides[(1, 3 * ROUND + 3)] = Word(3, 3, 0, 0, 0)
+    result = run(tables, ingress, 16, events=[realign_event(10 * ROUND + 6)])
+    alarm_rounds = range(5, 12)
+    for u, slot, block in east_blocks(result, 2):
+        if slot != 0:
+            continue
+        round_index = (u - K - 1) // ROUND
+        if round_index in alarm_rounds:
+            assert block == ERROR
+        else:
+            assert block == tdm_block(1, 0, round_index - 1)
+
+
+def test_underrun_sends_error_and_counts():
+    rng = seeded(10)
+    tables = Tables()
+    ingress = Ingress()
+    for position in range(1, POSITIONS):
+        tables.connect(0, FIRST_SLOT[position], 1, 1, FIRST_SLOT[position])
+    ingress.tdm(0, FIRST_SLOT[1:])
+    tables.client(0, [1, 4, 7, 11], 0, 0, 0)
+    tables.packet_slots(0, 0, [1, 4, 7, 11])
+    frames = [make_frame(400, rng)]
+    ingress.client(0, [1, 4, 7, 11], Client(frames, delay=8))
+    assert "stream read walk: egress 0 bank 0: 2 blocks a round for 4 slots" in failed(
+        check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+    result = run(tables, ingress, 60)
+    assert counter(result, "controller.UNDERRUNS") == 1
+    (frame,) = result.frames[(0, 0)]
+    assert frame.status == "underrun" and frame.blocks[-1] == ERROR
+    assert frame.blocks[:-1] == tuple(frames[0][:len(frame.blocks) - 1])
+    assert counter(result, "controller.FRAMES_SENT") == 1
+    assert counter(result, "bank0.CELLS_IN_USE") == 0
+
+
+def test_all_packet_egress_uses_23_entries():
+    rng = seeded(11)
+    tables = Tables()
+    ingress = Ingress()
+    tables.client(0, range(SLOTS), 0, 0, 0)
+    tables.packet_slots(0, 0, range(SLOTS))
+    ingress.client(0, range(SLOTS), Client([make_frame(1518, rng) for _ in range(3)], delay=40))
+    result = run(tables, ingress, 60)
+    assert result.buffer_peak[0] == 23
+    assert result.buffer_overflows == 0
+    assert [f.status for f in result.frames[(0, 0)]] == ["ok"] * 3
+
+
+def test_shortest_frames_back_to_back_need_no_read_without_length():
+    rng = seeded(13)
+    frames = [make_frame(64, rng) for _ in range(60)]
+    tables, ingress = packet_case({0: frames}, {0: list(range(SLOTS))})
+    ingress.client(0, range(SLOTS), Client(frames, delay=40))
+    result = run(tables, ingress, 60)
+    sent = result.frames[(0, 0)]
+    assert len(sent) == 60 and all(f.status == "ok" for f in sent)
+    assert [f.blocks for f in sent] == [tuple(frame) for frame in frames]
+    assert result.end_without_length == 0
+    assert counter(result, "controller.UNDERRUNS") == 0
+
+
+def test_previous_scheme_underruns_where_deadline_order_does_not():
+    rng = seeded(14)
+    tables = Tables()
+    ingress = Ingress()
+    for position in range(10):
+        tables.connect(0, FIRST_SLOT[position], 0, 1, FIRST_SLOT[position])
+    ingress.tdm(0, FIRST_SLOT[:10])
+    tables.client(0, [15, 16, 18, 19], 0, 0, 0)
+    tables.packet_slots(0, 0, [5, 8, 9, 12])
+    frames = [make_frame(400, rng) for _ in range(2)]
+    for options, underruns in (({}, 0), (PREVIOUS_SCHEME, 2)):
+        ingress.client(0, [15, 16, 18, 19], Client(frames, delay=8))
+        result = run(tables, ingress, 80, **options)
+        assert counter(result, "controller.UNDERRUNS") == underruns
+
+
+def test_table_writes_refused_on_active_set_and_while_pending():
+    ingress = Ingress()
+    slot_map_a = 0x200
+    slot_map_b = 0x280
+    owner_b = 0xC00
+    events = [write_event(5, slot_map_a, 1), write_event(30, slot_map_a, 1), write_event(31, slot_map_b, 1),
+              write_event(32, owner_b, 1), switch_event(40), write_event(45, slot_map_b, 1),
+              write_event(5 * ROUND, slot_map_a, 1), write_event(33, 0x190, 1), write_event(34, 0x004, 0x107)]
+    result = run(Tables(), ingress, 6, events=events)
+    assert sorted(result.refused_writes) == [(30, slot_map_a), (33, 0x190), (45, slot_map_b)]
+    assert counter(result, "controller.CALENDAR_STATUS") == 0b1011
+
+
+def test_core_reset_clears_state_and_restarts():
+    tables = Tables()
+    tables.connect(0, 0, 0, 0, 0)
+    ingress = Ingress()
+    ingress.tdm(0, [0])
+    start = 6 * ROUND + 4
+    result = run(tables, ingress, 14, events=[reset_event(start, 10), write_event(start + 2, 0x200, 1)])
+    assert all(result.east[e][u] is None for e in range(4) for u in range(start + 1, start + 12))
+    after = [word for word in result.east[0][start + 12:] if word is not None]
+    assert after and all(word.block0 == IDLE for word in after)
+    assert counter(result, "bank0.TDM_BLOCKS") == 0
+    assert (start + 2, 0x200) in result.refused_writes
+
+
+def test_parity_inject_makes_one_error_block():
+    tables = Tables()
+    tables.connect(0, 0, 0, 2, 0)
+    ingress = Ingress()
+    ingress.tdm(0, [0])
+    result = run(tables, ingress, 10, events=[parity_event(5 * ROUND, 0b0100)])
+    errors = [u for u, slot, block in east_blocks(result, 2) if block == ERROR]
+    assert errors == [5 * ROUND + K + 1]
+    assert counter(result, "top.PARITY_ERRORS[2]") == 1
+    assert counter(result, "top.ERROR_BLOCKS[2]") == 1
+    assert counter(result, "top.BLOCKS_SENT[2]") == sum(1 for _, _, block in east_blocks(result, 2) if block != IDLE)
+    assert counter(result, "top.EGRESS_INTERRUPT_STATUS") == 0b0100
+
+
+def test_calendar_switch_moves_connection_without_loss():
+    tables = Tables()
+    ingress = Ingress()
+    client = TdmClient(0)
+    tables.connect(0, 2, 1, 1, 10, table_sets=(0,))
+    tables.connect(0, 16, 1, 1, 10, table_sets=(1,))
+    ingress.client(0, [2], client)
+    ingress.change(8, 0, 2, None)
+    ingress.change(8, 0, 16, client)
+    result = run(tables, ingress, 16, events=[switch_event(7 * ROUND + 2)])
+    delivered = [(tdm_client_block(block), u) for u, _, block in east_blocks(result, 1)
+                 if tdm_client_block(block) is not None]
+    sequence = [tag[1] for tag, _ in delivered]
+    assert sequence == list(range(sequence[0], sequence[0] + len(sequence)))
+    latencies = [u - 1 - client.sent[tag[1]] for tag, u in delivered]
+    assert sorted(set(latencies)) == [18, 28]
+    assert sum(1 for a, b in zip(latencies, latencies[1:]) if a != b) == 1
+
+
+def test_block_headers():
+    rng = seeded(12)
+    frame = make_frame(1518, rng)
+    assert len(frame) == 191 and len(make_frame(64, rng)) == 10
+    assert frame[0] & 3 == CONTROL_HEADER and is_start(frame[0])
+    assert all(block & 3 == DATA_HEADER for block in frame[1:-1])
+    assert is_terminate(frame[-1]) and not is_terminate(IDLE)
+
+
+def test_case_file_and_its_words_give_the_same_east_output(tmp_path):
+    import json
+    import run_case
+
+    case_path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "model_smoke.json")
+    generated = tmp_path / "generated"
+    assert run_case.main([case_path, str(generated)]) == 0
+    with open(case_path) as handle:
+        case = json.load(handle)
+    case["ingress"] = {"words": str(generated / "ingress.txt")}
+    replay_case = tmp_path / "replay.json"
+    replay_case.write_text(json.dumps(case))
+    replayed = tmp_path / "replayed"
+    assert run_case.main([str(replay_case), str(replayed)]) == 0
+    for name in ("east.txt", "counters.txt", "frames.txt", "latencies.txt"):
+        assert (generated / name).read_text() == (replayed / name).read_text()
+    assert (generated / "latencies.txt").read_text() == "1 19 0 0 35\n"
+    assert "top.PARITY_ERRORS[1] 1\n" in (generated / "counters.txt").read_text()
+
+
+def test_rules_refuse_bunched_writes_and_oversized_quotas():
+    from check_specification import lower_cell_case
+
+    for bunched in (False, True):
+        tables = Tables()
+        lower_cell_case(tables, Ingress(), seeded(15), bunched)
+        problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+        assert any(p.startswith("lower-cell writes") for p in problems) == bunched
+    for clients, refused in ((2, False), (3, True)):
+        tables = Tables()
+        for client in range(clients):
+            tables.client(0, [3 * client, 3 * client + 1], client, 0, 0)
+            tables.packet_slots(0, 0, [3 * client, 3 * client + 1])
+            tables.quotas[0][client] = 90
+        longest = [{client: 89 for client in range(clients)}, {}, {}, {}]
+        problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
+        assert any(p.startswith("quotas") for p in problems) == refused

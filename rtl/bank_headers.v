@@ -1,0 +1,124 @@
+module bank_headers (
+    input clk,
+    input reset_n,
+    input scan_enable,
+    input tdm_valid,
+    input [5:0] tdm_row,
+    input [65:0] tdm_block,
+    input [1:0] tdm_tag,
+    input write_valid,
+    input [7:0] write_row,
+    input [2:0] write_header,
+    input [7:0] read_row,
+    output [2:0] read_header,
+    output [1:0] read_tag
+);
+
+    localparam integer TDM_ROWS = 40;
+    localparam integer ROWS = 256;
+
+    // write requests, one cycle behind the macro writes
+    reg tdm_write;
+    reg [5:0] tdm_write_row;
+    reg [2:0] tdm_write_header;
+    reg [1:0] tdm_write_tag;
+    reg packet_write;
+    reg [7:0] packet_write_row;
+    reg [2:0] packet_write_header;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            tdm_write <= 1'b0;
+            packet_write <= 1'b0;
+        end else begin
+            tdm_write <= tdm_valid;
+            packet_write <= write_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        tdm_write_row <= tdm_row;
+        tdm_write_header <= {^tdm_block[65:2], tdm_block[1:0]};
+        tdm_write_tag <= tdm_tag;
+        packet_write_row <= write_row;
+        packet_write_header <= write_header;
+    end
+
+    // one clock gate per row
+    wire [3*ROWS-1:0] header_table;
+    wire [2*TDM_ROWS-1:0] tag_table;
+    wire [ROWS-1:0] read_select;
+
+    genvar row;
+
+    generate
+        for (row = 0; row < ROWS; row = row + 1) begin : entry
+            wire row_clk;
+            reg [1:0] sync_header;
+            reg parity;
+
+            if (row < TDM_ROWS) begin : tdm
+                reg [1:0] tag;
+                wire tdm_hit = tdm_write & (tdm_write_row == row);
+
+                // the gate opens in reset so that the round tags take their reset value
+                clock_gate u_gate (
+                    .clk(clk),
+                    .enable(tdm_hit | ~reset_n),
+                    .test_enable(scan_enable),
+                    .gated_clk(row_clk)
+                );
+
+                always @(posedge row_clk) begin
+                    sync_header <= tdm_write_header[1:0];
+                    parity <= tdm_write_header[2];
+                end
+
+                // reads of the first three rounds expect other tags, so unwritten rows read as stale
+                always @(posedge row_clk) begin
+                    if (!reset_n)
+                        tag <= 2'b10;
+                    else
+                        tag <= tdm_write_tag;
+                end
+
+                assign tag_table[2*row +: 2] = tag;
+            end else begin : packet
+                clock_gate u_gate (
+                    .clk(clk),
+                    .enable(packet_write & (packet_write_row == row)),
+                    .test_enable(scan_enable),
+                    .gated_clk(row_clk)
+                );
+
+                always @(posedge row_clk) begin
+                    sync_header <= packet_write_header[1:0];
+                    parity <= packet_write_header[2];
+                end
+            end
+
+            assign header_table[3*row +: 3] = {parity, sync_header};
+            assign read_select[row] = read_row == row;
+        end
+    endgenerate
+
+    // read of the row sampled by the macro in the previous cycle
+    bank_select #(
+        .ENTRIES(ROWS),
+        .WIDTH(3)
+    ) u_header_select (
+        .select(read_select),
+        .entries(header_table),
+        .entry(read_header)
+    );
+
+    bank_select #(
+        .ENTRIES(TDM_ROWS),
+        .WIDTH(2)
+    ) u_tag_select (
+        .select(read_select[TDM_ROWS-1:0]),
+        .entries(tag_table),
+        .entry(read_tag)
+    );
+
+endmodule

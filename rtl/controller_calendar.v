@@ -1,0 +1,169 @@
+module controller_calendar (
+    input clk,
+    input reset_n,
+    input marker,
+    input switch_request,
+    input realign_request,
+    output lookup_valid,
+    output [3:0] lookup_position,
+    output lookup_set,
+    output [1:0] conflict_round,
+    output reg calendar_valid,
+    output reg [3:0] calendar_position,
+    output reg [1:0] calendar_round,
+    output reg calendar_table,
+    output reg calendar_pending,
+    output reg calendar_realign,
+    output reg [7:0] output_valid,
+    output reg [19:0] output_slot,
+    output reg [3:0] output_marker,
+    output running,
+    output active_set
+);
+
+    // word record: valid, position, round, bank set, controller set, realign
+    localparam integer WORD = 10;
+    localparam integer STAGES = 12;
+
+    // stage k holds the word that is at the banks' in_* ports 6 - k cycles later
+    localparam integer ISSUE_STAGE = 7;
+    localparam integer OUTPUT_STAGE = 11;
+
+    reg [WORD*STAGES-1:0] stage;
+
+    reg realign_waiting;
+    reg switch_target;
+
+    wire [WORD-1:0] master = stage[WORD-1:0];
+    wire [WORD-1:0] issue = stage[WORD*ISSUE_STAGE +: WORD];
+    wire [WORD-1:0] ports = stage[WORD*5 +: WORD];
+    wire [WORD-1:0] egress = stage[WORD*OUTPUT_STAGE +: WORD];
+
+    wire master_valid = master[0];
+    wire [3:0] master_position = master[4:1];
+    wire [1:0] master_round = master[6:5];
+    wire master_bank_set = master[7];
+    wire master_controller_set = master[8];
+
+    wire issue_controller_set = issue[8];
+
+    // a marker seen here was at in_* three cycles ago, so the master takes position 10
+    wire load = marker & (~master_valid | realign_waiting);
+
+    wire wrap = master_position == 4'd13;
+    wire [3:0] advance_position = wrap ? 4'd0 : master_position + 4'd1;
+    wire [1:0] advance_round = master_round + {1'b0, wrap};
+
+    wire [3:0] next_position = load ? 4'd10 : advance_position;
+    wire [1:0] next_round = ~master_valid ? 2'd0 : (load ? master_round : advance_round);
+    wire next_valid = master_valid | load;
+    wire next_realign = load & master_valid;
+
+    // the banks switch at a round start, the controller one round after them
+    wire round_start = next_valid & (next_position == 4'd0);
+    wire bank_switch = calendar_pending & (master_bank_set != switch_target) & (round_start | ~next_valid);
+    wire controller_switch = calendar_pending & (master_controller_set != switch_target) & (master_bank_set == switch_target) & round_start;
+    wire idle_switch = calendar_pending & ~next_valid;
+
+    wire next_bank_set = bank_switch ? switch_target : master_bank_set;
+    wire next_controller_set = (controller_switch | idle_switch) ? switch_target : master_controller_set;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            stage <= {WORD*STAGES{1'b0}};
+        else
+            stage <= {stage[WORD*(STAGES-1)-1:0], next_realign, next_controller_set, next_bank_set, next_round, next_position, next_valid};
+    end
+
+    // requests from software
+    always @(posedge clk) begin
+        if (!reset_n)
+            realign_waiting <= 1'b0;
+        else if (load)
+            realign_waiting <= 1'b0;
+        else if (realign_request)
+            realign_waiting <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            calendar_pending <= 1'b0;
+            switch_target <= 1'b0;
+        end else if (calendar_pending) begin
+            if (issue_controller_set == switch_target)
+                calendar_pending <= 1'b0;
+        end else if (switch_request) begin
+            calendar_pending <= 1'b1;
+            switch_target <= ~issue_controller_set;
+        end
+    end
+
+    // calendar toward the banks
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            calendar_valid <= 1'b0;
+            calendar_position <= 4'd0;
+            calendar_round <= 2'd0;
+            calendar_table <= 1'b0;
+            calendar_realign <= 1'b0;
+        end else begin
+            calendar_valid <= ports[0];
+            calendar_position <= ports[4:1];
+            calendar_round <= ports[6:5];
+            calendar_table <= ports[7];
+            calendar_realign <= ports[9];
+        end
+    end
+
+    // egress calendar
+    wire output_word_valid = egress[0];
+    wire [3:0] output_position = egress[4:1];
+    reg [1:0] pattern_valid;
+    reg [4:0] pattern_slot;
+
+    always @(*) begin
+        case (output_position)
+            4'd0: pattern_slot = 5'd0;
+            4'd1: pattern_slot = 5'd2;
+            4'd2: pattern_slot = 5'd3;
+            4'd3: pattern_slot = 5'd5;
+            4'd4: pattern_slot = 5'd6;
+            4'd5: pattern_slot = 5'd8;
+            4'd6: pattern_slot = 5'd9;
+            4'd7: pattern_slot = 5'd10;
+            4'd8: pattern_slot = 5'd12;
+            4'd9: pattern_slot = 5'd13;
+            4'd10: pattern_slot = 5'd15;
+            4'd11: pattern_slot = 5'd16;
+            4'd12: pattern_slot = 5'd18;
+            default: pattern_slot = 5'd19;
+        endcase
+    end
+
+    always @(*) begin
+        case (output_position)
+            4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd11: pattern_valid = 2'b11;
+            default: pattern_valid = 2'b01;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            output_valid <= 8'd0;
+            output_slot <= 20'd0;
+            output_marker <= 4'd0;
+        end else begin
+            output_valid <= {4{pattern_valid & {2{output_word_valid}}}};
+            output_slot <= {4{pattern_slot}};
+            output_marker <= {4{output_word_valid & (output_position == 4'd0)}};
+        end
+    end
+
+    assign lookup_valid = master_valid;
+    assign lookup_position = master_position;
+    assign lookup_set = master_controller_set;
+    assign conflict_round = stage[WORD*6+5 +: 2];
+    assign running = calendar_valid;
+    assign active_set = issue_controller_set;
+
+endmodule

@@ -1,0 +1,155 @@
+module controller_tdm (
+    input clk,
+    input reset_n,
+    input [79:0] lane_entry,
+    input [7:0] lane_valid,
+    input [1:0] conflict_round,
+    output reg [7:0] read_valid,
+    output reg [47:0] read_row,
+    output reg [15:0] read_tag,
+    output reg [7:0] lane_won,
+    output reg [23:0] lane_source,
+    output reg [3:0] egress_free_one,
+    output reg [3:0] egress_free_two,
+    output reg [2:0] conflicts,
+    output [15:0] output_kind
+);
+
+    localparam [1:0] KIND_IDLE = 2'd0;
+    localparam [1:0] KIND_TDM = 2'd1;
+    localparam [1:0] KIND_PACKET = 2'd2;
+    localparam [1:0] KIND_ERROR = 2'd3;
+
+    // lane record: tdm, packet, bank, slot, sub-bank
+    localparam integer RECORD = 10;
+    localparam integer DELAY = 5;
+
+    reg [8*RECORD-1:0] record;
+    reg [8*RECORD*DELAY-1:0] carry;
+
+    integer lane;
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            record[RECORD*lane] = lane_valid[lane] & (lane_entry[10*lane +: 2] == 2'd1);
+            record[RECORD*lane + 1] = lane_valid[lane] & (lane_entry[10*lane +: 2] == 2'd2);
+            record[RECORD*lane + 2 +: 2] = lane_entry[10*lane + 2 +: 2];
+            record[RECORD*lane + 4 +: 5] = lane_entry[10*lane + 4 +: 5];
+            record[RECORD*lane + 9] = lane_entry[10*lane + 9];
+        end
+    end
+
+    // the owner entries wait here until their word is at the banks' in_* ports
+    always @(posedge clk) begin
+        if (!reset_n)
+            carry <= {8*RECORD*DELAY{1'b0}};
+        else
+            carry <= {carry[8*RECORD*(DELAY-1)-1:0], record};
+    end
+
+    wire [8*RECORD-1:0] current = carry[8*RECORD*(DELAY-1) +: 8*RECORD];
+
+    // lower egress lanes win a sub-bank
+    reg [7:0] tdm;
+    reg [7:0] packet;
+    reg [23:0] target;
+    reg [7:0] won;
+    reg [7:0] lost;
+    reg [7:0] taken;
+    reg [47:0] row;
+    reg [15:0] tag;
+    reg [2:0] lost_count;
+    reg [3:0] free_one;
+    reg [3:0] free_two;
+    reg [15:0] kind;
+    integer other;
+    integer sub_bank;
+    integer egress;
+
+    wire [1:0] previous_round = conflict_round - 2'd1;
+    wire [5:0] row_base = previous_round[0] ? 6'd20 : 6'd0;
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            tdm[lane] = current[RECORD*lane];
+            packet[lane] = current[RECORD*lane + 1];
+            target[3*lane +: 3] = {current[RECORD*lane + 2 +: 2], current[RECORD*lane + 9]};
+        end
+
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            lost[lane] = 1'b0;
+            for (other = 0; other < lane; other = other + 1)
+                lost[lane] = lost[lane] | tdm[other] & (target[3*other +: 3] == target[3*lane +: 3]);
+            lost[lane] = lost[lane] & tdm[lane];
+            won[lane] = tdm[lane] & ~lost[lane];
+        end
+
+        taken = 8'd0;
+        row = 48'd0;
+        tag = 16'd0;
+        for (sub_bank = 0; sub_bank < 8; sub_bank = sub_bank + 1) begin
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (won[lane] && target[3*lane +: 3] == sub_bank[2:0]) begin
+                    taken[sub_bank] = 1'b1;
+                    row[6*sub_bank +: 6] = row_base + {1'b0, current[RECORD*lane + 4 +: 5]};
+                    tag[2*sub_bank +: 2] = previous_round;
+                end
+            end
+        end
+
+        lost_count = 3'd0;
+        for (lane = 0; lane < 8; lane = lane + 1)
+            lost_count = lost_count + {2'd0, lost[lane]};
+
+        for (egress = 0; egress < 4; egress = egress + 1) begin
+            free_one[egress] = ~(won[2*egress] & won[2*egress + 1]);
+            free_two[egress] = ~(won[2*egress] | won[2*egress + 1]);
+        end
+
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            if (won[lane])
+                kind[2*lane +: 2] = KIND_TDM;
+            else if (lost[lane])
+                kind[2*lane +: 2] = KIND_ERROR;
+            else if (packet[lane])
+                kind[2*lane +: 2] = KIND_PACKET;
+            else
+                kind[2*lane +: 2] = KIND_IDLE;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            read_valid <= 8'd0;
+            lane_won <= 8'd0;
+            egress_free_one <= 4'd0;
+            egress_free_two <= 4'd0;
+            conflicts <= 3'd0;
+        end else begin
+            read_valid <= taken;
+            lane_won <= won;
+            egress_free_one <= free_one;
+            egress_free_two <= free_two;
+            conflicts <= lost_count;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_row <= row;
+        read_tag <= tag;
+        lane_source <= target;
+    end
+
+    // lane kinds travel on to the egress stage commands
+    reg [16*5-1:0] kind_carry;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            kind_carry <= 80'd0;
+        else
+            kind_carry <= {kind_carry[16*4-1:0], kind};
+    end
+
+    assign output_kind = kind_carry[16*4 +: 16];
+
+endmodule

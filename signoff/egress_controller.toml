@@ -1,0 +1,40 @@
+include = "signoff/egress_controller.limits.toml"
+design = "designs/egress_controller.json"
+
+[files]
+synth = "build/egress_controller/1_synth.v"
+odb = "build/egress_controller/6_final.odb"
+gds = "build/egress_controller/6_final.gds"
+
+# port budgets: 650 ps outside the partition, which leaves 237 ps inside it and 413 ps to the top between two partitions
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the tester's shift ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egress_controller.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/egress_controller.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"

@@ -1,0 +1,55 @@
+include = "signoff/ingress_bank.limits.toml"
+design = "designs/ingress_bank.json"
+
+[files]
+synth = "build/ingress_bank/1_synth.v"
+odb = "build/ingress_bank/6_final.odb"
+gds = "build/ingress_bank/6_final.gds"
+
+# port budgets: the west word has 366 ps outside the block and up to 84 ps of top wiring, every other port
+# 650 ps outside the partition, which leaves 237 ps inside it and 413 ps to the top between two partitions
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the tester's shift ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ingress_bank.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ingress_bank.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"

@@ -1,0 +1,718 @@
+    function automatic logic [19:0] slot_list(int a, int b = -1, int c = -1, int d = -1, int e = -1, int f = -1,
+                                              int g = -1, int h = -1, int i = -1, int j = -1, int k = -1, int l = -1);
+        logic [19:0] slots;
+        int list [12];
+        slots = '0;
+        list = '{a, b, c, d, e, f, g, h, i, j, k, l};
+        for (int index = 0; index < 12; index++)
+            if (list[index] >= 0)
+                slots[list[index]] = 1'b1;
+        return slots;
+    endfunction
+
+    // workload tables, all 80 slots in both directions
+    //
+    // Bank 0 has TDM on the ten even slots, one per word, five on each sub-bank. Clients 0 (slots 1 to 9)
+    // and 1 (slots 11 to 19) both go to egress 1 class 0 and share a queue. Rule 3 gives 5 + 5 + 2 = 12
+    // reads per sub-bank and rule 4 leaves 9 positions free of TDM writes against 5 + 2.
+    // Bank 1 is all packet, client 2 on the even slots to egress 2 and client 3 on the odd slots to
+    // egress 3, so two egresses draw 20 blocks a round on one bank. Rule 3 gives 0 + 10 + 2 = 12.
+    // Bank 2 has 12 TDM slots in six words (6 + 6), client 4 on 4 slots to egress 0 class 0 and clients
+    // 5 and 6 on 2 slots each to egress 0 class 2 (one queue, quota 48, frames up to 95 blocks).
+    // Rule 3 gives 6 + 4 + 2 = 12, rule 4 leaves 8 >= 6, and the quotas sum to 96 + 48 + 48 = 192.
+    // Bank 3 has 16 TDM slots (8 + 8) and clients 7 (egress 1 class 2) and 8 (egress 0 class 3) on
+    // 2 slots each. Rule 3 gives 8 + 2 + 2 = 12 and rule 4 leaves 6 >= 4.
+    // Each stream has exactly the slots of its clients (rule 5), the greedy connection keeps two reads
+    // of one position off one sub-bank (rule 2), and check_provisioning repeats all six rules.
+    function automatic void workload_tables();
+        clear_stage();
+        stage_tdm(0, slot_set(0, 18, 2));
+        stage_client(0, slot_set(1, 9, 2), 0, 1, 0);
+        stage_client(0, slot_set(11, 19, 2), 1, 1, 0);
+
+        stage_client(1, slot_set(0, 18, 2), 2, 2, 1);
+        stage_client(1, slot_set(1, 19, 2), 3, 3, 0);
+
+        stage_tdm(2, slot_list(0, 1, 3, 4, 6, 7, 10, 11, 13, 14, 16, 17));
+        stage_client(2, slot_list(2, 8, 15, 19), 4, 0, 0);
+        stage_client(2, slot_list(5, 12), 5, 0, 2);
+        stage_client(2, slot_list(9, 18), 6, 0, 2);
+        stage_quota[2][5] = 48;
+        stage_quota[2][6] = 48;
+
+        stage_tdm(3, ~slot_list(2, 9, 12, 19));
+        stage_client(3, slot_list(2, 12), 7, 1, 2);
+        stage_client(3, slot_list(9, 19), 8, 0, 3);
+
+        stage_stream(0, slot_list(1, 3, 6, 9, 11, 14, 16, 19), 2);
+        stage_stream(0, slot_list(5, 12), 3);
+        stage_stream(1, slot_set(0, 18, 2), 0);
+        stage_stream(1, slot_list(9, 19), 3);
+        stage_stream(2, slot_set(1, 19, 2), 1);
+        stage_stream(3, slot_set(0, 18, 2), 1);
+
+        void'(connect_tdm(0, 1, 8, 6));
+        void'(connect_tdm(2, 0, 10, 3));
+        void'(connect_tdm(3, 2, 10, 11));
+        void'(connect_tdm(0, 3, 2, 0));
+        void'(connect_tdm(2, 3, 2, 12));
+        void'(connect_tdm(3, 3, 6, 11));
+    endfunction
+
+    // Every bank has 16 TDM slots (8 + 8) and two clients of 2 slots, both to egress 0 class 1.
+    // Egress 0 has 4 TDM slots and 4 packet slots naming each bank, egresses 1 to 3 are all TDM.
+    // Rule 3 gives 8 + 2 + 2 = 12, rule 4 leaves 6 >= 2 + 2, and the two quotas of 96 sum to 192.
+    function automatic void merge_tables();
+        logic [19:0] packet_slots [BANKS];
+        int found;
+        int next_bank;
+        clear_stage();
+        packet_slots[0] = slot_list(2, 5, 12, 19);
+        packet_slots[1] = slot_list(8, 9, 15, 18);
+        packet_slots[2] = slot_list(1, 8, 11, 18);
+        packet_slots[3] = slot_list(4, 9, 15, 17);
+        for (int bank = 0; bank < bank_limit; bank++) begin
+            stage_tdm(bank, ~packet_slots[bank]);
+            found = 0;
+            for (int slot = 0; slot < slot_limit; slot++)
+                if (packet_slots[bank][slot]) begin
+                    stage_map[bank][slot] = map_packet(found % 2, 0, 1);
+                    found++;
+                end
+        end
+        next_bank = 0;
+        for (int slot = 0; slot < slot_limit; slot++)
+            if (!slot_list(0, 7, 13, 16)[slot]) begin
+                stage_owner[0][slot] = owner_packet(next_bank);
+                next_bank = (next_bank + 1) % BANKS;
+            end
+        void'(connect_tdm(0, 0, 1, 14));
+        void'(connect_tdm(1, 0, 1, 1));
+        void'(connect_tdm(2, 0, 1, 3));
+        void'(connect_tdm(3, 0, 1, 1));
+        void'(connect_tdm(0, 1, 15, 8));
+        void'(connect_tdm(1, 1, 5, 15));
+        void'(connect_tdm(1, 2, 10, 1));
+        void'(connect_tdm(2, 2, 10, 8));
+        void'(connect_tdm(2, 3, 5, 7));
+        void'(connect_tdm(3, 3, 15, 15));
+    endfunction
+
+    task automatic report_window(input string figure, input longint blocks, input longint per_round);
+        if (window_rounds == 0) begin
+            $display("FIGURE %s 0", figure);
+            fail($sformatf("%s: no round measured", figure));
+            return;
+        end
+        $display("FIGURE %s %0d", figure, blocks / window_rounds);
+        note($sformatf("%s: %0d blocks in %0d rounds (%.3f a round), window %.1f to %.1f ns", figure, blocks,
+                       window_rounds, real'(blocks) / window_rounds, window_start_ns, window_end_ns));
+        if (blocks < per_round * window_rounds)
+            fail($sformatf("%s: %0d blocks in %0d rounds, at least %0d a round expected", figure, blocks,
+                           window_rounds, per_round));
+    endtask
+
+    task automatic test_workload();
+        bring_up();
+        workload_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(180);
+        wait_rounds(105);
+        start_window(60);
+        wait_window();
+        report_window("sustained_slots", window_blocks, 80);
+        $display("FIGURE sustained_from_ns %0d", longint'(window_start_ns));
+        $display("FIGURE sustained_to_ns %0d", longint'(window_end_ns));
+        for (int egress = 0; egress < egress_limit; egress++)
+            note($sformatf("egress %0d: %0d non-idle blocks in the window", egress, window_egress_blocks[egress]));
+        final_checks(1'b1);
+    endtask
+
+    // cases a and c: eight clients send aligned back-to-back 1,518-byte frames into egress 0
+    task automatic test_egress_merge();
+        bring_up();
+        merge_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int client = 0; client < 2; client++)
+                for (int frame = 0; frame < 2; frame++)
+                    void'(plan_frame(bank, client, 191, 0, 0, EXPECT_INTACT));
+        wait_rounds(100);
+        start_window(80);
+        wait_window();
+        report_window("merge_slots", window_blocks, 80);
+        final_checks(1'b1);
+    endtask
+
+    // Bank 2 feeds egress 2 alone with two clients of 10 slots, class 0 and class 1, sending 64-byte
+    // frames back to back. Rule 3 gives 0 + 10 + 2 = 12 and rule 4 leaves 14 >= 12.
+    // Bank 1 has 14 TDM slots, one per word (7 + 7), and clients 0 and 1 of 3 slots each on the second
+    // slots of the two-slot words, both to egress 0 class 0. Rule 3 gives 7 + 3 + 2 = 12 and rule 4
+    // leaves 7 >= 5. Banks 0 and 3 are all TDM to egresses 1 and 3 (10 + 10, 12 reads).
+    function automatic void line_rate_tables();
+        clear_stage();
+        stage_client(2, slot_set(0, 18, 2), 0, 2, 0);
+        stage_client(2, slot_set(1, 19, 2), 1, 2, 1);
+        stage_stream(2, slot_set(0, 19, 1), 2);
+
+        stage_tdm(1, slot_list(0, 2, 3, 5, 6, 8, 9, 10, 12, 13, 15, 16) | slot_list(18, 19));
+        stage_client(1, slot_list(1, 7, 14), 0, 0, 0);
+        stage_client(1, slot_list(4, 11, 17), 1, 0, 0);
+        stage_stream(0, slot_list(3, 6, 10, 13, 16, 19), 1);
+        void'(connect_tdm(1, 0, 14, 2));
+
+        stage_tdm(0, slot_set(0, 19, 1));
+        void'(connect_tdm(0, 1, 20, 8));
+        stage_tdm(3, slot_set(0, 19, 1));
+        void'(connect_tdm(3, 3, 20, 18));
+    endfunction
+
+    task automatic test_line_rate();
+        bring_up();
+        line_rate_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        for (int client = 0; client < 2; client++) begin
+            for (int frame = 0; frame < 100; frame++)
+                void'(plan_frame(2, client, 10, 0, 0, EXPECT_INTACT));
+            for (int frame = 0; frame < 2; frame++)
+                void'(plan_frame(1, client, 191, 0, 0, EXPECT_INTACT));
+        end
+        wait_rounds(20);
+        start_window(60);
+        wait_window();
+        report_window("line_rate_blocks", window_egress_blocks[2], 20);
+        note($sformatf("class 0 %0d and class 1 %0d blocks in the window", window_client_blocks[2][0],
+                       window_client_blocks[2][1]));
+        if (window_client_blocks[2][1] < 10 * window_rounds - 20)
+            fail($sformatf("class 1 got %0d blocks in %0d rounds at line rate", window_client_blocks[2][1],
+                           window_rounds));
+        final_checks(1'b1);
+    endtask
+
+    function automatic void swap_owners(int egress, int first, int second);
+        int unsigned entry;
+        entry = stage_owner[egress][first];
+        stage_owner[egress][first] = stage_owner[egress][second];
+        stage_owner[egress][second] = entry;
+    endfunction
+
+    // Bank 3 has four clients in one queue of egress 3: A (client 0) and B (client 1) on 6 slots, C
+    // (client 2) and D (client 3) on 4. The first tables give egress 3 no slot for bank 3, so the queue
+    // fills the buffer. The second give it all 20 slots (rule 3 gives 0 + 10 + 2 = 12).
+    function automatic void buffer_tables(bit drain_open);
+        clear_stage();
+        stage_client(3, slot_list(0, 3, 6, 10, 13, 16), 0, 3, 0);
+        stage_client(3, slot_list(1, 4, 7, 11, 14, 17), 1, 3, 0);
+        stage_client(3, slot_list(2, 8, 15, 19), 2, 3, 0);
+        stage_client(3, slot_list(5, 9, 12, 18), 3, 3, 0);
+        stage_tdm(0, slot_set(0, 19, 1));
+        void'(connect_tdm(0, 0, 20, 8));
+        if (drain_open) begin
+            stage_stream(3, slot_set(0, 19, 1), 3);
+
+            // position 0 trades its sources, so that the switch shows on the east edge
+            swap_owners(0, 0, 1);
+        end else begin
+            stage_unused(3, slot_set(0, 19, 1));
+        end
+    endfunction
+
+    task automatic expect_cells(input int in_use, input string step);
+        reg_expect(bank_register(3, BANK_CELLS_IN_USE), in_use, 32'hFF, $sformatf("CELLS_IN_USE %s", step));
+        reg_expect(bank_register(3, BANK_STATUS), (216 - in_use) << 8, 32'hFF00, $sformatf("BANK_STATUS %s", step));
+    endtask
+
+    task automatic wait_generators(input int limit);
+        int waited;
+        waited = 0;
+        while (!traffic_idle() && waited < limit) begin
+            wait_cycles(POSITIONS);
+            waited += POSITIONS;
+        end
+        if (!traffic_idle())
+            fail("frames still arriving");
+        wait_rounds(4);
+    endtask
+
+    task automatic test_buffer_full();
+        bring_up();
+        buffer_tables(1'b0);
+        register_clients();
+        switch_tables(1'b0);
+        reg_write(bank_register(3, BANK_INTERRUPT_ENABLE), 32'h14);
+
+        // fill to one free cell: 96 + 96 + 12 + 11 cells, a runt between stray blocks first
+        wait_round_start();
+        void'(plan_frame(3, 2, 7, 4, 0, EXPECT_RUNT));
+        plan_stray[3][2][0] = 1'b1;
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 1, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 2, 23, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 2, 21, 0, 0, EXPECT_INTACT));
+        wait_generators(3000);
+        expect_cells(215, "with one cell free");
+        reg_expect(bank_register(3, BANK_FRAMES_APPENDED), 4, 32'hFFFFFFFF, "FRAMES_APPENDED after the fill");
+        reg_expect(bank_register(3, BANK_RUNTS), 1, 32'hFFFFFFFF, "RUNTS after the fill");
+
+        // frames that get one cell and find no second are freed
+        void'(plan_frame(3, 3, 30, 0, 0, EXPECT_MISSING));
+        wait_generators(500);
+        expect_cells(215, "after a frame found no second cell");
+        void'(plan_frame(3, 3, 12, 0, 0, EXPECT_MISSING));
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_MISSING));
+        wait_generators(2000);
+        expect_cells(215, "after two more aborts");
+        reg_expect(bank_register(3, BANK_FRAMES_ABORTED), 3, 32'hFFFFFFFF, "FRAMES_ABORTED while full");
+        reg_expect(bank_register(3, BANK_INTERRUPT_STATUS), 32'h14, 32'h14, "bank 3 INTERRUPT_STATUS");
+        reg_expect(REG_INTERRUPT_SUMMARY, 32'h08, 32'h3F, "INTERRUPT_SUMMARY");
+        expect_irq(1'b1);
+        reg_write(bank_register(3, BANK_INTERRUPT_STATUS), 32'h14);
+        reg_expect(bank_register(3, BANK_INTERRUPT_STATUS), 32'h0, 32'h14, "bank 3 INTERRUPT_STATUS after clear");
+        expect_irq(1'b0);
+
+        // open the drain; a runt and a restarted frame go into the queue while it is being read
+        buffer_tables(1'b1);
+        switch_tables(1'b0);
+        wait_rounds(5);
+        void'(plan_frame(3, 3, 6, 0, 0, EXPECT_RUNT));
+        void'(plan_frame(3, 3, 40, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 2, 40, 0, 24, EXPECT_TRUNCATED));
+        void'(plan_frame(3, 2, 20, 0, 0, EXPECT_INTACT));
+        drain(8000);
+        expect_cells(0, "after the drain");
+
+        // full recovery, then a quota abort and an oversize frame
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 1, 191, 0, 0, EXPECT_INTACT));
+        wait_generators(3000);
+        stage_quota[3][2] = 20;
+        program_quotas();
+        void'(plan_frame(3, 2, 60, 0, 0, EXPECT_TRUNCATED));
+        void'(plan_frame(3, 2, 30, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 3, 200, 0, 0, EXPECT_TRUNCATED));
+        void'(plan_frame(3, 3, 15, 0, 0, EXPECT_INTACT));
+        final_checks(1'b1);
+        reg_expect(bank_register(3, BANK_FRAMES_ABORTED), 6, 32'hFFFFFFFF, "FRAMES_ABORTED at the end");
+        reg_expect(bank_register(3, BANK_RUNTS), 2, 32'hFFFFFFFF, "RUNTS at the end");
+        reg_expect(quota_register(3, 2), 20, 32'hFF, "CLIENT_QUOTA[2]");
+    endtask
+
+    // Old tables: bank 0 all TDM to egress 0, bank 1 12 TDM and clients 0 (egress 2 class 0) and 1
+    // (class 1) on 4 slots each, bank 2 19 TDM to egress 1 (slot 18 unused), bank 3 10 TDM and client
+    // 0 on 10 slots to egress 3. Rule 3 gives at most 10 + 0 + 2 = 12 and 6 + 4 + 2 = 12. Client 2 of
+    // bank 1 has a quota of 24, so that rule 6 sums 96 + 96 once it has a slot.
+    // New tables: egress 0 slots 0 and 2 swap sources (moved, position 0 shows the switch), bank 2
+    // slot 12 is removed and slot 18 added, egress 3 swaps a TDM slot with a packet slot, and slot 19
+    // of bank 1 moves from client 0 to a new client 2 while client 0 is inside a frame.
+    function automatic void switch_old_tables();
+        clear_stage();
+        stage_tdm(0, slot_set(0, 19, 1));
+        void'(connect_tdm(0, 0, 20, 8));
+        stage_tdm(1, slot_list(0, 1, 3, 4, 6, 7, 10, 11, 13, 14, 16, 17));
+        stage_client(1, slot_list(2, 8, 15, 19), 0, 2, 0);
+        stage_client(1, slot_list(5, 9, 12, 18), 1, 2, 1);
+        stage_quota[1][2] = 24;
+        stage_stream(2, slot_list(1, 4, 7, 10, 13, 16, 18, 19), 1);
+        void'(connect_tdm(1, 2, 12, 1));
+        stage_tdm(2, ~slot_list(18));
+        stage_unused(1, slot_list(18));
+        void'(connect_tdm(2, 1, 19, 12));
+        stage_tdm(3, slot_set(0, 9, 1));
+        stage_client(3, slot_set(10, 19, 1), 0, 3, 0);
+        stage_stream(3, slot_set(1, 19, 2), 3);
+        void'(connect_tdm(3, 3, 10, 16));
+    endfunction
+
+    // egress 0 slot 0 swaps with the first slot of another position whose source uses the same
+    // sub-bank, which keeps two reads of one position apart
+    function automatic void switch_new_tables();
+        int sub_bank;
+        int partner;
+        switch_old_tables();
+        partner = 2;
+        while (slot_position[partner] == 0
+               || owner_sub_bank(stage_owner[0][partner]) != owner_sub_bank(stage_owner[0][0]))
+            partner++;
+        swap_owners(0, 0, partner);
+
+        sub_bank = map_sub_bank(stage_map[2][12]);
+        for (int slot = 0; slot < slot_limit; slot++)
+            if (stage_owner[1][slot] == owner_tdm(2, 12, sub_bank))
+                stage_owner[1][slot] = 3;
+        stage_map[2][12] = 0;
+        stage_map[2][18] = map_tdm(sub_bank);
+        stage_owner[1][18] = owner_tdm(2, 18, sub_bank);
+
+        swap_owners(3, 2, 3);
+
+        stage_map[1][19] = map_packet(2, 2, 2);
+    endfunction
+
+    task automatic test_calendar_switch();
+        logic [31:0] value;
+        logic [31:0] status;
+        bit refused;
+        int moved [3];
+        bring_up();
+        switch_new_tables();
+        register_clients();
+        switch_old_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(60);
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
+        wait_rounds(30);
+
+        // write the new set while the old one carries traffic, then switch inside a long frame of client 0
+        switch_new_tables();
+        void'(check_provisioning(1'b1));
+        program_set(1 - active_set);
+        wait_generators(4000);
+        void'(plan_frame(1, 0, 120, 0, 0, EXPECT_TRUNCATED));
+        void'(plan_frame(1, 0, 40, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 1, 120, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 2, 24, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 1, 30, 0, 0, EXPECT_INTACT));
+        wait_rounds(10);
+        request_switch();
+
+        // while the switch is pending table writes are refused and a second request is ignored
+        apb_transfer(1'b1, slot_map_register(set_new, 1, 19), hw_map[set_new][1][19], value, refused);
+        reg_read(REG_CALENDAR_STATUS, status);
+        if (status[2] && !refused)
+            fail("table write taken while a switch was pending");
+        if (!status[2])
+            note("switch completed before the table write, pending refusal not exercised");
+        if (status[2])
+            reg_write(REG_CALENDAR_CONTROL, 32'h1);
+        complete_switch();
+        reg_write_refused(owner_register(active_set, 0, 5), 32'h0);
+        reg_expect(owner_register(active_set, 0, 5), hw_owner[active_set][0][5], 32'hFFFFFFFF, "OWNER entry in use");
+        reg_write_refused(slot_map_register(active_set, 2, 3), 32'h0);
+        reg_expect(slot_map_register(active_set, 2, 3), hw_map[active_set][2][3], 32'hFFFFFFFF,
+                   "SLOT_MAP entry in use");
+        wait_rounds(60);
+
+        // and back to the old tables
+        switch_old_tables();
+        switch_tables(1'b1);
+        wait_rounds(20);
+        final_checks(1'b1);
+
+        // unchanged connections kept their latency, moved ones changed it once at each switch
+        moved[0] = owner_slot(hw_owner[1 - active_set][0][0]);
+        moved[1] = owner_slot(hw_owner[active_set][0][0]);
+        moved[2] = owner_slot(hw_owner[active_set][3][2]);
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int slot = 0; slot < slot_limit; slot++) begin
+                if (connection_blocks[bank][slot] == 0)
+                    continue;
+                if (bank == 0 && (slot == moved[0] || slot == moved[1]) || bank == 3 && slot == moved[2]) begin
+                    if (connection_changes[bank][slot] != 2)
+                        fail($sformatf("moved tdm connection of bank %0d slot %0d changed latency %0d times", bank,
+                                       slot, connection_changes[bank][slot]));
+                end else if (connection_changes[bank][slot] != 0) begin
+                    fail($sformatf("unchanged tdm connection of bank %0d slot %0d changed latency %0d times", bank,
+                                   slot, connection_changes[bank][slot]));
+                end
+            end
+        if (connection_added_round[2][18] < 0 || connection_removed_round[2][12] < 0)
+            fail("added or removed connection not seen");
+        if (connection_blocks[2][18] < 20)
+            fail($sformatf("added tdm connection carried %0d blocks", connection_blocks[2][18]));
+    endtask
+
+    // the workload tables again, for the resets and the alarm
+    task automatic start_workload(input int rounds);
+        bring_up();
+        workload_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(rounds);
+    endtask
+
+    task automatic test_core_reset();
+        logic [31:0] value;
+        bit slave_error;
+        int waits;
+        int reset_cycle;
+        start_workload(120);
+        wait_rounds(40);
+
+        // a core write in flight when the core reset comes may end either way, but it must end
+        fork
+            begin
+                apb_transfer(1'b1, bank_register(2, BANK_INTERRUPT_ENABLE), 32'h15, value, slave_error);
+                note($sformatf("write in flight at the core reset ended %s", slave_error ? "with pslverr" : "normally"));
+            end
+            begin
+                @(negedge apb_clk);
+                @(negedge apb_clk);
+                #(0.25 * apb_period_ns);
+                reset_n = 1'b0;
+                reset_cycle = cycle;
+                east_quiet_from = cycle + 12;
+                east_quiet = 1'b1;
+                forget_in_flight();
+            end
+        join
+
+        // during the reset
+        reg_poll(REG_PLL_STATUS, 32'h3, 32'h3, 50, "PLL_STATUS in core reset");
+        apb_transfer(1'b0, bank_register(0, BANK_STATUS), 32'd0, value, slave_error);
+        waits = apb_last_waits;
+        if (!slave_error)
+            fail("core register read during the core reset was served");
+        if (waits > 4)
+            fail($sformatf("core register read during the core reset waited %0d cycles", waits));
+        reg_write_refused(slot_map_register(1, 0, 0), 32'h5);
+        reg_expect(REG_IDENTITY, IDENTITY_VALUE, 32'hFFFFFFFF, "IDENTITY in core reset");
+        wait_cycles(300);
+
+        // first cycle after the reset, then the first cycle after the apb side sees the core again
+        @(negedge apb_clk);
+        reset_n = 1'b1;
+        east_quiet = 1'b0;
+        reg_expect(REG_IDENTITY, IDENTITY_VALUE, 32'hFFFFFFFF, "IDENTITY after the core reset");
+        value = 32'h2;
+        while (value[1])
+            reg_read(REG_PLL_STATUS, value);
+        if (!value[0])
+            fail("PLL lock lost over a core reset");
+        reg_expect(slot_map_register(1, 0, 0), 0, 32'hFFFFFFFF, "SLOT_MAP_B[0] after the core reset");
+        reg_write(quota_register(0, 19), 32'd50);
+        reg_expect(quota_register(0, 19), 50, 32'hFF, "CLIENT_QUOTA written after the core reset");
+        reg_write(quota_register(0, 19), 32'd96);
+        reg_expect(quota_register(1, 3), 96, 32'hFF, "CLIENT_QUOTA after the core reset");
+        reg_expect(owner_register(1, 2, 7), 0, 32'hFFFFFFFF, "OWNER_B after the core reset");
+        reg_expect(bank_register(2, BANK_INTERRUPT_ENABLE), 0, 32'h1F, "INTERRUPT_ENABLE after the core reset");
+        reg_expect(bank_register(1, BANK_FRAMES_APPENDED), 0, 32'hFFFFFFFF, "FRAMES_APPENDED after the core reset");
+        reg_poll(REG_CALENDAR_STATUS, 32'hF, 32'h1, 200, "CALENDAR_STATUS after the core reset");
+        note($sformatf("core reset from cycle %0d, east calendar back at cycle %0d", reset_cycle, east_start_cycle));
+
+        // provision again and carry on
+        count_from_cycle = cycle;
+        workload_tables();
+        switch_tables(1'b1);
+        wait_rounds(40);
+        final_checks(1'b1);
+    endtask
+
+    // Bank 0 is all TDM to egress 0 (10 + 10, 12 reads) and bank 1 has two clients of 2 slots to
+    // egress 1 (rule 3 gives 0 + 2 + 2, rule 6 96 + 96). The tables are small because this run
+    // programs them on the 10 ns apb clock.
+    function automatic void apb_reset_tables();
+        clear_stage();
+        stage_tdm(0, slot_set(0, 19, 1));
+        void'(connect_tdm(0, 0, 20, 5));
+        stage_client(1, slot_list(3, 12), 0, 1, 0);
+        stage_client(1, slot_list(7, 16), 1, 1, 1);
+        stage_stream(1, slot_list(2, 6, 13, 17), 1);
+    endfunction
+
+    task automatic test_apb_reset();
+        logic [31:0] value;
+        bit slave_error;
+        bring_up();
+        apb_reset_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(120);
+        wait_rounds(30);
+
+        // the apb reset comes while a core write waits on the bridge
+        @(negedge apb_clk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = bank_register(1, BANK_INTERRUPT_ENABLE);
+        apb_pwdata = 32'h1F;
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        #(0.3 * apb_period_ns);
+        apb_reset_n = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        repeat (40) @(negedge apb_clk);
+
+        // an access in the first cycle after the reset
+        apb_reset_n = 1'b1;
+        apb_transfer(1'b0, owner_register(active_set, 0, 4), 32'd0, value, slave_error);
+        if (slave_error || value !== hw_owner[active_set][0][4])
+            fail($sformatf("first access after the apb reset read 0x%08h (pslverr %0d), expected 0x%08h", value,
+                           slave_error, hw_owner[active_set][0][4]));
+        reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RESET, 32'hFFFFFFFF, "PLL_CONTROL after the apb reset");
+        reg_expect(REG_PLL_STATUS, 32'h1, 32'h3, "PLL_STATUS after the apb reset");
+        reg_write(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h3);
+        reg_expect(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h3, 32'h1F, "INTERRUPT_ENABLE after the apb reset");
+        reg_write(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h0);
+        wait_rounds(20);
+        final_checks(1'b1);
+    endtask
+
+    // Bank 0 is all TDM with slots 0 and 1 on one sub-bank (rule 1), and its slots 3 and 6 (both
+    // sub-bank 0) are read at position 7 by egress 1 and egress 2 (rule 2). Bank 1 writes 8 TDM slots
+    // to sub-bank 0 and feeds egress 3 from client 0 on 6 slots through all 20 egress slots, so
+    // sub-bank 0 needs 8 + 10 + 2 = 20 reads a round (rule 3). Bank 2 is all TDM to egress 0, which
+    // carries no other error, for the parity injection.
+    function automatic void misprovision_tables();
+        clear_stage();
+        stage_tdm(0, slot_set(2, 19, 1));
+        stage_map[0][0] = map_tdm(0);
+        stage_map[0][1] = map_tdm(0);
+        stage_map[0][3] = map_tdm(0);
+        stage_map[0][4] = map_tdm(1);
+        stage_map[0][6] = map_tdm(0);
+        stage_map[0][7] = map_tdm(1);
+        stage_owner[1][10] = owner_tdm(0, 3, 0);
+        stage_owner[2][10] = owner_tdm(0, 6, 0);
+        stage_connected[0][3] = 1'b1;
+        stage_connected[0][6] = 1'b1;
+        void'(connect_tdm(0, 1, 10, 11));
+        void'(connect_tdm(0, 2, 8, 1));
+
+        for (int position = 0; position < 8; position++)
+            stage_map[1][position_slot[position]] = map_tdm(0);
+        stage_client(1, slot_list(12, 13, 15, 16, 18, 19), 0, 3, 0);
+        stage_stream(3, slot_set(0, 19, 1), 1);
+        void'(connect_tdm(1, 2, 8, 8));
+
+        stage_tdm(2, slot_set(0, 19, 1));
+        void'(connect_tdm(2, 0, 20, 18));
+    endfunction
+
+    task automatic test_misprovision();
+        logic [31:0] value;
+        longint conflicts;
+        bring_up();
+        misprovision_tables();
+        register_clients();
+        if (check_provisioning(1'b0) == 0)
+            fail("misprovisioned tables break no rule");
+        stream_allow_underrun[3][1] = 1'b1;
+        switch_tables(1'b0);
+        wait_round_start();
+        for (int frame = 0; frame < 3; frame++)
+            void'(plan_frame(1, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 0, 60, 3, 0, EXPECT_INTACT));
+        wait_rounds(30);
+        enable_all_interrupts();
+
+        // parity error on egress 0, whose only error block it is
+        inject_pending[0] = 1;
+        reg_write(REG_PARITY_INJECT, 32'h1);
+        wait_rounds(6);
+        if (inject_seen[0] != 1)
+            fail($sformatf("parity injection on egress 0 gave %0d error blocks", inject_seen[0]));
+        reg_expect(REG_PARITY_ERRORS, 1, 32'hFFFFFFFF, "PARITY_ERRORS[0]");
+        reg_expect(REG_ERROR_BLOCKS, 1, 32'hFFFFFFFF, "ERROR_BLOCKS[0]");
+        reg_expect(REG_EGRESS_INTERRUPT_STATUS, 32'h1, 32'hF, "EGRESS_INTERRUPT_STATUS");
+        for (int bank = 0; bank < bank_limit; bank++) begin
+            reg_read(bank_register(bank, BANK_INTERRUPT_STATUS), value);
+            note($sformatf("bank %0d INTERRUPT_STATUS 0x%02h", bank, value));
+        end
+        reg_expect(REG_INTERRUPT_SUMMARY, 32'h31, 32'h3F, "INTERRUPT_SUMMARY");
+        expect_irq(1'b1);
+        reg_write(REG_EGRESS_INTERRUPT_STATUS, 32'h1);
+        reg_expect(REG_EGRESS_INTERRUPT_STATUS, 32'h0, 32'hF, "EGRESS_INTERRUPT_STATUS after clear");
+        reg_expect(REG_INTERRUPT_SUMMARY, 32'h11, 32'h3F, "INTERRUPT_SUMMARY after clear");
+
+        // conflicts raise their status again every round
+        reg_expect(bank_register(0, BANK_INTERRUPT_STATUS), 32'h2, 32'h1F, "bank 0 INTERRUPT_STATUS");
+        reg_write(bank_register(0, BANK_INTERRUPT_STATUS), 32'h2);
+        wait_rounds(2);
+        reg_expect(bank_register(0, BANK_INTERRUPT_STATUS), 32'h2, 32'h1F, "bank 0 INTERRUPT_STATUS raised again");
+        wait_generators(6000);
+        reg_expect(REG_CONTROLLER_INTERRUPT_STATUS, 32'h3, 32'hF, "controller INTERRUPT_STATUS");
+        for (int bank = 0; bank < bank_limit; bank++)
+            reg_write(bank_register(bank, BANK_INTERRUPT_ENABLE), 32'h0);
+        reg_write(REG_CONTROLLER_INTERRUPT_ENABLE, 32'h0);
+        expect_irq(1'b0);
+        final_checks(1'b1);
+
+        if (frames_underrun == 0)
+            fail("no frame of the overloaded stream underran");
+        conflicts = read_conflicts_seen;
+        reg_read(REG_TDM_READ_CONFLICTS, value);
+        if (longint'(value) < conflicts || longint'(value) > read_conflicts_seen + 4)
+            fail($sformatf("TDM_READ_CONFLICTS reads %0d, east edge shows %0d to %0d", value, conflicts,
+                           read_conflicts_seen));
+    endtask
+
+    // instances 2 and 3 arrive late, later the marker of instance 1 is missing
+    task automatic test_alignment();
+        logic [31:0] value;
+        int first;
+        start_workload(160);
+        wait_rounds(40);
+        enable_all_interrupts();
+
+        hold_bank(2);
+        hold_bank(3);
+        first = cycle;
+        add_alarm_window(2, first - 2, first + 6);
+        add_alarm_window(3, first - 2, first + 6);
+        ingress_stall[2] = 2;
+        ingress_stall[3] = 1;
+        wait_rounds(10);
+        reg_expect(bank_register(2, BANK_STATUS), 32'h1, 32'h1, "bank 2 alarm");
+        reg_expect(bank_register(3, BANK_STATUS), 32'h1, 32'h1, "bank 3 alarm");
+        reg_expect(bank_register(0, BANK_STATUS), 32'h0, 32'h1, "bank 0 alarm");
+        reg_expect(bank_register(2, BANK_INTERRUPT_STATUS), 32'h1, 32'h1, "bank 2 INTERRUPT_STATUS");
+        reg_expect(REG_CONTROLLER_INTERRUPT_STATUS, 32'h8, 32'h8, "controller INTERRUPT_STATUS");
+        reg_expect(REG_INTERRUPT_SUMMARY, 32'h1C, 32'h1C, "INTERRUPT_SUMMARY");
+        expect_irq(1'b1);
+
+        // back in line, the alarm holds until the realignment
+        ingress_skip[2] = 2;
+        ingress_skip[3] = 1;
+        wait_rounds(3);
+        reg_expect(bank_register(2, BANK_STATUS), 32'h1, 32'h1, "bank 2 alarm before the realignment");
+        realign(2, 3);
+
+        // missing marker
+        hold_bank(1);
+        ingress_drop_marker[1] = 1'b1;
+        while (ingress_drop_marker[1])
+            @(negedge west_clk);
+        add_alarm_window(1, cycle - 2, cycle + 6);
+        wait_rounds(6);
+        reg_expect(bank_register(1, BANK_STATUS), 32'h1, 32'h1, "bank 1 alarm");
+        realign(1, 1);
+
+        for (int bank = 0; bank < bank_limit; bank++)
+            reg_write(bank_register(bank, BANK_INTERRUPT_STATUS), 32'h1F);
+        reg_write(REG_CONTROLLER_INTERRUPT_STATUS, 32'hF);
+        expect_irq(1'b0);
+        wait_rounds(20);
+        final_checks(1'b0);
+        for (int bank = 1; bank < bank_limit; bank++)
+            reg_expect_range(bank_register(bank, BANK_CALENDAR_ERRORS), 1, 1000,
+                             $sformatf("bank %0d CALENDAR_ERRORS", bank));
+        reg_expect(bank_register(0, BANK_CALENDAR_ERRORS), 0, 32'hFFFFFFFF, "bank 0 CALENDAR_ERRORS");
+    endtask
+
+    task automatic realign(input int first_bank, input int last_bank);
+        int request;
+        request = cycle;
+        reg_write(REG_CALENDAR_CONTROL, 32'h2);
+        for (int bank = first_bank; bank <= last_bank; bank++)
+            reg_poll(bank_register(bank, BANK_STATUS), 32'h1, 32'h0, 100, $sformatf("bank %0d alarm cleared", bank));
+        for (int bank = first_bank; bank <= last_bank; bank++) begin
+            close_alarm_window(bank, request, cycle + 2 * POSITIONS);
+            release_bank(bank);
+        end
+        note($sformatf("alarm of banks %0d to %0d cleared %0d cycles after the realignment request", first_bank,
+                       last_bank, cycle - request));
+    endtask
