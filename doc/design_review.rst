@@ -138,7 +138,7 @@ so.
        sub-bank.
      - high
      - Runts and aborted frames under 10 blocks are freed instead of
-       appended. At most 10 reads go into a frame whose length is unknown.
+       appended. At most 9 reads go into a frame whose length is unknown.
      - ``short_frames`` (runt and short abort followed by a frame)
    * - 15
      - Eight clients send back-to-back 1,518-byte frames at equal input and

@@ -158,7 +158,9 @@ is set the bank still writes its TDM rows, with their round tags, but with the
 sync header 2'b00, so every read of them gives an error block however long the
 alarm lasts. The 2-bit tag alone would repeat after four rounds. The bank also
 accepts no packet block, so its frames in reception are aborted. The alarm
-clears when the controller realigns. Round tags reset to 2'b11.
+clears when the controller realigns. Round tags reset to 2'b11 and the sync
+headers of the TDM rows to 2'b00, so a row not written since the core reset
+reads as an error block.
 
 Ingress bank
 ------------
@@ -339,18 +341,18 @@ no read is refused.
 Packet buffer and read scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each egress stage has a packet buffer of 24 blocks. A packet slot receives the
-next buffer entry of its egress 10 cycles before the cycle T in which a TDM read
+Each egress stage has a packet buffer of 16 blocks. A packet slot receives the
+next buffer entry of its egress 5 cycles before the cycle T in which a TDM read
 for that slot would be issued, and the read that fills it must be issued by
 T - 1. The entry is free again after the slot has left the egress stage, so it
-lives 16 cycles, in which at most 23 slots pass. The controller names the entry
+lives 11 cycles, in which at most 16 slots pass. The controller names the entry
 with the read, so blocks of several streams can arrive in any order and leave
 in slot order.
 
 In each cycle, TDM reads take their sub-banks and egress lanes first. Each
 remaining sub-bank lane serves at most one stream of its bank whose next block
 lies in that sub-bank and that has a buffer entry waiting, choosing the stream
-whose oldest waiting entry has the earliest deadline. Each egress takes at most
+whose oldest waiting entry is oldest, so the earliest deadline goes first. Each egress takes at most
 as many packet blocks as it has egress lanes left (two minus its TDM blocks in
 that cycle), again earliest deadline first. Remaining ties rotate round robin.
 A stream may read both blocks of its head cell in one cycle.
@@ -388,6 +390,38 @@ what breaks when it is not kept.
    * - The quotas of a bank's clients, each capped at the cells of the longest
        frame that client sends, sum to at most 192 cells.
      - Frames find no free cell and are aborted.
+
+The reference model shows that the read and lower-cell write rules above, which
+count whole rounds, do not keep every stream fed: arrangements whose TDM reads
+crowd one sub-bank into a few consecutive positions underrun although they keep
+them. Its search over random full loads found no rule that removes every
+underrun with this buffer. The best set found so far needs a 32-entry buffer
+with a 16-cycle lead and these rules, and one load in 1,000 still underran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate rule
+     - Reason
+   * - For each bank and sub-bank, in every 8 consecutive positions (cyclic),
+       TDM reads of the sub-bank plus half the packet blocks due from the bank
+       there, rounded up, plus 1 are at most 8.
+     - Streams of the bank underrun.
+   * - For each stream, a walk around the round that takes a block wherever
+       its sub-bank and an egress lane are free reads at least the stream's
+       slots plus 1 blocks.
+     - The stream's own lanes cannot carry its slots.
+   * - For each bank and sub-bank, in every 6 consecutive positions, the
+       positions without a TDM write are at least half the bank's packet slots
+       there, rounded up, plus 1.
+     - Lower cells are written too slowly and frames are aborted.
+   * - A stream starts a frame only in an entry taken after the frame's append
+       reached the controller.
+     - A frame started in an entry that is nearly due has no lead.
+
+The packet read scheme is therefore open. The testbench's workloads keep the
+rules of the table of provisioning rules, and their figures stand only for
+their own tables.
 
 Buffer sizing
 ~~~~~~~~~~~~~
@@ -549,8 +583,8 @@ Main sizes and margins
      - 9 to 35 cycles
      - 1 to 27 cycles in the TDM region plus K = 8
    * - Packet buffer per egress
-     - 24 blocks
-     - an entry lives 16 cycles, in which at most 23 slots pass
+     - 16 blocks
+     - an entry lives 11 cycles, in which at most 16 slots pass
    * - Link entries
      - 16 bits
      - 8-bit next cell and 8-bit next frame length
@@ -709,11 +743,11 @@ Egress controller
        rather than pass it as a TDM block
    * - ``crossbar_source``, ``crossbar_address``
      - out
-     - 24, 40
-     - per egress lane: sub-bank lane (3 bits), packet buffer entry (5 bits)
+     - 24, 32
+     - per egress lane: sub-bank lane (3 bits), packet buffer entry (4 bits)
    * - ``output_kind``, ``output_address``
      - out
-     - 16, 40
+     - 16, 32
      - per egress lane: 0 idle, 1 TDM, 2 packet, 3 error, and the buffer entry
    * - ``output_valid``, ``output_slot``, ``output_marker``
      - out

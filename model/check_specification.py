@@ -285,13 +285,13 @@ def buffer_depth_figures(report):
     report.figure("entry life", f"{lifetime} cycles", lifetime == 16, "stated 16",
                   [f"taken at T - {ENTRY_LEAD}, filled by a read at T - 1 at the latest, written at T + 4,",
                    f"taken by the egress stage register at T + {BUFFER_WRITE_DELAY}: T - 10 to T + 5 inclusive"])
-    report.figure("slots in any 16 consecutive cycles", window, window == 23 and window <= PACKET_BUFFER,
-                  "stated at most 23, within the 24 entries",
+    report.figure(f"slots in any {lifetime} consecutive cycles", window, window == 23 and window <= PACKET_BUFFER,
+                  f"stated at most 23, within the {PACKET_BUFFER} entries",
                   ["worst phase of the valid pattern, every slot a packet slot"])
     spacing = reuse_spacing(PACKET_BUFFER)
-    report.figure("cycles between slot i and slot i + 24 of one egress", spacing, spacing >= lifetime,
+    report.figure(f"cycles between slot i and slot i + {PACKET_BUFFER} of one egress", spacing, spacing >= lifetime,
                   "an entry is reused only after its life",
-                  [f"the ring is reused by the slot 24 places later, taken at T + {spacing - ENTRY_LEAD},",
+                  [f"the ring is reused by the slot {PACKET_BUFFER} places later, taken at T + {spacing - ENTRY_LEAD},",
                    f"after the old entry is freed at T + {BUFFER_WRITE_DELAY}; margin {spacing - lifetime} cycles"])
     written = -1 + BUFFER_WRITE_DELAY
     report.figure("packet read deadline", "T - 1", written < BUFFER_WRITE_DELAY,
@@ -555,9 +555,10 @@ def read_window(report, classes):
     frames = [make_frame(1518, rng) for _ in range(4)]
     ingress.client(0, client_slots, Client(frames, gap=0, delay=8))
     rules_figure(report, "sub-bank 0 read in 10 consecutive positions", tables, classes, expect_legal=False)
-    report.note("bank 0 sub-bank 0 carries TDM reads at positions 0 to 9 and egress 0 slots 5, 8, 9 and 12 "
-                "name bank 0: a window of 7 positions holds 7 TDM reads, while the per-round form of the "
-                "earlier rule (10 + ceil(4/2) + 2 = 14 of 14) let it through")
+    length = RULES["read"][0]
+    report.note(f"bank 0 sub-bank 0 carries TDM reads at positions 0 to 9 and egress 0 slots 5, 8, 9 and 12 name "
+                f"bank 0: a window of {length} positions holds {length} TDM reads, while the per-round form of the "
+                f"earlier rule (10 + ceil(4/2) + 2 = 14 of 14) let it through")
 
 
 def quota_rule(report, classes):

@@ -932,7 +932,7 @@ class Switch:
                         lane0.double = True
                         lane1 = None
 
-            # one pop per bank: a lone last block on lane 0 and a second block on lane 1 compete
+            # a lone last block on lane 0 and a second block on lane 1 would both pop the bank's queues
             if lane0 is not None and lane1 is not None and lane0.known and lane0.pops_alone():
                 if lane1.order() < lane0.order():
                     lane0 = None

@@ -7,7 +7,7 @@ LONGEST_FRAME_CELLS = 96
 QUOTA_CELLS = 192
 
 # window lengths and margins of the read and lower-cell write rules, and the margin of the stream walk
-RULES = {"read": (7, 1), "write": (6, 1), "walk": 1}
+RULES = {"read": (8, 1), "write": (6, 1), "walk": 1}
 
 
 def ceil_half(value):

@@ -1,9 +1,4 @@
-"""Tests candidate provisioning rules on random full loads that keep them, with the reference model.
-
-Each candidate names the read window, the lower-cell write window, the stream walk margin, the entry lead, the
-packet buffer depth and where a frame starts. Every arrangement keeps the candidate's rules; the run reports the
-arrangements tried, the rounds run, and the worst underruns, aborts and occupancies.
-"""
+"""Runs candidate provisioning rules through the reference model on random full loads that keep them."""
 
 import argparse
 import json
@@ -21,8 +16,9 @@ from traffic import Client, Ingress, Tables, make_frame, seeded
 
 
 def parse_candidate(text):
-    """read=7:1,write=7:1,walk=1,lead=14,entries=29,start=visible with any field left out taken from the defaults."""
-    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "lead": 14, "entries": 29,
+    """read=8:1,write=6:1,walk=1,lead=16,entries=32,start=visible,policy=deadline with any field left out taken
+    from the defaults."""
+    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "lead": 16, "entries": 32,
                  "start": "visible", "policy": "deadline"}
     for field in filter(None, text.split(",")):
         name, value = field.split("=")
@@ -126,7 +122,7 @@ def summarize(name, records, rounds):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("candidates", nargs="+", help="candidate such as read=7:1,write=7:1,walk=1,lead=14,start=oldest")
+    parser.add_argument("candidates", nargs="+", help="candidate such as read=8:1,walk=0,lead=14,entries=29")
     parser.add_argument("--arrangements", type=int, default=60, help="random arrangements per candidate")
     parser.add_argument("--write-only", action="store_true", help="run only the lower-cell layouts")
     parser.add_argument("--full", type=int, default=0, help="extra arrangements of the full-load shape")

@@ -251,7 +251,9 @@ module bank_input (
     wire [1:0] word_blocks = word_valid & {2{word_running}};
     wire [1:0] word_packet = word_blocks & {packet1, packet0};
     wire [1:0] word_take = word_packet & {2{~alarm_next}};
-    wire [1:0] word_tdm = word_blocks & {entry1[1:0] == TYPE_TDM, entry0[1:0] == TYPE_TDM};
+    // an alarmed word writes every tdm slot of its position, even with its valid bits low
+    wire [1:0] tdm_blocks = (alarm_next ? pattern_valid(word_position) : word_valid) & {2{word_running}};
+    wire [1:0] word_tdm = tdm_blocks & {entry1[1:0] == TYPE_TDM, entry0[1:0] == TYPE_TDM};
 
     reg [131:0] lookup_data;
     reg lookup_invalid;

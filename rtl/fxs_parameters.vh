@@ -1,4 +1,4 @@
-localparam integer CLASSES = 8;
+localparam integer CLASSES = 4;
 localparam integer QUEUES = 4 * CLASSES;
 localparam integer CLIENTS = 20;
 localparam integer SLOTS = 20;
