@@ -334,8 +334,9 @@ block i from sub-bank ``i mod 2`` of cell ``i / 2``. It may start the next frame
 of the same queue before that frame's length has arrived, since a queued frame
 has at least 10 blocks, but issues at most 9 reads into a frame whose length is
 not yet known, because the tenth may be the last and must carry ``end``. The
-length reaches the controller within four cycles of the read that ended the
-frame before, in which at most 8 reads can be issued. A stream therefore changes queue only at a known boundary, and
+bank reports the length on ``status_head_*`` three cycles after the read with
+``end`` is at its ports, and a stream at full rate depends on that, since one
+cycle more costs a few percent of its slots with back-to-back short frames. A stream therefore changes queue only at a known boundary, and
 no read is refused.
 
 Packet buffer and read scheduling

@@ -326,7 +326,7 @@ module bank_buffer (
         .status_head_length(status_head_length)
     );
 
-    // link writes, and the link read with its bypass
+    // link macro port, write queue and read bypass
     wire link_write_enable;
     wire [5:0] link_write_address;
     wire [63:0] link_write_data;
@@ -334,7 +334,7 @@ module bank_buffer (
     wire [5:0] link_read_address;
     wire [63:0] link_read_data;
 
-    bank_link_writes u_link_writes (
+    bank_link_memory u_link_memory (
         .clk(clk),
         .reset_n(reset_n),
         .chain_valid(chain_valid),

@@ -61,7 +61,7 @@ module bank_headers (
                 reg [1:0] tag;
                 wire tdm_hit = tdm_write & (tdm_write_row == row);
 
-                // the gate opens in reset so that the round tags take their reset value
+                // the gate opens in reset so that the tags and sync headers take their reset values
                 clock_gate u_gate (
                     .clk(clk),
                     .enable(tdm_hit | ~reset_n),
@@ -69,17 +69,19 @@ module bank_headers (
                     .gated_clk(row_clk)
                 );
 
-                always @(posedge row_clk) begin
-                    sync_header <= tdm_write_header[1:0];
+                always @(posedge row_clk)
                     parity <= tdm_write_header[2];
-                end
 
-                // reads of the first three rounds expect other tags, so unwritten rows read as stale
+                // a row never written reads as an error block, also in the rounds whose reads
+                // expect the reset tag
                 always @(posedge row_clk) begin
-                    if (!reset_n)
-                        tag <= 2'b10;
-                    else
+                    if (!reset_n) begin
+                        sync_header <= 2'b00;
+                        tag <= 2'b11;
+                    end else begin
+                        sync_header <= tdm_write_header[1:0];
                         tag <= tdm_write_tag;
+                    end
                 end
 
                 assign tag_table[2*row +: 2] = tag;

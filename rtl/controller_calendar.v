@@ -21,8 +21,8 @@ module controller_calendar (
     output active_set
 );
 
-    // word record: valid, position, round, bank set, controller set, realign
-    localparam integer WORD = 10;
+    // word record: valid, position, round, bank set, controller set, realign, east
+    localparam integer WORD = 11;
     localparam integer STAGES = 12;
 
     // stage k holds the word that is at the banks' in_* ports 6 - k cycles later
@@ -32,7 +32,10 @@ module controller_calendar (
     reg [WORD*STAGES-1:0] stage;
 
     reg realign_waiting;
+    reg realign_pulse;
     reg switch_target;
+    reg counting;
+    reg first_round;
 
     wire [WORD-1:0] master = stage[WORD-1:0];
     wire [WORD-1:0] issue = stage[WORD*ISSUE_STAGE +: WORD];
@@ -47,17 +50,38 @@ module controller_calendar (
 
     wire issue_controller_set = issue[8];
 
-    // a marker seen here was at in_* three cycles ago, so the master takes position 10
-    wire load = marker & (~master_valid | realign_waiting);
-
+    // a marker seen here was at in_* three cycles ago, so the master takes position 10 and
+    // the banks start with round 0 at the next position 0, the east side one round later
+    wire load = marker & (~counting | realign_waiting);
     wire wrap = master_position == 4'd13;
-    wire [3:0] advance_position = wrap ? 4'd0 : master_position + 4'd1;
-    wire [1:0] advance_round = master_round + {1'b0, wrap};
+    wire arm = counting & ~load & wrap & ~master_valid;
 
-    wire [3:0] next_position = load ? 4'd10 : advance_position;
-    wire [1:0] next_round = ~master_valid ? 2'd0 : (load ? master_round : advance_round);
-    wire next_valid = master_valid | load;
-    wire next_realign = load & master_valid;
+    wire [3:0] next_position = load ? 4'd10 : (wrap ? 4'd0 : master_position + 4'd1);
+    wire [1:0] next_round = load ? 2'd3 : master_round + {1'b0, wrap};
+    wire next_valid = ~load & (master_valid | arm);
+    wire next_east = next_valid & ~(arm | first_round & ~wrap);
+    wire next_realign = arm & realign_pulse;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            counting <= 1'b0;
+            first_round <= 1'b0;
+            realign_pulse <= 1'b0;
+        end else begin
+            if (load)
+                counting <= 1'b1;
+            if (load)
+                first_round <= 1'b0;
+            else if (arm)
+                first_round <= 1'b1;
+            else if (wrap)
+                first_round <= 1'b0;
+            if (load)
+                realign_pulse <= counting;
+            else if (arm)
+                realign_pulse <= 1'b0;
+        end
+    end
 
     // the banks switch at a round start, the controller one round after them
     wire round_start = next_valid & (next_position == 4'd0);
@@ -72,7 +96,7 @@ module controller_calendar (
         if (!reset_n)
             stage <= {WORD*STAGES{1'b0}};
         else
-            stage <= {stage[WORD*(STAGES-1)-1:0], next_realign, next_controller_set, next_bank_set, next_round, next_position, next_valid};
+            stage <= {stage[WORD*(STAGES-1)-1:0], next_east, next_realign, next_controller_set, next_bank_set, next_round, next_position, next_valid};
     end
 
     // requests from software
@@ -116,7 +140,7 @@ module controller_calendar (
     end
 
     // egress calendar
-    wire output_word_valid = egress[0];
+    wire output_word_valid = egress[10];
     wire [3:0] output_position = egress[4:1];
     reg [1:0] pattern_valid;
     reg [4:0] pattern_slot;
@@ -159,10 +183,10 @@ module controller_calendar (
         end
     end
 
-    assign lookup_valid = master_valid;
+    assign lookup_valid = master[10];
     assign lookup_position = master_position;
     assign lookup_set = master_controller_set;
-    assign conflict_round = stage[WORD*6+5 +: 2];
+    assign conflict_round = stage[WORD*5+5 +: 2];
     assign running = calendar_valid;
     assign active_set = issue_controller_set;
 

@@ -26,7 +26,6 @@ module controller_commands (
     output reg [7:0] crossbar_packet,
     output reg [23:0] crossbar_source,
     output reg [31:0] crossbar_address,
-    output reg [39:0] lane_queue,
     output reg [2:0] frames_sent,
     output reg [15:0] packet_blocks
 );
@@ -34,22 +33,32 @@ module controller_commands (
     `include "fxs_parameters.vh"
 
     // reads toward the banks
+    reg [39:0] lane_queue;
     reg [31:0] entry;
+    reg [7:0] block_valid;
+    reg [15:0] block_egress;
+    reg [31:0] block_entry;
+    reg [7:0] tdm_won;
+    reg [23:0] tdm_source;
     reg [3:0] packet_count [0:3];
     integer lane;
     integer stream;
     integer egress;
 
     always @(*) begin
-        for (egress = 0; egress < 4; egress = egress + 1)
-            packet_count[egress] = 4'd0;
-
         for (lane = 0; lane < 8; lane = lane + 1) begin
             stream = 4 * (lane / 2) + {30'd0, lane_egress[2*lane +: 2]};
             lane_queue[5*lane +: 5] = lane_egress[2*lane +: 2] * CLASSES[4:0] + {2'd0, stream_class[3*stream +: 3]};
             entry[4*lane +: 4] = lane_second[lane] ? head_address_second[4*stream +: 4] : head_address_first[4*stream +: 4];
-            for (egress = 0; egress < 4; egress = egress + 1) begin
-                if (lane_grant[lane] && lane_egress[2*lane +: 2] == egress[1:0])
+        end
+    end
+
+    // packet reads per egress, counted from the read registers
+    always @(*) begin
+        for (egress = 0; egress < 4; egress = egress + 1) begin
+            packet_count[egress] = 4'd0;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (read_valid[lane] && !read_tdm[lane] && block_egress[2*lane +: 2] == egress[1:0])
                     packet_count[egress] = packet_count[egress] + 4'd1;
             end
         end
@@ -80,11 +89,6 @@ module controller_commands (
     end
 
     // crossbar commands follow the reads by three cycles
-    reg [7:0] block_valid;
-    reg [15:0] block_egress;
-    reg [31:0] block_entry;
-    reg [7:0] tdm_won;
-    reg [23:0] tdm_source;
 
     always @(posedge clk) begin
         if (!reset_n) begin

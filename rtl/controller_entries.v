@@ -50,7 +50,7 @@ module controller_entries (
             allocate_pointer <= allocate_pointer + {3'd0, packet_first} + {3'd0, packet_second};
     end
 
-    // entry states: filled in time, or expired inside a frame
+    // entries filled in time, and entries expired inside a frame
     reg [15:0] filled;
     reg [15:0] failed;
     reg [15:0] clear;

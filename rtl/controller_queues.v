@@ -9,8 +9,7 @@ module controller_queues (
     input head_valid,
     input [4:0] head_queue,
     input [7:0] head_length,
-    input end_valid,
-    input [4:0] end_queue,
+    input [31:0] end_hit,
     output [31:0] frames_one,
     output [31:0] frames_two,
     output [31:0] length_known,
@@ -29,15 +28,14 @@ module controller_queues (
 
             wire append_hit = append_valid & (append_queue == queue);
             wire head_hit = head_valid & (head_queue == queue);
-            wire end_hit = end_valid & (end_queue == queue);
             wire report_append = append_hit & append_head;
 
             always @(posedge clk) begin
                 if (!reset_n)
                     frames <= 6'd0;
-                else if (append_hit & ~end_hit)
+                else if (append_hit & ~end_hit[queue])
                     frames <= frames + 6'd1;
-                else if (end_hit & ~append_hit)
+                else if (end_hit[queue] & ~append_hit)
                     frames <= frames - 6'd1;
             end
 
@@ -47,7 +45,7 @@ module controller_queues (
                     known <= 1'b0;
                 else if (report_append | head_hit)
                     known <= 1'b1;
-                else if (end_hit)
+                else if (end_hit[queue])
                     known <= 1'b0;
             end
 

@@ -110,8 +110,8 @@ module controller_registers (
     wire writable = request_address == CALENDAR_CONTROL | request_address == INTERRUPT_STATUS | request_address == INTERRUPT_ENABLE;
     wire readable = request_address == CALENDAR_CONTROL | request_address == CALENDAR_STATUS | request_address == INTERRUPT_STATUS | request_address == INTERRUPT_ENABLE | request_address == TDM_READ_CONFLICTS | request_address == UNDERRUNS | request_address == REFUSED_READS | request_address == FRAMES_SENT | block_register;
 
-    // the set in use and both sets during a switch refuse writes
-    wire owner_refused = pending | (request_address[7] == active_set);
+    // the set in use refuses writes once the counter runs, and both sets during a switch
+    wire owner_refused = pending | running & (request_address[7] == active_set);
     wire owner_error = ~owner_slot_valid | request_write & owner_refused;
     wire register_error = request_write ? ~writable : ~readable;
     wire error = owner ? owner_error : register_error;

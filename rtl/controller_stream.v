@@ -7,18 +7,25 @@ module controller_stream (
     input [63:0] length,
     input [7:0] event_hit,
     input [63:0] event_length,
+    input [7:0] event_ten,
+    input [7:0] event_eleven,
     input [1:0] push_count,
     input [3:0] push_address_first,
     input [3:0] push_address_second,
+    input lane_free_even,
+    input lane_free_odd,
+    input free_one,
+    input free_two,
     input [1:0] grant,
-    output reg request_active,
-    output request_odd,
+    output reg request_even,
+    output reg request_odd,
     output reg request_pair,
     output reg request_last,
     output reg request_last_pair,
     output request_discard,
-    output reg [3:0] request_age,
+    output reg [4:0] request_level,
     output [2:0] stream_class,
+    output ending,
     output [3:0] head_address_first,
     output [3:0] head_address_second,
     output reg [1:0] pop_filled,
@@ -27,13 +34,17 @@ module controller_stream (
     output reg [3:0] pop_address_second
 );
 
+    `include "fxs_parameters.vh"
+
     reg frame_valid;
     reg started;
     reg [2:0] frame_class;
     reg [7:0] offset;
     reg known;
-    reg [7:0] remaining;
+    reg [7:0] limit;
     reg discard;
+    reg just_ended;
+    reg [2:0] ended_class;
 
     // entries waiting for a block, counted by age, oldest in bucket 4
     reg [9:0] waiting;
@@ -41,11 +52,51 @@ module controller_stream (
     reg [2:0] read_pointer;
     reg [2:0] write_pointer;
 
-    assign request_odd = offset[0];
     assign request_discard = discard;
     assign stream_class = frame_class;
     assign head_address_first = fifo[4*read_pointer +: 4];
     assign head_address_second = fifo[4*(read_pointer + 3'd1) +: 4];
+
+    // the queue counts lag an end by one cycle, so the frame just ended is left out by hand
+    reg [7:0] available;
+    reg [7:0] reported;
+    reg [2:0] choice;
+    integer class_index;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 8; class_index = class_index + 1) begin
+            if (class_index >= CLASSES)
+                available[class_index] = 1'b0;
+            else if (started && frame_class == class_index[2:0] || just_ended && ended_class == class_index[2:0])
+                available[class_index] = frames_two[class_index];
+            else
+                available[class_index] = frames_one[class_index];
+            reported[class_index] = length_known[class_index] & ~(just_ended && ended_class == class_index[2:0]);
+        end
+
+        choice = 3'd0;
+        for (class_index = 7; class_index >= 0; class_index = class_index - 1) begin
+            if (available[class_index])
+                choice = class_index[2:0];
+        end
+    end
+
+    // the next frame is the highest class with a complete frame beyond the one being read
+    wire choice_valid = |available;
+    wire choice_same = started & (frame_class == choice);
+    wire choice_known = (reported[choice] | event_hit[choice]) & ~choice_same;
+    wire [7:0] choice_length = event_hit[choice] ? event_length[8*choice +: 8] : length[8*choice +: 8];
+
+    // a length that arrives for the frame being read, from a report of this cycle or the queue
+    wire current_event = event_hit[frame_class];
+    wire known_arrival = ~known & (reported[frame_class] | current_event);
+    wire [7:0] queue_length = length[8*frame_class +: 8];
+    wire [7:0] arrival_length = current_event ? event_length[8*frame_class +: 8] : queue_length;
+
+    // a length arrives after at most nine reads and is at least ten, so only lengths of
+    // ten and eleven can end the frame within the next two blocks
+    wire arrival_ten = current_event ? event_ten[frame_class] : queue_length == 8'd10;
+    wire arrival_eleven = current_event ? event_eleven[frame_class] : queue_length == 8'd11;
 
     // the next state for each possible grant, so that the grant only selects
     wire [2:0] step_frame_valid;
@@ -53,17 +104,19 @@ module controller_stream (
     wire [8:0] step_class;
     wire [23:0] step_offset;
     wire [2:0] step_known;
-    wire [23:0] step_remaining;
+    wire [23:0] step_limit;
     wire [2:0] step_discard;
     wire [29:0] step_waiting;
     wire [5:0] step_filled;
     wire [5:0] step_expired;
     wire [2:0] step_underrun;
-    wire [2:0] step_active;
+    wire [2:0] step_ended;
+    wire [2:0] step_even;
+    wire [2:0] step_odd;
     wire [2:0] step_pair;
     wire [2:0] step_last;
     wire [2:0] step_last_pair;
-    wire [11:0] step_age;
+    wire [14:0] step_level;
 
     genvar outcome;
 
@@ -77,68 +130,80 @@ module controller_stream (
                 .frame_class(frame_class),
                 .offset(offset),
                 .known(known),
-                .remaining(remaining),
+                .limit(limit),
                 .discard(discard),
                 .waiting(waiting),
                 .push_count(push_count),
-                .frames_one(frames_one),
-                .frames_two(frames_two),
-                .length_known(length_known),
-                .length(length),
-                .event_hit(event_hit),
-                .event_length(event_length),
+                .choice_valid(choice_valid),
+                .choice(choice),
+                .choice_known(choice_known),
+                .choice_length(choice_length),
+                .known_arrival(known_arrival),
+                .arrival_length(arrival_length),
+                .arrival_ten(arrival_ten),
+                .arrival_eleven(arrival_eleven),
+                .lane_free_even(lane_free_even),
+                .lane_free_odd(lane_free_odd),
+                .free_one(free_one),
+                .free_two(free_two),
                 .next_frame_valid(step_frame_valid[outcome]),
                 .next_started(step_started[outcome]),
                 .next_class(step_class[3*outcome +: 3]),
                 .next_offset(step_offset[8*outcome +: 8]),
                 .next_known(step_known[outcome]),
-                .next_remaining(step_remaining[8*outcome +: 8]),
+                .next_limit(step_limit[8*outcome +: 8]),
                 .next_discard(step_discard[outcome]),
                 .next_waiting(step_waiting[10*outcome +: 10]),
                 .filled(step_filled[2*outcome +: 2]),
                 .expired(step_expired[2*outcome +: 2]),
                 .underrun(step_underrun[outcome]),
-                .next_active(step_active[outcome]),
-                .next_pair(step_pair[outcome]),
+                .ended(step_ended[outcome]),
+                .next_wants_even(step_even[outcome]),
+                .next_wants_odd(step_odd[outcome]),
+                .next_pair_ok(step_pair[outcome]),
                 .next_last(step_last[outcome]),
                 .next_last_pair(step_last_pair[outcome]),
-                .next_age(step_age[4*outcome +: 4])
+                .next_level(step_level[5*outcome +: 5])
             );
         end
     endgenerate
 
-    // next state fields: frame valid, started, class, offset, known, remaining, discard, waiting,
-    // filled, expired, underrun, active, pair, last, last pair, age
-    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 4;
+    // next state fields: frame valid, started, class, offset, known, limit, discard, waiting,
+    // filled, expired, underrun, ended, even, odd, pair, last, last pair, level
+    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
 
     wire [NEXT-1:0] candidate [0:2];
 
     generate
         for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : pack
-            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_remaining[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_filled[2*outcome +: 2], step_expired[2*outcome +: 2], step_underrun[outcome], step_active[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_age[4*outcome +: 4]};
+            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_filled[2*outcome +: 2], step_expired[2*outcome +: 2], step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
         end
     endgenerate
 
-    wire [NEXT-1:0] chosen = grant[1] ? candidate[2] : (grant[0] ? candidate[1] : candidate[0]);
+    // the grant is one of none, one or two, used as a one-hot select
+    wire [NEXT-1:0] chosen = {NEXT{~grant[0] & ~grant[1]}} & candidate[0] | {NEXT{grant[0]}} & candidate[1] | {NEXT{grant[1]}} & candidate[2];
 
     wire chosen_frame_valid;
     wire chosen_started;
     wire [2:0] chosen_class;
     wire [7:0] chosen_offset;
     wire chosen_known;
-    wire [7:0] chosen_remaining;
+    wire [7:0] chosen_limit;
     wire chosen_discard;
     wire [9:0] chosen_waiting;
     wire [1:0] chosen_filled;
     wire [1:0] chosen_expired;
     wire chosen_underrun;
-    wire chosen_active;
+    wire chosen_ended;
+    wire chosen_even;
+    wire chosen_odd;
     wire chosen_pair;
     wire chosen_last;
     wire chosen_last_pair;
-    wire [3:0] chosen_age;
+    wire [4:0] chosen_level;
 
-    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_remaining, chosen_discard, chosen_waiting, chosen_filled, chosen_expired, chosen_underrun, chosen_active, chosen_pair, chosen_last, chosen_last_pair, chosen_age} = chosen;
+    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_filled, chosen_expired, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
+    assign ending = chosen_ended;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -147,16 +212,19 @@ module controller_stream (
             frame_class <= 3'd0;
             offset <= 8'd0;
             known <= 1'b0;
-            remaining <= 8'd0;
+            limit <= 8'd0;
             discard <= 1'b0;
+            just_ended <= 1'b0;
+            ended_class <= 3'd0;
             waiting <= 10'd0;
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
-            request_active <= 1'b0;
+            request_even <= 1'b0;
+            request_odd <= 1'b0;
             request_pair <= 1'b0;
             request_last <= 1'b0;
             request_last_pair <= 1'b0;
-            request_age <= 4'd0;
+            request_level <= 5'd0;
             pop_filled <= 2'd0;
             pop_error <= 1'b0;
         end else begin
@@ -165,16 +233,19 @@ module controller_stream (
             frame_class <= chosen_class;
             offset <= chosen_offset;
             known <= chosen_known;
-            remaining <= chosen_remaining;
+            limit <= chosen_limit;
             discard <= chosen_discard;
+            just_ended <= chosen_ended;
+            ended_class <= frame_class;
             waiting <= chosen_waiting;
             read_pointer <= read_pointer + {1'b0, chosen_filled} + {1'b0, chosen_expired};
             write_pointer <= write_pointer + {1'b0, push_count};
-            request_active <= chosen_active;
+            request_even <= chosen_even;
+            request_odd <= chosen_odd;
             request_pair <= chosen_pair;
             request_last <= chosen_last;
             request_last_pair <= chosen_last_pair;
-            request_age <= chosen_age;
+            request_level <= chosen_level;
             pop_filled <= chosen_filled;
             pop_error <= chosen_underrun;
         end

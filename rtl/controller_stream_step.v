@@ -6,73 +6,46 @@ module controller_stream_step #(
     input [2:0] frame_class,
     input [7:0] offset,
     input known,
-    input [7:0] remaining,
+    input [7:0] limit,
     input discard,
     input [9:0] waiting,
     input [1:0] push_count,
-    input [7:0] frames_one,
-    input [7:0] frames_two,
-    input [7:0] length_known,
-    input [63:0] length,
-    input [7:0] event_hit,
-    input [63:0] event_length,
+    input choice_valid,
+    input [2:0] choice,
+    input choice_known,
+    input [7:0] choice_length,
+    input known_arrival,
+    input [7:0] arrival_length,
+    input arrival_ten,
+    input arrival_eleven,
+    input lane_free_even,
+    input lane_free_odd,
+    input free_one,
+    input free_two,
     output next_frame_valid,
     output next_started,
     output [2:0] next_class,
     output [7:0] next_offset,
     output next_known,
-    output [7:0] next_remaining,
+    output [7:0] next_limit,
     output next_discard,
     output [9:0] next_waiting,
     output [1:0] filled,
     output [1:0] expired,
     output underrun,
-    output next_active,
-    output next_pair,
+    output ended,
+    output next_wants_even,
+    output next_wants_odd,
+    output next_pair_ok,
     output next_last,
     output next_last_pair,
-    output [3:0] next_age
+    output [4:0] next_level
 );
-
-    `include "fxs_parameters.vh"
 
     // a frame of unknown length may be its own shortest size, so its tenth read waits for the length
     localparam [7:0] UNKNOWN_READS = 8'd9;
 
-    // next frame: the highest class with a complete frame beyond the one being read
-    reg [7:0] available;
-    reg [2:0] choice;
-    integer class_index;
-
-    always @(*) begin
-        for (class_index = 0; class_index < 8; class_index = class_index + 1) begin
-            if (class_index >= CLASSES)
-                available[class_index] = 1'b0;
-            else if (started && frame_class == class_index[2:0])
-                available[class_index] = frames_two[class_index];
-            else
-                available[class_index] = frames_one[class_index];
-        end
-
-        choice = 3'd0;
-        for (class_index = 7; class_index >= 0; class_index = class_index - 1) begin
-            if (available[class_index])
-                choice = class_index[2:0];
-        end
-    end
-
-    wire choice_valid = |available;
-    wire choice_same = started & (frame_class == choice);
-    wire choice_known = (length_known[choice] | event_hit[choice]) & ~choice_same;
-    wire [7:0] choice_length = event_hit[choice] ? event_length[8*choice +: 8] : length[8*choice +: 8];
-
-    // waiting entries: reads fill the oldest first, bucket 4 expires
-    wire [1:0] bucket0 = waiting[1:0];
-    wire [1:0] bucket1 = waiting[3:2];
-    wire [1:0] bucket2 = waiting[5:4];
-    wire [1:0] bucket3 = waiting[7:6];
-    wire [1:0] bucket4 = waiting[9:8];
-
+    // reads fill the oldest waiting entries first, and bucket 4 expires
     function [1:0] smaller;
         input [1:0] first;
         input [1:0] second;
@@ -80,6 +53,12 @@ module controller_stream_step #(
             smaller = (first < second) ? first : second;
         end
     endfunction
+
+    wire [1:0] bucket0 = waiting[1:0];
+    wire [1:0] bucket1 = waiting[3:2];
+    wire [1:0] bucket2 = waiting[5:4];
+    wire [1:0] bucket3 = waiting[7:6];
+    wire [1:0] bucket4 = waiting[9:8];
 
     wire [1:0] consume = discard ? 2'd0 : GRANT;
     wire [1:0] take4 = smaller(consume, bucket4);
@@ -95,13 +74,19 @@ module controller_stream_step #(
     assign expired = bucket4 - take4;
     assign next_waiting = {bucket3 - take3, bucket2 - take2, bucket1 - take1, bucket0 - take0, push_count};
 
-    // frame progress, with a length that arrives in this cycle taken at once
+    // the frame ends where the offset meets its length, and a length that arrives in
+    // this cycle is taken at once
     wire read = GRANT != 2'd0;
-    wire current_event = event_hit[frame_class];
-    wire known_arrival = ~known & (length_known[frame_class] | current_event);
-    wire [7:0] current_length = current_event ? event_length[8*frame_class +: 8] : length[8*frame_class +: 8];
-    wire [7:0] base = known_arrival ? current_length - offset : remaining;
-    wire ended = read & known & (remaining == {6'd0, GRANT});
+    wire [7:0] offset_read = offset + {6'd0, GRANT};
+    wire [7:0] offset_one = offset_read + 8'd1;
+    wire [7:0] offset_two = offset_read + 8'd2;
+    wire [7:0] kept_limit = known_arrival ? arrival_length : limit;
+
+    wire read_eight = offset_read == 8'd8;
+    wire read_nine = offset_read == 8'd9;
+
+    assign ended = read & known & (limit == offset_read);
+
     wire in_frame = (started | read) & ~ended;
     wire reload = ended | ~started & ~read;
 
@@ -109,12 +94,12 @@ module controller_stream_step #(
     assign next_frame_valid = reload ? choice_valid : frame_valid;
     assign next_started = ~reload;
     assign next_class = reload ? choice : frame_class;
-    assign next_offset = reload ? 8'd0 : offset + {6'd0, GRANT};
+    assign next_offset = reload ? 8'd0 : offset_read;
     assign next_known = reload ? choice_known : known | known_arrival;
-    assign next_remaining = reload ? (choice_known ? choice_length : UNKNOWN_READS) : base - {6'd0, GRANT};
+    assign next_limit = reload ? (choice_known ? choice_length : UNKNOWN_READS) : kept_limit;
     assign next_discard = ~reload & (discard | underrun);
 
-    // requests for the next cycle
+    // requests for the next cycle, from comparisons only
     wire [1:0] next0 = next_waiting[1:0];
     wire [1:0] next1 = next_waiting[3:2];
     wire [1:0] next2 = next_waiting[5:4];
@@ -126,10 +111,24 @@ module controller_stream_step #(
     wire waiting_pair = nonzero[0] & (|nonzero[4:1]) | nonzero[1] & (|nonzero[4:2]) | nonzero[2] & (|nonzero[4:3]) | nonzero[3] & nonzero[4];
     wire waiting_two = waiting_full | waiting_pair;
 
-    assign next_active = next_frame_valid & (|next_remaining) & (next_discard | waiting_one);
-    assign next_pair = ~next_offset[0] & (|next_remaining[7:1]) & (next_discard | waiting_two);
-    assign next_last = next_known & (next_remaining == 8'd1);
-    assign next_last_pair = next_known & (next_remaining == 8'd2);
-    assign next_age = {nonzero[4], |nonzero[4:3], |nonzero[4:2], |nonzero[4:1]};
+    wire left_none = known_arrival ? 1'b0 : limit == offset_read;
+    wire left_one = known_arrival ? arrival_ten & read_nine : limit == offset_one;
+    wire left_two = known_arrival ? arrival_ten & read_eight | arrival_eleven & read_nine : limit == offset_two;
+    wire kept_known = known | known_arrival;
+    wire kept_discard = discard | underrun;
+
+    wire next_active = reload ? choice_valid & waiting_one : frame_valid & ~left_none & (kept_discard | waiting_one);
+    wire next_pair = reload ? waiting_two : ~offset_read[0] & ~left_none & ~left_one & (kept_discard | waiting_two);
+
+    assign next_wants_even = next_active & ~next_offset[0] & lane_free_even & (next_discard | free_one);
+    assign next_wants_odd = next_active & next_offset[0] & lane_free_odd & (next_discard | free_one);
+    assign next_pair_ok = next_pair & lane_free_odd & (next_discard | free_two);
+    assign next_last = ~reload & kept_known & left_one;
+    assign next_last_pair = ~reload & kept_known & left_two;
+
+    // priority level from the oldest waiting entry, lowest while discarding
+    wire level_send = ~next_discard;
+
+    assign next_level = {level_send & nonzero[4], level_send & (|nonzero[4:3]), level_send & (|nonzero[4:2]), level_send & (|nonzero[4:1]), level_send};
 
 endmodule

@@ -4,12 +4,14 @@ module controller_tdm (
     input [79:0] lane_entry,
     input [7:0] lane_valid,
     input [1:0] conflict_round,
+    output reg [7:0] next_taken,
+    output reg [3:0] next_free_one,
+    output reg [3:0] next_free_two,
     output reg [7:0] read_valid,
     output reg [47:0] read_row,
     output reg [15:0] read_tag,
     output reg [7:0] lane_won,
     output reg [23:0] lane_source,
-    output reg [3:0] egress_free_one,
     output reg [3:0] egress_free_two,
     output reg [2:0] conflicts,
     output [15:0] output_kind
@@ -22,7 +24,7 @@ module controller_tdm (
 
     // lane record: tdm, packet, bank, slot, sub-bank
     localparam integer RECORD = 10;
-    localparam integer DELAY = 5;
+    localparam integer DELAY = 4;
 
     reg [8*RECORD-1:0] record;
     reg [8*RECORD*DELAY-1:0] carry;
@@ -39,7 +41,7 @@ module controller_tdm (
         end
     end
 
-    // the owner entries wait here until their word is at the banks' in_* ports
+    // the owner entries wait here until one cycle before their word is at the banks' in_* ports
     always @(posedge clk) begin
         if (!reset_n)
             carry <= {8*RECORD*DELAY{1'b0}};
@@ -118,38 +120,53 @@ module controller_tdm (
         end
     end
 
+    // the streams see the lanes and egress lanes of a cycle one cycle ahead
+    reg [7:0] next_won;
+    reg [47:0] next_row;
+    reg [15:0] next_tag;
+    reg [23:0] next_source;
+
     always @(posedge clk) begin
         if (!reset_n) begin
+            next_taken <= 8'd0;
+            next_won <= 8'd0;
+            next_free_one <= 4'd0;
+            next_free_two <= 4'd0;
+            conflicts <= 3'd0;
             read_valid <= 8'd0;
             lane_won <= 8'd0;
-            egress_free_one <= 4'd0;
             egress_free_two <= 4'd0;
-            conflicts <= 3'd0;
         end else begin
-            read_valid <= taken;
-            lane_won <= won;
-            egress_free_one <= free_one;
-            egress_free_two <= free_two;
+            next_taken <= taken;
+            next_won <= won;
+            next_free_one <= free_one;
+            next_free_two <= free_two;
             conflicts <= lost_count;
+            read_valid <= next_taken;
+            lane_won <= next_won;
+            egress_free_two <= next_free_two;
         end
     end
 
     always @(posedge clk) begin
-        read_row <= row;
-        read_tag <= tag;
-        lane_source <= target;
+        next_row <= row;
+        next_tag <= tag;
+        next_source <= target;
+        read_row <= next_row;
+        read_tag <= next_tag;
+        lane_source <= next_source;
     end
 
     // lane kinds travel on to the egress stage commands
-    reg [16*5-1:0] kind_carry;
+    reg [16*6-1:0] kind_carry;
 
     always @(posedge clk) begin
         if (!reset_n)
-            kind_carry <= 80'd0;
+            kind_carry <= 96'd0;
         else
-            kind_carry <= {kind_carry[16*4-1:0], kind};
+            kind_carry <= {kind_carry[16*5-1:0], kind};
     end
 
-    assign output_kind = kind_carry[16*4 +: 16];
+    assign output_kind = kind_carry[16*5 +: 16];
 
 endmodule

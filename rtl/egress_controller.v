@@ -74,8 +74,9 @@ module egress_controller (
         reset_q <= reset_n;
     end
 
+    // valid inputs take the raw reset, so that a request in the first cycle after it is kept
     always @(posedge clk) begin
-        if (!reset_q) begin
+        if (!reset_n) begin
             marker_q <= 1'b0;
             alarm_q <= 4'd0;
             append_valid_q <= 4'd0;
@@ -170,12 +171,14 @@ module egress_controller (
     );
 
     // TDM reads
+    wire [7:0] next_taken;
+    wire [3:0] next_free_one;
+    wire [3:0] next_free_two;
     wire [7:0] tdm_valid;
     wire [47:0] tdm_row;
     wire [15:0] tdm_tag;
     wire [7:0] tdm_lane_won;
     wire [23:0] tdm_lane_source;
-    wire [3:0] egress_free_one;
     wire [3:0] egress_free_two;
     wire [2:0] tdm_conflicts;
     wire [15:0] lane_kind;
@@ -186,16 +189,39 @@ module egress_controller (
         .lane_entry(lane_entry),
         .lane_valid(lane_valid),
         .conflict_round(conflict_round),
+        .next_taken(next_taken),
+        .next_free_one(next_free_one),
+        .next_free_two(next_free_two),
         .read_valid(tdm_valid),
         .read_row(tdm_row),
         .read_tag(tdm_tag),
         .lane_won(tdm_lane_won),
         .lane_source(tdm_lane_source),
-        .egress_free_one(egress_free_one),
         .egress_free_two(egress_free_two),
         .conflicts(tdm_conflicts),
         .output_kind(lane_kind)
     );
+
+    // stream state, stream 4 x bank + egress
+    wire [31:0] push_count;
+    wire [63:0] push_address_first;
+    wire [63:0] push_address_second;
+    wire [31:0] grant;
+    wire [15:0] request_even;
+    wire [15:0] request_odd;
+    wire [15:0] request_pair;
+    wire [15:0] request_last;
+    wire [15:0] request_last_pair;
+    wire [15:0] request_discard;
+    wire [79:0] request_level;
+    wire [15:0] ending;
+    wire [47:0] stream_class;
+    wire [63:0] head_address_first;
+    wire [63:0] head_address_second;
+    wire [31:0] pop_filled;
+    wire [15:0] pop_error;
+    wire [63:0] pop_address_first;
+    wire [63:0] pop_address_second;
 
     // queues of every bank
     wire [7:0] lane_grant;
@@ -204,7 +230,6 @@ module egress_controller (
     wire [7:0] lane_pop;
     wire [7:0] lane_end;
     wire [7:0] lane_discard;
-    wire [39:0] lane_queue;
     wire [127:0] frames_one;
     wire [127:0] frames_two;
     wire [127:0] length_known;
@@ -215,8 +240,27 @@ module egress_controller (
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : queues
-            wire end_odd = lane_grant[2*bank + 1] & lane_end[2*bank + 1];
-            wire end_even = lane_grant[2*bank] & lane_end[2*bank];
+            reg [31:0] end_hit;
+            reg [31:0] end_hit_q;
+            integer queue;
+
+            // the stream that ends a frame names its queue by its class. The queue takes the
+            // end one cycle later, and the stream leaves that frame out of its choice meanwhile.
+            always @(*) begin
+                for (queue = 0; queue < 32; queue = queue + 1) begin
+                    if (queue < QUEUES)
+                        end_hit[queue] = ending[4*bank + queue / CLASSES] & ({29'd0, stream_class[3*(4*bank + queue / CLASSES) +: 3]} == queue % CLASSES);
+                    else
+                        end_hit[queue] = 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!reset_q)
+                    end_hit_q <= 32'd0;
+                else
+                    end_hit_q <= end_hit;
+            end
 
             controller_queues u_queues (
                 .clk(clk),
@@ -229,8 +273,7 @@ module egress_controller (
                 .head_valid(head_valid_q[bank]),
                 .head_queue(head_queue_q[5*bank +: 5]),
                 .head_length(head_length_q[8*bank +: 8]),
-                .end_valid(end_odd | end_even),
-                .end_queue(end_odd ? lane_queue[5*(2*bank + 1) +: 5] : lane_queue[5*(2*bank) +: 5]),
+                .end_hit(end_hit_q),
                 .frames_one(frames_one[32*bank +: 32]),
                 .frames_two(frames_two[32*bank +: 32]),
                 .length_known(length_known[32*bank +: 32]),
@@ -240,24 +283,19 @@ module egress_controller (
     endgenerate
 
     // packet streams, stream 4 x bank + egress
-    wire [31:0] push_count;
-    wire [63:0] push_address_first;
-    wire [63:0] push_address_second;
-    wire [31:0] grant;
-    wire [15:0] request_active;
-    wire [15:0] request_odd;
-    wire [15:0] request_pair;
-    wire [15:0] request_last;
-    wire [15:0] request_last_pair;
-    wire [15:0] request_discard;
-    wire [63:0] request_age;
-    wire [47:0] stream_class;
-    wire [63:0] head_address_first;
-    wire [63:0] head_address_second;
-    wire [31:0] pop_filled;
-    wire [15:0] pop_error;
-    wire [63:0] pop_address_first;
-    wire [63:0] pop_address_second;
+    wire [3:0] append_ten;
+    wire [3:0] append_eleven;
+    wire [3:0] head_ten;
+    wire [3:0] head_eleven;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : short_length
+            assign append_ten[bank] = append_length_q[8*bank +: 8] == 8'd10;
+            assign append_eleven[bank] = append_length_q[8*bank +: 8] == 8'd11;
+            assign head_ten[bank] = head_length_q[8*bank +: 8] == 8'd10;
+            assign head_eleven[bank] = head_length_q[8*bank +: 8] == 8'd11;
+        end
+    endgenerate
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : bank_streams
@@ -272,6 +310,8 @@ module egress_controller (
                 wire [63:0] stream_length;
                 reg [7:0] event_hit;
                 reg [63:0] event_length;
+                reg [7:0] event_ten;
+                reg [7:0] event_eleven;
                 integer class_index;
 
                 // length reports of this cycle also go straight to the stream
@@ -280,9 +320,13 @@ module egress_controller (
                         if (class_index < CLASSES && append_valid_q[bank] && append_head_q[bank] && append_queue_q[5*bank +: 5] == FIRST_QUEUE[4:0] + class_index[4:0]) begin
                             event_hit[class_index] = 1'b1;
                             event_length[8*class_index +: 8] = append_length_q[8*bank +: 8];
+                            event_ten[class_index] = append_ten[bank];
+                            event_eleven[class_index] = append_eleven[bank];
                         end else begin
                             event_hit[class_index] = class_index < CLASSES && head_valid_q[bank] && head_queue_q[5*bank +: 5] == FIRST_QUEUE[4:0] + class_index[4:0];
                             event_length[8*class_index +: 8] = head_length_q[8*bank +: 8];
+                            event_ten[class_index] = head_ten[bank];
+                            event_eleven[class_index] = head_eleven[bank];
                         end
                     end
                 end
@@ -308,18 +352,25 @@ module egress_controller (
                     .length(stream_length),
                     .event_hit(event_hit),
                     .event_length(event_length),
+                    .event_ten(event_ten),
+                    .event_eleven(event_eleven),
                     .push_count(push_count[2*STREAM +: 2]),
                     .push_address_first(push_address_first[4*STREAM +: 4]),
                     .push_address_second(push_address_second[4*STREAM +: 4]),
+                    .lane_free_even(~next_taken[2*bank]),
+                    .lane_free_odd(~next_taken[2*bank + 1]),
+                    .free_one(next_free_one[egress]),
+                    .free_two(next_free_two[egress]),
                     .grant(grant[2*STREAM +: 2]),
-                    .request_active(request_active[STREAM]),
+                    .request_even(request_even[STREAM]),
                     .request_odd(request_odd[STREAM]),
                     .request_pair(request_pair[STREAM]),
                     .request_last(request_last[STREAM]),
                     .request_last_pair(request_last_pair[STREAM]),
                     .request_discard(request_discard[STREAM]),
-                    .request_age(request_age[4*STREAM +: 4]),
+                    .request_level(request_level[5*STREAM +: 5]),
                     .stream_class(stream_class[3*STREAM +: 3]),
+                    .ending(ending[STREAM]),
                     .head_address_first(head_address_first[4*STREAM +: 4]),
                     .head_address_second(head_address_second[4*STREAM +: 4]),
                     .pop_filled(pop_filled[2*STREAM +: 2]),
@@ -377,15 +428,13 @@ module egress_controller (
     controller_arbiter u_arbiter (
         .clk(clk),
         .reset_n(reset_q),
-        .request_active(request_active),
+        .request_even(request_even),
         .request_odd(request_odd),
         .request_pair(request_pair),
         .request_last(request_last),
         .request_last_pair(request_last_pair),
         .request_discard(request_discard),
-        .request_age(request_age),
-        .lane_taken(tdm_valid),
-        .egress_free_one(egress_free_one),
+        .request_level(request_level),
         .egress_free_two(egress_free_two),
         .grant(grant),
         .lane_grant(lane_grant),
@@ -428,7 +477,6 @@ module egress_controller (
         .crossbar_packet(crossbar_packet),
         .crossbar_source(crossbar_source),
         .crossbar_address(crossbar_address),
-        .lane_queue(lane_queue),
         .frames_sent(frames_sent),
         .packet_blocks(packet_blocks)
     );

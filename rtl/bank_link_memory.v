@@ -1,4 +1,4 @@
-module bank_link_writes (
+module bank_link_memory (
     input clk,
     input reset_n,
     input chain_valid,
