@@ -21,8 +21,8 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place reports check test-check-floorplan ci early clean FORCE
-all: place
+.PHONY: all synth place reports check test-check-floorplan test-flow-checks ci early clean FORCE
+all: reports check
 
 # synthesis
 
@@ -46,7 +46,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
-    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/abstract,.lef _slow.lib _fast.lib))
+    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib))
 
 define stage
 $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $($(1)_views)
@@ -81,12 +81,17 @@ $(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
 	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
 	    $(BUILD)/$*/3_2_detail_place.odb
 
-$(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
+$(BUILD)/ingress_bank/ingress_bank_slow.lib $(BUILD)/ingress_bank/ingress_bank_fast.lib: $(BUILD)/ingress_bank/ingress_bank.lef
+$(BUILD)/egress_controller/egress_controller_slow.lib $(BUILD)/egress_controller/egress_controller_fast.lib: \
+    $(BUILD)/egress_controller/egress_controller.lef
 
-$(BUILD)/%/abstract.lef: $(BUILD)/%/abstract.digest
+$(BUILD)/ingress_bank/ingress_bank.lef: $(BUILD)/ingress_bank/abstract.digest
+$(BUILD)/egress_controller/egress_controller.lef: $(BUILD)/egress_controller/abstract.digest
+
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef):
 	for corner in slow fast; do \
-	    LEVEL=$* INPUT=$(BUILD)/$*/3_2_detail_place.odb OUTPUT=$(BUILD)/$*/abstract CORNERS=$$corner \
-	        $(OPENROAD) flow/abstract.tcl > $(BUILD)/$*/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/3_2_detail_place.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner \
+	        $(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 # reports and pictures of the placed levels
@@ -134,10 +139,31 @@ test-check-floorplan: $(BUILD)/ingress_bank/3_2_detail_place.odb
 	    grep "^FAIL.*$${expected//_/ }" $(BUILD)/ingress_bank/faults/$$fault.check || exit 1; \
 	done
 
+# each fault planted in the placed bank must stop the flow's own checks with its message
+FLOW_FAULTS = constraint:FLW-0101 unconstrained:FLW-0102 macro:FLW-0105 supply:FLW-0107
+
+test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
+	mkdir -p $(BUILD)/ingress_bank/faults
+	for entry in $(FLOW_FAULTS); do \
+	    fault=$${entry%%:*}; expected=$${entry#*:}; \
+	    if LEVEL=ingress_bank INPUT=$< FAULT=$$fault OUTPUT=$(BUILD)/ingress_bank/faults/$$fault \
+	        $(OPENROAD) scripts/flow_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.flow 2>&1; then \
+	        echo "the flow's checks passed the $$fault fault"; exit 1; \
+	    fi; \
+	    grep "ERROR $$expected" $(BUILD)/ingress_bank/faults/$$fault.flow || exit 1; \
+	done
+
 # continuous integration: the bank through global placement, whose stages stop on an unmatched constraint,
 # an illegal macro, an unconnected supply or an unconstrained endpoint, and the early sign-off of every level
 
-ci: $(BUILD)/ingress_bank/3_1_global_place.odb early
+ci: function model-test $(BUILD)/ingress_bank/3_1_global_place.odb early test-check-floorplan test-flow-checks
+
+# sign-off's lock, design and bench checks of the top; misses listed in tb/pending leave it open
+function: FORCE
+	signoff run signoff/fxs_switch.toml --only lock,design,bench --out $(BUILD)/signoff/fxs_switch.function
+
+model-test: FORCE
+	python3 -m pytest -q model/test_model.py
 
 early_input_ingress_bank = $(BUILD)/ingress_bank/3_1_global_place.odb
 early_input_egress_controller = $(BUILD)/egress_controller/2_6_scan.odb

@@ -9,6 +9,7 @@
     "rtl/controller_queues.v",
     "rtl/controller_registers.v",
     "rtl/controller_stream.v",
+    "rtl/controller_stream_step.v",
     "rtl/controller_tables.v",
     "rtl/controller_tdm.v",
     "rtl/egress_controller.v"

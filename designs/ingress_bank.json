@@ -10,7 +10,7 @@
     "rtl/bank_input.v",
     "rtl/bank_input_packer.v",
     "rtl/bank_input_queue.v",
-    "rtl/bank_link_writes.v",
+    "rtl/bank_link_memory.v",
     "rtl/bank_queues.v",
     "rtl/bank_read_lanes.v",
     "rtl/bank_registers.v",

@@ -16,7 +16,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register files: their M4 rails take the M5 straps that cross them
+# the register files' M4 rails take the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -9,10 +9,14 @@ set report [open $::env(OUTPUT) w]
 set core [$block getCoreArea]
 set cell_area 0.0
 set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
 }
 set log [open $::env(GLOBAL_PLACE_LOG)]
 set overflow ""
@@ -34,6 +38,7 @@ puts $report "congestion $congestion"
 puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "core_area_um2 [format %.1f [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]"
+puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area * $dbu * $dbu / [$core dx] / [$core dy]}]]"
 
 # worst setup paths with their logic depth

@@ -23,9 +23,17 @@ foreach inst [$block getInsts] {
 global_connect
 
 # no flop may be left outside a chain
+set blocks {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            lappend blocks [$master getName]
+        }
+    }
+}
 foreach cell [all_registers -cells] {
     set master [get_property $cell ref_name]
-    if {![string match SDFH* $master] && ![string match ICG* $master] && ![string match fakeregfile* $master]} {
+    if {$master ni $blocks && ![string match SDFH* $master] && ![string match ICG* $master]} {
         utl::error FLW 401 "[get_property $cell full_name] ($master) has no scan twin"
     }
 }

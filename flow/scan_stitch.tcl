@@ -126,8 +126,9 @@ set index 0
 foreach chain $chains {
     set scan_input [lindex $free_inputs $index]
     set scan_output [lindex $free_outputs $index]
+    # a long chain is stitched all the same and left to the floorplan check, which fails it
     if {[llength $chain] > 1500} {
-        utl::error FLW 503 "chain $index holds [llength $chain] flops, more than 1500"
+        utl::warn FLW 503 "chain $index holds [llength $chain] flops, more than 1500"
     }
     set previous [[$block findBTerm $scan_input] getNet]
     foreach inst $chain {

@@ -100,6 +100,28 @@ foreach inst $macros {
         pass "macro $name is $expected"
     }
     set box [$inst getBBox]
+
+    # no supply wire on a layer that the macro blocks
+    set blocked {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        lappend blocked [$obstruction getTechLayer]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        set crossing ""
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ni $blocked} continue
+                if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                    set crossing [[$shape getTechLayer] getName]
+                }
+            }
+        }
+        if {$crossing ne ""} {
+            fail "[$net getName] is drawn on $crossing over macro $name, which blocks that layer"
+        }
+    }
+
     set halo [expr {round($macro_halo * $dbu)}]
     foreach other [$block getInsts] {
         if {$other eq $inst || [[$other getMaster] isBlock]} continue
@@ -213,11 +235,11 @@ foreach bterm [$block getBTerms] {
     }
     if {$length > 1500} {
         fail "chain from [$bterm getName] holds $length flops, more than 1500"
-    }
-    if {[string match $sync_first_stage [$last getName]]} {
+    } elseif {[string match $sync_first_stage [$last getName]]} {
         fail "chain from [$bterm getName] ends on the synchronizer stage [$last getName]"
+    } else {
+        pass "chain [$bterm getName] to $ended, $length flops"
     }
-    pass "chain [$bterm getName] to $ended, $length flops"
 }
 set unchained [llength [lmap {name reached} $scan_flops {if {$reached} continue; set name}]]
 if {$chains == 0} {

@@ -95,8 +95,8 @@ module fxs_switch_tb;
     bit traffic_enable = 1'b0;
     bit finished = 1'b0;
 
-    // loop bounds are held in variables, so that Verilator keeps the bench's loops as loops; unrolled
-    // around inlined calls they made a model too large to compile
+    // loop bounds are held in variables, so that Verilator keeps the bench's loops as loops. Unrolled
+    // around inlined calls, they made a model too large to compile.
     int bank_limit;
     int egress_limit;
     int slot_limit;
@@ -112,13 +112,14 @@ module fxs_switch_tb;
     int unsigned hw_owner [2][4][20];
     int hw_quota [4][20];
 
-    // table set per read round; a switch is followed from its request to the first east round on the new set
+    // table set per read round, a switch being followed from its request to the first east round on the new set
     int set_old;
     int set_new;
     bit switch_pending;
     bit switch_seen;
     int switch_read_round;
     int switch_request_cycle;
+    int switch_seen_cycle;
 
     function automatic int read_set(int round);
         if (switch_seen && round >= switch_read_round)
@@ -186,7 +187,6 @@ module fxs_switch_tb;
         cycle = 0;
         error_count = 0;
         finished = 1'b0;
-        apb_accesses = 0;
         apb_last_waits = 0;
         random_state = seed;
         active_set = 0;
@@ -198,6 +198,7 @@ module fxs_switch_tb;
         switch_seen = 1'b0;
         switch_read_round = 0;
         switch_request_cycle = 0;
+        switch_seen_cycle = 0;
         for (int set = 0; set < 2; set++)
             for (int bank = 0; bank < bank_limit; bank++)
                 for (int slot = 0; slot < slot_limit; slot++) begin

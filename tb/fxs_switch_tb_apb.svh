@@ -47,7 +47,6 @@
     localparam logic [31:0] PLL_CONTROL_RESET = 32'h00000107;
     localparam int APB_WAIT_LIMIT = 4000;
 
-    int apb_accesses;
     int apb_last_waits;
 
     function automatic int bank_register(int bank, int offset);
@@ -117,7 +116,6 @@
             apb_psel = 1'b0;
             apb_penable = 1'b0;
             apb_last_waits = waits;
-            apb_accesses++;
             apb_request = 1'b0;
         end
     end

@@ -9,6 +9,9 @@
     localparam int EAST_DELAY = 9;
     localparam int TDM_SOURCE_DELAY = EAST_DELAY + POSITIONS;
 
+    // two synchronizer stages and the apb setup cycle
+    localparam int BRIDGE_DELAY = 4;
+
     // a higher class frame complete this long before a lower one starts must have gone first
     localparam int PRIORITY_SLACK = 64;
 
@@ -18,9 +21,8 @@
     int east_quiet_from;
     bit east_running;
     int east_start_cycle;
-    int east_round;
-    int east_rounds_seen;
     int east_calendar_failures;
+    int east_valid_failures;
     longint east_nonidle [EGRESSES];
     longint east_errors [EGRESSES];
     int inject_pending [EGRESSES];
@@ -42,7 +44,6 @@
     int connection_latency [BANKS][SLOTS];
     int connection_changes [BANKS][SLOTS];
     int connection_blocks [BANKS][SLOTS];
-    int connection_destination [BANKS][SLOTS];
     longint tdm_checked;
     longint read_conflicts_seen;
     int connection_removed_round [BANKS][SLOTS];
@@ -73,9 +74,8 @@
         east_quiet_from = 0;
         east_running = 1'b0;
         east_start_cycle = -1;
-        east_round = -1;
-        east_rounds_seen = 0;
         east_calendar_failures = 0;
+        east_valid_failures = 0;
         window_state = 0;
         window_rounds_wanted = 0;
         window_rounds = 0;
@@ -115,7 +115,6 @@
                 connection_latency[bank][slot] = -1;
                 connection_changes[bank][slot] = 0;
                 connection_blocks[bank][slot] = 0;
-                connection_destination[bank][slot] = -1;
                 connection_removed_round[bank][slot] = -1;
                 connection_added_round[bank][slot] = -1;
             end
@@ -294,7 +293,6 @@
         connection_latency[bank][source_slot] = latency;
         connection_last_round[bank][source_slot] = round;
         connection_blocks[bank][source_slot]++;
-        connection_destination[bank][source_slot] = 20 * egress + slot;
     endfunction
 
     // packet streams
@@ -355,7 +353,7 @@
         window_client_blocks[bank][client] += window_state == 2;
     endfunction
 
-    // strict priority: no complete frame of a higher class of the stream may wait behind this one
+    // no complete frame of a higher class of the stream may wait behind this one
     function automatic void check_priority(int egress, int bank, int client, int frame);
         int waiting;
         for (int other = 0; other < client_limit; other++) begin
@@ -482,8 +480,8 @@
         if (entry_type(entry) != 1)
             return 1'b0;
         for (int egress = 0; egress < egress_limit; egress++)
-            for (int egress_slot = 0; egress_slot < slot_limit; egress_slot++)
-                if (hw_owner[set][egress][egress_slot] == owner_tdm(bank, slot, map_sub_bank(entry)))
+            for (int reader = 0; reader < slot_limit; reader++)
+                if (hw_owner[set][egress][reader] == owner_tdm(bank, slot, map_sub_bank(entry)))
                     return 1'b1;
         return 1'b0;
     endfunction
@@ -508,6 +506,7 @@
             switch_seen = 1'b1;
             switch_pending = 1'b0;
             switch_read_round = round;
+            switch_seen_cycle = cycle;
             mark_connection_changes(round - 1);
             note($sformatf("table set %s in use from read round %0d, %0d cycles after the request",
                            set_new == 0 ? "A" : "B", round, cycle - switch_request_cycle));
@@ -519,9 +518,7 @@
         end
     endfunction
 
-    function automatic void east_round_start(int round);
-        east_round = round;
-        east_rounds_seen++;
+    function automatic void east_round_start();
         if (window_state == 2) begin
             window_rounds++;
             window_blocks += window_round_blocks;
@@ -553,7 +550,7 @@
         int position;
         int round;
         int set;
-        int egress_slot;
+        int slot_number;
         int unsigned entry;
         any_valid = 1'b0;
         for (int egress = 0; egress < egress_limit; egress++) begin
@@ -594,21 +591,25 @@
             return;
         end
         // a wrong slot or marker field is reported and the blocks are still checked
-        for (int egress = 0; egress < egress_limit; egress++)
-            if (valid[egress] != position_valid[position] || slot[egress] != position_slot[position][4:0]
-                || marker[egress] != (position == 0)) begin
+        for (int egress = 0; egress < egress_limit; egress++) begin
+            if (valid[egress] != position_valid[position]) begin
+                east_valid_failures++;
+                if (east_valid_failures <= 4)
+                    fail($sformatf("egress %0d calendar: valid %b, expected %b (position %0d)", egress, valid[egress],
+                                   position_valid[position], position));
+                return;
+            end
+            if (slot[egress] != position_slot[position][4:0] || marker[egress] != (position == 0)) begin
                 east_calendar_failures++;
                 if (east_calendar_failures <= 4)
-                    fail($sformatf("egress %0d calendar: valid %b slot %0d marker %0d, expected %b %0d %0d (position %0d)",
-                                   egress, valid[egress], slot[egress], marker[egress], position_valid[position],
-                                   position_slot[position], position == 0, position));
-                if (valid[egress] != position_valid[position])
-                    return;
+                    fail($sformatf("egress %0d calendar: slot %0d marker %0d, expected %0d %0d (position %0d)", egress,
+                                   slot[egress], marker[egress], position_slot[position], position == 0, position));
             end
+        end
         if (position == 0) begin
             if (switch_pending)
                 resolve_switch(round, data);
-            east_round_start(round);
+            east_round_start();
         end
 
         // blocks
@@ -618,8 +619,8 @@
                 if (lane == 1 && position_valid[position] != 2'b11)
                     continue;
                 block = lane == 0 ? data[egress][65:0] : data[egress][131:66];
-                egress_slot = position_slot[position] + lane;
-                entry = hw_owner[set][egress][egress_slot];
+                slot_number = position_slot[position] + lane;
+                entry = hw_owner[set][egress][slot_number];
                 if (block != IDLE_BLOCK) begin
                     east_nonidle[egress]++;
                     if (window_state == 2) begin
@@ -630,10 +631,10 @@
                 if (block == ERROR_BLOCK)
                     east_errors[egress]++;
                 case (entry_type(entry))
-                    1: check_tdm(set, egress, egress_slot, position, lane, block);
-                    2: packet_observe(egress, owner_bank(entry), egress_slot, block);
+                    1: check_tdm(set, egress, slot_number, position, lane, block);
+                    2: packet_observe(egress, owner_bank(entry), slot_number, block);
                     default: if (block != IDLE_BLOCK)
-                        fail($sformatf("unused egress %0d slot %0d shows %s", egress, egress_slot,
+                        fail($sformatf("unused egress %0d slot %0d shows %s", egress, slot_number,
                                        describe_block(block)));
                 endcase
             end

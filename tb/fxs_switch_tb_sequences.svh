@@ -17,7 +17,6 @@
     endtask
 
     task automatic bring_up();
-        logic [31:0] value;
         #(4.5 * apb_period_ns);
         @(negedge apb_clk);
         apb_reset_n = 1'b1;
@@ -93,7 +92,6 @@
     // request the switch to the inactive set and follow it to the east edge
     task automatic request_switch();
         int target;
-        int waited;
         target = 1 - active_set;
         if (!switch_visible(active_set, target))
             fail("bench tables: no tdm slot of position 0 shows the switch");
@@ -131,7 +129,9 @@
         complete_switch();
     endtask
 
-    // plan back-to-back frames for a number of rounds, the first one the longest
+    // plan back-to-back frames for a number of rounds, the first one the longest. A stream lags its
+    // clients by about that frame, and later frames stay two blocks shorter, so that a complete frame
+    // is always waiting and the stream never idles between frames once the first has left.
     function automatic void plan_rounds(int bank, int client, int longest, int rounds);
         int budget;
         int length;
@@ -140,7 +140,7 @@
         while (budget > 0) begin
             void'(plan_frame(bank, client, length, 0, 0, EXPECT_INTACT));
             budget -= length;
-            length = random_length(longest);
+            length = random_length(longest - 2);
         end
     endfunction
 
@@ -179,7 +179,7 @@
         end
         if (waited >= limit)
             fail($sformatf("traffic did not drain in %0d cycles", limit));
-        wait_rounds(8);
+        wait_rounds(4);
         check_frames_final();
     endtask
 
@@ -294,7 +294,7 @@
         for (int egress = 0; egress < egress_limit; egress++)
             if (all_counters || read_high[egress] != 0)
                 reg_expect_range(REG_CONTROLLER_PACKET_BLOCKS + 4 * egress, read_low[egress],
-                                 underruns != 0 ? read_high[egress] + 4096 : read_high[egress],
+                                 read_high[egress],
                                  $sformatf("PACKET_BLOCKS[%0d]", egress));
     endtask
 
@@ -302,7 +302,6 @@
     task automatic check_flow_counters(input bit exact_calendar);
         longint count_before;
         longint count_after;
-        longint conflicts_before;
         logic [31:0] value;
         if (!east_running) begin
             fail("east calendar not running at the end");
@@ -317,7 +316,6 @@
             if (exact_calendar && (longint'(value) < count_before - 8 || longint'(value) > count_after + 8))
                 fail($sformatf("bank %0d WORDS_RECEIVED reads %0d, expected %0d to %0d", bank, value, count_before, count_after));
 
-            conflicts_before = write_conflicts_sent[bank];
             count_before = tdm_blocks_sent[bank];
             reg_read(bank_register(bank, BANK_TDM_BLOCKS), value);
             count_after = tdm_blocks_sent[bank];
@@ -337,6 +335,16 @@
             if (exact_calendar)
                 reg_expect(bank_register(bank, BANK_CALENDAR_ERRORS), 0, 32'hFFFFFFFF,
                            $sformatf("bank %0d CALENDAR_ERRORS", bank));
+
+            // the bank drops the blocks of the first rounds on new tables before the bench follows
+            if (all_counters) begin
+                count_before = outside_blocks_sent[bank];
+                reg_read(bank_register(bank, BANK_BLOCKS_DROPPED), value);
+                count_after = outside_blocks_sent[bank];
+                if (longint'(value) < count_before - 8 || longint'(value) > count_after + 64)
+                    fail($sformatf("bank %0d BLOCKS_DROPPED reads %0d, expected %0d to %0d", bank, value,
+                                   count_before - 8, count_after + 64));
+            end
         end
 
         for (int egress = 0; egress < egress_limit; egress++) begin
@@ -372,7 +380,6 @@
             for (int slot = 0; slot < slot_limit; slot++)
                 connection_last_round[bank][slot] = -1;
             tdm_blocks_sent[bank] = 0;
-            frame_blocks_sent[bank] = 0;
             outside_blocks_sent[bank] = 0;
             write_conflicts_sent[bank] = 0;
         end
@@ -446,7 +453,9 @@
     // finish every run the same way
     task automatic final_checks(input bit exact_calendar);
         if (east_calendar_failures > 0)
-            fail($sformatf("%0d east words with a wrong calendar field", east_calendar_failures));
+            fail($sformatf("%0d east words with a wrong slot or marker field", east_calendar_failures));
+        if (east_valid_failures > 0)
+            fail($sformatf("%0d east words with wrong valid bits", east_valid_failures));
         drain(40000);
         check_frame_counters();
         check_flow_counters(exact_calendar);

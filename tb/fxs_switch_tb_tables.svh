@@ -15,7 +15,7 @@
                 stage_owner[egress][slot] = 0;
     endfunction
 
-    // tdm slots of a bank: both slots of a word take different sub-banks, single ones alternate
+    // both tdm slots of a word take different sub-banks, single ones alternate
     function automatic void stage_tdm(int bank, logic [19:0] slots);
         int next_sub;
         next_sub = 0;
@@ -59,7 +59,7 @@
     endfunction
 
     // connect up to count unconnected tdm slots of a bank to free slots of an egress, keeping two
-    // reads of one position off one sub-bank; offset spreads the latencies
+    // reads of one position off one sub-bank, with offset spreading the latencies
     function automatic int connect_tdm(int bank, int egress, int count, int offset);
         int placed;
         int slot;

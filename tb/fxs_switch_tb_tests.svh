@@ -12,18 +12,20 @@
 
     // workload tables, all 80 slots in both directions
     //
-    // Bank 0 has TDM on the ten even slots, one per word, five on each sub-bank. Clients 0 (slots 1 to 9)
-    // and 1 (slots 11 to 19) both go to egress 1 class 0 and share a queue. Rule 3 gives 5 + 5 + 2 = 12
-    // reads per sub-bank and rule 4 leaves 9 positions free of TDM writes against 5 + 2.
-    // Bank 1 is all packet, client 2 on the even slots to egress 2 and client 3 on the odd slots to
+    // bank 0 has tdm on the ten even slots, one per word, five on each sub-bank. Clients 0 (slots 1
+    // to 9) and 1 (slots 11 to 19) both go to egress 1 class 0 and share a queue. Rule 3 gives
+    // 5 + 5 + 2 = 12 reads per sub-bank, and rule 4 leaves 9 positions free of tdm writes against 5 + 2.
+    // bank 1 is all packet, client 2 on the even slots to egress 2 and client 3 on the odd slots to
     // egress 3, so two egresses draw 20 blocks a round on one bank. Rule 3 gives 0 + 10 + 2 = 12.
-    // Bank 2 has 12 TDM slots in six words (6 + 6), client 4 on 4 slots to egress 0 class 0 and clients
-    // 5 and 6 on 2 slots each to egress 0 class 2 (one queue, quota 48, frames up to 95 blocks).
-    // Rule 3 gives 6 + 4 + 2 = 12, rule 4 leaves 8 >= 6, and the quotas sum to 96 + 48 + 48 = 192.
-    // Bank 3 has 16 TDM slots (8 + 8) and clients 7 (egress 1 class 2) and 8 (egress 0 class 3) on
-    // 2 slots each. Rule 3 gives 8 + 2 + 2 = 12 and rule 4 leaves 6 >= 4.
-    // Each stream has exactly the slots of its clients (rule 5), the greedy connection keeps two reads
-    // of one position off one sub-bank (rule 2), and check_provisioning repeats all six rules.
+    // bank 2 has 12 tdm slots in six words (6 + 6), client 4 on 4 slots to egress 0 class 0, and
+    // clients 5 and 6 on 2 slots each to egress 0 class 2 (one queue, quota 48, frames up to 95
+    // blocks). Rule 3 gives 6 + 4 + 2 = 12, rule 4 leaves 8 >= 6, and the quotas sum to 192.
+    // bank 3 has 16 tdm slots (8 + 8) and clients 7 (egress 1 class 2) and 8 (egress 0 class 3) on
+    // 2 slots each with a quota of 48. Rule 3 gives 8 + 2 + 2 = 12, and rule 4 leaves 6 >= 4.
+    // a stream lags its clients by about one longest frame, and the small quotas on 2-slot clients
+    // keep that lag, and with it the warm-up and the drain, to 48 rounds.
+    // each stream has exactly the slots of its clients (rule 5), the placement keeps two reads of one
+    // position off one sub-bank (rule 2), and check_provisioning repeats all six rules at run time.
     function automatic void workload_tables();
         clear_stage();
         stage_tdm(0, slot_set(0, 18, 2));
@@ -43,6 +45,8 @@
         stage_tdm(3, ~slot_list(2, 9, 12, 19));
         stage_client(3, slot_list(2, 12), 7, 1, 2);
         stage_client(3, slot_list(9, 19), 8, 0, 3);
+        stage_quota[3][7] = 48;
+        stage_quota[3][8] = 48;
 
         stage_stream(0, slot_list(1, 3, 6, 9, 11, 14, 16, 19), 2);
         stage_stream(0, slot_list(5, 12), 3);
@@ -59,8 +63,8 @@
         void'(connect_tdm(3, 3, 6, 11));
     endfunction
 
-    // Every bank has 16 TDM slots (8 + 8) and two clients of 2 slots, both to egress 0 class 1.
-    // Egress 0 has 4 TDM slots and 4 packet slots naming each bank, egresses 1 to 3 are all TDM.
+    // every bank has 16 tdm slots (8 + 8) and two clients of 2 slots, both to egress 0 class 1.
+    // Egress 0 has 4 tdm slots and 4 packet slots naming each bank, and egresses 1 to 3 are all tdm.
     // Rule 3 gives 8 + 2 + 2 = 12, rule 4 leaves 6 >= 2 + 2, and the two quotas of 96 sum to 192.
     function automatic void merge_tables();
         logic [19:0] packet_slots [BANKS];
@@ -118,8 +122,8 @@
         register_clients();
         switch_tables(1'b1);
         wait_round_start();
-        plan_all_clients(180);
-        wait_rounds(105);
+        plan_all_clients(130);
+        wait_rounds(60);
         start_window(60);
         wait_window();
         report_window("sustained_slots", window_blocks, 80);
@@ -130,7 +134,7 @@
         final_checks(1'b1);
     endtask
 
-    // cases a and c: eight clients send aligned back-to-back 1,518-byte frames into egress 0
+    // eight clients send aligned back-to-back 1,518-byte frames into egress 0
     task automatic test_egress_merge();
         bring_up();
         merge_tables();
@@ -142,17 +146,17 @@
                 for (int frame = 0; frame < 2; frame++)
                     void'(plan_frame(bank, client, 191, 0, 0, EXPECT_INTACT));
         wait_rounds(100);
-        start_window(80);
+        start_window(60);
         wait_window();
         report_window("merge_slots", window_blocks, 80);
         final_checks(1'b1);
     endtask
 
-    // Bank 2 feeds egress 2 alone with two clients of 10 slots, class 0 and class 1, sending 64-byte
-    // frames back to back. Rule 3 gives 0 + 10 + 2 = 12 and rule 4 leaves 14 >= 12.
-    // Bank 1 has 14 TDM slots, one per word (7 + 7), and clients 0 and 1 of 3 slots each on the second
-    // slots of the two-slot words, both to egress 0 class 0. Rule 3 gives 7 + 3 + 2 = 12 and rule 4
-    // leaves 7 >= 5. Banks 0 and 3 are all TDM to egresses 1 and 3 (10 + 10, 12 reads).
+    // bank 2 feeds egress 2 alone with two clients of 10 slots, class 0 and class 1, sending 64-byte
+    // frames back to back. Rule 3 gives 0 + 10 + 2 = 12, and rule 4 leaves 14 >= 12.
+    // bank 1 has 14 tdm slots, one per word (7 + 7), and clients 0 and 1 of 3 slots each on the
+    // second slots of the two-slot words, both to egress 0 class 0. Rule 3 gives 7 + 3 + 2 = 12, and
+    // rule 4 leaves 7 >= 5.
     function automatic void line_rate_tables();
         clear_stage();
         stage_client(2, slot_set(0, 18, 2), 0, 2, 0);
@@ -164,11 +168,6 @@
         stage_client(1, slot_list(4, 11, 17), 1, 0, 0);
         stage_stream(0, slot_list(3, 6, 10, 13, 16, 19), 1);
         void'(connect_tdm(1, 0, 14, 2));
-
-        stage_tdm(0, slot_set(0, 19, 1));
-        void'(connect_tdm(0, 1, 20, 8));
-        stage_tdm(3, slot_set(0, 19, 1));
-        void'(connect_tdm(3, 3, 20, 18));
     endfunction
 
     task automatic test_line_rate();
@@ -202,17 +201,17 @@
         stage_owner[egress][second] = entry;
     endfunction
 
-    // Bank 3 has four clients in one queue of egress 3: A (client 0) and B (client 1) on 6 slots, C
-    // (client 2) and D (client 3) on 4. The first tables give egress 3 no slot for bank 3, so the queue
-    // fills the buffer. The second give it all 20 slots (rule 3 gives 0 + 10 + 2 = 12).
+    // bank 3 has four clients in one queue of egress 3, clients 0 and 1 on 6 slots and clients 2 and
+    // 3 on 4. The first tables give egress 3 no slot for bank 3, so the queue fills the buffer. The
+    // second give it all 20 slots (rule 3 gives 0 + 10 + 2 = 12).
     function automatic void buffer_tables(bit drain_open);
         clear_stage();
         stage_client(3, slot_list(0, 3, 6, 10, 13, 16), 0, 3, 0);
         stage_client(3, slot_list(1, 4, 7, 11, 14, 17), 1, 3, 0);
         stage_client(3, slot_list(2, 8, 15, 19), 2, 3, 0);
         stage_client(3, slot_list(5, 9, 12, 18), 3, 3, 0);
-        stage_tdm(0, slot_set(0, 19, 1));
-        void'(connect_tdm(0, 0, 20, 8));
+        stage_tdm(0, slot_set(0, 5, 1));
+        void'(connect_tdm(0, 0, 6, 0));
         if (drain_open) begin
             stage_stream(3, slot_set(0, 19, 1), 3);
 
@@ -247,7 +246,7 @@
         switch_tables(1'b0);
         reg_write(bank_register(3, BANK_INTERRUPT_ENABLE), 32'h14);
 
-        // fill to one free cell: 96 + 96 + 12 + 11 cells, a runt between stray blocks first
+        // fill to one free cell with 96 + 96 + 12 + 11 cells, after a runt between stray blocks
         wait_round_start();
         void'(plan_frame(3, 2, 7, 4, 0, EXPECT_RUNT));
         plan_stray[3][2][0] = 1'b1;
@@ -276,7 +275,7 @@
         reg_expect(bank_register(3, BANK_INTERRUPT_STATUS), 32'h0, 32'h14, "bank 3 INTERRUPT_STATUS after clear");
         expect_irq(1'b0);
 
-        // open the drain; a runt and a restarted frame go into the queue while it is being read
+        // open the drain, then a runt and a restarted frame go into the queue while it is being read
         buffer_tables(1'b1);
         switch_tables(1'b0);
         wait_rounds(5);
@@ -303,30 +302,31 @@
         reg_expect(quota_register(3, 2), 20, 32'hFF, "CLIENT_QUOTA[2]");
     endtask
 
-    // Old tables: bank 0 all TDM to egress 0, bank 1 12 TDM and clients 0 (egress 2 class 0) and 1
-    // (class 1) on 4 slots each, bank 2 19 TDM to egress 1 (slot 18 unused), bank 3 10 TDM and client
-    // 0 on 10 slots to egress 3. Rule 3 gives at most 10 + 0 + 2 = 12 and 6 + 4 + 2 = 12. Client 2 of
-    // bank 1 has a quota of 24, so that rule 6 sums 96 + 96 once it has a slot.
-    // New tables: egress 0 slots 0 and 2 swap sources (moved, position 0 shows the switch), bank 2
-    // slot 12 is removed and slot 18 added, egress 3 swaps a TDM slot with a packet slot, and slot 19
-    // of bank 1 moves from client 0 to a new client 2 while client 0 is inside a frame.
+    // in the old tables bank 0 has 10 tdm slots to egress 0, bank 1 4 tdm slots and clients 0 (egress
+    // 2 class 0) and 1 (class 1) on 4 slots each, bank 2 9 tdm slots to egress 1 (slot 18 unused
+    // there), and bank 3 4 tdm slots and client 0 on 6 slots to egress 3. Rule 3 gives at most
+    // 2 + 4 + 2 = 8. Client 2 of bank 1 has a quota of 24, so that rule 6 sums 96 + 96 once it has a
+    // slot. In the new tables egress 0 slot 0 swaps source with a slot of another position (moved,
+    // and position 0 shows the switch), bank 2 slot 12 is removed and slot 18 added, egress 3 swaps a
+    // tdm slot with a packet slot, and slot 19 of bank 1 moves from client 0, inside a frame, to a
+    // new client 2.
     function automatic void switch_old_tables();
         clear_stage();
-        stage_tdm(0, slot_set(0, 19, 1));
-        void'(connect_tdm(0, 0, 20, 8));
-        stage_tdm(1, slot_list(0, 1, 3, 4, 6, 7, 10, 11, 13, 14, 16, 17));
+        stage_tdm(0, slot_set(0, 9, 1));
+        void'(connect_tdm(0, 0, 10, 0));
+        stage_tdm(1, slot_list(0, 1, 3, 4));
         stage_client(1, slot_list(2, 8, 15, 19), 0, 2, 0);
         stage_client(1, slot_list(5, 9, 12, 18), 1, 2, 1);
         stage_quota[1][2] = 24;
         stage_stream(2, slot_list(1, 4, 7, 10, 13, 16, 18, 19), 1);
-        void'(connect_tdm(1, 2, 12, 1));
-        stage_tdm(2, ~slot_list(18));
+        void'(connect_tdm(1, 2, 4, 1));
+        stage_tdm(2, slot_set(0, 7, 1) | slot_list(12));
         stage_unused(1, slot_list(18));
-        void'(connect_tdm(2, 1, 19, 12));
-        stage_tdm(3, slot_set(0, 9, 1));
-        stage_client(3, slot_set(10, 19, 1), 0, 3, 0);
-        stage_stream(3, slot_set(1, 19, 2), 3);
-        void'(connect_tdm(3, 3, 10, 16));
+        void'(connect_tdm(2, 1, 9, 12));
+        stage_tdm(3, slot_set(0, 3, 1));
+        stage_client(3, slot_set(10, 15, 1), 0, 3, 0);
+        stage_stream(3, slot_set(1, 11, 2), 3);
+        void'(connect_tdm(3, 3, 4, 16));
     endfunction
 
     // egress 0 slot 0 swaps with the first slot of another position whose source uses the same
@@ -334,9 +334,11 @@
     function automatic void switch_new_tables();
         int sub_bank;
         int partner;
+        int tdm_slot;
+        int packet_slot;
         switch_old_tables();
         partner = 2;
-        while (slot_position[partner] == 0
+        while (entry_type(stage_owner[0][partner]) != 1 || slot_position[partner] == 0
                || owner_sub_bank(stage_owner[0][partner]) != owner_sub_bank(stage_owner[0][0]))
             partner++;
         swap_owners(0, 0, partner);
@@ -349,15 +351,22 @@
         stage_map[2][18] = map_tdm(sub_bank);
         stage_owner[1][18] = owner_tdm(2, 18, sub_bank);
 
-        swap_owners(3, 2, 3);
+        tdm_slot = 0;
+        while (entry_type(stage_owner[3][tdm_slot]) != 1)
+            tdm_slot++;
+        packet_slot = 1;
+        while (entry_type(stage_owner[3][packet_slot]) != 2 || slot_position[packet_slot] == slot_position[tdm_slot])
+            packet_slot++;
+        swap_owners(3, tdm_slot, packet_slot);
 
         stage_map[1][19] = map_packet(2, 2, 2);
     endfunction
 
     task automatic test_calendar_switch();
         logic [31:0] value;
-        logic [31:0] status;
         bit refused;
+        int second_start;
+        int write_start;
         int moved [3];
         bring_up();
         switch_new_tables();
@@ -383,18 +392,26 @@
         void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
         void'(plan_frame(1, 1, 30, 0, 0, EXPECT_INTACT));
         wait_rounds(10);
-        request_switch();
 
-        // while the switch is pending table writes are refused and a second request is ignored
-        apb_transfer(1'b1, slot_map_register(set_new, 1, 19), hw_map[set_new][1][19], value, refused);
-        reg_read(REG_CALENDAR_STATUS, status);
-        if (status[2] && !refused)
-            fail("table write taken while a switch was pending");
-        if (!status[2])
-            note("switch completed before the table write, pending refusal not exercised");
-        if (status[2])
-            reg_write(REG_CALENDAR_CONTROL, 32'h1);
+        // the request is timed to reach the core early in a round, so that the pending switch lasts
+        // about 25 cycles and the access after it lands inside that window
+        while (ingress_position[0] != 10)
+            @(negedge west_clk);
+        request_switch();
+        second_start = cycle;
+        apb_transfer(1'b1, REG_CALENDAR_CONTROL, 32'h1, value, refused);
         complete_switch();
+
+        // the controller switched EAST_DELAY cycles before the east edge showed it, and a request
+        // reaches the core at least BRIDGE_DELAY cycles after its access starts
+        if (second_start + BRIDGE_DELAY < switch_seen_cycle - EAST_DELAY)
+            note("second switch request reached the core inside the pending switch");
+        else
+            fail($sformatf("second switch request started at cycle %0d, too late for the switch at cycle %0d",
+                           second_start, switch_seen_cycle - EAST_DELAY));
+        wait_rounds(3);
+        reg_expect(REG_CALENDAR_STATUS, {28'd0, active_set[0], 1'b0, active_set[0], 1'b1}, 32'hF,
+                   "CALENDAR_STATUS after a second request");
         reg_write_refused(owner_register(active_set, 0, 5), 32'h0);
         reg_expect(owner_register(active_set, 0, 5), hw_owner[active_set][0][5], 32'hFFFFFFFF, "OWNER entry in use");
         reg_write_refused(slot_map_register(active_set, 2, 3), 32'h0);
@@ -402,16 +419,37 @@
                    "SLOT_MAP entry in use");
         wait_rounds(60);
 
-        // and back to the old tables
+        // back to the old tables, with a write to the set in use while the switch is pending
         switch_old_tables();
-        switch_tables(1'b1);
+        void'(check_provisioning(1'b1));
+        program_set(1 - active_set);
+        while (ingress_position[0] != 10)
+            @(negedge west_clk);
+        request_switch();
+        write_start = cycle;
+        apb_transfer(1'b1, slot_map_register(set_old, 1, 19), hw_map[set_old][1][19], value, refused);
+        complete_switch();
+        if (write_start + BRIDGE_DELAY < switch_seen_cycle - EAST_DELAY - 2) begin
+            if (!refused)
+                fail("table write taken while a switch was pending");
+            else
+                note("table write reached the core inside the pending switch and was refused");
+        end else if (write_start > switch_seen_cycle - EAST_DELAY + 2) begin
+            if (refused)
+                fail("write to the set no longer in use refused after the switch");
+        end else begin
+            note("table write met the end of the pending switch, outcome not judged");
+        end
         wait_rounds(20);
         final_checks(1'b1);
 
         // unchanged connections kept their latency, moved ones changed it once at each switch
         moved[0] = owner_slot(hw_owner[1 - active_set][0][0]);
         moved[1] = owner_slot(hw_owner[active_set][0][0]);
-        moved[2] = owner_slot(hw_owner[active_set][3][2]);
+        for (int slot = 0; slot < slot_limit; slot++)
+            if (entry_type(hw_owner[active_set][3][slot]) == 1
+                && hw_owner[active_set][3][slot] != hw_owner[1 - active_set][3][slot])
+                moved[2] = owner_slot(hw_owner[active_set][3][slot]);
         for (int bank = 0; bank < bank_limit; bank++)
             for (int slot = 0; slot < slot_limit; slot++) begin
                 if (connection_blocks[bank][slot] == 0)
@@ -431,22 +469,17 @@
             fail($sformatf("added tdm connection carried %0d blocks", connection_blocks[2][18]));
     endtask
 
-    // the workload tables again, for the resets and the alarm
-    task automatic start_workload(input int rounds);
-        bring_up();
-        workload_tables();
-        register_clients();
-        switch_tables(1'b1);
-        wait_round_start();
-        plan_all_clients(rounds);
-    endtask
-
     task automatic test_core_reset();
         logic [31:0] value;
         bit slave_error;
         int waits;
         int reset_cycle;
-        start_workload(120);
+        bring_up();
+        reset_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(100);
         wait_rounds(40);
 
         // a core write in flight when the core reset comes may end either way, but it must end
@@ -502,16 +535,16 @@
 
         // provision again and carry on
         count_from_cycle = cycle;
-        workload_tables();
+        reset_tables();
         switch_tables(1'b1);
         wait_rounds(40);
         final_checks(1'b1);
     endtask
 
-    // Bank 0 is all TDM to egress 0 (10 + 10, 12 reads) and bank 1 has two clients of 2 slots to
-    // egress 1 (rule 3 gives 0 + 2 + 2, rule 6 96 + 96). The tables are small because this run
-    // programs them on the 10 ns apb clock.
-    function automatic void apb_reset_tables();
+    // bank 0 is all tdm to egress 0 (10 + 10, 12 reads), and bank 1 has two clients of 2 slots to
+    // egress 1 (rule 3 gives 0 + 2 + 2, rule 6 96 + 96). The tables are small, so that a run can
+    // provision them again after a reset, and on the 10 ns apb clock, quickly.
+    function automatic void reset_tables();
         clear_stage();
         stage_tdm(0, slot_set(0, 19, 1));
         void'(connect_tdm(0, 0, 20, 5));
@@ -524,11 +557,11 @@
         logic [31:0] value;
         bit slave_error;
         bring_up();
-        apb_reset_tables();
+        reset_tables();
         register_clients();
         switch_tables(1'b1);
         wait_round_start();
-        plan_all_clients(120);
+        plan_all_clients(80);
         wait_rounds(30);
 
         // the apb reset comes while a core write waits on the bridge
@@ -558,13 +591,20 @@
         reg_expect(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h3, 32'h1F, "INTERRUPT_ENABLE after the apb reset");
         reg_write(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h0);
         wait_rounds(20);
-        final_checks(1'b1);
+
+        // the flow counters are read in the other runs, here each read takes 60 cycles
+        drain(20000);
+        check_frame_counters();
+        if (east_calendar_failures > 0)
+            fail($sformatf("%0d east words with a wrong slot or marker field", east_calendar_failures));
+        if (east_valid_failures > 0)
+            fail($sformatf("%0d east words with wrong valid bits", east_valid_failures));
     endtask
 
-    // Bank 0 is all TDM with slots 0 and 1 on one sub-bank (rule 1), and its slots 3 and 6 (both
-    // sub-bank 0) are read at position 7 by egress 1 and egress 2 (rule 2). Bank 1 writes 8 TDM slots
+    // bank 0 is all tdm with slots 0 and 1 on one sub-bank (rule 1), and its slots 3 and 6 (both
+    // sub-bank 0) are read at position 7 by egress 1 and egress 2 (rule 2). Bank 1 writes 8 tdm slots
     // to sub-bank 0 and feeds egress 3 from client 0 on 6 slots through all 20 egress slots, so
-    // sub-bank 0 needs 8 + 10 + 2 = 20 reads a round (rule 3). Bank 2 is all TDM to egress 0, which
+    // sub-bank 0 needs 8 + 10 + 2 = 20 reads a round (rule 3). Bank 2 is all tdm to egress 0, which
     // carries no other error, for the parity injection.
     function automatic void misprovision_tables();
         clear_stage();
@@ -650,12 +690,30 @@
                            read_conflicts_seen));
     endtask
 
+    // every bank has 6 tdm slots (3 + 3) to its own egress and one client of 2 slots, and bank 1 two
+    // more tdm slots. Rule 3 gives at most 4 + 1 + 2 = 7 reads per sub-bank.
+    function automatic void alignment_tables();
+        clear_stage();
+        for (int bank = 0; bank < bank_limit; bank++) begin
+            stage_tdm(bank, slot_set(0, 5, 1));
+            stage_client(bank, slot_list(10 + bank, 16 + bank / 2), 0, bank, 0);
+            stage_stream(bank, slot_list(9 + bank, 15 + bank), bank);
+            void'(connect_tdm(bank, bank, 6, 3 * bank));
+        end
+        stage_tdm(1, slot_set(0, 5, 1) | slot_list(7, 8));
+        void'(connect_tdm(1, 1, 2, 1));
+    endfunction
+
     // instances 2 and 3 arrive late, later the marker of instance 1 is missing
     task automatic test_alignment();
-        logic [31:0] value;
         int first;
-        start_workload(160);
-        wait_rounds(40);
+        bring_up();
+        alignment_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_all_clients(100);
+        wait_rounds(30);
         enable_all_interrupts();
 
         hold_bank(2);

@@ -3,10 +3,9 @@
     // what the checker must see of a frame
     localparam int EXPECT_INTACT = 0;
     localparam int EXPECT_MAY_ABORT = 1;
-    localparam int EXPECT_ABORT = 2;
-    localparam int EXPECT_TRUNCATED = 3;
-    localparam int EXPECT_MISSING = 4;
-    localparam int EXPECT_RUNT = 5;
+    localparam int EXPECT_TRUNCATED = 2;
+    localparam int EXPECT_MISSING = 3;
+    localparam int EXPECT_RUNT = 4;
 
     // what the checker saw
     localparam int OUTCOME_NONE = 0;
@@ -52,7 +51,6 @@
 
     // ingress counts
     longint tdm_blocks_sent [BANKS];
-    longint frame_blocks_sent [BANKS];
     longint outside_blocks_sent [BANKS];
     longint write_conflicts_sent [BANKS];
 
@@ -64,7 +62,6 @@
             ingress_skip[bank] = 0;
             ingress_drop_marker[bank] = 1'b0;
             tdm_blocks_sent[bank] = 0;
-            frame_blocks_sent[bank] = 0;
             outside_blocks_sent[bank] = 0;
             write_conflicts_sent[bank] = 0;
             for (int entry = 0; entry < history_limit; entry++) begin
@@ -138,8 +135,8 @@
                 end
     endfunction
 
-    // The generators are tasks because they change state: Verilator may turn an if-else around two
-    // function calls into one conditional expression that evaluates both calls.
+    // the generators are tasks because they change state, and Verilator may turn an if-else around
+    // two function calls into one conditional expression that evaluates both calls
     task automatic client_block(input int bank, input int client, output logic [65:0] block);
         int frame;
         int length;
@@ -171,7 +168,6 @@
         frame = client_sequence[bank][client];
         length = plan_length[bank][client][frame];
         block = packet_block(bank, client, frame, client_index[bank][client], length);
-        frame_blocks_sent[bank]++;
         client_index[bank][client]++;
         last = plan_cut[bank][client][frame] != 0 ? plan_cut[bank][client][frame] : length;
         if (client_index[bank][client] == last) begin

@@ -79,3 +79,25 @@ foreach net [$block getNets] {
     }
 }
 pass "PLL ring checked"
+
+# pin sides of the top
+set sides {ingress* west west_clk west egress* east east_clk east apb_* north ref_clk south reset_n south scan_* south}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set planned ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set planned $side
+            break
+        }
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set actual [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : [$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : "inside"}]
+    if {$planned eq ""} {
+        fail "port $name has no planned edge"
+    } elseif {$actual ne $planned} {
+        fail "pin $name is on the $actual edge, planned $planned"
+    }
+}
+pass "pin sides checked"

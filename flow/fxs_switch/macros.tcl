@@ -61,4 +61,30 @@ odb::dbBlockage_create $block [expr {[$box xMin] - $ring}] [expr {[$box yMin] - 
     [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
 check_macros
 
+# rows leave the partitions and their halo, and the whole PLL ring
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+lassign [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]] \
+    ring_left ring_bottom ring_right ring_top
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $ring_bottom || [$row_box yMin] >= $ring_top} continue
+    if {[$row_box xMax] <= $ring_left || [$row_box xMin] >= $ring_right} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr {([$row_box xMin] < $ring_left) ? ($ring_left - [$row_box xMin]) / $step : 0}]
+    set right_start [expr {[$row_box xMin] + (($ring_right - [$row_box xMin] + $step - 1) / $step) * $step}]
+    set right_sites [expr {([$row_box xMax] > $right_start) ? ([$row_box xMax] - $right_start) / $step : 0}]
+    set origin_x [$row_box xMin]
+    set origin_y [$row_box yMin]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $step
+    }
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_start $origin_y $orient HORIZONTAL $right_sites $step
+    }
+}
+
 write_db $::env(OUTPUT)

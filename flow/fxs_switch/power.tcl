@@ -15,13 +15,22 @@ add_global_connection -net VDDA -inst_pattern [string map {. \\.} [$pll getName]
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the PLL and its ring stay closed to the core grid on M5 to M9 while it is built
+# while the core grid is built, the PLL and its ring are closed to it on M5 to M9, and the partitions on
+# M1 to M5, below the M6 straps that are their supply pins
 set box [$pll getBBox]
 set ring [expr {round($pll_ring * $dbu)}]
 set ring_box [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
 set obstructions {}
 foreach layer {M5 M6 M7 M8 M9} {
     lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$ring_box]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {ingress_bank egress_controller}} continue
+    set partition [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$partition xMin] [$partition yMin] [$partition xMax] [$partition yMax]]
+    }
 }
 
 # rails and straps of the top's own rows, M7 to M9 over everything, the M9 straps as supply pins
@@ -42,7 +51,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 # closer V8 cuts break the deck's via spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 supply pins take the M7 straps that cross them
+# the partitions' M6 supply pins take the M7 straps that cross them
 define_pdn_grid -name partitions -macro -cells {ingress_bank egress_controller} -voltage_domains CORE -halo {0 0 0 0}
 # closer V6 cuts break the deck's via spacing
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
@@ -77,8 +86,8 @@ foreach iterm [$pll getITerms] {
     }
 }
 
-# M8 straps over the PLL in line with the core's, found from the cut core straps: the VSS ones bridge the ring
-# to the core straps on both sides, the VDDA ones stay over the PLL
+# M8 straps over the PLL in line with the cut core straps. The VSS ones bridge the ring to the core straps on
+# both sides, and the VDDA ones stay over the PLL.
 set vdda [$block findNet VDDA]
 set vss [$block findNet VSS]
 set vdda_wire [odb::dbSWire_create $vdda ROUTED]
@@ -101,7 +110,24 @@ dict for {low row} $rows {
     lassign $row net high
     set middle [expr {($low + $high) / 2}]
     if {$net eq "VSS"} {
-        odb::dbSBox_create $vss_wire $m8 [expr {[lindex $ring_box 0] - $overlap}] $low [expr {[lindex $ring_box 2] + $overlap}] $high STRIPE
+        set west [lindex $ring_box 0]
+        set east [lindex $ring_box 2]
+        set nearest_west ""
+        set nearest_east ""
+        foreach swire [$vss getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ne $m8 || [$shape yMin] != $low} continue
+                if {[$shape xMax] <= $west && ($nearest_west eq "" || [$shape xMax] > $nearest_west)} {
+                    set nearest_west [$shape xMax]
+                }
+                if {[$shape xMin] >= $east && ($nearest_east eq "" || [$shape xMin] < $nearest_east)} {
+                    set nearest_east [$shape xMin]
+                }
+            }
+        }
+        set west [expr {($nearest_west eq "" ? $west : $nearest_west) - $overlap}]
+        set east [expr {($nearest_east eq "" ? $east : $nearest_east) + $overlap}]
+        odb::dbSBox_create $vss_wire $m8 $west $low $east $high STRIPE
         set wire $vss_wire
         set pins VSS
     } else {

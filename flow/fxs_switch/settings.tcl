@@ -1,10 +1,10 @@
 # views
-set macro_lefs [list views/core_pll.lef build/ingress_bank/abstract.lef build/egress_controller/abstract.lef]
+set macro_lefs [list views/core_pll.lef build/ingress_bank/ingress_bank.lef build/egress_controller/egress_controller.lef]
 set macro_libs [dict create \
-    slow [list views/core_pll_ss.lib build/ingress_bank/abstract_slow.lib build/egress_controller/abstract_slow.lib] \
-    fast [list views/core_pll_ff.lib build/ingress_bank/abstract_fast.lib build/egress_controller/abstract_fast.lib]]
+    slow [list views/core_pll_ss.lib build/ingress_bank/ingress_bank_slow.lib build/egress_controller/egress_controller_slow.lib] \
+    fast [list views/core_pll_ff.lib build/ingress_bank/ingress_bank_fast.lib build/egress_controller/egress_controller_fast.lib]]
 
-# floorplan: edge margins, channels and the east region
+# floorplan margins, channels and the east region
 set edge_margin 8.0
 set bank_channel 8.0
 set controller_channel 10.0
@@ -21,7 +21,7 @@ set top_routing_layer M7
 # power
 set strap_pitch 5.4
 
-# pins: horizontal layer on the west and east edges, vertical on the north and south
+# pin layers, horizontal on the west and east edges and vertical on the north and south
 set pin_layer M6
 set vertical_pin_layer M7
 

@@ -35,4 +35,7 @@ foreach entry $macros {
 }
 check_macros
 
+# rows leave the macros and their halo, so that no rail or cell reaches them
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 write_db $::env(OUTPUT)
