@@ -21,7 +21,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place reports check test-check-floorplan test-flow-checks ci early clean FORCE
+.PHONY: all synth place reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
 all: reports check
 
 # synthesis
