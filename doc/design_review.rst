@@ -25,7 +25,7 @@ so.
      - high
      - Residue and frame state are kept per client, and a frame is appended to
        its queue only when it ends.
-     - ``shared_queue`` (two clients on one queue, checked frame by frame)
+     - ``workload`` (two clients of bank 0 on one queue, checked frame by frame)
    * - 2
      - Two egresses each stream a full-rate frame from one bank, or a
        TDM-heavy bank feeds a 20-slot packet egress, and the egress buffer
@@ -35,8 +35,8 @@ so.
        pair is a stream of fixed rate. The provisioning rules bound each
        bank's reads. An underrun that happens anyway ends the frame with an
        error block and is counted.
-     - ``two_egress`` (two egresses on one bank), ``misprovision`` (underrun
-       error block and counter)
+     - ``workload`` (bank 1 feeds two egresses at 20 blocks a round),
+       ``misprovision`` (underrun error block and counter)
    * - 3
      - Three clients start 1,518-byte frames together and fill the buffer
        with frames that never end. A slot moved to another client at a switch
@@ -54,8 +54,8 @@ so.
      - The slot map names each TDM slot's sub-bank, and the specification
        gives the balancing rule. Cells use the upper rows first, and a lower
        cell writes each block when its own macro is free.
-     - ``workload`` (even TDM slots balanced by the rule), ``misprovision``
-       (write-conflict count)
+     - ``workload`` (bank 0 has TDM on the even slots, balanced by the rule),
+       ``misprovision`` (write-conflict count)
    * - 5
      - Strict priority switches queue twice per 64-byte frame, and learning
        a frame's end from the bank wastes grants, so class 1 loses 12% at
@@ -64,7 +64,7 @@ so.
      - The bank reports each frame's length when it becomes the head, the
        controller reads exactly that many blocks, and it may continue into
        the next frame of the same queue.
-     - ``two_classes`` (two classes of 64-byte frames at line rate, delivered
+     - ``line_rate`` (two classes of 64-byte frames at line rate, delivered
        blocks measured)
    * - 6
      - A TDM client moves from slot 2 to slot 16 at a switch and stays one
@@ -92,7 +92,9 @@ so.
        every word, raise an alarm and give error blocks for their TDM slots.
        A round tag on each TDM row turns a wrong-round read into an error
        block.
-     - ``late_instance`` (alarm, error blocks, recovery after realignment)
+     - ``alignment`` (alarm, error blocks, recovery after realignment); a
+       listed miss, since a realignment also loses part of a round in every
+       bank
    * - 9
      - A bank's flops alone reach 59% utilization in 180 x 45 um against the
        52% target.
@@ -122,7 +124,9 @@ so.
      - The rate rule is replaced by packet streams: each egress packet slot
        names its source bank, and each stream has its own frame and reads.
        Four frames then leave egress 0 together at 4 blocks a round each.
-     - ``full_load`` (all 80 slots with no abort); reference model
+     - ``egress_merge`` (16 TDM and 4 packet slots per ingress, 16 packet
+       slots on egress 0); a listed miss with one underrun and 78 of 80 slots
+       a round; reference model
    * - 13
      - The FlexE neighbours get no core clock, and port budgets that ignore
        the clock tree put east data late and west hold at risk.
@@ -139,14 +143,16 @@ so.
      - high
      - Runts and aborted frames under 10 blocks are freed instead of
        appended. At most 9 reads go into a frame whose length is unknown.
-     - ``short_frames`` (runt and short abort followed by a frame)
+     - ``buffer_full`` (runts, and frames that find no second cell, followed
+       by frames of the same queue)
    * - 15
      - Eight clients send back-to-back 1,518-byte frames at equal input and
        output rates, and the banks served last abort frames while waiting.
      - high
      - With one stream per bank and egress no bank waits behind another. The
        frame limit is derived from cells in reception and waiting per client.
-     - ``buffer_sizing`` (no abort); reference model (peak cells per bank)
+     - ``egress_merge`` (eight clients, back-to-back 1,518-byte frames, no
+       abort checked); reference model (peak cells per bank)
    * - 16
      - Steady TDM writes hold a lower macro in every cycle, so only the 128
        upper cells can be used and two 1,518-byte frames are aborted.
@@ -154,6 +160,7 @@ so.
      - The two blocks of a lower cell are written independently, each when
        its macro is free, and a provisioning rule keeps enough such cycles in
        both sub-banks.
-     - ``lower_cells`` (no abort, more than 128 cells in use); reference model
+     - ``line_rate`` (bank 1 with 14 TDM slots, one in every word, and two
+       3-slot clients); reference model
 
 No requirement was eased by the review.
