@@ -166,7 +166,7 @@ model-test: FORCE
 	python3 -m pytest -q model/test_model.py
 
 early_input_ingress_bank = $(BUILD)/ingress_bank/3_1_global_place.odb
-early_input_egress_controller = $(BUILD)/egress_controller/2_6_scan.odb
+early_input_egress_controller = $(BUILD)/egress_controller/3_1_global_place.odb
 early_input_fxs_switch = $(BUILD)/fxs_switch/1_synth.v
 
 early: $(foreach level,$(LEVELS),early-$(level))

@@ -8,9 +8,23 @@ proc read_constraints {file} {
 
 proc check_unconstrained {} {
     tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
-    if {[string trim $report] ne ""} {
+
+    # a forwarded clock's port is the source of its generated clock, not a data endpoint
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set findings {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning: There are *" $name] || $name in $sources} continue
+        lappend findings $name
+    }
+    if {[llength $findings] > 0} {
         puts $report
-        utl::error FLW 102 "timing is incomplete: unconstrained endpoints or unclocked registers"
+        utl::error FLW 102 "timing is incomplete: unconstrained endpoints or unclocked registers ([llength $findings])"
     }
 }
 

@@ -7,6 +7,22 @@ synth = "build/fxs_switch/1_synth.v"
 odb = "build/fxs_switch/6_final.odb"
 gds = "build/fxs_switch/6_final.gds"
 
+# ports that the specification's port limits leave open: clocks, resets, test ports and
+# forwarded clocks in functional mode, and every port in scan shift, where the tester drives them
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fxs_switch.func.sdc"]
@@ -34,3 +50,10 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# the partitions are hardened blocks; their abstracts and timing views join once they are routed
+[[macro]]
+name = "ingress_bank"
+
+[[macro]]
+name = "egress_controller"

@@ -406,12 +406,19 @@
         active_set = 0;
     endfunction
 
-    // frames of a bank in reception now may be aborted, and its clients start none until released
+    // a frame of the bank in reception now is aborted by the alarm, unless its last blocks are already
+    // in the pipeline, and the clients start no frame until released
     function automatic void hold_bank(int bank);
+        int frame;
         for (int client = 0; client < client_limit; client++) begin
             client_hold[bank][client] = 1'b1;
-            if (client_active[bank][client])
-                plan_expect[bank][client][client_sequence[bank][client]] = EXPECT_MAY_ABORT;
+            if (!client_active[bank][client])
+                continue;
+            frame = client_sequence[bank][client];
+            if (plan_length[bank][client][frame] - client_index[bank][client] > 4)
+                plan_expect[bank][client][frame] = EXPECT_ABORT;
+            else
+                plan_expect[bank][client][frame] = EXPECT_MAY_ABORT;
         end
     endfunction
 
@@ -456,7 +463,7 @@
             fail($sformatf("%0d east words with a wrong slot or marker field", east_calendar_failures));
         if (east_valid_failures > 0)
             fail($sformatf("%0d east words with wrong valid bits", east_valid_failures));
-        drain(40000);
+        drain(20000);
         check_frame_counters();
         check_flow_counters(exact_calendar);
         for (int egress = 0; egress < egress_limit; egress++)

@@ -3,9 +3,10 @@
     // what the checker must see of a frame
     localparam int EXPECT_INTACT = 0;
     localparam int EXPECT_MAY_ABORT = 1;
-    localparam int EXPECT_TRUNCATED = 2;
-    localparam int EXPECT_MISSING = 3;
-    localparam int EXPECT_RUNT = 4;
+    localparam int EXPECT_ABORT = 2;
+    localparam int EXPECT_TRUNCATED = 3;
+    localparam int EXPECT_MISSING = 4;
+    localparam int EXPECT_RUNT = 5;
 
     // what the checker saw
     localparam int OUTCOME_NONE = 0;
