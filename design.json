@@ -95,7 +95,9 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "core_pll"
+    "core_pll",
+    "ingress_bank",
+    "egress_controller"
   ],
   "platform": "asap7",
   "flow": {

@@ -28,7 +28,8 @@ through a register file rest on its typical-only view and are estimates.
 | Core clock | 1.09375 GHz (914.286 ps) | ingress bank: +1.0 ps worst setup slack | ingress_bank.4 |
 | | | egress controller: -100.7 ps (older RTL, `CLASSES` = 8) | egress_controller.2 |
 | | | top: not placed yet | |
-| Sustained slots | at least 80 a round | 80 in the testbench workload | testbench `+test=workload` |
+| Sustained slots | at least 80 a round | 80 (4,800 blocks in 60 rounds) | sign-off bench check, `test=workload` |
+| Testbench | every run passes | 7 of 9 runs pass; `egress_merge` and `alignment` are listed misses | sign-off bench check |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers, 155 ps of slack (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 40,464, controller 46,696, top 36,680 with `CLASSES` = 8 | ingress_bank.3, egress_controller.1, fxs_switch.1 |
@@ -70,8 +71,10 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open
 
-- The bench has listed misses in `tb/pending`; mutants and coverage do not run
-  yet, since the bench does not pass.
+- The bench has two listed misses in `tb/pending`: an underrun on the 4 x 4
+  packet load of `egress_merge` (78 of 80 slots a round), and a realignment
+  that loses part of a round in every bank. Mutants and coverage do not run
+  yet, since the bench does not pass. All nine runs take about 30 s together.
 - The packet read scheme does not keep every legal arrangement fed: the
   reference model finds underruns on random full loads that keep the
   provisioning rules (specification, "Packet buffer and read scheduling").
