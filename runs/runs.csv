@@ -6,3 +6,4 @@ egress_controller.1,egress_controller,synthesized,,,,,,5809.5,,46696
 fxs_switch.1,fxs_switch,synthesized,,,,,,6524.3,,36680
 ingress_bank.4,ingress_bank,placed,1.0,0.0,-11.9,0.0987,,7892.3,14882.1,41611
 egress_controller.2,egress_controller,placed,-100.7,-77658.7,-11.9,0.0994,,7406.7,12026.5,57718
+ingress_bank.5,ingress_bank,synthesized,,,,,,6762.9,,37325

@@ -33,6 +33,7 @@ through a register file rest on its typical-only view and are estimates.
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers, 155 ps of slack (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 40,464, controller 46,696, top 36,680 with `CLASSES` = 8 | ingress_bank.3, egress_controller.1, fxs_switch.1 |
+| | | bank 37,325 with `CLASSES` = 4 | ingress_bank.5 (clean-clone synthesis, commit c40e678) |
 | Utilization | bank 52%, controller 58% | bank 53.0%, controller 61.6% | ingress_bank.4, egress_controller.2 |
 | SLVT share | at most 32% of cells | controller 14.0% | egress_controller.2 |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet (no clock tree) | |
@@ -40,8 +41,8 @@ through a register file rest on its typical-only view and are estimates.
 | Hold at FF | no violation | not run (no clock tree) | |
 
 `CLASSES` was set to 4 after the first synthesis, because every level came out
-above its estimate and four classes bring each nearest to it. The counts with
-four classes are taken by the next synthesis of each level.
+above its estimate and four classes bring each nearest to it. The bank's count with four classes is in
+the table; the other levels' are taken by their next synthesis.
 
 ## Building and testing
 
@@ -59,7 +60,9 @@ off.
 | `make reports` | placed timing reports and layout pictures |
 | `python3 model/check_specification.py` | the specification's figures worked through the reference model |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. From an
+empty `build/`, `make ci` takes about an hour on 8 threads, most of it in the
+synthesis and placement of the partitions.
 
 ## Documents
 
