@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 RTL_DIR ?= rtl
 BUILD = build
+export BUILD
 LEVELS = ingress_bank egress_controller fxs_switch
 PARTITIONS = ingress_bank egress_controller
 

@@ -31,6 +31,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# the register files inside the banks have a typical view only, so they carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # west ingress and east egress
 set outside [at_mean_arrival core_clk]

@@ -1,6 +1,7 @@
 source flow/load.tcl
 set block [ord::get_db_block]
-unset_case_analysis [get_ports scan_enable]
+# the test controls are left free here, so that their nets are repaired and the shift paths are timed
+unset_case_analysis [get_ports {scan_mode scan_enable}]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # electrical and setup repair on placement parasitics

@@ -44,7 +44,7 @@ puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area * $dbu * $d
 # worst setup paths with their logic depth
 puts $report "\nworst setup paths, slow corner, ideal clocks"
 puts $report [format "%-9s %-6s %-6s %-50s %s" slack_ps depth cells startpoint endpoint]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -corner slow] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -corner slow] {
     set depth 0
     set buffers 0
     set points [[$path_end path] pins]

@@ -71,10 +71,6 @@ foreach inst [$block getInsts] {
 
 # chains shared out by flop count, at least one a domain
 set chain_count [llength $free_inputs]
-set flop_count 0
-dict for {root flops} $domains {
-    incr flop_count [llength $flops]
-}
 if {[dict size $domains] > $chain_count} {
     utl::error FLW 502 "[dict size $domains] clock domains need more than $chain_count chains"
 }
@@ -100,6 +96,7 @@ while {$left > 0} {
 
 # order by location: equal-count vertical strips, each walked in a serpentine of 5 um rows
 set chains {}
+set row_height [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 foreach {root flops} $domain_list {
     set count [dict get $shares $root]
     set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]}]]
@@ -109,7 +106,7 @@ foreach {root flops} $domain_list {
         set keyed {}
         foreach member $members {
             lassign $member inst x y
-            set row [expr {$y / 5000}]
+            set row [expr {$y / $row_height}]
             lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
         }
         set order [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $member 0}]

@@ -52,3 +52,13 @@ chain           one flop's shift input cut       ``FAIL chain from scan_in[3] en
 On its first run the checker itself failed on a good bank: it followed each chain only along the
 flops' own nets and lost it at the first repair buffer. It now follows buffers and inverters
 between a flop's output and the next shift input.
+
+The checker has since failed real layouts. On run ``ingress_bank.3`` it reported the M1 rails over
+all five register files (``FAIL VDD is drawn on M1 over macro u_buffer.u_link.u_regfile, which
+blocks that layer``), on run ``egress_controller.2`` the four chains of 1,749 and 1,750 flops, and
+on run ``fxs_switch.2`` a VSS strap of the top on M6 over ``u_bank2``.
+
+The unconstrained-endpoint check first stopped the top's global placement on its two forwarded
+clock ports, ``west_clk`` and ``east_clk``, which ``check_setup`` lists although each is the
+source of its generated clock. The check now leaves out the sources of the design's clocks, and
+still stops on the planted fault above.

@@ -61,3 +61,23 @@ RTL was not found. Between the two copies ``controller_stream_step.v``, ``contro
 
 The picture is ``runs/egress_controller.2.png``, written by ``scripts/layout_image.py`` from the
 placed database.
+
+Run egress_controller.3
+-----------------------
+
+Run 3 takes a later copy of the RTL, with ``CLASSES`` at 4 and the arbiter and stream logic
+reworked, through ``make``. Yosys synthesized it in under five minutes (44,359 cells, 6,232 flops).
+The core is 98.9 x 102.87 um, placement gives 43,824 cells at 57.9%, and the controller now meets
+the budget with 30.2 ps to spare and no failing endpoint. The worst paths are its own port paths
+and the registered reset:
+
+============ ====== ====== ===================================== ==========================
+Slack (ps)   Depth  Cells  Startpoint                            Endpoint
+============ ====== ====== ===================================== ==========================
+30.2         0      2      ``u_calendar.stage[67]``              ``calendar_position[0]``
+30.6         0      2      ``u_commands.read_pop[0]``            ``read_end[0]``
+32.0         1      2      ``reset_n``                           ``head_valid_q[3]``
+============ ====== ====== ===================================== ==========================
+
+The four chains now hold 1,558 flops each, still over the limit, and the floorplan check fails them
+again. The picture is ``runs/egress_controller.3.png``.

@@ -22,9 +22,20 @@ the PLL's 1,280 um2.
 
 With four banks the block holds about 255,000 cells against the planned 113,000. Every level stays
 within one and a half times its limit in the sign-off configuration, but the outline of the plan
-cannot hold them. ``CLASSES`` was 8 in these runs, and these counts are the figures for choosing it.
-The bank RTL changed during the session, and its later synthesis (runs ``ingress_bank.2`` and
-``ingress_bank.3``) gave 40,464 cells.
+cannot hold them. ``CLASSES`` was 8 in these runs. The bank RTL changed while they were made, and its later
+syntheses gave 40,464 cells (runs ``ingress_bank.2`` and ``ingress_bank.3``) and 39,788 (run
+``ingress_bank.4``). With ``CLASSES`` at 4, a later copy of the RTL gives:
+
+=================== ========= ====================
+Level               Cells     Area (um2)
+=================== ========= ====================
+ingress_bank        37,325    6,763 (with macros)
+egress_controller   44,359    5,444
+fxs_switch          36,674    5,244 (without PLL)
+=================== ========= ====================
+
+These three were synthesized only; they are runs ``ingress_bank.5``, ``egress_controller.3`` and
+``fxs_switch.3`` in the table of runs.
 
 Outline
 -------

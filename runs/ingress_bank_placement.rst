@@ -1,7 +1,7 @@
 Ingress bank to placement
 =========================
 
-Runs ``ingress_bank.1`` to ``ingress_bank.4`` take the bank from synthesis through the project's
+Runs ``ingress_bank.1`` to ``ingress_bank.5`` take the bank from synthesis through the project's
 own stages to detailed placement with ``make build/ingress_bank/reports/placed.png`` on 8 threads.
 Timing is at the slow corner on placement parasitics, with ideal clocks, scan flops, clock gates,
 5% derates and the setup uncertainty. Every figure that passes through a register file rests on its
@@ -17,6 +17,7 @@ ingress_bank.1 316.5 x 49.14  45,266       4.3        0.0        -11.9        53
 ingress_bank.2 304.6 x 49.14  42,419       -48.6      -69.0      -11.9        53.2%
 ingress_bank.3 230.3 x 64.8   42,148       -2.5       -2.5       -11.9        53.1%
 ingress_bank.4 229.7 x 64.8   41,611       1.0        0.0        -11.9        53.0%
+ingress_bank.5 219.4 x 64.8   39,187       12.8       0.0        -11.9        53.1%
 ============== ============== ============ ========== ========== ============ ===========
 
 Hold is shown with ideal clocks and before any hold repair, which belongs to the clock tree stage.
@@ -51,6 +52,17 @@ outline). The shorter wires in the taller bank brought the port path back to 8.3
 the worst path is now internal, 2.5 ps short, from ``u_input.status_alarm`` to
 ``u_input.u_packer.u_queue.second_stage[144]`` through ten gates. The six scan chains hold 1,437
 to 1,441 flops each, and ``make check-floorplan-ingress_bank`` passes on the placed database.
+
+Run ingress_bank.5
+------------------
+
+Run 5 takes a later copy of the RTL with ``CLASSES`` at 4 (37,325 cells after synthesis) through
+``make`` with the placement stage's test controls freed. The bank is 10 um narrower and meets the
+budget with 12.8 ps to spare. Its worst path is again a lane output
+(``u_buffer.u_read_lanes.lane_data[107]`` to ``lane_data[107]``, two cells), then the calendar input
+``calendar_position[3]`` to ``u_input.expected_slot[2]`` through two gates with 16.4 ps, and the
+``status_alarm`` port with 18.5 ps. The six chains hold 1,374 to 1,378 flops, the SLVT share is
+5.7%, and ``scripts/check_floorplan.tcl`` passes. The picture is ``runs/ingress_bank.5.png``.
 
 Found afterwards
 ----------------

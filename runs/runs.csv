@@ -2,8 +2,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,core_um2,cells
 ingress_bank.1,ingress_bank,placed,4.3,0.0,-11.9,0.0999,,8093.8,15212.9,45266
 ingress_bank.2,ingress_bank,placed,-48.6,-69.0,-11.9,0.0984,,7962.7,14968.7,42419
 ingress_bank.3,ingress_bank,placed,-2.5,-2.5,-11.9,0.0990,,7930.9,14924.1,42148
-egress_controller.1,egress_controller,synthesized,,,,,,5809.5,,46696
-fxs_switch.1,fxs_switch,synthesized,,,,,,6524.3,,36680
 ingress_bank.4,ingress_bank,placed,1.0,0.0,-11.9,0.0987,,7892.3,14882.1,41611
+ingress_bank.5,ingress_bank,placed,12.8,0.0,-11.9,0.0992,,7550.1,14217.2,39187
+egress_controller.1,egress_controller,synthesized,,,,,,5809.5,,46696
 egress_controller.2,egress_controller,placed,-100.7,-77658.7,-11.9,0.0994,,7406.7,12026.5,57718
-ingress_bank.5,ingress_bank,synthesized,,,,,,6762.9,,37325
+egress_controller.3,egress_controller,placed,30.2,0.0,-11.9,0.0998,,5887.0,10171.2,43824
+fxs_switch.1,fxs_switch,synthesized,,,,,,6524.3,,36680
+fxs_switch.2,fxs_switch,placed,109.5,0.0,-38.5,0.0989,,80533.7,140952.2,45419
+fxs_switch.3,fxs_switch,synthesized,,,,,,6524.3,,36680

@@ -27,10 +27,10 @@ view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("text-visible", "false")
 
-# macro obstructions, supply straps, pins and cell outlines, drawn bottom up
+# macro and partition obstructions, the lower supply straps, pins and cell outlines, drawn bottom up
 view.clear_layers()
-for name, color, pattern in (("M4.OBS", 0xc8c8c8, 0), ("M5", 0x6080e0, 1), ("M6", 0x40b070, 1), ("M7", 0xe06060, 1),
-                             ("M8", 0xa070d0, 1), ("M9", 0xd0a040, 1), ("OUTLINE", 0x505050, 1),
+for name, color, pattern in (("M4.OBS", 0xc8c8c8, 0), ("M6.OBS", 0xd8d8d8, 0), ("M5", 0x6080e0, 1),
+                             ("M6", 0x40b070, 1), ("OUTLINE", 0x505050, 1),
                              ("M5.PIN", 0xff8000, 1), ("M6.PIN", 0xff8000, 1), ("M7.PIN", 0xff8000, 1)):
     for index in layout.layer_indexes():
         if layout.get_info(index).name == name:

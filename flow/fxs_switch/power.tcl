@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # while the core grid is built, the PLL and its ring are closed to it on M5 to M9, and the partitions on
-# M1 to M5, below the M6 straps that are their supply pins
+# M1 to M5; on M6, which carries their supply pins, only a frame of the halo's width around each is closed
 set box [$pll getBBox]
 set ring [expr {round($pll_ring * $dbu)}]
 set ring_box [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
     foreach layer {M1 M2 M3 M4 M5} {
         lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
             [$partition xMin] [$partition yMin] [$partition xMax] [$partition yMax]]
+    }
+    set halo [expr {round($macro_halo * $dbu)}]
+    lassign [list [$partition xMin] [$partition yMin] [$partition xMax] [$partition yMax]] left bottom right top
+    foreach frame [list [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] $bottom] \
+                       [list [expr {$left - $halo}] $top [expr {$right + $halo}] [expr {$top + $halo}]] \
+                       [list [expr {$left - $halo}] $bottom $left $top] \
+                       [list $right $bottom [expr {$right + $halo}] $top]] {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M6] {*}$frame]
     }
 }
 

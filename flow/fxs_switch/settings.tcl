@@ -1,8 +1,11 @@
 # views
-set macro_lefs [list views/core_pll.lef build/ingress_bank/ingress_bank.lef build/egress_controller/egress_controller.lef]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set macro_lefs [list views/core_pll.lef $build/ingress_bank/ingress_bank.lef $build/egress_controller/egress_controller.lef]
+# the register files inside the banks are read too, so that the constraints' derate on them resolves
+set typical_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
 set macro_libs [dict create \
-    slow [list views/core_pll_ss.lib build/ingress_bank/ingress_bank_slow.lib build/egress_controller/egress_controller_slow.lib] \
-    fast [list views/core_pll_ff.lib build/ingress_bank/ingress_bank_fast.lib build/egress_controller/egress_controller_fast.lib]]
+    slow [list views/core_pll_ss.lib $build/ingress_bank/ingress_bank_slow.lib $build/egress_controller/egress_controller_slow.lib {*}$typical_libs] \
+    fast [list views/core_pll_ff.lib $build/ingress_bank/ingress_bank_fast.lib $build/egress_controller/egress_controller_fast.lib {*}$typical_libs]]
 
 # floorplan margins, channels and the east region
 set edge_margin 8.0

@@ -10,10 +10,11 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Placed ingress bank, run ingress_bank.4](runs/ingress_bank.4.png)
+![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.2](runs/fxs_switch.2.png)
 
 The design is not signed off. It is at the trial-netlist stage: the RTL of
-every level is complete at full size and placed level by level, and the items
+every level is complete at full size and each level is placed on its own
+floorplan (the top at 466.8 x 303.75 um, run fxs_switch.2), and the items
 under "Open" are the next work.
 
 ## Targets and measured results
@@ -27,7 +28,7 @@ through a register file rest on its typical-only view and are estimates.
 |---|---|---|---|
 | Core clock | 1.09375 GHz (914.286 ps) | ingress bank: +1.0 ps worst setup slack | ingress_bank.4 |
 | | | egress controller: -100.7 ps (older RTL, `CLASSES` = 8) | egress_controller.2 |
-| | | top: not placed yet | |
+| | | top: +109.5 ps against the partitions' placed timing models (estimate) | fxs_switch.2 |
 | Sustained slots | at least 80 a round | 80 (4,800 blocks in 60 rounds) | sign-off bench check, `test=workload` |
 | Testbench | every run passes | 7 of 9 runs pass; `egress_merge` and `alignment` are listed misses | sign-off bench check |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
@@ -83,7 +84,8 @@ synthesis and placement of the partitions.
   provisioning rules (specification, "Packet buffer and read scheduling").
 - Every level is about twice its planned size, so the outline of the plan no
   longer holds; the floorplan was resized to 3:2 from the measured areas.
-- The egress controller misses the placed timing target; the top is not
-  placed.
+- The egress controller misses the placed timing target (run
+  egress_controller.2, on RTL older than the final one). The top's placement
+  rests on the partitions' placed models.
 - Clock trees, routing, GDS, views, sign-off in both modes, flat timing, IR
   drop and the own checks of the second pass are not built yet.
