@@ -47,10 +47,11 @@ set_input_delay {*}$outside -max 366 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 366 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# chains are stitched by location, not by port, and shift data crosses the ports only in scan_shift mode, where it is timed
-set_false_path -setup -from [get_ports scan_in*]
+# chains are stitched by location, not by port, and shift data crosses the ports only in scan_shift mode, where it is
+# timed; the ports of the apb_clk chain stay under the bound of the apb and core crossings below
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 # as above, for the chain ends
-set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
 
 # apb
 set apb_outside [at_mean_arrival apb_clk]

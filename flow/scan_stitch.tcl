@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# chains shared out by flop count, at least one a domain
+# chains divided among the domains by flop count, at least one each
 set chain_count [llength $free_inputs]
 if {[dict size $domains] > $chain_count} {
     utl::error FLW 502 "[dict size $domains] clock domains need more than $chain_count chains"

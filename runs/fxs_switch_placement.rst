@@ -67,14 +67,35 @@ buffers' clock gates and on nets derived from ``scan_mode``. Repair left them al
 functional constraints hold ``scan_mode`` at 0; the placement stage now frees ``scan_mode`` as well
 as ``scan_enable`` before repair.
 
+Run fxs_switch.3
+----------------
+
+Run 3 places the top of the RTL with ``CLASSES`` at 4 around the partitions of runs
+``ingress_bank.5`` and ``egress_controller.3``, through ``make`` from the abstracts on (the
+partitions' placed databases held as they were), with both fixes in the scripts. The die is 438.5 x 303.75 um (aspect 1.44, see First synthesis and the
+outline), the channels are again 7.56 um between banks and 9.99 um to the controller.
+
+============================ ==========================
+Figure                       Value
+============================ ==========================
+cells after placement        44,953
+setup WNS, slow corner       102.9 ps
+setup TNS                    0
+hold WNS, ideal clocks       -20.1 ps
+SLVT share                   7.3%
+slew, capacitance, fanout    no violation
+============================ ==========================
+
+The worst paths now run inside the egress stage, from ``u_egress3.address_q[5]`` to
+``u_egress3.stage_data`` through 7 or 8 gates. ``scripts/check_floorplan.tcl`` passes every item,
+the M6 frame included, and the repair at placement found 26 slew and 7 capacitance violations and
+mended them with 447 buffers. The picture is ``runs/fxs_switch.3.png``.
+
 Not run
 -------
 
-The frame on M6 was run through the power stage only, on the same floorplan: no supply strap of the
-top lies on M6 over a partition, and VDD, VSS and VDDA are each still in one piece. The freed
-``scan_mode`` was not yet run through the top. No clock tree, hold repair, routing or DRC
-was run. Flat timing across the levels was not run; the partitions' own paths are judged in their
-runs.
+No clock tree, hold repair, routing or DRC was run. Flat timing across the levels was not run; the
+partitions' own paths are judged in their runs.
 
-The picture is ``runs/fxs_switch.2.png``, written by ``scripts/layout_image.py`` from the placed
-database.
+The picture of run 2 is ``runs/fxs_switch.2.png``. Both are written by ``scripts/layout_image.py``
+from the placed database.

@@ -9,4 +9,4 @@ egress_controller.2,egress_controller,placed,-100.7,-77658.7,-11.9,0.0994,,7406.
 egress_controller.3,egress_controller,placed,30.2,0.0,-11.9,0.0998,,5887.0,10171.2,43824
 fxs_switch.1,fxs_switch,synthesized,,,,,,6524.3,,36680
 fxs_switch.2,fxs_switch,placed,109.5,0.0,-38.5,0.0989,,80533.7,140952.2,45419
-fxs_switch.3,fxs_switch,synthesized,,,,,,6524.3,,36680
+fxs_switch.3,fxs_switch,placed,102.9,0.0,-20.1,0.0984,,75929.3,132387.9,44953

@@ -1,9 +1,12 @@
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 definition, image, *lefs = sys.argv[1:]
+# the reader looks for relative LEF paths beside the DEF
+lefs = [os.path.abspath(lef) for lef in lefs]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs

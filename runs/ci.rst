@@ -1,0 +1,52 @@
+Continuous integration pieces
+=============================
+
+``make ci`` runs the ingress bank through global placement and then ``make early``, which runs
+``signoff run --early`` on each level: the bank and the controller on their databases after global
+placement, with the chains stitched, and the top on its netlist. It also runs the two tests of the
+checks on damaged copies of the placed bank, and the top's function checks and model tests.
+The stages stop on the four faults that CI must catch (see Checks on damaged inputs): a constraint
+that matches nothing stops every stage that reads the constraints, an illegal macro stops the macro
+and detailed placement stages, an unconnected supply stops the power, tap and detailed placement
+stages, and an unconstrained endpoint stops global placement once the chains are stitched.
+
+Early sign-off
+--------------
+
+=================== ========================================== ==================
+Level               Input                                      Verdict
+=================== ========================================== ==================
+ingress_bank        global placement of run ``ingress_bank.5`` SIGNOFF PARTIAL
+egress_controller   scan swap of run ``egress_controller.3``   SIGNOFF PARTIAL
+fxs_switch          netlist of run ``fxs_switch.3``            SIGNOFF PARTIAL
+=================== ========================================== ==================
+
+The partitions pass every check that an early run holds. On the controller's database after the
+scan swap the chains are not yet stitched, so signoff leaves out whether the scan exceptions match a
+path; on the bank's they match, and CI now gives the controller its database after global
+placement as well. On its synthesized netlist alone the controller fails ``exceptions``, since no
+path reaches the scan ports before the swap.
+
+The top's first configuration gave no ``[[macro]]`` for the two partitions and failed
+(``ORD-2013 instance u_bank0 LEF master ingress_bank not found``). With the partitions named without
+views and port entries for the ports that the limits leave open, the same checks pass on the netlist
+of run ``fxs_switch.3``; its scan exceptions match no path until the top's chains are stitched.
+
+On the top's database after global placement, with its chains stitched, the early run then failed
+``constrained``: ``core_clk to apb_clk: no bound on the paths to u_bridge.target_q[2]$_DFFE_PP_/SI``.
+That flop starts the chain of the ``apb_clk`` domain, whose scan input carries an input delay on
+``core_clk``, and the functional constraints excluded every setup path from the scan inputs. They now
+exclude only those into ``core_clk`` registers (and from them to the scan outputs), so the ports of
+the ``apb_clk`` chain fall under the bound of the apb and core crossings, and the same database gives
+SIGNOFF PARTIAL.
+
+Time
+----
+
+The stages of runs ``ingress_bank.5`` and ``egress_controller.3`` ran side by side on 4 threads
+each. Synthesis took 2 min 47 s for the bank, 4 min 41 s for the controller and 1 min 53 s for the
+top. The bank took about 16 min from its floorplan to the end of global placement and 3 min more to
+detailed placement, the controller about 14 min to the end of global placement, and the three early
+runs about 6 min together. The two tests of the checks took about 3 min on one thread. Run one
+after another, the placement part of ``make ci`` therefore takes about 50 min, and with ``make -j2``
+about 30, above the 20 min aimed at. Global placement, with its routability passes, is most of it.

@@ -10,11 +10,11 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.2](runs/fxs_switch.2.png)
+![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.3](runs/fxs_switch.3.png)
 
 The design is not signed off. It is at the trial-netlist stage: the RTL of
 every level is complete at full size and each level is placed on its own
-floorplan (the top at 466.8 x 303.75 um, run fxs_switch.2), and the items
+floorplan (the top at 438.5 x 303.75 um, run fxs_switch.3), and the items
 under "Open" are the next work.
 
 ## Targets and measured results
@@ -26,16 +26,16 @@ through a register file rest on its typical-only view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.09375 GHz (914.286 ps) | ingress bank: +1.0 ps worst setup slack | ingress_bank.4 |
-| | | egress controller: -100.7 ps (older RTL, `CLASSES` = 8) | egress_controller.2 |
-| | | top: +109.5 ps against the partitions' placed timing models (estimate) | fxs_switch.2 |
+| Core clock | 1.09375 GHz (914.286 ps) | ingress bank: +12.8 ps worst setup slack | ingress_bank.5 |
+| | | egress controller: +30.2 ps | egress_controller.3 |
+| | | top: +102.9 ps against the partitions' placed timing models (estimate) | fxs_switch.3 |
 | Sustained slots | at least 80 a round | 80 (4,800 blocks in 60 rounds) | sign-off bench check, `test=workload` |
 | Testbench | every run passes | 7 of 9 runs pass; `egress_merge` and `alignment` are listed misses | sign-off bench check |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers, 155 ps of slack (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 40,464, controller 46,696, top 36,680 with `CLASSES` = 8 | ingress_bank.3, egress_controller.1, fxs_switch.1 |
-| | | bank 37,325 with `CLASSES` = 4 | ingress_bank.5 (clean-clone synthesis, commit c40e678) |
-| Utilization | bank 52%, controller 58% | bank 53.0%, controller 61.6% | ingress_bank.4, egress_controller.2 |
+| | | bank 37,325, controller 44,359, top 36,674 with `CLASSES` = 4 | ingress_bank.5, egress_controller.3, fxs_switch.3 |
+| Utilization | bank 52%, controller 58% | bank 53.0%, controller 61.6% (`CLASSES` = 8) | ingress_bank.4, egress_controller.2 |
 | SLVT share | at most 32% of cells | controller 14.0% | egress_controller.2 |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet (no clock tree) | |
 | Static IR drop | 2.5% in all | not run | |
@@ -84,8 +84,9 @@ synthesis and placement of the partitions.
   provisioning rules (specification, "Packet buffer and read scheduling").
 - Every level is about twice its planned size, so the outline of the plan no
   longer holds; the floorplan was resized to 3:2 from the measured areas.
-- The egress controller misses the placed timing target (run
-  egress_controller.2, on RTL older than the final one). The top's placement
-  rests on the partitions' placed models.
+- The egress controller's scan chains hold about 1,558 flops each, over the
+  1,500 target (run egress_controller.3); it needs a fifth chain. The top's
+  placement rests on the partitions' placed models, and with four classes its
+  outline is 1.44 wide to high rather than 3:2.
 - Clock trees, routing, GDS, views, sign-off in both modes, flat timing, IR
   drop and the own checks of the second pass are not built yet.
