@@ -3,8 +3,8 @@ module egress_controller (
     input reset_n,
     input scan_mode,
     input scan_enable,
-    input [3:0] scan_in,
-    output [3:0] scan_out,
+    input [4:0] scan_in,
+    output [4:0] scan_out,
     output calendar_valid,
     output [3:0] calendar_position,
     output [1:0] calendar_round,
@@ -49,7 +49,7 @@ module egress_controller (
 
     `include "fxs_parameters.vh"
 
-    assign scan_out = 4'd0;
+    assign scan_out = 5'd0;
 
     wire test_enable = scan_mode & scan_enable;
 

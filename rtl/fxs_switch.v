@@ -48,8 +48,8 @@ module fxs_switch (
     input reset_n,
     input scan_mode,
     input scan_enable,
-    input [33:0] scan_in,
-    output [33:0] scan_out
+    input [34:0] scan_in,
+    output [34:0] scan_out
 );
 
 `include "fxs_parameters.vh"
@@ -449,8 +449,8 @@ module fxs_switch (
         .reset_n(controller_reset_n),
         .scan_mode(scan_mode),
         .scan_enable(scan_enable),
-        .scan_in(scan_in[27:24]),
-        .scan_out(scan_out[27:24]),
+        .scan_in(scan_in[28:24]),
+        .scan_out(scan_out[28:24]),
         .calendar_valid(calendar_valid),
         .calendar_position(calendar_position),
         .calendar_round(calendar_round),
