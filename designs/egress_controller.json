@@ -29,7 +29,57 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "fxs_switch_tb",
+    "files": [
+      "rtl/apb_bridge.v",
+      "rtl/apb_slave.v",
+      "rtl/bank_allocator.v",
+      "rtl/bank_buffer.v",
+      "rtl/bank_discard.v",
+      "rtl/bank_frames.v",
+      "rtl/bank_headers.v",
+      "rtl/bank_input.v",
+      "rtl/bank_input_packer.v",
+      "rtl/bank_input_queue.v",
+      "rtl/bank_link_memory.v",
+      "rtl/bank_queues.v",
+      "rtl/bank_read_lanes.v",
+      "rtl/bank_registers.v",
+      "rtl/bank_select.v",
+      "rtl/core_pll.v",
+      "rtl/fxs_switch.v",
+      "rtl/ingress_bank.v",
+      "rtl/pll_wrapper.v",
+      "rtl/sram_128x64.v",
+      "rtl/sram_64x64.v",
+      "rtl/synchronizer.v",
+      "rtl/top_crossbar.v",
+      "rtl/top_egress_stage.v",
+      "rtl/top_packet_buffer.v",
+      "rtl/top_registers.v",
+      "rtl/top_reset.v",
+      "tb/fxs_switch_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=egress_merge",
+      "+test=line_rate",
+      "+test=buffer_full",
+      "+test=calendar_switch",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=misprovision",
+      "+test=alignment"
+    ],
+    "instance": "dut.u_controller"
+  },
   "spec": "doc/specification.rst",
   "model": "model/fxs_model.py",
   "macros": [],

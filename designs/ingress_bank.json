@@ -34,7 +34,52 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "fxs_switch_tb",
+    "files": [
+      "rtl/apb_bridge.v",
+      "rtl/apb_slave.v",
+      "rtl/controller_arbiter.v",
+      "rtl/controller_calendar.v",
+      "rtl/controller_commands.v",
+      "rtl/controller_entries.v",
+      "rtl/controller_queues.v",
+      "rtl/controller_registers.v",
+      "rtl/controller_stream.v",
+      "rtl/controller_stream_step.v",
+      "rtl/controller_tables.v",
+      "rtl/controller_tdm.v",
+      "rtl/core_pll.v",
+      "rtl/egress_controller.v",
+      "rtl/fxs_switch.v",
+      "rtl/pll_wrapper.v",
+      "rtl/synchronizer.v",
+      "rtl/top_crossbar.v",
+      "rtl/top_egress_stage.v",
+      "rtl/top_packet_buffer.v",
+      "rtl/top_registers.v",
+      "rtl/top_reset.v",
+      "tb/fxs_switch_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=egress_merge",
+      "+test=line_rate",
+      "+test=buffer_full",
+      "+test=calendar_switch",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=misprovision",
+      "+test=alignment"
+    ],
+    "instance": "dut.u_bank0"
+  },
   "spec": "doc/specification.rst",
   "model": "model/fxs_model.py",
   "macros": [

@@ -38,3 +38,16 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# models for the top-level bench that tests the controller where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "core_pll"
+model = ["models/core_pll.v"]

@@ -53,3 +53,8 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# the PLL's model, for the top-level bench that tests the bank where it stands
+[[macro]]
+name = "core_pll"
+model = ["models/core_pll.v"]
