@@ -2,10 +2,14 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+.SECONDEXPANSION:
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-NUM_CORES ?= 8
+# thread counts are pinned per level, since placement and routing results change with them
+ingress_bank_THREADS = 4
+egress_controller_THREADS = 4
+fxs_switch_THREADS = 8
 RTL_DIR ?= rtl
 BUILD = build
 export BUILD
@@ -17,12 +21,12 @@ COMMON_RTL = $(addprefix $(RTL_DIR)/,fxs_parameters.vh clock_gate.v synchronizer
 ingress_bank_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/ingress_bank.v $(RTL_DIR)/bank_*.v $(RTL_DIR)/sram_*.v))
 egress_controller_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/egress_controller.v $(RTL_DIR)/controller_*.v))
 fxs_switch_RTL = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh))
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD = openroad -exit -no_init -threads
 
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
+.PHONY: all synth place route gds xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
 all: reports check
 
 # synthesis
@@ -34,7 +38,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.digest
 	rm -rf $(BUILD)/$*/orfs
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory $(CURDIR)/$(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$*/orfs \
-	    PROJECT_DIR=$(CURDIR) RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) \
+	    PROJECT_DIR=$(CURDIR) RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$($*_THREADS) \
 	    VERILOG_FILES="$(abspath $(filter %.v,$($*_RTL)))" \
 	    DONT_USE_CELLS="$(DONT_USE_CELLS)" > $(BUILD)/$*/1_synth.log 2>&1
 	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/1_synth_stat.txt
@@ -46,18 +50,22 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
+# stages after placement also read the level's clock tree and routing settings
+closure_stages = clock_tree clock_balance clock_repair global_route detail_route final
 fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
-    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib))
+    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib) \
+        $(BUILD)/$(partition)/6_final.latency)
 
 define stage
 $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $($(1)_views)
 	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) flow/$(1)/settings.tcl \
+	    $(if $(filter $(3),$(closure_stages)),flow/$(1)/closure.tcl $(wildcard flow/$(1)/clock_procs.tcl)) \
 	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $($(1)_views)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial \
-	    $(OPENROAD) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
+	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial VIEWS=$(BUILD)/$(1)/$(2) \
+	    $(OPENROAD) $($(1)_THREADS) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
 	mv $$@.partial $$@
 endef
 
@@ -70,17 +78,50 @@ $(call stage,$(1),2_5_taps,taps,2_4_pins.odb)
 $(call stage,$(1),2_6_scan,scan,2_5_taps.odb)
 $(call stage,$(1),3_1_global_place,global_place,2_6_scan.odb)
 $(call stage,$(1),3_2_detail_place,detail_place,3_1_global_place.odb)
+$(call stage,$(1),4_1_clock_tree,clock_tree,3_2_detail_place.odb)
+$(call stage,$(1),5_1_global_route,global_route,$(clock_result_$(1)))
+$(call stage,$(1),5_2_detail_route,detail_route,5_1_global_route.odb)
+$(call stage,$(1),6_final,final,5_2_detail_route.odb)
 endef
+
+# the top's trunk is balanced and its timing repaired in stages of their own, each in a new session, since the
+# timer does not see a clock path through buffers added in the same session
+clock_result_ingress_bank = 4_1_clock_tree.odb
+clock_result_egress_controller = 4_1_clock_tree.odb
+clock_result_fxs_switch = 4_3_clock_repair.odb
+$(eval $(call stage,fxs_switch,4_2_clock_balance,clock_balance,4_1_clock_tree.odb))
+$(eval $(call stage,fxs_switch,4_3_clock_repair,clock_repair,4_2_clock_balance.odb))
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
+$(BUILD)/%/6_final.latency: $(BUILD)/%/6_final.odb ;
+
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_2_detail_place.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+
+# layout stream: the routed DEF merged with the kit's cells and, at the top, the partitions' streams; the register
+# files and the PLL have no layout here, so their cells stay empty
+PLATFORM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ingress_bank_gds =
+egress_controller_gds =
+fxs_switch_gds = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/6_final.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$($$*_gds)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
+	    --lef-files $(PLATFORM_LEFS) $($*_lefs) > $(BUILD)/$*/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile.*|core_pll' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/6_final.def \
+	    -rd in_files="$(PLATFORM_GDS) $($*_gds)" -rd seal_file="" -rd out_file=$@.partial.gds \
+	    -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/logs/6_gds.log 2>&1
+	mv $@.partial.gds $@
+
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
 # partition abstracts for the top, one session a corner
 
-$(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
+$(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/6_final.odb
 	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
-	    $(BUILD)/$*/3_2_detail_place.odb
+	    $(BUILD)/$*/6_final.odb
 
 $(BUILD)/ingress_bank/ingress_bank_slow.lib $(BUILD)/ingress_bank/ingress_bank_fast.lib: $(BUILD)/ingress_bank/ingress_bank.lef
 $(BUILD)/egress_controller/egress_controller_slow.lib $(BUILD)/egress_controller/egress_controller_fast.lib: \
@@ -91,8 +132,8 @@ $(BUILD)/egress_controller/egress_controller.lef: $(BUILD)/egress_controller/abs
 
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef):
 	for corner in slow fast; do \
-	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/3_2_detail_place.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner \
-	        $(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/6_final.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner \
+	        $(OPENROAD) $($(notdir $(@D))_THREADS) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 # reports and pictures of the placed levels
@@ -103,7 +144,7 @@ $(BUILD)/%/reports/placed.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
 
 $(BUILD)/%/reports/placed.txt: $(BUILD)/%/reports/placed.digest
 	LEVEL=$* INPUT=$(BUILD)/$*/3_2_detail_place.odb GLOBAL_PLACE_LOG=$(BUILD)/$*/logs/3_1_global_place.log OUTPUT=$@.partial \
-	    $(OPENROAD) flow/report.tcl > $(BUILD)/$*/logs/report.log 2>&1
+	    $(OPENROAD) $($*_THREADS) flow/report.tcl > $(BUILD)/$*/logs/report.log 2>&1
 	for part in setup hold electrical def; do mv $@.partial.$$part $(BUILD)/$*/reports/placed.$$part; done
 	mv $@.partial $@
 
@@ -120,7 +161,7 @@ reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/placed.png)
 # floorplan and scan targets
 
 check-floorplan-%: $(BUILD)/%/3_2_detail_place.odb
-	LEVEL=$* INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/logs/check_floorplan.log
+	LEVEL=$* INPUT=$< $(OPENROAD) $($*_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/logs/check_floorplan.log
 
 check: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
@@ -132,8 +173,8 @@ test-check-floorplan: $(BUILD)/ingress_bank/3_2_detail_place.odb
 	for entry in $(FAULTS); do \
 	    fault=$${entry%%:*}; expected=$${entry#*:}; \
 	    LEVEL=ingress_bank INPUT=$< FAULT=$$fault OUTPUT=$(BUILD)/ingress_bank/faults/$$fault.odb \
-	        $(OPENROAD) scripts/floorplan_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.log 2>&1 || exit 1; \
-	    if LEVEL=ingress_bank INPUT=$(BUILD)/ingress_bank/faults/$$fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        $(OPENROAD) 4 scripts/floorplan_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.log 2>&1 || exit 1; \
+	    if LEVEL=ingress_bank INPUT=$(BUILD)/ingress_bank/faults/$$fault.odb $(OPENROAD) 4 scripts/check_floorplan.tcl \
 	        > $(BUILD)/ingress_bank/faults/$$fault.check 2>&1; then \
 	        echo "check_floorplan passed the $$fault fault"; exit 1; \
 	    fi; \
@@ -148,7 +189,7 @@ test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
 	for entry in $(FLOW_FAULTS); do \
 	    fault=$${entry%%:*}; expected=$${entry#*:}; \
 	    if LEVEL=ingress_bank INPUT=$< FAULT=$$fault OUTPUT=$(BUILD)/ingress_bank/faults/$$fault \
-	        $(OPENROAD) scripts/flow_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.flow 2>&1; then \
+	        $(OPENROAD) 4 scripts/flow_fault.tcl > $(BUILD)/ingress_bank/faults/$$fault.flow 2>&1; then \
 	        echo "the flow's checks passed the $$fault fault"; exit 1; \
 	    fi; \
 	    grep "ERROR $$expected" $(BUILD)/ingress_bank/faults/$$fault.flow || exit 1; \
@@ -175,6 +216,9 @@ early: $(foreach level,$(LEVELS),early-$(level))
 early-%: FORCE
 	$(MAKE) --no-print-directory $(early_input_$*)
 	signoff run signoff/$*.toml --early $(early_input_$*) --out $(BUILD)/signoff/$*.early
+
+# the project's own checks of what sign-off does not measure
+include scripts/checks_sim.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -38,5 +38,8 @@ if {[string match *.odb $::env(INPUT)]} {
 }
 source flow/checks.tcl
 read_constraints constraints/$level.func.sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

@@ -103,15 +103,21 @@ module apb_slave (
     end
 
     always @(posedge clk) begin
-        if (access & local_window) begin
+        if (access & local_window)
             prdata <= local_rdata;
-            pslverr <= local_error;
-        end else if (refused) begin
-            pslverr <= 1'b1;
-        end else if (bridge_done) begin
+        else if (bridge_done)
             prdata <= bridge_rdata;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            pslverr <= 1'b0;
+        else if (access & local_window)
+            pslverr <= local_error;
+        else if (refused)
+            pslverr <= 1'b1;
+        else if (bridge_done)
             pslverr <= bridge_error;
-        end
     end
 
     // pll control, reset to the running setting

@@ -1,7 +1,6 @@
 module bank_buffer (
     input clk,
     input reset_n,
-    input scan_enable,
     input [1:0] tdm_write_valid,
     input [11:0] tdm_write_row,
     input [131:0] tdm_write_block,
@@ -396,7 +395,6 @@ module bank_buffer (
     bank_headers u_headers_0 (
         .clk(clk),
         .reset_n(reset_n),
-        .scan_enable(scan_enable),
         .tdm_valid(tdm_write_valid[0]),
         .tdm_row(tdm_write_row[5:0]),
         .tdm_block(tdm_write_block[65:0]),
@@ -412,7 +410,6 @@ module bank_buffer (
     bank_headers u_headers_1 (
         .clk(clk),
         .reset_n(reset_n),
-        .scan_enable(scan_enable),
         .tdm_valid(tdm_write_valid[1]),
         .tdm_row(tdm_write_row[11:6]),
         .tdm_block(tdm_write_block[131:66]),

@@ -1,7 +1,6 @@
 module bank_headers (
     input clk,
     input reset_n,
-    input scan_enable,
     input tdm_valid,
     input [5:0] tdm_row,
     input [65:0] tdm_block,
@@ -53,7 +52,6 @@ module bank_headers (
 
     generate
         for (row = 0; row < ROWS; row = row + 1) begin : entry
-            wire row_clk;
             reg [1:0] sync_header;
             reg parity;
 
@@ -61,24 +59,18 @@ module bank_headers (
                 reg [1:0] tag;
                 wire tdm_hit = tdm_write & (tdm_write_row == row);
 
-                // the gate opens in reset so that the tags and sync headers take their reset values
-                clock_gate u_gate (
-                    .clk(clk),
-                    .enable(tdm_hit | ~reset_n),
-                    .test_enable(scan_enable),
-                    .gated_clk(row_clk)
-                );
-
-                always @(posedge row_clk)
-                    parity <= tdm_write_header[2];
+                // the row also loads in reset, so that the tags and sync headers take their reset values
+                always @(posedge clk)
+                    if (tdm_hit | ~reset_n)
+                        parity <= tdm_write_header[2];
 
                 // a row never written reads as an error block, also in the rounds whose reads
                 // expect the reset tag
-                always @(posedge row_clk) begin
+                always @(posedge clk) begin
                     if (!reset_n) begin
                         sync_header <= 2'b00;
                         tag <= 2'b11;
-                    end else begin
+                    end else if (tdm_hit) begin
                         sync_header <= tdm_write_header[1:0];
                         tag <= tdm_write_tag;
                     end
@@ -86,16 +78,13 @@ module bank_headers (
 
                 assign tag_table[2*row +: 2] = tag;
             end else begin : packet
-                clock_gate u_gate (
-                    .clk(clk),
-                    .enable(packet_write & (packet_write_row == row)),
-                    .test_enable(scan_enable),
-                    .gated_clk(row_clk)
-                );
+                wire packet_hit = packet_write & (packet_write_row == row);
 
-                always @(posedge row_clk) begin
-                    sync_header <= packet_write_header[1:0];
-                    parity <= packet_write_header[2];
+                always @(posedge clk) begin
+                    if (packet_hit) begin
+                        sync_header <= packet_write_header[1:0];
+                        parity <= packet_write_header[2];
+                    end
                 end
             end
 

@@ -145,7 +145,6 @@ module ingress_bank (
     bank_buffer u_buffer (
         .clk(clk),
         .reset_n(bank_reset_n),
-        .scan_enable(scan_enable),
         .read_valid(read_valid),
         .read_tdm(read_tdm),
         .read_row(read_row),

@@ -1,0 +1,73 @@
+source flow/load.tcl
+source flow/$level/closure.tcl
+set block [ord::get_db_block]
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# the tree is routed on M4 and M5, whose resistance is well under the platform's clock estimate
+set_wire_rc -clock -layer M5
+
+# register file clock pins
+# they are taken off the clock net during the build and then joined to the nearest leaf net, since the tree
+# builder would otherwise give them a macro tree of their own that is clocked well ahead of the flops
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        lappend macro_clocks $iterm
+        $iterm disconnect
+    }
+}
+
+# tree
+repair_clock_inverters
+# the register rows behind clock gates are kept at the depth of the ungated registers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
+
+foreach iterm $macro_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 401 "no leaf buffer of the clock tree for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[$nearest findITerm Y] getNet]
+    utl::info FLW 402 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+}
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+set_propagated_clock [all_clocks]
+
+# setup and hold repair on placement parasitics, both corners
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_clock_min_period
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_connect
+check_supplies {VDD VSS}
+
+write_db $::env(OUTPUT)

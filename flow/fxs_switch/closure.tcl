@@ -1,0 +1,21 @@
+# clock tree of the top's registers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 5
+
+# trunk to the partitions and the forwarded clock ports, in um and ps
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 60.0
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_delay_step 14.0
+set trunk_tolerance 8.0
+set partition_latency {}
+foreach partition {ingress_bank egress_controller} {
+    set file [open $build/$partition/6_final.latency]
+    dict set partition_latency $partition [string trim [read $file]]
+    close $file
+}
+
+# routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/$level/closure.tcl
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_wire_rc -clock -layer M5
+
+# routing
+pin_access
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUTPUT).congestion.rpt -verbose
+
+# repair on global routing parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_timing.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+global_connect
+check_supplies {VDD VSS}
+
+write_db $::env(OUTPUT)

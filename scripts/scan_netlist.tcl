@@ -1,0 +1,2 @@
+source flow/load.tcl
+write_verilog $::env(OUTPUT)
