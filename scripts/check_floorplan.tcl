@@ -35,14 +35,50 @@ if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limit_text -> limit_layer]} {
     pass "routing layers up to $top_routing_layer"
 }
 set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+
+# supply wiring up to the limit's supply layer
+if {![regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limit_text -> supply_layer]} {
+    fail "signoff/$level.limits.toml gives no routing top_supply_layer"
+} else {
+    set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
+    set supply_shapes 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                incr supply_shapes
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getTechVia]
+                    }
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {[$layer getRoutingLevel] > $supply_level} {
+                    fail "[$net getName] is drawn on [$layer getName], above the supply limit $supply_layer"
+                    break
+                }
+            }
+        }
+    }
+    if {$supply_shapes == 0} {
+        fail "no supply wiring found"
+    } else {
+        pass "$supply_shapes supply shapes checked up to $supply_layer"
+    }
+}
+
+# signal wiring and pins up to the routing limit
+source scripts/wires.tcl
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments $wire] {
+        if {[lindex $segment 0] > $top_level} {
+            fail "net [$net getName] is routed on [[[ord::get_db_tech] findRoutingLayer [lindex $segment 0]] getName]"
             break
         }
     }
@@ -58,27 +94,33 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# utilization, cells and macros over the core
+# utilization as sign-off counts it, cells, taps and macros over the core
 set cell_area 0.0
+set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         lappend macros $inst
-    }
-    if {[$master getType] ni {CORE_SPACER}} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set placed_utilization [expr {$cell_area / $core_area}]
+set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {[info exists utilization]} {
+    puts [format "standard cells over the core less the macros %.1f%%" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+    set message [format "utilization %.1f%%, cells of %.1f um2 and macros of %.1f um2 over the core of %.1f um2, target %.1f%%" \
+        [expr {100 * $placed_utilization}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
     # taps, end caps, buffers and resizing add up to ten points after the floorplan is sized at the target
-    if {$placed_utilization < $utilization - 0.01 || $placed_utilization > $utilization + 0.10} {
-        fail [format "utilization %.1f%%, target %.1f%%" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+    if {$placed_utilization < $utilization - 0.01} {
+        fail "$message, below the target"
+    } elseif {$placed_utilization > $utilization + 0.10} {
+        fail "$message, more than ten points above the target"
     } else {
-        pass [format "utilization %.1f%%, target %.1f%%" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+        pass $message
     }
 }
 

@@ -71,8 +71,10 @@ foreach net [$block getNets] {
         }
     }
     if {[$net getSigType] in {POWER GROUND} || $net in $pll_nets || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[inside_ring [$shape getBox]]} {
+    foreach segment [wire_segments [$net getWire]] {
+        lassign $segment level x0 y0 x1 y1
+        lassign $ring_box left bottom right top
+        if {$x1 >= $left && $x0 <= $right && $y1 >= $bottom && $y0 <= $top} {
             fail "signal net [$net getName] is routed through the PLL ring"
             break
         }

@@ -12,7 +12,6 @@ dict for {name figures} [branch_targets] {
     lassign $figures latency target
     utl::info FLW 412 "$name at [format %.1f $latency] ps, target [format %.1f $target] ps"
 }
-report_clock_skew -setup -corner slow
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -20,7 +19,6 @@ report_worst_slack -min -digits 1
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew -setup -corner slow
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -max_passes 10
@@ -28,7 +26,6 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffe
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_skew -setup -corner slow
 report_clock_min_period
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -7,7 +7,7 @@ set hold_margin 5
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 60.0
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
-set trunk_delay_step 14.0
+set trunk_delay_step 25.0
 set trunk_tolerance 8.0
 set partition_latency {}
 foreach partition {ingress_bank egress_controller} {

@@ -161,12 +161,16 @@ odb::dbSBox_create $vdda_wire $m9 [expr {$centre - $width / 2}] [$box yMin] [exp
 foreach y $vdda_rows {
     odb::dbSBox_create $vdda_wire $via_m8_m9 $centre $y STRIPE
 }
+# the two VDDA bumps land on the strap's ends, each a pin of its own
 set pin [odb::dbBTerm_create $vdda VDDA]
 $pin setSigType POWER
 $pin setIoType INOUT
-set bpin [odb::dbBPin_create $pin]
-odb::dbBox_create $bpin $m9 [expr {$centre - $width / 2}] [$box yMin] [expr {$centre + $width / 2}] [$box yMax]
-$bpin setPlacementStatus FIRM
+set landing [expr {round($vdda_bump_length * $dbu)}]
+foreach {bottom top} [list [$box yMin] [expr {[$box yMin] + $landing}] [expr {[$box yMax] - $landing}] [$box yMax]] {
+    set bpin [odb::dbBPin_create $pin]
+    odb::dbBox_create $bpin $m9 [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] $top
+    $bpin setPlacementStatus FIRM
+}
 $vdda setSpecial
 check_supplies {VDD VSS VDDA} 1
 

@@ -23,6 +23,7 @@ set top_routing_layer M7
 
 # power
 set strap_pitch 5.4
+set vdda_bump_length 8.0
 
 # pin layers, horizontal on the west and east edges and vertical on the north and south
 set pin_layer M6

@@ -35,6 +35,13 @@ foreach entry $macros {
 }
 check_macros
 
+# no cell in front of the pin edges, where about 140 pins a macro leave on M4 and the router needs the room
+foreach entry $macros {
+    set box [[lindex $entry 1] getBBox]
+    set keepout [expr {round($macro_pin_keepout * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+}
+
 # rows leave the macros and their halo, so that no rail or cell reaches them
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
