@@ -220,6 +220,7 @@ early-%: FORCE
 # the project's own checks of what sign-off does not measure
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
+include scripts/bumps.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,4 +1,4 @@
-include = "signoff/fxs_switch.limits.toml"
+include = ["signoff/fxs_switch.limits.toml", "signoff/fxs_switch.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -58,3 +58,8 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[macro]]
 name = "core_pll"
 model = ["models/core_pll.v"]
+
+# register files, estimated power for the drop analysis
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0
