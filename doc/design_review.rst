@@ -92,9 +92,8 @@ so.
        every word, raise an alarm and give error blocks for their TDM slots.
        A round tag on each TDM row turns a wrong-round read into an error
        block.
-     - ``alignment`` (alarm, error blocks, recovery after realignment); a
-       listed miss, since a realignment also loses part of a round in every
-       bank
+     - ``alignment`` (alarm, error blocks, recovery after realignment
+       without stopping the round counter)
    * - 9
      - A bank's flops alone reach 59% utilization in 180 x 45 um against the
        52% target.

@@ -133,11 +133,21 @@ Round counter
 One free-running round counter in the egress controller times the whole block.
 It holds a position (0 to 13) and a round number modulo 4. It starts after the
 first marker of instance 0 is seen following the core reset: the next position
-0 begins round 0. It is aligned again only when software sets
-``CALENDAR_CONTROL.realign``, in the same way at the next marker of instance 0.
-Until it runs, no bank accepts words and the east outputs show no valid block.
-Banks accept words from round 0. TDM reads and the east calendar begin with
-round 1, so the east outputs show no valid block during round 0.
+0 begins round 0. Until it runs, no bank accepts words and the east outputs
+show no valid block. Banks accept words from round 0. TDM reads and the east
+calendar begin with round 1, so the east outputs show no valid block during
+round 0.
+
+The counter is aligned again only when software sets
+``CALENDAR_CONTROL.realign``, at the next marker of instance 0. A realignment
+does not stop the counter. If the marker word was already at position 0, the
+count goes on unchanged, and no word, TDM block or packet block is lost.
+Otherwise the count moves at the word ten cycles after the marker word, the
+first word that the counter has not yet counted when it sees the marker. That
+word takes position 10 of the next round, as if the marker word had begun that
+round, and the words in between keep their old positions. The word that takes
+position 10 carries ``calendar_realign`` to the banks, which clears their
+calendar alarms whether the count moved or not.
 
 The counter is sent to every bank on ``calendar_*``. In every cycle the values
 at a bank's ports describe the word at that bank's ``in_*`` ports in the same
@@ -555,6 +565,117 @@ Latency per connection
      - egress stage register, packet buffer write
    * - read issue + 6
      - east output register
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Each level builds its own grid. A partition's M6 straps are its supply pins,
+and the top joins them from its M7 straps where they cross. The top's M9
+straps carry the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Straps, each net
+     - Supply pins
+   * - Partitions
+     - M1 and M2 rails, M5 and M6 straps
+     - M5 of 0.12 um and M6 of 0.288 um every 5.4 um. The register files' M4
+       rails take the M5 straps that cross them.
+     - M6 straps
+   * - Top
+     - the partitions' layers over its own rows, M7, M8 and M9 over
+       everything
+     - M7 of 0.544 um every 10.8 um, M8 and M9 of 1.6 um every 12.8 um
+     - M9 straps
+   * - VDDA at the top
+     - M8 and M9 over the PLL
+     - M8 in line with the core's M8 straps, one M9 strap of 1.6 um over the
+       PLL's VDDA bars
+     - two 8 um landings at the ends of the M9 strap
+
+The PLL's 10 um ring is closed to the core grid on M5 to M9. VSS reaches the
+PLL over M8 straps that bridge the ring, and no VDD strap crosses the PLL or
+its ring.
+
+The die has a flip-chip array of 16 um pads. Each rail has its bumps on a
+square grid of 51.2 um, and the VSS grid lies 22.4 um east and 22.4 um north of
+the VDD grid, so that the rails alternate along both axes. The pitch is four
+strap pitches, the multiple of 12.8 um nearest to 50 um, which keeps any cell
+inside the array within about 36 um of a bump of each rail. Each pad is centred
+between two M9 straps and two M8 straps of its own net. At 16 um it covers
+both M9 straps over their whole width, whose outer edges are 14.4 um apart,
+and it leaves 6.4 um between the pads of the two rails. The VDD and VSS straps of a pair stand 3.2 um apart, so the second
+rail cannot sit at half a pitch, and 22.4 um is the nearest offset that keeps
+its pads on its own straps. No core bump lies over the PLL or its ring. The two
+VDDA bumps stand on the landings at the ends of the VDDA strap, 32 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Source points in the drop analysis
+   * - VDD
+     - 52
+     - 520, ten a bump
+   * - VSS
+     - 52
+     - 520, ten a bump
+   * - VDDA
+     - 2
+     - 6, three a bump
+
+M9 is thin, so a single feed point a bump overstates the drop. The analysis
+feeds each net at points every 3.2 um along its M9 straps under each pad, which
+meets every M8 strap under the pad. The points are generated from the top's
+layout database.
+
+The requirements allow a static drop of 2.5% of the supply between a bump and
+a cell. The top keeps 1.5% and each partition 1.0%. The top's path from a bump
+to a partition's M6 pin runs through the thin M9 and carries the current of
+every partition, while a partition's path from its pins to its cells is short
+on straps every 5.4 um. VDDA lies on the top's grid alone and keeps within the
+top's share. A partition is judged fed over all its M6 pins, and its drop comes
+on top of the top's drop at those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop
+     - At 0.7 V
+   * - Top, VDDA included
+     - 1.5%
+     - 10.5 mV
+   * - Each partition
+     - 1.0%
+     - 7.0 mV
+   * - Bump to cell
+     - 2.5%
+     - 17.5 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power in the analysis
+     - Counted in
+   * - 128x64 register file
+     - 3 mW each, an estimate
+     - the ingress bank's analysis
+   * - 64x64 register file
+     - 2 mW each, an estimate
+     - the ingress bank's analysis
+   * - PLL
+     - 5 mW, on VDDA
+     - the top's analysis
+
+The register files' figures are estimates, since their models are typical
+only. At the top each partition counts with the power of its own analysis, so
+the register files are not counted there again.
 
 Main sizes and margins
 ----------------------

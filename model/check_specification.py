@@ -615,14 +615,14 @@ def long_alarm(report, classes):
             errors.append(word_round)
         elif tdm_origin(word.block0)[2] != word_round - 1:
             stale.append((word_round, tdm_origin(word.block0)[2]))
-    expected = list(range(7, 12))
-    report.figure("alarm of five rounds, error blocks", f"in rounds {errors}, {len(stale)} stale blocks sent as valid",
+    expected = list(range(7, 13))
+    report.figure("alarm of six rounds, error blocks", f"in rounds {errors}, {len(stale)} stale blocks sent as valid",
                   errors == expected and not stale,
                   "every read of a row written during the alarm gives an error block, other reads the current block",
                   ["bank 1 slot 0 to egress 2 slot 0, rounds counted from the marker; a word with a wrong slot field",
-                   "in round 5 sets the alarm, realign requested in round 10 clears it at the marker of round 11;",
-                   "the rows of rounds 6 to 10 carry their round tag and sync header 2'b00, so rounds 7 to 11 read",
-                   "error blocks; a tag written before the alarm matches again four rounds later",
+                   "in round 5 sets the alarm, realign requested in round 10 clears it 10 cycles after the marker",
+                   "of round 11; the rows of rounds 6 to 11 carry their round tag and sync header 2'b00, so rounds 7",
+                   "to 12 read error blocks; a tag written before the alarm matches again four rounds later",
                    ", ".join(f"round {n} sent the block of round {s}" for n, s in stale) or "no stale block"])
 
 

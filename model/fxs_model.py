@@ -18,6 +18,9 @@ K = WRITE_PIPELINE + READ_PIPELINE
 BUFFER_WRITE_DELAY = 5
 EAST_DELAY = 7
 TDM_READ_OFFSET = 2
+# the counter sees a marker three cycles after in_* and runs six cycles ahead of in_*, so a
+# realignment takes effect on the word ten cycles after the marker word
+REALIGN_DELAY = 10
 
 TDM_ROWS = 40
 FIRST_CELL = 40
@@ -184,6 +187,8 @@ class Timeline:
         pending = False
         switch_stage = 0
         realign_requested = False
+        realign_at = None
+        realign_round = 0
         for c in range(cycles):
             if c in resets:
                 reset_until = max(reset_until, c + resets[c] - 1)
@@ -196,6 +201,7 @@ class Timeline:
                 pending = False
                 switch_stage = 0
                 realign_requested = False
+                realign_at = None
                 if c in controls:
                     self.refused_controls.append(c)
                 continue
@@ -205,11 +211,14 @@ class Timeline:
                 if position == POSITIONS:
                     position = 0
                     round_number = (round_number + 1) & 3
-                if realign_requested and markers[c]:
-                    if position != 0:
-                        position = 0
-                        round_number = (round_number + 1) & 3
+                if realign_at == c:
+                    position = REALIGN_DELAY
+                    round_number = realign_round
                     self.realign[c] = True
+                    realign_at = None
+                if realign_requested and markers[c]:
+                    realign_at = c + REALIGN_DELAY
+                    realign_round = round_number if position == 0 else (round_number + 1) & 3
                     realign_requested = False
                 if position == 0 and switch_stage == 1:
                     bank_set ^= 1

@@ -6,8 +6,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ERROR, FIRST_SLOT, IDLE, K, POSITIONS,
-                       PREVIOUS_SCHEME, SLOTS, VALID, Switch, Word, decode_owner, is_start, is_terminate, parity_event,
-                       realign_event, reset_event, switch_event, write_event)
+                       PREVIOUS_SCHEME, REALIGN_DELAY, SLOTS, VALID, Switch, Word, decode_owner, is_start, is_terminate,
+                       parity_event, realign_event, reset_event, switch_event, write_event)
 from provisioning import check_rules, failed
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
                      tdm_client_block)
@@ -245,9 +245,9 @@ def test_calendar_error_sets_alarm_until_realign():
     assert counter(result, "bank1.INTERRUPT_STATUS") & 1
     assert counter(result, "controller.INTERRUPT_STATUS") & 8
     assert counter(result, "bank1.BANK_STATUS") & 1 == 0
-    assert result.timeline.realign[7 * ROUND]
+    assert result.timeline.realign[7 * ROUND + REALIGN_DELAY]
     errors = [u for u, slot, block in east_blocks(result, 2) if block == ERROR]
-    assert errors == [7 * ROUND + K + 1]
+    assert errors == [7 * ROUND + K + 1, 8 * ROUND + K + 1]
 
 
 def test_alarm_longer_than_four_rounds_gives_only_error_blocks():
@@ -257,7 +257,7 @@ def test_alarm_longer_than_four_rounds_gives_only_error_blocks():
     ingress.tdm(1, [0])
     ingress.overrides[(1, 3 * ROUND + 3)] = Word(3, 3, 0, 0, 0)
     result = run(tables, ingress, 16, events=[realign_event(10 * ROUND + 6)])
-    alarm_rounds = range(5, 12)
+    alarm_rounds = range(5, 13)
     for u, slot, block in east_blocks(result, 2):
         if slot != 0:
             continue

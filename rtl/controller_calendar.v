@@ -32,7 +32,6 @@ module controller_calendar (
     reg [WORD*STAGES-1:0] stage;
 
     reg realign_waiting;
-    reg realign_pulse;
     reg switch_target;
     reg counting;
     reg first_round;
@@ -52,34 +51,36 @@ module controller_calendar (
 
     // a marker seen here was at in_* three cycles ago, so the master takes position 10 and
     // the banks start with round 0 at the next position 0, the east side one round later
-    wire load = marker & (~counting | realign_waiting);
+    wire start = marker & ~counting;
+    wire realign = marker & counting & realign_waiting;
+    wire load = start | realign;
     wire wrap = master_position == 4'd13;
     wire arm = counting & ~load & wrap & ~master_valid;
 
+    // a realignment keeps the counter running. The word that takes position 10 is in the next
+    // round when the marker was not at position 0, and it carries the pulse to the banks.
+    wire moved_late = master_position > 4'd9;
+    wire [1:0] realign_round = master_round + {1'b0, moved_late};
+
     wire [3:0] next_position = load ? 4'd10 : (wrap ? 4'd0 : master_position + 4'd1);
-    wire [1:0] next_round = load ? 2'd3 : master_round + {1'b0, wrap};
-    wire next_valid = ~load & (master_valid | arm);
+    wire [1:0] next_round = start ? 2'd3 : (realign ? realign_round : master_round + {1'b0, wrap});
+    wire next_valid = ~start & (master_valid | arm);
     wire next_east = next_valid & ~(arm | first_round & ~wrap);
-    wire next_realign = arm & realign_pulse;
+    wire next_realign = realign;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             counting <= 1'b0;
             first_round <= 1'b0;
-            realign_pulse <= 1'b0;
         end else begin
-            if (load)
+            if (start)
                 counting <= 1'b1;
-            if (load)
+            if (start)
                 first_round <= 1'b0;
             else if (arm)
                 first_round <= 1'b1;
             else if (wrap)
                 first_round <= 1'b0;
-            if (load)
-                realign_pulse <= counting;
-            else if (arm)
-                realign_pulse <= 1'b0;
         end
     end
 

@@ -52,10 +52,14 @@ module controller_stream (
     reg [2:0] read_pointer;
     reg [2:0] write_pointer;
 
+    // next pointers are kept to three bits, so that they wrap inside the fifo
+    wire [2:0] read_next = read_pointer + 3'd1;
+    wire [2:0] write_next = write_pointer + 3'd1;
+
     assign request_discard = discard;
     assign stream_class = frame_class;
     assign head_address_first = fifo[4*read_pointer +: 4];
-    assign head_address_second = fifo[4*(read_pointer + 3'd1) +: 4];
+    assign head_address_second = fifo[4*read_next +: 4];
 
     // the queue counts lag an end by one cycle, so the frame just ended is left out by hand
     reg [7:0] available;
@@ -255,7 +259,7 @@ module controller_stream (
         if (push_count != 2'd0)
             fifo[4*write_pointer +: 4] <= push_address_first;
         if (push_count == 2'd2)
-            fifo[4*(write_pointer + 3'd1) +: 4] <= push_address_second;
+            fifo[4*write_next +: 4] <= push_address_second;
     end
 
     // entries leaving this cycle, for the entry states of the egress
