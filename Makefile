@@ -26,7 +26,7 @@ OPENROAD = openroad -exit -no_init -threads
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place route gds xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
+.PHONY: all synth place route gds own-checks test-own-checks signoff xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
 all: reports check
 
 # synthesis
@@ -202,7 +202,7 @@ ci: function model-test $(BUILD)/ingress_bank/3_1_global_place.odb early test-ch
 
 # sign-off's lock, design and bench checks of the top; misses listed in tb/pending leave it open
 function: FORCE
-	signoff run signoff/fxs_switch.toml --only lock,design,bench --out $(BUILD)/signoff/fxs_switch.function
+	signoff run signoff/fxs_switch.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/fxs_switch.function
 
 model-test: FORCE
 	python3 -m pytest -q model/test_model.py
@@ -215,12 +215,25 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 early-%: FORCE
 	$(MAKE) --no-print-directory $(early_input_$*)
-	signoff run signoff/$*.toml --early $(early_input_$*) --out $(BUILD)/signoff/$*.early
+	signoff run signoff/$*.toml -D build=$(BUILD) --early $(early_input_$*) --out $(BUILD)/signoff/$*.early
 
 # the project's own checks of what sign-off does not measure
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 include scripts/bumps.mk
+
+own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) check-layout-$(level)) xcheck flat-timing-slow flat-timing-fast \
+    check-bump-plan
+test-own-checks: test-scan-shift test-xcheck test-check-layout test-flat-timing test-bump-plan test-check-floorplan
+
+# sign-off of every level, partitions first, each whole and in a folder of its own, then the project's own checks
+SIGNOFF_LEVELS = $(foreach level,$(LEVELS),signoff-$(level))
+$(SIGNOFF_LEVELS): signoff-%: $(BUILD)/%/6_final.gds
+	signoff run signoff/$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/$*
+signoff-fxs_switch: signoff-ingress_bank signoff-egress_controller
+signoff: $(SIGNOFF_LEVELS)
+.PHONY: $(SIGNOFF_LEVELS)
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -2,7 +2,7 @@ OWN_CHECKS = $(BUILD)/own_checks
 
 # scan shift through every chain of a level's stitched netlist
 
-SCAN_SHIFT_STAGE ?= 3_2_detail_place
+SCAN_SHIFT_STAGE ?= 6_final
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --flow-home $(FLOW_HOME)
 REGISTER_FILE_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 

@@ -1,10 +1,14 @@
 include = "signoff/egress_controller.limits.toml"
 design = "designs/egress_controller.json"
 
+# build folder, which make passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/egress_controller/1_synth.v"
-odb = "build/egress_controller/6_final.odb"
-gds = "build/egress_controller/6_final.gds"
+synth = "$build/egress_controller/1_synth.v"
+odb = "$build/egress_controller/6_final.odb"
+gds = "$build/egress_controller/6_final.gds"
 
 # port budgets: 650 ps outside the partition, which leaves 237 ps inside it and 413 ps to the top between two partitions
 

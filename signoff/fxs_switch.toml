@@ -1,11 +1,15 @@
 include = ["signoff/fxs_switch.limits.toml", "signoff/fxs_switch.power.toml"]
 design = "design.json"
+
+# build folder, which make passes as -D build=FOLDER
+[vars]
+build = "build"
 patience = 4
 
 [files]
-synth = "build/fxs_switch/1_synth.v"
-odb = "build/fxs_switch/6_final.odb"
-gds = "build/fxs_switch/6_final.gds"
+synth = "$build/fxs_switch/1_synth.v"
+odb = "$build/fxs_switch/6_final.odb"
+gds = "$build/fxs_switch/6_final.gds"
 
 # ports that the specification's port limits leave open: clocks, resets, test ports and
 # forwarded clocks in functional mode, and every port in scan shift, where the tester drives them
@@ -54,6 +58,14 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 # the partitions are hardened blocks; their abstracts and timing views join once they are routed
 [[macro]]
 name = "ingress_bank"
+lef = "$build/ingress_bank/ingress_bank.lef"
+gds = "$build/ingress_bank/6_final.gds"
+lib = { slow = "$build/ingress_bank/ingress_bank_slow.lib", fast = "$build/ingress_bank/ingress_bank_fast.lib" }
+report = "$build/signoff/ingress_bank/report.json"
 
 [[macro]]
 name = "egress_controller"
+lef = "$build/egress_controller/egress_controller.lef"
+gds = "$build/egress_controller/6_final.gds"
+lib = { slow = "$build/egress_controller/egress_controller_slow.lib", fast = "$build/egress_controller/egress_controller_fast.lib" }
+report = "$build/signoff/egress_controller/report.json"

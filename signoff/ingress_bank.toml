@@ -1,10 +1,14 @@
 include = "signoff/ingress_bank.limits.toml"
 design = "designs/ingress_bank.json"
 
+# build folder, which make passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/ingress_bank/1_synth.v"
-odb = "build/ingress_bank/6_final.odb"
-gds = "build/ingress_bank/6_final.gds"
+synth = "$build/ingress_bank/1_synth.v"
+odb = "$build/ingress_bank/6_final.odb"
+gds = "$build/ingress_bank/6_final.gds"
 
 # port budgets: the west word has 366 ps outside the block and up to 84 ps of top wiring, every other port
 # 650 ps outside the partition, which leaves 237 ps inside it and 413 ps to the top between two partitions
