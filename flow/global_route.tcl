@@ -7,7 +7,11 @@ set_wire_rc -clock -layer M5
 
 # routing
 pin_access
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+# the lower layers are derated most, so that the router takes longer nets up to M4 and above and the detailed
+# router has room around the pins
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUTPUT).congestion.rpt -verbose
 
 # repair on global routing parasitics

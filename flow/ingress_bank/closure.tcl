@@ -5,5 +5,5 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 5
 
 # routing
-set routing_adjustment 0.25
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
