@@ -10,3 +10,8 @@ egress_controller.3,egress_controller,placed,30.2,0.0,-11.9,0.0998,,5887.0,10171
 fxs_switch.1,fxs_switch,synthesized,,,,,,6524.3,,36680
 fxs_switch.2,fxs_switch,placed,109.5,0.0,-38.5,0.0989,,80533.7,140952.2,45419
 fxs_switch.3,fxs_switch,placed,102.9,0.0,-20.1,0.0984,,75929.3,132387.9,44953
+ingress_bank.6,ingress_bank,clock tree (stopped),-180.5,,-100.0,,,,,
+ingress_bank.7,ingress_bank,detailed route (stopped),-190.0,-3055.3,4.8,0,,,,45201
+egress_controller.4,egress_controller,detailed route (stopped),3.9,0.0,4.9,0,,,,
+ingress_bank.8,ingress_bank,global route,-57.8,-208.6,5.0,0,,,,
+egress_controller.5,egress_controller,global route,-37.7,-545.1,5.0,0,,,,

@@ -35,14 +35,8 @@ foreach entry $macros {
 }
 check_macros
 
-# no cell in front of the pin edges, where about 140 pins a macro leave on M4 and the router needs the room
-foreach entry $macros {
-    set box [[lindex $entry 1] getBBox]
-    set keepout [expr {round($macro_pin_keepout * $dbu)}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
-}
-
-# rows leave the macros and their halo, so that no rail or cell reaches them
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# rows leave the macros and their halo, so that no rail or cell reaches them, and leave the channels between
+# the register files entirely, since about 140 pins a macro leave on M4 there and the router needs the room
+cut_rows -halo_width_x [expr {$macro_channel / 2}] -halo_width_y $macro_halo
 
 write_db $::env(OUTPUT)

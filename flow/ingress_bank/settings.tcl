@@ -10,7 +10,6 @@ set core_height 64.8
 # macros
 set macro_channel 10.0
 set macro_halo 2.0
-set macro_pin_keepout 4.0
 set macro_orientations {fakeregfile_* R0}
 
 # routing
