@@ -12,6 +12,16 @@ pin_access
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# over a macro M5 carries the grid's vias to the macro's M4 rails, and the detailed router found no path
+# across a register file there, so M5 over every macro is closed to global routes
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -layer M5 -adjustment 1.0
+}
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUTPUT).congestion.rpt -verbose
 
 # repair on global routing parasitics
