@@ -213,7 +213,8 @@ Top, core domain
      - ``PARITY_ERRORS[e]``
      - RO
      - 0
-     - blocks of egress e with a parity error
+     - blocks of egress e with a parity error, a valid sync header and no
+       lane error flag
    * - 0x120 + 4 x e
      - ``ERROR_BLOCKS[e]``
      - RO

@@ -537,7 +537,9 @@ their egress's packet buffer at the entry the command names. Each egress stage
 then builds the east word from the controller's ``output_*`` commands: a TDM
 block from its egress lane, a packet block from the buffer, an idle block or an
 error block. It sends an error block in place of any block with a parity error,
-an invalid sync header or a lane error flag, and counts parity errors. A write
+an invalid sync header or a lane error flag, and counts the parity errors of
+blocks that have a valid sync header and no lane error flag, since a TDM row not
+written since the core reset may hold any payload and parity. A write
 to ``PARITY_INJECT`` inverts one payload bit of the next non-idle block of the
 named egress, for test. The east word is registered at the east edge.
 

@@ -43,9 +43,15 @@ module bank_discard (
         end
     end
 
+    // each slot is written at its own fixed position. Read by read_slang, a part-select written
+    // at a variable position becomes a negative shift, which Verilator simulates as zero.
+    integer position;
+
     always @(posedge clk) begin
-        if (push_valid)
-            frames[16*write_pointer +: 16] <= {push_last, push_first};
+        for (position = 0; position < DEPTH; position = position + 1) begin
+            if (push_valid && write_pointer == position[1:0])
+                frames[16*position +: 16] <= {push_last, push_first};
+        end
     end
 
     // chain walk, one link read every other cycle

@@ -141,20 +141,27 @@ module controller_commands (
                 end
             end
 
-            if (first_taken) begin
-                egress_lane = tdm_won[2*egress] ? 2*egress + 1 : 2*egress;
-                command_valid[egress_lane] = 1'b1;
-                command_packet[egress_lane] = 1'b1;
-                command_source[3*egress_lane +: 3] = first_source;
-                command_address[4*egress_lane +: 4] = block_entry[4*first_source +: 4];
+            // the lanes are written at fixed positions. Read by read_slang, a part-select written
+            // at a variable position becomes a negative shift, which Verilator simulates as zero.
+            if (first_taken && !tdm_won[2*egress]) begin
+                command_valid[2*egress] = 1'b1;
+                command_packet[2*egress] = 1'b1;
+                command_source[6*egress +: 3] = first_source;
+                command_address[8*egress +: 4] = block_entry[4*first_source +: 4];
+            end
+
+            if (first_taken && tdm_won[2*egress]) begin
+                command_valid[2*egress + 1] = 1'b1;
+                command_packet[2*egress + 1] = 1'b1;
+                command_source[6*egress + 3 +: 3] = first_source;
+                command_address[8*egress + 4 +: 4] = block_entry[4*first_source +: 4];
             end
 
             if (second_found) begin
-                egress_lane = 2*egress + 1;
-                command_valid[egress_lane] = 1'b1;
-                command_packet[egress_lane] = 1'b1;
-                command_source[3*egress_lane +: 3] = second_source;
-                command_address[4*egress_lane +: 4] = block_entry[4*second_source +: 4];
+                command_valid[2*egress + 1] = 1'b1;
+                command_packet[2*egress + 1] = 1'b1;
+                command_source[6*egress + 3 +: 3] = second_source;
+                command_address[8*egress + 4 +: 4] = block_entry[4*second_source +: 4];
             end
         end
     end

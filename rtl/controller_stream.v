@@ -255,11 +255,17 @@ module controller_stream (
         end
     end
 
+    // each entry is written at its own fixed position. Read by read_slang, a part-select written
+    // at a variable position becomes a negative shift, which Verilator simulates as zero.
+    integer position;
+
     always @(posedge clk) begin
-        if (push_count != 2'd0)
-            fifo[4*write_pointer +: 4] <= push_address_first;
-        if (push_count == 2'd2)
-            fifo[4*write_next +: 4] <= push_address_second;
+        for (position = 0; position < 8; position = position + 1) begin
+            if (push_count != 2'd0 && write_pointer == position[2:0])
+                fifo[4*position +: 4] <= push_address_first;
+            else if (push_count == 2'd2 && write_next == position[2:0])
+                fifo[4*position +: 4] <= push_address_second;
+        end
     end
 
     // entries leaving this cycle, for the entry states of the egress

@@ -133,6 +133,8 @@ module top_egress_stage (
         egress_marker <= stage_marker;
     end
 
+    // parity errors count only blocks with a valid sync header and no lane error. A row never
+    // written since reset, or read stale, holds a payload and parity that no write has matched.
     always @(posedge clk) begin
         if (!reset_n) begin
             egress_valid <= 2'b00;
@@ -143,7 +145,7 @@ module top_egress_stage (
         end else begin
             egress_valid <= stage_valid;
             inject_pending <= parity_inject | inject_pending & apply == 2'b00;
-            parity_error <= stage_valid & parity_bad;
+            parity_error <= stage_valid & parity_bad & ~header_bad & ~stage_error;
             error_sent <= stage_valid & (replace | error_pattern);
             block_sent <= candidate | stage_valid & replace;
         end
