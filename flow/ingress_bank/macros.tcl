@@ -2,7 +2,8 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-# 0.108 um puts each pin on an M3 track and 2.16 um on an M4 track, both on the site grid
+# 0.108 um puts each pin on an M3 track and 2.16 um on an M4 track, both on the site grid; the multiples count
+# from the die's origin, where the tracks start, since pins 12 nm off the M4 tracks left the router no path
 set step_x [expr {round(0.108 * $dbu)}]
 set step_y [expr {round(2.16 * $dbu)}]
 
@@ -29,7 +30,7 @@ foreach entry $macros {
     set inst [lindex $entry 1]
     set x [expr {$x + $channel}]
     set height [[$inst getMaster] getHeight]
-    set y [expr {[$core yMin] + (([$core dy] - $height) / 2 / $step_y) * $step_y}]
+    set y [expr {(([$core yMin] + ([$core dy] - $height) / 2) / $step_y) * $step_y}]
     place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0 -exact
     set x [expr {(($x + [[$inst getMaster] getWidth] + $step_x - 1) / $step_x) * $step_x}]
 }
