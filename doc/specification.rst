@@ -505,6 +505,41 @@ Each is tapped from the clock trunk near its edge at a latency equal to the
 mean latency of that edge's port registers, and the west inputs and east
 outputs are timed against it with 366 ps outside the block at both corners.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree from its ``clk`` port, balanced across
+its clock gates. The register files' clock pins are taken off the clock net
+while the tree is built and joined to the nearest leaf net afterwards, since
+the tree builder would otherwise clock them on a tree of their own, well ahead
+of the flops. A partition's view reports the mean latency of its registers.
+
+At the top the PLL output drives a trunk. One branch drives the tree of the
+top's own registers from a buffer beside the PLL, and one buffered branch runs
+to each partition's clock pin and to each forwarded clock port, with a buffer
+every 60 um and none inside a macro's halo or the PLL ring. Delay buffers at
+the head of each branch then set its latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Latency at the slow corner
+   * - top registers
+     - the latest of the other branches' needs
+   * - partition clock pin
+     - the top registers' mean latency less the partition's own
+   * - ``west_clk``
+     - the mean latency of the banks' registers
+   * - ``east_clk``
+     - the top registers' mean latency
+
+The latencies are measured in a session of their own after the buffers are
+placed, because the timer does not see a clock path through buffers added in
+the same session. The targets are an insertion delay of at most 595 ps from the
+PLL output pin to every flop and macro, and a skew of at most 100 ps across
+both levels.
+
 A reset of one domain alone:
 
 - During a core reset the ingress ports accept no word, the east outputs show no
