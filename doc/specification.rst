@@ -147,7 +147,8 @@ first word that the counter has not yet counted when it sees the marker. That
 word takes position 10 of the next round, as if the marker word had begun that
 round, and the words in between keep their old positions. The word that takes
 position 10 carries ``calendar_realign`` to the banks, which clears their
-calendar alarms whether the count moved or not.
+calendar alarms whether the count moved or not. That word is the first that the
+banks check and write with their alarms cleared.
 
 The counter is sent to every bank on ``calendar_*``. In every cycle the values
 at a bank's ports describe the word at that bank's ``in_*`` ports in the same

@@ -2,10 +2,10 @@
 
 module fxs_switch_tb;
 
-    logic ref_clk;
-    logic apb_clk;
-    logic reset_n;
-    logic apb_reset_n;
+    logic ref_clk = 1'b0;
+    logic apb_clk = 1'b0;
+    logic reset_n = 1'b0;
+    logic apb_reset_n = 1'b0;
     logic apb_psel;
     logic apb_penable;
     logic apb_pwrite;
@@ -213,10 +213,6 @@ module fxs_switch_tb;
         init_traffic();
         init_checks();
 
-        ref_clk = 1'b0;
-        apb_clk = 1'b0;
-        reset_n = 1'b0;
-        apb_reset_n = 1'b0;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
@@ -231,7 +227,6 @@ module fxs_switch_tb;
             ingress_slot[bank] = 5'd0;
             ingress_marker[bank] = 1'b0;
         end
-        traffic_enable = 1'b1;
         note($sformatf("test %s, seed %0d, ref_clk %.3f ns, apb_clk %.3f ns", test_name, seed, ref_period_ns,
                        apb_period_ns));
     endfunction

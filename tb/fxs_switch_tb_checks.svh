@@ -9,6 +9,9 @@
     localparam int EAST_DELAY = 9;
     localparam int TDM_SOURCE_DELAY = EAST_DELAY + POSITIONS;
 
+    // a realignment acts on the word ten cycles after the marker word
+    localparam int REALIGN_OFFSET = 10;
+
     // two synchronizer stages and the apb setup cycle
     localparam int BRIDGE_DELAY = 4;
 
@@ -151,10 +154,28 @@
         return MODE_DATA;
     endfunction
 
+    // a realignment clears the alarm at one of the words from alarm_release to alarm_end, a round
+    // apart. A block from that range that shows data places the word at or before its own, and an
+    // error block places it after, so that every later block of the range is held to one word.
+    function automatic void pin_alarm_release(int bank, int source_cycle, bit data);
+        int candidate;
+        for (int window = 0; window < alarm_count[bank]; window++) begin
+            if (source_cycle < alarm_release[bank][window] || source_cycle >= alarm_end[bank][window])
+                continue;
+            candidate = alarm_release[bank][window]
+                        + (source_cycle - alarm_release[bank][window]) / POSITIONS * POSITIONS;
+            if (data)
+                alarm_end[bank][window] = candidate;
+            else
+                alarm_release[bank][window] = candidate + POSITIONS;
+            return;
+        end
+    endfunction
+
     // expected content of a tdm egress slot under one table set
     function automatic int tdm_expectation(int set, int egress, int slot, int position, int lane,
                                            output logic [65:0] expected, output int source_cycle,
-                                           output bit read_conflict);
+                                           output bit read_conflict, output bit alarm_only);
         int unsigned entry;
         int unsigned source_entry;
         int unsigned partner_entry;
@@ -172,6 +193,7 @@
         source_slot = owner_slot(entry);
         sub_bank = owner_sub_bank(entry);
         read_conflict = 1'b0;
+        alarm_only = 1'b0;
         if (source_slot >= SLOTS) begin
             expected = ERROR_BLOCK;
             source_cycle = cycle;
@@ -209,6 +231,7 @@
         end
 
         alarm = alarm_mode(bank, source_cycle);
+        alarm_only = alarm == MODE_EITHER && mode == MODE_DATA && history_position[bank][index] == source_position;
         if (alarm == MODE_ERROR)
             mode = MODE_ERROR;
         else if (alarm == MODE_EITHER && mode == MODE_DATA)
@@ -237,10 +260,11 @@
         int latency;
         int age;
         bit read_conflict;
+        bit alarm_only;
         entry = hw_owner[set][egress][slot];
         bank = owner_bank(entry);
         source_slot = owner_slot(entry);
-        mode = tdm_expectation(set, egress, slot, position, lane, expected, source_cycle, read_conflict);
+        mode = tdm_expectation(set, egress, slot, position, lane, expected, source_cycle, read_conflict, alarm_only);
         tdm_checked++;
         if (read_conflict && block == ERROR_BLOCK)
             read_conflicts_seen++;
@@ -265,6 +289,8 @@
             connection_last_round[bank][source_slot] = -1;
             return;
         end
+        if (alarm_only)
+            pin_alarm_release(bank, source_cycle, block == expected);
 
         if (block != expected || mode == MODE_ERROR) begin
             connection_last_round[bank][source_slot] = -1;
@@ -457,12 +483,14 @@
         int source_cycle;
         int mode;
         bit read_conflict;
+        bit alarm_only;
         for (int egress = 0; egress < egress_limit; egress++)
             for (int lane = 0; lane < 2; lane++) begin
                 block = lane == 0 ? data[egress][65:0] : data[egress][131:66];
                 case (entry_type(hw_owner[set][egress][lane]))
                     1: begin
-                        mode = tdm_expectation(set, egress, lane, 0, lane, expected, source_cycle, read_conflict);
+                        mode = tdm_expectation(set, egress, lane, 0, lane, expected, source_cycle, read_conflict,
+                                               alarm_only);
                         if (!tdm_matches(mode, expected, block))
                             return 1'b0;
                     end

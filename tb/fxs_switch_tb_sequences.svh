@@ -22,6 +22,10 @@
         apb_reset_n = 1'b1;
         #(3.0 * ref_period_ns);
         reset_n = 1'b1;
+
+        // count core cycles only from here. The pll control register may start in bypass, which
+        // passes the first ref_clk edges to west_clk before the apb reset has acted.
+        traffic_enable = 1'b1;
         reg_expect(REG_IDENTITY, IDENTITY_VALUE, 32'hFFFFFFFF, "IDENTITY");
         reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RESET, 32'hFFFFFFFF, "PLL_CONTROL");
         reg_poll(REG_PLL_STATUS, 32'h3, 32'h1, 400, "PLL_STATUS");
@@ -440,6 +444,23 @@
     function automatic void close_alarm_window(int bank, int clear_from, int last);
         alarm_release[bank][alarm_count[bank] - 1] = clear_from;
         alarm_end[bank][alarm_count[bank] - 1] = last;
+    endfunction
+
+    // first cycle from the given one whose word of instance 0 carries the marker
+    function automatic int marker_from(int first);
+        int position;
+        int marker;
+        position = history_position[0][history_index(cycle)];
+        if (position < 0) begin
+            fail("instance 0 sent no word, so its markers cannot be placed");
+            return first;
+        end
+        marker = cycle - position;
+        while (marker < first)
+            marker += POSITIONS;
+        while (marker - POSITIONS >= first)
+            marker -= POSITIONS;
+        return marker;
     endfunction
 
     task automatic enable_all_interrupts();

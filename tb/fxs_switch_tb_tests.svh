@@ -707,6 +707,7 @@
     // instances 2 and 3 arrive late, later the marker of instance 1 is missing
     task automatic test_alignment();
         int first;
+        int window;
         bring_up();
         alignment_tables();
         register_clients();
@@ -755,22 +756,49 @@
         expect_irq(1'b0);
         wait_rounds(20);
         final_checks(1'b0);
+
+        // the blocks have placed each realignment on one word
+        for (int bank = 1; bank < bank_limit; bank++) begin
+            window = alarm_count[bank] - 1;
+            if (alarm_release[bank][window] != alarm_end[bank][window])
+                fail($sformatf("alarm of bank %0d cleared at no single word, between %0d and %0d", bank,
+                               alarm_release[bank][window], alarm_end[bank][window]));
+            else
+                note($sformatf("alarm of bank %0d cleared from the word of cycle %0d", bank,
+                               alarm_release[bank][window]));
+        end
         for (int bank = 1; bank < bank_limit; bank++)
             reg_expect_range(bank_register(bank, BANK_CALENDAR_ERRORS), 1, 1000,
                              $sformatf("bank %0d CALENDAR_ERRORS", bank));
         reg_expect(bank_register(0, BANK_CALENDAR_ERRORS), 0, 32'hFFFFFFFF, "bank 0 CALENDAR_ERRORS");
     endtask
 
+    // the core takes the realignment request at some cycle of the write, and the word ten cycles
+    // after the next marker of instance 0 clears the alarms. A marker during the write leaves two
+    // such words, and the first blocks from between them decide which.
     task automatic realign(input int first_bank, input int last_bank);
         int request;
+        int written;
+        int earliest;
+        int latest;
         request = cycle;
+        earliest = marker_from(request) + REALIGN_OFFSET;
+        for (int bank = first_bank; bank <= last_bank; bank++)
+            close_alarm_window(bank, earliest, NEVER);
         reg_write(REG_CALENDAR_CONTROL, 32'h2);
+        written = cycle;
+        latest = marker_from(written + 1) + REALIGN_OFFSET;
+        for (int bank = first_bank; bank <= last_bank; bank++)
+            close_alarm_window(bank, earliest, latest);
+
+        // no block of the window may have left while it was open-ended
+        if (written > earliest + EAST_DELAY)
+            fail($sformatf("realignment write ended in cycle %0d, after the first blocks of word %0d left", written,
+                           earliest));
         for (int bank = first_bank; bank <= last_bank; bank++)
             reg_poll(bank_register(bank, BANK_STATUS), 32'h1, 32'h0, 100, $sformatf("bank %0d alarm cleared", bank));
-        for (int bank = first_bank; bank <= last_bank; bank++) begin
-            close_alarm_window(bank, request, cycle + 2 * POSITIONS);
+        for (int bank = first_bank; bank <= last_bank; bank++)
             release_bank(bank);
-        end
-        note($sformatf("alarm of banks %0d to %0d cleared %0d cycles after the realignment request", first_bank,
-                       last_bank, cycle - request));
+        note($sformatf("realignment of banks %0d to %0d written in cycles %0d to %0d, alarm read clear in cycle %0d",
+                       first_bank, last_bank, request, written, cycle));
     endtask
