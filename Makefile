@@ -26,7 +26,7 @@ OPENROAD = openroad -exit -no_init -threads
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place route gds own-checks test-own-checks signoff xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
+.PHONY: all synth place route gds routed-reports own-checks test-own-checks signoff xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
 all: reports check
 
 # synthesis
@@ -157,6 +157,12 @@ $(BUILD)/%/reports/placed.png: $(BUILD)/%/reports/placed.txt scripts/layout_imag
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$*/reports/placed.def $@ $(PLATFORM_LEFS) $($*_lefs)
 
 reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/placed.png)
+
+$(BUILD)/%/reports/routed.png: $(BUILD)/%/6_final.odb scripts/layout_image.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$*/6_final.def $@ $(PLATFORM_LEFS) $($*_lefs)
+
+routed-reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/routed.png)
 
 # floorplan and scan targets
 
