@@ -45,7 +45,8 @@ place_macro -macro_name [$controller getName] -orientation R0 -exact \
 set controller_east [expr {$controller_x + double([[$controller getMaster] getWidth]) / $dbu}]
 set die_width [expr {double([$die dx]) / $dbu}]
 set pll_width [expr {double([[$pll getMaster] getWidth]) / $dbu}]
-set pll_x [snap [expr {($controller_east + $die_width - $pll_width) / 2}] 0.108]
+# 0.432 um is a multiple of the site width and of the 0.048 um M5 pitch, on which the PLL's pins stand
+set pll_x [snap [expr {($controller_east + $die_width - $pll_width) / 2}] 0.432]
 place_macro -macro_name [$pll getName] -location [list $pll_x [snap $pll_ring 2.16]] -orientation R0 -exact
 
 # keep-outs: the halo of each partition and the ring around the PLL
