@@ -50,3 +50,21 @@ detailed placement, the controller about 14 min to the end of global placement, 
 runs about 6 min together. The two tests of the checks took about 3 min on one thread. Run one
 after another, the placement part of ``make ci`` therefore takes about 50 min, and with ``make -j2``
 about 30, above the 20 min aimed at. Global placement, with its routability passes, is most of it.
+
+Rehearsal of commit 600eee1
+---------------------------
+
+A clean clone of commit 600eee1, run by ``.ci/run`` with an empty HOME while the layout runs used
+most of the machine, passed in 53 min 21 s (exit 0). The bench check was OPEN with the one listed
+run (``egress_merge``), the early runs of the three levels PARTIAL, and both fault tests caught
+every planted fault::
+
+    FAIL macro u_buffer.u_link.u_regfile is MY, planned R0
+    FAIL pin lane_data[0] at (0.000, 47.440) is not on the east edge between 47.434 and 64.562
+    FAIL chain from scan_in[2] ends at u_buffer.u_allocator_lower.free_map\[72\]$_SDFF_PN1_ without reaching a scan output
+
+The rehearsal of commit 1ed0216 before it failed in the bank's detailed placement
+(``DPL-0033``), where tap cells stood in the placement blockages then put in front of the register
+files' pins; commit 512d86a replaced the blockages. The own checks added in this pass (scan shift,
+four-state reset, flat timing, layout, bump plan) are not in CI: their fault tests take from 2 to
+25 minutes each and run with ``make test-own-checks``.

@@ -12,62 +12,63 @@ registers and the PLL.
 
 ![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.3](runs/fxs_switch.3.png)
 
-The design is not signed off. It is at the trial-netlist stage: the RTL of
-every level is complete at full size and each level is placed on its own
-floorplan (the top at 438.5 x 303.75 um, run fxs_switch.3), and the items
-under "Open" are the next work.
+The design is not signed off. It is in its first pass from placement to GDS:
+the partitions are taken through clock trees and routing, and the top through
+its clock trunk to global routing as a trial (runs/fxs_switch_trunk_trial.rst).
+The RTL is not frozen. The items under "Open" are the next work.
 
 ## Targets and measured results
 
-Figures name the run that made them; runs are recorded in `runs/`. Timing
-figures are at the slow corner after detailed placement with ideal clocks, scan
-flops, clock gates, 5% derates and the setup uncertainty. Figures that pass
-through a register file rest on its typical-only view and are estimates.
+Figures name the run that made them; runs are recorded in `runs/` and
+`runs/runs.csv`. Timing is at the slow corner (hold at the fast corner) with
+scan flops, clock gates, 5% derates and the uncertainties. Figures that pass
+through a register file rest on its typical-only view, and the top's figures
+rest on the partitions' views; both are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.09375 GHz (914.286 ps) | ingress bank: +12.8 ps worst setup slack | ingress_bank.5 |
-| | | egress controller: +30.2 ps | egress_controller.3 |
-| | | top: +102.9 ps against the partitions' placed timing models (estimate) | fxs_switch.3 |
-| Sustained slots | at least 80 a round | 80 (4,800 blocks in 60 rounds) | sign-off bench check, `test=workload` |
-| Testbench | every run passes | 7 of 9 runs pass; `egress_merge` and `alignment` are listed misses | sign-off bench check |
+| Core clock, bank | 914.286 ps | -134.4 ps worst setup slack at global route (clock gate enables of the input queue, calendar inputs); hold +3.1 ps | ingress_bank.9 |
+| Core clock, controller | 914.286 ps | -8.9 ps worst setup slack at global route (status inputs); hold +5.0 ps | egress_controller.6 |
+| Core clock, top | 914.286 ps | -497.1 ps on three crossing endpoints after the clock stages, +28.9 ps on the rest (estimate) | fxs_switch.4 |
+| Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload` |
+| Testbench | every run passes | 8 of 9 runs pass from zero, ones and seven random starts; `egress_merge` is a listed miss | sign-off bench check |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
-| Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers, 155 ps of slack (estimate, unit placement) | bank buffer unit placement |
-| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 40,464, controller 46,696, top 36,680 with `CLASSES` = 8 | ingress_bank.3, egress_controller.1, fxs_switch.1 |
-| | | bank 37,325, controller 44,359, top 36,674 with `CLASSES` = 4 | ingress_bank.5, egress_controller.3, fxs_switch.3 |
-| Utilization | bank 52%, controller 58% | bank 53.0%, controller 61.6% (`CLASSES` = 8) | ingress_bank.4, egress_controller.2 |
-| SLVT share | at most 32% of cells | controller 14.0% | egress_controller.2 |
-| Insertion delay, skew | 595 ps, 100 ps | not built yet (no clock tree) | |
-| Static IR drop | 2.5% in all | not run | |
-| Hold at FF | no violation | not run (no clock tree) | |
-
-`CLASSES` was set to 4 after the first synthesis, because every level came out
-above its estimate and four classes bring each nearest to it. The bank's count with four classes is in
-the table; the other levels' are taken by their next synthesis.
+| Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
+| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
+| Insertion delay | at most 595 ps | top registers balanced at 637.5 ps, bank registers 355 ps behind their pin (estimate) | fxs_switch.4 |
+| Skew across levels | at most 100 ps | partition pins within 18 ps of their targets; forwarded clocks 121 and 65 ps off (estimate) | fxs_switch.4 |
+| Utilization | bank 52%, controller 58% | floorplans sized at the targets; routed figures in the sign-off runs | |
+| SLVT share | at most 32% of cells | bank 5.1%, controller 8.1%, top 7.2% (globally routed and placed databases) | own layout check |
+| Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan in `signoff/fxs_switch.power.toml` | |
+| Four-state reset check | no control output unknown | passes | `make xcheck` |
+| Scan shift | every chain | bank 6 chains, controller 5, on the placed netlists | `make scan-shift-LEVEL` |
 
 ## Building and testing
 
 The project needs OpenROAD-flow-scripts (at `$FLOW_HOME`, default
-`/opt/orfs/flow`) with its ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout,
-Python 3.11 with pytest, and the `signoff` command, which is the project's
-sign-off tool. Only a run of `signoff` that ends in SIGNOFF PASS signs a level
-off.
+`/opt/orfs/flow`) with its ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus
+Verilog, KLayout, Python 3.11 with pytest, and the `signoff` command, which is
+the project's sign-off tool. Only a run of `signoff` that ends in SIGNOFF PASS
+signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design and bench of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the floorplan checker's fault test |
-| `make synth` | synthesis of every level |
-| `make place` | every level through detailed placement |
-| `make reports` | placed timing reports and layout pictures |
+| `make ci` | the test command: sign-off checks lock, design and bench of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
+| `make synth`, `make place`, `make route`, `make gds` | every level through synthesis, detailed placement, routing and its layout stream |
+| `make signoff` | `signoff run` on every level, partitions first, then the project's own checks |
+| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing at both corners, the layout checks and the bump plan |
+| `make test-own-checks` | each own check against its planted faults |
 | `python3 model/check_specification.py` | the specification's figures worked through the reference model |
 
-Build results go to `build/`, which may be a link to a cache folder. From an
-empty `build/`, `make ci` takes about an hour on 8 threads, most of it in the
-synthesis and placement of the partitions.
+Build results go to `build/`, which may be a link to a cache folder, and
+`BUILD=FOLDER` moves them. Thread counts are fixed per level in the Makefile,
+since placement and routing change with them. From an empty `build/`, `make ci`
+takes about an hour on 4 threads, most of it in the synthesis and placement of
+the partitions.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan and clocking.
+- `doc/specification.rst`: the specification, with floorplan, clock trees, power grid and bumps.
 - `doc/interface.rst`: ports and registers.
 - `doc/design_review.rst`: the review table.
 - `constraints/budgets.rst`: the port budgets between levels.
@@ -75,18 +76,17 @@ synthesis and placement of the partitions.
 
 ## Open
 
-- The bench has two listed misses in `tb/pending`: an underrun on the 4 x 4
-  packet load of `egress_merge` (78 of 80 slots a round), and a realignment
-  that loses part of a round in every bank. Mutants and coverage do not run
-  yet, since the bench does not pass. All nine runs take about 30 s together.
-- The packet read scheme does not keep every legal arrangement fed: the
-  reference model finds underruns on random full loads that keep the
-  provisioning rules (specification, "Packet buffer and read scheduling").
-- Every level is about twice its planned size, so the outline of the plan no
-  longer holds; the floorplan was resized to 3:2 from the measured areas.
-- The egress controller's scan chains hold about 1,558 flops each, over the
-  1,500 target (run egress_controller.3); it needs a fifth chain. The top's
-  placement rests on the partitions' placed models, and with four classes its
-  outline is 1.44 wide to high rather than 3:2.
-- Clock trees, routing, GDS, views, sign-off in both modes, flat timing, IR
-  drop and the own checks of the second pass are not built yet.
+- No level has been through `signoff run` yet in its full form; the top is
+  not routed.
+- The bench has one listed miss in `tb/pending`: an underrun on the 4 x 4
+  packet load of `egress_merge` (78 of 80 slots a round). Its cause is a
+  rule of the read scheme, which the specification records as open. Mutants
+  and coverage do not run until every run passes.
+- The banks' clock trees are about 355 ps deep, because the ungated registers
+  are balanced against the clock gates of the input queue, whose enables also
+  miss setup; the calendar inputs reach logic before their first register.
+  Both need RTL changes.
+- The top's registers were balanced at 637.5 ps, over the 595 ps insertion
+  target, and the PLL and the partitions' pins must land on the top's tracks.
+- Every level is about twice its planned size (about 250,000 cells against
+  113,000).
