@@ -15,3 +15,6 @@ ingress_bank.7,ingress_bank,detailed route (stopped),-190.0,-3055.3,4.8,0,,,,452
 egress_controller.4,egress_controller,detailed route (stopped),3.9,0.0,4.9,0,,,,
 ingress_bank.8,ingress_bank,global route,-57.8,-208.6,5.0,0,,,,
 egress_controller.5,egress_controller,global route,-37.7,-545.1,5.0,0,,,,
+ingress_bank.9,ingress_bank,global route,-134.4,-529.8,3.1,0,,7003.3,14738.6,47544
+egress_controller.6,egress_controller,global route,-8.9,-70.1,5.0,0,,6300.6,10232.3,46789
+fxs_switch.4,fxs_switch,clock tree (trial; global route stopped),-497.1,,4.7,,,,,

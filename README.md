@@ -12,6 +12,8 @@ registers and the PLL.
 
 ![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.3](runs/fxs_switch.3.png)
 
+The partitions after global routing are in `runs/ingress_bank.9.png` and `runs/egress_controller.6.png`.
+
 The design is not signed off. It is in its first pass from placement to GDS:
 the partitions are taken through clock trees and routing, and the top through
 its clock trunk to global routing as a trial (runs/fxs_switch_trunk_trial.rst).
@@ -37,11 +39,11 @@ rest on the partitions' views; both are estimates.
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
 | Insertion delay | at most 595 ps | top registers balanced at 637.5 ps, bank registers 355 ps behind their pin (estimate) | fxs_switch.4 |
 | Skew across levels | at most 100 ps | partition pins within 18 ps of their targets; forwarded clocks 121 and 65 ps off (estimate) | fxs_switch.4 |
-| Utilization | bank 52%, controller 58% | floorplans sized at the targets; routed figures in the sign-off runs | |
-| SLVT share | at most 32% of cells | bank 5.1%, controller 8.1%, top 7.2% (globally routed and placed databases) | own layout check |
+| Utilization | bank 52%, controller 58% | bank 56.7%, controller 61.6% (cells, taps and macros over the core, after global route) | ingress_bank.9, egress_controller.6 |
+| SLVT share | at most 32% of cells | bank 10.9%, controller 8.6% (after global route) | ingress_bank.9, egress_controller.6 |
 | Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan in `signoff/fxs_switch.power.toml` | |
 | Four-state reset check | no control output unknown | passes | `make xcheck` |
-| Scan shift | every chain | bank 6 chains, controller 5, on the placed netlists | `make scan-shift-LEVEL` |
+| Scan shift | every chain | passes on the placed netlists: bank 6 chains of up to 1,378 flops, controller 5 of up to 1,247 | ingress_bank.8 and egress_controller.5 placed |
 
 ## Building and testing
 
