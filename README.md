@@ -43,7 +43,7 @@ rest on the partitions' views; both are estimates.
 | SLVT share | at most 32% of cells | bank 10.9%, controller 8.6% (after global route) | ingress_bank.9, egress_controller.6 |
 | Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan in `signoff/fxs_switch.power.toml` | |
 | Four-state reset check | no control output unknown | passes | `make xcheck` |
-| Scan shift | every chain | passes on the placed netlists: bank 6 chains of up to 1,378 flops, controller 5 of up to 1,247 | ingress_bank.8 and egress_controller.5 placed |
+| Scan shift | every chain | passes on the placed netlists: bank 6 chains of up to 1,378 flops, controller 5 of up to 1,247 | ingress_bank.7 and egress_controller.4, placed |
 
 ## Building and testing
 
