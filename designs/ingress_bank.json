@@ -68,15 +68,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=egress_merge",
-      "+test=line_rate",
-      "+test=buffer_full",
-      "+test=calendar_switch",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=misprovision",
-      "+test=alignment"
+      "+test=workload +core_period",
+      "+test=egress_merge +core_period",
+      "+test=line_rate +core_period",
+      "+test=buffer_full +core_period",
+      "+test=calendar_switch +core_period",
+      "+test=core_reset +core_period",
+      "+test=apb_reset +core_period",
+      "+test=misprovision +core_period",
+      "+test=alignment +core_period"
     ],
     "instance": "dut.u_bank0"
   },

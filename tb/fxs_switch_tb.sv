@@ -165,6 +165,9 @@ module fxs_switch_tb;
         void'($value$plusargs("seed=%d", seed));
         ref_period_ns = 6.4;
         void'($value$plusargs("period_ns=%f", ref_period_ns));
+        // a partition's runs give the core clock's period, which the PLL makes from seven reference periods
+        if ($test$plusargs("core_period"))
+            ref_period_ns = 7.0 * ref_period_ns;
 
         // the bridge works at any clock ratio, so most runs program their tables on a fast apb clock
         apb_period_ns = test_name == "apb_reset" ? 10.0 : 1.0;
