@@ -10,7 +10,7 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Placed top level with the four banks, the controller and the PLL keep-out, run fxs_switch.3](runs/fxs_switch.3.png)
+![Top level after its clock stages, with the four banks, the controller and the PLL keep-out, trial run fxs_switch.4](runs/fxs_switch.4.png)
 
 The partitions after global routing are in `runs/ingress_bank.9.png` and `runs/egress_controller.6.png`.
 
@@ -33,7 +33,7 @@ rest on the partitions' views; both are estimates.
 | Core clock, controller | 914.286 ps | -8.9 ps worst setup slack at global route (status inputs); hold +5.0 ps | egress_controller.6 |
 | Core clock, top | 914.286 ps | -497.1 ps on three crossing endpoints after the clock stages, +28.9 ps on the rest (estimate) | fxs_switch.4 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload` |
-| Testbench | every run passes | 8 of 9 runs pass from zero, ones and seven random starts; `egress_merge` is a listed miss | sign-off bench check |
+| Testbench | every run passes | 8 of 9 runs pass from zero, ones and seven random starts; `egress_merge` is a listed miss; the partitions' bench checks, through the top bench, give the same | sign-off bench check, commit 0d24678 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
