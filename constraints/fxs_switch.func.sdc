@@ -48,10 +48,10 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 366 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # chains are stitched by location, not by port, and shift data crosses the ports only in scan_shift mode, where it is
-# timed; the ports of the apb_clk chain stay under the bound of the apb and core crossings below
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+# timed against the clock of each chain; in this mode scan_enable is held low, so no shift path carries data
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {core_clk apb_clk}]
 # as above, for the chain ends
-set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+set_false_path -setup -from [get_clocks {core_clk apb_clk}] -to [get_ports scan_out*]
 
 # apb
 set apb_outside [at_mean_arrival apb_clk]
@@ -71,7 +71,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # resets
-set_input_delay {*}$outside 0 [get_ports reset_n]
+# reset_n is referred to the clock's edge without the tree's latency, since it is asynchronous and its bound below
+# is the delay from the port alone
+set_input_delay -clock core_clk 0 [get_ports reset_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_reset_n]
 # reset_n is asynchronous and enters the core through a synchronizer, so only its delay to the first stage is bounded
 set_max_delay -ignore_clock_latency 914.286 -from [get_ports reset_n]

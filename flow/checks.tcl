@@ -49,7 +49,10 @@ proc check_macros {} {
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             utl::error FLW 104 "macro $name lies outside the core"
         }
-        if {([$box xMin] - [$core xMin]) % $step_x != 0 || ([$box yMin] - [$core yMin]) % $step_y != 0} {
+        if {[info exists ::pin_aligned_masters] && [[$inst getMaster] getName] in $::pin_aligned_masters} {
+            # a hardened partition shares no rows with the level above, but its signal pins must stand on its tracks
+            check_pin_tracks $inst
+        } elseif {([$box xMin] - [$core xMin]) % $step_x != 0 || ([$box yMin] - [$core yMin]) % $step_y != 0} {
             utl::error FLW 105 "macro $name is off the site grid"
         }
         foreach other $macros {
@@ -61,6 +64,36 @@ proc check_macros {} {
         }
     }
     return [llength $macros]
+}
+
+# every signal pin shape of an instance on the tracks of its layer, across the layer's direction
+proc check_pin_tracks {inst} {
+    set block [ord::get_db_block]
+    set off 0
+    set shapes 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            set grid [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set tracks [$grid getGridY]
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                set tracks [$grid getGridX]
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            set origin [lindex $tracks 0]
+            set pitch [expr {[lindex $tracks 1] - $origin}]
+            incr shapes
+            if {($center - $origin) % $pitch != 0} {
+                incr off
+            }
+        }
+    }
+    if {$shapes == 0 || $off > 0} {
+        utl::error FLW 108 "[$inst getName]: $off of $shapes signal pin shapes off the tracks of their layers"
+    }
 }
 
 proc check_supplies {nets {floorplanning 0}} {

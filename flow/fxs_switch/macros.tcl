@@ -17,9 +17,39 @@ if {[llength $banks] != 4 || ![info exists controller] || ![info exists pll]} {
     utl::error FLW 211 "expected four banks, a controller and a PLL"
 }
 
-# 0.108 um and 2.16 um keep every copy on the site and track grids
+# 0.108 um keeps every copy on the site grid in x
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
+}
+
+# a partition's signal pins stand on the M6 tracks of its own frame; its y is chosen, near the wanted one, so
+# that they stand on the top's M6 tracks too, upright (R0) or mirrored about the x axis (MX)
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+set m6_tracks [$m6_grid getGridY]
+set m6_origin [lindex $m6_tracks 0]
+set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_origin}]
+proc pin_track_y {inst wanted orientation} {
+    global dbu m6_origin m6_pitch
+    set master [$inst getMaster]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} {
+        utl::error FLW 212 "[$master getName] has no signal pin on M6"
+    }
+    set offset [expr {$orientation eq "MX" ? [$master getHeight] - $pin_y : $pin_y}]
+    set track [expr {$m6_origin + round((round($wanted * $dbu) + $offset - $m6_origin) / double($m6_pitch)) * $m6_pitch}]
+    return [expr {double($track - $offset) / $dbu}]
 }
 
 # banks from north to south, the northern two upright, the southern two mirrored about the x axis
@@ -29,9 +59,9 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set index 0
 foreach entry $banks {
-    set y [snap [expr {$die_height - $edge_margin - ($index + 1) * $bank_height - $index * $bank_channel}] 2.16]
-    place_macro -macro_name [lindex $entry 0] -location [list [snap $edge_margin 0.108] $y] \
-        -orientation [expr {$index < 2 ? "R0" : "MX"}] -exact
+    set orientation [expr {$index < 2 ? "R0" : "MX"}]
+    set y [pin_track_y [lindex $entry 1] [expr {$die_height - $edge_margin - ($index + 1) * $bank_height - $index * $bank_channel}] $orientation]
+    place_macro -macro_name [lindex $entry 0] -location [list [snap $edge_margin 0.108] $y] -orientation $orientation -exact
     incr index
 }
 
@@ -39,7 +69,7 @@ foreach entry $banks {
 set controller_height [expr {double([[$controller getMaster] getHeight]) / $dbu}]
 set controller_x [snap [expr {$edge_margin + $bank_width + $controller_channel}] 0.108]
 place_macro -macro_name [$controller getName] -orientation R0 -exact \
-    -location [list $controller_x [snap [expr {($die_height - $controller_height) / 2}] 2.16]]
+    -location [list $controller_x [pin_track_y $controller [expr {($die_height - $controller_height) / 2}] R0]]
 
 # PLL on the south edge, centred in the east region, with its ring inside the die
 set controller_east [expr {$controller_x + double([[$controller getMaster] getWidth]) / $dbu}]
@@ -48,6 +78,10 @@ set pll_width [expr {double([[$pll getMaster] getWidth]) / $dbu}]
 # 0.432 um is a multiple of the site width and of the 0.048 um M5 pitch, on which the PLL's pins stand
 set pll_x [snap [expr {($controller_east + $die_width - $pll_width) / 2}] 0.432]
 place_macro -macro_name [$pll getName] -location [list $pll_x [snap $pll_ring 2.16]] -orientation R0 -exact
+
+foreach inst [concat [lmap entry $banks {lindex $entry 1}] $controller] {
+    utl::info FLW 214 "[$inst getName] at [format %.3f [expr {double([lindex [$inst getLocation] 1]) / $dbu}]] um"
+}
 
 # keep-outs: the halo of each partition and the ring around the PLL
 foreach inst [concat [lmap entry $banks {lindex $entry 1}] $controller] {

@@ -34,3 +34,6 @@ set place_density 0.60
 
 # scan
 set sync_first_stage {*stage?0?.sync_q*}
+
+# partitions are placed so that their signal pins stand on the top's tracks, and not on the site grid
+set ::pin_aligned_masters {ingress_bank egress_controller}
