@@ -95,29 +95,15 @@ module bank_input_queue #(
     end
 
     // stage
+    // the stage registers load through an enable, since a clock gate's early clock left its enable too little time
 
-    wire first_clock;
-    wire second_clock;
+    always @(posedge clk)
+        if (first_load)
+            first_stage <= first_data;
 
-    clock_gate u_first_gate (
-        .clk(clk),
-        .enable(first_load),
-        .test_enable(scan_enable),
-        .gated_clk(first_clock)
-    );
-
-    clock_gate u_second_gate (
-        .clk(clk),
-        .enable(second_load),
-        .test_enable(scan_enable),
-        .gated_clk(second_clock)
-    );
-
-    always @(posedge first_clock)
-        first_stage <= first_data;
-
-    always @(posedge second_clock)
-        second_stage <= second_data;
+    always @(posedge clk)
+        if (second_load)
+            second_stage <= second_data;
 
     // store
 
