@@ -51,7 +51,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 # stages after placement also read the level's clock tree and routing settings
-closure_stages = clock_tree clock_balance clock_repair global_route detail_route final
+closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
     $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib) \
         $(BUILD)/$(partition)/6_final.latency)
@@ -81,7 +81,8 @@ $(call stage,$(1),3_2_detail_place,detail_place,3_1_global_place.odb)
 $(call stage,$(1),4_1_clock_tree,clock_tree,3_2_detail_place.odb)
 $(call stage,$(1),5_1_global_route,global_route,$(clock_result_$(1)))
 $(call stage,$(1),5_2_detail_route,detail_route,5_1_global_route.odb)
-$(call stage,$(1),6_final,final,5_2_detail_route.odb)
+$(call stage,$(1),5_3_eco,eco,5_2_detail_route.odb)
+$(call stage,$(1),6_final,final,5_3_eco.odb)
 endef
 
 # the top's trunk is balanced and its timing repaired in stages of their own, each in a new session, since the

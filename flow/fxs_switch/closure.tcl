@@ -16,6 +16,10 @@ foreach partition {ingress_bank egress_controller} {
     close $file
 }
 
+# last repair on the routed database, in ps
+set eco_setup_margin 2
+set eco_hold_margin 5
+
 # routing
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
