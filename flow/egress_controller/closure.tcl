@@ -1,7 +1,8 @@
 # clock tree
+# SLVT buffers take about 36 ps off the registers' latency (345 to 309 ps at placement in the bank), which the top's insertion target needs
 set macro_clock_pins {}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set hold_margin 5
 
 # last repair on the routed database, in ps
