@@ -1,10 +1,10 @@
 # clock tree of the top's registers
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set hold_margin 5
 
 # trunk to the partitions and the forwarded clock ports, in um and ps
-set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 60.0
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_delay_step 25.0
