@@ -53,35 +53,23 @@ module bank_input (
     localparam [4:0] LAST_SLOT = SLOTS[4:0] - 5'd1;
 
     // calendar pattern
+    // the patterns are constant vectors rather than case tables, since synthesis turned a case table behind the
+    // position register into a ROM and moved the register after it, which put the lookup ahead of the first flop
+    localparam [31:0] VALID_PATTERN = 32'b01_01_01_01_11_01_11_01_11_01_01_11_01_11_01_11;
+    localparam [79:0] SLOT_PATTERN = {5'd19, 5'd19, 5'd19, 5'd18, 5'd16, 5'd15, 5'd13, 5'd12,
+                                      5'd10, 5'd9, 5'd8, 5'd6, 5'd5, 5'd3, 5'd2, 5'd0};
+
     function [1:0] pattern_valid;
         input [3:0] position;
         begin
-            case (position)
-                4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd11: pattern_valid = 2'b11;
-                default: pattern_valid = 2'b01;
-            endcase
+            pattern_valid = VALID_PATTERN[2 * position +: 2];
         end
     endfunction
 
     function [4:0] pattern_slot;
         input [3:0] position;
         begin
-            case (position)
-                4'd0: pattern_slot = 5'd0;
-                4'd1: pattern_slot = 5'd2;
-                4'd2: pattern_slot = 5'd3;
-                4'd3: pattern_slot = 5'd5;
-                4'd4: pattern_slot = 5'd6;
-                4'd5: pattern_slot = 5'd8;
-                4'd6: pattern_slot = 5'd9;
-                4'd7: pattern_slot = 5'd10;
-                4'd8: pattern_slot = 5'd12;
-                4'd9: pattern_slot = 5'd13;
-                4'd10: pattern_slot = 5'd15;
-                4'd11: pattern_slot = 5'd16;
-                4'd12: pattern_slot = 5'd18;
-                default: pattern_slot = 5'd19;
-            endcase
+            pattern_slot = SLOT_PATTERN[5 * position +: 5];
         end
     endfunction
 
