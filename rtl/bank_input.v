@@ -53,23 +53,24 @@ module bank_input (
     localparam [4:0] LAST_SLOT = SLOTS[4:0] - 5'd1;
 
     // calendar pattern
-    // the patterns are constant vectors rather than case tables, since synthesis turned a case table behind the
-    // position register into a ROM and moved the register after it, which put the lookup ahead of the first flop
-    localparam [31:0] VALID_PATTERN = 32'b01_01_01_01_11_01_11_01_11_01_01_11_01_11_01_11;
-    localparam [79:0] SLOT_PATTERN = {5'd19, 5'd19, 5'd19, 5'd18, 5'd16, 5'd15, 5'd13, 5'd12,
-                                      5'd10, 5'd9, 5'd8, 5'd6, 5'd5, 5'd3, 5'd2, 5'd0};
-
+    // the pattern is worked out from comparisons, since synthesis turned a lookup table (a case table or a constant
+    // vector) into a ROM and moved the position register after it, which put the lookup ahead of the first flop
     function [1:0] pattern_valid;
         input [3:0] position;
         begin
-            pattern_valid = VALID_PATTERN[2 * position +: 2];
+            pattern_valid = {position == 4'd0 || position == 4'd2 || position == 4'd4 || position == 4'd7 ||
+                             position == 4'd9 || position == 4'd11, 1'b1};
         end
     endfunction
 
+    // a position's first slot is the position plus the two-slot positions before it
     function [4:0] pattern_slot;
         input [3:0] position;
+        reg [2:0] doubles;
         begin
-            pattern_slot = SLOT_PATTERN[5 * position +: 5];
+            doubles = {2'b00, position > 4'd0} + {2'b00, position > 4'd2} + {2'b00, position > 4'd4} +
+                      {2'b00, position > 4'd7} + {2'b00, position > 4'd9} + {2'b00, position > 4'd11};
+            pattern_slot = position > 4'd12 ? 5'd19 : {1'b0, position} + {2'b00, doubles};
         end
     endfunction
 
