@@ -6,10 +6,14 @@ SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-# thread counts are pinned per level, since placement and routing results change with them
+# thread counts are pinned per level, and for the detailed route per level and stage, since placement and routing
+# results change with them
 ingress_bank_THREADS = 4
 egress_controller_THREADS = 4
 fxs_switch_THREADS = 8
+ingress_bank_detail_route_THREADS = 7
+egress_controller_detail_route_THREADS = 7
+fxs_switch_detail_route_THREADS = 8
 RTL_DIR ?= rtl
 BUILD = build
 export BUILD
@@ -65,7 +69,7 @@ $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $($(1)_views)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial VIEWS=$(BUILD)/$(1)/$(2) \
-	    $(OPENROAD) $($(1)_THREADS) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
+	    $(OPENROAD) $(or $($(1)_$(3)_THREADS),$($(1)_THREADS)) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
 	mv $$@.partial $$@
 endef
 

@@ -10,5 +10,7 @@ set eco_setup_margin 2
 set eco_hold_margin 8
 
 # routing
-set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
+# M2 and M3 are derated hard, since detailed routes at 0.5 and 0.4 left about 15,000 violations after the first
+# pass, most of them end-of-line and spacing errors on M2 and M3, while M5 carried a quarter of M4's wire
+set routing_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
