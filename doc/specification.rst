@@ -510,10 +510,21 @@ Clock trees
 ~~~~~~~~~~~
 
 Each partition builds its own tree from its ``clk`` port, balanced across
-its clock gates. The register files' clock pins are taken off the clock net
-while the tree is built and joined to the nearest leaf net afterwards, since
-the tree builder would otherwise clock them on a tree of their own, well ahead
-of the flops. A partition's view reports the mean latency of its registers.
+its clock gates, from SLVT buffers. The register files' clock pins are taken
+off the clock net while the tree is built and joined to the nearest leaf net
+afterwards, since the tree builder would otherwise clock them on a tree of
+their own, well ahead of the flops. A partition's view reports the mean
+latency of its registers.
+
+The tree builder clocks the clock gates from a tree of their own, about 200 ps
+ahead of the registers, and delays the ungated registers until they match the
+gated ones. A gate's enable therefore has about 200 ps less than a register's
+input. The configuration tables, the client residues and the input queue's
+store keep their clock gates, since their enables come from registers. The
+header rows of the payload memory and the input queue's two stage registers
+load through enables instead, since a gate in front of each header row put
+about 600 gates on the tree, and the stage registers' load follows from the
+west word in the same cycle.
 
 At the top the PLL output drives a trunk. One branch drives the tree of the
 top's own registers from a buffer beside the PLL, and one buffered branch runs
