@@ -12,6 +12,7 @@ set edge_margin 8.0
 set bank_channel 8.0
 set controller_channel 10.0
 set east_region 100.0
+set aspect 1.5
 
 # macros
 set macro_halo 2.0
