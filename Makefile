@@ -242,8 +242,8 @@ SIGNOFF_LEVELS = $(foreach level,$(LEVELS),signoff-$(level))
 $(SIGNOFF_LEVELS): signoff-%: $(BUILD)/%/6_final.gds
 	signoff run signoff/$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/$*
 signoff-fxs_switch: signoff-ingress_bank signoff-egress_controller
-signoff: $(SIGNOFF_LEVELS)
 .PHONY: $(SIGNOFF_LEVELS)
+signoff: $(SIGNOFF_LEVELS)
 	$(MAKE) --no-print-directory own-checks
 
 clean:
