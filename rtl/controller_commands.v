@@ -13,8 +13,8 @@ module controller_commands (
     input [7:0] lane_end,
     input [7:0] lane_discard,
     input [47:0] stream_class,
-    input [63:0] head_address_first,
-    input [63:0] head_address_second,
+    input [79:0] head_address_first,
+    input [79:0] head_address_second,
     output reg [7:0] read_valid,
     output reg [7:0] read_tdm,
     output reg [7:0] read_pop,
@@ -25,7 +25,7 @@ module controller_commands (
     output reg [7:0] crossbar_valid,
     output reg [7:0] crossbar_packet,
     output reg [23:0] crossbar_source,
-    output reg [31:0] crossbar_address,
+    output reg [39:0] crossbar_address,
     output reg [2:0] frames_sent,
     output reg [15:0] packet_blocks
 );
@@ -34,10 +34,10 @@ module controller_commands (
 
     // reads toward the banks
     reg [39:0] lane_queue;
-    reg [31:0] entry;
+    reg [39:0] entry;
     reg [7:0] block_valid;
     reg [15:0] block_egress;
-    reg [31:0] block_entry;
+    reg [39:0] block_entry;
     reg [7:0] tdm_won;
     reg [23:0] tdm_source;
     reg [3:0] packet_count [0:3];
@@ -49,7 +49,7 @@ module controller_commands (
         for (lane = 0; lane < 8; lane = lane + 1) begin
             stream = 4 * (lane / 2) + {30'd0, lane_egress[2*lane +: 2]};
             lane_queue[5*lane +: 5] = lane_egress[2*lane +: 2] * CLASSES[4:0] + {2'd0, stream_class[3*stream +: 3]};
-            entry[4*lane +: 4] = lane_second[lane] ? head_address_second[4*stream +: 4] : head_address_first[4*stream +: 4];
+            entry[5*lane +: 5] = lane_second[lane] ? head_address_second[5*stream +: 5] : head_address_first[5*stream +: 5];
         end
     end
 
@@ -110,7 +110,7 @@ module controller_commands (
     reg [7:0] command_valid;
     reg [7:0] command_packet;
     reg [23:0] command_source;
-    reg [31:0] command_address;
+    reg [39:0] command_address;
     reg first_taken;
     reg [2:0] first_source;
     reg [2:0] second_source;
@@ -121,7 +121,7 @@ module controller_commands (
         command_valid = tdm_won;
         command_packet = 8'd0;
         command_source = 24'd0;
-        command_address = 32'd0;
+        command_address = 40'd0;
         for (egress_lane = 0; egress_lane < 8; egress_lane = egress_lane + 1) begin
             if (tdm_won[egress_lane])
                 command_source[3*egress_lane +: 3] = tdm_source[3*egress_lane +: 3];
@@ -147,21 +147,21 @@ module controller_commands (
                 command_valid[2*egress] = 1'b1;
                 command_packet[2*egress] = 1'b1;
                 command_source[6*egress +: 3] = first_source;
-                command_address[8*egress +: 4] = block_entry[4*first_source +: 4];
+                command_address[10*egress +: 5] = block_entry[5*first_source +: 5];
             end
 
             if (first_taken && tdm_won[2*egress]) begin
                 command_valid[2*egress + 1] = 1'b1;
                 command_packet[2*egress + 1] = 1'b1;
                 command_source[6*egress + 3 +: 3] = first_source;
-                command_address[8*egress + 4 +: 4] = block_entry[4*first_source +: 4];
+                command_address[10*egress + 5 +: 5] = block_entry[5*first_source +: 5];
             end
 
             if (second_found) begin
                 command_valid[2*egress + 1] = 1'b1;
                 command_packet[2*egress + 1] = 1'b1;
                 command_source[6*egress + 3 +: 3] = second_source;
-                command_address[8*egress + 4 +: 4] = block_entry[4*second_source +: 4];
+                command_address[10*egress + 5 +: 5] = block_entry[5*second_source +: 5];
             end
         end
     end
@@ -169,11 +169,11 @@ module controller_commands (
     reg [7:0] delayed_valid;
     reg [7:0] delayed_packet;
     reg [23:0] delayed_source;
-    reg [31:0] delayed_address;
+    reg [39:0] delayed_address;
     reg [7:0] staged_valid;
     reg [7:0] staged_packet;
     reg [23:0] staged_source;
-    reg [31:0] staged_address;
+    reg [39:0] staged_address;
 
     always @(posedge clk) begin
         if (!reset_n) begin

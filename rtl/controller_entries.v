@@ -10,9 +10,11 @@ module controller_entries (
     input [3:0] pop_error,
     input [15:0] pop_address_first,
     input [15:0] pop_address_second,
+    input [3:0] pop_ahead_first,
+    input [3:0] pop_ahead_second,
     input [3:0] lane_kind,
     output reg [3:0] output_kind,
-    output reg [7:0] output_address
+    output reg [9:0] output_address
 );
 
     localparam [1:0] KIND_IDLE = 2'd0;
@@ -50,32 +52,41 @@ module controller_entries (
             allocate_pointer <= allocate_pointer + {3'd0, packet_first} + {3'd0, packet_second};
     end
 
-    // entries filled in time, and entries expired inside a frame
+    // entries filled in time, entries expired inside a frame, and entries that took a block read
+    // ahead, which stays in an ahead entry of its stream
     reg [15:0] filled;
     reg [15:0] failed;
+    reg [15:0] taken_ahead;
+    reg [31:0] source_bank;
     reg [15:0] clear;
     reg [15:0] fill;
     reg [15:0] fail;
+    reg [15:0] fill_ahead;
     integer entry;
 
     always @(*) begin
         clear = 16'd0;
         fill = 16'd0;
         fail = 16'd0;
+        fill_ahead = 16'd0;
         for (entry = 0; entry < 16; entry = entry + 1) begin
             clear[entry] = packet_first & (address_first == entry[3:0]) | packet_second & (address_second == entry[3:0]);
             for (bank = 0; bank < 4; bank = bank + 1) begin
                 if (pop_address_first[4*bank +: 4] == entry[3:0]) begin
-                    if (pop_filled[2*bank +: 2] != 2'd0)
+                    if (pop_filled[2*bank +: 2] != 2'd0) begin
                         fill[entry] = 1'b1;
-                    else if (pop_error[bank])
+                        fill_ahead[entry] = pop_ahead_first[bank];
+                    end else if (pop_error[bank]) begin
                         fail[entry] = 1'b1;
+                    end
                 end
                 if (pop_address_second[4*bank +: 4] == entry[3:0]) begin
-                    if (pop_filled[2*bank +: 2] == 2'd2)
+                    if (pop_filled[2*bank +: 2] == 2'd2) begin
                         fill[entry] = 1'b1;
-                    else if (pop_error[bank] && pop_filled[2*bank +: 2] == 2'd1)
+                        fill_ahead[entry] = pop_ahead_second[bank];
+                    end else if (pop_error[bank] && pop_filled[2*bank +: 2] == 2'd1) begin
                         fail[entry] = 1'b1;
+                    end
                 end
             end
         end
@@ -91,13 +102,54 @@ module controller_entries (
         end
     end
 
-    // egress stage commands, in the same slot order
+    always @(posedge clk) begin
+        taken_ahead <= (taken_ahead & ~fill) | fill_ahead;
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            if (packet_first && address_first == entry[3:0])
+                source_bank[2*entry +: 2] <= bank_first;
+            else if (packet_second && address_second == entry[3:0])
+                source_bank[2*entry +: 2] <= bank_second;
+        end
+    end
+
+    // egress stage commands, in the same slot order. A block read ahead sits in buffer entry
+    // 16 + 4 x bank + n, and each stream's ahead entries are sent in the order they were written.
     reg [3:0] output_pointer;
+    reg [7:0] ahead_pointer;
+    reg [1:0] ahead_slot_first;
+    reg [1:0] ahead_slot_second;
+    reg [7:0] ahead_sent;
 
     wire output_packet_first = lane_kind[1:0] == KIND_PACKET;
     wire output_packet_second = lane_kind[3:2] == KIND_PACKET;
     wire [3:0] output_first = output_pointer;
     wire [3:0] output_second = output_pointer + {3'd0, output_packet_first};
+    wire [1:0] bank_out_first = source_bank[2*output_first +: 2];
+    wire [1:0] bank_out_second = source_bank[2*output_second +: 2];
+    wire ahead_out_first = output_packet_first & filled[output_first] & taken_ahead[output_first];
+    wire ahead_out_second = output_packet_second & filled[output_second] & taken_ahead[output_second];
+    wire same_bank = ahead_out_first & (bank_out_first == bank_out_second);
+
+    always @(*) begin
+        ahead_slot_first = 2'd0;
+        ahead_slot_second = 2'd0;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            if (bank_out_first == bank[1:0])
+                ahead_slot_first = ahead_pointer[2*bank +: 2];
+            if (bank_out_second == bank[1:0])
+                ahead_slot_second = ahead_pointer[2*bank +: 2] + {1'b0, same_bank};
+            ahead_sent[2*bank +: 2] = {1'b0, ahead_out_first & (bank_out_first == bank[1:0])} + {1'b0, ahead_out_second & (bank_out_second == bank[1:0])};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ahead_pointer <= 8'd0;
+        end else begin
+            for (bank = 0; bank < 4; bank = bank + 1)
+                ahead_pointer[2*bank +: 2] <= ahead_pointer[2*bank +: 2] + ahead_sent[2*bank +: 2];
+        end
+    end
 
     function [1:0] packet_kind;
         input [3:0] address;
@@ -117,13 +169,13 @@ module controller_entries (
         if (!reset_n) begin
             output_pointer <= 4'd0;
             output_kind <= 4'd0;
-            output_address <= 8'd0;
+            output_address <= 10'd0;
         end else begin
             output_pointer <= output_pointer + {3'd0, output_packet_first} + {3'd0, output_packet_second};
             output_kind[1:0] <= output_packet_first ? packet_kind(output_first, filled, failed) : lane_kind[1:0];
             output_kind[3:2] <= output_packet_second ? packet_kind(output_second, filled, failed) : lane_kind[3:2];
-            output_address[3:0] <= output_packet_first ? output_first : 4'd0;
-            output_address[7:4] <= output_packet_second ? output_second : 4'd0;
+            output_address[4:0] <= ahead_out_first ? {1'b1, bank_out_first, ahead_slot_first} : (output_packet_first ? {1'b0, output_first} : 5'd0);
+            output_address[9:5] <= ahead_out_second ? {1'b1, bank_out_second, ahead_slot_second} : (output_packet_second ? {1'b0, output_second} : 5'd0);
         end
     end
 

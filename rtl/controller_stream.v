@@ -1,4 +1,6 @@
-module controller_stream (
+module controller_stream #(
+    parameter [1:0] BANK = 2'd0
+) (
     input clk,
     input reset_n,
     input [7:0] frames_one,
@@ -26,15 +28,21 @@ module controller_stream (
     output reg [4:0] request_level,
     output [2:0] stream_class,
     output ending,
-    output [3:0] head_address_first,
-    output [3:0] head_address_second,
+    output [4:0] head_address_first,
+    output [4:0] head_address_second,
     output reg [1:0] pop_filled,
     output reg pop_error,
     output reg [3:0] pop_address_first,
-    output reg [3:0] pop_address_second
+    output reg [3:0] pop_address_second,
+    output reg pop_ahead_first,
+    output reg pop_ahead_second
 );
 
     `include "fxs_parameters.vh"
+
+    // blocks read ahead of the stream's entries, in four buffer entries of its own
+    localparam [2:0] AHEAD = 3'd4;
+    localparam [2:0] HOLD = 3'd2;
 
     reg frame_valid;
     reg started;
@@ -52,14 +60,47 @@ module controller_stream (
     reg [2:0] read_pointer;
     reg [2:0] write_pointer;
 
+    // blocks read ahead and not yet taken by an entry, and ahead entries in use
+    reg [2:0] ahead;
+    reg [2:0] ahead_used;
+    reg [11:0] taken_delay;
+    reg [3:0] slot_seen;
+    reg [1:0] ahead_pointer;
+    reg held;
+    reg dry;
+
     // next pointers are kept to three bits, so that they wrap inside the fifo
     wire [2:0] read_next = read_pointer + 3'd1;
     wire [2:0] write_next = write_pointer + 3'd1;
+    wire [1:0] ahead_next = ahead_pointer + 2'd1;
+
+    wire waiting_one = |waiting;
+    wire waiting_two = waiting[1] | waiting[3] | waiting[5] | waiting[7] | waiting[9] | (waiting[1:0] != 2'd0) & (waiting[9:2] != 8'd0) | (waiting[3:2] != 2'd0) & (waiting[9:4] != 6'd0) | (waiting[5:4] != 2'd0) & (waiting[9:6] != 4'd0) | (waiting[7:6] != 2'd0) & (waiting[9:8] != 2'd0);
+
+    // an entry that takes a block read ahead is due five cycles later. Its ahead entry is free
+    // for a read granted two cycles after that, whose block is written after the egress stage
+    // has taken the old one.
+    wire [1:0] release_count = taken_delay[11:10];
+
+    // a stream reads ahead only within a round of its last slot, so that a stream without
+    // slots leaves its queues unserved
+    wire [3:0] slot_seen_next = push_count != 2'd0 ? 4'd14 : slot_seen - {3'd0, slot_seen != 4'd0};
+    wire ahead_allowed = slot_seen_next != 4'd0;
+
+    // a frame that starts after idle slots is held until blocks are read ahead
+    wire holding = held | ~started & dry & (ahead == 3'd0);
+
+    wire [3:0] record_first = fifo[4*read_pointer +: 4];
+    wire [3:0] record_second = fifo[4*read_next +: 4];
+    wire [4:0] ahead_first = {1'b1, BANK, ahead_pointer};
+    wire [4:0] ahead_second = {1'b1, BANK, ahead_next};
+    wire entry_first = ~holding & waiting_one;
+    wire entry_second = ~holding & waiting_two;
 
     assign request_discard = discard;
     assign stream_class = frame_class;
-    assign head_address_first = fifo[4*read_pointer +: 4];
-    assign head_address_second = fifo[4*read_next +: 4];
+    assign head_address_first = entry_first ? {1'b0, record_first} : ahead_first;
+    assign head_address_second = entry_second ? {1'b0, record_second} : (entry_first ? ahead_first : ahead_second);
 
     // the queue counts lag an end by one cycle, so the frame just ended is left out by hand
     reg [7:0] available;
@@ -111,8 +152,15 @@ module controller_stream (
     wire [23:0] step_limit;
     wire [2:0] step_discard;
     wire [29:0] step_waiting;
+    wire [8:0] step_ahead;
+    wire [8:0] step_ahead_used;
+    wire [2:0] step_held;
+    wire [2:0] step_dry;
     wire [5:0] step_filled;
+    wire [5:0] step_claimed;
+    wire [5:0] step_ahead_reads;
     wire [5:0] step_expired;
+    wire [2:0] step_dropped;
     wire [2:0] step_underrun;
     wire [2:0] step_ended;
     wire [2:0] step_even;
@@ -127,7 +175,9 @@ module controller_stream (
     generate
         for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : step
             controller_stream_step #(
-                .GRANT(outcome)
+                .GRANT(outcome),
+                .AHEAD(AHEAD),
+                .HOLD(HOLD)
             ) u_step (
                 .frame_valid(frame_valid),
                 .started(started),
@@ -137,7 +187,16 @@ module controller_stream (
                 .limit(limit),
                 .discard(discard),
                 .waiting(waiting),
+                .waiting_one(waiting_one),
+                .waiting_two(waiting_two),
+                .ahead(ahead),
+                .ahead_used(ahead_used),
+                .held(held),
+                .dry(dry),
+                .holding(holding),
                 .push_count(push_count),
+                .release_count(release_count),
+                .ahead_allowed(ahead_allowed),
                 .choice_valid(choice_valid),
                 .choice(choice),
                 .choice_known(choice_known),
@@ -158,8 +217,15 @@ module controller_stream (
                 .next_limit(step_limit[8*outcome +: 8]),
                 .next_discard(step_discard[outcome]),
                 .next_waiting(step_waiting[10*outcome +: 10]),
+                .next_ahead(step_ahead[3*outcome +: 3]),
+                .next_ahead_used(step_ahead_used[3*outcome +: 3]),
+                .next_held(step_held[outcome]),
+                .next_dry(step_dry[outcome]),
                 .filled(step_filled[2*outcome +: 2]),
+                .claimed(step_claimed[2*outcome +: 2]),
+                .ahead_reads(step_ahead_reads[2*outcome +: 2]),
                 .expired(step_expired[2*outcome +: 2]),
+                .dropped(step_dropped[outcome]),
                 .underrun(step_underrun[outcome]),
                 .ended(step_ended[outcome]),
                 .next_wants_even(step_even[outcome]),
@@ -172,15 +238,16 @@ module controller_stream (
         end
     endgenerate
 
-    // next state fields: frame valid, started, class, offset, known, limit, discard, waiting,
-    // filled, expired, underrun, ended, even, odd, pair, last, last pair, level
-    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
+    // next state fields: frame valid, started, class, offset, known, limit, discard, waiting, ahead,
+    // ahead used, held, dry, filled, claimed, ahead reads, expired, dropped, underrun, ended, even,
+    // odd, pair, last, last pair, level
+    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 3 + 3 + 1 + 1 + 2 + 2 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
 
     wire [NEXT-1:0] candidate [0:2];
 
     generate
         for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : pack
-            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_filled[2*outcome +: 2], step_expired[2*outcome +: 2], step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
+            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_ahead[3*outcome +: 3], step_ahead_used[3*outcome +: 3], step_held[outcome], step_dry[outcome], step_filled[2*outcome +: 2], step_claimed[2*outcome +: 2], step_ahead_reads[2*outcome +: 2], step_expired[2*outcome +: 2], step_dropped[outcome], step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
         end
     endgenerate
 
@@ -195,8 +262,15 @@ module controller_stream (
     wire [7:0] chosen_limit;
     wire chosen_discard;
     wire [9:0] chosen_waiting;
+    wire [2:0] chosen_ahead;
+    wire [2:0] chosen_ahead_used;
+    wire chosen_held;
+    wire chosen_dry;
     wire [1:0] chosen_filled;
+    wire [1:0] chosen_claimed;
+    wire [1:0] chosen_ahead_reads;
     wire [1:0] chosen_expired;
+    wire chosen_dropped;
     wire chosen_underrun;
     wire chosen_ended;
     wire chosen_even;
@@ -206,7 +280,7 @@ module controller_stream (
     wire chosen_last_pair;
     wire [4:0] chosen_level;
 
-    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_filled, chosen_expired, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
+    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_ahead, chosen_ahead_used, chosen_held, chosen_dry, chosen_filled, chosen_claimed, chosen_ahead_reads, chosen_expired, chosen_dropped, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
     assign ending = chosen_ended;
 
     always @(posedge clk) begin
@@ -223,6 +297,13 @@ module controller_stream (
             waiting <= 10'd0;
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
+            ahead <= 3'd0;
+            ahead_used <= 3'd0;
+            ahead_pointer <= 2'd0;
+            taken_delay <= 12'd0;
+            slot_seen <= 4'd0;
+            held <= 1'b0;
+            dry <= 1'b1;
             request_even <= 1'b0;
             request_odd <= 1'b0;
             request_pair <= 1'b0;
@@ -242,15 +323,25 @@ module controller_stream (
             just_ended <= chosen_ended;
             ended_class <= frame_class;
             waiting <= chosen_waiting;
-            read_pointer <= read_pointer + {1'b0, chosen_filled} + {1'b0, chosen_expired};
+            if (chosen_dropped)
+                read_pointer <= write_pointer + {1'b0, chosen_claimed};
+            else
+                read_pointer <= read_pointer + {1'b0, chosen_filled} + {1'b0, chosen_expired} + {1'b0, chosen_claimed};
             write_pointer <= write_pointer + {1'b0, push_count};
+            ahead <= chosen_ahead;
+            ahead_used <= chosen_ahead_used;
+            ahead_pointer <= ahead_pointer + chosen_ahead_reads;
+            taken_delay <= {taken_delay[9:0], chosen_claimed};
+            slot_seen <= slot_seen_next;
+            held <= chosen_held;
+            dry <= chosen_dry;
             request_even <= chosen_even;
             request_odd <= chosen_odd;
             request_pair <= chosen_pair;
             request_last <= chosen_last;
             request_last_pair <= chosen_last_pair;
             request_level <= chosen_level;
-            pop_filled <= chosen_filled;
+            pop_filled <= chosen_filled + chosen_claimed;
             pop_error <= chosen_underrun;
         end
     end
@@ -268,10 +359,16 @@ module controller_stream (
         end
     end
 
-    // entries leaving this cycle, for the entry states of the egress
+    // entries filled this cycle, for the entry states of the egress. An entry that takes a block
+    // read ahead is one of this cycle's new entries, and it comes after any entry filled by a read.
+    wire claim_first = chosen_filled == 2'd0 & chosen_claimed != 2'd0;
+    wire claim_second = chosen_filled == 2'd1 & chosen_claimed != 2'd0 | chosen_claimed == 2'd2;
+
     always @(posedge clk) begin
-        pop_address_first <= head_address_first;
-        pop_address_second <= head_address_second;
+        pop_address_first <= claim_first ? push_address_first : record_first;
+        pop_address_second <= claim_second ? (chosen_filled == 2'd1 ? push_address_first : push_address_second) : record_second;
+        pop_ahead_first <= claim_first;
+        pop_ahead_second <= claim_second;
     end
 
 endmodule

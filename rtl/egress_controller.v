@@ -31,9 +31,9 @@ module egress_controller (
     output [7:0] crossbar_valid,
     output [7:0] crossbar_packet,
     output [23:0] crossbar_source,
-    output [31:0] crossbar_address,
+    output [39:0] crossbar_address,
     output [15:0] output_kind,
-    output [31:0] output_address,
+    output [39:0] output_address,
     output [7:0] output_valid,
     output [19:0] output_slot,
     output [3:0] output_marker,
@@ -216,12 +216,14 @@ module egress_controller (
     wire [79:0] request_level;
     wire [15:0] ending;
     wire [47:0] stream_class;
-    wire [63:0] head_address_first;
-    wire [63:0] head_address_second;
+    wire [79:0] head_address_first;
+    wire [79:0] head_address_second;
     wire [31:0] pop_filled;
     wire [15:0] pop_error;
     wire [63:0] pop_address_first;
     wire [63:0] pop_address_second;
+    wire [15:0] pop_ahead_first;
+    wire [15:0] pop_ahead_second;
 
     // queues of every bank
     wire [7:0] lane_grant;
@@ -343,7 +345,9 @@ module egress_controller (
                     assign stream_length = length[8*FIRST +: 64];
                 end
 
-                controller_stream u_stream (
+                controller_stream #(
+                    .BANK(bank)
+                ) u_stream (
                     .clk(clk),
                     .reset_n(reset_q),
                     .frames_one(stream_frames_one),
@@ -371,12 +375,14 @@ module egress_controller (
                     .request_level(request_level[5*STREAM +: 5]),
                     .stream_class(stream_class[3*STREAM +: 3]),
                     .ending(ending[STREAM]),
-                    .head_address_first(head_address_first[4*STREAM +: 4]),
-                    .head_address_second(head_address_second[4*STREAM +: 4]),
+                    .head_address_first(head_address_first[5*STREAM +: 5]),
+                    .head_address_second(head_address_second[5*STREAM +: 5]),
                     .pop_filled(pop_filled[2*STREAM +: 2]),
                     .pop_error(pop_error[STREAM]),
                     .pop_address_first(pop_address_first[4*STREAM +: 4]),
-                    .pop_address_second(pop_address_second[4*STREAM +: 4])
+                    .pop_address_second(pop_address_second[4*STREAM +: 4]),
+                    .pop_ahead_first(pop_ahead_first[STREAM]),
+                    .pop_ahead_second(pop_ahead_second[STREAM])
                 );
             end
         end
@@ -392,6 +398,8 @@ module egress_controller (
             wire [3:0] egress_pop_error;
             wire [15:0] egress_pop_first;
             wire [15:0] egress_pop_second;
+            wire [3:0] egress_ahead_first;
+            wire [3:0] egress_ahead_second;
 
             for (bank = 0; bank < 4; bank = bank + 1) begin : wiring
                 localparam integer STREAM = 4 * bank + egress;
@@ -403,6 +411,8 @@ module egress_controller (
                 assign egress_pop_error[bank] = pop_error[STREAM];
                 assign egress_pop_first[4*bank +: 4] = pop_address_first[4*STREAM +: 4];
                 assign egress_pop_second[4*bank +: 4] = pop_address_second[4*STREAM +: 4];
+                assign egress_ahead_first[bank] = pop_ahead_first[STREAM];
+                assign egress_ahead_second[bank] = pop_ahead_second[STREAM];
             end
 
             controller_entries u_entries (
@@ -417,9 +427,11 @@ module egress_controller (
                 .pop_error(egress_pop_error),
                 .pop_address_first(egress_pop_first),
                 .pop_address_second(egress_pop_second),
+                .pop_ahead_first(egress_ahead_first),
+                .pop_ahead_second(egress_ahead_second),
                 .lane_kind(lane_kind[4*egress +: 4]),
                 .output_kind(output_kind[4*egress +: 4]),
-                .output_address(output_address[8*egress +: 8])
+                .output_address(output_address[10*egress +: 10])
             );
         end
     endgenerate

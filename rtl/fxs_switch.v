@@ -103,9 +103,9 @@ module fxs_switch (
     wire [7:0] crossbar_valid;
     wire [7:0] crossbar_packet;
     wire [23:0] crossbar_source;
-    wire [31:0] crossbar_address;
+    wire [39:0] crossbar_address;
     wire [15:0] output_kind;
-    wire [31:0] output_address;
+    wire [39:0] output_address;
     wire [7:0] output_valid;
     wire [19:0] output_slot;
     wire [3:0] output_marker;
@@ -114,7 +114,7 @@ module fxs_switch (
     wire [7:0] block_parity;
     wire [7:0] block_error;
     wire [7:0] write_enable;
-    wire [31:0] write_address;
+    wire [39:0] write_address;
     wire [3:0] parity_inject;
     wire [7:0] parity_error;
     wire [7:0] error_sent;
@@ -519,9 +519,9 @@ module fxs_switch (
         .block_parity(block_parity[1:0]),
         .block_error(block_error[1:0]),
         .write_enable(write_enable[1:0]),
-        .write_address(write_address[7:0]),
+        .write_address(write_address[9:0]),
         .output_kind(output_kind[3:0]),
-        .output_address(output_address[7:0]),
+        .output_address(output_address[9:0]),
         .output_valid(output_valid[1:0]),
         .output_slot(output_slot[4:0]),
         .output_marker(output_marker[0]),
@@ -543,9 +543,9 @@ module fxs_switch (
         .block_parity(block_parity[3:2]),
         .block_error(block_error[3:2]),
         .write_enable(write_enable[3:2]),
-        .write_address(write_address[15:8]),
+        .write_address(write_address[19:10]),
         .output_kind(output_kind[7:4]),
-        .output_address(output_address[15:8]),
+        .output_address(output_address[19:10]),
         .output_valid(output_valid[3:2]),
         .output_slot(output_slot[9:5]),
         .output_marker(output_marker[1]),
@@ -567,9 +567,9 @@ module fxs_switch (
         .block_parity(block_parity[5:4]),
         .block_error(block_error[5:4]),
         .write_enable(write_enable[5:4]),
-        .write_address(write_address[23:16]),
+        .write_address(write_address[29:20]),
         .output_kind(output_kind[11:8]),
-        .output_address(output_address[23:16]),
+        .output_address(output_address[29:20]),
         .output_valid(output_valid[5:4]),
         .output_slot(output_slot[14:10]),
         .output_marker(output_marker[2]),
@@ -591,9 +591,9 @@ module fxs_switch (
         .block_parity(block_parity[7:6]),
         .block_error(block_error[7:6]),
         .write_enable(write_enable[7:6]),
-        .write_address(write_address[31:24]),
+        .write_address(write_address[39:30]),
         .output_kind(output_kind[15:12]),
-        .output_address(output_address[31:24]),
+        .output_address(output_address[39:30]),
         .output_valid(output_valid[7:6]),
         .output_slot(output_slot[19:15]),
         .output_marker(output_marker[3]),

@@ -7,12 +7,12 @@ module top_crossbar (
     input [7:0] crossbar_valid,
     input [7:0] crossbar_packet,
     input [23:0] crossbar_source,
-    input [31:0] crossbar_address,
+    input [39:0] crossbar_address,
     output reg [527:0] block_data,
     output reg [7:0] block_parity,
     output reg [7:0] block_error,
     output reg [7:0] write_enable,
-    output reg [31:0] write_address
+    output reg [39:0] write_address
 );
 
     reg [7:0] lane_valid_q;
@@ -22,7 +22,7 @@ module top_crossbar (
     reg [7:0] command_valid_q;
     reg [7:0] command_packet_q;
     reg [23:0] command_source_q;
-    reg [31:0] command_address_q;
+    reg [39:0] command_address_q;
     reg [527:0] selected_data;
     reg [7:0] selected_parity;
     reg [7:0] selected_error;

@@ -6,9 +6,9 @@ module top_egress_stage (
     input [1:0] block_parity,
     input [1:0] block_error,
     input [1:0] write_enable,
-    input [7:0] write_address,
+    input [9:0] write_address,
     input [3:0] output_kind,
-    input [7:0] output_address,
+    input [9:0] output_address,
     input [1:0] output_valid,
     input [4:0] output_slot,
     input output_marker,
@@ -26,7 +26,7 @@ module top_egress_stage (
     localparam [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
 
     reg [3:0] kind_q;
-    reg [7:0] address_q;
+    reg [9:0] address_q;
     reg [1:0] valid_q;
     reg [4:0] slot_q;
     reg marker_q;
