@@ -43,15 +43,17 @@ set_output_delay {*}$outside -max 366 [get_ports egress*]
 set_output_delay {*}$outside -min 0 [get_ports egress*]
 
 # scan chains
-set_input_delay {*}$outside -max 366 [get_ports scan_in*]
+# in this mode scan_enable is held low and the scan inputs carry no data, so they get no outside budget; the tester's
+# budget is timed in scan_shift mode
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 366 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # chains are stitched by location, not by port, and shift data crosses the ports only in scan_shift mode, where it is
-# timed against the clock of each chain; in this mode scan_enable is held low, so no shift path carries data
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {core_clk apb_clk}]
+# timed; the ports of the apb_clk chain stay under the bound of the apb and core crossings below
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 # as above, for the chain ends
-set_false_path -setup -from [get_clocks {core_clk apb_clk}] -to [get_ports scan_out*]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
 
 # apb
 set apb_outside [at_mean_arrival apb_clk]
