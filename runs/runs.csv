@@ -18,3 +18,4 @@ egress_controller.5,egress_controller,global route,-37.7,-545.1,5.0,0,,,,
 ingress_bank.9,ingress_bank,global route,-134.4,-529.8,3.1,0,,7003.3,14738.6,47544
 egress_controller.6,egress_controller,global route,-8.9,-70.1,5.0,0,,6300.6,10232.3,46789
 fxs_switch.4,fxs_switch,clock tree (trial; global route stopped),-497.1,,4.7,,,,,
+fxs_switch.5,fxs_switch,detailed route pass 1 (trial; stopped at 40%),17.0,0.0,5.0,0,3687,,,
