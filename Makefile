@@ -56,19 +56,25 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 # stages after placement also read the level's clock tree and routing settings
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
+# the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist
+# long before the routed views, and the top's later stages read the routed views
 fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
     $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib) \
         $(BUILD)/$(partition)/6_final.latency)
+fxs_switch_place_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
+    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _early_slow.lib _early_fast.lib))
+stage_views = $(if $(filter $(2),$(closure_stages)),$($(1)_views),$($(1)_place_views))
 
 define stage
-$(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $($(1)_views)
+$(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
 	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) flow/$(1)/settings.tcl \
 	    $(if $(filter $(3),$(closure_stages)),flow/$(1)/closure.tcl $(wildcard flow/$(1)/clock_procs.tcl)) \
-	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $($(1)_views)
+	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial VIEWS=$(BUILD)/$(1)/$(2) \
+	    VIEW_SET=$(if $(filter $(3),$(closure_stages)),routed,early) \
 	    $(OPENROAD) $(or $($(1)_$(3)_THREADS),$($(1)_THREADS)) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
 	mv $$@.partial $$@
 endef
@@ -122,22 +128,32 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$($$*_gds)
 
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
-# partition abstracts for the top, one session a corner
+# partition views for the top: the abstract from global routing, whose pins and blocked layers detailed routing does
+# not change, early timing on global-route parasitics for the top's placement, and the routed timing for the rest,
+# each corner in a session of its own
 
-$(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/6_final.odb
+$(BUILD)/%/abstract.digest: FORCE $(BUILD)/%/5_1_global_route.odb
+	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl flow/$*/closure.tcl \
+	    constraints/$*.func.sdc $(BUILD)/$*/5_1_global_route.odb
+
+$(BUILD)/%/timing.digest: FORCE $(BUILD)/%/6_final.odb
 	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
 	    $(BUILD)/$*/6_final.odb
 
-$(BUILD)/ingress_bank/ingress_bank_slow.lib $(BUILD)/ingress_bank/ingress_bank_fast.lib: $(BUILD)/ingress_bank/ingress_bank.lef
-$(BUILD)/egress_controller/egress_controller_slow.lib $(BUILD)/egress_controller/egress_controller_fast.lib: \
-    $(BUILD)/egress_controller/egress_controller.lef
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_slow.lib): %_early_slow.lib: %_early_fast.lib
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_fast.lib): %_early_fast.lib: %.lef
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib): %_slow.lib: %_fast.lib
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib): $$(@D)/timing.digest
 
-$(BUILD)/ingress_bank/ingress_bank.lef: $(BUILD)/ingress_bank/abstract.digest
-$(BUILD)/egress_controller/egress_controller.lef: $(BUILD)/egress_controller/abstract.digest
-
-$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef):
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef): $$(@D)/abstract.digest
 	for corner in slow fast; do \
-	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/6_final.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner \
+	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/5_1_global_route.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner VIEW_SET=early \
+	        $(OPENROAD) $($(notdir $(@D))_THREADS) flow/abstract.tcl > $(@D)/logs/abstract_early_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib):
+	for corner in slow fast; do \
+	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/6_final.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner VIEW_SET=routed \
 	        $(OPENROAD) $($(notdir $(@D))_THREADS) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -3,9 +3,13 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set macro_lefs [list views/core_pll.lef $build/ingress_bank/ingress_bank.lef $build/egress_controller/egress_controller.lef]
 # the register files inside the banks are read too, so that the constraints' derate on them resolves
 set typical_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
+# floorplan and placement take the partitions' timing on global routes, the later stages their routed timing
+set partition_view [expr {[info exists ::env(VIEW_SET)] && $::env(VIEW_SET) eq "early" ? "_early" : ""}]
 set macro_libs [dict create \
-    slow [list views/core_pll_ss.lib $build/ingress_bank/ingress_bank_slow.lib $build/egress_controller/egress_controller_slow.lib {*}$typical_libs] \
-    fast [list views/core_pll_ff.lib $build/ingress_bank/ingress_bank_fast.lib $build/egress_controller/egress_controller_fast.lib {*}$typical_libs]]
+    slow [list views/core_pll_ss.lib $build/ingress_bank/ingress_bank${partition_view}_slow.lib \
+        $build/egress_controller/egress_controller${partition_view}_slow.lib {*}$typical_libs] \
+    fast [list views/core_pll_ff.lib $build/ingress_bank/ingress_bank${partition_view}_fast.lib \
+        $build/egress_controller/egress_controller${partition_view}_fast.lib {*}$typical_libs]]
 
 # floorplan margins, channels and the east region
 set edge_margin 8.0
