@@ -13,7 +13,7 @@ egress_controller_THREADS = 4
 fxs_switch_THREADS = 8
 ingress_bank_detail_route_THREADS = 7
 egress_controller_detail_route_THREADS = 7
-fxs_switch_detail_route_THREADS = 8
+fxs_switch_detail_route_THREADS = 12
 RTL_DIR ?= rtl
 BUILD = build
 export BUILD
