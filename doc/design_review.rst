@@ -123,9 +123,11 @@ so.
      - The rate rule is replaced by packet streams: each egress packet slot
        names its source bank, and each stream has its own frame and reads.
        Four frames then leave egress 0 together at 4 blocks a round each.
+       Each stream reads up to four blocks ahead of its slots, since the TDM
+       reads of one sub-bank can fill a slot's whole read window.
      - ``egress_merge`` (16 TDM and 4 packet slots per ingress, 16 packet
-       slots on egress 0); a listed miss with one underrun and 78 of 80 slots
-       a round; reference model
+       slots on egress 0; 80 of 80 slots a round, no underrun); reference
+       model
    * - 13
      - The FlexE neighbours get no core clock, and port budgets that ignore
        the clock tree put east data late and west hold at risk.

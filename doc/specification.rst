@@ -353,26 +353,48 @@ no read is refused.
 Packet buffer and read scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each egress stage has a packet buffer of 16 blocks. A packet slot receives the
-next buffer entry of its egress 5 cycles before the cycle T in which a TDM read
-for that slot would be issued, and the read that fills it must be issued by
-T - 1. The entry is free again after the slot has left the egress stage, so it
-lives 11 cycles, in which at most 16 slots pass. The controller names the entry
-with the read, so blocks of several streams can arrive in any order and leave
-in slot order.
+Each egress stage has a packet buffer of 32 blocks. Entries 0 to 15 are taken in
+slot order: a packet slot receives the next of them 5 cycles before the cycle T
+in which a TDM read for that slot would be issued, and a read that fills it must
+be issued by T - 1. The entry is free again after the slot has left the egress
+stage, so it lives 11 cycles, in which at most 16 slots pass. Entries 16 to 31
+are ahead entries, four for each source bank (entry ``16 + 4 x bank + n``). The
+controller names the entry with the read, so blocks of several streams can
+arrive in any order and leave in slot order.
+
+The TDM reads of one sub-bank can fill all five cycles of a slot's read window,
+since the read rule counts a whole round. A stream therefore reads ahead of its
+slots. While none of its slots waits for a block, it may read the next block of
+its frame into its next ahead entry, with at most four ahead entries in use,
+provided that one of its slots was taken in the last 14 cycles. A stream
+without slots reads nothing. A slot taken while blocks of its stream are read
+ahead takes the oldest of them at once and needs no read window, and the block
+leaves from its ahead entry. That ahead entry takes a new read from T + 1 on,
+whose block is written at T + 6, after the egress stage has taken the old one
+at T + 5. A slot waits for a read in its own window only when its stream has
+no block read ahead.
+
+A frame that starts after a slot of its stream has passed without a block, or
+as the first frame after the core reset, is held. Its reads all go to ahead
+entries, and the slots taken meanwhile carry idle blocks, until two of its
+blocks are read ahead. It then leaves from the next slot taken. A frame that
+follows the previous one without an idle slot between them is not held.
 
 In each cycle, TDM reads take their sub-banks and egress lanes first. Each
 remaining sub-bank lane serves at most one stream of its bank whose next block
-lies in that sub-bank and that has a buffer entry waiting, choosing the stream
-whose oldest waiting entry is oldest, so the earliest deadline goes first. Each egress takes at most
-as many packet blocks as it has egress lanes left (two minus its TDM blocks in
-that cycle), again earliest deadline first. Remaining ties rotate round robin.
-A stream may read both blocks of its head cell in one cycle.
+lies in that sub-bank and that has a slot waiting or an ahead entry free,
+choosing the stream whose oldest waiting slot is oldest, so the earliest
+deadline goes first. Reads ahead rank after every read for a waiting slot. Each
+egress takes at most as many packet blocks as it has egress lanes left (two
+minus its TDM blocks in that cycle), again earliest deadline first. Remaining
+ties rotate round robin. A stream may read both blocks of its head cell in one
+cycle.
 
-A packet slot whose entry is not filled in time carries an idle block if its
-stream is between frames. If its stream is inside a frame, the slot carries an
-error block, ``UNDERRUNS`` counts it, and the rest of that frame is read from the
-bank and discarded.
+A packet slot that takes no block read ahead and whose own read is not issued in
+time carries an idle block if its stream is between frames or holds its frame.
+If its stream is inside a frame, the slot carries an error block,
+``UNDERRUNS`` counts it, and the rest of that frame is read from the bank and
+discarded.
 
 Provisioning rules
 ~~~~~~~~~~~~~~~~~~
@@ -403,12 +425,16 @@ what breaks when it is not kept.
        frame that client sends, sum to at most 192 cells.
      - Frames find no free cell and are aborted.
 
-The reference model shows that the read and lower-cell write rules above, which
-count whole rounds, do not keep every stream fed: arrangements whose TDM reads
-crowd one sub-bank into a few consecutive positions underrun although they keep
-them. Its search over random full loads found no rule that removes every
-underrun with this buffer. The best set found so far needs a 32-entry buffer
-with a 16-cycle lead and these rules, and one load in 1,000 still underran:
+Reads ahead remove the underrun of a slot whose read window the TDM reads fill,
+but the read and lower-cell write rules above, which count whole rounds, still
+do not keep every stream fed. Of 200 random full loads that keep them, each run
+through the reference model for 300 rounds, 132 lose frames with reads ahead
+and all 200 without them. In 28 of the 132 a stream's own free sub-bank cycles
+cannot carry its slots in any order, which no read scheme can mend. In the
+others the TDM reads crowd the sub-banks of several streams of one bank, or
+the lanes of one egress, into a few positions. Under the candidate rules below,
+33 of 200 loads underrun with four ahead entries a stream, 18 with eight, and
+199 without reads ahead:
 
 .. list-table::
    :header-rows: 1
@@ -427,12 +453,9 @@ with a 16-cycle lead and these rules, and one load in 1,000 still underran:
        positions without a TDM write are at least half the bank's packet slots
        there, rounded up, plus 1.
      - Lower cells are written too slowly and frames are aborted.
-   * - A stream starts a frame only in an entry taken after the frame's append
-       reached the controller.
-     - A frame started in an entry that is nearly due has no lead.
 
-The packet read scheme is therefore open. The testbench's workloads keep the
-rules of the table of provisioning rules, and their figures stand only for
+The packet read scheme is therefore still open. The testbench's workloads keep
+the rules of the table of provisioning rules, and their figures stand only for
 their own tables.
 
 Buffer sizing
@@ -754,8 +777,9 @@ Main sizes and margins
      - 9 to 35 cycles
      - 1 to 27 cycles in the TDM region plus K = 8
    * - Packet buffer per egress
-     - 16 blocks
-     - an entry lives 11 cycles, in which at most 16 slots pass
+     - 32 blocks
+     - 16 entries in slot order, since an entry lives 11 cycles, in which at
+       most 16 slots pass, and 4 ahead entries for each of the 4 source banks
    * - Link entries
      - 16 bits
      - 8-bit next cell and 8-bit next frame length
@@ -914,12 +938,13 @@ Egress controller
        rather than pass it as a TDM block
    * - ``crossbar_source``, ``crossbar_address``
      - out
-     - 24, 32
-     - per egress lane: sub-bank lane (3 bits), packet buffer entry (4 bits)
+     - 24, 40
+     - per egress lane: sub-bank lane (3 bits), packet buffer entry (5 bits)
    * - ``output_kind``, ``output_address``
      - out
-     - 16, 32
+     - 16, 40
      - per egress lane: 0 idle, 1 TDM, 2 packet, 3 error, and the buffer entry
+       (5 bits)
    * - ``output_valid``, ``output_slot``, ``output_marker``
      - out
      - 8, 20, 4

@@ -12,18 +12,18 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from arrangements import fixed_arrangement, lower_cell_capacity, random_arrangement
-from fxs_model import (BANKS, BUFFER_WRITE_DELAY, CELLS, EAST_DELAY, EGRESSES, ENTRY_LEAD, ERROR, FIRST_SLOT,
-                       FIRST_UPPER_CELL, IDLE, K, PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_PIPELINE,
-                       SLOT_POSITION, SLOTS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID, WRITE_PIPELINE, Switch,
-                       realign_event, switch_event, write_event)
+from fxs_model import (AHEAD_RELEASE, BANKS, BUFFER_WRITE_DELAY, CELLS, EAST_DELAY, EGRESSES, ENTRY_LEAD, ERROR,
+                       FIRST_SLOT, FIRST_UPPER_CELL, IDLE, K, PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME,
+                       READ_AHEAD, READ_PIPELINE, SLOT_POSITION, SLOTS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID,
+                       WRITE_PIPELINE, Switch, realign_event, switch_event, write_event)
 from provisioning import QUOTA_CELLS, RULES, check_rules, failed, legal, write_profile
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, seeded, tdm_client_block, tdm_origin)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARAMETERS = os.path.join(REPOSITORY, "rtl", "fxs_parameters.vh")
 
-# lead and depth that the random arrangements need
-PROPOSED = {"entry_lead": 16, "buffer_entries": 32}
+# the read scheme without reads ahead, as it stood before them, for comparison
+WITHOUT_AHEAD = {"read_ahead": 0, "frame_start": "oldest"}
 RANDOM_SEEDS = tuple(range(2001, 2010))
 FULL_SHAPE_SEEDS = tuple(range(3001, 3004))
 RANDOM_ROUNDS = 250
@@ -282,11 +282,12 @@ def buffer_depth_figures(report):
     report.section("Packet buffer")
     lifetime = ENTRY_LEAD + BUFFER_WRITE_DELAY + 1
     window = entries_needed(ENTRY_LEAD)
-    report.figure("entry life", f"{lifetime} cycles", lifetime == 16, "stated 16",
+    report.figure("entry life", f"{lifetime} cycles", lifetime == 11, "stated 11",
                   [f"taken at T - {ENTRY_LEAD}, filled by a read at T - 1 at the latest, written at T + 4,",
-                   f"taken by the egress stage register at T + {BUFFER_WRITE_DELAY}: T - 10 to T + 5 inclusive"])
-    report.figure(f"slots in any {lifetime} consecutive cycles", window, window == 23 and window <= PACKET_BUFFER,
-                  f"stated at most 23, within the {PACKET_BUFFER} entries",
+                   f"taken by the egress stage register at T + {BUFFER_WRITE_DELAY}: T - {ENTRY_LEAD} to "
+                   f"T + {BUFFER_WRITE_DELAY} inclusive"])
+    report.figure(f"slots in any {lifetime} consecutive cycles", window, window == 16 and window <= PACKET_BUFFER,
+                  f"stated at most 16, within the {PACKET_BUFFER} entries",
                   ["worst phase of the valid pattern, every slot a packet slot"])
     spacing = reuse_spacing(PACKET_BUFFER)
     report.figure(f"cycles between slot i and slot i + {PACKET_BUFFER} of one egress", spacing, spacing >= lifetime,
@@ -299,12 +300,18 @@ def buffer_depth_figures(report):
                   [f"a read at T - 1 writes the buffer at the end of T + {written}, and the egress stage register",
                    f"takes the slot's block at the end of T + {BUFFER_WRITE_DELAY}, as for a TDM read at T; the east",
                    f"word is at the ports in T + {EAST_DELAY}, {TDM_READ_OFFSET + EAST_DELAY} cycles after its in_* cycle"])
-    lead = PROPOSED["entry_lead"]
-    needed = entries_needed(lead)
-    report.figure(f"entries for a {lead}-cycle lead", needed,
-                  needed <= PROPOSED["buffer_entries"] and reuse_spacing(needed) >= lead + BUFFER_WRITE_DELAY + 1,
-                  f"at most the {PROPOSED['buffer_entries']} entries the random arrangements run with",
-                  [f"entry life {lead + BUFFER_WRITE_DELAY + 1} cycles, every slot a packet slot"])
+    total = PACKET_BUFFER + BANKS * READ_AHEAD
+    report.figure("packet buffer per egress", f"{total} entries", total == 32,
+                  "stated 32: 16 in slot order and 4 ahead entries for each of the 4 streams",
+                  [f"{PACKET_BUFFER} entries for the slots' reads, {READ_AHEAD} per source bank for blocks read ahead"])
+    free_read = AHEAD_RELEASE
+    written = free_read + BUFFER_WRITE_DELAY
+    report.figure("ahead entry reuse", f"read at T + {free_read}, written at T + {written}",
+                  written > BUFFER_WRITE_DELAY, "after the egress stage takes the old block",
+                  [f"a slot that takes a block read ahead is sent by the egress stage register at the end of "
+                   f"T + {BUFFER_WRITE_DELAY};",
+                   f"its ahead entry takes a new read from T + {free_read} on, whose block is written at the end of "
+                   f"T + {written}"])
 
 
 MIXED_CLIENTS = (
@@ -377,18 +384,15 @@ def sustained(report, name, rebuild, classes, rounds, warm_rounds):
                   ["the 10th read of a 10-block frame is its last and carries end"])
     report.figure(f"{name}, peak cells", f"{max(result.peak_cells)} (banks {result.peak_cells})",
                   max(result.peak_cells) <= CELLS, f"at most {CELLS}")
-    lead, entries = PROPOSED["entry_lead"], PROPOSED["buffer_entries"]
-    switch = Switch(classes=classes, **PROPOSED)
+    report.figure(f"{name}, ahead entries in use", f"peak {max(result.ahead_peak)}",
+                  max(result.ahead_peak) <= READ_AHEAD, f"at most {READ_AHEAD} for a stream",
+                  [f"peak per egress {result.ahead_peak}"])
+    switch = Switch(classes=classes, **WITHOUT_AHEAD)
     tables.apply(switch)
-    proposed = switch.run(cycles, rebuild().ingress)
-    losses = loss_counters(proposed)
-    intact, broken, statuses, order = delivery(proposed, arrangement.offered)
-    report.figure(f"{name}, {lead}-cycle lead and {entries} entries",
-                  ", ".join(f"{k} {v}" for k, v in losses.items() if v) or "no loss",
-                  not any(losses.values()) and broken == 0,
-                  "no loss and every frame intact with the lead the random arrangements need",
-                  [f"frames {intact} intact, {broken} not, peak entries {max(proposed.buffer_peak)}, "
-                   f"peak cells {max(proposed.peak_cells)}"])
+    earlier = switch.run(cycles, rebuild().ingress)
+    losses = loss_counters(earlier)
+    report.note(f"same load without reads ahead: " +
+                (", ".join(f"{k} {v}" for k, v in losses.items() if v) or "no loss"))
     return result
 
 
@@ -430,22 +434,25 @@ def random_arrangements(report, classes):
     started = time.time()
     with Pool(3) as pool:
         decided = pool.map(random_run, [(seed, shape, classes, {}) for seed, shape in jobs])
-        proposed = pool.map(random_run, [(seed, shape, classes, PROPOSED) for seed, shape in jobs])
+        earlier = pool.map(random_run, [(seed, shape, classes, WITHOUT_AHEAD) for seed, shape in jobs])
     elapsed = time.time() - started
     broken = [r["seed"] for r in decided if not r["kept"]]
     report.figure("random arrangements, rules kept", f"{len(jobs) - len(broken)} of {len(jobs)}", not broken,
                   "the generator keeps every rule", [f"seeds breaking a rule: {broken or 'none'}"])
-    for name, records, lead, entries in (("decided", decided, ENTRY_LEAD, PACKET_BUFFER),
-                                         ("proposed", proposed, PROPOSED["entry_lead"], PROPOSED["buffer_entries"])):
+    for name, records in (("with reads ahead", decided), ("without reads ahead", earlier)):
         failing = [r for r in records if r["underruns"] or r["aborts"] or r["overflows"]]
-        report.figure(f"random arrangements, {lead}-cycle lead and {entries} entries",
+        if name == "without reads ahead":
+            report.note(f"without reads ahead: {len(failing)} of {len(records)} with losses; underruns/aborts per "
+                        f"seed: " + ", ".join(f"{r['seed']} {r['underruns']}/{r['aborts']}" for r in records))
+            continue
+        report.figure(f"random arrangements, {name}",
                       f"{len(failing)} of {len(records)} with losses", not failing, "no underrun and no abort",
                       [f"{len(RANDOM_SEEDS)} random full loads (seeds {RANDOM_SEEDS[0]} to {RANDOM_SEEDS[-1]}) and "
                        f"{len(FULL_SHAPE_SEEDS)} of the full-load shape, {RANDOM_ROUNDS} rounds each,",
                        f"peak cells {max(r['peak'] for r in records)}, entries {max(r['entries'] for r in records)}; "
                        "underruns/aborts per seed:",
                        ", ".join(f"{r['seed']} {r['underruns']}/{r['aborts']}" for r in records)] +
-                      ([f"both runs took {elapsed:.0f} s on 3 processes"] if name == "proposed" else []))
+                      [f"both runs took {elapsed:.0f} s on 3 processes"])
 
 
 def buffer_sizing(report, classes):

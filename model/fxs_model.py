@@ -28,8 +28,16 @@ FIRST_UPPER_CELL = 128
 CELL_ROWS = 256
 CELLS = CELL_ROWS - FIRST_CELL
 CELL_QUEUE_DEPTH = 8
-PACKET_BUFFER = 24
-ENTRY_LEAD = 10
+PACKET_BUFFER = 16
+ENTRY_LEAD = 5
+# buffer entries of each stream for blocks read ahead of its slots, and the blocks a frame that starts
+# after idle slots reads ahead before it leaves
+READ_AHEAD = 4
+HOLD = 2
+# an entry read ahead is free for a read at its slot's TDM read time plus this
+AHEAD_RELEASE = 1
+# a stream reads ahead only this many cycles after a slot of its own was taken
+AHEAD_SPAN = 13
 MIN_FRAME = 10
 MAX_FRAME = 191
 UNKNOWN_LENGTH_READS = 9
@@ -38,7 +46,7 @@ UNWRITTEN_TAG = 3
 
 # round-robin reads with a 5-cycle lead into 16 entries, kept to compare against
 PREVIOUS_SCHEME = {"policy": "round_robin", "entry_lead": 5, "buffer_entries": 16, "unknown_length_reads": 10,
-                   "frame_start": "oldest"}
+                   "frame_start": "oldest", "read_ahead": 0}
 
 DATA_HEADER = 0b01
 CONTROL_HEADER = 0b10
@@ -515,7 +523,7 @@ class Bank:
 
 
 class Entry:
-    __slots__ = ("due", "egress", "lane", "block", "filled", "skipped", "frame", "frame_end")
+    __slots__ = ("due", "egress", "lane", "block", "filled", "skipped", "frame", "frame_end", "ahead")
 
     def __init__(self, due, egress, lane):
         self.due = due
@@ -526,11 +534,12 @@ class Entry:
         self.skipped = False
         self.frame = None
         self.frame_end = False
+        self.ahead = False
 
 
 class Stream:
     __slots__ = ("number", "egress", "bank", "frame", "index", "discard", "inside", "entries", "passed", "output",
-                 "current")
+                 "current", "ready", "ahead_used", "releases", "held", "dry", "last_slot")
 
     def __init__(self, number, egress, bank):
         self.number = number
@@ -544,11 +553,17 @@ class Stream:
         self.passed = 0
         self.output = []
         self.current = None
+        self.ready = deque()
+        self.ahead_used = 0
+        self.releases = deque()
+        self.held = False
+        self.dry = True
+        self.last_slot = None
 
 
 class Grant:
     """A stream's next read (or its next two, both blocks of one cell) as a sub-bank lane offers it."""
-    __slots__ = ("stream", "frame", "index", "known", "entry", "key", "rank", "double")
+    __slots__ = ("stream", "frame", "index", "known", "entry", "key", "rank", "double", "room")
 
     def __init__(self, stream, frame, index, known, entry, key, rank):
         self.stream = stream
@@ -559,6 +574,7 @@ class Grant:
         self.key = key
         self.rank = rank
         self.double = False
+        self.room = 0
 
     def order(self):
         return (self.key, self.rank)
@@ -583,6 +599,7 @@ class Result:
         self.frames = {}
         self.occupancy = []
         self.buffer_peak = [0] * EGRESSES
+        self.ahead_peak = [0] * EGRESSES
         self.buffer_overflows = 0
         self.read_write_collisions = 0
         self.end_without_length = 0
@@ -601,12 +618,15 @@ class Result:
 
 class Switch:
     def __init__(self, classes=8, append_notice=3, head_notice=3, policy="deadline", entry_lead=ENTRY_LEAD,
-                 buffer_entries=PACKET_BUFFER, unknown_length_reads=UNKNOWN_LENGTH_READS, frame_start="visible"):
+                 buffer_entries=PACKET_BUFFER, unknown_length_reads=UNKNOWN_LENGTH_READS, frame_start="held",
+                 read_ahead=READ_AHEAD, hold=HOLD):
         self.classes = classes
         self.entry_lead = entry_lead
         self.buffer_entries = buffer_entries
         self.unknown_length_reads = unknown_length_reads
         self.frame_start = frame_start
+        self.read_ahead = read_ahead
+        self.hold = hold
         self.append_notice = append_notice
         self.head_notice = head_notice
         self.policy = policy
@@ -800,6 +820,8 @@ class Switch:
             entries = stream.entries
             while entries and entries[0].due == c:
                 entry = entries.popleft()
+                if entry.ahead:
+                    stream.releases.append(c + AHEAD_RELEASE)
                 if entry.filled or entry.skipped:
                     stream.passed -= 1
                 if entry.filled:
@@ -826,6 +848,7 @@ class Switch:
                     self.emit_frame(stream, "underrun", c)
                 else:
                     blocks[entry.egress][entry.lane] = IDLE
+                    stream.dry = True
 
     def emit_frame(self, stream, status, c):
         frame, blocks = stream.current
@@ -859,7 +882,33 @@ class Switch:
                 live.append(free_at)
                 if len(live) > result.buffer_peak[e]:
                     result.buffer_peak[e] = len(live)
-                self.stream_of[(e, bank)].entries.append(Entry(due, e, j))
+                stream = self.stream_of[(e, bank)]
+                entry = Entry(due, e, j)
+                stream.entries.append(entry)
+                stream.last_slot = c
+                if stream.held:
+                    entry.skipped = True
+                    stream.passed += 1
+                elif stream.ready:
+                    self.take_ahead(stream)
+
+    def take_ahead(self, stream):
+        """The stream's new entry takes its oldest block read ahead, which stays in its ahead entry."""
+        entry = stream.entries[stream.passed]
+        entry.frame, entry.block, entry.frame_end = stream.ready.popleft()
+        entry.filled = True
+        entry.ahead = True
+        stream.passed += 1
+        stream.inside = not entry.frame_end
+
+    def ahead_room(self, stream, c):
+        """Ahead entries the stream may fill now: none without a slot of its own in the last round."""
+        while stream.releases and stream.releases[0] <= c:
+            stream.releases.popleft()
+            stream.ahead_used -= 1
+        if stream.last_slot is None or c - stream.last_slot > AHEAD_SPAN:
+            return 0
+        return self.read_ahead - stream.ahead_used
 
     def choose_frame(self, stream, c):
         bank = self.banks[stream.bank]
@@ -870,26 +919,35 @@ class Switch:
         return None
 
     def head_grant(self, stream, c, budget, rank):
-        """The stream's next read as a lane candidate, keyed by the deadline of its oldest waiting entry."""
+        """The stream's next read as a lane candidate, keyed by the deadline of its oldest waiting entry, or
+        ranked after every deadline when it reads ahead."""
         entries = stream.entries
-        if stream.frame is None and not stream.discard and stream.passed < len(entries):
+        room = self.ahead_room(stream, c)
+        if stream.frame is None and not stream.discard and (stream.passed < len(entries) or room > 0):
             frame = self.choose_frame(stream, c)
             if frame is None:
                 return None
-            # a frame starts only in an entry taken once it was visible, so every block has the whole lead
             stream.frame = frame
             stream.index = 0
+            # "visible": a frame starts only in an entry taken once it was visible
             while self.frame_start == "visible" and stream.passed < len(entries) and \
                     entries[stream.passed].due - self.entry_lead < frame.visible_at:
                 entries[stream.passed].skipped = True
                 stream.passed += 1
+            # "held": a frame that starts after idle slots reads ahead before it leaves, and the entries
+            # taken meanwhile carry idle blocks
+            if self.frame_start == "held" and self.read_ahead and stream.dry and not stream.ready:
+                stream.held = True
+                while stream.passed < len(entries):
+                    entries[stream.passed].skipped = True
+                    stream.passed += 1
         entry = stream.passed
         if stream.discard:
             key = NO_DEADLINE
         else:
-            if budget[stream.egress] == 0 or entry >= len(entries):
+            if budget[stream.egress] == 0 or entry >= len(entries) and room <= 0:
                 return None
-            key = entries[entry].due
+            key = entries[entry].due if entry < len(entries) else NO_DEADLINE - 1
         frame = stream.frame or self.choose_frame(stream, c)
         if frame is None:
             return None
@@ -897,7 +955,9 @@ class Switch:
         known = frame.known_at is not None and frame.known_at <= c
         if not known and i >= self.unknown_length_reads:
             return None
-        return Grant(stream, frame, i, known, entry, key, rank)
+        grant = Grant(stream, frame, i, known, entry, key, rank)
+        grant.room = room
+        return grant
 
     def can_double(self, grant, budget):
         """Both blocks of the head cell in one cycle: the second exists and has its entry and egress lane."""
@@ -907,7 +967,8 @@ class Switch:
             return False
         if stream.discard:
             return True
-        return budget[stream.egress] >= 2 and grant.entry + 1 < len(stream.entries)
+        space = len(stream.entries) - grant.entry + max(0, grant.room)
+        return budget[stream.egress] >= 2 and space >= 2
 
     def deadline_reads(self, c, lanes, budget):
         """Earliest deadline first: each free sub-bank lane picks one stream of its bank, then each egress
@@ -968,7 +1029,11 @@ class Switch:
 
     def entry_due(self, grant, part):
         stream = grant.stream
-        return NO_DEADLINE if stream.discard else stream.entries[grant.entry + part].due
+        if stream.discard:
+            return NO_DEADLINE
+        if grant.entry + part < len(stream.entries):
+            return stream.entries[grant.entry + part].due
+        return NO_DEADLINE - 1
 
     def issue_read(self, stream, c, frame, i, known, entry_index):
         b = stream.bank
@@ -979,6 +1044,15 @@ class Switch:
             self.banks[b].free_cells([frame.cells[i >> 1]])
         self.controller_packet_blocks[e] += 1
         if not stream.discard:
+            stream.dry = False
+        if not stream.discard and (stream.held or stream.passed >= len(stream.entries)):
+            stream.ready.append((frame, frame.blocks[i], last))
+            stream.ahead_used += 1
+            if stream.ahead_used > self.result.ahead_peak[e]:
+                self.result.ahead_peak[e] = stream.ahead_used
+            if stream.held and len(stream.ready) >= self.hold:
+                stream.held = False
+        elif not stream.discard:
             while stream.passed < entry_index:
                 stream.entries[stream.passed].skipped = True
                 stream.passed += 1

@@ -10,16 +10,17 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from arrangements import lower_cell_capacity, lower_cell_layout, random_arrangement
-from fxs_model import FIRST_UPPER_CELL, POSITIONS, SLOT_POSITION, SUB_BANKS, Switch
+from fxs_model import (ENTRY_LEAD, FIRST_UPPER_CELL, HOLD, PACKET_BUFFER, POSITIONS, READ_AHEAD, SLOT_POSITION,
+                       SUB_BANKS, Switch)
 from provisioning import RULES, check_rules, failed, legal
 from traffic import Client, Ingress, Tables, make_frame, seeded
 
 
 def parse_candidate(text):
-    """read=8:1,write=6:1,walk=1,lead=16,entries=32,start=visible,policy=deadline with any field left out taken
-    from the defaults."""
-    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "lead": 16, "entries": 32,
-                 "start": "visible", "policy": "deadline"}
+    """read=8:1,write=6:1,walk=1,lead=5,entries=16,ahead=4,hold=2,start=held,policy=deadline with any field left
+    out taken from the defaults."""
+    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "lead": ENTRY_LEAD,
+                 "entries": PACKET_BUFFER, "ahead": READ_AHEAD, "hold": HOLD, "start": "held", "policy": "deadline"}
     for field in filter(None, text.split(",")):
         name, value = field.split("=")
         if name in ("read", "write"):
@@ -43,7 +44,7 @@ def run_one(job):
     if not legal(findings):
         raise RuntimeError(f"seed {seed} breaks its own rules: {failed(findings)}")
     switch = Switch(classes=8, policy=candidate["policy"], entry_lead=candidate["lead"], buffer_entries=candidate["entries"],
-                    frame_start=candidate["start"])
+                    frame_start=candidate["start"], read_ahead=candidate["ahead"], hold=candidate["hold"])
     tables.apply(switch)
     result = switch.run(rounds * POSITIONS, arrangement.ingress)
     counters = result.counters

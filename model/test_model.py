@@ -5,9 +5,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ERROR, FIRST_SLOT, IDLE, K, POSITIONS,
-                       PREVIOUS_SCHEME, REALIGN_DELAY, SLOTS, VALID, Switch, Word, decode_owner, is_start, is_terminate,
-                       parity_event, realign_event, reset_event, switch_event, write_event)
+from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ERROR, FIRST_SLOT, IDLE, K, PACKET_BUFFER,
+                       POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, SLOTS, VALID, Switch, Word, decode_owner,
+                       is_start, is_terminate, parity_event, realign_event, reset_event, switch_event, write_event)
 from provisioning import check_rules, failed
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
                      tdm_client_block)
@@ -290,7 +290,7 @@ def test_underrun_sends_error_and_counts():
     assert counter(result, "bank0.CELLS_IN_USE") == 0
 
 
-def test_all_packet_egress_uses_23_entries():
+def test_all_packet_egress_uses_16_entries_and_its_ahead_entries():
     rng = seeded(11)
     tables = Tables()
     ingress = Ingress()
@@ -298,7 +298,8 @@ def test_all_packet_egress_uses_23_entries():
     tables.packet_slots(0, 0, range(SLOTS))
     ingress.client(0, range(SLOTS), Client([make_frame(1518, rng) for _ in range(3)], delay=40))
     result = run(tables, ingress, 60)
-    assert result.buffer_peak[0] == 23
+    assert result.buffer_peak[0] == PACKET_BUFFER
+    assert result.ahead_peak[0] == READ_AHEAD
     assert result.buffer_overflows == 0
     assert [f.status for f in result.frames[(0, 0)]] == ["ok"] * 3
 
@@ -330,6 +331,48 @@ def test_previous_scheme_underruns_where_deadline_order_does_not():
         ingress.client(0, [15, 16, 18, 19], Client(frames, delay=8))
         result = run(tables, ingress, 80, **options)
         assert counter(result, "controller.UNDERRUNS") == underruns
+
+
+def tdm_run_tables():
+    """Both sub-banks of bank 0 read in positions 0 to 4, and egress 0 slot 8, at position 5, naming bank 0, so
+    that the block due there has no free cycle in its five-cycle window."""
+    tables = Tables()
+    ingress = Ingress()
+    for slot, egress_slot in zip((0, 2, 3, 5, 6), (0, 2, 3, 5, 6)):
+        tables.connect(0, slot, 0, 1, egress_slot)
+    tables.connect(0, 16, 0, 2, 16)
+    for slot, egress_slot in zip((4, 8, 9, 11, 12, 13, 15, 17, 18, 19), (0, 2, 3, 5, 6, 9, 12, 15, 18, 19)):
+        tables.connect(0, slot, 1, 2, egress_slot)
+    ingress.tdm(0, [0, 2, 3, 4, 5, 6, 8, 9, 11, 12, 13, 15, 16, 17, 18, 19])
+    tables.client(0, [1, 7, 10, 14], 0, 0, 0)
+    tables.packet_slots(0, 0, [3, 8, 12, 18])
+    return tables, ingress
+
+
+def test_reads_ahead_cover_a_window_full_of_tdm_reads():
+    rng = seeded(15)
+    tables, ingress = tdm_run_tables()
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, rules={
+        "read": (14, 2), "write": (14, 2), "walk": 1}))
+    frames = [make_frame_of_blocks(191, rng) for _ in range(3)]
+    for options, lost in (({"read_ahead": 0, "frame_start": "oldest"}, True), ({}, False)):
+        ingress.client(0, [1, 7, 10, 14], Client(frames, delay=8))
+        result = run(tables, ingress, 230, **options)
+        assert (counter(result, "controller.UNDERRUNS") > 0) == lost
+    assert [f.status for f in result.frames[(0, 0)]] == ["ok"] * 3
+    assert [f.blocks for f in result.frames[(0, 0)]] == [tuple(frame) for frame in frames]
+    assert result.ahead_peak[0] <= READ_AHEAD
+
+
+def test_stream_without_slots_reads_nothing_ahead():
+    rng = seeded(16)
+    frames = [make_frame(400, rng) for _ in range(2)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1, 3]}, egress_slots=[])
+    tables.owners = [[[0] * SLOTS for _ in range(4)] for _ in range(2)]
+    result = run(tables, ingress, 60)
+    assert counter(result, "bank0.FRAMES_APPENDED") == 2
+    assert counter(result, "bank0.CELLS_IN_USE") == 2 * 26
+    assert counter(result, "controller.PACKET_BLOCKS[0]") == 0
 
 
 def test_table_writes_refused_on_active_set_and_while_pending():
