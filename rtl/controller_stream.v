@@ -239,15 +239,29 @@ module controller_stream #(
     endgenerate
 
     // next state fields: frame valid, started, class, offset, known, limit, discard, waiting, ahead,
-    // ahead used, held, dry, filled, claimed, ahead reads, expired, dropped, underrun, ended, even,
-    // odd, pair, last, last pair, level
-    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 3 + 3 + 1 + 1 + 2 + 2 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
+    // ahead used, held, dry, read pointer, ahead pointer, claimed, pop count, pop entries, claim first,
+    // claim second, underrun, ended, even, odd, pair, last, last pair, level
+    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 3 + 3 + 1 + 1 + 3 + 2 + 2 + 2 + 8 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
 
     wire [NEXT-1:0] candidate [0:2];
 
+    // pointers and entry updates are worked out for each grant, so that the late grant only selects.
+    // An entry that takes a block read ahead is one of this cycle's new entries, and it comes after
+    // any entry filled by a read.
     generate
         for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : pack
-            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_ahead[3*outcome +: 3], step_ahead_used[3*outcome +: 3], step_held[outcome], step_dry[outcome], step_filled[2*outcome +: 2], step_claimed[2*outcome +: 2], step_ahead_reads[2*outcome +: 2], step_expired[2*outcome +: 2], step_dropped[outcome], step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
+            wire [1:0] filled = step_filled[2*outcome +: 2];
+            wire [1:0] claimed = step_claimed[2*outcome +: 2];
+            wire [2:0] moved = read_pointer + {1'b0, filled} + {1'b0, step_expired[2*outcome +: 2]} + {1'b0, claimed};
+            wire [2:0] read_after = step_dropped[outcome] ? write_pointer + {1'b0, claimed} : moved;
+            wire [1:0] ahead_after = ahead_pointer + step_ahead_reads[2*outcome +: 2];
+            wire [1:0] pop_count = filled + claimed;
+            wire claim_first = filled == 2'd0 & claimed != 2'd0;
+            wire claim_second = filled == 2'd1 & claimed != 2'd0 | claimed == 2'd2;
+            wire [3:0] pop_first = claim_first ? push_address_first : record_first;
+            wire [3:0] pop_second = claim_second ? (claimed == 2'd2 ? push_address_second : push_address_first) : record_second;
+
+            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_ahead[3*outcome +: 3], step_ahead_used[3*outcome +: 3], step_held[outcome], step_dry[outcome], read_after, ahead_after, claimed, pop_count, pop_first, pop_second, claim_first, claim_second, step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
         end
     endgenerate
 
@@ -266,11 +280,14 @@ module controller_stream #(
     wire [2:0] chosen_ahead_used;
     wire chosen_held;
     wire chosen_dry;
-    wire [1:0] chosen_filled;
+    wire [2:0] chosen_read_pointer;
+    wire [1:0] chosen_ahead_pointer;
     wire [1:0] chosen_claimed;
-    wire [1:0] chosen_ahead_reads;
-    wire [1:0] chosen_expired;
-    wire chosen_dropped;
+    wire [1:0] chosen_pop_count;
+    wire [3:0] chosen_pop_first;
+    wire [3:0] chosen_pop_second;
+    wire chosen_claim_first;
+    wire chosen_claim_second;
     wire chosen_underrun;
     wire chosen_ended;
     wire chosen_even;
@@ -280,7 +297,7 @@ module controller_stream #(
     wire chosen_last_pair;
     wire [4:0] chosen_level;
 
-    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_ahead, chosen_ahead_used, chosen_held, chosen_dry, chosen_filled, chosen_claimed, chosen_ahead_reads, chosen_expired, chosen_dropped, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
+    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_ahead, chosen_ahead_used, chosen_held, chosen_dry, chosen_read_pointer, chosen_ahead_pointer, chosen_claimed, chosen_pop_count, chosen_pop_first, chosen_pop_second, chosen_claim_first, chosen_claim_second, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
     assign ending = chosen_ended;
 
     always @(posedge clk) begin
@@ -323,14 +340,11 @@ module controller_stream #(
             just_ended <= chosen_ended;
             ended_class <= frame_class;
             waiting <= chosen_waiting;
-            if (chosen_dropped)
-                read_pointer <= write_pointer + {1'b0, chosen_claimed};
-            else
-                read_pointer <= read_pointer + {1'b0, chosen_filled} + {1'b0, chosen_expired} + {1'b0, chosen_claimed};
+            read_pointer <= chosen_read_pointer;
             write_pointer <= write_pointer + {1'b0, push_count};
             ahead <= chosen_ahead;
             ahead_used <= chosen_ahead_used;
-            ahead_pointer <= ahead_pointer + chosen_ahead_reads;
+            ahead_pointer <= chosen_ahead_pointer;
             taken_delay <= {taken_delay[9:0], chosen_claimed};
             slot_seen <= slot_seen_next;
             held <= chosen_held;
@@ -341,7 +355,7 @@ module controller_stream #(
             request_last <= chosen_last;
             request_last_pair <= chosen_last_pair;
             request_level <= chosen_level;
-            pop_filled <= chosen_filled + chosen_claimed;
+            pop_filled <= chosen_pop_count;
             pop_error <= chosen_underrun;
         end
     end
@@ -359,16 +373,12 @@ module controller_stream #(
         end
     end
 
-    // entries filled this cycle, for the entry states of the egress. An entry that takes a block
-    // read ahead is one of this cycle's new entries, and it comes after any entry filled by a read.
-    wire claim_first = chosen_filled == 2'd0 & chosen_claimed != 2'd0;
-    wire claim_second = chosen_filled == 2'd1 & chosen_claimed != 2'd0 | chosen_claimed == 2'd2;
-
+    // entries filled this cycle, for the entry states of the egress
     always @(posedge clk) begin
-        pop_address_first <= claim_first ? push_address_first : record_first;
-        pop_address_second <= claim_second ? (chosen_filled == 2'd1 ? push_address_first : push_address_second) : record_second;
-        pop_ahead_first <= claim_first;
-        pop_ahead_second <= claim_second;
+        pop_address_first <= chosen_pop_first;
+        pop_address_second <= chosen_pop_second;
+        pop_ahead_first <= chosen_claim_first;
+        pop_ahead_second <= chosen_claim_second;
     end
 
 endmodule
