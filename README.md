@@ -33,7 +33,7 @@ rest on the partitions' views; both are estimates.
 | Core clock, controller | 914.286 ps | -8.9 ps worst setup slack at global route (status inputs); hold +5.0 ps | egress_controller.6 |
 | Core clock, top | 914.286 ps | -497.1 ps on three crossing endpoints after the clock stages, +28.9 ps on the rest (estimate) | fxs_switch.4 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload` |
-| Testbench | every run passes | 8 of 9 runs pass from zero, ones and seven random starts; `egress_merge` is a listed miss; the partitions' bench checks, through the top bench, give the same | sign-off bench check, commit 0d24678 |
+| Testbench | every run passes | 9 of 9 runs pass, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 9ad9905 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
@@ -80,10 +80,14 @@ the partitions.
 
 - No level has been through `signoff run` yet in its full form; the top is
   not routed.
-- The bench has one listed miss in `tb/pending`: an underrun on the 4 x 4
-  packet load of `egress_merge` (78 of 80 slots a round). Its cause is a
-  rule of the read scheme, which the specification records as open. Mutants
-  and coverage do not run until every run passes.
+- The packet read scheme is still open in general: streams now read up to
+  four blocks ahead of their slots, which removes the underrun of
+  `egress_merge`, but the reference model still finds random full loads that
+  underrun under the provisioning rules (see the specification). Mutants have
+  not been run.
+- The reads ahead doubled the packet buffer (32 entries an egress) and added
+  logic to each of the 16 streams; the synthesis figures of the top and the
+  controller above predate them.
 - The banks' clock trees are about 355 ps deep, because the ungated registers
   are balanced against the clock gates of the input queue, whose enables also
   miss setup; the calendar inputs reach logic before their first register.
