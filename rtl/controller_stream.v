@@ -191,7 +191,6 @@ module controller_stream #(
                 .waiting_two(waiting_two),
                 .ahead(ahead),
                 .ahead_used(ahead_used),
-                .held(held),
                 .dry(dry),
                 .holding(holding),
                 .push_count(push_count),

@@ -15,7 +15,6 @@ module controller_stream_step #(
     input waiting_two,
     input [2:0] ahead,
     input [2:0] ahead_used,
-    input held,
     input dry,
     input holding,
     input [1:0] push_count,
