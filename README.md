@@ -33,7 +33,7 @@ rest on the partitions' views; both are estimates.
 | Core clock, controller | 914.286 ps | -8.9 ps worst setup slack at global route (status inputs); hold +5.0 ps | egress_controller.6 |
 | Core clock, top | 914.286 ps | -497.1 ps on three crossing endpoints after the clock stages, +28.9 ps on the rest (estimate) | fxs_switch.4 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload` |
-| Testbench | every run passes | 9 of 9 runs pass, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 9ad9905 |
+| Testbench | every run passes | 9 of 9 runs pass, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 96eecd6 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
