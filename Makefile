@@ -30,7 +30,7 @@ OPENROAD = openroad -exit -no_init -threads
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it comes from the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth place route gds routed-reports own-checks test-own-checks signoff xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
+.PHONY: coverage mutants all synth place route gds routed-reports own-checks test-own-checks signoff xcheck test-xcheck test-scan-shift reports check test-check-floorplan test-flow-checks ci early clean FORCE function model-test
 all: reports check
 
 # synthesis
@@ -225,11 +225,16 @@ test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
 # continuous integration: the bank through global placement, whose stages stop on an unmatched constraint,
 # an illegal macro, an unconnected supply or an unconstrained endpoint, and the early sign-off of every level
 
-ci: function model-test $(BUILD)/ingress_bank/3_1_global_place.odb early test-check-floorplan test-flow-checks
+ci: function coverage mutants model-test $(BUILD)/ingress_bank/3_1_global_place.odb early test-check-floorplan \
+    test-flow-checks
 
 # sign-off's lock, design and bench checks of the top; misses listed in tb/pending leave it open
 function: FORCE
 	signoff run signoff/fxs_switch.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/fxs_switch.function
+
+# the benches' coverage of the RTL and the mutants they catch, each in a folder of its own
+coverage mutants: FORCE
+	signoff run signoff/fxs_switch.toml -D build=$(BUILD) --only $@ --out $(BUILD)/signoff/fxs_switch.$@
 
 model-test: FORCE
 	python3 -m pytest -q model/test_model.py

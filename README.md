@@ -55,7 +55,7 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design and bench of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
 | `make synth`, `make place`, `make route`, `make gds` | every level through synthesis, detailed placement, routing and its layout stream |
 | `make signoff` | `signoff run` on every level, partitions first, then the project's own checks |
 | `make own-checks` | scan shift through every chain, the four-state reset check, flat timing at both corners, the layout checks and the bump plan |
