@@ -80,7 +80,7 @@ if {$::env(ROUTED)} {
         pass "$wired signal nets wired"
     }
 } else {
-    puts "SKIP signal routing layers and the PLL ring's wires: [file tail $::env(INPUT)] is not routed"
+    fail "[file tail $::env(INPUT)] is not routed, so its signal routing layers and the PLL ring's wires cannot be checked"
 }
 
 # PLL, at the top only
