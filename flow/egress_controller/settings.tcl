@@ -4,7 +4,8 @@ set macro_libs [dict create slow {} fast {}]
 
 # floorplan
 set utilization 0.58
-set core_height 102.87
+# a tall outline keeps the top at 3:2, since the controller grew with the reads ahead
+set core_height 140.4
 
 # macros
 set macro_halo 2.0
