@@ -58,9 +58,13 @@ global_place_sources = flow/scan_stitch.tcl
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 # the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist
 # long before the routed views, and the top's later stages read the routed views
+# TOP_VIEWS = early builds the whole top on the early views, so that it need not wait for the partitions' detailed
+# routes; sign-off then times it with the routed views all the same
+TOP_VIEWS ?= routed
 fxs_switch_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
-    $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib) \
-        $(BUILD)/$(partition)/6_final.latency)
+    $(foreach partition,$(PARTITIONS),$(if $(filter early,$(TOP_VIEWS)), \
+        $(addprefix $(BUILD)/$(partition)/$(partition),.lef _early_slow.lib _early_fast.lib _early.latency), \
+        $(addprefix $(BUILD)/$(partition)/$(partition),.lef _slow.lib _fast.lib) $(BUILD)/$(partition)/6_final.latency))
 fxs_switch_place_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib \
     $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _early_slow.lib _early_fast.lib))
 stage_views = $(if $(filter $(2),$(closure_stages)),$($(1)_views),$($(1)_place_views))
@@ -74,7 +78,7 @@ $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial VIEWS=$(BUILD)/$(1)/$(2) \
-	    VIEW_SET=$(if $(filter $(3),$(closure_stages)),routed,early) \
+	    VIEW_SET=$(if $(filter $(3),$(closure_stages)),$(if $(filter fxs_switch,$(1)),$(TOP_VIEWS),routed),early) \
 	    $(OPENROAD) $(or $($(1)_$(3)_THREADS),$($(1)_THREADS)) $(call stage_script,$(1),$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
 	mv $$@.partial $$@
 endef
@@ -140,6 +144,7 @@ $(BUILD)/%/timing.digest: FORCE $(BUILD)/%/6_final.odb
 	scripts/digest $@ flow/abstract.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
 	    $(BUILD)/$*/6_final.odb
 
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early.latency): %_early.latency: %_early_slow.lib
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_slow.lib): %_early_slow.lib: %_early_fast.lib
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_fast.lib): %_early_fast.lib: %.lef
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib): %_slow.lib: %_fast.lib

@@ -14,6 +14,11 @@ if {$::env(VIEW_SET) eq "early"} {
     estimate_parasitics -global_routing
     write_timing_model -library_name ${level}_early_$::env(CORNERS) -cell_name $level \
         $::env(OUTPUT)_early_$::env(CORNERS).lib
+    if {$::env(CORNERS) eq "slow"} {
+        set latency [open $::env(OUTPUT)_early.latency w]
+        puts $latency [format %.1f [mean_clock_arrival core_clk slow]]
+        close $latency
+    }
 } else {
     # timing model of the one loaded corner on extracted parasitics
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -11,7 +11,7 @@ set trunk_delay_step 25.0
 set trunk_tolerance 8.0
 set partition_latency {}
 foreach partition {ingress_bank egress_controller} {
-    set file [open $build/$partition/6_final.latency]
+    set file [open [expr {$partition_view eq "_early" ? "$build/$partition/${partition}_early.latency" : "$build/$partition/6_final.latency"}]]
     dict set partition_latency $partition [string trim [read $file]]
     close $file
 }
