@@ -529,6 +529,44 @@ Each is tapped from the clock trunk near its edge at a latency equal to the
 mean latency of that edge's port registers, and the west inputs and east
 outputs are timed against it with 366 ps outside the block at both corners.
 
+Floorplan
+~~~~~~~~~
+
+Each partition's core is sized from its synthesized cells, every flop counted
+as its scan twin, and its macros, at a fixed height, so that they fill the
+target share of it. The die adds two rows on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Core height
+     - Arrangement
+   * - ``ingress_bank``
+     - 52% of the core
+     - 64.8 um
+     - five register files in one upright row across the middle, pins west
+       towards the write logic, a channel without rows west of each; the west
+       word enters on the west edge, and the read lanes, status and
+       configuration leave on the east edge
+   * - ``egress_controller``
+     - 58% of the core
+     - 140.4 um
+     - cells only, the banks' reads, status and calendar on the west edge,
+       the crossbar and egress controls, clock, reset, scan and
+       configuration on the east edge
+   * - ``fxs_switch``
+     - 3:2 outline
+     - four banks and three 8 um channels, 8 um margins
+     - banks stacked on the west, the southern two mirrored about the x axis,
+       the controller 10 um east of them and centred on them, the crossbar,
+       egress stages and PLL in the east region
+
+A partition stands at the top where its M6 signal pins fall on the top's M6
+tracks, upright or mirrored, and its own rows need not meet the top's. Each
+partition has a 2 um halo at the top, and the PLL a 10 um ring.
+
 Clock trees
 ~~~~~~~~~~~
 
