@@ -1041,4 +1041,35 @@ and nothing changed.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit cbfb315. A later change needs a reason from a
+report, a review or a failing test, and names it.
+
+The outline of each level follows from the freeze. The partitions' cores are
+sized from the synthesized netlists of the freeze, every flop counted as its
+scan twin, at the heights of the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Cell and macro area for the target
+     - Core
+     - Die
+   * - ``ingress_bank``
+     - 41,912
+     - 6,376.4 um2 of cells and 1,357.7 um2 of macros at 52%
+     - 229.554 x 64.800 um
+     - 230.634 x 65.880 um
+   * - ``egress_controller``
+     - 57,518
+     - 7,421.6 um2 of cells at 58%
+     - 91.152 x 140.400 um
+     - 92.232 x 141.480 um
+   * - ``fxs_switch``
+     - 60,573
+     - the partitions, channels and margins of the floorplan, at 3:2
+     - 454.248 x 302.670 um
+     - 455.328 x 303.750 um
+
+The placed areas of each run are in the project's run records.

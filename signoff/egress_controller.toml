@@ -55,3 +55,12 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "core_pll"
 model = ["models/core_pll.v"]
+
+# outline of the RTL freeze (specification, "RTL freeze")
+[[goal]]
+figure = "die_width_um"
+max = 92.232
+
+[[goal]]
+figure = "die_height_um"
+max = 141.480

@@ -69,3 +69,12 @@ lef = "$build/egress_controller/egress_controller.lef"
 gds = "$build/egress_controller/6_final.gds"
 lib = { slow = "$build/egress_controller/egress_controller_slow.lib", fast = "$build/egress_controller/egress_controller_fast.lib" }
 report = "$build/signoff/egress_controller/report.json"
+
+# outline of the RTL freeze (specification, "RTL freeze")
+[[goal]]
+figure = "die_width_um"
+max = 455.328
+
+[[goal]]
+figure = "die_height_um"
+max = 303.750

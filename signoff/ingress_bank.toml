@@ -67,3 +67,12 @@ model = ["models/core_pll.v"]
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# outline of the RTL freeze (specification, "RTL freeze")
+[[goal]]
+figure = "die_width_um"
+max = 230.634
+
+[[goal]]
+figure = "die_height_um"
+max = 65.880
