@@ -6,8 +6,7 @@ if {![grt::have_routes]} {
     utl::error FLW 501 "$::env(INPUT) holds no global routes"
 }
 
-# a report after every pass shows where the violations stand while the route runs
-detailed_route -output_drc $::env(OUTPUT).drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
 
 # antenna repair costs another routing pass, so it runs only where the router left a violation
 set rounds 0
