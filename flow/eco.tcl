@@ -28,8 +28,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+# the repair is held back: on ingress_bank.10 it placed 406 cells, found no touched wire to destroy and then
+# stopped in the incremental global route (GRT-0116), so until that is mended the routed database passes unchanged
+# and sign-off lists what is left
+set repair_enabled 0
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
+} elseif {!$repair_enabled} {
+    utl::warn FLW 603 "setup [format %.1f $setup_slack] ps and hold [format %.1f $hold_slack] ps left; the repair is held back"
 } else {
     set pins_before [net_pins]
     set places_before [locations]
