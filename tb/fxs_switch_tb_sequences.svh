@@ -468,6 +468,11 @@
             reg_write(bank_register(bank, BANK_INTERRUPT_ENABLE), 32'h1F);
         reg_write(REG_CONTROLLER_INTERRUPT_ENABLE, 32'hF);
         reg_write(REG_EGRESS_INTERRUPT_ENABLE, 32'hF);
+        for (int bank = 0; bank < bank_limit; bank++)
+            reg_expect(bank_register(bank, BANK_INTERRUPT_ENABLE), 32'h1F, 32'hFFFFFFFF,
+                       $sformatf("bank %0d INTERRUPT_ENABLE", bank));
+        reg_expect(REG_CONTROLLER_INTERRUPT_ENABLE, 32'hF, 32'hFFFFFFFF, "controller INTERRUPT_ENABLE");
+        reg_expect(REG_EGRESS_INTERRUPT_ENABLE, 32'hF, 32'hFFFFFFFF, "EGRESS_INTERRUPT_ENABLE");
     endtask
 
     task automatic expect_irq(input bit level);

@@ -666,6 +666,8 @@
         expect_irq(1'b1);
         reg_write(REG_EGRESS_INTERRUPT_STATUS, 32'h1);
         reg_expect(REG_EGRESS_INTERRUPT_STATUS, 32'h0, 32'hF, "EGRESS_INTERRUPT_STATUS after clear");
+        reg_expect(REG_EGRESS_INTERRUPT_ENABLE, 32'hF, 32'hFFFFFFFF,
+                   "EGRESS_INTERRUPT_ENABLE after the injection and clear");
         reg_expect(REG_INTERRUPT_SUMMARY, 32'h11, 32'h3F, "INTERRUPT_SUMMARY after clear");
 
         // conflicts raise their status again every round
