@@ -401,6 +401,7 @@
         int frame;
         int index;
         int expectation;
+        int cut;
         client = stream_client[egress][bank];
         frame = stream_frame[egress][bank];
         index = stream_index[egress][bank];
@@ -420,6 +421,12 @@
         else if (index < 9)
             fail($sformatf("egress %0d: aborted frame %0d of bank %0d client %0d delivered with only %0d blocks",
                            egress, frame, bank, client, index + 1));
+
+        // a start block cuts a frame after its last whole cell, whose second block is then the error block
+        cut = plan_cut[bank][client][frame];
+        if (expectation == EXPECT_TRUNCATED && cut != 0 && index != cut - 1 - cut % 2)
+            fail($sformatf("egress %0d: frame %0d of bank %0d client %0d cut after %0d blocks ends in an error block at block %0d, expected %0d",
+                           egress, frame, bank, client, cut, index, cut - 1 - cut % 2));
     endfunction
 
     function automatic void packet_observe(int egress, int bank, int slot, logic [65:0] block);

@@ -201,30 +201,57 @@
         stage_owner[egress][second] = entry;
     endfunction
 
-    // bank 3 has four clients in one queue of egress 3, clients 0 and 1 on 6 slots and clients 2 and
-    // 3 on 4. The first tables give egress 3 no slot for bank 3, so the queue fills the buffer. The
-    // second give it all 20 slots (rule 3 gives 0 + 10 + 2 = 12).
+    // banks 2 and 3 each have four clients in one queue of their own egress, clients 0 and 1 on 6
+    // slots and clients 2 and 3 on 4. Bank 2 has client 2 on four adjacent slots, whose cells follow
+    // each other in consecutive cycles. Bank 0 has 6 tdm slots (3 + 3) and client 4 on the other 14
+    // slots to egress 1. The first tables give the three streams no slot, so that their queues fill.
+    // The second give banks 2 and 3 all 20 slots of their egress (rule 3 gives 0 + 10 + 2 = 12) and
+    // bank 0 14 slots of egress 1 (3 + 7 + 2 = 12).
+    localparam int FILL_FIRST = 2;
+    localparam int FILL_LAST = 3;
+
     function automatic void buffer_tables(bit drain_open);
         clear_stage();
         stage_client(3, slot_list(0, 3, 6, 10, 13, 16), 0, 3, 0);
         stage_client(3, slot_list(1, 4, 7, 11, 14, 17), 1, 3, 0);
         stage_client(3, slot_list(2, 8, 15, 19), 2, 3, 0);
         stage_client(3, slot_list(5, 9, 12, 18), 3, 3, 0);
+        stage_client(2, slot_list(0, 6, 10, 13, 16, 18), 0, 2, 0);
+        stage_client(2, slot_list(1, 7, 11, 14, 17, 19), 1, 2, 0);
+        stage_client(2, slot_set(2, 5, 1), 2, 2, 0);
+        stage_client(2, slot_list(8, 9, 12, 15), 3, 2, 0);
         stage_tdm(0, slot_set(0, 5, 1));
+        stage_client(0, slot_set(6, 19, 1), 4, 1, 0);
         void'(connect_tdm(0, 0, 6, 0));
         if (drain_open) begin
             stage_stream(3, slot_set(0, 19, 1), 3);
+            stage_stream(2, slot_set(0, 19, 1), 2);
+            stage_stream(1, slot_set(6, 19, 1), 0);
 
             // position 0 trades its sources, so that the switch shows on the east edge
             swap_owners(0, 0, 1);
         end else begin
             stage_unused(3, slot_set(0, 19, 1));
+            stage_unused(2, slot_set(0, 19, 1));
+            stage_unused(1, slot_set(0, 19, 1));
         end
     endfunction
 
+    task automatic expect_bank_cells(input int bank, input int in_use, input string step);
+        reg_expect(bank_register(bank, BANK_CELLS_IN_USE), in_use, 32'hFF,
+                   $sformatf("bank %0d CELLS_IN_USE %s", bank, step));
+        reg_expect(bank_register(bank, BANK_STATUS), (216 - in_use) << 8, 32'hFF00,
+                   $sformatf("bank %0d BANK_STATUS %s", bank, step));
+    endtask
+
     task automatic expect_cells(input int in_use, input string step);
-        reg_expect(bank_register(3, BANK_CELLS_IN_USE), in_use, 32'hFF, $sformatf("CELLS_IN_USE %s", step));
-        reg_expect(bank_register(3, BANK_STATUS), (216 - in_use) << 8, 32'hFF00, $sformatf("BANK_STATUS %s", step));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            expect_bank_cells(bank, in_use, step);
+    endtask
+
+    task automatic expect_fill_counter(input int offset, input int value, input string name);
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            reg_expect(bank_register(bank, offset), value, 32'hFFFFFFFF, $sformatf("bank %0d %s", bank, name));
     endtask
 
     task automatic wait_generators(input int limit);
@@ -244,62 +271,87 @@
         buffer_tables(1'b0);
         register_clients();
         switch_tables(1'b0);
-        reg_write(bank_register(3, BANK_INTERRUPT_ENABLE), 32'h14);
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            reg_write(bank_register(bank, BANK_INTERRUPT_ENABLE), 32'h14);
 
         // fill to one free cell with 96 + 96 + 12 + 11 cells, after a runt between stray blocks
         wait_round_start();
-        void'(plan_frame(3, 2, 7, 4, 0, EXPECT_RUNT));
-        plan_stray[3][2][0] = 1'b1;
-        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 1, 191, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 2, 23, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 2, 21, 0, 0, EXPECT_INTACT));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++) begin
+            void'(plan_frame(bank, 2, 7, 4, 0, EXPECT_RUNT));
+            plan_stray[bank][2][0] = 1'b1;
+            void'(plan_frame(bank, 0, 191, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 1, 191, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 2, 23, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 2, 21, 0, 0, EXPECT_INTACT));
+        end
+
+        // a fresh bank takes its upper cells in order, so the cut frame ends with both blocks in cell
+        // 255, the last upper row, and its abort marks the second of them
+        void'(plan_frame(0, 4, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(0, 4, 70, 0, 64, EXPECT_TRUNCATED));
+        void'(plan_frame(0, 4, 20, 0, 0, EXPECT_INTACT));
         wait_generators(3000);
         expect_cells(215, "with one cell free");
-        reg_expect(bank_register(3, BANK_FRAMES_APPENDED), 4, 32'hFFFFFFFF, "FRAMES_APPENDED after the fill");
-        reg_expect(bank_register(3, BANK_RUNTS), 1, 32'hFFFFFFFF, "RUNTS after the fill");
+        expect_fill_counter(BANK_FRAMES_APPENDED, 4, "FRAMES_APPENDED after the fill");
+        expect_fill_counter(BANK_RUNTS, 1, "RUNTS after the fill");
+        expect_bank_cells(0, 96 + 32 + 10, "with the upper half taken");
+        reg_expect(bank_register(0, BANK_FRAMES_APPENDED), 3, 32'hFFFFFFFF, "bank 0 FRAMES_APPENDED after the fill");
+        reg_expect(bank_register(0, BANK_FRAMES_ABORTED), 1, 32'hFFFFFFFF, "bank 0 FRAMES_ABORTED after the fill");
 
         // frames that get one cell and find no second are freed
-        void'(plan_frame(3, 3, 30, 0, 0, EXPECT_MISSING));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            void'(plan_frame(bank, 3, 30, 0, 0, EXPECT_MISSING));
         wait_generators(500);
         expect_cells(215, "after a frame found no second cell");
-        void'(plan_frame(3, 3, 12, 0, 0, EXPECT_MISSING));
-        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_MISSING));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++) begin
+            void'(plan_frame(bank, 3, 12, 0, 0, EXPECT_MISSING));
+            void'(plan_frame(bank, 0, 191, 0, 0, EXPECT_MISSING));
+        end
         wait_generators(2000);
         expect_cells(215, "after two more aborts");
-        reg_expect(bank_register(3, BANK_FRAMES_ABORTED), 3, 32'hFFFFFFFF, "FRAMES_ABORTED while full");
-        reg_expect(bank_register(3, BANK_INTERRUPT_STATUS), 32'h14, 32'h14, "bank 3 INTERRUPT_STATUS");
-        reg_expect(REG_INTERRUPT_SUMMARY, 32'h08, 32'h3F, "INTERRUPT_SUMMARY");
+        expect_fill_counter(BANK_FRAMES_ABORTED, 3, "FRAMES_ABORTED while full");
+        expect_fill_counter(BANK_INTERRUPT_STATUS, 32'h14, "INTERRUPT_STATUS");
+        reg_expect(REG_INTERRUPT_SUMMARY, 32'h0C, 32'h3F, "INTERRUPT_SUMMARY");
         expect_irq(1'b1);
-        reg_write(bank_register(3, BANK_INTERRUPT_STATUS), 32'h14);
-        reg_expect(bank_register(3, BANK_INTERRUPT_STATUS), 32'h0, 32'h14, "bank 3 INTERRUPT_STATUS after clear");
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            reg_write(bank_register(bank, BANK_INTERRUPT_STATUS), 32'h14);
+        expect_fill_counter(BANK_INTERRUPT_STATUS, 32'h0, "INTERRUPT_STATUS after clear");
         expect_irq(1'b0);
 
         // open the drain, then a runt and a restarted frame go into the queue while it is being read
         buffer_tables(1'b1);
         switch_tables(1'b0);
         wait_rounds(5);
-        void'(plan_frame(3, 3, 6, 0, 0, EXPECT_RUNT));
-        void'(plan_frame(3, 3, 40, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 2, 40, 0, 24, EXPECT_TRUNCATED));
-        void'(plan_frame(3, 2, 20, 0, 0, EXPECT_INTACT));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++) begin
+            void'(plan_frame(bank, 3, 6, 0, 0, EXPECT_RUNT));
+            void'(plan_frame(bank, 3, 40, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 2, 40, 0, 24, EXPECT_TRUNCATED));
+            void'(plan_frame(bank, 2, 20, 0, 0, EXPECT_INTACT));
+        end
         drain(8000);
         expect_cells(0, "after the drain");
+        expect_bank_cells(0, 0, "after the drain");
 
         // full recovery, then a quota abort and an oversize frame
-        void'(plan_frame(3, 0, 191, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 1, 191, 0, 0, EXPECT_INTACT));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++) begin
+            void'(plan_frame(bank, 0, 191, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 1, 191, 0, 0, EXPECT_INTACT));
+        end
         wait_generators(3000);
-        stage_quota[3][2] = 20;
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            stage_quota[bank][2] = 20;
         program_quotas();
-        void'(plan_frame(3, 2, 60, 0, 0, EXPECT_TRUNCATED));
-        void'(plan_frame(3, 2, 30, 0, 0, EXPECT_INTACT));
-        void'(plan_frame(3, 3, 200, 0, 0, EXPECT_TRUNCATED));
-        void'(plan_frame(3, 3, 15, 0, 0, EXPECT_INTACT));
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++) begin
+            void'(plan_frame(bank, 2, 60, 0, 0, EXPECT_TRUNCATED));
+            void'(plan_frame(bank, 2, 30, 0, 0, EXPECT_INTACT));
+            void'(plan_frame(bank, 3, 200, 0, 0, EXPECT_TRUNCATED));
+            void'(plan_frame(bank, 3, 15, 0, 0, EXPECT_INTACT));
+        end
         final_checks(1'b1);
-        reg_expect(bank_register(3, BANK_FRAMES_ABORTED), 6, 32'hFFFFFFFF, "FRAMES_ABORTED at the end");
-        reg_expect(bank_register(3, BANK_RUNTS), 2, 32'hFFFFFFFF, "RUNTS at the end");
-        reg_expect(quota_register(3, 2), 20, 32'hFF, "CLIENT_QUOTA[2]");
+        expect_fill_counter(BANK_FRAMES_ABORTED, 6, "FRAMES_ABORTED at the end");
+        expect_fill_counter(BANK_RUNTS, 2, "RUNTS at the end");
+        for (int bank = FILL_FIRST; bank <= FILL_LAST; bank++)
+            reg_expect(quota_register(bank, 2), 20, 32'hFF, $sformatf("bank %0d CLIENT_QUOTA[2]", bank));
     endtask
 
     // in the old tables bank 0 has 10 tdm slots to egress 0, bank 1 4 tdm slots and clients 0 (egress
