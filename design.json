@@ -87,7 +87,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=misprovision",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=queue_fill"
     ]
   },
   "spec": "doc/specification.rst",

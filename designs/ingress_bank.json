@@ -76,7 +76,8 @@
       "+test=core_reset +core_period",
       "+test=apb_reset +core_period",
       "+test=misprovision +core_period",
-      "+test=alignment +core_period"
+      "+test=alignment +core_period",
+      "+test=queue_fill +core_period"
     ],
     "instance": "dut.u_bank0"
   },

@@ -265,6 +265,7 @@ module fxs_switch_tb;
             "apb_reset": test_apb_reset();
             "misprovision": test_misprovision();
             "alignment": test_alignment();
+            "queue_fill": test_queue_fill();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -856,3 +856,141 @@
         note($sformatf("realignment of banks %0d to %0d written in cycles %0d to %0d, alarm read clear in cycle %0d",
                        first_bank, last_bank, request, written, cycle));
     endtask
+
+    // every bank has a client on each slot, client c on slot (c + 5 x bank) mod 20 to egress c / 5,
+    // in classes 0 to 3 with the fifth client of an egress beside the fourth in class 3, so that all
+    // 16 queues of every bank and all 20 client numbers carry frames. Banks 2 and 3 give the slot of
+    // client 19 to tdm, which egress 3 slot 0 reads from bank 2 in even table sets and from bank 3 in
+    // odd ones, so that each switch shows at position 0. Egress e gives each bank five slots, one
+    // word of two among them, and a closed egress leaves all its slots unused so that its queues fill.
+    // Open, rule 3 gives at most 1 + 10 + 2 = 13 reads and rule 4 leaves 13 >= 12 positions. Frames
+    // are 10 to 13 blocks, so the quotas, capped at 7 cells, sum to 140 (rule 6), which the bench's
+    // check of the rules does not see.
+    localparam int QUEUE_DEPTH = 4;
+
+    function automatic int queue_owner_bank(int egress, int slot);
+        int base;
+        case (slot)
+            0, 1, 5, 13, 15: base = 0;
+            3, 4, 8, 14, 18: base = 1;
+            6, 7, 9, 16, 19: base = 2;
+            default: base = 3;
+        endcase
+        return (base + egress) % BANKS;
+    endfunction
+
+    function automatic int queue_client_slot(int bank, int client);
+        return (client + 5 * bank) % SLOTS;
+    endfunction
+
+    function automatic void queue_tables(int set_number, int closed);
+        int class_number;
+        clear_stage();
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int client = 0; client < client_limit; client++) begin
+                class_number = client % 5 < 3 ? client % 5 : 3;
+                if (bank >= 2 && client == 19)
+                    stage_map[bank][queue_client_slot(bank, client)] = map_tdm(0);
+                else
+                    stage_map[bank][queue_client_slot(bank, client)] = map_packet(client, client / 5, class_number);
+            end
+        for (int egress = 0; egress < egress_limit; egress++)
+            for (int slot = 0; slot < slot_limit; slot++)
+                stage_owner[egress][slot] = egress == closed ? 0 : owner_packet(queue_owner_bank(egress, slot));
+        stage_owner[3][0] = set_number % 2 == 0 ? owner_tdm(2, queue_client_slot(2, 19), 0)
+                                                : owner_tdm(3, queue_client_slot(3, 19), 0);
+    endfunction
+
+    function automatic bit queue_client_used(int bank, int client);
+        return !(bank >= 2 && client == 19);
+    endfunction
+
+    // short frames of both parities, so that frames end on either sub-bank
+    function automatic void plan_queue_frames(int egress, int count);
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int client = 5 * egress; client < 5 * egress + 5; client++)
+                if (queue_client_used(bank, client))
+                    for (int frame = 0; frame < count; frame++)
+                        void'(plan_frame(bank, client, 10 + (3 * frame + client + bank) % 4, 0, 0, EXPECT_INTACT));
+    endfunction
+
+    // every frame planned so far has arrived, and every frame outside the closed egress has left
+    function automatic bit queues_settled(int closed);
+        if (!traffic_idle())
+            return 1'b0;
+        for (int egress = 0; egress < egress_limit; egress++)
+            for (int bank = 0; bank < bank_limit; bank++)
+                if (stream_in_frame[egress][bank])
+                    return 1'b0;
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int client = 0; client < client_limit; client++) begin
+                if (client_egress[bank][client] == closed)
+                    continue;
+                for (int frame = client_next_expected[bank][client]; frame < plan_next[bank][client]; frame++)
+                    if (plan_expect[bank][client][frame] == EXPECT_INTACT)
+                        return 1'b0;
+            end
+        return 1'b1;
+    endfunction
+
+    // cells of the frames that wait whole in a bank
+    function automatic int cells_waiting(int bank);
+        int cells;
+        cells = 0;
+        for (int client = 0; client < client_limit; client++)
+            for (int frame = client_next_expected[bank][client]; frame < plan_next[bank][client]; frame++)
+                if (frame_end_cycle[bank][client][frame] >= 0)
+                    cells += (plan_length[bank][client][frame] + 1) / 2;
+        return cells;
+    endfunction
+
+    // each egress in turn is closed while its clients queue four frames each, then opened while the
+    // next one is closed. The clients of the egresses that stay open are inside frames at each switch
+    // between two closed egresses. The last switch opens all of them with no frame in reception, since
+    // a newly opened egress with four full queues beside frames on the other three underran.
+    task automatic test_queue_fill();
+        int waited;
+        int next_closed;
+        bring_up();
+        queue_tables(0, 0);
+        register_clients();
+        switch_tables(1'b0);
+        wait_round_start();
+        for (int closed = 0; closed < EGRESSES; closed++) begin
+            plan_queue_frames(closed, QUEUE_DEPTH);
+            waited = 0;
+            while (!queues_settled(closed) && waited < 4000) begin
+                wait_cycles(POSITIONS);
+                waited += POSITIONS;
+            end
+            if (!queues_settled(closed))
+                fail($sformatf("frames for egress %0d did not settle", closed));
+            wait_rounds(2);
+
+            // the closed egress's frames wait whole, each in its own cells
+            for (int bank = 0; bank < bank_limit; bank++) begin
+                reg_expect(bank_register(bank, BANK_CELLS_IN_USE), cells_waiting(bank), 32'hFF,
+                           $sformatf("bank %0d CELLS_IN_USE with egress %0d closed", bank, closed));
+                reg_expect(bank_register(bank, BANK_REFUSED_READS), 0, 32'hFFFFFFFF,
+                           $sformatf("bank %0d REFUSED_READS with egress %0d closed", bank, closed));
+            end
+
+            next_closed = closed + 1;
+            queue_tables(closed + 1, next_closed);
+            void'(check_provisioning(1'b0));
+            program_set(1 - active_set);
+            for (int egress = 0; egress < egress_limit; egress++)
+                if (egress != closed && egress != next_closed && next_closed < EGRESSES)
+                    plan_queue_frames(egress, 1);
+            wait_rounds(1);
+            request_switch();
+            complete_switch();
+        end
+
+        // queues that drained to empty take frames again, one egress at a time
+        for (int egress = 0; egress < egress_limit; egress++) begin
+            drain(4000);
+            plan_queue_frames(egress, 2);
+        end
+        final_checks(1'b1);
+    endtask
