@@ -861,22 +861,23 @@
     // in classes 0 to 3 with the fifth client of an egress beside the fourth in class 3, so that all
     // 16 queues of every bank and all 20 client numbers carry frames. Banks 2 and 3 give the slot of
     // client 19 to tdm, which egress 3 slot 0 reads from bank 2 in even table sets and from bank 3 in
-    // odd ones, so that each switch shows at position 0. Egress e gives each bank five slots, one
-    // word of two among them, and a closed egress leaves all its slots unused so that its queues fill.
-    // Open, rule 3 gives at most 1 + 10 + 2 = 13 reads and rule 4 leaves 13 >= 12 positions. Frames
-    // are 10 to 13 blocks, so the quotas, capped at 7 cells, sum to 140 (rule 6), which the bench's
-    // check of the rules does not see.
+    // odd ones, so that each switch shows at position 0. Each egress gives each bank five slots,
+    // shifting the banks of one pattern by 0, 1, 3 and 2 for egresses 0 to 3. The pattern holds words
+    // of two, and one bank's five slots are adjacent, so that its entries outrun its reads ahead. A
+    // closed egress leaves all its slots unused, so that its queues fill. Open, rule 3 gives at most
+    // 1 + 10 + 2 = 13 reads and rule 4 leaves 13 >= 12 positions. Frames are 10 to 13 blocks, so the
+    // quotas, capped at 7 cells, sum to 140 (rule 6), which the bench's check of the rules does not see.
     localparam int QUEUE_DEPTH = 4;
 
     function automatic int queue_owner_bank(int egress, int slot);
         int base;
         case (slot)
-            0, 1, 5, 13, 15: base = 0;
-            3, 4, 8, 14, 18: base = 1;
-            6, 7, 9, 16, 19: base = 2;
+            0, 1, 9, 15, 19: base = 0;
+            2, 10, 11, 12, 18: base = 1;
+            3, 4, 5, 6, 7: base = 2;
             default: base = 3;
         endcase
-        return (base + egress) % BANKS;
+        return (base + (egress < 2 ? egress : 5 - egress)) % BANKS;
     endfunction
 
     function automatic int queue_client_slot(int bank, int client);
