@@ -136,8 +136,9 @@ so.
        trunk at the mean latency of their edge's port registers. West inputs
        and east outputs are timed against them at both corners.
      - top constraints; trunk branches of ``west_clk`` and ``east_clk``
-       balanced in trial fxs_switch.4 (65 and 121 ps off their targets);
-       sign-off timing at both corners not run yet
+       balanced in run fxs_switch.6 on the partitions' early views (37 ps
+       late and 83 ps early against their targets); sign-off timing at both
+       corners not run yet
    * - 14
      - Reads sent into the next frame before its length is known overrun a
        short aborted frame, and a following frame is read from the wrong

@@ -2,8 +2,9 @@ Partitions: second pass to detailed routing
 ===========================================
 
 Runs ingress_bank.10 and egress_controller.7 took the partitions of the RTL freeze (commit cbfb315;
-flow of commit 403c93b) from synthesis into detailed routing. Neither detailed route ended in the
-session, so neither level has a routed database, views, a stream or a sign-off run yet.
+flow of commit 403c93b, with the ECO stage of commit a8362af) from synthesis into detailed routing.
+The bank's detailed route ended clean after 2 h 41 min, and the bank went on to its stream, its
+views and its first full sign-off run. The controller's did not end in the session.
 
 Changes from the first pass
 ---------------------------
@@ -58,13 +59,31 @@ The bank's detailed route ran at seven threads, beside the controller's and the 
     [INFO DRT-0199]   Number of violations = 1864.
     [INFO DRT-0267] cpu time = 05:46:38, elapsed time = 00:55:17, memory = 15083.59 (MB), peak = 16920.64 (MB)
 
-Its second optimization pass stood at 70% with 1,410 violations at 04:20. Most violations of the
+The next passes left 1,356 violations, then 5 at 70% of the fourth, and the route ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 16:16:28, elapsed time = 02:41:04, memory = 14868.49 (MB), peak = 16939.82 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+Most violations of the
 first pass were on M2 (4,257 end-of-line keep-out, 2,526 to recheck, 676 shorts) and M3 (1,846 to
 recheck, 624 spacing), as in the first pass. The derating moved wire off M2 (51,416 um against
 67,074) but left the violation count where it was.
 
 The controller's first detailed pass reached 80% with 8,365 violations after about 40 minutes and
-was stopped to free cores and memory for the top and for continuous integration.
+was stopped to free cores and memory for the top and for continuous integration; it was started
+again once the bank's route had ended, and had not ended when the session did.
+
+After routing
+-------------
+
+The ECO stage extracted the bank and found setup at +52.3 ps and hold at -71.2 ps (both corners
+in one session). Its repair placed 406 cells, found no touched wire to destroy, and stopped in the
+incremental global route (``GRT-0116 Global routing finished with congestion``), so the stage now
+passes the routed database unchanged and reports what is left (commit a8362af). With the fast corner
+alone and the final stage's parasitics, the worst hold is -2.2 ps, on a register file's write address
+(50 ps of hold in its typical-only view). The routed view puts the bank's registers 197.5 ps behind
+its clock pin (slow corner), against 324.3 ps in the view from global routing.
 
 The bank's layout picture (``runs/ingress_bank.10.png``) shows why: the row of register files with
 its row-free channels takes about a third of the core's width across its middle, so the logic fills
@@ -72,5 +91,4 @@ the rest at well above the 52% that the whole core shows. The next pass should g
 room there, for example rows in part of the channels or the register files along one edge, and
 fewer hold buffers, which the early clocks of the gates' tree call for.
 
-Not run: the end of either detailed route, extraction, the ECO stage, views from routed databases,
-streams, sign-off.
+Not run: the end of the controller's detailed route and everything after it; a working ECO repair.

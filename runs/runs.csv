@@ -19,5 +19,6 @@ ingress_bank.9,ingress_bank,global route,-134.4,-529.8,3.1,0,,7003.3,14738.6,475
 egress_controller.6,egress_controller,global route,-8.9,-70.1,5.0,0,,6300.6,10232.3,46789
 fxs_switch.4,fxs_switch,clock tree (trial; global route stopped),-497.1,,4.7,,,,,
 fxs_switch.5,fxs_switch,detailed route pass 1 (trial; stopped at 40%),17.0,0.0,5.0,0,3687,,,
-ingress_bank.10,ingress_bank,detailed route (second optimization pass when the session ended),0.0,0.0,4.9,0,1410,8410.4,14875.1,48033
-egress_controller.7,egress_controller,detailed route (first pass stopped at 80%),3.7,0.0,4.6,0,8365,7840.8,12797.7,60315
+ingress_bank.10,ingress_bank,routed and extracted (hold at the fast corner alone),52.3,0.0,-2.2,0,0,8410.4,14875.1,48033
+egress_controller.7,egress_controller,global route (detailed route not ended),3.7,0.0,4.6,0,,7840.8,12797.7,60315
+fxs_switch.6,fxs_switch,clock stages (early partition views; global route running at the end of the session),0.1,,-161.4,,,,,

@@ -10,40 +10,51 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Top level after its clock stages, with the four banks, the controller and the PLL keep-out, trial run fxs_switch.4](runs/fxs_switch.4.png)
+![Ingress bank after detailed routing, with its row of five register files and the channels between them, run ingress_bank.10](runs/ingress_bank.10.png)
 
-The partitions after global routing are in `runs/ingress_bank.9.png` and `runs/egress_controller.6.png`.
+The controller after global routing is in `runs/egress_controller.7.png`, and
+the top after its clock stages (trial fxs_switch.4) in `runs/fxs_switch.4.png`.
 
-The design is not signed off. It is in its first pass from placement to GDS:
-the partitions are taken through clock trees and routing, and the top through
-its clock trunk to global routing as a trial (runs/fxs_switch_trunk_trial.rst).
-The RTL is not frozen. The items under "Open" are the next work.
+The design is not signed off. The RTL is frozen (commit cbfb315, see the
+specification's "RTL freeze"). Every bench run passes, with line and branch
+coverage above 99% and 29 of 30 mutants caught. The second pass from
+synthesis took both partitions to global routing with their timing met; the
+bank's detailed route ended clean after 2 h 41 min and the bank went on to its
+stream and its first full `signoff run`, while the controller's detailed route
+did not end in the session (runs/partition_routes_second_pass.rst). The top
+was taken through its clock stages on the partitions' early views
+(runs/fxs_switch_early_views.rst). The items under "Open" are the next work.
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are recorded in `runs/` and
 `runs/runs.csv`. Timing is at the slow corner (hold at the fast corner) with
-scan flops, clock gates, 5% derates and the uncertainties. Figures that pass
-through a register file rest on its typical-only view, and the top's figures
-rest on the partitions' views; both are estimates.
+scan flops, clock gates, 5% derates and the uncertainties, on global-route
+parasitics. Figures that pass through a register file rest on its
+typical-only view, and the top's figures rest on the partitions' views; both
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 914.286 ps | -134.4 ps worst setup slack at global route (clock gate enables of the input queue, calendar inputs); hold +3.1 ps | ingress_bank.9 |
-| Core clock, controller | 914.286 ps | -8.9 ps worst setup slack at global route (status inputs); hold +5.0 ps | egress_controller.6 |
-| Core clock, top | 914.286 ps | -497.1 ps on three crossing endpoints after the clock stages, +28.9 ps on the rest (estimate) | fxs_switch.4 |
-| Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload` |
-| Testbench | every run passes | 9 of 9 runs pass, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 96eecd6 |
+| Core clock, bank | 914.286 ps | routed and extracted: setup +52.3 ps; hold -2.2 ps at the fast corner alone (a register file write address), -71.2 ps in the final stage's two-corner session; at global route 0.0 and +4.9 ps | ingress_bank.10 |
+| Core clock, controller | 914.286 ps | +3.7 ps worst setup slack after global route repair, hold +4.6 ps | egress_controller.7 |
+| Core clock, top | 914.286 ps | after the clock stages setup +0.1 ps, hold -161.4 ps on scan shift paths into the clock-gated packet buffer flops after 10,860 hold buffers (estimate, early partition views) | fxs_switch.6 |
+| Detailed routing | no violation | bank: 0 violations and 0 antenna violations after 2 h 41 min on seven threads (14,491 after the first pass); controller: first pass restarted after a stop, not ended; top: not run | ingress_bank.10, egress_controller.7 |
+| Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
+| Testbench | every run passes | 10 of 10 runs pass in 17.8 s, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 897968b |
+| Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 20 of 20, with the new run `queue_fill` and stricter checks (one survivor, in the cell queue's full state, has no short test) | sign-off mutant check on the bench of commit 897968b |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
-| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,147, controller 44,537, top 36,128 at synthesis | ingress_bank.9, egress_controller.6, fxs_switch.4 |
-| Insertion delay | at most 595 ps | top registers balanced at 637.5 ps, bank registers 355 ps behind their pin (estimate) | fxs_switch.4 |
-| Skew across levels | at most 100 ps | partition pins within 18 ps of their targets; forwarded clocks 121 and 65 ps off (estimate) | fxs_switch.4 |
-| Utilization | bank 52%, controller 58% | bank 56.7%, controller 61.6% (cells, taps and macros over the core, after global route) | ingress_bank.9, egress_controller.6 |
-| SLVT share | at most 32% of cells | bank 10.9%, controller 8.6% (after global route) | ingress_bank.9, egress_controller.6 |
-| Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan in `signoff/fxs_switch.power.toml` | |
-| Four-state reset check | no control output unknown | passes | `make xcheck` |
-| Scan shift | every chain | passes on the placed netlists: bank 6 chains of up to 1,378 flops, controller 5 of up to 1,247 | ingress_bank.7 and egress_controller.4, placed |
+| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
+| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
+| Utilization | bank 52%, controller 58% | bank 56.5%, controller 61.3% (cells, taps and macros over the core, after global route) | ingress_bank.10, egress_controller.7 |
+| SLVT share | at most 32% of cells | bank 7.1%, controller 14.5% (after global route) | ingress_bank.10, egress_controller.7 |
+| Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
+| Skew across levels | at most 100 ps | partition clock pins 2.3 to 15.7 ps late against their targets; `west_clk` 36.9 ps late, `east_clk` 82.6 ps early (estimate) | fxs_switch.6 |
+| Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | |
+| Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
+| Scan shift | every chain | passes on the globally routed netlists: bank 6 chains of up to 1,377 flops (8,259 in all), controller 5 of up to 1,389 (6,943) | ingress_bank.10 and egress_controller.7, global route |
 
 ## Building and testing
 
@@ -58,6 +69,7 @@ signs a level off.
 | `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
 | `make synth`, `make place`, `make route`, `make gds` | every level through synthesis, detailed placement, routing and its layout stream |
 | `make signoff` | `signoff run` on every level, partitions first, then the project's own checks |
+| `make TOP_VIEWS=early ...` | builds the top's clock and routing stages on the partitions' abstracts and timing from global routing, without waiting for their detailed routes; sign-off still times the top with the routed views |
 | `make own-checks` | scan shift through every chain, the four-state reset check, flat timing at both corners, the layout checks and the bump plan |
 | `make test-own-checks` | each own check against its planted faults |
 | `python3 model/check_specification.py` | the specification's figures worked through the reference model |
@@ -78,21 +90,22 @@ the partitions.
 
 ## Open
 
-- No level has been through `signoff run` yet in its full form; the top is
-  not routed.
-- The packet read scheme is still open in general: streams now read up to
-  four blocks ahead of their slots, which removes the underrun of
-  `egress_merge`, but the reference model still finds random full loads that
-  underrun under the provisioning rules (see the specification). Mutants have
-  not been run.
-- The reads ahead doubled the packet buffer (32 entries an egress) and added
-  logic to each of the 16 streams; the synthesis figures of the top and the
-  controller above predate them.
-- The banks' clock trees are about 355 ps deep, because the ungated registers
-  are balanced against the clock gates of the input queue, whose enables also
-  miss setup; the calendar inputs reach logic before their first register.
-  Both need RTL changes.
-- The top's registers were balanced at 637.5 ps, over the 595 ps insertion
-  target, and the PLL and the partitions' pins must land on the top's tracks.
-- Every level is about twice its planned size (about 250,000 cells against
-  113,000).
+- No level has a routed database, and none has been through a full
+  `signoff run`. The partitions' detailed routes take about an hour a pass at
+  these densities (runs/partition_routes_second_pass.rst): the bank's logic
+  is packed around its row of register files well above the core's 52%, and
+  the next floorplan must give it more room.
+- The top was built on the partitions' early views (`TOP_VIEWS=early`); its
+  own detailed route, extraction, stream and sign-off follow the partitions'.
+- The mutant draw over all modules catches 20 of 30 (listed in `tb/pending`);
+  the bench needs stricter checks of counters, queue state and the packet
+  buffer's order.
+- The packet read scheme is still open in general: streams read up to four
+  blocks ahead of their slots, which removes the underrun of `egress_merge`,
+  but the reference model still finds random full loads that underrun under
+  the provisioning rules (see the specification).
+- Every level is two to four times its planned size at synthesis; the top's
+  60,573 cells exceed the 42,000 that the size check allows.
+- Static IR drop, flat timing across the levels, the insertion and skew
+  checks on routed levels, and the layout checks of routed levels have not
+  been run.
