@@ -39,6 +39,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | routed and extracted: setup +52.3 ps; hold -2.2 ps at the fast corner alone (a register file write address), -71.2 ps in the final stage's two-corner session; at global route 0.0 and +4.9 ps | ingress_bank.10 |
 | Core clock, controller | 914.286 ps | +3.7 ps worst setup slack after global route repair, hold +4.6 ps | egress_controller.7 |
 | Core clock, top | 914.286 ps | after the clock stages setup +0.1 ps, hold -161.4 ps on scan shift paths into the clock-gated packet buffer flops after 10,860 hold buffers (estimate, early partition views) | fxs_switch.6 |
+| Sign-off, bank | SIGNOFF PASS | first full run in progress at the end of the session; by then lock, placement, size, grid, macros, crossings, design, equiv, coverage, bench, parasitics, corners, exceptions, constrained and sdc passed, and structure (18 unused configuration bits, now allowed), electrical (4 slews, 3 scan ports without a buffer), slack (hold -2.3 ps on 9 endpoints), lvs (7 short M2 segments lost in the stream) and clocks (clock slew 103.85 ps at the typical corner) failed; see `signoff/pending` | ingress_bank.10, `make signoff-ingress_bank` |
 | Detailed routing | no violation | bank: 0 violations and 0 antenna violations after 2 h 41 min on seven threads (14,491 after the first pass); controller: first pass restarted after a stop, not ended; top: not run | ingress_bank.10, egress_controller.7 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 10 of 10 runs pass in 17.8 s, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 897968b |
@@ -90,16 +91,18 @@ the partitions.
 
 ## Open
 
-- No level has a routed database, and none has been through a full
-  `signoff run`. The partitions' detailed routes take about an hour a pass at
+- Only the bank is routed, and its first full `signoff run` has misses
+  (`signoff/pending`); the ECO stage's repair is held back until its
+  incremental route works. The partitions' detailed routes take hours at
   these densities (runs/partition_routes_second_pass.rst): the bank's logic
   is packed around its row of register files well above the core's 52%, and
-  the next floorplan must give it more room.
+  the next floorplan must give it more room. The controller's detailed route
+  did not end in the session.
+- The top's chains hold up to 2,372 flops (four more scan ports are needed),
+  and its scan shift paths into clock-gated packet buffer flops miss hold by
+  up to 161 ps; chains should keep each gate's flops together.
 - The top was built on the partitions' early views (`TOP_VIEWS=early`); its
   own detailed route, extraction, stream and sign-off follow the partitions'.
-- The mutant draw over all modules catches 20 of 30 (listed in `tb/pending`);
-  the bench needs stricter checks of counters, queue state and the packet
-  buffer's order.
 - The packet read scheme is still open in general: streams read up to four
   blocks ahead of their slots, which removes the underrun of `egress_merge`,
   but the reference model still finds random full loads that underrun under
