@@ -68,3 +68,16 @@ The rehearsal of commit 1ed0216 before it failed in the bank's detailed placemen
 files' pins; commit 512d86a replaced the blockages. The own checks added in this pass (scan shift,
 four-state reset, flat timing, layout, bump plan) are not in CI: their fault tests take from 2 to
 25 minutes each and run with ``make test-own-checks``.
+
+Rehearsal of commit edb64b2
+---------------------------
+
+A clean clone of commit edb64b2 ran ``.ci/run`` with an empty HOME, at a lowered priority beside the
+partitions' routes. The function checks passed (design, bench 13 of 13), coverage passed (99.3% of
+lines, 99.4% of branches), and the mutant check was OPEN with its row in ``tb/pending`` (20 of 30
+over all modules, before the bench's new runs; 1,265 s). The model tests passed (27), the bank was
+placed, and its early sign-off passed placement. The run was then stopped after 66 min 33 s by a
+mistaken kill of every process that named the bank's sign-off configuration, meant for another run;
+it did not fail on its own. The remaining targets (the early runs of the controller and the top,
+and the two fault tests) were started again in the same clone and had not ended when this record
+was written. The bench of commit 897968b, which CI now runs, was not rehearsed in CI.

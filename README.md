@@ -78,8 +78,8 @@ signs a level off.
 Build results go to `build/`, which may be a link to a cache folder, and
 `BUILD=FOLDER` moves them. Thread counts are fixed per level in the Makefile,
 since placement and routing change with them. From an empty `build/`, `make ci`
-takes about an hour on 4 threads, most of it in the synthesis and placement of
-the partitions.
+takes well over an hour on 4 threads: the rehearsal of commit edb64b2 reached
+the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Documents
 
