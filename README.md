@@ -39,7 +39,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | routed and extracted: setup +52.3 ps; hold -2.2 ps at the fast corner alone (a register file write address), -71.2 ps in the final stage's two-corner session; at global route 0.0 and +4.9 ps | ingress_bank.10 |
 | Core clock, controller | 914.286 ps | +3.7 ps worst setup slack after global route repair, hold +4.6 ps | egress_controller.7 |
 | Core clock, top | 914.286 ps | after the clock stages setup +0.1 ps, hold -161.4 ps on scan shift paths into the clock-gated packet buffer flops after 10,860 hold buffers (estimate, early partition views) | fxs_switch.6 |
-| Sign-off, bank | SIGNOFF PASS | first full run in progress at the end of the session; by then lock, placement, size, grid, macros, crossings, design, equiv, coverage, bench, parasitics, corners, exceptions, constrained and sdc passed, and structure (18 unused configuration bits, now allowed), electrical (4 slews, 3 scan ports without a buffer), slack (hold -2.3 ps on 9 endpoints), lvs (7 short M2 segments lost in the stream) and clocks (clock slew 103.85 ps at the typical corner) failed; see `signoff/pending` | ingress_bank.10, `make signoff-ingress_bank` |
+| Sign-off, bank | SIGNOFF PASS | first full run in progress at the end of the session; by then lock, placement, size, grid, macros, crossings, design, equiv, coverage, bench, parasitics, corners, exceptions, constrained and sdc passed, and structure (18 unused configuration bits, now allowed), electrical (4 slews, 3 scan ports without a buffer), slack (hold -2.3 ps on 9 endpoints), lvs (7 short M2 segments lost in the stream), clocks (clock slew 103.85 ps at the typical corner) and drc (12,496 V1 enclosures by M2 and 779 corner spacings on M2 and M3 in 36 of 168 windows) failed; see `signoff/pending` | ingress_bank.10, `make signoff-ingress_bank` |
 | Detailed routing | no violation | bank: 0 violations and 0 antenna violations after 2 h 41 min on seven threads (14,491 after the first pass); controller: first pass restarted after a stop, not ended; top: not run | ingress_bank.10, egress_controller.7 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 10 of 10 runs pass in 17.8 s, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 897968b |
