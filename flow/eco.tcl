@@ -21,6 +21,14 @@ proc locations {} {
     return $places
 }
 
+# the repair is held back: on ingress_bank.10 it placed 406 cells, found no touched wire to destroy and then
+# stopped in the incremental global route (GRT-0116), so until that is mended the routed database passes unchanged,
+# written before extraction, which drops the router's patches, and sign-off lists what is left
+set repair_enabled 0
+if {!$repair_enabled} {
+    write_db $::env(OUTPUT)
+}
+
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
@@ -28,10 +36,6 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-# the repair is held back: on ingress_bank.10 it placed 406 cells, found no touched wire to destroy and then
-# stopped in the incremental global route (GRT-0116), so until that is mended the routed database passes unchanged
-# and sign-off lists what is left
-set repair_enabled 0
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
 } elseif {!$repair_enabled} {
@@ -102,9 +106,9 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     global_connect
     check_placement -verbose
     check_supplies {VDD VSS}
+    write_db $::env(OUTPUT)
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
 }
-write_db $::env(OUTPUT)
