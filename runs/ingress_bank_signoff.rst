@@ -37,3 +37,18 @@ The ECO and final stages extracted parasitics before writing the database and th
 extraction drops the router's patches, so the streamed and signed-off layout lacked every patch the
 router had added for minimum area and enclosure. Both stages now write first (commit 7a93dc0), and
 the bank was streamed and signed off again from the same routed database.
+
+Second run (flow of commit 7a93dc0, with ``--record``)
+------------------------------------------------------
+
+``SIGNOFF FAIL ingress_bank (not signed off): 21 passed; failed: mutants, ir, drc, lvs; open: slack,
+clocks, electrical``, in about 27 minutes, on the same routed database streamed again. With the
+router's patches kept, routing passed (6 of 6), and drc and lvs failed only because their pending
+rows from the first run no longer matched anything (``nothing fails under the pending row``); the
+deck judged 36 of 168 windows and left 14,559 markers in 13 rules that the kit's stock blocks break
+too. Slack, clocks and electrical stand as in the first run and are listed in ``signoff/pending``,
+with the drop (VDD 1.471%, VSS 1.112%) and the bank's own mutant draw (22 of 30). The run wrote
+``runs/signoff.csv``, against which later runs are compared.
+
+Not run: an ECO repair of the hold, slew and clock slew misses, and a grid with more straps over
+the register files.

@@ -39,7 +39,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | routed and extracted: setup +52.3 ps; hold -2.2 ps at the fast corner alone (a register file write address), -71.2 ps in the final stage's two-corner session; at global route 0.0 and +4.9 ps | ingress_bank.10 |
 | Core clock, controller | 914.286 ps | +3.7 ps worst setup slack after global route repair, hold +4.6 ps | egress_controller.7 |
 | Core clock, top | 914.286 ps | after the clock stages setup +0.1 ps, hold -161.4 ps on scan shift paths into the clock-gated packet buffer flops after 10,860 hold buffers (estimate, early partition views) | fxs_switch.6 |
-| Sign-off, bank | SIGNOFF PASS | first full run in progress at the end of the session; by then lock, placement, size, grid, macros, crossings, design, equiv, coverage, bench, parasitics, corners, exceptions, constrained and sdc passed, and structure (18 unused configuration bits, now allowed), electrical (4 slews, 3 scan ports without a buffer), slack (hold -2.3 ps on 9 endpoints), lvs (7 short M2 segments lost in the stream), clocks (clock slew 103.85 ps at the typical corner) and drc (12,496 V1 enclosures by M2 and 779 corner spacings on M2 and M3 in 36 of 168 windows) failed; see `signoff/pending` | ingress_bank.10, `make signoff-ingress_bank` |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (routing, lvs and drc clean once the ECO and final stages kept the router's patches); misses listed in `signoff/pending`: hold -2.3 ps on 9 endpoints, 4 slews, 3 scan ports without a buffer, clock slew 103.85 ps at the typical corner, IR drop 1.471% (VDD) and 1.112% (VSS), 22 of 30 of the bank's own mutant draw | ingress_bank.10, second full run (runs/ingress_bank_signoff.rst) |
 | Detailed routing | no violation | bank: 0 violations and 0 antenna violations after 2 h 41 min on seven threads (14,491 after the first pass); controller: first pass restarted after a stop, not ended; top: not run | ingress_bank.10, egress_controller.7 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 10 of 10 runs pass in 17.8 s, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 897968b |
@@ -53,7 +53,7 @@ are estimates.
 | SLVT share | at most 32% of cells | bank 7.1%, controller 14.5% (after global route) | ingress_bank.10, egress_controller.7 |
 | Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
 | Skew across levels | at most 100 ps | partition clock pins 2.3 to 15.7 ps late against their targets; `west_clk` 36.9 ps late, `east_clk` 82.6 ps early (estimate) | fxs_switch.6 |
-| Static IR drop | 1.5% top, 1.0% partitions | not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 1.471%, VSS 1.112% at the link register file; controller and top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.10 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
 | Scan shift | every chain | passes on the globally routed netlists: bank 6 chains of up to 1,377 flops (8,259 in all), controller 5 of up to 1,389 (6,943) | ingress_bank.10 and egress_controller.7, global route |
 
@@ -91,7 +91,7 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- Only the bank is routed, and its first full `signoff run` has misses
+- Only the bank is routed, and its full `signoff run` has misses
   (`signoff/pending`); the ECO stage's repair is held back until its
   incremental route works. The partitions' detailed routes take hours at
   these densities (runs/partition_routes_second_pass.rst): the bank's logic
@@ -109,6 +109,6 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   the provisioning rules (see the specification).
 - Every level is two to four times its planned size at synthesis; the top's
   60,573 cells exceed the 42,000 that the size check allows.
-- Static IR drop, flat timing across the levels, the insertion and skew
-  checks on routed levels, and the layout checks of routed levels have not
-  been run.
+- Flat timing across the levels, the insertion and skew checks on routed
+  levels, the layout checks of routed levels, and the drop of the controller
+  and the top have not been run.
