@@ -57,4 +57,9 @@ The store entries sit behind clock gates, whose flops the top's tree (built with
 pass from ungated flops into gated ones thousands of times. Stitching the flops of each gate
 together would leave one such step per gate.
 
-Not run: detailed routing, extraction, views and sign-off of the top.
+Global routing found no overflow (18.19% of the resources). Its hold repair began at -186.9 ps on
+the same scan inputs (``u_egress0.u_buffer.store[11].value[48]$_DFF_P_/SI``) and was still running
+when the session ended.
+
+Not run: the end of the global route stage, detailed routing, extraction, views and sign-off of the
+top.
