@@ -78,6 +78,9 @@ lines, 99.4% of branches), and the mutant check was OPEN with its row in ``tb/pe
 over all modules, before the bench's new runs; 1,265 s). The model tests passed (27), the bank was
 placed, and its early sign-off passed placement. The run was then stopped after 66 min 33 s by a
 mistaken kill of every process that named the bank's sign-off configuration, meant for another run;
-it did not fail on its own. The remaining targets (the early runs of the controller and the top,
-and the two fault tests) were started again in the same clone and had not ended when this record
-was written. The bench of commit 897968b, which CI now runs, was not rehearsed in CI.
+it did not fail on its own. The remaining targets (``make early test-check-floorplan test-flow-checks``) were
+started again in the same clone with the same empty HOME and passed (exit 0, 77 min 36 s beside the
+partitions' routes and sign-off): the early runs of all three levels were PARTIAL with every check
+they hold passed, and each planted fault failed its check. The bench of commit 897968b, which CI
+now runs, was not rehearsed in CI; it passed sign-off's design, bench, coverage and mutant checks
+outside CI.
