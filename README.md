@@ -20,7 +20,7 @@ specification's "RTL freeze"). Every bench run passes, with line and branch
 coverage above 99% and 29 of 30 mutants caught. The second pass from
 synthesis took both partitions to global routing with their timing met; the
 bank's detailed route ended clean after 2 h 41 min and the bank went on to its
-stream and its first full `signoff run`, while the controller's detailed route
+stream and two full `signoff run`s (runs/ingress_bank_signoff.rst), while the controller's detailed route
 did not end in the session (runs/partition_routes_second_pass.rst). The top
 was taken through its clock stages on the partitions' early views
 (runs/fxs_switch_early_views.rst). The items under "Open" are the next work.
