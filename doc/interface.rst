@@ -110,7 +110,7 @@ Ports
      - test mode, scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 35
+     - 39
      - south
      - ``scan_clk``
      - scan chains

@@ -1073,3 +1073,15 @@ scan twin, at the heights of the floorplan.
      - 455.328 x 303.750 um
 
 The placed areas of each run are in the project's run records.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - the top's own scan chains from 6 to 10 (``scan_in`` and ``scan_out`` 39
+       bits wide)
+     - the top's placement (run fxs_switch.6) stitched up to 2,372 flops into one
+       chain, against about 1,500

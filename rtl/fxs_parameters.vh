@@ -5,5 +5,5 @@ localparam integer SLOTS = 20;
 localparam integer POSITIONS = 14;
 localparam integer BANK_SCAN_CHAINS = 6;
 localparam integer CONTROLLER_SCAN_CHAINS = 5;
-localparam integer TOP_SCAN_CHAINS = 6;
+localparam integer TOP_SCAN_CHAINS = 10;
 localparam integer SCAN_CHAINS = 4 * BANK_SCAN_CHAINS + CONTROLLER_SCAN_CHAINS + TOP_SCAN_CHAINS;

@@ -48,8 +48,8 @@ module fxs_switch (
     input reset_n,
     input scan_mode,
     input scan_enable,
-    input [34:0] scan_in,
-    output [34:0] scan_out
+    input [38:0] scan_in,
+    output [38:0] scan_out
 );
 
 `include "fxs_parameters.vh"
