@@ -25,8 +25,17 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 
+# each register file's clock pins get a buffer of their own beside the nearest leaf buffer, on the same net
+# a register file's clock pin loads a net as much as about fifty flops (25 fF), and hung on the leaf nets
+# themselves they left 110 clock pins at 104 ps of slew at the typical corner, against 60 ps
+set macro_buffer [lindex $clock_buffers 1]
+set macros {}
 foreach iterm $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {name iterms} $macros {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set nearest ""
     set nearest_distance 1e12
     foreach inst [$block getInsts] {
@@ -39,11 +48,22 @@ foreach iterm $macro_clocks {
         }
     }
     if {$nearest eq ""} {
-        utl::error FLW 401 "no leaf buffer of the clock tree for [[$iterm getInst] getName]"
+        utl::error FLW 401 "no leaf buffer of the clock tree for $name"
     }
-    $iterm connect [[$nearest findITerm Y] getNet]
-    utl::info FLW 402 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clkbuf_macro_$index]
+    $buffer setLocation [[$nearest getBBox] xMin] [[$nearest getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    utl::info FLW 402 "$name on [$buffer getName], beside [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+    incr index
 }
+global_connect
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

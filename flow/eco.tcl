@@ -21,16 +21,14 @@ proc locations {} {
     return $places
 }
 
-# the repair is held back: on ingress_bank.10 it placed 406 cells, found no touched wire to destroy and then
-# stopped in the incremental global route (GRT-0116), so until that is mended the routed database passes unchanged,
-# written before extraction, which drops the router's patches, and sign-off lists what is left
-set repair_enabled 0
-if {!$repair_enabled} {
-    write_db $::env(OUTPUT)
-}
+# the routed database passes unchanged unless the repair below ends
+write_db $::env(OUTPUT)
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(VIEWS).routed.spef
+exec env EXTRACT_INPUT=$::env(INPUT) EXTRACT_OUTPUT=$spef openroad -exit -no_init -threads [ord::thread_count] flow/extract.tcl \
+    >& $::env(VIEWS).extract.log
+read_spef $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -38,8 +36,6 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
-} elseif {!$repair_enabled} {
-    utl::warn FLW 603 "setup [format %.1f $setup_slack] ps and hold [format %.1f $hold_slack] ps left; the repair is held back"
 } else {
     set pins_before [net_pins]
     set places_before [locations]
@@ -47,7 +43,11 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     # repair
     # unchanged cells are locked while the repaired ones are legalized, so that only new and resized cells move
     remove_fillers
-    global_route -start_incremental
+    dict for {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 5
     set locked {}
@@ -91,7 +91,9 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
         }
     }
     utl::info FLW 602 "[dict size $moved] cells new, resized or moved; $rerouted nets routed again"
-    global_route -end_incremental
+    # the incremental route stopped with congestion on the bank (GRT-0116) although the full one had none, so
+    # the detailed router is left to settle what the guides overfill
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
     set rounds 0
     while {[check_antennas] > 0 && $rounds < 3} {

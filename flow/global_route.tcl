@@ -26,7 +26,8 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUTPUT).c
 
 # repair on global routing parasitics
 estimate_parasitics -global_routing
-repair_design
+# margins, since the routed bank kept four slews of 0.353 ns against 0.32 ns from this repair
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_design.rpt

@@ -16,9 +16,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the register files' M4 rails take the M5 straps that cross them
+# the register files' M4 rails take M5 straps five times denser than the core's
+# with the core's pitch the link register file dropped 1.47% on VDD and 1.11% on VSS, against 1.0%, since
+# only one or two straps of each net cross its 8.36 um width
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies {VDD VSS} 1

@@ -43,6 +43,21 @@ proc clock_root {inst} {
     return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : [$net getName]}]
 }
 
+# port buffer placed at its port and legalized with the rest
+proc port_buffer {bterm name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set free_inputs {}
 set free_outputs {}
 foreach bterm [$block getBTerms] {
@@ -94,22 +109,89 @@ while {$left > 0} {
     incr left -1
 }
 
+# clock gate of a register, or an empty string for an ungated one
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [net_driver $net]] ne ""} {
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$cell getName]
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return ""
+        }
+        set net [[$cell getFirstInput] getNet]
+    }
+    return ""
+}
+
+# serpentine of 5 um rows over items of {name x y}
+proc serpentine {items} {
+    set row_height [expr {round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set keyed {}
+    foreach item $items {
+        lassign $item name x y
+        set row [expr {int($y) / $row_height}]
+        lappend keyed [list $name $row [expr {$row % 2 ? -$x : $x}]]
+    }
+    return [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $item 0}]
+}
+
 # order by location: equal-count vertical strips, each walked in a serpentine of 5 um rows
+# the registers behind one clock gate stay together, since their clock runs well apart from the ungated ones and
+# every step between the two needs hold buffers in shift
 set chains {}
-set row_height [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 foreach {root flops} $domain_list {
     set count [dict get $shares $root]
-    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]}]]
-    set size [expr {int(ceil(double([llength $by_x]) / $count))}]
-    for {set strip 0} {$strip < $count} {incr strip} {
-        set members [lrange $by_x [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-        set keyed {}
-        foreach member $members {
-            lassign $member inst x y
-            set row [expr {$y / $row_height}]
-            lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    set units {}
+    foreach inst $flops {
+        set gate [clock_gate_of $inst]
+        dict lappend units [expr {$gate eq "" ? [$inst getName] : $gate}] $inst
+    }
+    set places {}
+    dict for {unit members} $units {
+        set x 0.0
+        set y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
         }
-        set order [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $member 0}]
+        lappend places [list $unit [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set size [expr {int(ceil(double([llength $flops]) / $count))}]
+    set strips [lrepeat $count {}]
+    set strip 0
+    set filled 0
+    foreach place [lsort -real -index 1 $places] {
+        if {$filled >= $size && $strip < $count - 1} {
+            incr strip
+            set filled 0
+        }
+        lset strips $strip [concat [lindex $strips $strip] [list $place]]
+        incr filled [llength [dict get $units [lindex $place 0]]]
+    }
+    foreach members $strips {
+        if {[llength $members] == 0} {
+            utl::error FLW 504 "a scan chain of $root holds no flop"
+        }
+        set order {}
+        foreach unit [serpentine $members] {
+            set insts [dict get $units $unit]
+            if {[llength $insts] == 1} {
+                lappend order [lindex $insts 0]
+                continue
+            }
+            set named [dict create]
+            foreach inst $insts {
+                dict set named [$inst getName] $inst
+            }
+            set items [lmap inst $insts {concat [$inst getName] [$inst getLocation]}]
+            foreach name [serpentine $items] {
+                lappend order [dict get $named $name]
+            }
+        }
         # a synchronizer's first stage must not drive the scan output
         if {[string match $sync_first_stage [[lindex $order end] getName]]} {
             set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
@@ -127,7 +209,12 @@ foreach chain $chains {
     if {[llength $chain] > 1500} {
         utl::warn FLW 503 "chain $index holds [llength $chain] flops, more than 1500"
     }
-    set previous [[$block findBTerm $scan_input] getNet]
+    # every scan port gets a buffer of its own, since a chain end may otherwise gain none from hold repair
+    set in_term [$block findBTerm $scan_input]
+    set in_buffer [port_buffer $in_term scan_input_buffer_$index]
+    [$in_buffer findITerm A] connect [$in_term getNet]
+    set previous [odb::dbNet_create $block scan_input_net_$index]
+    [$in_buffer findITerm Y] connect $previous
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set output_pin [$inst findITerm QN]
@@ -139,7 +226,11 @@ foreach chain $chains {
     set out_term [$block findBTerm $scan_output]
     set tied [$out_term getNet]
     $out_term disconnect
-    $out_term connect $previous
+    set out_buffer [port_buffer $out_term scan_output_buffer_$index]
+    [$out_buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block scan_output_net_$index]
+    [$out_buffer findITerm Y] connect $out_net
+    $out_term connect $out_net
 
     # remove the tie-off left without a load
     while {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {

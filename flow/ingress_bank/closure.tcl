@@ -3,7 +3,9 @@
 set macro_clock_pins {rclk wclk}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set hold_margin 5
+# flat timing reads hold inside a partition a few ps worse than the partition alone, and the routed bank
+# missed by 2.3 ps with a margin of 5
+set hold_margin 12
 
 # last repair on the routed database, in ps
 set eco_setup_margin 2

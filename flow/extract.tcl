@@ -1,0 +1,6 @@
+# parasitics of a routed database, written in a session of its own, since extraction drops the router's patches
+# from the database that it reads
+read_db $::env(EXTRACT_INPUT)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(EXTRACT_OUTPUT)
