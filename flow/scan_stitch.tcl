@@ -187,7 +187,7 @@ foreach {root flops} $domain_list {
             foreach inst $insts {
                 dict set named [$inst getName] $inst
             }
-            set items [lmap inst $insts {concat [$inst getName] [$inst getLocation]}]
+            set items [lmap inst $insts {list [$inst getName] {*}[$inst getLocation]}]
             foreach name [serpentine $items] {
                 lappend order [dict get $named $name]
             }
