@@ -91,16 +91,21 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- Only the bank is routed, and its full `signoff run` has misses
-  (`signoff/pending`); the ECO stage's repair is held back until its
-  incremental route works. The partitions' detailed routes take hours at
-  these densities (runs/partition_routes_second_pass.rst): the bank's logic
-  is packed around its row of register files well above the core's 52%, and
-  the next floorplan must give it more room. The controller's detailed route
-  did not end in the session.
-- The top's chains hold up to 2,372 flops (four more scan ports are needed),
-  and its scan shift paths into clock-gated packet buffer flops miss hold by
-  up to 161 ps; chains should keep each gate's flops together.
+- Only the bank is routed (run ingress_bank.10), and its full `signoff run`
+  has misses (`signoff/pending`). The partitions' detailed routes take hours
+  at these densities (runs/partition_routes_second_pass.rst), and the
+  controller's did not end.
+- The flow of commit 313978d carries fixes for each of the bank's misses that
+  have not been run yet: a buffer at every scan port, denser M5 straps over the
+  register files for the drop, the register files' clock pins on clock buffers
+  of their own for the clock slew, a hold margin of 12 ps and slew margins at
+  global route, and an ECO stage that repairs again, on parasitics extracted in
+  a session of its own. Their figures are not known until the partitions are
+  rebuilt.
+- The top has ten chains of its own since commit 0b98afb (39 scan ports, an RTL
+  change after the freeze, with its reason in the specification), and its
+  chains now keep each clock gate's registers together, so that scan shift
+  crosses into a gated group once; the top has not been placed with either.
 - The top was built on the partitions' early views (`TOP_VIEWS=early`); its
   own detailed route, extraction, stream and sign-off follow the partitions'.
 - The packet read scheme is still open in general: streams read up to four
