@@ -22,3 +22,4 @@ fxs_switch.5,fxs_switch,detailed route pass 1 (trial; stopped at 40%),17.0,0.0,5
 ingress_bank.10,ingress_bank,routed and extracted (hold at the fast corner alone),52.3,0.0,-2.2,0,0,8410.4,14875.1,48033
 egress_controller.7,egress_controller,global route (detailed route not ended),3.7,0.0,4.6,0,,7840.8,12797.7,60315
 fxs_switch.6,fxs_switch,clock stages (early partition views; global route running at the end of the session),0.1,,-161.4,,,,,
+ingress_bank.11,ingress_bank,3_2_detail_place,,,,,,6462.8,14875.1,
