@@ -207,6 +207,12 @@
     // slots to egress 1. The first tables give the three streams no slot, so that their queues fill.
     // The second give banks 2 and 3 all 20 slots of their egress (rule 3 gives 0 + 10 + 2 = 12) and
     // bank 0 14 slots of egress 1 (3 + 7 + 2 = 12).
+    // bank 1 writes one tdm slot in every position, to sub-bank 0 in positions 0 to 6 and to sub-bank
+    // 1 in positions 7 to 13, so that a lower cell can finish only at the turn of either half. Rule 4
+    // leaves 7 >= 3 + 2 positions free of tdm writes. Client 0 fills the upper half for egress 1,
+    // which opens with the drain (rule 3 gives 1 + 6 + 2 = 9), and client 1 goes through lower cells
+    // to egress 0. Slots 12 and 13 land on neighbouring rows of sub-bank 1 in consecutive cycles,
+    // and egress 0 reads slot 12.
     localparam int FILL_FIRST = 2;
     localparam int FILL_LAST = 3;
 
@@ -223,10 +229,17 @@
         stage_tdm(0, slot_set(0, 5, 1));
         stage_client(0, slot_set(6, 19, 1), 4, 1, 0);
         void'(connect_tdm(0, 0, 6, 0));
+        for (int position = 0; position < POSITIONS; position++)
+            stage_map[1][position_slot[position]] = map_tdm(position < 7 ? 0 : 1);
+        stage_client(1, slot_list(1, 4, 7), 0, 1, 0);
+        stage_client(1, slot_list(11, 14, 17), 1, 0, 0);
+        stage_owner[0][12] = owner_tdm(1, 12, 1);
+        stage_stream(0, slot_set(13, 18, 1), 1);
         if (drain_open) begin
             stage_stream(3, slot_set(0, 19, 1), 3);
             stage_stream(2, slot_set(0, 19, 1), 2);
             stage_stream(1, slot_set(6, 19, 1), 0);
+            stage_stream(1, slot_set(0, 5, 1), 1);
 
             // position 0 trades its sources, so that the switch shows on the east edge
             swap_owners(0, 0, 1);
@@ -290,8 +303,11 @@
         void'(plan_frame(0, 4, 191, 0, 0, EXPECT_INTACT));
         void'(plan_frame(0, 4, 70, 0, 64, EXPECT_TRUNCATED));
         void'(plan_frame(0, 4, 20, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(1, 0, 64, 0, 0, EXPECT_INTACT));
         wait_generators(3000);
         expect_cells(215, "with one cell free");
+        expect_bank_cells(1, 96 + 32, "with the upper half held");
         expect_fill_counter(BANK_FRAMES_APPENDED, 4, "FRAMES_APPENDED after the fill");
         expect_fill_counter(BANK_RUNTS, 1, "RUNTS after the fill");
         expect_bank_cells(0, 96 + 32 + 10, "with the upper half taken");
@@ -307,6 +323,11 @@
             void'(plan_frame(bank, 3, 12, 0, 0, EXPECT_MISSING));
             void'(plan_frame(bank, 0, 191, 0, 0, EXPECT_MISSING));
         end
+
+        // bank 1 client 1 fills one and a half lower cells a round, and the tdm writes leave room to
+        // finish two
+        for (int frame = 0; frame < 10; frame++)
+            void'(plan_frame(1, 1, 20, 0, 0, EXPECT_INTACT));
         wait_generators(2000);
         expect_cells(215, "after two more aborts");
         expect_fill_counter(BANK_FRAMES_ABORTED, 3, "FRAMES_ABORTED while full");
@@ -584,6 +605,13 @@
         reg_expect(bank_register(1, BANK_FRAMES_APPENDED), 0, 32'hFFFFFFFF, "FRAMES_APPENDED after the core reset");
         reg_poll(REG_CALENDAR_STATUS, 32'hF, 32'h1, 200, "CALENDAR_STATUS after the core reset");
         note($sformatf("core reset from cycle %0d, east calendar back at cycle %0d", reset_cycle, east_start_cycle));
+
+        // addresses in a bank's window with no register
+        reg_read_refused(bank_register(3, BANK_SLOT_MAP_A + 4 * SLOTS));
+        reg_read_refused(bank_register(3, BANK_SLOT_MAP_B + 4 * SLOTS));
+        reg_read_refused(bank_register(3, BANK_CLIENT_QUOTA + 4 * CLIENTS));
+        reg_read_refused(bank_register(3, BANK_INTERRUPT_ENABLE + 4));
+        reg_read_refused(bank_register(3, BANK_CELLS_IN_USE + 4));
 
         // provision again and carry on
         count_from_cycle = cycle;
