@@ -549,11 +549,18 @@
         int reset_cycle;
         bring_up();
         reset_tables();
+        stall_tables();
         register_clients();
-        switch_tables(1'b1);
+        switch_tables(1'b0);
         wait_round_start();
-        plan_all_clients(100);
-        wait_rounds(40);
+        for (int client = 0; client < client_limit; client++)
+            if (client_slots(1, client) > 0)
+                plan_rounds(1, client, longest_frame(1, client), 100);
+        void'(plan_frame(2, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 0, 64, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 0, 40, 0, 0, EXPECT_INTACT));
+        wait_rounds(56);
+        expect_bank_cells(2, 96 + 32, "with its cell queue stalled");
 
         // a core write in flight when the core reset comes may end either way, but it must end
         fork
@@ -613,13 +620,28 @@
         reg_read_refused(bank_register(3, BANK_INTERRUPT_ENABLE + 4));
         reg_read_refused(bank_register(3, BANK_CELLS_IN_USE + 4));
 
-        // provision again and carry on
+        // provision again and carry on, with a client of bank 2 sending to egress 3
         count_from_cycle = cycle;
         reset_tables();
+        stage_client(2, slot_list(1, 4), 0, 3, 0);
+        stage_stream(3, slot_list(5, 8), 2);
+        register_clients();
         switch_tables(1'b1);
+        for (int frame = 0; frame < 2; frame++)
+            void'(plan_frame(2, 0, 20, 0, 0, EXPECT_INTACT));
         wait_rounds(40);
         final_checks(1'b1);
     endtask
+
+    // bank 2 writes a tdm slot to sub-bank 0 in every position, so that no lower cell can be written,
+    // and client 0 on the other slot of the six two-slot words sends to egress 2, which has no slot.
+    // Two frames take the 128 upper cells, and the start cell of a third then waits at the head of
+    // the cell queue until the core reset.
+    function automatic void stall_tables();
+        for (int position = 0; position < POSITIONS; position++)
+            stage_map[2][position_slot[position]] = map_tdm(0);
+        stage_client(2, slot_list(1, 4, 7, 11, 14, 17), 0, 2, 0);
+    endfunction
 
     // bank 0 is all tdm to egress 0 (10 + 10, 12 reads), and bank 1 has two clients of 2 slots to
     // egress 1 (rule 3 gives 0 + 2 + 2, rule 6 96 + 96). The tables are small, so that a run can
