@@ -247,6 +247,9 @@
             stage_unused(3, slot_set(0, 19, 1));
             stage_unused(2, slot_set(0, 19, 1));
             stage_unused(1, slot_set(0, 19, 1));
+
+            // egress 3 reads bank 1 slot 15 (sub-bank 1) in the first slot of position 2
+            stage_owner[3][3] = owner_tdm(1, 15, 1);
         end
     endfunction
 
