@@ -6,7 +6,8 @@ if {![grt::have_routes]} {
     utl::error FLW 501 "$::env(INPUT) holds no global routes"
 }
 
-detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
+# each pass writes its violations, so that a slow route can be read while it runs
+detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # antenna repair costs another routing pass, so it runs only where the router left a violation
 set rounds 0
