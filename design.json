@@ -88,7 +88,8 @@
       "+test=apb_reset",
       "+test=misprovision",
       "+test=alignment",
-      "+test=queue_fill"
+      "+test=queue_fill",
+      "+test=short_frames"
     ]
   },
   "spec": "doc/specification.rst",

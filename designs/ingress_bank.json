@@ -77,7 +77,8 @@
       "+test=apb_reset +core_period",
       "+test=misprovision +core_period",
       "+test=alignment +core_period",
-      "+test=queue_fill +core_period"
+      "+test=queue_fill +core_period",
+      "+test=short_frames +core_period"
     ],
     "instance": "dut.u_bank0"
   },

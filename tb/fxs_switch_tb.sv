@@ -266,6 +266,7 @@ module fxs_switch_tb;
             "misprovision": test_misprovision();
             "alignment": test_alignment();
             "queue_fill": test_queue_fill();
+            "short_frames": test_short_frames();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

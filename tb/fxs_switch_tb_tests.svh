@@ -1048,3 +1048,102 @@
         end
         final_checks(1'b1);
     endtask
+
+    // bank 1 sends frames of 10 to 13 blocks on all 20 slots to egress 0, and bank 3 frames of 10
+    // blocks on 16 slots to egress 1, beside four tdm slots (one word on each of positions 0 and 7).
+    // Both queues fill while their egresses are closed and then drain at line rate, so that a stream
+    // reads a frame's first nine blocks before its length can arrive. Rule 3 gives 2 + 10 + 2 = 14
+    // for bank 3. Bank 2 writes sub-bank 0 from the first slot of six two-slot words, which egress 2
+    // reads at positions 2 to 7, so that the read windows of both slots of egress 3 that name bank 2
+    // (positions 7 and 8) are full of tdm reads. Client 0 of bank 2 sends to them with idle slots
+    // between its frames, and client 2 fills a queue for egress 0, which opens to bank 2 in the last
+    // tables, beside a line-rate stream from bank 3 to egress 2 whose frames each follow idle slots.
+    // Rule 4 leaves 8 >= 6 + 2 positions free of tdm writes on bank 2 sub-bank 0.
+    function automatic void short_tables(int step);
+        clear_stage();
+        stage_client(1, slot_set(0, 19, 1), 0, 0, 0);
+
+        for (int position = 0; position < POSITIONS; position++)
+            if (position_valid[position] == 2'b11)
+                stage_map[2][position_slot[position]] = map_tdm(0);
+        stage_client(2, slot_list(17, 19), 0, 3, 0);
+        stage_client(2, slot_list(1, 2, 4, 5, 7, 8, 9, 11, 12, 14), 2, 0, 1);
+
+        stage_tdm(3, slot_list(0, 1, 10, 11));
+        stage_client(3, ~slot_list(0, 1, 10, 11), step < 2 ? 0 : 1, step < 2 ? 1 : 2, 0);
+
+        if (step < 2) begin
+            stage_owner[2][3] = owner_tdm(2, 0, 0);
+            stage_owner[2][5] = owner_tdm(2, 3, 0);
+            stage_owner[2][6] = owner_tdm(2, 6, 0);
+            stage_owner[2][8] = owner_tdm(2, 10, 0);
+            stage_owner[2][9] = owner_tdm(2, 13, 0);
+            stage_owner[2][10] = owner_tdm(2, 16, 0);
+            stage_stream(3, slot_list(10, 12), 2);
+
+            // position 0 of egress 2 trades its two reads of bank 3 at the opening, so that the switch shows
+            stage_owner[2][step == 0 ? 0 : 1] = owner_tdm(3, 0, 0);
+            stage_owner[2][step == 0 ? 1 : 0] = owner_tdm(3, 1, 1);
+            stage_owner[2][15] = owner_tdm(3, 10, 0);
+            stage_owner[2][16] = owner_tdm(3, 11, 1);
+        end
+        if (step == 1) begin
+            stage_stream(0, slot_set(0, 19, 1), 1);
+            stage_stream(1, slot_set(0, 19, 1), 3);
+        end
+        if (step == 2) begin
+            stage_stream(0, slot_set(0, 19, 1), 2);
+            stage_stream(2, slot_set(0, 19, 1), 3);
+            stage_owner[1][0] = owner_tdm(3, 0, 0);
+            stage_owner[1][1] = owner_tdm(3, 1, 1);
+            stage_owner[1][15] = owner_tdm(3, 10, 0);
+            stage_owner[1][16] = owner_tdm(3, 11, 1);
+            stage_owner[3][0] = owner_tdm(2, 0, 0);
+            stage_owner[3][12] = owner_tdm(2, 10, 0);
+        end
+    endfunction
+
+    task automatic wait_client_left(input int bank, input int client, input int limit);
+        int waited;
+        waited = 0;
+        while ((client_next_expected[bank][client] < plan_next[bank][client]
+                || frame_outcome[bank][client][plan_next[bank][client] - 1] == OUTCOME_DELIVERING) && waited < limit) begin
+            wait_cycles(POSITIONS);
+            waited += POSITIONS;
+        end
+        if (waited >= limit)
+            fail($sformatf("frames of bank %0d client %0d still waiting after %0d cycles", bank, client, limit));
+    endtask
+
+    task automatic test_short_frames();
+        bring_up();
+        short_tables(0);
+        register_clients();
+        switch_tables(1'b0);
+        wait_round_start();
+        for (int frame = 0; frame < 30; frame++)
+            void'(plan_frame(1, 0, 10 + (frame * 3) % 4, 0, 0, EXPECT_INTACT));
+        for (int frame = 0; frame < 30; frame++)
+            void'(plan_frame(3, 0, 10, 0, 0, EXPECT_INTACT));
+        for (int frame = 0; frame < 24; frame++)
+            void'(plan_frame(2, 2, 10, 0, 0, EXPECT_INTACT));
+        for (int frame = 0; frame < 7; frame++)
+            void'(plan_frame(2, 0, 10 + frame % 2, 3 + frame % 4, 0, EXPECT_INTACT));
+        wait_rounds(10);
+
+        // egresses 0 and 1 open on full queues
+        short_tables(1);
+        switch_tables(1'b0);
+        wait_generators(3000);
+        wait_client_left(1, 0, 2000);
+        wait_client_left(3, 0, 2000);
+        wait_client_left(2, 0, 2000);
+
+        // egress 0 opens to bank 2, and bank 3's frames for egress 2 each follow idle slots
+        short_tables(2);
+        register_clients();
+        switch_tables(1'b0);
+        for (int frame = 0; frame < 14; frame++)
+            void'(plan_frame(3, 1, 10 + (frame * 7) % 23, 4 + (frame * 5) % 9, 0, EXPECT_INTACT));
+        final_checks(1'b1);
+    endtask
