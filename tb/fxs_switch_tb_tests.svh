@@ -1053,12 +1053,13 @@
     // blocks on 16 slots to egress 1, beside four tdm slots (one word on each of positions 0 and 7).
     // Both queues fill while their egresses are closed and then drain at line rate, so that a stream
     // reads a frame's first nine blocks before its length can arrive. Rule 3 gives 2 + 10 + 2 = 14
-    // for bank 3. Bank 2 writes sub-bank 0 from the first slot of six two-slot words, which egress 2
-    // reads at positions 2 to 7, so that the read windows of both slots of egress 3 that name bank 2
-    // (positions 7 and 8) are full of tdm reads. Client 0 of bank 2 sends to them with idle slots
-    // between its frames, and client 2 fills a queue for egress 0, which opens to bank 2 in the last
-    // tables, beside a line-rate stream from bank 3 to egress 2 whose frames each follow idle slots.
-    // Rule 4 leaves 8 >= 6 + 2 positions free of tdm writes on bank 2 sub-bank 0.
+    // for bank 3. Bank 2 writes sub-bank 0 from the first slot of its six two-slot words and sub-bank
+    // 1 from the second slot of five of them, which egress 2 reads at positions 3 to 7. Egress 3 takes
+    // from bank 2 at positions 7 and 8, so that the first block of a frame can be read in time for the
+    // first slot and the second block not for the second one. Client 0 of bank 2 sends to them with
+    // idle slots between its frames, and client 2 fills a queue for egress 0, which opens to bank 2 in
+    // the last tables, beside a line-rate stream from bank 3 to egress 2 whose frames each follow idle
+    // slots. Rule 4 leaves 8 >= 5 + 2 positions free of tdm writes on bank 2 sub-bank 0.
     function automatic void short_tables(int step);
         clear_stage();
         stage_client(1, slot_set(0, 19, 1), 0, 0, 0);
@@ -1066,19 +1067,21 @@
         for (int position = 0; position < POSITIONS; position++)
             if (position_valid[position] == 2'b11)
                 stage_map[2][position_slot[position]] = map_tdm(0);
+        for (int position = 0; position < 10; position++)
+            if (position_valid[position] == 2'b11)
+                stage_map[2][position_slot[position] + 1] = map_tdm(1);
         stage_client(2, slot_list(17, 19), 0, 3, 0);
-        stage_client(2, slot_list(1, 2, 4, 5, 7, 8, 9, 11, 12, 14), 2, 0, 1);
+        stage_client(2, slot_list(2, 5, 8, 9, 12, 15, 18), 2, 0, 1);
 
         stage_tdm(3, slot_list(0, 1, 10, 11));
         stage_client(3, ~slot_list(0, 1, 10, 11), step < 2 ? 0 : 1, step < 2 ? 1 : 2, 0);
 
         if (step < 2) begin
-            stage_owner[2][3] = owner_tdm(2, 0, 0);
-            stage_owner[2][5] = owner_tdm(2, 3, 0);
-            stage_owner[2][6] = owner_tdm(2, 6, 0);
-            stage_owner[2][8] = owner_tdm(2, 10, 0);
-            stage_owner[2][9] = owner_tdm(2, 13, 0);
-            stage_owner[2][10] = owner_tdm(2, 16, 0);
+            stage_owner[2][5] = owner_tdm(2, 1, 1);
+            stage_owner[2][6] = owner_tdm(2, 4, 1);
+            stage_owner[2][8] = owner_tdm(2, 7, 1);
+            stage_owner[2][9] = owner_tdm(2, 11, 1);
+            stage_owner[2][10] = owner_tdm(2, 14, 1);
             stage_stream(3, slot_list(10, 12), 2);
 
             // position 0 of egress 2 trades its two reads of bank 3 at the opening, so that the switch shows
