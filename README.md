@@ -36,15 +36,15 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 914.286 ps | routed and extracted: setup +52.3 ps; hold -2.2 ps at the fast corner alone (a register file write address), -71.2 ps in the final stage's two-corner session; at global route 0.0 and +4.9 ps | ingress_bank.10 |
-| Core clock, controller | 914.286 ps | +3.7 ps worst setup slack after global route repair, hold +4.6 ps | egress_controller.7 |
-| Core clock, top | 914.286 ps | after the clock stages setup +0.1 ps, hold -161.4 ps on scan shift paths into the clock-gated packet buffer flops after 10,860 hold buffers (estimate, early partition views) | fxs_switch.6 |
+| Core clock, bank | 914.286 ps | routed and extracted: setup 0.0 ps, hold +2.9 ps (both corners in one session, ECO stage's report); at global route -0.1 and +11.9 ps | ingress_bank.12 |
+| Core clock, controller | 914.286 ps | after global route setup -36.9 ps (hold buffers on the shared part of `reset_n`), hold +10.3 ps; the run before had +3.7 and +4.6 ps | egress_controller.8 |
+| Core clock, top | 914.286 ps | after the clock stages core_clk setup +0.5 ps and hold +4.8 ps with 1,909 hold buffers (10,860 and -161.4 ps in fxs_switch.6); at global route -68.7 ps on the `apb_clk` chain's first scan input and hold -41.3 ps before hold repair, which was stopped (estimate, early partition views) | fxs_switch.7 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (routing, lvs and drc clean once the ECO and final stages kept the router's patches); misses listed in `signoff/pending`: hold -2.3 ps on 9 endpoints, 4 slews, 3 scan ports without a buffer, clock slew 103.85 ps at the typical corner, IR drop 1.471% (VDD) and 1.112% (VSS), 22 of 30 of the bank's own mutant draw | ingress_bank.10, second full run (runs/ingress_bank_signoff.rst) |
-| Detailed routing | no violation | bank: 0 violations and 0 antenna violations after 2 h 41 min on seven threads (14,491 after the first pass); controller: first pass restarted after a stop, not ended; top: not run | ingress_bank.10, egress_controller.7 |
+| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 2,483 after its second pass, not ended; top: not run | ingress_bank.12, egress_controller.8 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
-| Testbench | every run passes | 10 of 10 runs pass in 17.8 s, `egress_merge` with 80 of 80 slots a round and no underrun; the partitions' bench checks, through the top bench, give the same | sign-off design and bench checks of all three levels, commit 897968b |
+| Testbench | every run passes | 11 of 11 runs pass (the new run `short_frames` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit 6dd56fa |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 20 of 20, with the new run `queue_fill` and stricter checks (one survivor, in the cell queue's full state, has no short test) | sign-off mutant check on the bench of commit 897968b |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 25 of 30 and 18 of 20; controller's own draw 23 of 30 and 18 of 20 (survivors in `signoff/pending`) | sign-off mutant checks on the bench of commit 6dd56fa (bank on 9f19b62) |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -52,7 +52,7 @@ are estimates.
 | Utilization | bank 52%, controller 58% | bank 56.5%, controller 61.3% (cells, taps and macros over the core, after global route) | ingress_bank.10, egress_controller.7 |
 | SLVT share | at most 32% of cells | bank 7.1%, controller 14.5% (after global route) | ingress_bank.10, egress_controller.7 |
 | Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
-| Skew across levels | at most 100 ps | partition clock pins 2.3 to 15.7 ps late against their targets; `west_clk` 36.9 ps late, `east_clk` 82.6 ps early (estimate) | fxs_switch.6 |
+| Skew across levels | at most 100 ps | partition clock pins 1.9 to 15.2 ps late against their targets; `west_clk` 36.4 ps late, `east_clk` 82.5 ps early (estimate) | fxs_switch.7 |
 | Static IR drop | 1.5% top, 1.0% partitions | bank VDD 1.471%, VSS 1.112% at the link register file; controller and top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.10 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
 | Scan shift | every chain | passes on the globally routed netlists: bank 6 chains of up to 1,377 flops (8,259 in all), controller 5 of up to 1,389 (6,943) | ingress_bank.10 and egress_controller.7, global route |
@@ -91,23 +91,26 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- Only the bank is routed (run ingress_bank.10), and its full `signoff run`
-  has misses (`signoff/pending`). The partitions' detailed routes take hours
-  at these densities (runs/partition_routes_second_pass.rst), and the
-  controller's did not end.
-- The flow of commit 313978d carries fixes for each of the bank's misses that
-  have not been run yet: a buffer at every scan port, denser M5 straps over the
-  register files for the drop, the register files' clock pins on clock buffers
-  of their own for the clock slew, a hold margin of 12 ps and slew margins at
-  global route, and an ECO stage that repairs again, on parasitics extracted in
-  a session of its own. Their figures are not known until the partitions are
-  rebuilt.
-- The top has ten chains of its own since commit 0b98afb (39 scan ports, an RTL
-  change after the freeze, with its reason in the specification), and its
-  chains now keep each clock gate's registers together, so that scan shift
-  crosses into a gated group once; the top has not been placed with either.
-- The top was built on the partitions' early views (`TOP_VIEWS=early`); its
-  own detailed route, extraction, stream and sign-off follow the partitions'.
+- The bank is routed clean again with the flow's fixes for its sign-off
+  misses (run ingress_bank.12, runs/partitions_third_pass.rst), but its ECO
+  stage's detailed route goes through the whole bank again and did not end in
+  the session, so its final stage, stream, views and sign-off were not run.
+  The bank's rows in `signoff/pending` still give the figures of
+  ingress_bank.10.
+- The controller's detailed route (egress_controller.8) had not ended at the
+  end of the session, and its global route left -36.9 ps of setup from hold
+  buffers on the shared part of `reset_n`.
+- The top's clock stages on early views now need 1,909 hold buffers in place
+  of 10,860 (fxs_switch.7). The `apb_clk` scan chain starts at a south-edge
+  port and runs to registers on the north side, which leaves -68.7 ps at
+  global route. The top's detailed route, extraction, stream and sign-off
+  follow the partitions'.
+- The bank's and the controller's own mutant draws miss 85% (25 and 23 of
+  30); the survivors are listed in `signoff/pending`.
+- A stream that drains one queue of back-to-back short frames does not fill
+  its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
+  frames of 10 blocks, measured by a bench probe that is not committed), which
+  adds to the open packet read scheme below.
 - The packet read scheme is still open in general: streams read up to four
   blocks ahead of their slots, which removes the underrun of `egress_merge`,
   but the reference model still finds random full loads that underrun under
