@@ -10,10 +10,10 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Ingress bank after detailed routing, with its row of five register files and the channels between them, run ingress_bank.10](runs/ingress_bank.10.png)
+![Ingress bank after detailed routing, with its row of five register files under their denser M5 straps, run ingress_bank.12](runs/ingress_bank.12.png)
 
-The controller after global routing is in `runs/egress_controller.7.png`, and
-the top after its clock stages (trial fxs_switch.4) in `runs/fxs_switch.4.png`.
+The controller after detailed placement is in `runs/egress_controller.8.png`, and
+the top after its clock stages on early views (fxs_switch.7) in `runs/fxs_switch.7.png`.
 
 The design is not signed off. The RTL is frozen (commit cbfb315, see the
 specification's "RTL freeze"). Every bench run passes, with line and branch
