@@ -17,13 +17,13 @@ the top after its clock stages on early views (fxs_switch.7) in `runs/fxs_switch
 
 The design is not signed off. The RTL is frozen (commit cbfb315, see the
 specification's "RTL freeze"). Every bench run passes, with line and branch
-coverage above 99% and 29 of 30 mutants caught. The second pass from
-synthesis took both partitions to global routing with their timing met; the
-bank's detailed route ended clean after 2 h 41 min and the bank went on to its
-stream and two full `signoff run`s (runs/ingress_bank_signoff.rst), while the controller's detailed route
-did not end in the session (runs/partition_routes_second_pass.rst). The top
-was taken through its clock stages on the partitions' early views
-(runs/fxs_switch_early_views.rst). The items under "Open" are the next work.
+coverage above 99%, and the top's mutant draw passes with 29 of 30 caught;
+the partitions' own draws do not yet. The bank's second pass went through
+two full `signoff run`s (runs/ingress_bank_signoff.rst), and the third pass,
+with the flow's fixes for its misses, routed the bank clean again
+(runs/partitions_third_pass.rst). The controller's detailed route has not yet
+ended, and the top was taken through its clock stages and global route on the
+partitions' early views. The items under "Open" are the next work.
 
 ## Targets and measured results
 
