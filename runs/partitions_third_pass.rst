@@ -39,9 +39,15 @@ worst path runs from ``reset_n`` through three hold buffers into ``request_valid
                  -29.0   slack (VIOLATED)
 
 The buffers sit on the part of the reset net that all its loads share, so the early-clocked register
-pays for the late-clocked ones. The ECO stage's setup repair on extracted parasitics is the next
-step for it. A hold repair that keeps setup, or one that buffers only the late branches, is the fix
-for the next pass.
+pays for the late-clocked ones. The global route stage was run again on the controller's clock tree
+database, outside the build, with the hold repair barred from breaking setup (no
+``-allow_setup_violations``). It inserted the same 269 hold buffers and ended with the same hold::
+
+    repair_timing -hold, setup allowed to fail    worst slack max -36.9   worst slack min 10.3
+    repair_timing -hold, setup kept               worst slack max -2.5    worst slack min 10.3
+
+The flow's global route stage now keeps setup in its hold repair (commit after this record's first
+version). The controller's detailed route still ran on the database with -36.9 ps.
 
 Detailed routing
 ----------------
