@@ -46,8 +46,8 @@ database, outside the build, with the hold repair barred from breaking setup (no
     repair_timing -hold, setup allowed to fail    worst slack max -36.9   worst slack min 10.3
     repair_timing -hold, setup kept               worst slack max -2.5    worst slack min 10.3
 
-The flow's global route stage now keeps setup in its hold repair (commit after this record's first
-version). The controller's detailed route still ran on the database with -36.9 ps.
+The flow's global route stage now keeps setup in its hold repair (commit af4be19). The controller's
+detailed route still ran on the database with -36.9 ps.
 
 Detailed routing
 ----------------
