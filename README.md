@@ -99,7 +99,9 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   ingress_bank.10.
 - The controller's detailed route (egress_controller.8) had not ended at the
   end of the session, and its global route left -36.9 ps of setup from hold
-  buffers on the shared part of `reset_n`.
+  buffers on the shared part of `reset_n`. The global route stage now keeps
+  setup in its hold repair, which left -2.5 ps in a trial on the same
+  database; the controller has not been routed with it.
 - The top's clock stages on early views now need 1,909 hold buffers in place
   of 10,860 (fxs_switch.7). The `apb_clk` scan chain starts at a south-edge
   port and runs to registers on the north side, which leaves -68.7 ps at
