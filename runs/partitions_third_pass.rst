@@ -66,7 +66,14 @@ area above 115 in a 20 um square, and 351 of them against a supply net. No singl
 so the length of the route is put down to the pin density of the scan flops on M1 and M2 at this
 utilization, not to a hot spot.
 
-The controller's first pass left 17,249 violations and its second 2,483.
+The controller's route also ended clean, after 4 h 43 min at seven threads::
+
+    [INFO DRT-0199]   Number of violations = 17249.
+    [INFO DRT-0199]   Number of violations = 2483.
+    [INFO DRT-0199]   Number of violations = 1972.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 25:17:24, elapsed time = 04:42:41, memory = 17351.75 (MB), peak = 19801.15 (MB)
 
 ECO stage
 ---------
@@ -88,6 +95,17 @@ through every tile again, as slowly as the first pass of the full route and with
 6 min 49 s, 16 GB), so that an ECO of 24 cells costs about as much as a new route. It was still
 running when the session ended. Why the router does not treat the rest of the design as routed is
 not yet known, and the stage needs a cheaper reroute before it can serve as the last step.
+
+The controller's routed database, extracted in the same way, timed at -42.8 ps of setup (TNS -122.0
+ps, ten endpoints, ``request_valid_q`` the worst) and +6.9 ps of hold. The ECO stage's repair resized
+14 cells, which brought the estimate to +2.1 ps, and added 3 hold buffers::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -42.750 |   -22295.9 |     -122.0 |     10 | request_valid_q$_SDFF_PN0_/D
+    final |       0 |      14 |        0 |      0 |     0 |    +0.0% |    2.122 |   -22186.9 |        0.0 |      0 | head_queue_q\[5\]$_DFF_P_/D
+
+It reported no net to route again (``15 cells new, resized or moved; 0 nets routed again``), although
+three hold buffers are new, which the stage's comparison of pins should have caught. Its detailed
+route was still running at the end of the session, so neither the count nor the route is settled.
 
 Top on early views
 ------------------
@@ -119,7 +137,7 @@ early views and are estimates.
 Not run
 -------
 
-The end of the controller's detailed route and everything after it, the bank's ECO, final stage,
-stream, views and sign-off, and the top's hold repair at global route and every later stage. The
+The end of both partitions' ECO stages and everything after them (final stage, stream, views and
+sign-off), and the top's hold repair at global route and every later stage. The
 bank's routed figures above come from the ECO stage's own report with both corners in one session,
 not from sign-off.

@@ -24,5 +24,5 @@ egress_controller.7,egress_controller,global route (detailed route not ended),3.
 fxs_switch.6,fxs_switch,clock stages (early partition views; global route running at the end of the session),0.1,,-161.4,,,,,
 ingress_bank.11,ingress_bank,3_2_detail_place,,,,,,6462.8,14875.1,
 ingress_bank.12,ingress_bank,detailed route clean in 3 h 18 min; extracted (both corners in one session); ECO stage rerouting at the end of the session,0.0,0.0,2.9,0,0,,14875.1,
-egress_controller.8,egress_controller,global route; detailed route running at the session's end (2483 violations after its second pass),-36.9,-39.4,10.3,0,,,12797.7,
+egress_controller.8,egress_controller,detailed route clean in 4 h 43 min; extracted (both corners in one session); ECO stage rerouting at the end of the session,-42.8,-122.0,6.9,0,0,,12797.7,
 fxs_switch.7,fxs_switch,global route on early views (design repair done; hold repair stopped to free memory),-68.7,,-41.3,0,,,,

@@ -21,8 +21,8 @@ coverage above 99%, and the top's mutant draw passes with 29 of 30 caught;
 the partitions' own draws do not yet. The bank's second pass went through
 two full `signoff run`s (runs/ingress_bank_signoff.rst), and the third pass,
 with the flow's fixes for its misses, routed the bank clean again
-(runs/partitions_third_pass.rst). The controller's detailed route has not yet
-ended, and the top was taken through its clock stages and global route on the
+(runs/partitions_third_pass.rst). The controller routed clean as well, and
+the top was taken through its clock stages and global route on the
 partitions' early views. The items under "Open" are the next work.
 
 ## Targets and measured results
@@ -37,10 +37,10 @@ are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | routed and extracted: setup 0.0 ps, hold +2.9 ps (both corners in one session, ECO stage's report); at global route -0.1 and +11.9 ps | ingress_bank.12 |
-| Core clock, controller | 914.286 ps | after global route setup -36.9 ps (hold buffers on the shared part of `reset_n`), hold +10.3 ps; the run before had +3.7 and +4.6 ps | egress_controller.8 |
+| Core clock, controller | 914.286 ps | routed and extracted: setup -42.8 ps on `request_valid_q` behind hold buffers on the shared part of `reset_n`, hold +6.9 ps (both corners in one session, ECO stage's report; its repair estimated +2.1 ps and has not been rerouted) | egress_controller.8 |
 | Core clock, top | 914.286 ps | after the clock stages core_clk setup +0.5 ps and hold +4.8 ps with 1,909 hold buffers (10,860 and -161.4 ps in fxs_switch.6); at global route -68.7 ps on the `apb_clk` chain's first scan input and hold -41.3 ps before hold repair, which was stopped (estimate, early partition views) | fxs_switch.7 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (routing, lvs and drc clean once the ECO and final stages kept the router's patches); misses listed in `signoff/pending`: hold -2.3 ps on 9 endpoints, 4 slews, 3 scan ports without a buffer, clock slew 103.85 ps at the typical corner, IR drop 1.471% (VDD) and 1.112% (VSS), 22 of 30 of the bank's own mutant draw | ingress_bank.10, second full run (runs/ingress_bank_signoff.rst) |
-| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 2,483 after its second pass, not ended; top: not run | ingress_bank.12, egress_controller.8 |
+| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: not run | ingress_bank.12, egress_controller.8 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 11 of 11 runs pass (the new run `short_frames` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit 6dd56fa |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
@@ -97,9 +97,9 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   the session, so its final stage, stream, views and sign-off were not run.
   The bank's rows in `signoff/pending` still give the figures of
   ingress_bank.10.
-- The controller's detailed route (egress_controller.8) had not ended at the
-  end of the session, and its global route left -36.9 ps of setup from hold
-  buffers on the shared part of `reset_n`. The global route stage now keeps
+- The controller routed clean (egress_controller.8), with -42.8 ps of setup
+  after extraction from hold buffers on the shared part of `reset_n`; its ECO
+  stage's reroute had not ended. The global route stage now keeps
   setup in its hold repair, which left -2.5 ps in a trial on the same
   database; the controller has not been routed with it.
 - The top's clock stages on early views now need 1,909 hold buffers in place
