@@ -92,8 +92,9 @@ again::
 
 The detailed route that follows did not keep the routed wires as expected. At four threads it went
 through every tile again, as slowly as the first pass of the full route and with its memory (10% after
-6 min 49 s, 16 GB), so that an ECO of 24 cells costs about as much as a new route. It was still
-running when the session ended. Why the router does not treat the rest of the design as routed is
+6 min 49 s, 16 GB), so that an ECO of 24 cells costs about as much as a new route. Its first pass
+took 52 min and left 496 violations, and its second 49 min and 327, where the full route's had left
+15,721 and 1,996. It was still running when the session ended. Why the router does not treat the rest of the design as routed is
 not yet known, and the stage needs a cheaper reroute before it can serve as the last step.
 
 The controller's routed database, extracted in the same way, timed at -42.8 ps of setup (TNS -122.0
