@@ -34,9 +34,7 @@ global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -max_passes 10
-# hold repair keeps setup, since on the controller it put buffers on the shared part of reset_n and took setup from
-# +2.7 to -36.9 ps
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_timing.rpt
