@@ -14,6 +14,9 @@ fxs_switch_THREADS = 8
 ingress_bank_detail_route_THREADS = 7
 egress_controller_detail_route_THREADS = 7
 fxs_switch_detail_route_THREADS = 12
+# the ECO stage's detailed route visits every tile again, so it gets the detailed route's threads
+ingress_bank_eco_THREADS = 7
+egress_controller_eco_THREADS = 7
 RTL_DIR ?= rtl
 BUILD = build
 export BUILD

@@ -49,7 +49,8 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 5
+    # as at global route, hold repair may not break setup
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] &&
@@ -87,6 +88,12 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
         }
         if {$changed && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+    }
+    # the repair commands already drop the wires of the nets that they change, so every net left without a wire is
+    # counted here
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr rerouted
         }
     }
@@ -94,7 +101,7 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     # the incremental route stopped with congestion on the bank (GRT-0116) although the full one had none, so
     # the detailed router is left to settle what the guides overfill
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
     set rounds 0
     while {[check_antennas] > 0 && $rounds < 3} {
         repair_antennas -ratio_margin 10
