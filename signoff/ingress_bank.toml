@@ -68,6 +68,12 @@ what = "unread_input"
 reason = "the configuration bus is 32 bits wide at every partition, and the bank's fields use bits 0 to 8 and 10 to 14"
 names = ["cfg_wdata[9]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 
+# the bank on its own, for the lane error flag that the top's egress stages hide behind their error blocks
+[[extra_bench]]
+top = "ingress_bank_tb"
+files = ["tests/ingress_bank_tb.sv"]
+plusargs = ["+test=unwritten_rows"]
+
 # register files, estimated power for the drop analysis
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
