@@ -17,9 +17,11 @@ the top after its clock stages on early views (fxs_switch.7) in `runs/fxs_switch
 
 The design is not signed off. The RTL is frozen (commit cbfb315, see the
 specification's "RTL freeze"). Every bench run passes, with line and branch
-coverage above 99%, and the top's mutant draw passes with 29 of 30 caught;
-the partitions' own draws do not yet. The bank's second pass went through
-two full `signoff run`s (runs/ingress_bank_signoff.rst), and the third pass,
+coverage above 99%, and the top's mutant draw passes with 29 of 30 caught.
+The bank's own draw passes with 26 of 30 only through the bank's extra bench,
+which a release does not count, and the controller's does not pass yet. The
+bank's second pass went through two full `signoff run`s
+(runs/ingress_bank_signoff.rst), and the third pass,
 with the flow's fixes for its misses, routed the bank clean again
 (runs/partitions_third_pass.rst). The controller routed clean as well, and
 the top was taken through its clock stages and global route on the
@@ -44,7 +46,7 @@ are estimates.
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 11 of 11 runs pass (the new run `short_frames` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit 6dd56fa |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 25 of 30 and 18 of 20; controller's own draw 23 of 30 and 18 of 20 (survivors in `signoff/pending`) | sign-off mutant checks on the bench of commit 6dd56fa (bank on 9f19b62) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 23 of 30 and 18 of 20 (survivors in `signoff/pending`) | sign-off mutant checks on the bench of commit 6dd56fa (bank on 580f8e5) |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -107,8 +109,26 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   port and runs to registers on the north side, which leaves -68.7 ps at
   global route. The top's detailed route, extraction, stream and sign-off
   follow the partitions'.
-- The bank's and the controller's own mutant draws miss 85% (25 and 23 of
-  30); the survivors are listed in `signoff/pending`.
+- The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
+  check on commit 580f8e5). The reset tag of one TDM row is caught only by the
+  bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
+  sync header already gives an error block and no port shows the bank's lane
+  error flag. A release counts the top bench alone, which catches 25 of 30.
+  Four survivors remain. Their proofs did not end, and the reasons below
+  come from reading the RTL.
+  Bit 25 of `CALENDAR_ERRORS` stuck at 0 shows only after 2^25 calendar
+  errors. An inverted clock on the clock gate of `SLOT_MAP_A[7]` loads the
+  entry half a cycle early, but a set is written only while no lookup uses
+  it and not at all from a switch request on. A packer residue flag set
+  outside a frame and the `multiple` flag of queue 3 without its reset are
+  read only after the next start block or append has written them again.
+  The two survivors of the control draw are the parity that client 2's
+  frame record keeps for its last block, used only when an aborted frame's
+  last block is marked with the sync header 2'b00 that the top turns into an
+  error block, and the owed abort marker flag of block 0, which no run
+  brings to a visible difference.
+- The controller's own mutant draw misses 85% (23 of 30); the survivors are
+  listed in `signoff/pending`.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed), which
