@@ -24,7 +24,7 @@ if {[info exists ::env(SWAP_LIST)]} {
         }
     }
     close $list
-    return
+    exit
 }
 
 proc wired_nets {} {
@@ -47,36 +47,38 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 if {[sta::worst_slack_cmd max] * 1e12 >= $eco_setup_margin} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
-    return
-}
-
-# swaps
-set swap_list $::env(VIEWS).swaps
-exec env SWAP_LIST=$swap_list INPUT=$::env(INPUT) VIEWS=$::env(VIEWS) \
-    openroad -exit -no_init -threads [ord::thread_count] flow/$level/eco.tcl >& $::env(VIEWS).swaps.log
-set wired [wired_nets]
-global_route -start_incremental -allow_congestion
-set swaps 0
-set list [open $swap_list]
-while {[gets $list line] >= 0} {
-    lassign $line name master
-    set cell [$block findInst $name]
-    set old [$cell getMaster]
-    set new [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL" || $new eq "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-        utl::error FLW 611 "swap of $name to $master is not in place"
+} else {
+    # swaps
+    set swap_list $::env(VIEWS).swaps
+    exec env SWAP_LIST=$swap_list INPUT=$::env(INPUT) VIEWS=$::env(VIEWS) \
+        openroad -exit -no_init -threads [ord::thread_count] flow/$level/eco.tcl >& $::env(VIEWS).swaps.log
+    set wired [wired_nets]
+    global_route -start_incremental -allow_congestion
+    set swaps 0
+    set list [open $swap_list]
+    while {[gets $list line] >= 0} {
+        lassign $line name master
+        set cell [$block findInst $name]
+        set new [[ord::get_db] findMaster $master]
+        if {$cell eq "NULL" || $new eq "NULL"} {
+            utl::error FLW 611 "swap of $name to $master names no cell"
+        }
+        set old [$cell getMaster]
+        if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+            utl::error FLW 611 "swap of $name to $master is not in place"
+        }
+        $cell swapMaster $new
+        incr swaps
     }
-    $cell swapMaster $new
-    incr swaps
-}
-close $list
-if {[wired_nets] != $wired} {
-    utl::error FLW 612 "the swaps dropped the wires of [expr {$wired - [wired_nets]}] nets"
-}
-utl::info FLW 613 "$swaps cells swapped in place, no net routed again"
+    close $list
+    if {[wired_nets] != $wired} {
+        utl::error FLW 612 "the swaps dropped the wires of [expr {$wired - [wired_nets]}] nets"
+    }
+    utl::info FLW 613 "$swaps cells swapped in place, no net routed again"
 
-# the extracted parasitics still hold, since no wire moved
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-write_db $::env(OUTPUT)
+    # the extracted parasitics still hold, since no wire moved
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    write_db $::env(OUTPUT)
+}
