@@ -64,3 +64,13 @@ max = 92.232
 [[goal]]
 figure = "die_height_um"
 max = 141.480
+
+[[allow]]
+what = "unread_input"
+reason = "the configuration bus is 32 bits wide at every partition, and the controller's fields use bits 0 to 9"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+
+[[allow]]
+what = "unread_input"
+reason = "the round counter starts on the first marker of instance 0, and every instance presents the same position in the same cycle (specification, \"Round counter\"), so the other banks' markers are not read"
+names = ["status_marker[1]", "status_marker[2]", "status_marker[3]"]
