@@ -57,7 +57,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
-eco_sources = flow/extract.tcl
+eco_sources = flow/extract.tcl flow/eco_in_place.tcl
 # stages after placement also read the level's clock tree and routing settings
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 # the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist
