@@ -89,7 +89,8 @@
       "+test=misprovision",
       "+test=alignment",
       "+test=queue_fill",
-      "+test=short_frames"
+      "+test=short_frames",
+      "+test=stream_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,7 +78,8 @@
       "+test=misprovision +core_period",
       "+test=alignment +core_period",
       "+test=queue_fill +core_period",
-      "+test=short_frames +core_period"
+      "+test=short_frames +core_period",
+      "+test=stream_timing +core_period"
     ],
     "instance": "dut.u_controller"
   },

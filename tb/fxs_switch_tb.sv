@@ -148,6 +148,7 @@ module fxs_switch_tb;
     `include "fxs_switch_tb_tables.svh"
     `include "fxs_switch_tb_sequences.svh"
     `include "fxs_switch_tb_tests.svh"
+    `include "fxs_switch_tb_controller_checks.svh"
 
     // west words and east checks, both on the falling core clock edge
     always @(negedge west_clk) begin
@@ -267,6 +268,7 @@ module fxs_switch_tb;
             "alignment": test_alignment();
             "queue_fill": test_queue_fill();
             "short_frames": test_short_frames();
+            "stream_timing": test_stream_timing();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

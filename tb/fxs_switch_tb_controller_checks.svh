@@ -1,0 +1,176 @@
+    // line-rate streams, by egress
+    bit rate_armed [EGRESSES] = '{default: 1'b0};
+    bit rate_running [EGRESSES];
+    int rate_bank [EGRESSES];
+    int rate_client [EGRESSES];
+    int rate_missed [EGRESSES];
+
+    // a stream that owns every slot of its egress and drains a queue of complete frames fills each
+    // slot from its first start block to the end of the last planned frame
+    function automatic void arm_line_rate(int egress, int bank, int client);
+        rate_armed[egress] = 1'b1;
+        rate_running[egress] = 1'b0;
+        rate_bank[egress] = bank;
+        rate_client[egress] = client;
+        rate_missed[egress] = 0;
+    endfunction
+
+    function automatic void watch_line_rate(int egress);
+        logic [65:0] block;
+        int kind;
+        int last;
+        last = plan_count[rate_bank[egress]][rate_client[egress]] - 1;
+        for (int lane = 0; lane < 2; lane++) begin
+            if (!egress_valid[egress][lane])
+                continue;
+            block = lane == 0 ? egress_data[egress][65:0] : egress_data[egress][131:66];
+            kind = block_kind(block);
+            if (!rate_running[egress]) begin
+                rate_running[egress] = kind == KIND_START;
+                continue;
+            end
+            if (kind == KIND_IDLE || kind == KIND_ERROR) begin
+                rate_missed[egress]++;
+                if (rate_missed[egress] <= 4)
+                    fail($sformatf("egress %0d slot %0d at line rate from bank %0d carries %s between queued frames",
+                                   egress, egress_slot[egress] + lane, rate_bank[egress], describe_block(block)));
+            end
+            if (kind == KIND_TERMINATE && field_bank(block) == rate_bank[egress]
+                && field_client(block) == rate_client[egress] && field_sequence(block) == last) begin
+                note($sformatf("egress %0d left bank %0d's queue at line rate, %0d slots without a block",
+                               egress, rate_bank[egress], rate_missed[egress]));
+                rate_armed[egress] = 1'b0;
+                return;
+            end
+        end
+    endfunction
+
+    always @(negedge west_clk) begin
+        if (traffic_enable && !finished)
+            for (int egress = 0; egress < egress_limit; egress++)
+                if (rate_armed[egress])
+                    watch_line_rate(egress);
+    end
+
+    // banks 2 and 3 each write tdm slots 0, 1, 3 and 4 and send frames of 10 to 12 blocks on their
+    // other 16 slots, bank 2 to egress 0 class 0 and bank 3 to egress 1 class 3. Egresses 2 and 3 read
+    // those slots at positions 0 and 2. Both queues fill while their egresses are closed and then
+    // drain at line rate, where a stream reads the first nine blocks of a frame before the frame's
+    // length arrives, so that a report one cycle late costs a pair read and then a slot. Rule 3 gives
+    // 2 + 10 + 2 = 14, and rule 4 leaves 12 >= 8 + 2 positions free of tdm writes.
+    localparam int REPORT_CLIENT = 4;
+    localparam int REPORT_FRAMES = 30;
+
+    function automatic void report_tables(bit open);
+        clear_stage();
+        for (int bank = 2; bank < BANKS; bank++) begin
+            stage_tdm(bank, slot_list(0, 1, 3, 4));
+            stage_client(bank, ~slot_list(0, 1, 3, 4), REPORT_CLIENT, bank - 2, bank == 2 ? 0 : 3);
+
+            // position 0 trades its two reads at the opening, so that the switch shows
+            stage_owner[bank][open ? 1 : 0] = owner_tdm(bank, 0, 0);
+            stage_owner[bank][open ? 0 : 1] = owner_tdm(bank, 1, 1);
+            stage_owner[bank][3] = owner_tdm(bank, 3, 0);
+            stage_owner[bank][4] = owner_tdm(bank, 4, 1);
+            if (open)
+                stage_stream(bank - 2, slot_set(0, 19, 1), bank);
+            else
+                stage_unused(bank - 2, slot_set(0, 19, 1));
+        end
+    endfunction
+
+    task automatic report_timing_step();
+        int waited;
+
+        // the earlier tables' frames leave before their slots change
+        waited = 0;
+        while (!(traffic_idle() && frames_settled()) && waited < 4000) begin
+            wait_cycles(POSITIONS);
+            waited += POSITIONS;
+        end
+        if (!(traffic_idle() && frames_settled()))
+            fail("frames of the earlier tables still in flight before the length report tables");
+
+        report_tables(1'b0);
+        register_clients();
+        switch_tables(1'b0);
+        wait_round_start();
+        for (int bank = 2; bank < BANKS; bank++)
+            for (int frame = 0; frame < REPORT_FRAMES; frame++)
+                void'(plan_frame(bank, REPORT_CLIENT, 10 + frame % 3, 0, 0, EXPECT_INTACT));
+        wait_rounds(20);
+
+        // egresses 0 and 1 open on full queues
+        report_tables(1'b1);
+        arm_line_rate(0, 2, REPORT_CLIENT);
+        arm_line_rate(1, 3, REPORT_CLIENT);
+        switch_tables(1'b1);
+        wait_client_left(2, REPORT_CLIENT, 2000);
+        wait_client_left(3, REPORT_CLIENT, 2000);
+        for (int egress = 0; egress < 2; egress++)
+            if (rate_armed[egress]) begin
+                fail($sformatf("egress %0d never sent the last frame of its line-rate queue", egress));
+                rate_armed[egress] = 1'b0;
+            end
+    endtask
+
+    // bank 2 sends frames of 10 blocks from client 0 to egress 0 and from client 3 to egress 3, each
+    // on 7 slots, and both egresses take bank 2 on the same 8 slots, so that the two streams ask for
+    // the same sub-bank in the same cycles and at the same level. Egress 2 reads bank 2 sub-bank 1 at
+    // positions 1 to 4 and sub-bank 0 at positions 4 and 8, which leaves sub-bank 1 free in ten
+    // positions of a round. The streams share those cycles only while their ties go round robin. A
+    // fixed order hands the odd sub-bank to one stream at every tie and the other underruns. Rule 3
+    // gives 4 + 8 + 2 = 14 for sub-bank 1, and rule 4 leaves 10 >= 7 + 2 positions free of its tdm writes.
+    localparam int TIE_FRAMES = 16;
+
+    function automatic void tie_tables(bit open);
+        clear_stage();
+        stage_client(2, slot_list(0, 2, 4, 7, 11, 14, 17), 0, 0, 0);
+        stage_client(2, slot_list(1, 3, 6, 10, 13, 16, 18), 3, 3, 0);
+        stage_map[2][5] = map_tdm(0);
+        stage_map[2][9] = map_tdm(0);
+        stage_map[2][8] = map_tdm(1);
+        stage_map[2][12] = map_tdm(1);
+        stage_map[2][15] = map_tdm(1);
+        stage_map[2][19] = map_tdm(1);
+        stage_tdm(3, slot_list(0, 1));
+
+        stage_unused(0, slot_set(0, 19, 1));
+        stage_unused(1, slot_set(0, 19, 1));
+        stage_unused(3, slot_set(0, 19, 1));
+        stage_stream(0, slot_list(0, 3, 4, 7, 10, 11, 12, 17), 2);
+        stage_stream(3, slot_list(0, 3, 4, 7, 10, 11, 12, 17), 2);
+
+        // position 0 of egress 2 trades its two reads of bank 3 after the first tables, so that the switch shows
+        stage_owner[2][open ? 1 : 0] = owner_tdm(3, 0, 0);
+        stage_owner[2][open ? 0 : 1] = owner_tdm(3, 1, 1);
+        stage_owner[2][2] = owner_tdm(2, 8, 1);
+        stage_owner[2][3] = owner_tdm(2, 19, 1);
+        stage_owner[2][5] = owner_tdm(2, 15, 1);
+        stage_owner[2][6] = owner_tdm(2, 12, 1);
+        stage_owner[2][7] = owner_tdm(2, 5, 0);
+        stage_owner[2][12] = owner_tdm(2, 9, 0);
+    endfunction
+
+    task automatic tie_step();
+        tie_tables(1'b0);
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        for (int client = 0; client < 4; client += 3)
+            for (int frame = 0; frame < TIE_FRAMES; frame++)
+                void'(plan_frame(2, client, 10, 0, 0, EXPECT_INTACT));
+        tie_tables(1'b1);
+        switch_tables(1'b1);
+        wait_client_left(2, 0, 3000);
+        wait_client_left(2, 3, 3000);
+    endtask
+
+    // the ties come first, while the arbiter's pointers still hold their reset values, so that the
+    // tie sequence is the same in every run
+    task automatic test_stream_timing();
+        bring_up();
+        tie_step();
+        report_timing_step();
+        final_checks(1'b1);
+    endtask
