@@ -19,8 +19,8 @@ The design is not signed off. The RTL is frozen (commit cbfb315, see the
 specification's "RTL freeze"). Every bench run passes, with line and branch
 coverage above 99%, and the top's mutant draw passes with 29 of 30 caught.
 The bank's own draw passes with 26 of 30 only through the bank's extra bench,
-which a release does not count, and the controller's does not pass yet. The
-bank's second pass went through two full `signoff run`s
+which a release does not count, and the controller's own draw passes with 26
+of 30. The bank's second pass went through two full `signoff run`s
 (runs/ingress_bank_signoff.rst), and the third pass,
 with the flow's fixes for its misses, routed the bank clean again
 (runs/partitions_third_pass.rst). The controller routed clean as well, and
@@ -44,9 +44,9 @@ are estimates.
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (routing, lvs and drc clean once the ECO and final stages kept the router's patches); misses listed in `signoff/pending`: hold -2.3 ps on 9 endpoints, 4 slews, 3 scan ports without a buffer, clock slew 103.85 ps at the typical corner, IR drop 1.471% (VDD) and 1.112% (VSS), 22 of 30 of the bank's own mutant draw | ingress_bank.10, second full run (runs/ingress_bank_signoff.rst) |
 | Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: not run | ingress_bank.12, egress_controller.8 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
-| Testbench | every run passes | 11 of 11 runs pass (the new run `short_frames` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit 6dd56fa |
+| Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 23 of 30 and 18 of 20 (survivors in `signoff/pending`) | sign-off mutant checks on the bench of commit 6dd56fa (bank on 580f8e5) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 6dd56fa, bank on 580f8e5, controller on a49ae5d (`signoff run signoff/NAME.toml -D build=build --only mutants -j 2`) |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -127,8 +127,25 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   last block is marked with the sync header 2'b00 that the top turns into an
   error block, and the owed abort marker flag of block 0, which no run
   brings to a visible difference.
-- The controller's own mutant draw misses 85% (23 of 30); the survivors are
-  listed in `signoff/pending`.
+- The controller's own draw leaves four survivors on the bench of commit
+  a49ae5d. Bit 20 of the register read data is set only by a counter past
+  about a million events, and the fastest one, an egress's packet blocks at
+  two a cycle, needs about 520,000 cycles, well beyond the time that all runs
+  share. A stuck bit of the no-grant step's take from waiting bucket 1 changes
+  nothing, since no block is taken without a grant; an earlier draw
+  proved it and this one's proof did not end. The no-grant step's test for
+  nine reads, turned into eleven, matters only for a length that arrives after
+  the ninth read of its frame, and the report comes while at most eight are
+  read, which is the timing that `stream_timing` holds at line rate. The pair
+  step's test for a frame at its limit, held at false, matters only for a pair at an odd
+  offset or a frame that ends, and a pair always starts at an even offset
+  while an end reloads the stream. The last two rest on analysis and are not
+  proved. The control draw, which passes with 18 of 20, leaves a frame
+  counter that counts down when an append and an end meet on bank 3's queue 9,
+  and a lost entry write for the second of two slots that stream (0, 0) takes
+  in one cycle.
+- The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
+  egresses 0 and 1 open, fills every slot of both at line rate.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed), which
