@@ -55,9 +55,10 @@
     // banks 2 and 3 each write tdm slots 0, 1, 3 and 4 and send frames of 10 to 12 blocks on their
     // other 16 slots, bank 2 to egress 0 class 0 and bank 3 to egress 1 class 3. Egresses 2 and 3 read
     // those slots at positions 0 and 2. Both queues fill while their egresses are closed and then
-    // drain at line rate, where a stream reads the first nine blocks of a frame before the frame's
-    // length arrives, so that a report one cycle late costs a pair read and then a slot. Rule 3 gives
-    // 2 + 10 + 2 = 14, and rule 4 leaves 12 >= 8 + 2 positions free of tdm writes.
+    // drain at line rate, where a stream has read eight blocks of a frame when the frame's length
+    // arrives and needs it at once for its next pair, so that a report one cycle late costs a pair
+    // read and then a slot. Rule 3 gives 2 + 10 + 2 = 14, and rule 4 leaves 12 >= 8 + 2 positions
+    // free of tdm writes.
     localparam int REPORT_CLIENT = 4;
     localparam int REPORT_FRAMES = 30;
 
