@@ -3,6 +3,9 @@ source flow/load.tcl
 source flow/$level/closure.tcl
 set block [ord::get_db_block]
 set spef $::env(VIEWS).routed.spef
+# sign-off launches a partition's inputs at the clock arrival of a register, which on the routed controller came
+# 4 ps after the mean arrival that this flow's constraints use, and read setup -1.9 ps where this stage read +2.1
+set swap_margin [expr {$eco_setup_margin + 6}]
 
 # an ECO's detailed route on a routed partition stopped on DRT-1231 in both partitions, at pins that no repair had
 # touched, so this stage only swaps cells to another threshold, which keeps every pin shape, and routes nothing
@@ -16,7 +19,7 @@ if {[info exists ::env(SWAP_LIST)]} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental -allow_congestion
-    repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -max_passes 20 -skip_last_gasp
+    repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -max_passes 20 -skip_last_gasp
     set list [open $::env(SWAP_LIST) w]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -46,7 +49,7 @@ read_spef $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-if {[sta::worst_slack_cmd max] * 1e12 >= $eco_setup_margin} {
+if {[sta::worst_slack_cmd max] * 1e12 >= $swap_margin} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
 } else {
     # swaps
