@@ -13,6 +13,10 @@ proc read_parasitics {spef} {
     read_spef $spef
 }
 
+# sign-off extracts on its own and picks its own register near the mean, which still launched the controller's
+# ports 3 ps later than this stage did (setup -0.7 ps against +2.2), so the swaps aim 4 ps above the margin
+set swap_margin [expr {$eco_setup_margin + 4}]
+
 # an ECO's detailed route on a routed partition stopped on DRT-1231 in both partitions, at pins that no repair had
 # touched, so this stage only swaps cells to another threshold, which keeps every pin shape, and routes nothing
 # again. repair_timing drops the wires of each net that it touches, so the swaps are chosen in a session of their
@@ -46,7 +50,7 @@ if {[info exists ::env(SWAP_LIST)]} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental -allow_congestion
-    repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -max_passes 20 -skip_last_gasp
+    repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -max_passes 20 -skip_last_gasp
     dict for {name master} [slew_violators] {
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     }
@@ -79,7 +83,7 @@ read_parasitics $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-if {[sta::worst_slack_cmd max] * 1e12 >= $eco_setup_margin && [slew_violators] eq {}} {
+if {[sta::worst_slack_cmd max] * 1e12 >= $swap_margin && [slew_violators] eq {}} {
     utl::info FLW 601 "no violation left, the routed database passes unchanged"
 } else {
     # swaps
