@@ -26,3 +26,6 @@ ingress_bank.11,ingress_bank,3_2_detail_place,,,,,,6462.8,14875.1,
 ingress_bank.12,ingress_bank,detailed route clean in 3 h 18 min; extracted (both corners in one session); ECO stage rerouting at the end of the session,0.0,0.0,2.9,0,0,,14875.1,
 egress_controller.8,egress_controller,detailed route clean in 4 h 43 min; extracted (both corners in one session); ECO stage rerouting at the end of the session,-42.8,-122.0,6.9,0,0,,12797.7,
 fxs_switch.7,fxs_switch,global route on early views (design repair done; hold repair stopped to free memory),-68.7,,-41.3,0,,,,
+ingress_bank.13,ingress_bank,full sign-off after the in-place ECO (SIGNOFF OPEN; hold at the fast corner),9.1,0.0,-7.0,0,0,6870.3,14875.1,46089
+egress_controller.9,egress_controller,full sign-off after the in-place ECO (SIGNOFF PASS),3.4,0.0,8.3,0,0,7798.5,12797.7,60276
+fxs_switch.8,fxs_switch,global route on early views; detailed route killed by the kernel at 40% of its first pass,-68.7,-68.7,4.2,0,,,,

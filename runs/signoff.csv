@@ -1,19 +1,37 @@
 name,figure,value
+egress_controller,bench_cycles,7066
+egress_controller,bench_line_rate_blocks,20
+egress_controller,bench_merge_slots,80
+egress_controller,bench_sustained_from_ns,3617
+egress_controller,bench_sustained_slots,80
+egress_controller,bench_sustained_to_ns,4385
+egress_controller,cell_area_um2,7798.51
+egress_controller,core_area_um2,12797.7
+egress_controller,die_area_um2,13049
+egress_controller,excepted_endpoints,10
+egress_controller,exceptions,6
+egress_controller,hold_slack_ns,0.008329
+egress_controller,period_ns,0.914286
+egress_controller,power_mw,15.1055
+egress_controller,setup_slack_ns,0.003359
+egress_controller,synth_cells,57518
+egress_controller,timed_endpoints,28918
+egress_controller,wire_length_um,332442
 ingress_bank,bench_cycles,7066
 ingress_bank,bench_line_rate_blocks,20
 ingress_bank,bench_merge_slots,80
 ingress_bank,bench_sustained_from_ns,3617
 ingress_bank,bench_sustained_slots,80
 ingress_bank,bench_sustained_to_ns,4385
-ingress_bank,cell_area_um2,7008.43
+ingress_bank,cell_area_um2,6870.31
 ingress_bank,core_area_um2,14875.1
 ingress_bank,die_area_um2,15194.2
 ingress_bank,excepted_endpoints,12
 ingress_bank,exceptions,6
-ingress_bank,hold_slack_ns,-0.002312
+ingress_bank,hold_slack_ns,-0.007002
 ingress_bank,period_ns,0.914286
-ingress_bank,power_mw,59.3779
-ingress_bank,setup_slack_ns,0.006155
+ingress_bank,power_mw,59.4622
+ingress_bank,setup_slack_ns,0.009098
 ingress_bank,synth_cells,41907
 ingress_bank,timed_endpoints,34546
-ingress_bank,wire_length_um,351815
+ingress_bank,wire_length_um,364779

@@ -10,22 +10,25 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Ingress bank after detailed routing, with its row of five register files under their denser M5 straps, run ingress_bank.12](runs/ingress_bank.12.png)
+![Ingress bank after its final stage, with its row of five register files under their denser M5 straps, run ingress_bank.13](runs/ingress_bank.13.png)
 
-The controller after detailed placement is in `runs/egress_controller.8.png`, and
-the top after its clock stages on early views (fxs_switch.7) in `runs/fxs_switch.7.png`.
+The routed controller is in `runs/egress_controller.9.png`, and the top after
+its clock stages on early views (fxs_switch.7) in `runs/fxs_switch.7.png`; the
+top has not been routed in detail.
 
 The design is not signed off. The RTL is frozen (commit cbfb315, see the
 specification's "RTL freeze"). Every bench run passes, with line and branch
 coverage above 99%, and the top's mutant draw passes with 29 of 30 caught.
 The bank's own draw passes with 26 of 30 only through the bank's extra bench,
 which a release does not count, and the controller's own draw passes with 26
-of 30. The bank's second pass went through two full `signoff run`s
-(runs/ingress_bank_signoff.rst), and the third pass,
-with the flow's fixes for its misses, routed the bank clean again
-(runs/partitions_third_pass.rst). The controller routed clean as well, and
-the top was taken through its clock stages and global route on the
-partitions' early views. The items under "Open" are the next work.
+of 30. In this pass both partitions went from their clean detailed routes
+through an ECO stage that only swaps cells to another threshold, their final
+stage, streams, timing views and full `signoff run`s
+(runs/partitions_fourth_pass.rst). The controller's run ends in SIGNOFF PASS. The bank fails only
+hold, by 7.0 ps on seven port paths, which needs a new detailed route. The
+top went through global route on the partitions' early views; its detailed
+route ran out of the machine's memory beside the partitions' sign-off.
+The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -38,26 +41,28 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 914.286 ps | routed and extracted: setup 0.0 ps, hold +2.9 ps (both corners in one session, ECO stage's report); at global route -0.1 and +11.9 ps | ingress_bank.12 |
-| Core clock, controller | 914.286 ps | routed and extracted: setup -42.8 ps on `request_valid_q` behind hold buffers on the shared part of `reset_n`, hold +6.9 ps (both corners in one session, ECO stage's report; its repair estimated +2.1 ps and has not been rerouted) | egress_controller.8 |
-| Core clock, top | 914.286 ps | after the clock stages core_clk setup +0.5 ps and hold +4.8 ps with 1,909 hold buffers (10,860 and -161.4 ps in fxs_switch.6); at global route -68.7 ps on the `apb_clk` chain's first scan input and hold -41.3 ps before hold repair, which was stopped (estimate, early partition views) | fxs_switch.7 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (routing, lvs and drc clean once the ECO and final stages kept the router's patches); misses listed in `signoff/pending`: hold -2.3 ps on 9 endpoints, 4 slews, 3 scan ports without a buffer, clock slew 103.85 ps at the typical corner, IR drop 1.471% (VDD) and 1.112% (VSS), 22 of 30 of the bank's own mutant draw | ingress_bank.10, second full run (runs/ingress_bank_signoff.rst) |
-| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: not run | ingress_bank.12, egress_controller.8 |
+| Core clock, bank | 914.286 ps | sign-off: setup +9.1 ps at the slow corner, hold -7.0 ps at the fast corner on `read_row[8]` into the read lanes (7 of 17,068 endpoints); the ECO stage read +9.1 and -6.2 ps after 4 threshold swaps | ingress_bank.13, commit f1f4099 |
+| Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner on `status_head_length[19]`, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.9, commit f1f4099 |
+| Core clock, top | 914.286 ps | at global route setup -68.7 ps on the `apb_clk` chain's first scan input, the only miss, and hold +4.2 ps after 1,813 hold buffers (3,320 endpoints had missed); after the clock stages +0.5 and +4.8 ps (estimate, early partition views) | fxs_switch.8 (clock stages of fxs_switch.7) |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed (lvs, drc, routing, electrical, equivalence, gatesim, coverage 100% of lines and branches, mutants 26 of 30); open in `signoff/pending`: hold -7.0 ps at the fast corner on 7 port paths from `read_row`, clock slew 90.4 ps at the typical corner on 10 of 8,259 register clock pins, VSS drop 1.217% (VDD 0.80%) | ingress_bank.13, full run on commit f1f4099 (runs/partitions_fourth_pass.rst) |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 26 of 30 | egress_controller.9, full run on commit f1f4099 |
+| Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
+| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: killed by the kernel for want of memory at 40% of its first pass (9,704 violations at that point, 29.9 GB) | ingress_bank.12, egress_controller.8, fxs_switch.8 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 6dd56fa, bank on 580f8e5, controller on a49ae5d (`signoff run signoff/NAME.toml -D build=build --only mutants -j 2`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 6dd56fa; bank and controller in their full runs on commit f1f4099 (ingress_bank.13, egress_controller.9) |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
-| Utilization | bank 52%, controller 58% | bank 56.5%, controller 61.3% (cells, taps and macros over the core, after global route) | ingress_bank.10, egress_controller.7 |
-| SLVT share | at most 32% of cells | bank 7.1%, controller 14.5% (after global route) | ingress_bank.10, egress_controller.7 |
+| Utilization | bank 52%, controller 58% | bank 55.6%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.13 and egress_controller.9 |
+| SLVT share | at most 32% of cells | bank 7.4% (3,415 of 46,089), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.13 and egress_controller.9 |
 | Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
 | Skew across levels | at most 100 ps | partition clock pins 1.9 to 15.2 ps late against their targets; `west_clk` 36.4 ps late, `east_clk` 82.5 ps early (estimate) | fxs_switch.7 |
-| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 1.471%, VSS 1.112% at the link register file; controller and top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.10 sign-off |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.80%, VSS 1.217% at a clock leaf buffer; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.13 and egress_controller.9 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
-| Scan shift | every chain | passes on the globally routed netlists: bank 6 chains of up to 1,377 flops (8,259 in all), controller 5 of up to 1,389 (6,943) | ingress_bank.10 and egress_controller.7, global route |
+| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.13 and egress_controller.9 |
 
 ## Building and testing
 
@@ -93,22 +98,32 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The bank is routed clean again with the flow's fixes for its sign-off
-  misses (run ingress_bank.12, runs/partitions_third_pass.rst), but its ECO
-  stage's detailed route goes through the whole bank again and did not end in
-  the session, so its final stage, stream, views and sign-off were not run.
-  The bank's rows in `signoff/pending` still give the figures of
-  ingress_bank.10.
-- The controller routed clean (egress_controller.8), with -42.8 ps of setup
-  after extraction from hold buffers on the shared part of `reset_n`; its ECO
-  stage's reroute had not ended. The global route stage now keeps
-  setup in its hold repair, which left -2.5 ps in a trial on the same
-  database; the controller has not been routed with it.
-- The top's clock stages on early views now need 1,909 hold buffers in place
-  of 10,860 (fxs_switch.7). The `apb_clk` scan chain starts at a south-edge
-  port and runs to registers on the north side, which leaves -68.7 ps at
-  global route. The top's detailed route, extraction, stream and sign-off
-  follow the partitions'.
+- The bank misses hold by 7.0 ps at the fast corner on seven port paths from
+  `read_row` (ingress_bank.13). The flow read the ports' reference register
+  before the parasitics in every stage, so its own figure was +2.9 ps; the
+  ECO stage now reads the constraints again after them, but cannot add hold
+  buffers without a new detailed route. The global route stage needs the same
+  change: a trial outside the build on the bank's tree database, with the
+  constraints read again and hold repair keeping setup, gave 138 hold buffers,
+  setup -0.4 ps and hold +8.4 ps, short of its 12 ps margin. The bank also keeps
+  10 register clock pins at 90.4 ps of slew at the typical corner (60 ps
+  allowed) and 1.217% of VSS drop at a clock leaf buffer.
+- An ECO's detailed route on a routed partition stopped on DRT-1231 (a pin
+  with no access point) in both partitions, at pins that the repair had not
+  touched, after 40 and 100 minutes. The partitions' ECO stage therefore only
+  swaps cells to another threshold in place, which mends setup and slew but
+  not hold.
+- Commit af4be19 (hold repair at global route keeps setup) was taken out
+  again for this pass, so that the routed partitions come from committed
+  files; it returns with the next full pass.
+- The top went through global route on early views (fxs_switch.8) with no
+  overflow and one setup miss, -68.7 ps on the `apb_clk` chain's first scan
+  input: the stitcher gives chains their ports by name, and that chain's port
+  is on the south edge while its registers are on the north side. The top's
+  detailed route was killed by the kernel at 29.9 GB, 40% into its first pass,
+  while both partitions' sign-off ran beside it; it needs the machine to
+  itself. The top's routing, stream and sign-off, flat timing, the insertion
+  and skew checks on routed levels and the top's drop are not run.
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
@@ -157,5 +172,5 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - Every level is two to four times its planned size at synthesis; the top's
   60,573 cells exceed the 42,000 that the size check allows.
 - Flat timing across the levels, the insertion and skew checks on routed
-  levels, the layout checks of routed levels, and the drop of the controller
-  and the top have not been run.
+  levels, and the top's layout checks and drop have not been run. The
+  partitions' layout checks and scan shift ran on their routed databases.
