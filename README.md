@@ -24,18 +24,21 @@ which a release does not count, and the controller's own draw passes with 26
 of 30. In this pass both partitions went from their clean detailed routes
 through an ECO stage that only swaps cells to another threshold, their final
 stage, streams, timing views and full `signoff run`s
-(runs/partitions_fourth_pass.rst). The controller's run ends in SIGNOFF PASS. The bank fails only
-hold, by 7.0 ps on seven port paths, which needs a new detailed route. The
-top went through global route on the partitions' early views; its detailed
-route ran out of the machine's memory beside the partitions' sign-off.
+(runs/partitions_fourth_pass.rst). The controller's run ends in SIGNOFF
+PASS. The bank's run is open on three items in `signoff/pending`: hold, by
+7.0 ps on seven port paths, which needs a new detailed route, the slew of ten
+register clock pins, and a VSS drop of 1.217%. The top went through global
+route on the partitions' early views; its detailed route ran out of the
+machine's memory beside the partitions' sign-off.
 The items under "Open" are the next work.
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are recorded in `runs/` and
 `runs/runs.csv`. Timing is at the slow corner (hold at the fast corner) with
-scan flops, clock gates, 5% derates and the uncertainties, on global-route
-parasitics. Figures that pass through a register file rest on its
+scan flops, clock gates, 5% derates and the uncertainties; the partitions'
+figures are sign-off's, on its own extraction, and the top's are at global
+route. Figures that pass through a register file rest on its
 typical-only view, and the top's figures rest on the partitions' views; both
 are estimates.
 
