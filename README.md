@@ -53,8 +53,8 @@ are estimates.
 | Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: killed by the kernel for want of memory at 40% of its first pass (9,704 violations at that point, 29.9 GB) | ingress_bank.12, egress_controller.8, fxs_switch.8 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
-| Coverage | 90% of lines and branches | 99.3% of lines (1,620 of 1,632), 99.4% of branches (708 of 712) | sign-off coverage check, commit 93cb47e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 6dd56fa; bank and controller in their full runs on commit f1f4099 (ingress_bank.13, egress_controller.9) |
+| Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank and controller in their full runs on commit f1f4099 (ingress_bank.13, egress_controller.9) |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
