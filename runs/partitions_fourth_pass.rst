@@ -118,7 +118,11 @@ mutants, own draw     26 of 30            26 of 30
 routing, lvs, drc     pass                pass
 ===================== =================== ===================
 
-The bank's three misses stand in ``signoff/pending``. Its earlier rows for slew and the scan-port buffers
+The bank's three misses stand in ``signoff/pending``. The worst clock pin over the slew limit,
+``u_input.u_packer.u_queue.head[142]``, hangs on ``clknet_4_10__leaf_u_input.u_packer.u_queue.head_clock``, a
+leaf of the queue head's gated clock whose one BUFx12f drives 8 registers spread over 108 um by 25 um. The
+tree builder's leaves of that gated branch are not clustered by place, which the next pass has to bound at
+the tree stage. Its earlier rows for slew and the scan-port buffers
 were removed, since both pass now. The drc check ran its deck on 36 of the bank's 168 windows and of the
 controller's 150 (the tool's own sample), and left 15,097 and 13,109 markers in rules that stock blocks
 break too unjudged, as it says. Paths through the register files rest on their typical-only views and are
