@@ -175,3 +175,16 @@ killed it for want of memory at 29.9 GB::
 It was not started again in this session, since it needs the machine to itself. The top's detailed route,
 ECO, final stage, stream and sign-off, and the flat timing, insertion, skew and drop checks at the top,
 were therefore not run in this pass.
+
+Early sign-off
+--------------
+
+The early sign-off of every level, as ``make ci`` runs it, was run on this build with four cores each. The
+partitions' runs passed (5 checks each, the rest not judged early). The top's failed at once::
+
+    ERROR sdc          0 of 1 items passed, 0 s
+            error run: a macro's lib has no entry for TT, typical or typical
+
+The partitions' routed timing views exist in this build and have slow and fast corners only, and sign-off
+wants a typical view of every macro. A build from empty, as in CI, has no routed views when the top's
+early run comes. The view stage needs a typical corner before the top's sign-off.

@@ -127,6 +127,13 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   while both partitions' sign-off ran beside it; it needs the machine to
   itself. The top's routing, stream and sign-off, flat timing, the insertion
   and skew checks on routed levels and the top's drop are not run.
+- The top's early sign-off fails its sdc, exceptions and constrained checks
+  once the partitions' routed views exist ("a macro's lib has no entry for
+  TT, typical or typical", run on this build outside `make ci`), since the
+  partitions' timing views are written at the slow and fast corners only.
+  Sign-off wants a typical view of each macro, so the view stage needs a
+  typical corner before the top can be signed off. The partitions' early
+  runs pass.
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
