@@ -113,8 +113,6 @@ $(eval $(call stage,fxs_switch,4_3_clock_repair,clock_repair,4_2_clock_balance.o
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
-$(BUILD)/%/6_final.latency: $(BUILD)/%/6_final.odb ;
-
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_2_detail_place.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 
@@ -152,6 +150,8 @@ $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early.laten
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_slow.lib): %_early_slow.lib: %_early_fast.lib
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_early_fast.lib): %_early_fast.lib: %.lef
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib): %_slow.lib: %_fast.lib
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_typical.lib): %_typical.lib: %_fast.lib
+$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/6_final.latency): $$(@D)/$$(notdir $$(@D))_fast.lib
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib): $$(@D)/timing.digest
 
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef): $$(@D)/abstract.digest
@@ -161,8 +161,9 @@ $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef): $$(@D
 	done
 
 $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib):
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    LEVEL=$(notdir $(@D)) INPUT=$(@D)/6_final.odb OUTPUT=$(@D)/$(notdir $(@D)) CORNERS=$$corner VIEW_SET=routed \
+	        SPEF=$(@D)/6_final.spef LATENCY=$(@D)/6_final.latency \
 	        $(OPENROAD) $($(notdir $(@D))_THREADS) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 

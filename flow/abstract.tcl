@@ -20,7 +20,18 @@ if {$::env(VIEW_SET) eq "early"} {
         close $latency
     }
 } else {
-    # timing model of the one loaded corner on extracted parasitics
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # timing model of the one loaded corner on the final stage's extraction; the constraints are read again once
+    # the parasitics are in, since their port reference is chosen when they are read
+    read_spef $::env(SPEF)
+    read_constraints constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    set_drive 0 [get_ports clk]
+    read_spef $::env(SPEF)
     write_timing_model -library_name ${level}_$::env(CORNERS) -cell_name $level $::env(OUTPUT)_$::env(CORNERS).lib
+    # registers' mean latency at the slow corner, which the top's trunk is balanced against
+    if {$::env(CORNERS) eq "slow"} {
+        set latency [open $::env(LATENCY) w]
+        puts $latency [format %.1f [mean_clock_arrival core_clk slow]]
+        close $latency
+    }
 }

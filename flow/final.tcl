@@ -10,11 +10,8 @@ write_sdc -no_timestamp $::env(VIEWS).sdc
 write_db $::env(OUTPUT)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(VIEWS).spef
-
-# mean clock latency of the registers at the slow corner, which the top's trunk is balanced against
-set latency [open $::env(VIEWS).latency w]
-puts $latency [format %.1f [mean_clock_arrival core_clk slow]]
-close $latency
+# extraction alone leaves the timer without parasitics, so they are read back from the SPEF
+read_spef $::env(VIEWS).spef
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -9,7 +9,7 @@ suppress_message STA 1111
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz

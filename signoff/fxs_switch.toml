@@ -60,14 +60,14 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 name = "ingress_bank"
 lef = "$build/ingress_bank/ingress_bank.lef"
 gds = "$build/ingress_bank/6_final.gds"
-lib = { slow = "$build/ingress_bank/ingress_bank_slow.lib", fast = "$build/ingress_bank/ingress_bank_fast.lib" }
+lib = { slow = "$build/ingress_bank/ingress_bank_slow.lib", typical = "$build/ingress_bank/ingress_bank_typical.lib", fast = "$build/ingress_bank/ingress_bank_fast.lib" }
 report = "$build/signoff/ingress_bank/report.json"
 
 [[macro]]
 name = "egress_controller"
 lef = "$build/egress_controller/egress_controller.lef"
 gds = "$build/egress_controller/6_final.gds"
-lib = { slow = "$build/egress_controller/egress_controller_slow.lib", fast = "$build/egress_controller/egress_controller_fast.lib" }
+lib = { slow = "$build/egress_controller/egress_controller_slow.lib", typical = "$build/egress_controller/egress_controller_typical.lib", fast = "$build/egress_controller/egress_controller_fast.lib" }
 report = "$build/signoff/egress_controller/report.json"
 
 # outline of the RTL freeze (specification, "RTL freeze")

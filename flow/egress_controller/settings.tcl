@@ -1,6 +1,6 @@
 # views
 set macro_lefs {}
-set macro_libs [dict create slow {} fast {}]
+set macro_libs [dict create slow {} typical {} fast {}]
 
 # floorplan
 set utilization 0.58

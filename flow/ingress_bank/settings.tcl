@@ -1,7 +1,7 @@
 # views
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
 set typical_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
-set macro_libs [dict create slow $typical_libs fast $typical_libs]
+set macro_libs [dict create slow $typical_libs typical $typical_libs fast $typical_libs]
 
 # floorplan
 set utilization 0.52

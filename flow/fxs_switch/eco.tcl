@@ -1,0 +1,1 @@
+source flow/eco_in_place.tcl
