@@ -87,7 +87,7 @@ if {[info exists ::env(SCRATCH_OUTPUT)]} {
 
 source flow/eco_in_place.tcl
 
-# clock slew and hold need new cells, whose nets are routed in the scratch session above
+# hold needs new cells, whose nets are routed in the scratch session above
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -107,58 +107,6 @@ set pins_before [net_pins]
 set places_before [locations]
 remove_fillers
 global_route -start_incremental -allow_congestion
-
-# the register clock pins over the typical corner's 60 ps read 3 to 5 ps higher at the slow corner, where this
-# limit applies
-set clock_slew_limit 60
-set clock_split_buffer BUFx4_ASAP7_75t_SL
-
-# clock leaf nets with a register clock pin over the limit are split, their far half of sinks getting a buffer of
-# its own at their centre; the register files keep their own leaf nets
-set split 0
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set driver ""
-    set sinks {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-            continue
-        }
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
-            set driver ""
-            break
-        }
-        lappend sinks $iterm
-        if {[[[$iterm getInst] getMaster] isSequential]} {
-            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-        }
-    }
-    if {$worst <= $clock_slew_limit || [llength $sinks] < 2 || $driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-    }
-    set far [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {[llength $far] / 2}]]
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-        lassign $entry distance iterm x y
-        lappend loads [get_pins [$iterm getName]]
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
-    insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell $clock_split_buffer -location $location \
-        -buffer_name clock_split_$split -net_name clock_split_$split
-    utl::info FLW 622 "[$net getName] split, [llength $loads] of [llength $sinks] sinks behind a buffer at $location, worst slew [format %.1f $worst] ps"
-    incr split
-}
 
 # hold, as at global route, may not break setup
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
@@ -203,7 +151,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental -allow_congestion
-utl::info FLW 623 "[dict size $moved] cells new or moved, $split clock nets split, [llength $changed] nets to route"
+utl::info FLW 623 "[dict size $moved] cells new or moved, [llength $changed] nets to route"
 
 # route them in the scratch session and copy their wires back
 set patched $::env(VIEWS).patched.def
