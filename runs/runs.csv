@@ -29,3 +29,6 @@ fxs_switch.7,fxs_switch,global route on early views (design repair done; hold re
 ingress_bank.13,ingress_bank,full sign-off after the in-place ECO (SIGNOFF OPEN; hold at the fast corner),9.1,0.0,-7.0,0,0,6870.3,14875.1,46089
 egress_controller.9,egress_controller,full sign-off after the in-place ECO (SIGNOFF PASS),3.4,0.0,8.3,0,0,7798.5,12797.7,60276
 fxs_switch.8,fxs_switch,global route on early views; detailed route killed by the kernel at 40% of its first pass,-68.7,-68.7,4.2,0,,,,
+fxs_switch.9,fxs_switch,detailed route of fxs_switch.8 on 12 threads; 33428 violations after the first pass; stopped at 70% of the second (19947; 38.5 GB),-68.7,-68.7,4.2,0,33428,,,
+ingress_bank.14,ingress_bank,ECO with clock leaf splits and 72 hold buffers routed in a scratch session; split buffers 108 ps late,-38.0,-214.5,-25.3,0,,,,
+ingress_bank.15,ingress_bank,ECO with 49 hold buffers routed in a scratch session; full sign-off (SIGNOFF FAIL: corner spacing at the new nets; open: clock slew and VSS drop),3.5,0.0,8.3,0,10,6875.5,14875.1,

@@ -10,7 +10,7 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Ingress bank after its final stage, with its row of five register files under their denser M5 straps, run ingress_bank.13](runs/ingress_bank.13.png)
+![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.15](runs/ingress_bank.15.png)
 
 The routed controller is in `runs/egress_controller.9.png`, and the top after
 its clock stages on early views (fxs_switch.7) in `runs/fxs_switch.7.png`; the
@@ -21,15 +21,18 @@ specification's "RTL freeze"). Every bench run passes, with line and branch
 coverage above 99%, and the top's mutant draw passes with 29 of 30 caught.
 The bank's own draw passes with 26 of 30 only through the bank's extra bench,
 which a release does not count, and the controller's own draw passes with 26
-of 30. In this pass both partitions went from their clean detailed routes
+of 30. In the last pass both partitions went from their clean detailed routes
 through an ECO stage that only swaps cells to another threshold, their final
 stage, streams, timing views and full `signoff run`s
 (runs/partitions_fourth_pass.rst). The controller's run ends in SIGNOFF
-PASS. The bank's run is open on three items in `signoff/pending`: hold, by
-7.0 ps on seven port paths, which needs a new detailed route, the slew of ten
-register clock pins, and a VSS drop of 1.217%. The top went through global
-route on the partitions' early views; its detailed route ran out of the
-machine's memory beside the partitions' sign-off.
+PASS. In this pass (runs/views_bank_eco_top_route.rst) the bank's ECO stage
+added 49 hold buffers and routed their nets in a scratch session; its
+sign-off meets hold and setup but fails on 10 corner-to-corner spacing
+errors at those nets, and stays open on clock slew and VSS drop. The
+partitions' timing views had been written without wire parasitics; they now
+carry them, with a typical view for the top. The top's detailed route on
+early views was stopped in its second pass, and its clock and routing stages
+were started again on the routed views.
 The items under "Open" are the next work.
 
 ## Targets and measured results
@@ -44,13 +47,13 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 914.286 ps | sign-off: setup +9.1 ps at the slow corner, hold -7.0 ps at the fast corner on `read_row[8]` into the read lanes (7 of 17,068 endpoints); the ECO stage read +9.1 and -6.2 ps after 4 threshold swaps | ingress_bank.13, commit f1f4099 |
+| Core clock, bank | 914.286 ps | sign-off: setup +3.5 ps at the slow corner, hold +8.3 ps at the fast corner, after 49 hold buffers routed in the ECO stage; the bank's clean layout without them (ingress_bank.13) had setup +9.1 ps and hold -7.0 ps | ingress_bank.15, commit 1cedf11 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner on `status_head_length[19]`, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.9, commit f1f4099 |
 | Core clock, top | 914.286 ps | at global route setup -68.7 ps on the `apb_clk` chain's first scan input, the only miss, and hold +4.2 ps after 1,813 hold buffers (3,320 endpoints had missed); after the clock stages +0.5 and +4.8 ps (estimate, early partition views) | fxs_switch.8 (clock stages of fxs_switch.7) |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed (lvs, drc, routing, electrical, equivalence, gatesim, coverage 100% of lines and branches, mutants 26 of 30); open in `signoff/pending`: hold -7.0 ps at the fast corner on 7 port paths from `read_row`, clock slew 90.4 ps at the typical corner on 10 of 8,259 register clock pins, VSS drop 1.217% (VDD 0.80%) | ingress_bank.13, full run on commit f1f4099 (runs/partitions_fourth_pass.rst) |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: routing and drc on 10 corner-to-corner spacing errors (M2.S.6, M3.S.6) at the ECO's new nets, and slack only on the hold row that the run showed to be stale (removed since); open in `signoff/pending`: clock slew 90.4 ps at the typical corner on 10 of 8,259 register clock pins, VSS drop 1.217% | ingress_bank.15, full run on commit 1cedf11 (runs/views_bank_eco_top_route.rst) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 26 of 30 | egress_controller.9, full run on commit f1f4099 |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: killed by the kernel for want of memory at 40% of its first pass (9,704 violations at that point, 29.9 GB) | ingress_bank.12, egress_controller.8, fxs_switch.8 |
+| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: 33,428 violations after the first pass (1 h 27 min on 12 threads), stopped at 70% of the second (19,947, 38.5 GB) | ingress_bank.12, egress_controller.8, fxs_switch.9 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
@@ -101,39 +104,24 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The bank misses hold by 7.0 ps at the fast corner on seven port paths from
-  `read_row` (ingress_bank.13). The flow read the ports' reference register
-  before the parasitics in every stage, so its own figure was +2.9 ps; the
-  ECO stage now reads the constraints again after them, but cannot add hold
-  buffers without a new detailed route. The global route stage needs the same
-  change: a trial outside the build on the bank's tree database, with the
-  constraints read again and hold repair keeping setup, gave 138 hold buffers,
-  setup -0.4 ps and hold +8.4 ps, short of its 12 ps margin. The bank also keeps
-  10 register clock pins at 90.4 ps of slew at the typical corner (60 ps
-  allowed) and 1.217% of VSS drop at a clock leaf buffer.
-- An ECO's detailed route on a routed partition stopped on DRT-1231 (a pin
-  with no access point) in both partitions, at pins that the repair had not
-  touched, after 40 and 100 minutes. The partitions' ECO stage therefore only
-  swaps cells to another threshold in place, which mends setup and slew but
-  not hold.
-- Commit af4be19 (hold repair at global route keeps setup) was taken out
-  again for this pass, so that the routed partitions come from committed
-  files; it returns with the next full pass.
-- The top went through global route on early views (fxs_switch.8) with no
-  overflow and one setup miss, -68.7 ps on the `apb_clk` chain's first scan
-  input: the stitcher gives chains their ports by name, and that chain's port
-  is on the south edge while its registers are on the north side. The top's
-  detailed route was killed by the kernel at 29.9 GB, 40% into its first pass,
-  while both partitions' sign-off ran beside it; it needs the machine to
-  itself. The top's routing, stream and sign-off, flat timing, the insertion
-  and skew checks on routed levels and the top's drop are not run.
-- The top's early sign-off fails its sdc, exceptions and constrained checks
-  once the partitions' routed views exist ("a macro's lib has no entry for
-  TT, typical or typical", run on this build outside `make ci`), since the
-  partitions' timing views are written at the slow and fast corners only.
-  Sign-off wants a typical view of each macro, so the view stage needs a
-  typical corner before the top can be signed off. The partitions' early
-  runs pass.
+- The bank's ECO stage routes its 49 hold buffers' nets in a scratch session
+  that holds every other net as special wiring. The router kept no
+  corner-to-corner spacing to that wiring, so sign-off finds 4 M2.S.6 and 6
+  M3.S.6 errors at the new nets (ingress_bank.15). The bank also keeps 10
+  register clock pins at 90.4 ps of slew at the typical corner (60 ps
+  allowed), on two leaf nets of the queue head's gated clock, and 1.217% of
+  VSS drop where the M5 straps above the register files stop short of the
+  first VSS rail. Both need a new full pass of the bank, with commit af4be19
+  (hold repair at global route keeps setup) and the constraints read again
+  after the parasitics at global route.
+- The top: its detailed route on early views (fxs_switch.9) left 33,428
+  violations after the first pass and was stopped at 70% of the second. The
+  clock and global route stages were started again on the routed views with
+  M2 to M4 derated as in the bank (commit 1cedf11); their figures are not
+  read yet. The `apb_clk` chain's first scan input still misses setup in the
+  flow by 68.7 ps, since the stitcher gives chains their ports by name. The
+  top's stream and sign-off, flat timing, the insertion and skew checks on
+  routed levels and the top's drop are not run.
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
