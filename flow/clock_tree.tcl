@@ -25,6 +25,84 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 
+# leaf nets wider than the limit get a second buffer of the same size, on the same input net, beside their far
+# registers
+# the tree builder does not cluster the leaves of a gated branch by place, and one such leaf in the bank drove 8
+# registers over 108 um by 25 um and left them at 90 ps of clock slew at the typical corner, against 60 ps
+# a buffer behind the old one, tried in the ECO stage, clocked the far registers 100 ps late
+proc sink_groups {iterms limit} {
+    set points [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || $width + $height <= $limit} {
+        return [list $iterms]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
+    return [concat [sink_groups $low $limit] [sink_groups $high $limit]]
+}
+
+proc place_at_centre {inst iterms} {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+}
+
+if {[info exists leaf_span_limit]} {
+    set limit [expr {round($leaf_span_limit * [$block getDbUnitsPerMicron])}]
+    set leaf_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+        if {[lsearch -glob [lmap iterm $sinks {[$iterm getInst] getName}] clkbuf_*] >= 0} continue
+        lappend leaf_nets [list $net $driver $sinks]
+    }
+    if {[llength $leaf_nets] == 0} {
+        utl::error FLW 405 "no leaf net of the clock tree found"
+    }
+    set split 0
+    foreach entry $leaf_nets {
+        lassign $entry net driver sinks
+        set groups [sink_groups $sinks $limit]
+        if {[llength $groups] == 1} continue
+        set input [[$driver findITerm A] getNet]
+        place_at_centre $driver [lindex $groups 0]
+        foreach group [lrange $groups 1 end] {
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+            set group_net [odb::dbNet_create $block clknet_split_$split]
+            $group_net setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $group_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            place_at_centre $buffer $group
+            incr split
+        }
+        utl::info FLW 403 "[$net getName]: [llength $sinks] sinks in [llength $groups] groups"
+    }
+    utl::info FLW 404 "$split leaf buffers added for leaf nets wider than $leaf_span_limit um"
+}
+
 # each register file's clock pins get a buffer of their own beside the nearest leaf buffer, on the same net
 # a register file's clock pin loads a net as much as about fifty flops (25 fF), and hung on the leaf nets
 # themselves they left 110 clock pins at 104 ps of slew at the typical corner, against 60 ps

@@ -26,6 +26,14 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUTPUT).c
 
 # repair on global routing parasitics
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean clock arrival, which the constraints pick when read,
+# so they are read again on these parasitics
+if {[info exists port_reference_on_routes] && $port_reference_on_routes} {
+    read_constraints constraints/$level.func.sdc
+    unset_case_analysis [get_ports {scan_mode scan_enable}]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
 # margins, since the routed bank kept four slews of 0.353 ns against 0.32 ns from this repair
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental

@@ -6,12 +6,14 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # flat timing reads hold inside a partition a few ps worse than the partition alone, and the routed bank
 # missed by 2.3 ps with a margin of 5
 set hold_margin 12
+set leaf_span_limit 60.0
 
 # last repair on the routed database, in ps
 set eco_setup_margin 2
 set eco_hold_margin 8
 
 # routing
+set port_reference_on_routes 1
 # M2 and M3 are derated hard, since detailed routes at 0.5 and 0.4 left about 15,000 violations after the first
 # pass, most of them end-of-line and spacing errors on M2 and M3, while M5 carried a quarter of M4's wire
 set routing_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15}
