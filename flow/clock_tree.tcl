@@ -26,10 +26,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 
 # leaf nets wider than the limit get a second buffer of the same size, on the same input net, beside their far
-# registers
-# the tree builder does not cluster the leaves of a gated branch by place, and one such leaf in the bank drove 8
-# registers over 108 um by 25 um and left them at 90 ps of clock slew at the typical corner, against 60 ps
-# a buffer behind the old one, tried in the ECO stage, clocked the far registers 100 ps late
+# registers, and a leaf buffer far from its registers is moved to them
+# the tree builder does not place the leaves of a gated branch by their registers: in the bank one leaf buffer
+# stood 100 um from its 8 registers, which saw 93 ps of clock slew at the typical corner against 60 ps, and six
+# leaf nets spread over more than 60 um. a buffer behind the old one, tried in the ECO stage, clocked the far
+# registers 100 ps late
 proc sink_groups {iterms limit} {
     set points [lmap iterm $iterms {
         lassign [$iterm getAvgXY] found x y
@@ -79,10 +80,23 @@ if {[info exists leaf_span_limit]} {
         utl::error FLW 405 "no leaf net of the clock tree found"
     }
     set split 0
+    set moved 0
     foreach entry $leaf_nets {
         lassign $entry net driver sinks
         set groups [sink_groups $sinks $limit]
-        if {[llength $groups] == 1} continue
+        if {[llength $groups] == 1} {
+            set box [$driver getBBox]
+            set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+            set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+            set distance [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - [$box xMin]) +
+                abs([tcl::mathop::+ {*}$ys] / [llength $ys] - [$box yMin])}]
+            if {$distance > $limit / 2} {
+                place_at_centre $driver $sinks
+                utl::info FLW 406 "[$driver getName] moved [format %.1f [expr {$distance / [$block getDbUnitsPerMicron]}]] um to its [llength $sinks] sinks"
+                incr moved
+            }
+            continue
+        }
         set input [[$driver findITerm A] getNet]
         place_at_centre $driver [lindex $groups 0]
         foreach group [lrange $groups 1 end] {
@@ -100,7 +114,7 @@ if {[info exists leaf_span_limit]} {
         }
         utl::info FLW 403 "[$net getName]: [llength $sinks] sinks in [llength $groups] groups"
     }
-    utl::info FLW 404 "$split leaf buffers added for leaf nets wider than $leaf_span_limit um"
+    utl::info FLW 404 "$split leaf buffers added for leaf nets wider than $leaf_span_limit um, $moved moved"
 }
 
 # each register file's clock pins get a buffer of their own beside the nearest leaf buffer, on the same net

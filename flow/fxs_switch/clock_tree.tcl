@@ -55,6 +55,24 @@ foreach inst $port_buffers {
     odb::dbInst_destroy $inst
 }
 
+# clock gates beside their registers
+# the tree builder puts a gated branch's root buffer among its registers and leaves the gate where placement put
+# it, so the top's 128 gates (ICGx1) each drove 20 to 64 um of clock wire, which global routing read at up to
+# 373 ps of slew and 182 ps of delay, and a hold miss of 96 ps that placement parasitics did not show
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+    if {[llength $loads] == 0} continue
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr gates
+}
+detailed_placement
+utl::info FLW 413 "$gates clock gates moved to their registers"
+
 # top tree
 # its root goes behind a buffer of its own at the PLL output, since the tree builder takes no net that a macro
 # drives, and delay can then be added in front of that buffer
