@@ -139,3 +139,32 @@ The global route stage of fxs_switch.12 repaired 472 slews and 19 capacitances (
 repair could not mend this path: it went from -411.9 ps to -613.7 ps on 5 endpoints (RSZ-0062). The top's
 routing adjustments changed between fxs_switch.8, whose global route met setup but for the scan input,
 and fxs_switch.10, where this miss first showed (M2 to M4 from 0.5, 0.4 and 0.2 to 0.65, 0.5 and 0.3).
+
+The project's own checks on the signed-off partitions
+-----------------------------------------------------
+
+``make scan-shift-LEVEL check-layout-LEVEL`` on the final databases of ingress_bank.16 and
+egress_controller.10 passed: 128 bits through every chain with none wrong (bank 6 chains of 1,363 to 1,386
+flops, controller 5 chains of 1,380 to 1,396), utilization 55.8% and 61.4%, SLVT share 7.4% (3,419 of
+46,403 cells) and 14.6% (8,811 of 60,276), every signal net wired, routing layers and supply shapes up to M6,
+and the floorplan checks (pin sides, chains, macro orientation).
+
+Bookkeeping
+-----------
+
+Stages are rebuilt when the content of their inputs changes, but a product is also compared by date with
+the database before it. Three things in this pass need saying:
+
+- While the controller ran, ``flow/power.tcl``, ``flow/clock_tree.tcl`` and ``flow/global_route.tcl`` changed
+  in ways that do not act on it. A make run for the top then rebuilt the controller's power to scan stages
+  (byte-identical, as the placement stage's digest showed) before it was stopped. The tree stage was run
+  again outside the build with the final script and came out identical. A later make run for the own
+  checks rebuilt the controller's global route because of a date, and it too came out identical: the
+  detailed route stage's digest, written from the old database, matches the new one. That run was stopped
+  in the detailed route, and the later files' dates were set again in their old order.
+- The top's floorplan and placement stages read the bank's early timing views of the first, stopped bank
+  route of this pass; the bank's abstract did not change, only its early timing. The top's later stages read
+  the new views. Its placement digests are stale for that reason, and the next make run places the top again.
+- Removing the top's unused port reference setting changed its closure settings. Its three clock stages
+  were run again outside the build with the new settings and came out identical, so their digests were
+  written again.

@@ -32,3 +32,8 @@ fxs_switch.8,fxs_switch,global route on early views; detailed route killed by th
 fxs_switch.9,fxs_switch,detailed route of fxs_switch.8 on 12 threads; 33428 violations after the first pass; stopped at 70% of the second (19947; 38.5 GB),-68.7,-68.7,4.2,0,33428,,,
 ingress_bank.14,ingress_bank,ECO with clock leaf splits and 72 hold buffers routed in a scratch session; split buffers 108 ps late,-38.0,-214.5,-25.3,0,,,,
 ingress_bank.15,ingress_bank,ECO with 49 hold buffers routed in a scratch session; full sign-off (SIGNOFF FAIL: corner spacing at the new nets; open: clock slew and VSS drop),3.5,0.0,8.3,0,10,6875.5,14875.1,
+egress_controller.10,egress_controller,built again on a new machine; full sign-off after the in-place ECO (SIGNOFF PASS),3.4,0.0,8.3,0,0,7798.5,12797.7,60276
+fxs_switch.10,fxs_switch,global route on routed views; hold repair not finished when the session ended,-72.0,,-134.2,0,,,,
+fxs_switch.11,fxs_switch,clock stages on early views; global route probe without repair (hold -95.6 setup -651.5),-177.1,,4.9,0,,,,
+fxs_switch.12,fxs_switch,clock gates moved to their registers; global route on early views,-620.0,-2677.4,-6.1,0,,,,
+ingress_bank.16,ingress_bank,straps closer to the register files and clock leaf buffers moved or split; ECO without new routes; full sign-off (SIGNOFF PASS),6.2,0.0,5.2,0,0,6894.3,14875.1,46403

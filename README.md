@@ -10,29 +10,30 @@ queue whole frames per egress and class. The design is built in ASAP7 at
 controller partition and a top level with the crossbar, egress stages, APB
 registers and the PLL.
 
-![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.15](runs/ingress_bank.15.png)
+![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
-The routed controller is in `runs/egress_controller.9.png`, and the top after
-its clock stages on early views (fxs_switch.7) in `runs/fxs_switch.7.png`; the
-top has not been routed in detail.
+The routed controller is in `runs/egress_controller.9.png` (egress_controller.10
+has the same layout), and the top after its clock stages on early views
+(fxs_switch.7) in `runs/fxs_switch.7.png`; the top has not been routed in
+detail.
 
-The design is not signed off. The RTL is frozen (commit cbfb315, see the
-specification's "RTL freeze"). Every bench run passes, with line and branch
-coverage above 99%, and the top's mutant draw passes with 29 of 30 caught.
-The bank's own draw passes with 26 of 30 only through the bank's extra bench,
-which a release does not count, and the controller's own draw passes with 26
-of 30. In the last pass both partitions went from their clean detailed routes
-through an ECO stage that only swaps cells to another threshold, their final
-stage, streams, timing views and full `signoff run`s
-(runs/partitions_fourth_pass.rst). The controller's run ends in SIGNOFF
-PASS. In this pass (runs/views_bank_eco_top_route.rst) the bank's ECO stage
-added 49 hold buffers and routed their nets in a scratch session; its
-sign-off meets hold and setup but fails on 10 corner-to-corner spacing
-errors at those nets, and stays open on clock slew and VSS drop. The
-partitions' timing views had been written without wire parasitics; they now
-carry them, with a typical view for the top. The top's detailed route on
-early views was stopped in its second pass, and its clock and routing stages
-were started again on the routed views.
+The design is not signed off: both partitions are, the top is not. The RTL
+is frozen (commit cbfb315, see the specification's "RTL freeze"). Every bench
+run passes, with line and branch coverage above 99%, and the top's mutant draw
+passes with 29 of 30 caught. The bank's own draw passes with 26 of 30 only
+through the bank's extra bench, which a release does not count, and the
+controller's own draw passes with 26 of 30. In the last pass
+(runs/partitions_fifth_pass.rst) every level was built again from an empty
+build folder. The controller came out identical to egress_controller.9 and
+its full `signoff run` ends in SIGNOFF PASS again (egress_controller.10). The
+bank's new pass keeps the core's straps closer to its register files, moves a
+misplaced clock leaf buffer and splits wide leaf nets at the tree stage, and
+its ECO stage no longer loses the wires of swapped cells; its full `signoff
+run` ends in SIGNOFF PASS (ingress_bank.16). The top, built on the
+partitions' early views, now moves its clock gates to their registers before
+its tree, which removed most of the hold misses that its global route showed;
+its global route still misses setup by about 600 ps on the configuration bus
+into the banks, whose long wires the router laid on M2 to M4.
 The items under "Open" are the next work.
 
 ## Targets and measured results
@@ -47,13 +48,13 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 914.286 ps | sign-off: setup +3.5 ps at the slow corner, hold +8.3 ps at the fast corner, after 49 hold buffers routed in the ECO stage; the bank's clean layout without them (ingress_bank.13) had setup +9.1 ps and hold -7.0 ps | ingress_bank.15, commit 1cedf11 |
-| Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner on `status_head_length[19]`, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.9, commit f1f4099 |
-| Core clock, top | 914.286 ps | at global route setup -68.7 ps on the `apb_clk` chain's first scan input, the only miss, and hold +4.2 ps after 1,813 hold buffers (3,320 endpoints had missed); after the clock stages +0.5 and +4.8 ps (estimate, early partition views) | fxs_switch.8 (clock stages of fxs_switch.7) |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: routing and drc on 10 corner-to-corner spacing errors (M2.S.6, M3.S.6) at the ECO's new nets, and slack only on the hold row that the run showed to be stale (removed since); open in `signoff/pending`: clock slew 90.4 ps at the typical corner on 10 of 8,259 register clock pins, VSS drop 1.217% | ingress_bank.15, full run on commit 1cedf11 (runs/views_bank_eco_top_route.rst) |
-| Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 26 of 30 | egress_controller.9, full run on commit f1f4099 |
+| Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
+| Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
+| Core clock, top | 914.286 ps | at global route setup -620.0 ps (5 endpoints, `u_bank1/cfg_address[3]`, long wires on M2 to M4 into the banks) and hold -6.1 ps after 1,464 hold buffers; after the clock stages -254.2 ps (scan input, held constant in the functional mode) and +4.8 ps (estimate, early partition views) | fxs_switch.12 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 3 h 18 min on seven threads (15,721 after the first pass, 1,996 after the second); controller: 0 violations after 4 h 43 min on seven threads (17,249 after the first pass); top: 33,428 violations after the first pass (1 h 27 min on 12 threads), stopped at 70% of the second (19,947, 38.5 GB) | ingress_bank.12, egress_controller.8, fxs_switch.9 |
+| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 33,428 violations after the first pass (1 h 27 min on 12 threads), stopped at 70% of the second (19,947, 38.5 GB) | ingress_bank.16, egress_controller.10, fxs_switch.9 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
@@ -62,13 +63,13 @@ are estimates.
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
-| Utilization | bank 52%, controller 58% | bank 55.6%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.13 and egress_controller.9 |
-| SLVT share | at most 32% of cells | bank 7.4% (3,415 of 46,089), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.13 and egress_controller.9 |
+| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
+| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
 | Skew across levels | at most 100 ps | partition clock pins 1.9 to 15.2 ps late against their targets; `west_clk` 36.4 ps late, `east_clk` 82.5 ps early (estimate) | fxs_switch.7 |
-| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.80%, VSS 1.217% at a clock leaf buffer; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.13 and egress_controller.9 sign-off |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.10 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
-| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.13 and egress_controller.9 |
+| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.10 |
 
 ## Building and testing
 
@@ -104,24 +105,28 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The bank's ECO stage routes its 49 hold buffers' nets in a scratch session
-  that holds every other net as special wiring. The router kept no
-  corner-to-corner spacing to that wiring, so sign-off finds 4 M2.S.6 and 6
-  M3.S.6 errors at the new nets (ingress_bank.15). The bank also keeps 10
-  register clock pins at 90.4 ps of slew at the typical corner (60 ps
-  allowed), on two leaf nets of the queue head's gated clock, and 1.217% of
-  VSS drop where the M5 straps above the register files stop short of the
-  first VSS rail. Both need a new full pass of the bank, with commit af4be19
-  (hold repair at global route keeps setup) and the constraints read again
-  after the parasitics at global route.
-- The top: its detailed route on early views (fxs_switch.9) left 33,428
-  violations after the first pass and was stopped at 70% of the second. The
-  clock and global route stages were started again on the routed views with
-  M2 to M4 derated as in the bank (commit 1cedf11); their figures are not
-  read yet. The `apb_clk` chain's first scan input still misses setup in the
-  flow by 68.7 ps, since the stitcher gives chains their ports by name. The
-  top's stream and sign-off, flat timing, the insertion and skew checks on
-  routed levels and the top's drop are not run.
+- The top is not routed in detail and not signed off. Built on the
+  partitions' early views, its global route (fxs_switch.12) missed setup by
+  620.0 ps on the configuration bus into the banks, whose long nets the
+  router laid on M2 to M4, and hold by 6.1 ps. The top's global route stage
+  now buffers every wire over 100 um (fxs_switch.13, see
+  runs/partitions_fifth_pass.rst for its figures). Its detailed route last
+  ran on fxs_switch.8's database (33,428 violations after the first pass).
+  The `apb_clk` chain's first scan input misses setup in the flow, since the
+  stitcher gives chains their ports by name; the functional mode holds it
+  constant and the scan shift mode times it at 10 ns. The top's stream and
+  sign-off, flat timing, the insertion and skew checks on routed levels and
+  the top's drop are not run.
+- Flow debt: the top's global route stage is its own copy of the shared
+  script, with the port budgets read again on the parasitics and the wire
+  length limit always on, because editing the shared script would make the
+  signed-off partitions' stages stale; the copies should merge at the
+  partitions' next full pass. The final stage reads the constraints before
+  its parasitics, so its port-path figures differ from sign-off's (bank setup
+  -31.5 ps there, +6.2 ps at sign-off). The register that the constraints
+  take as the port reference depends on the timing state when they are read:
+  two probes of the same routed bank read one port path's hold at -11.7 and
+  +17.5 ps, so the stages' figures on port paths are guides only.
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
