@@ -21,7 +21,6 @@ set eco_setup_margin 2
 set eco_hold_margin 5
 
 # routing
-set port_reference_on_routes 1
 # the detailed route at 0.5, 0.4 and 0.2 on M2 to M4 left 33,428 violations after its first pass, two thirds of
 # them end-of-line and spacing errors on M2 to M4, as the bank's had at those settings
 set routing_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
