@@ -44,8 +44,8 @@ $(BUILD)/%/1_synth.digest: FORCE
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.digest
 	rm -rf $(BUILD)/$*/orfs
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory $(CURDIR)/$(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v \
-	    DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$*/orfs \
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory $(abspath $(BUILD))/$*/orfs/results/asap7/$*/base/1_2_yosys.v \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(abspath $(BUILD))/$*/orfs \
 	    PROJECT_DIR=$(CURDIR) RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$($*_THREADS) \
 	    VERILOG_FILES="$(abspath $(filter %.v,$($*_RTL)))" \
 	    DONT_USE_CELLS="$(DONT_USE_CELLS)" > $(BUILD)/$*/1_synth.log 2>&1
