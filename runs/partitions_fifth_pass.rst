@@ -168,3 +168,27 @@ the database before it. Three things in this pass need saying:
 - Removing the top's unused port reference setting changed its closure settings. Its three clock stages
   were run again outside the build with the new settings and came out identical, so their digests were
   written again.
+
+The top's long wires
+--------------------
+
+The top's routing adjustments changed between fxs_switch.8 and fxs_switch.10, so a probe routed the clock
+repair database of fxs_switch.12 again with the old ones (M2 to M4 at 0.5, 0.4 and 0.2), without repair. It
+had no overflow and used M7 to 6%, M5 to 14.6% and M2 to M4 to 26% to 27%; setup read -478.4 ps and hold
+-32.7 ps. A long reset wire there took 808 ps behind a BUFx3. On that database, ``repair_design
+-max_wire_length 100`` added 1,863 buffers in 1,288 nets and took setup from -478.4 to -196.2 ps before any
+setup repair; the worst path is then the scan input, and the next ones -116.1 ps (``u_bridge.response_rdata_q[1]``
+from the controller) and -51.7 ps (``u_egress0.stage_data[60]``). The top's global route stage now has its
+own script with that limit, on the current adjustments (fxs_switch.13).
+
+fxs_switch.13, the top's global route stage with the limit (current adjustments), as far as it had run when
+this pass was recorded::
+
+    [INFO RSZ-0038] Inserted 2666 buffers in 1616 nets.
+    before setup repair   -108.182 ps on u_bridge.address_q[7]/SI, 33 endpoints
+    after setup repair    -57.964 ps, 1 endpoint (the same scan input)
+    [INFO RSZ-0046] Found 2842 endpoints with hold violations.   (worst -67.6 ps, hold repair running)
+
+Against fxs_switch.12 (setup -411.9 ps before its setup repair and -613.7 ps after, on the configuration
+bus), the only setup miss left at global route is the scan input, which the functional mode holds constant.
+The hold repair had not ended, so the stage's final figures and its database were not read.

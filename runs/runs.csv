@@ -37,3 +37,4 @@ fxs_switch.10,fxs_switch,global route on routed views; hold repair not finished 
 fxs_switch.11,fxs_switch,clock stages on early views; global route probe without repair (hold -95.6 setup -651.5),-177.1,,4.9,0,,,,
 fxs_switch.12,fxs_switch,clock gates moved to their registers; global route on early views,-620.0,-2677.4,-6.1,0,,,,
 ingress_bank.16,ingress_bank,straps closer to the register files and clock leaf buffers moved or split; ECO without new routes; full sign-off (SIGNOFF PASS),6.2,0.0,5.2,0,0,6894.3,14875.1,46403
+fxs_switch.13,fxs_switch,global route with wires over 100 um buffered; hold repair not finished when recorded,-58.0,,-67.6,0,,,,

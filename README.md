@@ -32,8 +32,9 @@ its ECO stage no longer loses the wires of swapped cells; its full `signoff
 run` ends in SIGNOFF PASS (ingress_bank.16). The top, built on the
 partitions' early views, now moves its clock gates to their registers before
 its tree, which removed most of the hold misses that its global route showed;
-its global route still misses setup by about 600 ps on the configuration bus
-into the banks, whose long wires the router laid on M2 to M4.
+its global route missed setup by about 600 ps on the configuration bus into
+the banks, whose long wires the router laid on M2 to M4, until the stage
+buffered every wire over 100 um (fxs_switch.13, hold repair not finished).
 The items under "Open" are the next work.
 
 ## Targets and measured results
@@ -109,8 +110,9 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   partitions' early views, its global route (fxs_switch.12) missed setup by
   620.0 ps on the configuration bus into the banks, whose long nets the
   router laid on M2 to M4, and hold by 6.1 ps. The top's global route stage
-  now buffers every wire over 100 um (fxs_switch.13, see
-  runs/partitions_fifth_pass.rst for its figures). Its detailed route last
+  now buffers every wire over 100 um: in fxs_switch.13 setup repair left only
+  the scan input below (-58.0 ps), and its hold repair had not ended when
+  this was written. Its detailed route last
   ran on fxs_switch.8's database (33,428 violations after the first pass).
   The `apb_clk` chain's first scan input misses setup in the flow, since the
   stitcher gives chains their ports by name; the functional mode holds it
