@@ -59,7 +59,7 @@ are estimates.
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank and controller in their full runs on commit f1f4099 (ingress_bank.13, egress_controller.9) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -147,23 +147,21 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   last block is marked with the sync header 2'b00 that the top turns into an
   error block, and the owed abort marker flag of block 0, which no run
   brings to a visible difference.
-- The controller's own draw leaves four survivors on the bench of commit
-  a49ae5d. Bit 20 of the register read data is set only by a counter past
-  about a million events, and the fastest one, an egress's packet blocks at
-  two a cycle, needs about 520,000 cycles, well beyond the time that all runs
-  share. A stuck bit of the no-grant step's take from waiting bucket 1 changes
-  nothing, since no block is taken without a grant; an earlier draw
-  proved it and this one's proof did not end. The no-grant step's test for
-  nine reads, turned into eleven, matters only for a length that arrives after
-  the ninth read of its frame, and the report comes while at most eight are
-  read, which is the timing that `stream_timing` holds at line rate. The pair
-  step's test for a frame at its limit, held at false, matters only for a pair at an odd
-  offset or a frame that ends, and a pair always starts at an even offset
-  while an end reloads the stream. The last two rest on analysis and are not
-  proved. The control draw, which passes with 18 of 20, leaves a frame
-  counter that counts down when an append and an end meet on bank 3's queue 9,
-  and a lost entry write for the second of two slots that stream (0, 0) takes
-  in one cycle.
+- The controller's own draw in egress_controller.10 catches 27 of 30 and 18
+  of 20 (three of the 30 are proved equivalent). Three survivors remain in
+  the first draw. Bit 20 of the register read data is set only by a counter
+  past about a million events, and the fastest one, an egress's packet blocks
+  at two a cycle, needs about 520,000 cycles, well beyond the time that all
+  runs share. The no-grant step's test for nine reads, turned into eleven,
+  matters only for a length that arrives after the ninth read of its frame,
+  and the report comes while at most eight are read, which is the timing that
+  `stream_timing` holds at line rate. The pair step's test for a frame at its
+  limit, held at false, matters only for a pair at an odd offset or a frame
+  that ends, and a pair always starts at an even offset while an end reloads
+  the stream. The last two rest on analysis and are not proved. The control
+  draw leaves a frame counter that counts down when an append and an end meet
+  on bank 3's queue 9, and a lost entry write for the second of two slots that
+  stream (0, 0) takes in one cycle.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
 - A stream that drains one queue of back-to-back short frames does not fill
