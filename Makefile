@@ -13,8 +13,8 @@ egress_controller_THREADS = 4
 fxs_switch_THREADS = 8
 ingress_bank_detail_route_THREADS = 7
 egress_controller_detail_route_THREADS = 7
-# the top's detailed route took 38 GB on 12 threads in its second pass
-fxs_switch_detail_route_THREADS = 8
+# the top's detailed route took 38 GB on 12 threads in its second pass, so it runs with nothing beside it
+fxs_switch_detail_route_THREADS = 12
 # the ECO stage's detailed route visits every tile again, so it gets the detailed route's threads
 ingress_bank_eco_THREADS = 7
 egress_controller_eco_THREADS = 7

@@ -13,9 +13,8 @@ registers and the PLL.
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
 The routed controller is in `runs/egress_controller.9.png` (egress_controller.10
-has the same layout), and the top after its clock stages on early views
-(fxs_switch.7) in `runs/fxs_switch.7.png`; the top has not been routed in
-detail.
+has the same layout), and the top after its global route on the routed
+partition views (fxs_switch.14) in `runs/fxs_switch.14.png`.
 
 The design is not signed off: both partitions are, the top is not. The RTL
 is frozen (commit cbfb315, see the specification's "RTL freeze"). Every bench
@@ -51,7 +50,7 @@ are estimates.
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
-| Core clock, top | 914.286 ps | at global route setup -620.0 ps (5 endpoints, `u_bank1/cfg_address[3]`, long wires on M2 to M4 into the banks) and hold -6.1 ps after 1,464 hold buffers; after the clock stages -254.2 ps (scan input, held constant in the functional mode) and +4.8 ps (estimate, early partition views) | fxs_switch.12 |
+| Core clock, top | 914.286 ps | at global route, on the routed partition views: setup -89.4 ps (nine clock-gate enables of the egress FIFOs; -52.7 ps on the scan input before hold repair), hold -8.3 ps (a scan shift path) after 46 hold buffers, tns -307.5 ps; after the clock stages -133.1 ps (scan input, held constant in the functional mode) and +4.9 ps (estimates) | fxs_switch.14 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
@@ -66,8 +65,8 @@ are estimates.
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
-| Insertion delay | at most 595 ps | top registers balanced at 551.0 ps, the partitions' registers at 553 to 567 ps by their mean latency (estimate on early views, which put the bank's registers 324.3 ps behind its pin; the routed bank's view gives 197.5 ps) | fxs_switch.6 |
-| Skew across levels | at most 100 ps | partition clock pins 1.9 to 15.2 ps late against their targets; `west_clk` 36.4 ps late, `east_clk` 82.5 ps early (estimate) | fxs_switch.7 |
+| Insertion delay | at most 595 ps | top registers balanced at 513.8 ps from the PLL output pin; the partitions' registers at 513.6 to 530.0 ps by their mean latency (bank pins 217.6 to 234.0 ps plus 296.0 ps inside, controller pin 306.3 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.14 |
+| Skew across levels | at most 100 ps | by mean latency 16.4 ps (bank pins 0.2 ps early to 16.2 ps late against their target, controller 15.2 ps late); `east_clk` 85.6 ps early and `west_clk` 53.8 ps late against the top's registers; the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (estimates) | fxs_switch.14 |
 | Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.10 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
 | Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.10 |
