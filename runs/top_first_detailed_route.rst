@@ -80,13 +80,54 @@ pass   time         violations   peak memory
 =====  ===========  ===========  ========================
 0      34 min       26,168       36.6 GB
 1      53 min       3,803        38.8 GB
+2      43 min       2,672        38.8 GB
 =====  ===========  ===========  ========================
 
-The third pass was still running when this record was written.
+The third pass (iteration 2) took 43 minutes and removed only 1,131 violations, so the remaining passes
+would have needed several more hours, more than the session had left. The route was stopped at 10% of
+its fourth pass. Its reports place the violations::
 
-The picture of the global-routed top (``runs/fxs_switch.14.png``) shows the east region's logic packed into
-four dense clusters, one for each egress stage with its packet FIFO, at the placement density of 0.60, with
-the area north and south of them nearly empty. Where the router's violations lie was not measured.
+    pass 1: 3,803 violations, 3,667 of them east of x = 330 um, 725 against VDD or VSS
+    pass 2: 2,672 violations, 2,606 of them east of x = 330 um, 545 against VDD or VSS
 
-Not run in this pass: the ECO and final stages, the stream, sign-off, flat timing, the insertion and skew
-checks on the routed levels and the top's drop.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    112      0    104      0     47      0      6      0
+    EOL                  0     88      0     32      0     70      0      7      0      2      0      0
+    Metal Spacing      129     31      0    442      0    141      0     41      0     15      0      0
+    Recheck             11    153      0     86      0      7      0      0      0      5      0      2
+    Short                0     55      1     54      1     69      2     10      0     10      1      1
+    eolKeepOut           0    465      0    133      0    291      0     33      0     15      0      0
+
+The east region is where the crossbar and the four egress stages with their packet FIFOs stand. The
+picture of the global-routed top (``runs/fxs_switch.14.png``) shows that logic packed into four dense
+clusters, one for each egress stage, with the area north and south of them nearly empty. A count of cell
+area in 10 um bins on the global-routed database confirms it::
+
+    east cell area (x > 330 um) 10190 um2
+    east bins 352, top 20 densities: 0.67 0.67 0.64 0.64 0.63 0.63 0.62 0.61 0.61 0.61 ...
+    east bins under 0.20: 146
+
+The region east of x = 330 um (about 35,000 um2 without the PLL and its ring) holds about 30% cells on average, but the placer, at a target density of 0.60, packed the
+FIFOs' registers and read multiplexers to 0.6 and more, with many pins and nets in each bin. The global
+route, whose tiles are coarser, saw no overflow there.
+
+Placement at a lower density (fxs_switch.15)
+--------------------------------------------
+
+The top's placement density went from 0.60 to 0.45 (``place_density`` in the top's settings), and the top
+was placed again from its floorplan. The same count on the detailed placement, before the tree and the
+global route stage add their buffers::
+
+    east cell area (x > 330 um) 8598 um2
+    east bins 346, top 20 densities: 0.39 0.39 0.39 0.38 0.38 0.38 0.37 0.37 0.37 0.37 ...
+    east bins under 0.20: 105
+
+The densest bins fell from 0.67 (fxs_switch.14 after its global route stage, which had added about 1,600
+um2 of buffers in the region) to 0.39, and the logic now fills the region north and south of the egress
+clusters (``runs/fxs_switch.15.png``). The placement stage found no setup violation. The two counts are not
+taken at the same stage, so the drop is larger than the placement alone would show. Whether the detailed
+route converges at this density is not known yet: the clock and global route stages of fxs_switch.15 were
+started at the end of the session.
+
+Not run in this pass: the top's detailed route to the end, its ECO and final stages, the stream,
+sign-off, flat timing, the insertion and skew checks on the routed levels and the top's drop.

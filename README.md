@@ -32,8 +32,10 @@ run` ends in SIGNOFF PASS (ingress_bank.16). The top was built again
 from its floorplan on the partitions' routed views (fxs_switch.14). Its global
 route has no overflow, and after repair misses setup by 89.4 ps on nine clock
 gate enables of the egress FIFOs and hold by 8.3 ps on a scan shift path.
-Its detailed route was still running when this was written
-(runs/top_first_detailed_route.rst). The items under "Open" are the next work.
+Its detailed route left 2,672 violations after three passes, nearly all in
+the egress stages, which the placer had packed into dense clusters, and was
+stopped; the top is now placed at a lower density (fxs_switch.15,
+runs/top_first_detailed_route.rst). The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -53,7 +55,7 @@ are estimates.
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 26,168 violations after the first pass (34 min on 12 threads), 3,803 after the second (53 min, 38.8 GB peak), not ended when written | ingress_bank.16, egress_controller.10, fxs_switch.14 |
+| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 26,168 violations after the first pass (34 min on 12 threads), 3,803 after the second (53 min, 38.8 GB peak), 2,672 after the third (43 min), stopped | ingress_bank.16, egress_controller.10, fxs_switch.14 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
@@ -104,15 +106,18 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The top is not signed off, and its detailed route had not ended when this
-  was written (fxs_switch.14: 26,168 violations after the first pass, 3,803
-  after the second, on twelve threads). At global route it misses setup by
+- The top is not signed off and not routed in detail. Its detailed route
+  (fxs_switch.14, twelve threads) left 26,168 violations after the first
+  pass, 3,803 after the second and 2,672 after the third, 97% of them east of
+  x = 330 um, and was stopped. At global route it misses setup by
   89.4 ps on nine clock-gate enables of the egress FIFOs, whose gates now
   stand at their registers, and hold by 8.3 ps on a scan shift path in
   `u_egress1`. The FIFO entries' gated clock branches came out about 70 ps
   late on the route's parasitics, which the stage's hold repair mended with
-  46 buffers. The east region's logic is packed into four dense clusters at
-  the placement density of 0.60. The `apb_clk` chain's first scan input
+  46 buffers. The east region's logic was packed into four dense clusters
+  (10 um bins of up to 0.67) at the placement density of 0.60; at 0.45
+  (fxs_switch.15) the densest bin after placement is 0.39, and its clock,
+  routing and later stages have not been judged yet. The `apb_clk` chain's first scan input
   misses setup in the flow, since the stitcher gives chains their ports by
   name; the functional mode holds it constant and the scan shift mode times
   it at 10 ns. The top's ECO, stream and sign-off, flat timing, the
