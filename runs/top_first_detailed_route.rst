@@ -125,9 +125,24 @@ global route stage add their buffers::
 The densest bins fell from 0.67 (fxs_switch.14 after its global route stage, which had added about 1,600
 um2 of buffers in the region) to 0.39, and the logic now fills the region north and south of the egress
 clusters (``runs/fxs_switch.15.png``). The placement stage found no setup violation. The two counts are not
-taken at the same stage, so the drop is larger than the placement alone would show. Whether the detailed
-route converges at this density is not known yet: the clock and global route stages of fxs_switch.15 were
-started at the end of the session.
+taken at the same stage, so the drop is larger than the placement alone would show. The clock stages of
+fxs_switch.15 then ran as before::
+
+    [INFO FLW-0412] top at 522.6 ps, target 522.6 ps
+    [INFO FLW-0412] u_bank0 at 220.9 ps, target 226.6 ps
+    [INFO FLW-0412] u_bank1 at 218.0 ps, target 226.6 ps
+    [INFO FLW-0412] u_bank2 at 227.3 ps, target 226.6 ps
+    [INFO FLW-0412] u_bank3 at 236.3 ps, target 226.6 ps
+    [INFO FLW-0412] u_controller at 306.9 ps, target 299.9 ps
+    [INFO FLW-0412] east_clk at 429.4 ps, target 522.6 ps
+    [INFO FLW-0412] west_clk at 559.0 ps, target 521.6 ps
+    worst slack max -308.5    (u_bridge.address_q[2]/SI, the scan input alone)
+    worst slack min 5.0       (after 1,812 hold buffers, against 2,152 in fxs_switch.14)
+
+The scan input's path grew longer with the spread, and it stays a flow-only miss, since the functional
+mode holds it constant and the scan shift mode times it at 10 ns. Whether the detailed route converges at
+this density is not known yet: the global route stage of fxs_switch.15 was started at the end of the
+session and had not ended when this was written.
 
 Not run in this pass: the top's detailed route to the end, its ECO and final stages, the stream,
 sign-off, flat timing, the insertion and skew checks on the routed levels and the top's drop.
