@@ -59,6 +59,8 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 eco_sources = flow/extract.tcl flow/eco_in_place.tcl
+# the top mends hold with the bank's ECO: buffers only where hold misses, their nets routed in a scratch session
+fxs_switch_eco_sources = flow/ingress_bank/eco.tcl
 # stages after placement also read the level's clock tree and routing settings
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 # the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist
@@ -76,7 +78,7 @@ stage_views = $(if $(filter $(2),$(closure_stages)),$($(1)_views),$($(1)_place_v
 
 define stage
 $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
-	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) flow/$(1)/settings.tcl \
+	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) $($(1)_$(3)_sources) flow/$(1)/settings.tcl \
 	    $(if $(filter $(3),$(closure_stages)),flow/$(1)/closure.tcl $(wildcard flow/$(1)/clock_procs.tcl)) \
 	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
 

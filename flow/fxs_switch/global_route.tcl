@@ -43,7 +43,10 @@ global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+# hold repair may not break setup: allowed to, it put seven buffers (380 ps in all) on the write-address
+# decode that feeds both the FIFO entries' registers, clocked late behind their gates, and the entries' clock-gate
+# enables, which then missed setup by up to 89.4 ps (fxs_switch.14). hold misses that it leaves go to the ECO stage
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_timing.rpt

@@ -35,7 +35,7 @@ set pin_layer M6
 set vertical_pin_layer M7
 
 # placement
-set place_density 0.45
+set place_density 0.60
 
 # scan
 set sync_first_stage {*stage?0?.sync_q*}
