@@ -33,9 +33,13 @@ from its floorplan on the partitions' routed views (fxs_switch.14). Its global
 route has no overflow, and after repair misses setup by 89.4 ps on nine clock
 gate enables of the egress FIFOs and hold by 8.3 ps on a scan shift path.
 Its detailed route left 2,672 violations after three passes, nearly all in
-the egress stages, which the placer had packed into dense clusters, and was
-stopped; the top is now placed at a lower density (fxs_switch.15,
-runs/top_first_detailed_route.rst). The items under "Open" are the next work.
+the egress stages, and was stopped (runs/top_first_detailed_route.rst). A
+lower placement density (fxs_switch.15) failed global route with 7,407
+overflows, so the top is at 0.60 again; its global route stage now keeps
+setup in hold repair (fxs_switch.16: setup -52.7 ps on the scan input, two
+FIFO clock-gate enables at -27.8 and -19.5 ps, hold +3.2 ps), and a
+detailed-route probe at 0.60 reached 65 violations after four passes
+(runs/top_density_and_hold_repair.rst). The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -116,8 +120,15 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   late on the route's parasitics, which the stage's hold repair mended with
   46 buffers. The east region's logic was packed into four dense clusters
   (10 um bins of up to 0.67) at the placement density of 0.60; at 0.45
-  (fxs_switch.15) the densest bin after placement is 0.39, and its clock,
-  routing and later stages have not been judged yet. The `apb_clk` chain's first scan input
+  (fxs_switch.15) the global route failed with 7,407 overflows in the
+  channel west of the controller, so 0.60 stands. fxs_switch.16 (0.60, hold
+  repair that keeps setup) ends its global route stage at setup -52.7 ps
+  (scan input), -27.8 and -19.5 ps on two FIFO clock-gate enables, hold
+  +3.2 ps; its detailed route has not run. A probe of the detailed route at
+  0.60 on six threads reached 65 violations after four passes and was
+  stopped. The top's ECO stage now adds hold buffers as the bank's does,
+  not yet run; it reads hold slack at each swapped cell's Y pin, so a
+  swapped flip-flop would stop it. The `apb_clk` chain's first scan input
   misses setup in the flow, since the stitcher gives chains their ports by
   name; the functional mode holds it constant and the scan shift mode times
   it at 10 ns. The top's ECO, stream and sign-off, flat timing, the
