@@ -55,7 +55,7 @@ are estimates.
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
-| Core clock, top | 914.286 ps | at global route, on the routed partition views: setup -89.4 ps (nine clock-gate enables of the egress FIFOs; -52.7 ps on the scan input before hold repair), hold -8.3 ps (a scan shift path) after 46 hold buffers, tns -307.5 ps; after the clock stages -133.1 ps (scan input, held constant in the functional mode) and +4.9 ps (estimates) | fxs_switch.14 |
+| Core clock, top | 914.286 ps | at global route, on the routed partition views: setup -52.7 ps (scan input, held constant in the functional mode), -27.8 and -19.5 ps on two clock-gate enables of the egress FIFOs, hold +3.2 ps after 228 hold buffers that keep setup, tns -100.0 ps; after the clock stages -133.1 ps (scan input) and +4.9 ps (estimates) | fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
