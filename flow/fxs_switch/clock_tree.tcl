@@ -95,36 +95,89 @@ dict for {name net} $sink_nets {
 }
 
 # trunk branches
-# each branch starts at the PLL output and runs north, then east or west, with a buffer every trunk_step
+# each branch starts at the PLL output and runs north or south, then east or west, with a buffer every trunk_step.
+# a branch whose row would cross a macro goes round it (trunk_corners), and its last buffer stands at the sink, so
+# that the wire into a partition's clock pin is short. in fxs_switch.16 the rows of banks 1 and 2 ran through the
+# controller: the free-point rule pushed their last buffers to its edges, from where 82 um of clock wire ran round
+# its corner to u_bank1's pin, routed on M3 and M4 (154.5 ps of slew at the pin, 51 ps of wire delay, and a 51.5 ps
+# hold miss at that bank's inputs)
 lassign [$pll_out getAvgXY] found pll_x pll_y
 set step [expr {round($trunk_step * $dbu)}]
+set core [$block getCoreArea]
+
+# corners of a branch's path from the PLL to a sink. a row that would cross macros is left before them: the path
+# runs above or below them, whichever is shorter, to their edge on the sink's side, and from there along that
+# edge to the sink's row. own is the sink's macro, which its row ends at
+proc trunk_corners {from_x from_y to_x to_y own} {
+    global macro_boxes dbu
+    set below {}
+    set above {}
+    set near {}
+    foreach entry $macro_boxes {
+        lassign $entry box clearance
+        if {$own ne "" && [$box xMin] == [$own xMin] && [$box yMin] == [$own yMin]} continue
+        set clearance [expr {round($clearance * $dbu)}]
+        set left [expr {[$box xMin] - $clearance}]
+        set right [expr {[$box xMax] + $clearance}]
+        set bottom [expr {[$box yMin] - $clearance}]
+        set top [expr {[$box yMax] + $clearance}]
+        if {$to_y > $bottom && $to_y < $top && max($from_x, $to_x) > $left && min($from_x, $to_x) < $right} {
+            lappend below $bottom
+            lappend above $top
+            lappend near [expr {$to_x < $from_x ? $left : $right}]
+        }
+    }
+    if {[llength $below] == 0} {
+        return [list [list $from_x $from_y] [list $from_x $to_y] [list $to_x $to_y]]
+    }
+    set low [tcl::mathfunc::min {*}$below]
+    set high [tcl::mathfunc::max {*}$above]
+    set row [expr {abs($from_y - $low) + abs($to_y - $low) <= abs($from_y - $high) + abs($to_y - $high) ? $low : $high}]
+    set edge [expr {$to_x < $from_x ? [tcl::mathfunc::min {*}$near] : [tcl::mathfunc::max {*}$near]}]
+    return [list [list $from_x $from_y] [list $from_x $row] [list $edge $row] [list $edge $to_y] [list $to_x $to_y]]
+}
+
+# the point a distance along a path of corners, held inside the core
+proc path_point {corners distance} {
+    global core
+    for {set index 1} {$index < [llength $corners]} {incr index} {
+        lassign [lindex $corners [expr {$index - 1}]] x1 y1
+        lassign [lindex $corners $index] x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $length || $index == [llength $corners] - 1} {
+            set fraction [expr {$length == 0 ? 0.0 : min(1.0, double($distance) / $length)}]
+            set x [expr {round($x1 + ($x2 - $x1) * $fraction)}]
+            set y [expr {round($y1 + ($y2 - $y1) * $fraction)}]
+            return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+}
+
 foreach sink $trunk_sinks {
     lassign $sink name term
     lassign [sink_location $term] sink_x sink_y
-    set points {}
-    set length [expr {abs($sink_y - $pll_y) + abs($sink_x - $pll_x)}]
-    set count [expr {max(1, int(ceil(double($length) / $step)))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set travelled [expr {$index * $length / $count}]
-        if {$travelled <= abs($sink_y - $pll_y)} {
-            lappend points [list $pll_x [expr {$pll_y + ($sink_y > $pll_y ? 1 : -1) * $travelled}]]
-        } else {
-            set across [expr {$travelled - abs($sink_y - $pll_y)}]
-            lappend points [list [expr {$pll_x + ($sink_x > $pll_x ? 1 : -1) * $across}] $sink_y]
-        }
+    set own [expr {[string match *dbITerm* $term] ? [[$term getInst] getBBox] : ""}]
+    set corners [trunk_corners $pll_x $pll_y $sink_x $sink_y $own]
+    set length 0
+    for {set index 1} {$index < [llength $corners]} {incr index} {
+        lassign [lindex $corners [expr {$index - 1}]] x1 y1
+        lassign [lindex $corners $index] x2 y2
+        incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
     }
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
     set label [string map {/ _ [ _ ] _} $name]
     set input [add_net trunk_${label}_0]
     set head_net $input
-    set index 0
-    foreach point $points {
+    for {set index 0} {$index < $count} {incr index} {
         set output [expr {$index == $count - 1 ? [dict get $sink_nets $name] : [add_net trunk_${label}_[expr {$index + 1}]]}]
+        set point [path_point $corners [expr {($index + 1) * $length / $count}]]
         add_buffer $trunk_buffer trunk_${label}_buffer_$index {*}$point $input $output
         set input $output
-        incr index
     }
     dict set branch_heads $name $head_net
-    utl::info FLW 410 "trunk to $name: $count buffers over [format %.1f [expr {double($length) / $dbu}]] um"
+    set route [join [lmap corner $corners {format (%.1f,%.1f) {*}[lmap v $corner {expr {double($v) / $dbu}}]}] " "]
+    utl::info FLW 410 "trunk to $name: $count buffers over [format %.1f [expr {double($length) / $dbu}]] um by $route"
 }
 
 dict for {name head} $branch_heads {
