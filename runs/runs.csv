@@ -41,3 +41,5 @@ fxs_switch.13,fxs_switch,global route with wires over 100 um buffered; hold repa
 fxs_switch.14,fxs_switch,from the floorplan on routed partition views; global route (hold repair 4465 endpoints to 4 with 46 buffers); detailed route 26168 3803 and 2672 violations after three passes on 12 threads (stopped; 97% east of x = 330 um),-89.4,-307.5,-8.3,0,2672,,,
 fxs_switch.15,fxs_switch,placed at density 0.45 (was 0.60); densest 10 um bin in the east region 0.39; clock stages (1812 hold buffers; setup miss on the scan input only); global route stopped after 100 congestion iterations with 7407 overflows (GRT-0116),-308.5,,5.0,,,,,
 fxs_switch.16,fxs_switch,density 0.60 again (placement and clock stages equal to fxs_switch.14); global route stage with hold repair that keeps setup (228 hold buffers against 46),-52.7,-100.0,3.2,0,,,,
+fxs_switch.16,fxs_switch,detailed route on 12 threads (0 violations after 8 passes in 3 h 09 min; no antenna violation); figures from the ECO stage's extraction before its repairs; ECO stage (82 swaps; 497 hold buffers) stopped in its scratch route at 44 violations,-90.9,-2893.8,-51.5,,0,,,
+fxs_switch.17,fxs_switch,clock trunk round the controller with its last buffer at each sink; clock repair stage (1827 hold buffers); global route not finished,4.0,,4.9,,,,,

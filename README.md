@@ -13,8 +13,9 @@ registers and the PLL.
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
 The routed controller is in `runs/egress_controller.9.png` (egress_controller.10
-has the same layout), and the top after its global route on the routed
-partition views (fxs_switch.14) in `runs/fxs_switch.14.png`.
+has the same layout), and the top after its detailed route on the routed
+partition views (fxs_switch.16, drawn without its filler cells) in
+`runs/fxs_switch.16.png`.
 
 The design is not signed off: both partitions are, the top is not. The RTL
 is frozen (commit cbfb315, see the specification's "RTL freeze"). Every bench
@@ -29,17 +30,21 @@ bank's new pass keeps the core's straps closer to its register files, moves a
 misplaced clock leaf buffer and splits wide leaf nets at the tree stage, and
 its ECO stage no longer loses the wires of swapped cells; its full `signoff
 run` ends in SIGNOFF PASS (ingress_bank.16). The top was built again
-from its floorplan on the partitions' routed views (fxs_switch.14). Its global
-route has no overflow, and after repair misses setup by 89.4 ps on nine clock
-gate enables of the egress FIFOs and hold by 8.3 ps on a scan shift path.
-Its detailed route left 2,672 violations after three passes, nearly all in
-the egress stages, and was stopped (runs/top_first_detailed_route.rst). A
-lower placement density (fxs_switch.15) failed global route with 7,407
-overflows, so the top is at 0.60 again; its global route stage now keeps
-setup in hold repair (fxs_switch.16: setup -52.7 ps on the scan input, two
-FIFO clock-gate enables at -27.8 and -19.5 ps, hold +3.2 ps), and a
-detailed-route probe at 0.60 reached 65 violations after four passes
-(runs/top_density_and_hold_repair.rst). The items under "Open" are the next work.
+from its floorplan on the partitions' routed views. Its detailed route
+(fxs_switch.16, placement density 0.60, twelve threads) ends with no
+violation after eight passes in 3 h 09 min, with no antenna violation. On
+the routed extraction it missed setup by 90.9 ps (the configuration read
+data from the far bank) and hold by 51.5 ps at bank 1's inputs. The ECO
+stage met setup with 82 threshold swaps and hold with 497 buffers, but its
+scratch route of their nets stayed at 16 to 53 violations and was stopped,
+so the top has no final database and no sign-off run. The hold miss came from
+the clock trunk: bank 1's last trunk buffer had been pushed to the
+controller's north edge, 82 um of wire from the bank's clock pin, routed on
+M3 and M4 (154.5 ps of slew at the pin). The trunk now goes round the
+controller and ends at each pin; on placement parasitics the top's clock
+stages then end at setup +4.0 ps and hold +4.9 ps (fxs_switch.17, against
+-133.1 ps and +4.9 ps), and its global route has not finished
+(runs/top_detailed_route_and_trunk.rst). The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -55,11 +60,11 @@ are estimates.
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
-| Core clock, top | 914.286 ps | at global route, on the routed partition views: setup -52.7 ps (scan input, held constant in the functional mode), -27.8 and -19.5 ps on two clock-gate enables of the egress FIFOs, hold +3.2 ps after 228 hold buffers that keep setup, tns -100.0 ps; after the clock stages -133.1 ps (scan input) and +4.9 ps (estimates) | fxs_switch.16 |
+| Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -90.9 ps (`u_bank0/cfg_rdata[1]` to `u_bridge.response_rdata_q[1]`), hold -51.5 ps (`u_bank1` inputs), tns -2,893.8 ps; 82 threshold swaps gave +6.3 ps, one taken back for hold -15.5 ps, then 497 hold buffers; the stage stopped in its scratch route (fxs_switch.16). After the clock stages with the new trunk: setup +4.0 ps, hold +4.9 ps after 1,827 hold buffers (fxs_switch.17). Earlier, at global route setup -52.7 ps (scan input, held constant in the functional mode), -27.8 and -19.5 ps on two clock-gate enables of the egress FIFOs, hold +3.2 ps after 228 hold buffers that keep setup, tns -100.0 ps; after the clock stages -133.1 ps (scan input) and +4.9 ps (all estimates) | fxs_switch.16, fxs_switch.17 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 26,168 violations after the first pass (34 min on 12 threads), 3,803 after the second (53 min, 38.8 GB peak), 2,672 after the third (43 min), stopped | ingress_bank.16, egress_controller.10, fxs_switch.14 |
+| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after eight passes in 3 h 09 min on twelve threads (25,964, 3,913, 2,737, 78, 11, 4, 4, 0; 39.7 GB peak), no antenna violation; the ECO stage's scratch route of 2,437 nets stayed at 16 to 53 violations and was stopped at its 46th pass | ingress_bank.16, egress_controller.10, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
@@ -70,8 +75,8 @@ are estimates.
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
-| Insertion delay | at most 595 ps | top registers balanced at 513.8 ps from the PLL output pin; the partitions' registers at 513.6 to 530.0 ps by their mean latency (bank pins 217.6 to 234.0 ps plus 296.0 ps inside, controller pin 306.3 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.14 |
-| Skew across levels | at most 100 ps | by mean latency 16.4 ps (bank pins 0.2 ps early to 16.2 ps late against their target, controller 15.2 ps late); `east_clk` 85.6 ps early and `west_clk` 53.8 ps late against the top's registers; the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (estimates) | fxs_switch.14 |
+| Insertion delay | at most 595 ps | top registers balanced at 510.5 ps from the PLL output pin; the partitions' registers at 491.9 to 501.9 ps by their mean latency (bank pins 200.9 to 205.9 ps plus 296.0 ps inside, controller pin 269.2 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured. On the routed fxs_switch.16, bank 1's pin was reached 51 ps later than the stage's estimate at the fast corner | fxs_switch.17 |
+| Skew across levels | at most 100 ps | by mean latency 18.6 ps (bank pins 8.6 to 13.6 ps early against their target, controller 18.6 ps early); `east_clk` 88.1 ps early and `west_clk` 27.8 ps late against the top's registers (estimates on placement parasitics, fxs_switch.17); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.17, fxs_switch.14 |
 | Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.10 sign-off |
 | Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
 | Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.10 |
@@ -110,29 +115,24 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The top is not signed off and not routed in detail. Its detailed route
-  (fxs_switch.14, twelve threads) left 26,168 violations after the first
-  pass, 3,803 after the second and 2,672 after the third, 97% of them east of
-  x = 330 um, and was stopped. At global route it misses setup by
-  89.4 ps on nine clock-gate enables of the egress FIFOs, whose gates now
-  stand at their registers, and hold by 8.3 ps on a scan shift path in
-  `u_egress1`. The FIFO entries' gated clock branches came out about 70 ps
-  late on the route's parasitics, which the stage's hold repair mended with
-  46 buffers. The east region's logic was packed into four dense clusters
-  (10 um bins of up to 0.67) at the placement density of 0.60; at 0.45
-  (fxs_switch.15) the global route failed with 7,407 overflows in the
-  channel west of the controller, so 0.60 stands. fxs_switch.16 (0.60, hold
-  repair that keeps setup) ends its global route stage at setup -52.7 ps
-  (scan input), -27.8 and -19.5 ps on two FIFO clock-gate enables, hold
-  +3.2 ps; its detailed route has not run. A probe of the detailed route at
-  0.60 on six threads reached 65 violations after four passes and was
-  stopped. The top's ECO stage now adds hold buffers as the bank's does,
-  not yet run; it reads hold slack at each swapped cell's Y pin, so a
-  swapped flip-flop would stop it. The `apb_clk` chain's first scan input
+- The top is not signed off. Its detailed route (fxs_switch.16) ends clean,
+  but its ECO stage stopped: the scratch route of the 497 hold buffers'
+  nets and 82 swapped cells' nets stayed at 16 to 53 violations, whose
+  report the router writes only at its end, so their kind and place are
+  not known. The hold misses that called for those buffers (-51.5 ps at
+  bank 1's inputs) came from the clock trunk's last wire to that bank,
+  which the new trunk of fxs_switch.17 shortens; its global route, detailed
+  route, ECO and final stages have not run. Next: run them, then the
+  stream, `signoff run` (drc last), flat timing, the insertion and skew
+  checks, the top's layout checks, scan shift and drop. The routed setup
+  misses were the configuration read data from the banks to the bridge
+  (-90.9 ps, long buffered wires round the controller) and two FIFO
+  clock-gate enables (-59.1 and -58.8 ps); threshold swaps met them. The
+  trunk nets have no non-default rule, so the router may still take a
+  trunk wire onto M3 and M4. The `apb_clk` chain's first scan input
   misses setup in the flow, since the stitcher gives chains their ports by
   name; the functional mode holds it constant and the scan shift mode times
-  it at 10 ns. The top's ECO, stream and sign-off, flat timing, the
-  insertion and skew checks on routed levels and the top's drop are not run.
+  it at 10 ns.
 - Flow debt: the top's global route stage is its own copy of the shared
   script, with the port budgets read again on the parasitics and the wire
   length limit always on, because editing the shared script would make the
