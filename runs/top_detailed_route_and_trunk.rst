@@ -55,6 +55,25 @@ the new nets (68,216 nets held as special wiring) went from 2,607 violations to 
 then stayed between 16 and 53 up to its 46th pass, where it was stopped: the stage would have ended on
 ``FLW-0628``. The stage did not finish, so the top has no final database, stream or sign-off run.
 
+A probe ran the scratch session again on the stage's patched DEF (six threads, eight passes, a report
+after each pass). It repeated the stage's counts (2,607, 291, 141, 25, 22, 22, 19, 16, 16). By place:
+
+====  ==========  ======================================  =====================  =====
+pass  violations  channel west of the controller          east of the            other
+                  (x = 238 to 249 um)                     controller (x >= 340)
+====  ==========  ======================================  =====================  =====
+1     291         37                                      250                    4
+3     25          8                                       16                     1
+8     16          5                                       10                     1
+====  ==========  ======================================  =====================  =====
+
+The 16 left after pass 8 are all on M2, at five places (11 end-of-line keep-out, 3 spacing, 2 shorts),
+and each is between a new net and a held one (for example ``net8801`` against ``_030152_`` at 380.2,
+134.0 um, and ``net8995`` against ``_055280_`` at 242.1, 184.3 um, beside bank 1's input pins). The
+router cannot move a held wire, so these stay. The stage should release the held nets that such a
+report names (destroy their wires in both sessions and route them with the new nets) and run the
+scratch route again; that change is not made.
+
 Routed paths
 ------------
 
