@@ -162,5 +162,5 @@ What was not run
 
 The global and detailed routes of fxs_switch.17, its ECO and final stages, the stream, ``signoff run`` of
 the top, flat timing, the insertion and skew checks on the routed levels, the top's layout checks, scan
-shift and drop. The scratch route's violations were not read (the router writes its report only at its
-end). All figures of the top rest on the partitions' timing views and are estimates.
+shift and drop. The stage's own scratch route was stopped before it wrote its report; its violations were
+read on the probe's run of the same input. All figures of the top rest on the partitions' timing views and are estimates.

@@ -117,9 +117,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 - The top is not signed off. Its detailed route (fxs_switch.16) ends clean,
   but its ECO stage stopped: the scratch route of the 497 hold buffers'
-  nets and 82 swapped cells' nets stayed at 16 to 53 violations, whose
-  report the router writes only at its end, so their kind and place are
-  not known. The hold misses that called for those buffers (-51.5 ps at
+  nets and 82 swapped cells' nets stayed at 16 to 53 violations. A probe
+  of that route found the last 16 on M2, each a new net against a held
+  wire, which the router cannot move; the stage should release the held
+  nets that its report names and route again (not made). The hold misses that called for those buffers (-51.5 ps at
   bank 1's inputs) came from the clock trunk's last wire to that bank,
   which the new trunk of fxs_switch.17 shortens; its global route, detailed
   route, ECO and final stages have not run. Next: run them, then the
