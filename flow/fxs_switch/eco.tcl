@@ -49,7 +49,12 @@ if {[info exists swap_list]} {
     set reverted 0
     while {[gets $list line] >= 0} {
         set name [lindex $line 0]
-        set slack [get_property [get_pins $name/Y] slack_min]
+        # a swapped flip-flop has no Y pin, so the slack is the least of the cell's outputs (fxs_switch.17 swapped
+        # one, and the bank's form of this check stopped on it)
+        set slack inf
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_min])}]
+        }
         if {$slack < $eco_hold_margin} {
             set master [[[$routed_block findInst $name] getMaster] getName]
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
