@@ -43,3 +43,5 @@ fxs_switch.15,fxs_switch,placed at density 0.45 (was 0.60); densest 10 um bin in
 fxs_switch.16,fxs_switch,density 0.60 again (placement and clock stages equal to fxs_switch.14); global route stage with hold repair that keeps setup (228 hold buffers against 46),-52.7,-100.0,3.2,0,,,,
 fxs_switch.16,fxs_switch,detailed route on 12 threads (0 violations after 8 passes in 3 h 09 min; no antenna violation); figures from the ECO stage's extraction before its repairs; ECO stage (82 swaps; 497 hold buffers) stopped in its scratch route at 44 violations,-90.9,-2893.8,-51.5,,0,,,
 fxs_switch.17,fxs_switch,clock trunk round the controller with its last buffer at each sink; clock repair stage (1827 hold buffers); global route not finished,4.0,,4.9,,,,,
+fxs_switch.17,fxs_switch,global route stage (62 hold buffers; 1 h 36 min on eight threads; 1235827 um),3.9,0.0,2.8,0,,,,
+fxs_switch.17,fxs_switch,detailed route on 12 threads (0 violations after 16 passes in 2 h 58 min; 1058621 um; no antenna violation),,,,,0,,,

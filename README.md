@@ -14,8 +14,8 @@ registers and the PLL.
 
 The routed controller is in `runs/egress_controller.9.png` (egress_controller.10
 has the same layout), and the top after its detailed route on the routed
-partition views (fxs_switch.16, drawn without its filler cells) in
-`runs/fxs_switch.16.png`.
+partition views (fxs_switch.17, drawn without its filler cells) in
+`runs/fxs_switch.17.png`.
 
 The design is not signed off: both partitions are, the top is not. The RTL
 is frozen (commit cbfb315, see the specification's "RTL freeze"). Every bench
@@ -43,8 +43,13 @@ controller's north edge, 82 um of wire from the bank's clock pin, routed on
 M3 and M4 (154.5 ps of slew at the pin). The trunk now goes round the
 controller and ends at each pin; on placement parasitics the top's clock
 stages then end at setup +4.0 ps and hold +4.9 ps (fxs_switch.17, against
--133.1 ps and +4.9 ps), and its global route has not finished
-(runs/top_detailed_route_and_trunk.rst). The items under "Open" are the next work.
+-133.1 ps and +4.9 ps). fxs_switch.17's global route has no overflow and
+ends at setup +3.9 ps and hold +2.8 ps, and its detailed route ends with no
+violation after 16 passes in 2 h 58 min, with no antenna violation
+(runs/top_route17_and_eco_rounds.rst, picture `runs/fxs_switch.17.png`). Its
+ECO stage's extraction reads setup -67.7 ps and hold -46.2 ps. The ECO's
+scratch route now works in rounds that release the nets at each violation;
+on fxs_switch.16's ECO input a probe ended clean in its second round. The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -60,11 +65,11 @@ are estimates.
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
-| Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -90.9 ps (`u_bank0/cfg_rdata[1]` to `u_bridge.response_rdata_q[1]`), hold -51.5 ps (`u_bank1` inputs), tns -2,893.8 ps; 82 threshold swaps gave +6.3 ps, one taken back for hold -15.5 ps, then 497 hold buffers; the stage stopped in its scratch route (fxs_switch.16). After the clock stages with the new trunk: setup +4.0 ps, hold +4.9 ps after 1,827 hold buffers (fxs_switch.17). Earlier, at global route setup -52.7 ps (scan input, held constant in the functional mode), -27.8 and -19.5 ps on two clock-gate enables of the egress FIFOs, hold +3.2 ps after 228 hold buffers that keep setup, tns -100.0 ps; after the clock stages -133.1 ps (scan input) and +4.9 ps (all estimates) | fxs_switch.16, fxs_switch.17 |
+| Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after eight passes in 3 h 09 min on twelve threads (25,964, 3,913, 2,737, 78, 11, 4, 4, 0; 39.7 GB peak), no antenna violation; the ECO stage's scratch route of 2,437 nets stayed at 16 to 53 violations and was stopped at its 46th pass | ingress_bank.16, egress_controller.10, fxs_switch.16 |
+| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
 | Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
 | Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
@@ -115,22 +120,20 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The top is not signed off. Its detailed route (fxs_switch.16) ends clean,
-  but its ECO stage stopped: the scratch route of the 497 hold buffers'
-  nets and 82 swapped cells' nets stayed at 16 to 53 violations. A probe
-  of that route found the last 16 on M2, each a new net against a held
-  wire, which the router cannot move; the stage should release the held
-  nets that its report names and route again (not made). The hold misses that called for those buffers (-51.5 ps at
-  bank 1's inputs) came from the clock trunk's last wire to that bank,
-  which the new trunk of fxs_switch.17 shortens; its global route, detailed
-  route, ECO and final stages have not run. Next: run them, then the
-  stream, `signoff run` (drc last), flat timing, the insertion and skew
-  checks, the top's layout checks, scan shift and drop. The routed setup
-  misses were the configuration read data from the banks to the bridge
-  (-90.9 ps, long buffered wires round the controller) and two FIFO
-  clock-gate enables (-59.1 and -58.8 ps); threshold swaps met them. The
-  trunk nets have no non-default rule, so the router may still take a
-  trunk wire onto M3 and M4. The `apb_clk` chain's first scan input
+- The top is not signed off. fxs_switch.17 (the trunk round the
+  controller) routes clean in 2 h 58 min; its ECO stage met setup with 67
+  threshold swaps and hold with 429 buffers before routing their nets, and
+  routes those nets in rounds of scratch sessions that release the nets at
+  each violation (on fxs_switch.16's input a probe of the rounds ended clean
+  in round 2). Next after the ECO: the final stage, the stream, `signoff run`
+  (drc last), flat timing, the insertion and skew checks, the top's layout
+  checks, scan shift and drop. The routed hold misses are at bank 1's inputs:
+  its trunk branch, the longest, arrives 28 ps after its target on routed
+  parasitics, since the balance stage sets the branches' delay on placement
+  parasitics; a balance on routed parasitics is not made. The routed setup
+  misses were again the configuration read data into the bridge, which
+  swaps meet. The trunk nets have no non-default rule (a probe found their
+  wires on M4 to M6 in fxs_switch.17). The `apb_clk` chain's first scan input
   misses setup in the flow, since the stitcher gives chains their ports by
   name; the functional mode holds it constant and the scan shift mode times
   it at 10 ns.
@@ -143,7 +146,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   -31.5 ps there, +6.2 ps at sign-off). The register that the constraints
   take as the port reference depends on the timing state when they are read:
   two probes of the same routed bank read one port path's hold at -11.7 and
-  +17.5 ps, so the stages' figures on port paths are guides only.
+  +17.5 ps, so the stages' figures on port paths are guides only. The
+  top's ECO file and `flow/eco_route.tcl` repeat much of the bank's ECO
+  file, which stays as signed off; the bank's file should source the shared
+  one at the partitions' next full pass.
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
