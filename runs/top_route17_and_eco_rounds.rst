@@ -132,3 +132,29 @@ last wire to each bank pin under 4 um). But bank 1's branch, the longest (six bu
 arrives 28 ps after its target and 35 to 43 ps after banks 0 and 3, since the balance stage set its delay on
 placement parasitics; bank 1's inputs, whose view asks 132 ps of hold time, keep the hold misses. The hold
 buffers meet them at the cost of 429 cells; a balance of the trunk on routed parasitics would need fewer.
+
+The rerun, from the same log::
+
+    [INFO FLW-0630] 0 swaps taken back
+    worst slack max 4.7
+    worst slack min 5.0
+    [INFO FLW-0623] 1010 cells new or moved, 1833 nets to route
+    [INFO FLW-0634] scratch round 1: 1833 nets, 4 violations
+    [INFO FLW-0635] scratch round 1: 130 nets released, 0 new cells placed again
+    [INFO FLW-0634] scratch round 2: 130 nets, 3 violations
+    [INFO FLW-0635] scratch round 2: 123 nets released, 0 new cells placed again
+    [INFO FLW-0634] scratch round 3: 123 nets, 0 violations
+    [INFO FLW-0627] wires of 123 nets copied from the scratch route
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    worst slack max -49.5
+    worst slack min -4.6
+    tns max -572.3
+
+The scratch counts per pass (its round logs): round 1 2470, 236, 140, 8, then 4; round 2 628, 49, 24, 9, 9,
+then 3; round 3 637, 91, 31, 1, 1, 0. So the stage now ends with every net routed by the scratch sessions'
+router with no violation left in their reports, and writes its database (58 min in all). On its new
+extraction it misses setup by 49.5 ps and hold by 4.6 ps: the +4.7 and +5.0 ps before routing had no
+parasitics on the 1,833 new and rerouted nets. Which paths miss was not read in this pass. The stage's result
+has not been checked for design rules as a whole (that is sign-off's drc, which has not run), and the final
+stage has not run.

@@ -48,8 +48,10 @@ ends at setup +3.9 ps and hold +2.8 ps, and its detailed route ends with no
 violation after 16 passes in 2 h 58 min, with no antenna violation
 (runs/top_route17_and_eco_rounds.rst, picture `runs/fxs_switch.17.png`). Its
 ECO stage's extraction reads setup -67.7 ps and hold -46.2 ps. The ECO's
-scratch route now works in rounds that release the nets at each violation;
-on fxs_switch.16's ECO input a probe ended clean in its second round. The items under "Open" are the next work.
+scratch route now works in rounds that release the nets at each violation,
+and routed the ECO's 1,833 nets clean in three rounds; on its new extraction
+the top misses setup by 49.5 ps and hold by 4.6 ps, so it has no final
+stage or sign-off run yet. The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -65,7 +67,7 @@ are estimates.
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
-| Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
+| Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
@@ -123,9 +125,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - The top is not signed off. fxs_switch.17 (the trunk round the
   controller) routes clean in 2 h 58 min; its ECO stage met setup with 67
   threshold swaps and hold with 429 buffers before routing their nets, and
-  routes those nets in rounds of scratch sessions that release the nets at
-  each violation (on fxs_switch.16's input a probe of the rounds ended clean
-  in round 2). Next after the ECO: the final stage, the stream, `signoff run`
+  routed those nets in three rounds of scratch sessions that release the
+  nets at each violation (1,833 nets; 4, 3 and 0 violations), but on its new
+  extraction it misses setup by 49.5 ps and hold by 4.6 ps (paths not read).
+  Next: read those paths and repair them by a second ECO pass, then the final stage, the stream, `signoff run`
   (drc last), flat timing, the insertion and skew checks, the top's layout
   checks, scan shift and drop. The routed hold misses are at bank 1's inputs:
   its trunk branch, the longest, arrives 28 ps after its target on routed
