@@ -158,3 +158,19 @@ extraction it misses setup by 49.5 ps and hold by 4.6 ps: the +4.7 and +5.0 ps b
 parasitics on the 1,833 new and rerouted nets. Which paths miss was not read in this pass. The stage's result
 has not been checked for design rules as a whole (that is sign-off's drc, which has not run), and the final
 stage has not run.
+
+The paths after the ECO were then read by a probe (the stage's database and its new extraction,
+``report_checks``). Setup: the 15 worst are all egress stage registers (``u_egressN.stage_data``), the worst::
+
+    u_egress0.address_q[7]$_DFF_P_/CLK    441.3   (clkbuf_leaf_55: 20 sinks, 88.7 ps)
+    u_egress0.address_q[7]$_DFF_P_/QN     fanout 6, 18.8 fF, slew 240.1, 161.9 ps
+    _088445_/Y (NAND2x1_ASAP7_75t_SL)     fanout 9, slew 170.4, 102.6 ps
+    place6597/Y (BUFx2_ASAP7_75t_SL)      fanout 15, 24.2 fF, 156.7 ps
+    _089432_/Y (AOI21x1_ASAP7_75t_R)      slew 152.0
+    u_egress0.stage_data[106]$_SDFF_PN1_/D  arrival 1290.2, required 1240.7, slack -49.5
+
+Hold: five endpoints from -4.6 ps (``u_egress0.u_buffer.store[1].value[14]``) to -2.6 ps, one of them
+``u_bank2/cfg_valid`` (-4.3 ps). So the setup miss is in the egress read-address decode, with slow edges on an
+unbuffered flip-flop output and a small buffer of fanout 15, and a clock leaf of 88.7 ps at the launch; the
+probe did not find which of the ECO's changes (new cell loads or rerouted nets) made these edges slow. Not
+repaired in this pass.
