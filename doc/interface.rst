@@ -175,7 +175,8 @@ Top, APB domain
 
 ``PLL_CONTROL`` is static once the PLL has locked. Changing the multiplier or
 setting the PLL reset unlocks the PLL and holds the core in reset until it
-locks again.
+locks again. Setting the bypass also drops the lock and holds the core in
+reset, like the PLL reset. The bypass serves scan.
 
 Top, core domain
 ~~~~~~~~~~~~~~~~
@@ -192,7 +193,8 @@ Top, core domain
      - ``INTERRUPT_SUMMARY``
      - RO
      - 0
-     - [3:0] bank b interrupt, [4] controller, [5] egress stages
+     - [3:0] bank b interrupt, [4] controller, [5] egress stages, each
+       bit its source's interrupt after that source's enables
    * - 0x104
      - ``EGRESS_INTERRUPT_STATUS``
      - W1C
@@ -277,7 +279,8 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``WORDS_RECEIVED``
      - RO
      - 0
-     - words received while the counter runs, alarm included
+     - words with at least one valid bit received while the counter runs,
+       alarm included
    * - 0x194
      - ``TDM_BLOCKS``
      - RO
@@ -287,12 +290,15 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``PACKET_BLOCKS``
      - RO
      - 0
-     - packet blocks taken into frames, aborted frames included
+     - packet blocks taken into frames, aborted frames included, from the
+       start block to the block of the abort and on to the terminate block
    * - 0x19C
      - ``BLOCKS_DROPPED``
      - RO
      - 0
-     - packet-slot blocks outside frames (idles and others)
+     - packet-slot blocks outside frames (idles and others), every
+       packet-slot block of a word taken under the calendar alarm, and the
+       rest of a frame aborted by a table switch or by the alarm
    * - 0x1A0
      - ``FRAMES_APPENDED``
      - RO
@@ -307,12 +313,13 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``RUNTS``
      - RO
      - 0
-     - frames under 10 blocks freed
+     - frames ended by a terminate block with fewer than 10 blocks
    * - 0x1AC
      - ``CALENDAR_ERRORS``
      - RO
      - 0
-     - words that did not match the calendar
+     - words that did not match the calendar, words with both valid bits
+       low included
    * - 0x1B0
      - ``TDM_WRITE_CONFLICTS``
      - RO
@@ -327,7 +334,8 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - ``CELLS_IN_USE``
      - RO
      - 0
-     - [7:0] packet cells allocated now
+     - [7:0] packet cells allocated now, cells waiting in the cell queue
+       not included
 
 Slot-map entry:
 
@@ -392,6 +400,8 @@ Offsets are from 0xA00.
      - W1C
      - 0
      - [0] TDM read conflict, [1] underrun, [2] refused read, [3] bank alarm
+       (set in every cycle in which a bank's calendar alarm holds, so a clear
+       does not hold while an alarm lasts)
    * - 0x40C
      - ``INTERRUPT_ENABLE``
      - RW

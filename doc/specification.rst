@@ -136,7 +136,8 @@ first marker of instance 0 is seen following the core reset: the next position
 0 begins round 0. Until it runs, no bank accepts words and the east outputs
 show no valid block. Banks accept words from round 0. TDM reads and the east
 calendar begin with round 1, so the east outputs show no valid block during
-round 0.
+round 0. While the east outputs show no valid block, their marker is low and
+their slot field is free.
 
 The counter is aligned again only when software sets
 ``CALENDAR_CONTROL.realign``, at the next marker of instance 0. A realignment
@@ -148,7 +149,9 @@ word takes position 10 of the next round, as if the marker word had begun that
 round, and the words in between keep their old positions. The word that takes
 position 10 carries ``calendar_realign`` to the banks, which clears their
 calendar alarms whether the count moved or not. That word is the first that the
-banks check and write with their alarms cleared.
+banks check and write with their alarms cleared. A realignment requested
+before the counter runs is kept and taken at the first marker of instance 0
+after the counter has started.
 
 The counter is sent to every bank on ``calendar_*``. In every cycle the values
 at a bank's ports describe the word at that bank's ``in_*`` ports in the same
@@ -164,9 +167,9 @@ Calendar check
 
 Each bank compares the valid bits, slot field and marker of every word with the
 pattern at the counter's position. A mismatch sets the bank's calendar alarm,
-counts in ``CALENDAR_ERRORS`` and raises the bank's interrupt. While the alarm
-is set the bank still writes its TDM rows, with their round tags, but with the
-sync header 2'b00, so every read of them gives an error block however long the
+counts in ``CALENDAR_ERRORS`` and sets its calendar mismatch status bit. While
+the alarm is set the bank still writes its TDM rows, with their round tags, but
+with the sync header 2'b00, so every read of them gives an error block however long the
 alarm lasts. The 2-bit tag alone would repeat after four rounds. The bank also
 accepts no packet block, so its frames in reception are aborted. The alarm
 clears when the controller realigns. Round tags reset to 2'b11 and the sync
@@ -228,8 +231,12 @@ block per client. The last cell of a frame holds one block when the frame's
 length is odd. Cells enter a cell queue of eight entries and are written one a
 cycle.
 
-A cell is allocated from the upper half (cells 128 to 255) while any upper cell
-is free, otherwise from the lower half (cells 40 to 127). Both blocks of an
+A cell is allocated when it leaves the cell queue to be written, which is
+also where a frame finds no free cell. It is taken from the upper half (cells
+128 to 255) while any upper cell is free, otherwise from the lower half (cells
+40 to 127). ``CELLS_IN_USE`` counts the cells allocated so, not those still
+waiting in the cell queue, and a frame aborted while cells of it wait in the
+queue counts in ``FRAMES_ABORTED`` once they have left it. Both blocks of an
 upper cell are written in one cycle. The two blocks of a lower cell are written
 independently, each in a cycle in which its own lower macro takes no TDM write.
 TDM writes always win a lower macro. A cell leaves the head of the cell queue
@@ -243,9 +250,9 @@ frames, and frames of clients that share a queue never interleave.
 Frame sizes and aborts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A frame has 10 to 191 blocks (64 to 1,518 bytes). A frame that ends with fewer
-than 10 blocks is a runt. Its cells are freed instead of appended, and
-``RUNTS`` counts it.
+A frame has 10 to 191 blocks (64 to 1,518 bytes). A frame ended by a
+terminate block with fewer than 10 blocks is a runt. Its cells are freed
+instead of appended, and ``RUNTS`` counts it.
 
 A frame in reception is aborted when one of its cells would exceed its client's
 quota (``CLIENT_QUOTA``, cells of the frame in reception), when no cell is free,
@@ -253,10 +260,15 @@ when it reaches 192 blocks, when a start block of its client arrives before its
 terminate block, when its cell finds the cell queue full, when a slot of its
 client changes entry at a calendar switch, or when the bank's calendar alarm is
 set. An aborted frame of 10 blocks or more is appended with the sync header of
-its last stored block set to 2'b00, so that it is read out ending in an error
-block. A shorter one is freed. In both cases ``FRAMES_ABORTED`` counts it and
-the client drops its blocks until its next start block. A frame that starts
-again after a start block inside a frame begins with that start block.
+its last kept block set to 2'b00, so that it is read out ending in an error
+block. Which of the blocks before the abort the frame keeps is free, and
+depends on the cause. A shorter one is freed. In both cases
+``FRAMES_ABORTED`` counts it, ``RUNTS`` does not, and the client drops its
+blocks until its next start block. The block of the abort and the rest of the
+frame up to its terminate block count in ``PACKET_BLOCKS``. After an abort by
+a table switch or by the calendar alarm they count in ``BLOCKS_DROPPED``
+instead. A frame that starts again after a start block inside a frame begins
+with that start block.
 
 Queues and the dequeue loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,7 +316,9 @@ Slot-owner tables
 ~~~~~~~~~~~~~~~~~
 
 Tables A and B hold, for each egress instance, 20 entries: unused, packet with
-its source bank, or TDM with source bank, source slot and source sub-bank.
+its source bank, or TDM with source bank, source slot and source sub-bank. An
+unused slot carries the idle block, with its valid bit set as the calendar
+gives it.
 
 TDM reads
 ~~~~~~~~~
@@ -409,6 +423,11 @@ what breaks when it is not kept.
      - Reason
    * - The two TDM slots of one word name different sub-banks.
      - A TDM write conflict loses block 1.
+   * - Every TDM egress slot names a slot that is TDM, on the named sub-bank,
+       in its source bank's table set in use.
+     - Otherwise the slot can carry a block written rounds earlier, since the
+       row keeps the 2-bit tag of its last write, which matches again every
+       fourth round.
    * - No two TDM egress slots of one position read one sub-bank of one bank.
      - The later egress lane gets an error block.
    * - For each bank and sub-bank, TDM reads plus half the packet slots that
@@ -483,8 +502,10 @@ latency, a moved one changes it once, and no block is lost or repeated.
 switched. Once the round counter runs, writes to the active set, and to either
 set while a switch is pending, are refused with PSLVERR. While it is not
 running, after a core reset, both sets can be written, so software loads set A
-before the first marker, or loads set B and switches. A packet slot whose entry changes at the
-switch aborts the frame in reception of its old client.
+before the first marker, or loads set B and switches. Before the counter runs
+a switch takes effect at once in the banks and the controller, and
+``CALENDAR_STATUS.pending`` is not set. A packet slot whose entry changes at
+the switch aborts the frame in reception of its old client.
 
 Top level
 ---------
