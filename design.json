@@ -32,6 +32,7 @@
     "rtl/fxs_switch.v",
     "rtl/ingress_bank.v",
     "rtl/pll_wrapper.v",
+    "rtl/reset_synchronizer.v",
     "rtl/sram_128x64.v",
     "rtl/sram_64x64.v",
     "rtl/synchronizer.v",

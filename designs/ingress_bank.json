@@ -53,6 +53,7 @@
       "rtl/egress_controller.v",
       "rtl/fxs_switch.v",
       "rtl/pll_wrapper.v",
+      "rtl/reset_synchronizer.v",
       "rtl/synchronizer.v",
       "rtl/top_crossbar.v",
       "rtl/top_egress_stage.v",

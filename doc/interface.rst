@@ -173,7 +173,10 @@ Top, APB domain
      - 0
      - [0] state of ``apb_irq``
 
-``PLL_CONTROL`` is static once the PLL has locked. Changing the multiplier or
+``PLL_CONTROL`` is static once the PLL has locked. It is reset with the APB
+domain only while the PLL is not locked, so an APB reset leaves the
+configuration of a locked PLL as it is and returns that of an unlocked one to
+0x00000107. Changing the multiplier or
 setting the PLL reset unlocks the PLL and holds the core in reset until it
 locks again. Setting the bypass also drops the lock and holds the core in
 reset, like the PLL reset. The bypass serves scan.

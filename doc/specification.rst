@@ -541,9 +541,18 @@ Clocks and resets
 The PLL multiplies ``ref_clk`` by 7. Its configuration and lock status live on
 the APB side and never cross the bridge. The core reset is ``reset_n``
 synchronized to ``core_clk`` and held until the synchronized PLL lock. The APB
-reset is ``apb_reset_n`` synchronized to ``apb_clk``. In ``scan_mode`` the PLL
-is bypassed, the synchronized resets are held inactive and clock-gate test
-enables follow ``scan_enable``. Core flops have synchronous resets or none.
+reset is ``apb_reset_n`` synchronized to ``apb_clk``, and the APB side sees
+``reset_n`` through a synchronizer of its own. Each of these three reset
+synchronizers has two stages that its reset input clears asynchronously and
+that are released on the next two rising edges of its clock, so an assertion of
+any width and phase resets its domain. The controller, the top's core
+registers, the crossbar and the egress stages leave the core reset one cycle
+after the banks and the bridge, so that no command issued before the reset
+acts after it. In ``scan_mode`` the PLL is bypassed, the synchronizers' clears
+and the synchronized resets are held inactive, and clock-gate test enables
+follow ``scan_enable``. The reset synchronizers' flops are the only flops with
+an asynchronous clear, and they are on no scan chain. Every other flop has a
+synchronous reset or none.
 
 ``west_clk`` and ``east_clk`` forward the core clock to the FlexE shim and mux.
 Each is tapped from the clock trunk near its edge at a latency equal to the
@@ -640,10 +649,12 @@ A reset of one domain alone:
   valid block, and the APB side answers every access to core registers with
   PSLVERR. After it the round counter starts again at the next marker of
   instance 0, and the tables are at their reset values.
-- During an APB reset the core keeps switching with its active tables. The PLL
-  configuration returns to its reset value, which is the running setting, so the
-  PLL stays locked. An access in the first cycle after either reset is served
-  normally.
+- During an APB reset the core keeps switching with its active tables.
+  ``PLL_CONTROL`` is reset with the APB domain only while the PLL is not locked,
+  as the APB side sees the lock through its synchronizer. A locked PLL keeps its
+  configuration and its lock, and a PLL held in reset returns to the running
+  setting (0x00000107). An access in the first cycle after either reset is
+  served normally.
 
 APB and the configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# no flop may be left outside a chain
+# no flop may be left outside a chain but the reset synchronizers' stages, which clear asynchronously and have no
+# scan twin
 set blocks {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -33,8 +34,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 foreach cell [all_registers -cells] {
     set master [get_property $cell ref_name]
+    set name [get_property $cell full_name]
+    if {[string match DFFASRHQN* $master] && [string match *reset_sync* $name]} continue
     if {$master ni $blocks && ![string match SDFH* $master] && ![string match ICG* $master]} {
-        utl::error FLW 401 "[get_property $cell full_name] ($master) has no scan twin"
+        utl::error FLW 401 "$name ($master) has no scan twin"
     }
 }
 utl::info FLW 2 "$swapped flops swapped for scan flops"

@@ -120,13 +120,16 @@ module apb_slave (
             pslverr <= bridge_error;
     end
 
-    // pll control, reset to the running setting
+    // pll control, reset to the running setting only while the pll is not locked, since a locked pll's
+    // configuration must stay static through a reset of the apb domain alone
     always @(posedge clk) begin
         if (!reset_n) begin
-            pll_multiplier <= 6'd7;
-            pll_bandwidth <= 2'd1;
-            pll_bypass <= 1'b0;
-            pll_reset <= 1'b0;
+            if (!pll_locked) begin
+                pll_multiplier <= 6'd7;
+                pll_bandwidth <= 2'd1;
+                pll_bypass <= 1'b0;
+                pll_reset <= 1'b0;
+            end
         end else if (access & local_window & pwrite & paddr[7:2] == 6'd1) begin
             pll_multiplier <= pwdata[5:0];
             pll_bandwidth <= pwdata[9:8];

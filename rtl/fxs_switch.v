@@ -64,6 +64,7 @@ module fxs_switch (
     wire controller_reset_n;
     wire registers_reset_n;
     wire bridge_reset_n;
+    wire crossbar_reset_n;
     wire [3:0] egress_reset_n;
     wire apb_domain_reset_n;
     wire core_held;
@@ -166,6 +167,7 @@ module fxs_switch (
         .controller_reset_n(controller_reset_n),
         .registers_reset_n(registers_reset_n),
         .bridge_reset_n(bridge_reset_n),
+        .crossbar_reset_n(crossbar_reset_n),
         .egress_reset_n(egress_reset_n),
         .apb_domain_reset_n(apb_domain_reset_n),
         .core_held(core_held),
@@ -496,6 +498,7 @@ module fxs_switch (
     // crossbar and egress stages
     top_crossbar u_crossbar (
         .clk(core_clk),
+        .reset_n(crossbar_reset_n),
         .lane_valid(lane_valid),
         .lane_error(lane_error),
         .lane_parity(lane_parity),

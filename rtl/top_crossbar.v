@@ -1,5 +1,6 @@
 module top_crossbar (
     input clk,
+    input reset_n,
     input [7:0] lane_valid,
     input [7:0] lane_error,
     input [7:0] lane_parity,
@@ -35,10 +36,16 @@ module top_crossbar (
         lane_error_q <= lane_error;
         lane_parity_q <= lane_parity;
         lane_data_q <= lane_data;
-        command_valid_q <= crossbar_valid;
         command_packet_q <= crossbar_packet;
         command_source_q <= crossbar_source;
         command_address_q <= crossbar_address;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            command_valid_q <= 8'h0;
+        else
+            command_valid_q <= crossbar_valid;
     end
 
     // crossbar, with the error flag set for a lane that has no valid read or command

@@ -56,9 +56,17 @@ module top_egress_stage (
     always @(posedge clk) begin
         kind_q <= output_kind;
         address_q <= output_address;
-        valid_q <= output_valid;
         slot_q <= output_slot;
-        marker_q <= output_marker;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            valid_q <= 2'b00;
+            marker_q <= 1'b0;
+        end else begin
+            valid_q <= output_valid;
+            marker_q <= output_marker;
+        end
     end
 
     // idle flag, kept with the block so that the injection choice needs no wide compare at the east register
@@ -94,14 +102,16 @@ module top_egress_stage (
         stage_error <= {chosen[136], chosen[67]};
         stage_idle <= {chosen[137], chosen[68]};
         stage_slot <= slot_q;
-        stage_marker <= marker_q;
     end
 
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             stage_valid <= 2'b00;
-        else
+            stage_marker <= 1'b0;
+        end else begin
             stage_valid <= valid_q;
+            stage_marker <= marker_q;
+        end
     end
 
     // checks, with an injection flipping the first payload bit of the next non-idle block ahead of the parity check
@@ -130,7 +140,6 @@ module top_egress_stage (
     always @(posedge clk) begin
         egress_data <= checked_data;
         egress_slot <= stage_slot;
-        egress_marker <= stage_marker;
     end
 
     // parity errors count only blocks with a valid sync header and no lane error. A row never
@@ -138,12 +147,14 @@ module top_egress_stage (
     always @(posedge clk) begin
         if (!reset_n) begin
             egress_valid <= 2'b00;
+            egress_marker <= 1'b0;
             inject_pending <= 1'b0;
             parity_error <= 2'b00;
             error_sent <= 2'b00;
             block_sent <= 2'b00;
         end else begin
             egress_valid <= stage_valid;
+            egress_marker <= stage_marker;
             inject_pending <= parity_inject | inject_pending & apply == 2'b00;
             parity_error <= stage_valid & parity_bad & ~header_bad & ~stage_error;
             error_sent <= stage_valid & (replace | error_pattern);

@@ -10,6 +10,7 @@ module top_reset (
     output controller_reset_n,
     output registers_reset_n,
     output bridge_reset_n,
+    output crossbar_reset_n,
     output [3:0] egress_reset_n,
     output apb_domain_reset_n,
     output core_held,
@@ -24,14 +25,17 @@ module top_reset (
     wire core_reset_seen_n;
     wire reset_seen_n;
     wire core_release;
-    reg [10:0] release_q;
+    reg [4:0] release_q;
+    reg release_previous_q;
+    reg [6:0] release_late_q;
     genvar index;
 
     // core reset, held until lock
-    synchronizer u_core_reset_sync (
+    reset_synchronizer u_core_reset_sync (
         .clk(core_clk),
-        .data_in(reset_n),
-        .data_out(core_reset_sync_n)
+        .reset_in_n(reset_n),
+        .scan_mode(scan_mode),
+        .reset_out_n(core_reset_sync_n)
     );
 
     synchronizer u_core_lock_sync (
@@ -44,33 +48,51 @@ module top_reset (
 
     // one register for each long reset net, kept so that synthesis does not merge them into one driver
     generate
-        for (index = 0; index < 11; index = index + 1) begin : copy
+        for (index = 0; index < 5; index = index + 1) begin : copy
             (* keep *)
             always @(posedge core_clk)
                 release_q[index] <= core_release;
         end
     endgenerate
 
+    // late release for the controller and the top blocks that take its words. The banks and the controller register
+    // their reset once more inside, and the controller takes the banks' status under its raw reset, so a block that
+    // leaves reset one cycle after the partition feeding it drops the words sent before the reset.
+    (* keep *)
+    always @(posedge core_clk)
+        release_previous_q <= core_release;
+
+    generate
+        for (index = 0; index < 7; index = index + 1) begin : late_copy
+            (* keep *)
+            always @(posedge core_clk)
+                release_late_q[index] <= core_release & release_previous_q;
+        end
+    endgenerate
+
     assign bank_reset_n = release_q[3:0];
-    assign controller_reset_n = release_q[4];
-    assign registers_reset_n = release_q[5];
-    assign bridge_reset_n = release_q[6];
-    assign egress_reset_n = release_q[10:7];
+    assign bridge_reset_n = release_q[4];
+    assign controller_reset_n = release_late_q[0];
+    assign registers_reset_n = release_late_q[1];
+    assign crossbar_reset_n = release_late_q[2];
+    assign egress_reset_n = release_late_q[6:3];
 
     // apb reset
-    synchronizer u_apb_reset_sync (
+    reset_synchronizer u_apb_reset_sync (
         .clk(apb_clk),
-        .data_in(apb_reset_n),
-        .data_out(apb_reset_sync_n)
+        .reset_in_n(apb_reset_n),
+        .scan_mode(scan_mode),
+        .reset_out_n(apb_reset_sync_n)
     );
 
     assign apb_domain_reset_n = apb_reset_sync_n | scan_mode;
 
     // core state seen from apb
-    synchronizer u_apb_core_reset_sync (
+    reset_synchronizer u_apb_core_reset_sync (
         .clk(apb_clk),
-        .data_in(reset_n),
-        .data_out(reset_seen_n)
+        .reset_in_n(reset_n),
+        .scan_mode(scan_mode),
+        .reset_out_n(reset_seen_n)
     );
 
     synchronizer u_core_state_sync (

@@ -284,6 +284,22 @@ foreach bterm [$block getBTerms] {
     }
 }
 set unchained [llength [lmap {name reached} $scan_flops {if {$reached} continue; set name}]]
+
+# flops without a scan twin: only the reset synchronizers' stages, which clear asynchronously
+set unscanned 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set name [$master getName]
+    if {[string match SDFH* $name] || [string match ICG* $name]} continue
+    if {[string match DFFASRHQN* $name] && [string match *reset_sync* [$inst getName]]} {
+        incr unscanned
+        continue
+    }
+    fail "flop [$inst getName] ($name) is no scan flop"
+}
+pass "$unscanned reset synchronizer flops outside the chains"
+
 if {$chains == 0} {
     fail "no scan chain found"
 }

@@ -73,6 +73,30 @@ if {$fault eq "chain"} {
     }
 }
 
+# a scan flop swapped back for its plain twin
+if {$fault eq "unscanned"} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDFHx(\d)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive suffix]} continue
+        if {[incr count] == 200} {
+            set name [$inst getName]
+            set location [$inst getLocation]
+            set nets {}
+            foreach pin {CLK D QN} {
+                dict set nets $pin [[$inst findITerm $pin] getNet]
+            }
+            odb::dbInst_destroy $inst
+            set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}${suffix}] $name]
+            $plain setLocation {*}$location
+            $plain setPlacementStatus PLACED
+            dict for {pin net} $nets {
+                [$plain findITerm $pin] connect $net
+            }
+            break
+        }
+    }
+}
+
 # every cell with an SLVT twin swapped to it
 if {$fault eq "slvt"} {
     foreach inst [$block getInsts] {

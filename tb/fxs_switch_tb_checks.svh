@@ -22,6 +22,10 @@
     bit east_armed;
     bit east_quiet;
     int east_quiet_from;
+    int east_quiet_start;
+    int east_quiet_words;
+    string east_quiet_cause;
+    bit east_cleared [EGRESSES];
     bit east_running;
     int east_start_cycle;
     int east_calendar_failures;
@@ -75,9 +79,13 @@
         east_armed = 1'b0;
         east_quiet = 1'b0;
         east_quiet_from = 0;
+        east_quiet_start = 0;
+        east_quiet_words = 0;
         east_running = 1'b0;
         east_start_cycle = -1;
         east_calendar_failures = 0;
+        for (int egress = 0; egress < egress_limit; egress++)
+            east_cleared[egress] = 1'b0;
         east_valid_failures = 0;
         window_state = 0;
         window_rounds_wanted = 0;
@@ -574,6 +582,26 @@
         window_round_blocks = 0;
     endfunction
 
+    // after a core reset the east words may keep their valid bits up to from_cycle, in an unbroken
+    // run, and must then show none until the counter runs again
+    function automatic void start_east_quiet(int from_cycle, string cause);
+        east_quiet_cause = cause;
+        east_quiet_start = cycle;
+        east_quiet_from = from_cycle;
+        east_quiet_words = 0;
+        for (int egress = 0; egress < egress_limit; egress++)
+            east_cleared[egress] = 1'b0;
+        east_quiet = 1'b1;
+        east_running = 1'b0;
+    endfunction
+
+    function automatic void end_east_quiet();
+        if (east_quiet_words > 1)
+            note($sformatf("%0d east words with valid bits after the %s in cycle %0d", east_quiet_words,
+                           east_quiet_cause, east_quiet_start));
+        east_quiet = 1'b0;
+    endfunction
+
     function automatic void monitor_east();
         logic [131:0] data [EGRESSES];
         logic [1:0] valid [EGRESSES];
@@ -604,8 +632,21 @@
         if (!east_armed)
             return;
         if (east_quiet) begin
-            if (any_valid && cycle >= east_quiet_from)
-                fail("east edge shows a valid block during the core reset");
+            for (int egress = 0; egress < egress_limit; egress++) begin
+                if (valid[egress] == 2'b00) begin
+                    east_cleared[egress] = 1'b1;
+                    continue;
+                end
+                if (cycle < east_quiet_from && !east_cleared[egress])
+                    continue;
+                east_quiet_words++;
+                if (east_quiet_words == 1 && east_cleared[egress])
+                    fail($sformatf("egress %0d shows valid %b %0d cycles after the %s in cycle %0d, past a word without valid bits and before the round counter runs again",
+                                   egress, valid[egress], cycle - east_quiet_start, east_quiet_cause, east_quiet_start));
+                else if (east_quiet_words == 1)
+                    fail($sformatf("egress %0d still shows valid %b %0d cycles after the %s in cycle %0d",
+                                   egress, valid[egress], cycle - east_quiet_start, east_quiet_cause, east_quiet_start));
+            end
             east_running = 1'b0;
             return;
         end

@@ -577,8 +577,7 @@
                 #(0.25 * apb_period_ns);
                 reset_n = 1'b0;
                 reset_cycle = cycle;
-                east_quiet_from = cycle + 12;
-                east_quiet = 1'b1;
+                start_east_quiet(cycle + 12, "core reset");
                 forget_in_flight();
             end
         join
@@ -598,7 +597,7 @@
         // first cycle after the reset, then the first cycle after the apb side sees the core again
         @(negedge apb_clk);
         reset_n = 1'b1;
-        east_quiet = 1'b0;
+        end_east_quiet();
         reg_expect(REG_IDENTITY, IDENTITY_VALUE, 32'hFFFFFFFF, "IDENTITY after the core reset");
         value = 32'h2;
         while (value[1])
@@ -634,6 +633,123 @@
             void'(plan_frame(2, 0, 20, 0, 0, EXPECT_INTACT));
         wait_rounds(40);
         final_checks(1'b1);
+
+        // short resets, one and two cycles long from just after a rising edge, then at random phases
+        short_core_reset(core_period(), 0.010);
+        short_core_reset(2.0 * core_period(), 0.010);
+        for (int pulse = 0; pulse < 4; pulse++)
+            short_core_reset(pulse % 2 == 0 ? 0.300 : 0.050, random_phase(core_period()));
+
+        // traffic after the last of them
+        count_from_cycle = cycle;
+        short_reset_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_short_reset_frames();
+        wait_rounds(10);
+        final_checks(1'b1);
+    endtask
+
+    function automatic real core_period();
+        return ref_period_ns / 7.0;
+    endfunction
+
+    // a time inside a clock period, at least 10 ps from either edge
+    function automatic real random_phase(real period_ns);
+        int unsigned span;
+        real phase;
+        span = int'(period_ns * 1000.0) - 20;
+        phase = real'(10 + random_next() % span) / 1000.0;
+        if (phase > period_ns / 2.0 - 0.010 && phase < period_ns / 2.0 + 0.010)
+            phase += 0.020;
+        return phase;
+    endfunction
+
+    // bank 0 has 8 tdm slots (4 + 4), two read by each egress, and bank 1 four clients of 2 slots,
+    // client e sending to egress e. Rule 3 gives at most 4 + 4 + 2 = 10 reads, rule 4 leaves
+    // 14 >= 4 + 2 positions, and the quotas of 48 sum to 192.
+    function automatic void short_reset_tables();
+        clear_stage();
+        stage_tdm(0, slot_list(0, 1, 3, 4, 10, 11, 16, 17));
+        for (int egress = 0; egress < egress_limit; egress++)
+            void'(connect_tdm(0, egress, 2, 0));
+        for (int client = 0; client < 4; client++) begin
+            stage_client(1, slot_list(2 * client, 2 * client + 10), client, client, 0);
+            stage_quota[1][client] = 48;
+        end
+        stage_stream(0, slot_list(5, 13), 1);
+        stage_stream(1, slot_list(8, 18), 1);
+        stage_stream(2, slot_list(2, 15), 1);
+        stage_stream(3, slot_list(7, 19), 1);
+    endfunction
+
+    function automatic void plan_short_reset_frames();
+        for (int client = 0; client < 4; client++)
+            for (int frame = 0; frame < 3; frame++)
+                void'(plan_frame(1, client, 10 + 2 * frame, 0, 0, EXPECT_INTACT));
+    endfunction
+
+    // the generators drop their frames and plans, so that the next tables start clean
+    function automatic void abandon_frames();
+        for (int bank = 0; bank < bank_limit; bank++)
+            for (int client = 0; client < client_limit; client++) begin
+                client_active[bank][client] = 1'b0;
+                client_wait[bank][client] = 0;
+                plan_count[bank][client] = plan_next[bank][client];
+            end
+    endfunction
+
+    // reset_n low for width_ns from phase_ns after a rising core clock edge, in traffic on every egress.
+    // The shim sends no marker from the reset on, so that the counter stays stopped while the core is read.
+    task automatic short_core_reset(input real width_ns, input real phase_ns);
+        logic [31:0] status;
+        logic [31:0] words;
+        logic [31:0] blocks;
+        int start;
+        string name;
+        name = $sformatf("core reset of %0d ps at %0d ps after a rising edge", int'(width_ns * 1000.0),
+                         int'(phase_ns * 1000.0));
+        short_reset_tables();
+        register_clients();
+        switch_tables(1'b1);
+        wait_round_start();
+        plan_short_reset_frames();
+        wait_rounds(12);
+
+        // the east words may keep their valid bits over the first three core edges after the assertion
+        @(posedge west_clk);
+        #(phase_ns);
+        reset_n = 1'b0;
+        ingress_no_marker = 1'b1;
+        start = cycle;
+        start_east_quiet(cycle + (west_clk ? 2 : 1) + 3, name);
+        #(width_ns);
+        reset_n = 1'b1;
+        forget_in_flight();
+        abandon_frames();
+
+        // forty cycles on, the core shows its reset
+        wait_cycles(40);
+        reg_read(REG_CALENDAR_STATUS, status);
+        reg_read(bank_register(0, BANK_WORDS_RECEIVED), words);
+        reg_read(REG_BLOCKS_SENT, blocks);
+        if (status[0] || words != 0 || blocks != 0) begin
+            fail($sformatf("%s in cycle %0d did not reset the core: CALENDAR_STATUS 0x%08h, bank 0 WORDS_RECEIVED %0d, BLOCKS_SENT[0] %0d",
+                           name, start, status, words, blocks));
+
+            // a long reset, so that the next case starts clean
+            reset_n = 1'b0;
+            wait_cycles(16);
+            reset_n = 1'b1;
+            reg_poll(REG_PLL_STATUS, 32'h2, 32'h0, 50, "PLL_STATUS after the long reset");
+        end
+        reg_expect(owner_register(1, 0, 0), 0, 32'hFFFFFFFF, {"OWNER_B[0][0] after the ", name});
+
+        ingress_no_marker = 1'b0;
+        end_east_quiet();
+        reg_poll(REG_CALENDAR_STATUS, 32'h1, 32'h1, 200, {"CALENDAR_STATUS.running after the ", name});
+        note($sformatf("%s in cycle %0d, counter running again", name, start));
     endtask
 
     // bank 2 writes a tdm slot to sub-bank 0 in every position, so that no lower cell can be written,
@@ -658,15 +774,74 @@
         stage_stream(1, slot_list(2, 6, 13, 17), 1);
     endfunction
 
+    localparam logic [31:0] PLL_CONTROL_HELD = 32'h00020307;
+    localparam logic [31:0] PLL_CONTROL_STOPPED = 32'h00020207;
+    localparam logic [31:0] PLL_CONTROL_RUNNING = 32'h00000207;
+
+    task automatic apb_reset_pulse(input real width_ns, input real phase_ns);
+        @(posedge apb_clk);
+        #(phase_ns);
+        apb_reset_n = 1'b0;
+        #(width_ns);
+        apb_reset_n = 1'b1;
+        repeat (3) @(negedge apb_clk);
+    endtask
+
+    // short apb resets at random phases return a PLL held in reset to its reset value. The core
+    // loses its clock and its lock, so the east words are judged as in a core reset.
+    task automatic apb_resets_unlocked();
+        real width;
+        real phase;
+        for (int pulse = 0; pulse < 4; pulse++) begin
+            width = pulse % 2 == 0 ? 1.0 : 5.0;
+            phase = random_phase(apb_period_ns);
+            reg_write(REG_PLL_CONTROL, PLL_CONTROL_HELD);
+            if (pulse == 0) begin
+                start_east_quiet(cycle + 12, "PLL reset");
+                forget_in_flight();
+            end
+            reg_expect(REG_PLL_CONTROL, PLL_CONTROL_HELD, 32'hFFFFFFFF, "PLL_CONTROL with the PLL held in reset");
+            apb_reset_pulse(width, phase);
+            reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RESET, 32'hFFFFFFFF,
+                       $sformatf("PLL_CONTROL after an apb reset of %0.0f ns at %0.2f ns after a rising apb_clk edge",
+                                 width, phase));
+        end
+
+        // bandwidth 2, and the PLL locks again
+        reg_write(REG_PLL_CONTROL, PLL_CONTROL_STOPPED);
+        reg_write(REG_PLL_CONTROL, PLL_CONTROL_RUNNING);
+        end_east_quiet();
+        reg_poll(REG_PLL_STATUS, 32'h3, 32'h1, 400, "PLL_STATUS after the PLL restarts");
+        reg_poll(REG_CALENDAR_STATUS, 32'h1, 32'h1, 200, "CALENDAR_STATUS.running after the PLL restarts");
+        count_from_cycle = cycle;
+    endtask
+
+    // apb resets alone in traffic leave the configuration of the locked PLL as it is
+    task automatic apb_resets_locked();
+        int cycles;
+        real phase;
+        string name;
+        for (int pulse = 0; pulse < 4; pulse++) begin
+            cycles = pulse == 0 ? 1 : pulse == 1 ? 6 : 1 + int'(random_next() % 6);
+            phase = random_phase(apb_period_ns);
+            name = $sformatf("apb reset %0d apb_clk periods long at %0.2f ns after a rising edge", cycles, phase);
+            apb_reset_pulse(cycles * apb_period_ns, phase);
+            reg_expect(REG_PLL_STATUS, 32'h1, 32'h3, {"PLL_STATUS after an ", name});
+            reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RUNNING, 32'hFFFFFFFF, {"PLL_CONTROL after an ", name});
+            wait_rounds(2);
+        end
+    endtask
+
     task automatic test_apb_reset();
         logic [31:0] value;
         bit slave_error;
         bring_up();
+        apb_resets_unlocked();
         reset_tables();
         register_clients();
         switch_tables(1'b1);
         wait_round_start();
-        plan_all_clients(80);
+        plan_all_clients(110);
         wait_rounds(30);
 
         // the apb reset comes while a core write waits on the bridge
@@ -690,11 +865,12 @@
         if (slave_error || value !== hw_owner[active_set][0][4])
             fail($sformatf("first access after the apb reset read 0x%08h (pslverr %0d), expected 0x%08h", value,
                            slave_error, hw_owner[active_set][0][4]));
-        reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RESET, 32'hFFFFFFFF, "PLL_CONTROL after the apb reset");
+        reg_expect(REG_PLL_CONTROL, PLL_CONTROL_RUNNING, 32'hFFFFFFFF, "PLL_CONTROL after the apb reset");
         reg_expect(REG_PLL_STATUS, 32'h1, 32'h3, "PLL_STATUS after the apb reset");
         reg_write(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h3);
         reg_expect(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h3, 32'h1F, "INTERRUPT_ENABLE after the apb reset");
         reg_write(bank_register(1, BANK_INTERRUPT_ENABLE), 32'h0);
+        apb_resets_locked();
         wait_rounds(20);
 
         // the flow counters are read in the other runs, here each read takes 60 cycles

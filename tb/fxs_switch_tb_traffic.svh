@@ -23,6 +23,7 @@
     int ingress_stall [BANKS];
     int ingress_skip [BANKS];
     bit ingress_drop_marker [BANKS];
+    bit ingress_no_marker;
 
     logic [65:0] history_block [BANKS][HISTORY][2];
     int history_position [BANKS][HISTORY];
@@ -56,6 +57,7 @@
     longint write_conflicts_sent [BANKS];
 
     function automatic void init_traffic();
+        ingress_no_marker = 1'b0;
         for (int bank = 0; bank < bank_limit; bank++) begin
             ingress_position[bank] = 0;
             ingress_round[bank] = 0;
@@ -229,7 +231,7 @@
             ingress_data[bank] = {blocks[1], blocks[0]};
             ingress_valid[bank] = position_valid[position];
             ingress_slot[bank] = position_slot[position][4:0];
-            ingress_marker[bank] = position == 0;
+            ingress_marker[bank] = position == 0 && !ingress_no_marker;
             if (position == 0 && ingress_drop_marker[bank]) begin
                 ingress_marker[bank] = 1'b0;
                 ingress_drop_marker[bank] = 1'b0;
