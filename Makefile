@@ -206,7 +206,7 @@ check-floorplan-%: $(BUILD)/%/3_2_detail_place.odb
 check: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # each damaged copy of the placed bank must fail the check with the message of its fault
-FAULTS = orientation:planned pin_side:edge_between chain:without_reaching
+FAULTS = orientation:planned pin_side:edge_between chain:without_reaching unscanned:no_scan_flop
 
 test-check-floorplan: $(BUILD)/ingress_bank/3_2_detail_place.odb
 	mkdir -p $(BUILD)/ingress_bank/faults
@@ -235,11 +235,12 @@ test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
 	    grep "ERROR $$expected" $(BUILD)/ingress_bank/faults/$$fault.flow || exit 1; \
 	done
 
-# continuous integration: the bank through global placement, whose stages stop on an unmatched constraint,
-# an illegal macro, an unconnected supply or an unconstrained endpoint, and the early sign-off of every level
+# continuous integration: the bank through detailed placement, whose stages stop on an unmatched constraint,
+# an illegal macro, an unconnected supply or an unconstrained endpoint, the floorplan and scan targets on the
+# placed bank, and the early sign-off of every level
 
-ci: function coverage mutants model-test $(BUILD)/ingress_bank/3_1_global_place.odb early test-check-floorplan \
-    test-flow-checks
+ci: function coverage mutants model-test $(BUILD)/ingress_bank/3_1_global_place.odb early check-floorplan-ingress_bank \
+    test-check-floorplan test-flow-checks
 
 # sign-off's lock, design and bench checks of the top; misses listed in tb/pending leave it open
 function: FORCE

@@ -36,13 +36,34 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # west ingress and east egress
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 366 [get_ports ingress*]
-set_input_delay {*}$outside -min 0 [get_ports ingress*]
-set_output_delay {*}$outside -max 366 [get_ports egress*]
-set_output_delay {*}$outside -min 0 [get_ports egress*]
+# the shim launches the ingress words on west_clk and the mux takes the egress words on east_clk, so each budget
+# counts from the forwarded clock's edge at its port. OpenSTA mixes a generated clock's latency across the corners
+# of one session, so a session with several corners and a built tree counts from core_clk at the trunk buffer that
+# drives the port, the same edge less the last wire
+proc forwarded_edge {clock} {
+    if {![sta::multi_scene] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set edges [[lindex [$port vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "wire"} {
+            set driver [$edge from_pin]
+        }
+    }
+    $edges finish
+    return [list -clock core_clk -reference_pin $driver]
+}
+set west_edge [forwarded_edge west_clk]
+set_input_delay {*}$west_edge -max 366 [get_ports ingress*]
+set_input_delay {*}$west_edge -min 0 [get_ports ingress*]
+set east_edge [forwarded_edge east_clk]
+set_output_delay {*}$east_edge -max 366 [get_ports egress*]
+set_output_delay {*}$east_edge -min 0 [get_ports egress*]
 
 # scan chains
+set outside [at_mean_arrival core_clk]
 # in this mode scan_enable is held low and the scan inputs carry no data, so they get no outside budget; the tester's
 # budget is timed in scan_shift mode
 set_input_delay {*}$outside -max 0 [get_ports scan_in*]
@@ -77,13 +98,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # is the delay from the port alone
 set_input_delay -clock core_clk 0 [get_ports reset_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_reset_n]
-# reset_n is asynchronous and enters the core through a synchronizer, so only its delay to the first stage is bounded
+# reset_n clears the reset synchronizers of the core and apb domains asynchronously, and a release close to an edge
+# can leave only a first stage unsettled, which its second stage resolves, so recovery is replaced by a bound on the
+# delay from the port to the clear pins
 set_max_delay -ignore_clock_latency 914.286 -from [get_ports reset_n]
-# no hold check on an asynchronous input
+# no hold or removal check on an asynchronous input
 set_false_path -hold -from [get_ports reset_n]
-# apb_reset_n is asynchronous and enters the apb domain through a synchronizer
+# apb_reset_n clears the apb reset synchronizer asynchronously, as above
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_reset_n]
-# no hold check on an asynchronous input
+# no hold or removal check on an asynchronous input
 set_false_path -hold -from [get_ports apb_reset_n]
 
 # pll interface

@@ -59,11 +59,4 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks apb_clk]
 # resets
 set_input_delay {*}$outside 0 [get_ports reset_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_reset_n]
-# reset_n is asynchronous and enters the core through a synchronizer, so only its delay to the first stage is bounded
-set_max_delay -ignore_clock_latency 10000 -from [get_ports reset_n]
-# no hold check on an asynchronous input
-set_false_path -hold -from [get_ports reset_n]
-# apb_reset_n is asynchronous and enters the apb domain through a synchronizer
-set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_reset_n]
-# no hold check on an asynchronous input
-set_false_path -hold -from [get_ports apb_reset_n]
+# scan_mode holds the reset synchronizers' clears inactive, so neither reset port reaches a timed pin in this mode

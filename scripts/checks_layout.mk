@@ -37,42 +37,48 @@ $(foreach level,$(OWN_LEVELS),views-$(level)): views-%:
 	rm -rf $(OWN)/views/$*; \
 	mv $(OWN)/views/$*.partial $(OWN)/views/$*
 
-# flat timing, one corner a session; the fast corner also times the bank alone for the hold inside it
+# flat timing, one mode and corner a session, with setup and hold in each; the fast corner also times the bank alone
+# for the hold inside it
+FLAT_MODES = func scan_shift
 
-flat-timing-slow: $(flat_views)
-	mkdir -p $(OWN)/flat_slow
-	CORNER=slow $(flat_environment) OUTPUT=$(OWN)/flat_slow $(OWN_STA) scripts/flat_timing.tcl 2>&1 \
-	    | tee $(OWN)/flat_slow/flat_timing.log | grep -v "^Warning"
-	grep -q "^flat_timing: all passed" $(OWN)/flat_slow/flat_timing.log
-
-flat-timing-fast: $(flat_views)
-	mkdir -p $(OWN)/flat_fast
-	CORNER=fast BANK=$(call flat_input,ingress_bank) OUTPUT=$(OWN)/flat_fast/bank_alone.txt \
-	    $(OWN_STA) scripts/bank_timing.tcl > $(OWN)/flat_fast/bank_alone.log 2>&1
-	CORNER=fast $(flat_environment) BANK_ALONE=$(OWN)/flat_fast/bank_alone.txt OUTPUT=$(OWN)/flat_fast $(OWN_STA) \
-	    scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat_fast/flat_timing.log | grep -v "^Warning"
-	grep -q "^flat_timing: all passed" $(OWN)/flat_fast/flat_timing.log
+flat-timing-slow flat-timing-fast: flat-timing-%: $(flat_views)
+	mkdir -p $(OWN)/flat_$*
+	$(if $(filter fast,$*),CORNER=fast BANK=$(call flat_input,ingress_bank) OUTPUT=$(OWN)/flat_$*/bank_alone.txt \
+	    $(OWN_STA) scripts/bank_timing.tcl > $(OWN)/flat_$*/bank_alone.log 2>&1)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    CORNER=$* MODE=$$mode $(flat_environment) $(if $(filter fast,$*),BANK_ALONE=$(OWN)/flat_$*/bank_alone.txt) \
+	        OUTPUT=$(OWN)/flat_$*/$$mode $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat_$*/$$mode.log | grep -v "^Warning"; \
+	    grep -q "^flat_timing: all passed" $(OWN)/flat_$*/$$mode.log || status=1; \
+	done; \
+	exit $$status
 
 # each fault must fail its check with its message at the place it names; FAULT names the damage in
-# scripts/timing_fault.tcl, and missing is a top without views
-TIMING_FAULTS = setup:slow:FAIL_setup_WNS hold:fast:FAIL_hold_WNS bank_hold:fast:FAIL_hold_inside \
-    insertion:slow:FAIL_insertion_delay skew:fast:FAIL_skew missing:slow:holds_neither
+# scripts/timing_fault.tcl, missing is a top without views and alone_section a bank-alone result without its line
+TIMING_FAULTS = setup:slow:func:FAIL_setup_WNS setup:fast:scan_shift:FAIL_setup_WNS \
+    hold:fast:func:FAIL_hold_WNS hold:slow:func:FAIL_hold_WNS hold:slow:scan_shift:FAIL_hold_WNS \
+    bank_hold:fast:func:FAIL_hold_inside insertion:slow:func:FAIL_insertion_delay skew:fast:func:FAIL_skew \
+    unmatched:fast:scan_shift:names_objects_that_do_not_exist missing:slow:func:holds_neither \
+    alone_section:fast:func:gives_no_hold_of_the_bank_alone
 
 test-flat-timing: $(flat_views)
 	mkdir -p $(OWN)/faults
 	CORNER=fast BANK=$(call flat_input,ingress_bank) OUTPUT=$(OWN)/faults/bank_alone.txt \
 	    $(OWN_STA) scripts/bank_timing.tcl > $(OWN)/faults/bank_alone.log 2>&1
+	: > $(OWN)/faults/no_alone.txt
 	for entry in $(TIMING_FAULTS); do \
-	    fault=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; expected=$${rest#*:}; \
-	    top=$(call flat_input,fxs_switch); \
+	    fault=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; mode=$${rest%%:*}; \
+	    expected=$${rest#*:}; run=$(OWN)/faults/$$fault.$$corner.$$mode; \
+	    top=$(call flat_input,fxs_switch); alone=$(OWN)/faults/bank_alone.txt; \
 	    if [ $$fault = missing ]; then top=$(OWN)/faults/no_such_run; fi; \
-	    if CORNER=$$corner $(flat_environment) TOP=$$top FAULT=$$fault BANK_ALONE=$(OWN)/faults/bank_alone.txt \
-	        OUTPUT=$(OWN)/faults/$$fault $(OWN_STA) scripts/flat_timing.tcl > $(OWN)/faults/$$fault.timing 2>&1; then \
-	        echo "flat_timing passed the $$fault fault"; exit 1; \
+	    if [ $$fault = alone_section ]; then alone=$(OWN)/faults/no_alone.txt; fi; \
+	    if CORNER=$$corner MODE=$$mode $(flat_environment) TOP=$$top FAULT=$$fault BANK_ALONE=$$alone \
+	        OUTPUT=$$run $(OWN_STA) scripts/flat_timing.tcl > $$run.timing 2>&1; then \
+	        echo "flat_timing passed the $$fault fault in $$mode mode at the $$corner corner"; exit 1; \
 	    fi; \
-	    target=$$(sed -n 's/^FAULT .*, expected at //p' $(OWN)/faults/$$fault.timing); \
-	    grep "^FAIL" $(OWN)/faults/$$fault.timing | grep "$${expected//_/ }" | grep -F "$$target" || \
-	        { echo "flat_timing did not report the $$fault fault"; exit 1; }; \
+	    target=$$(sed -n 's/^FAULT .*, expected at //p' $$run.timing); \
+	    grep "^FAIL" $$run.timing | grep "$${expected//_/ }" | grep -F "$$target" || \
+	        { echo "flat_timing did not report the $$fault fault in $$mode mode at the $$corner corner"; exit 1; }; \
 	done
 	echo "test-flat-timing: every timing fault failed its check"
 

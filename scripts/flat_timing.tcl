@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set process [dict get {slow SS fast FF} $corner]
+set mode $::env(MODE)
 set output $::env(OUTPUT)
 file mkdir $output
 set failures 0
@@ -26,6 +27,11 @@ proc stop {message} {
 proc ps {value} {
     return [format %+.1f $value]
 }
+
+if {![dict exists {func core_clk scan_shift scan_clk} $mode]} {
+    stop "mode $mode is neither func nor scan_shift"
+}
+set core_clock [dict get {func core_clk scan_shift scan_clk} $mode]
 
 # inputs of each level, a sign-off run or views written from a layout database
 set estimates {}
@@ -127,14 +133,29 @@ puts "$unannotated drivers without parasitics: [join [lrange [string trim $drive
 # a net that crosses a partition edge is split between two SPEF files, and the part inside the partition is not joined
 puts "$partial drivers partly annotated, on nets that cross a partition edge"
 
-# constraints
+# constraints of the mode
 if {$trees} {
     set ::clock_tree_built 1
 }
-if {[catch {read_sdc constraints/fxs_switch.func.sdc} message]} {
-    stop "constraints/fxs_switch.func.sdc is not read: $message"
+proc read_constraints {sdc} {
+    if {![file exists $sdc]} {
+        stop "$sdc is missing"
+    }
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$failed} {
+        stop "$sdc is not read: $message"
+    }
+    set unmatched [regexp -all -inline -line {^Warning.*(?:not found|no valid objects).*$} $messages]
+    if {[llength $unmatched] > 0} {
+        stop "$sdc names objects that do not exist: [join $unmatched {, }]"
+    }
 }
+read_constraints constraints/fxs_switch.$mode.sdc
 set_propagated_clock [all_clocks]
+puts "mode $mode, $corner corner"
 
 # arrivals before any pin is asked for one, which OpenSTA otherwise answers with a crash
 sta::worst_slack_cmd max
@@ -142,60 +163,67 @@ if {[info exists ::env(FAULT)]} {
     source scripts/timing_fault.tcl
 }
 
-# core clock sinks: flop clock pins and every clock pin of the register files
-set sinks {}
-foreach pin [concat [all_registers -clock_pins] \
-                 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *] -filter "is_clock"]] {
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {"core_clk" in $clocks} {
-        dict set sinks [get_full_name $pin] $pin
+# insertion delay and skew
+# their limits are the core clock's, and scan_shift runs the same tree from ref_clk through the PLL bypass, so
+# they are judged in func mode only
+if {$mode eq "scan_shift"} {
+    puts "NOTE: insertion delay and skew are judged in func mode"
+} else {
+    # core clock sinks: flop clock pins and every clock pin of the register files
+    set sinks {}
+    foreach pin [concat [all_registers -clock_pins] \
+                     [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *] -filter "is_clock"]] {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {$core_clock in $clocks} {
+            dict set sinks [get_full_name $pin] $pin
+        }
     }
-}
-if {[dict size $sinks] == 0} {
-    stop "core_clk reaches no register"
-}
+    if {[dict size $sinks] == 0} {
+        stop "$core_clock reaches no register"
+    }
 
-# insertion delay and skew, late arrivals from the PLL output pin with the derates
-set groups {}
-set latest ""
-set earliest ""
-dict for {name pin} $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        stop "no arrival at $name"
+    # late arrivals from the PLL output pin with the derates
+    set groups {}
+    set latest ""
+    set earliest ""
+    dict for {name pin} $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            stop "no arrival at $name"
+        }
+        set group [expr {[regexp {^(u_bank\d|u_controller)/} $name -> instance] ? $instance : "top"}]
+        dict lappend groups $group $arrival
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $name]
+        }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $name]
+        }
     }
-    set group [expr {[regexp {^(u_bank\d|u_controller)/} $name -> instance] ? $instance : "top"}]
-    dict lappend groups $group $arrival
-    if {$latest eq "" || $arrival > [lindex $latest 0]} {
-        set latest [list $arrival $name]
+    foreach group [lsort [dict keys $groups]] {
+        set values [dict get $groups $group]
+        puts [format "latency %-13s %6d sinks, min %7.1f mean %7.1f max %7.1f ps%s" $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::max {*}$values] $tag]
     }
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-        set earliest [list $arrival $name]
+    if {!$trees} {
+        puts "NOTE: a level without a clock tree has the latency and skew of unbuffered clock nets"
     }
-}
-foreach group [lsort [dict keys $groups]] {
-    set values [dict get $groups $group]
-    puts [format "latency %-13s %6d sinks, min %7.1f mean %7.1f max %7.1f ps%s" $group [llength $values] \
-        [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-        [tcl::mathfunc::max {*}$values] $tag]
-}
-if {!$trees} {
-    puts "NOTE: a level without a clock tree has the latency and skew of unbuffered clock nets"
-}
-set insertion [lindex $latest 0]
-set message [format "insertion delay %.1f ps at %s, limit %.0f ps, %s corner%s" $insertion [lindex $latest 1] $insertion_limit $corner $tag]
-if {$insertion > $insertion_limit} {
-    fail $message
-} else {
-    pass $message
-}
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-set message [format "skew %.1f ps between %s and %s across both levels, limit %.0f ps, %s corner%s" \
-    $skew [lindex $latest 1] [lindex $earliest 1] $skew_limit $corner $tag]
-if {$skew > $skew_limit} {
-    fail $message
-} else {
-    pass $message
+    set insertion [lindex $latest 0]
+    set message [format "insertion delay %.1f ps at %s, limit %.0f ps, %s corner%s" $insertion [lindex $latest 1] $insertion_limit $corner $tag]
+    if {$insertion > $insertion_limit} {
+        fail $message
+    } else {
+        pass $message
+    }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set message [format "skew %.1f ps between %s and %s across both levels, limit %.0f ps, %s corner%s" \
+        $skew [lindex $latest 1] [lindex $earliest 1] $skew_limit $corner $tag]
+    if {$skew > $skew_limit} {
+        fail $message
+    } else {
+        pass $message
+    }
 }
 
 # ideal clocks stand in for the missing tree in setup and hold
@@ -204,33 +232,34 @@ if {!$trees} {
     puts "NOTE: setup and hold with ideal clocks, as not every level has a clock tree"
 }
 
-# worst paths
-set side [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
-report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $output/$check.paths
-set worst [sta::worst_slack_cmd $side]
-set total [sta::total_negative_slack_cmd $side]
-if {![string is double -strict $worst]} {
-    stop "no $check slack"
-}
-set worst [expr {$worst * 1e12}]
-set total [expr {$total * 1e12}]
-puts "worst $check paths$tag"
-set path_ends [lrange [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9]
-foreach path_end $path_ends {
-    set start [get_full_name [[[$path_end path] start_path] pin]]
-    puts [format "  %8.1f  %s -> %s" [expr {[$path_end slack] * 1e12}] $start [get_full_name [$path_end pin]]]
-}
-set endpoint [get_full_name [[lindex $path_ends 0] pin]]
-set message "$check WNS [ps $worst] ps at $endpoint, TNS [ps $total] ps, $corner corner$tag"
-if {$worst < 0} {
-    fail $message
-} else {
-    pass $message
+# worst setup and hold paths
+foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $output/$check.paths
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    set path_ends [lrange [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9]
+    if {![string is double -strict $worst] || ![string is double -strict $total] || [llength $path_ends] == 0} {
+        stop "no $check paths in $mode mode at the $corner corner"
+    }
+    puts "worst $check paths$tag"
+    foreach path_end $path_ends {
+        set start [get_full_name [[[$path_end path] start_path] pin]]
+        puts [format "  %8.1f  %s -> %s" [expr {[$path_end slack] * 1e12}] $start [get_full_name [$path_end pin]]]
+    }
+    set endpoint [get_full_name [[lindex $path_ends 0] pin]]
+    set message "$check WNS [ps [expr {$worst * 1e12}]] ps at $endpoint, TNS [ps [expr {$total * 1e12}]] ps, $mode mode, $corner corner$tag"
+    if {$worst < 0} {
+        fail $message
+    } else {
+        pass $message
+    }
 }
 
 # hold between registers of one bank, against the bank timed alone
-if {$corner eq "fast"} {
+if {$corner ne "fast" || $mode ne "func"} {
+    puts "NOTE: hold inside the banks is set against the bank alone at the fast corner in func mode"
+} else {
     if {![info exists ::env(BANK_ALONE)] || ![file exists $::env(BANK_ALONE)]} {
         stop "no result of the bank timed alone"
     }

@@ -23,19 +23,22 @@ proc data_pins_in {pattern} {
 proc clock_pins_in {pattern} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
-        if {[regexp $pattern [get_full_name $pin]] && "core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        if {[regexp $pattern [get_full_name $pin]] && $::core_clock in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
             lappend pins $pin
         }
     }
     return $pins
 }
 
-# the data net into the end of the worst hold path made 1 ns early
+# the data net into the end of the worst hold path made 20 ns early, past any hold slack of the design
 proc early_data {from to} {
-    set path_end [lindex [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1] 0]
-    set pin [$path_end pin]
-    set_assigned_delay -net -min -from [driver_of $pin] -to $pin -1000
-    puts "FAULT $::fault: -1000 ps on the net, expected at [get_full_name $pin]"
+    set path_ends [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
+    if {[llength $path_ends] == 0} {
+        error "no hold path for the $::fault fault"
+    }
+    set pin [[lindex $path_ends 0] pin]
+    set_assigned_delay -net -min -from [driver_of $pin] -to $pin -20000
+    puts "FAULT $::fault: -20000 ps on the net, expected at [get_full_name $pin]"
 }
 
 # the first clock gate of an instance made 20 ns slow, so that its registers are the latest sinks
@@ -48,20 +51,20 @@ proc slow_gate {instance} {
     puts "FAULT $::fault: 20000 ps in the clock gate [get_full_name $gate], expected at $instance/"
 }
 
-# a top data net 2 ns slower
+# a top data net 20 ns slower, past the scan_shift period too
 if {$fault eq "setup"} {
     set path_end [lindex [find_timing_paths -path_delay max -to [data_pins_in {^[^/]+/[^/]+$}] -group_path_count 1] 0]
     set pin [$path_end pin]
-    set_assigned_delay -net -max -from [driver_of $pin] -to $pin 2000
-    puts "FAULT setup: 2000 ps on the net, expected at [get_full_name $pin]"
+    set_assigned_delay -net -max -from [driver_of $pin] -to $pin 20000
+    puts "FAULT setup: 20000 ps on the net, expected at [get_full_name $pin]"
 }
 
-# a top data net 1 ns early
+# a top data or shift net early
 if {$fault eq "hold"} {
-    early_data [clock_pins_in {^[^/]+/CLK$}] [data_pins_in {^[^/]+/D$}]
+    early_data [clock_pins_in {^[^/]+/CLK$}] [data_pins_in {^[^/]+/(D|SI)$}]
 }
 
-# a data net in the third bank 1 ns early
+# a data net in the third bank early
 if {$fault eq "bank_hold"} {
     early_data [clock_pins_in {^u_bank2/}] [data_pins_in {^u_bank2/.*/D$}]
 }
@@ -74,4 +77,13 @@ if {$fault eq "insertion"} {
 # a clock gate in the controller 20 ns slow
 if {$fault eq "skew"} {
     slow_gate u_controller
+}
+
+# a constraint that names a port the design lacks
+if {$fault eq "unmatched"} {
+    set file [open $::output/unmatched.sdc w]
+    puts $file "set_false_path -hold -from \[get_ports no_such_port\]"
+    close $file
+    puts "FAULT unmatched: a false path from a port that does not exist, expected at no_such_port"
+    read_constraints $::output/unmatched.sdc
 }

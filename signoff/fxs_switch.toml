@@ -27,6 +27,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the forwarded clocks carry the core clock to the FlexE shim and mux, and east_clk captures the east outputs, so
+# they keep the core clock's uncertainty
+[[timing.clock]]
+name = ["west_clk", "east_clk"]
+modes = ["func"]
+uncertainty_ns = [0.010, 0.027]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fxs_switch.func.sdc"]

@@ -53,40 +53,59 @@ proc sink_location {term} {
 }
 
 proc pin_latency {name} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-        set pin [sta::find_pin [get_full_name [get_ports $name]]]
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL"} {
+        # a forwarded clock's port carries only its generated clock, whose latency OpenSTA mixes across the
+        # corners of one session, so the port is measured at the trunk buffer that drives it
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
     }
-    # a forwarded clock's port carries its own generated clock, whose source latency is the trunk's
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict size $times] == 0} {
-        utl::error FLW 414 "no clock arrives at $name"
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+    if {![dict exists $times core_clk]} {
+        utl::error FLW 414 "no core clock arrives at $name"
     }
-    set clock [expr {[dict exists $times core_clk] ? "core_clk" : [lindex [dict keys $times] 0]}]
-    return [expr {[dict get $times $clock slow] * 1e12}]
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+# mean latency at the slow corner of the registers that launch the paths to some ports, in ps
+proc launch_latency {ports} {
+    set launching {}
+    foreach inst [get_fanin -to $ports -startpoints_only -only_cells] {
+        dict set launching [get_full_name $inst] 1
+    }
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $launching [get_full_name [$pin instance]]]} continue
+        set time [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $time core_clk]} {
+            lappend times [dict get $time core_clk slow]
+        }
+    }
+    if {[llength $times] == 0} {
+        utl::error FLW 416 "no register clocked by core_clk launches a path to the [llength $ports] ports given"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 }
 
 # latency and target of each trunk branch at the slow corner, in ps
 # a partition's registers sit behind its clock pin by the partition's own mean latency, so its pin is clocked
-# that much ahead of the top's registers; west_clk leaves at the mean latency of the banks' registers and
-# east_clk at that of the top's registers, which launch the east outputs
+# that much ahead of the top's registers. west_clk leaves when the banks' registers are clocked, which is the
+# top's mean once the banks are balanced, and east_clk with the top's registers that launch the east outputs
 proc branch_targets {} {
     global partition_latency
     set block [ord::get_db_block]
     set top [mean_clock_arrival core_clk slow]
     set targets [dict create top [list $top $top]]
-    set west {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![dict exists $partition_latency $master]} continue
-        set inner [dict get $partition_latency $master]
         set latency [pin_latency [$inst getName]/clk]
-        dict set targets [$inst getName] [list $latency [expr {$top - $inner}]]
-        if {$master eq "ingress_bank"} {
-            lappend west [expr {$latency + $inner}]
-        }
+        dict set targets [$inst getName] [list $latency [expr {$top - [dict get $partition_latency $master]}]]
     }
-    dict set targets east_clk [list [pin_latency east_clk] $top]
-    dict set targets west_clk [list [pin_latency west_clk] [expr {[tcl::mathop::+ {*}$west] / [llength $west]}]]
+    dict set targets east_clk [list [pin_latency east_clk] [launch_latency [get_ports egress*]]]
+    dict set targets west_clk [list [pin_latency west_clk] $top]
     return $targets
 }
