@@ -1,7 +1,8 @@
-"""Random full 80-slot arrangements that keep the provisioning rules, and the completion of fixed packet layouts."""
+"""Random full 80-slot assignments, software's provisioning of them, and their tables and traffic."""
 
-from fxs_model import BANKS, EGRESSES, FIRST_SLOT, POSITIONS, SLOT_POSITION, SLOTS, SUB_BANKS, VALID
-from provisioning import QUOTA_CELLS, RULES, ceil_half, stream_walk, window
+from fxs_model import (BANKS, EGRESSES, ENTRY_PACKET, ENTRY_TDM, POSITIONS, SLOT_POSITION, SLOTS, SUB_BANKS,
+                       decode_owner, decode_slot_entry)
+from provisioning import QUOTA_CELLS, RULES, SubBankChoice, ceil_half, window, word_slots
 from traffic import Client, Ingress, Tables, make_frame, seeded
 
 LONGEST_FRAME_BYTES = 1518
@@ -9,11 +10,6 @@ LONGEST_FRAME_BYTES = 1518
 
 def frame_cells(frame_bytes):
     return (frame_bytes // 8 + 3) // 2
-
-
-def word_slots(position):
-    first = FIRST_SLOT[position]
-    return [first, first + 1] if VALID[position] == 3 else [first]
 
 
 def pick_slots(rng, count, clustered):
@@ -134,124 +130,6 @@ def assign_sub_banks(rng, ingress_tdm, arriving, write_rule, preference, attempt
     return None
 
 
-def match_tdm(rng, ingress_tdm, sub_banks, egress_tdm, due, read_rule, preference, attempts=50):
-    """Connect every egress TDM slot to a distinct ingress TDM slot: no position reads one sub-bank twice,
-    and every read window keeps the rule."""
-    targets = {}
-    for e in sorted(egress_tdm):
-        for s in egress_tdm[e]:
-            targets.setdefault(SLOT_POSITION[s], []).append((e, s))
-    for _ in range(attempts):
-        unused = [(b, s) for b in sorted(ingress_tdm) for s in ingress_tdm[b]]
-        rng.shuffle(unused)
-        budgets = [[WindowBudget(read_rule[0], limits(due[b], read_rule)) for _ in range(SUB_BANKS)]
-                   for b in range(BANKS)]
-        if not all(budget.kept() for row in budgets for budget in row):
-            return None
-        connections = []
-        positions = list(targets)
-        rng.shuffle(positions)
-        stuck = False
-        for position in positions:
-            lanes = set()
-            for e, s in targets[position]:
-                fits = {(b, k): budgets[b][k].fits(position) for b in range(BANKS) for k in range(SUB_BANKS)}
-                choices = [(b, source) for b, source in unused
-                           if (b, sub_banks[(b, source)]) not in lanes and fits[(b, sub_banks[(b, source)])]]
-                if not choices:
-                    stuck = True
-                    break
-                preferred = [(b, source) for b, source in choices
-                             if preference[b][position] == sub_banks[(b, source)]]
-                pool = preferred if preferred and rng.random() < 0.8 else choices
-                b, source = pool[rng.randrange(len(pool))]
-                k = sub_banks[(b, source)]
-                unused.remove((b, source))
-                lanes.add((b, k))
-                budgets[b][k].add(position)
-                connections.append((b, source, k, e, s))
-            if stuck:
-                break
-        if not stuck:
-            return connections
-    return None
-
-
-def walks_kept(connections, egress_tdm, stream_slots, margin):
-    """Every stream's lone read walk gives its slots plus the margin."""
-    reads = [[[0] * POSITIONS for _ in range(SUB_BANKS)] for _ in range(BANKS)]
-    for b, _, k, _, s in connections:
-        reads[b][k][SLOT_POSITION[s]] += 1
-    for (e, b), slots in stream_slots.items():
-        lanes = [2] * POSITIONS
-        for s in egress_tdm[e]:
-            lanes[SLOT_POSITION[s]] -= 1
-        free = [[int(reads[b][k][p] == 0) for p in range(POSITIONS)] for k in range(SUB_BANKS)]
-        if stream_walk(free, lanes) < slots + margin:
-            return False
-    return True
-
-
-def complete(rng, clients, egress_packet, rules, classes, rounds, description, frame_count=None):
-    """Fill every slot left by the packet layout with TDM connections that keep the rules, and make the traffic.
-
-    clients holds (bank, client, ingress slots, egress, class, longest frame bytes), egress_packet[e] maps an
-    egress slot to its source bank. Returns None when the TDM connections found break a rule.
-    """
-    ingress_packet = {b: set() for b in range(BANKS)}
-    stream_slots = {}
-    for b, _, slots, egress, _, _ in clients:
-        ingress_packet[b].update(slots)
-    due = [[0] * POSITIONS for _ in range(BANKS)]
-    for e in range(EGRESSES):
-        for slot, b in egress_packet[e].items():
-            due[b][(SLOT_POSITION[slot] - 1) % POSITIONS] += 1
-            stream_slots[(e, b)] = stream_slots.get((e, b), 0) + 1
-    arriving = [[0] * POSITIONS for _ in range(BANKS)]
-    for b in range(BANKS):
-        for s in ingress_packet[b]:
-            arriving[b][SLOT_POSITION[s]] += 1
-    ingress_tdm = {b: [s for s in range(SLOTS) if s not in ingress_packet[b]] for b in range(BANKS)}
-    egress_tdm = {e: [s for s in range(SLOTS) if s not in egress_packet[e]] for e in range(EGRESSES)}
-    if sum(len(slots) for slots in ingress_tdm.values()) != sum(len(slots) for slots in egress_tdm.values()):
-        raise ValueError("a full load needs as many egress TDM slots as ingress TDM slots")
-
-    preference = [phase(rng) for _ in range(BANKS)]
-    sub_banks = assign_sub_banks(rng, ingress_tdm, arriving, rules["write"], preference)
-    if sub_banks is None:
-        return None
-    for _ in range(5):
-        connections = match_tdm(rng, ingress_tdm, sub_banks, egress_tdm, due, rules["read"], preference)
-        if connections is None:
-            return None
-        if walks_kept(connections, egress_tdm, stream_slots, rules["walk"]):
-            break
-    else:
-        return None
-
-    tables = Tables()
-    ingress = Ingress(marker_cycle=0)
-    offered = {}
-    longest_cells = [dict() for _ in range(BANKS)]
-    for b, source, sub_bank, e, s in connections:
-        tables.connect(b, source, sub_bank, e, s)
-    for b in range(BANKS):
-        ingress.tdm(b, ingress_tdm[b])
-    for e in range(EGRESSES):
-        for slot, b in egress_packet[e].items():
-            tables.packet_slots(e, b, [slot])
-    for b, client, slots, egress, traffic_class, largest in clients:
-        tables.client(b, slots, client, egress, traffic_class % classes)
-        tables.quotas[b][client] = frame_cells(largest)
-        longest_cells[b][client] = frame_cells(largest)
-        count = frame_count or len(slots) * rounds // 10 + 4
-        frames = [make_frame(size, rng) for size in frame_sizes(rng, count, largest)]
-        offered[(b, client)] = frames
-        # the first round passes before the counter runs, so the first frame starts after it
-        ingress.client(b, slots, Client(frames, gap=0, delay=len(slots) + rng.randrange(len(slots) + 1)))
-    return Arrangement(tables, ingress, offered, longest_cells, description)
-
-
 def random_packet_layout(rng, classes, shape):
     """Clients and egress packet slots of a random full load; shape "full" gives 4 packet slots per ingress,
     one client each, all for egress 0."""
@@ -292,31 +170,6 @@ def random_packet_layout(rng, classes, shape):
     return clients, egress_packet, packet_counts
 
 
-def random_arrangement(seed, rules=RULES, classes=8, rounds=400, shape=None):
-    """A full load that keeps the rules: every ingress and egress slot carries TDM or packet traffic."""
-    rng = seeded(seed)
-    for _ in range(2000):
-        layout = random_packet_layout(rng, classes, shape)
-        if layout is None:
-            continue
-        clients, egress_packet, packet_counts = layout
-        description = f"seed {seed}: packet slots per bank {packet_counts}, {len(clients)} clients"
-        arrangement = complete(rng, clients, egress_packet, rules, classes, rounds, description)
-        if arrangement is not None:
-            return arrangement
-    raise RuntimeError(f"seed {seed}: no arrangement keeps the rules {rules}")
-
-
-def fixed_arrangement(seed, clients, egress_packet, rules=RULES, classes=8, rounds=400, frame_count=None):
-    """A given packet layout completed with TDM connections that keep the rules."""
-    rng = seeded(seed)
-    for _ in range(200):
-        arrangement = complete(rng, clients, egress_packet, rules, classes, rounds, f"seed {seed}", frame_count)
-        if arrangement is not None:
-            return arrangement
-    raise RuntimeError(f"seed {seed}: the packet layout cannot keep the rules {rules}")
-
-
 def lower_cell_capacity(busy, rounds=10):
     """Lower cells written a round while the cell queue never empties; busy[k][p] marks TDM writes to macro k."""
     written = [False, False]
@@ -347,3 +200,196 @@ def lower_cell_layout(rng, packet_count, write_rule):
     if sub_banks is None:
         return None
     return packet, {s: sub_banks[(0, s)] for s in tdm}
+
+
+class Assignment:
+    """The user's part of a full load: clients on ingress slots, egress packet slots naming banks and TDM
+    connections (bank, source slot, egress, egress slot), with no sub-bank chosen yet."""
+
+    def __init__(self, clients, egress_packet, connections, description):
+        self.clients = clients
+        self.egress_packet = egress_packet
+        self.connections = connections
+        self.description = description
+
+    def choices(self, rules=RULES):
+        """One SubBankChoice per bank."""
+        ingress_packet = {b: [] for b in range(BANKS)}
+        for b, _, slots, _, _, _ in self.clients:
+            ingress_packet[b].extend(slots)
+        readers = {b: [] for b in range(BANKS)}
+        for b, source, _, s in self.connections:
+            readers[b].append((source, SLOT_POSITION[s]))
+        positions = {b: [] for b in range(BANKS)}
+        for e in range(EGRESSES):
+            for s, b in self.egress_packet[e].items():
+                positions[b].append(SLOT_POSITION[s])
+        return [SubBankChoice([s for s in range(SLOTS) if s not in ingress_packet[b]], readers[b], ingress_packet[b],
+                              positions[b], rules) for b in range(BANKS)]
+
+
+def tdm_connections(rng, ingress_tdm, egress_tdm, clustered, attempts=100):
+    """Connect every egress TDM slot to its own ingress TDM slot, with at most two reads of a bank in a position;
+    clustered connections read one bank in runs of positions."""
+    targets = sorted(((SLOT_POSITION[s], e, s) for e in egress_tdm for s in egress_tdm[e]))
+    for _ in range(attempts):
+        unused = {b: list(slots) for b, slots in ingress_tdm.items()}
+        for slots in unused.values():
+            rng.shuffle(slots)
+        connections = []
+        reads = {}
+        previous = None
+        start = rng.randrange(len(targets)) if targets else 0
+        for position, e, s in targets[start:] + targets[:start]:
+            banks = [b for b in unused if unused[b] and reads.get((b, position), 0) < 2]
+            if not banks:
+                break
+            if clustered and previous in banks and rng.random() < 0.85:
+                b = previous
+            else:
+                weights = [len(unused[b]) for b in banks]
+                b = rng.choices(banks, weights)[0]
+            connections.append((b, unused[b].pop(), e, s))
+            reads[(b, position)] = reads.get((b, position), 0) + 1
+            previous = b
+        else:
+            return connections
+    return None
+
+
+def shaped_packet_layout(rng, classes, shape):
+    """Clients and egress packet slots of the shapes named below, or of a random full load."""
+    if shape == "full":
+        clients = []
+        egress_packet = {e: {} for e in range(EGRESSES)}
+        owners = [b for b in range(BANKS) for _ in range(4)]
+        rng.shuffle(owners)
+        chosen = sorted(rng.sample(range(SLOTS), 16))
+        egress_packet[0] = dict(zip(chosen, owners))
+        for b in range(BANKS):
+            clients.append((b, 3 + b, sorted(rng.sample(range(SLOTS), 4)), 0, rng.randrange(min(classes, 3)), 1518))
+        return clients, egress_packet, [4] * BANKS
+    if shape == "burst":
+        # one bank feeds a 12-slot stream from two clients, and one egress reads its TDM slots
+        bank = rng.randrange(BANKS)
+        egress = rng.randrange(EGRESSES)
+        packet = pick_slots(rng, 12, rng.random() < 0.5)
+        halves = (packet[0::2], packet[1::2]) if rng.random() < 0.5 else (packet[:6], packet[6:])
+        largest = longest_frames(rng, 2)
+        clients = [(bank, n, list(part), egress, 0, largest[n]) for n, part in enumerate(halves)]
+        egress_packet = {e: {} for e in range(EGRESSES)}
+        egress_packet[egress] = {s: bank for s in pick_slots(rng, 12, rng.random() < 0.5)}
+        return clients, egress_packet, [12 if b == bank else 0 for b in range(BANKS)]
+    return random_packet_layout(rng, classes, None)
+
+
+def random_assignment(rng, classes=8, shape=None):
+    """A random full assignment of the given shape (None, "full", "burst" or "clustered"); a third of the random
+    ones, and every burst and clustered one, read each bank's TDM slots in runs of positions."""
+    for _ in range(2000):
+        layout = shaped_packet_layout(rng, classes, shape)
+        if layout is None:
+            continue
+        clients, egress_packet, packet_counts = layout
+        ingress_packet = {b: set() for b in range(BANKS)}
+        for b, _, slots, _, _, _ in clients:
+            ingress_packet[b].update(slots)
+        ingress_tdm = {b: [s for s in range(SLOTS) if s not in ingress_packet[b]] for b in range(BANKS)}
+        egress_tdm = {e: [s for s in range(SLOTS) if s not in egress_packet[e]] for e in range(EGRESSES)}
+        if sum(map(len, ingress_tdm.values())) != sum(map(len, egress_tdm.values())):
+            continue
+        clustered = shape in ("burst", "clustered") or rng.random() < 0.3
+        connections = tdm_connections(rng, ingress_tdm, egress_tdm, clustered)
+        if connections is None:
+            continue
+        description = f"packet slots per bank {packet_counts}, {len(clients)} clients"
+        return Assignment(clients, egress_packet, connections, description)
+    raise RuntimeError("no full assignment drawn")
+
+
+def provision(assignment, rng, rules=RULES):
+    """Software's part: the sub-bank of every TDM slot, or None when no choice keeps the rules."""
+    sub_banks = {}
+    for b, choice in enumerate(assignment.choices(rules)):
+        chosen = choice.choose(rng)
+        if chosen is None:
+            return None
+        sub_banks.update({(b, s): k for s, k in chosen.items()})
+    return sub_banks
+
+
+def build_arrangement(rng, assignment, sub_banks, classes=8, rounds=400, frame_count=None):
+    """Tables and traffic for an assignment and its sub-banks: quotas at each client's longest frame, and every
+    client sending frames back to back from 64 bytes up to its longest."""
+    tables = Tables()
+    ingress = Ingress(marker_cycle=0)
+    offered = {}
+    longest_cells = [dict() for _ in range(BANKS)]
+    for b, source, e, s in assignment.connections:
+        tables.connect(b, source, sub_banks[(b, source)], e, s)
+    for b in range(BANKS):
+        ingress.tdm(b, sorted(source for (bank, source) in sub_banks if bank == b))
+    for e in range(EGRESSES):
+        for slot, b in assignment.egress_packet[e].items():
+            tables.packet_slots(e, b, [slot])
+    for b, client, slots, egress, traffic_class, largest in assignment.clients:
+        tables.client(b, slots, client, egress, traffic_class % classes)
+        tables.quotas[b][client] = frame_cells(largest)
+        longest_cells[b][client] = frame_cells(largest)
+        count = frame_count or len(slots) * rounds // 10 + 4
+        frames = [make_frame(size, rng) for size in frame_sizes(rng, count, largest)]
+        offered[(b, client)] = frames
+        # the first round passes before the counter runs, so the first frame starts after it
+        ingress.client(b, slots, Client(frames, gap=0, delay=len(slots) + rng.randrange(len(slots) + 1)))
+    return Arrangement(tables, ingress, offered, longest_cells, assignment.description)
+
+
+def random_full_load(seed, rules=RULES, classes=8, rounds=400, shape=None):
+    """A random full assignment, provisioned by software's choice of sub-banks; None when none keeps the rules."""
+    rng = seeded(seed)
+    assignment = random_assignment(rng, classes, shape)
+    sub_banks = provision(assignment, rng, rules)
+    if sub_banks is None:
+        return assignment, None
+    return assignment, build_arrangement(rng, assignment, sub_banks, classes, rounds)
+
+
+def fixed_arrangement(seed, clients, egress_packet, rules=RULES, classes=8, rounds=400, frame_count=None):
+    """A given packet layout completed with random TDM connections and provisioned by software."""
+    rng = seeded(seed)
+    ingress_packet = {b: set() for b in range(BANKS)}
+    for b, _, slots, _, _, _ in clients:
+        ingress_packet[b].update(slots)
+    ingress_tdm = {b: [s for s in range(SLOTS) if s not in ingress_packet[b]] for b in range(BANKS)}
+    egress_tdm = {e: [s for s in range(SLOTS) if s not in egress_packet[e]] for e in range(EGRESSES)}
+    for _ in range(200):
+        connections = tdm_connections(rng, ingress_tdm, egress_tdm, False)
+        if connections is None:
+            continue
+        assignment = Assignment(clients, egress_packet, connections, f"seed {seed}")
+        sub_banks = provision(assignment, rng, rules)
+        if sub_banks is not None:
+            return build_arrangement(rng, assignment, sub_banks, classes, rounds, frame_count)
+    raise RuntimeError(f"seed {seed}: no provisioning of the packet layout keeps the rules {rules}")
+
+
+def assignment_of(tables, classes=8, longest=LONGEST_FRAME_BYTES):
+    """The user's part of table set A, with the sub-banks dropped."""
+    clients = {}
+    for b in range(BANKS):
+        for s in range(SLOTS):
+            kind, _, client, egress, traffic_class = decode_slot_entry(tables.slot_maps[0][b][s], classes)
+            if kind == ENTRY_PACKET:
+                clients.setdefault((b, client), (egress, traffic_class, []))[2].append(s)
+    egress_packet = {e: {} for e in range(EGRESSES)}
+    connections = []
+    for e in range(EGRESSES):
+        for s in range(SLOTS):
+            kind, b, source, _ = decode_owner(tables.owners[0][e][s])
+            if kind == ENTRY_PACKET:
+                egress_packet[e][s] = b
+            elif kind == ENTRY_TDM:
+                connections.append((b, source, e, s))
+    return Assignment([(b, client, slots, egress, traffic_class, longest)
+                       for (b, client), (egress, traffic_class, slots) in sorted(clients.items())],
+                      egress_packet, connections, "given tables")

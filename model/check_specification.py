@@ -11,10 +11,10 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from arrangements import fixed_arrangement, lower_cell_capacity, random_arrangement
-from fxs_model import (AHEAD_RELEASE, BANKS, BUFFER_WRITE_DELAY, CELLS, EAST_DELAY, EGRESSES, ENTRY_LEAD, ERROR,
-                       FIRST_SLOT, FIRST_UPPER_CELL, IDLE, K, PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME,
-                       READ_AHEAD, READ_PIPELINE, SLOT_POSITION, SLOTS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID,
+from arrangements import fixed_arrangement, lower_cell_capacity, random_full_load
+from fxs_model import (AHEAD_RELEASE, BANKS, BUFFER_WRITE_DELAY, CELLS, EAST_DELAY, EGRESSES, ENTRY_SCHEME, ERROR,
+                       FIRST_SLOT, FIRST_UPPER_CELL, IDLE, K, PACKET_LANES, POSITIONS, RING_ENTRIES, RING_HOLD,
+                       READ_PIPELINE, SLOT_POSITION, SLOTS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID,
                        WRITE_PIPELINE, Switch, realign_event, switch_event, write_event)
 from provisioning import QUOTA_CELLS, RULES, check_rules, failed, legal, write_profile
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, seeded, tdm_client_block, tdm_origin)
@@ -22,8 +22,8 @@ from traffic import (Client, Ingress, Tables, TdmClient, make_frame, seeded, tdm
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARAMETERS = os.path.join(REPOSITORY, "rtl", "fxs_parameters.vh")
 
-# the read scheme without reads ahead, as it stood before them, for comparison
-WITHOUT_AHEAD = {"read_ahead": 0, "frame_start": "oldest"}
+# the scheme of entries in slot order and egress lanes shared with TDM, for comparison
+EARLIER = ENTRY_SCHEME
 RANDOM_SEEDS = tuple(range(2001, 2010))
 FULL_SHAPE_SEEDS = tuple(range(3001, 3004))
 RANDOM_ROUNDS = 250
@@ -265,53 +265,27 @@ def latency_figures(report, classes):
                   "stated none", [f"error blocks from round 1 on: {errors}"])
 
 
-def entries_needed(lead):
-    """Most slots of one egress whose entries are alive at once, for entries taken lead cycles ahead."""
-    slots_per_cycle = [bin(VALID[p]).count("1") for p in range(POSITIONS)]
-    lifetime = lead + BUFFER_WRITE_DELAY + 1
-    return max(sum(slots_per_cycle[(start + n) % POSITIONS] for n in range(lifetime)) for start in range(POSITIONS))
-
-
-def reuse_spacing(entries):
-    """Fewest cycles between a slot and the slot that reuses its entry, every slot a packet slot."""
-    blocks = [p for p in range(POSITIONS) for _ in range(bin(VALID[p]).count("1"))]
-    return min(blocks[(i + entries) % 20] - blocks[i] + POSITIONS * ((i + entries) // 20) for i in range(20))
-
-
 def buffer_depth_figures(report):
     report.section("Packet buffer")
-    lifetime = ENTRY_LEAD + BUFFER_WRITE_DELAY + 1
-    window = entries_needed(ENTRY_LEAD)
-    report.figure("entry life", f"{lifetime} cycles", lifetime == 11, "stated 11",
-                  [f"taken at T - {ENTRY_LEAD}, filled by a read at T - 1 at the latest, written at T + 4,",
-                   f"taken by the egress stage register at T + {BUFFER_WRITE_DELAY}: T - {ENTRY_LEAD} to "
-                   f"T + {BUFFER_WRITE_DELAY} inclusive"])
-    report.figure(f"slots in any {lifetime} consecutive cycles", window, window == 16 and window <= PACKET_BUFFER,
-                  f"stated at most 16, within the {PACKET_BUFFER} entries",
-                  ["worst phase of the valid pattern, every slot a packet slot"])
-    spacing = reuse_spacing(PACKET_BUFFER)
-    report.figure(f"cycles between slot i and slot i + {PACKET_BUFFER} of one egress", spacing, spacing >= lifetime,
-                  "an entry is reused only after its life",
-                  [f"the ring is reused by the slot {PACKET_BUFFER} places later, taken at T + {spacing - ENTRY_LEAD},",
-                   f"after the old entry is freed at T + {BUFFER_WRITE_DELAY}; margin {spacing - lifetime} cycles"])
     written = -1 + BUFFER_WRITE_DELAY
     report.figure("packet read deadline", "T - 1", written < BUFFER_WRITE_DELAY,
                   "stated one cycle before the TDM read time",
                   [f"a read at T - 1 writes the buffer at the end of T + {written}, and the egress stage register",
                    f"takes the slot's block at the end of T + {BUFFER_WRITE_DELAY}, as for a TDM read at T; the east",
                    f"word is at the ports in T + {EAST_DELAY}, {TDM_READ_OFFSET + EAST_DELAY} cycles after its in_* cycle"])
-    total = PACKET_BUFFER + BANKS * READ_AHEAD
-    report.figure("packet buffer per egress", f"{total} entries", total == 32,
-                  "stated 32: 16 in slot order and 4 ahead entries for each of the 4 streams",
-                  [f"{PACKET_BUFFER} entries for the slots' reads, {READ_AHEAD} per source bank for blocks read ahead"])
+    total = BANKS * RING_ENTRIES
+    report.figure("packet buffer per egress", f"{total} entries", total == 40,
+                  f"stated 40: a ring of {RING_ENTRIES} for each of the 4 streams",
+                  [f"{RING_ENTRIES} entries for each source bank, entry 16 x bank + n"])
     free_read = AHEAD_RELEASE
     written = free_read + BUFFER_WRITE_DELAY
-    report.figure("ahead entry reuse", f"read at T + {free_read}, written at T + {written}",
+    report.figure("ring entry reuse", f"read at T + {free_read}, written at T + {written}",
                   written > BUFFER_WRITE_DELAY, "after the egress stage takes the old block",
-                  [f"a slot that takes a block read ahead is sent by the egress stage register at the end of "
-                   f"T + {BUFFER_WRITE_DELAY};",
-                   f"its ahead entry takes a new read from T + {free_read} on, whose block is written at the end of "
+                  [f"a slot's block is sent by the egress stage register at the end of T + {BUFFER_WRITE_DELAY};",
+                   f"its entry takes a new read from T + {free_read} on, whose block is written at the end of "
                    f"T + {written}"])
+    report.figure("hold after a stream ran out of frames", f"{RING_HOLD} blocks", RING_HOLD == RING_ENTRIES - 1,
+                  "stated the ring less one entry", [f"{PACKET_LANES} packet lanes an egress"])
 
 
 MIXED_CLIENTS = (
@@ -328,7 +302,7 @@ MIXED_CLIENTS = (
 
 def build_full_load(classes, rounds):
     """Each ingress 16 TDM and 4 packet slots, all packets to egress 0 (4 TDM and 16 packet slots)."""
-    return random_arrangement(11, RULES, classes, rounds, shape="full")
+    return random_full_load(11, RULES, classes, rounds, shape="full")[1]
 
 
 def build_mixed(classes, rounds):
@@ -375,23 +349,19 @@ def sustained(report, name, rebuild, classes, rounds, warm_rounds):
     report.figure(f"{name}, frames", f"{intact} intact, {broken} not", broken == 0 and order == 0 and intact > 0,
                   "every frame sent is the offered frame, in client order",
                   [f"status counts {statuses}, order faults {order}"])
-    report.figure(f"{name}, packet buffer entries in use", f"peak {max(result.buffer_peak)}",
-                  max(result.buffer_peak) <= PACKET_BUFFER and result.buffer_overflows == 0,
-                  f"at most {PACKET_BUFFER}",
-                  [f"peak per egress {result.buffer_peak}, ring overruns {result.buffer_overflows}"])
     report.figure(f"{name}, reads into a frame of unknown length", result.end_without_length,
                   result.end_without_length == 0, f"at most {UNKNOWN_LENGTH_READS}, so the end read has its length",
                   ["the 10th read of a 10-block frame is its last and carries end"])
     report.figure(f"{name}, peak cells", f"{max(result.peak_cells)} (banks {result.peak_cells})",
                   max(result.peak_cells) <= CELLS, f"at most {CELLS}")
-    report.figure(f"{name}, ahead entries in use", f"peak {max(result.ahead_peak)}",
-                  max(result.ahead_peak) <= READ_AHEAD, f"at most {READ_AHEAD} for a stream",
+    report.figure(f"{name}, ring entries in use", f"peak {max(result.ahead_peak)}",
+                  max(result.ahead_peak) <= RING_ENTRIES, f"at most {RING_ENTRIES} for a stream",
                   [f"peak per egress {result.ahead_peak}"])
-    switch = Switch(classes=classes, **WITHOUT_AHEAD)
+    switch = Switch(classes=classes, **EARLIER)
     tables.apply(switch)
     earlier = switch.run(cycles, rebuild().ingress)
     losses = loss_counters(earlier)
-    report.note(f"same load without reads ahead: " +
+    report.note(f"same load with entries in slot order and egress lanes shared with TDM: " +
                 (", ".join(f"{k} {v}" for k, v in losses.items() if v) or "no loss"))
     return result
 
@@ -400,12 +370,6 @@ def full_load(report, classes):
     report.section("Sustained full load")
     rounds = 500
     sustained(report, "full load", lambda: build_full_load(classes, rounds), classes, rounds, warm_rounds=150)
-    arrangement = build_full_load(classes, rounds)
-    switch = Switch(classes=classes, **PREVIOUS_SCHEME)
-    arrangement.tables.apply(switch)
-    result = switch.run(rounds * POSITIONS, arrangement.ingress)
-    report.note(f"same load, previous scheme (round robin, {PREVIOUS_SCHEME['entry_lead']}-cycle lead, "
-                f"{PREVIOUS_SCHEME['buffer_entries']} entries): underruns {result.counters['controller.UNDERRUNS']}")
 
 
 def mixed_load(report, classes):
@@ -416,7 +380,7 @@ def mixed_load(report, classes):
 
 def random_run(job):
     seed, shape, classes, options = job
-    arrangement = random_arrangement(seed, RULES, classes, RANDOM_ROUNDS, shape)
+    arrangement = random_full_load(seed, RULES, classes, RANDOM_ROUNDS, shape)[1]
     tables = arrangement.tables
     findings = check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, classes, arrangement.longest_cells)
     switch = Switch(classes=classes, **options)
@@ -425,7 +389,7 @@ def random_run(job):
     return {"seed": seed, "shape": shape or "random", "kept": legal(findings),
             "underruns": result.counters["controller.UNDERRUNS"],
             "aborts": total(result.counters, "FRAMES_ABORTED"), "peak": max(result.peak_cells),
-            "entries": max(result.buffer_peak), "overflows": result.buffer_overflows}
+            "entries": max(result.ahead_peak), "overflows": result.buffer_overflows}
 
 
 def random_arrangements(report, classes):
@@ -434,15 +398,16 @@ def random_arrangements(report, classes):
     started = time.time()
     with Pool(3) as pool:
         decided = pool.map(random_run, [(seed, shape, classes, {}) for seed, shape in jobs])
-        earlier = pool.map(random_run, [(seed, shape, classes, WITHOUT_AHEAD) for seed, shape in jobs])
+        earlier = pool.map(random_run, [(seed, shape, classes, EARLIER) for seed, shape in jobs])
     elapsed = time.time() - started
     broken = [r["seed"] for r in decided if not r["kept"]]
     report.figure("random arrangements, rules kept", f"{len(jobs) - len(broken)} of {len(jobs)}", not broken,
                   "the generator keeps every rule", [f"seeds breaking a rule: {broken or 'none'}"])
-    for name, records in (("with reads ahead", decided), ("without reads ahead", earlier)):
+    for name, records in (("with rings", decided), ("with entries in slot order", earlier)):
         failing = [r for r in records if r["underruns"] or r["aborts"] or r["overflows"]]
-        if name == "without reads ahead":
-            report.note(f"without reads ahead: {len(failing)} of {len(records)} with losses; underruns/aborts per "
+        if name == "with entries in slot order":
+            report.note(f"with entries in slot order: {len(failing)} of {len(records)} with losses; "
+                        f"underruns/aborts per "
                         f"seed: " + ", ".join(f"{r['seed']} {r['underruns']}/{r['aborts']}" for r in records))
             continue
         report.figure(f"random arrangements, {name}",
@@ -561,11 +526,17 @@ def read_window(report, classes):
     tables.packet_slots(0, 0, egress_slots)
     frames = [make_frame(1518, rng) for _ in range(4)]
     ingress.client(0, client_slots, Client(frames, gap=0, delay=8))
-    rules_figure(report, "sub-bank 0 read in 10 consecutive positions", tables, classes, expect_legal=False)
-    length = RULES["read"][0]
-    report.note(f"bank 0 sub-bank 0 carries TDM reads at positions 0 to 9 and egress 0 slots 5, 8, 9 and 12 name "
-                f"bank 0: a window of {length} positions holds {length} TDM reads, while the per-round form of the "
-                f"earlier rule (10 + ceil(4/2) + 2 = 14 of 14) let it through")
+    rules_figure(report, "sub-bank 0 read in 10 consecutive positions", tables, classes)
+    switch = Switch(classes=classes)
+    tables.apply(switch)
+    result = switch.run(420 * POSITIONS, ingress)
+    losses = loss_counters(result)
+    intact, broken, statuses, order = delivery(result, {(0, 0): frames})
+    report.figure("sub-bank 0 read in 10 consecutive positions, losses",
+                  ", ".join(f"{k} {v}" for k, v in losses.items()), not any(losses.values()) and broken == 0,
+                  "none, since the case keeps the bank read walk",
+                  ["bank 0 sub-bank 0 carries TDM reads at positions 0 to 9 and egress 0 slots 5, 8, 9 and 12 name "
+                   "bank 0", f"frames {intact} intact, {broken} not"])
 
 
 def quota_rule(report, classes):
@@ -710,9 +681,10 @@ def main():
     report = Report()
     classes = read_classes()
     print(f"Krakow-FXS specification figures, reference model, CLASSES = {classes}")
-    print(f"rules: reads in every {RULES['read'][0]} positions with margin {RULES['read'][1]}, stream walk margin "
-          f"{RULES['walk']}, lower-cell writes in every {RULES['write'][0]} positions with margin "
-          f"{RULES['write'][1]}, quotas within {QUOTA_CELLS} cells")
+    print(f"rules: reads in every {RULES['read'][0]} positions with margin {RULES['read'][1]}, bank read walk margin "
+          f"{RULES['walk']} blocks, lower-cell writes in every {RULES['write'][0]} positions with margin "
+          f"{RULES['write'][1]}, lower-cell write walk margin {RULES['cells']} cells, "
+          f"quotas within {QUOTA_CELLS} cells")
     started = time.time()
     calendar_figures(report)
     counter_start_figures(report, classes)

@@ -38,15 +38,23 @@ HOLD = 2
 AHEAD_RELEASE = 1
 # a stream reads ahead only this many cycles after a slot of its own was taken
 AHEAD_SPAN = 13
+# packet buffer entries of each stream, blocks of a frame read before it leaves when its stream ran out of frames,
+# packet lanes of each egress, and how far ahead the controller sees the slots of every stream
+RING_ENTRIES = 10
+RING_HOLD = 9
+PACKET_LANES = 2
+SLOT_HORIZON = 14
 MIN_FRAME = 10
 MAX_FRAME = 191
 UNKNOWN_LENGTH_READS = 9
 DEFAULT_QUOTA = 96
 UNWRITTEN_TAG = 3
 
-# round-robin reads with a 5-cycle lead into 16 entries, kept to compare against
-PREVIOUS_SCHEME = {"policy": "round_robin", "entry_lead": 5, "buffer_entries": 16, "unknown_length_reads": 10,
-                   "frame_start": "oldest", "read_ahead": 0}
+# entries in slot order with four ahead entries a stream and packet blocks on the egress lanes that TDM leaves,
+# and before it round-robin reads with a 5-cycle lead into 16 entries, kept to compare against
+ENTRY_SCHEME = {"scheme": "entries"}
+PREVIOUS_SCHEME = {"scheme": "entries", "policy": "round_robin", "entry_lead": 5, "buffer_entries": 16,
+                   "unknown_length_reads": 10, "frame_start": "oldest", "read_ahead": 0}
 
 DATA_HEADER = 0b01
 CONTROL_HEADER = 0b10
@@ -262,7 +270,7 @@ class Timeline:
 
 class Frame:
     __slots__ = ("bank", "client", "sequence", "queue", "taken", "blocks", "cells", "unwritten",
-                 "closed", "aborted", "length", "visible_at", "known_at")
+                 "closed", "aborted", "length", "visible_at", "known_at", "released", "prefix", "held")
 
     def __init__(self, bank, client, sequence, queue):
         self.bank = bank
@@ -278,6 +286,9 @@ class Frame:
         self.length = 0
         self.visible_at = None
         self.known_at = None
+        self.released = False
+        self.prefix = 0
+        self.held = True
 
 
 class CellWrite:
@@ -539,7 +550,8 @@ class Entry:
 
 class Stream:
     __slots__ = ("number", "egress", "bank", "frame", "index", "discard", "inside", "entries", "passed", "output",
-                 "current", "ready", "ahead_used", "releases", "held", "dry", "last_slot")
+                 "current", "ready", "ahead_used", "releases", "held", "dry", "last_slot", "ring", "freeing",
+                 "upcoming", "got", "completed", "starved")
 
     def __init__(self, number, egress, bank):
         self.number = number
@@ -559,6 +571,23 @@ class Stream:
         self.held = False
         self.dry = True
         self.last_slot = None
+        self.ring = deque()
+        self.freeing = 0
+        self.upcoming = deque()
+        self.got = 0
+        self.completed = False
+        self.starved = True
+
+
+class RingEntry:
+    __slots__ = ("frame", "index", "block", "last", "read_at")
+
+    def __init__(self, frame, index):
+        self.frame = frame
+        self.index = index
+        self.block = None
+        self.last = False
+        self.read_at = None
 
 
 class Grant:
@@ -601,6 +630,7 @@ class Result:
         self.buffer_peak = [0] * EGRESSES
         self.ahead_peak = [0] * EGRESSES
         self.buffer_overflows = 0
+        self.held_slots = 0
         self.read_write_collisions = 0
         self.end_without_length = 0
         self.refused_writes = []
@@ -619,7 +649,18 @@ class Result:
 class Switch:
     def __init__(self, classes=8, append_notice=3, head_notice=3, policy="deadline", entry_lead=ENTRY_LEAD,
                  buffer_entries=PACKET_BUFFER, unknown_length_reads=UNKNOWN_LENGTH_READS, frame_start="held",
-                 read_ahead=READ_AHEAD, hold=HOLD):
+                 read_ahead=READ_AHEAD, hold=HOLD, scheme="ring", ring_entries=RING_ENTRIES, ring_hold=RING_HOLD,
+                 packet_lanes="own", cell_order="any", ring_start="starved", read_key="deadline",
+                 arbitration="lanes", lane_choices=2):
+        self.scheme = scheme
+        self.ring_entries = ring_entries
+        self.ring_hold = ring_hold
+        self.packet_lanes = packet_lanes
+        self.cell_order = cell_order
+        self.ring_start = ring_start
+        self.read_key = read_key
+        self.arbitration = arbitration
+        self.lane_choices = lane_choices
         self.classes = classes
         self.entry_lead = entry_lead
         self.buffer_entries = buffer_entries
@@ -664,6 +705,8 @@ class Switch:
         markers = [bool(w[0] is not None and w[0].marker) for w in words]
         timeline = Timeline(cycles, markers, events)
         self.timeline = timeline
+        # the slot lookahead sees the counter run on past the last cycle
+        self.lookahead = Timeline(cycles + SLOT_HORIZON, markers + [False] * SLOT_HORIZON, events)
         writes = {}
         for event in events:
             if event.kind == "write" and event.address != CALENDAR_CONTROL:
@@ -761,6 +804,22 @@ class Switch:
         lanes = [[True, True] for _ in range(BANKS)]
         budget = [2] * EGRESSES
         outputs = None
+        if self.scheme == "ring":
+            for stream in self.streams:
+                stream.freeing = 0
+            if word_cycle >= 0 and timeline.egress[word_cycle]:
+                outputs = self.tdm_reads(c, word_cycle, timeline, lanes, budget, result)
+                self.ring_slots(c, word_cycle, outputs)
+            if self.packet_lanes == "own":
+                budget = [PACKET_LANES] * EGRESSES
+            self.ring_lookahead(c)
+            if self.arbitration == "greedy":
+                self.ring_reads(c, lanes, budget)
+            else:
+                self.ring_lane_reads(c, lanes, budget)
+            if outputs is not None:
+                self.pending_output[word_cycle] = outputs
+            return
         if word_cycle >= 0 and timeline.egress[word_cycle]:
             outputs = self.tdm_reads(c, word_cycle, timeline, lanes, budget, result)
             self.resolve_entries(c, outputs)
@@ -812,6 +871,249 @@ class Switch:
                                               macro_read + READ_PIPELINE - written_cycle,
                                               macro_read - (written_cycle + WRITE_PIPELINE), c + EAST_DELAY))
         return (blocks, sources)
+
+    def packet_slots_at(self, word_cycle, timeline=None):
+        """(egress, lane, bank) of every packet slot of the egress word of word_cycle."""
+        timeline = timeline or self.timeline
+        if word_cycle < 0 or word_cycle >= len(timeline.egress) or not timeline.egress[word_cycle]:
+            return []
+        position = timeline.position[word_cycle]
+        table = self.owners[timeline.controller_set[word_cycle]]
+        first = FIRST_SLOT[position]
+        slots = []
+        for e in range(EGRESSES):
+            for j in range(2 if VALID[position] == 3 else 1):
+                kind, bank, _, _ = decode_owner(table[e][first + j])
+                if kind == ENTRY_PACKET:
+                    slots.append((e, j, bank))
+        return slots
+
+    def ring_lookahead(self, c):
+        """Every stream keeps the TDM read times of its slots in the next SLOT_HORIZON cycles, at most 20."""
+        due = c + SLOT_HORIZON
+        for e, _, bank in self.packet_slots_at(due - TDM_READ_OFFSET, self.lookahead):
+            self.stream_of[(e, bank)].upcoming.append(due)
+        for stream in self.streams:
+            while stream.upcoming and stream.upcoming[0] <= c:
+                stream.upcoming.popleft()
+
+    def ring_slots(self, c, word_cycle, outputs):
+        """Packet slots at their TDM read time take the head of their stream's ring, an idle or an error."""
+        blocks, sources = outputs
+        for e, j, bank in self.packet_slots_at(word_cycle):
+            stream = self.stream_of[(e, bank)]
+            ring = stream.ring
+            head = ring[0] if ring else None
+            if head is not None and head.read_at is not None and head.read_at < c and \
+                    (head.index > 0 or head.frame.released or not head.frame.held and self.ring_start == "starved"):
+                ring.popleft()
+                stream.freeing += 1
+                block = head.block
+                sources[e][j] = block
+                blocks[e][j] = block if header(block) in (DATA_HEADER, CONTROL_HEADER) else ERROR
+                if stream.current is None:
+                    stream.current = (head.frame, [])
+                stream.current[1].append(blocks[e][j])
+                stream.inside = not head.last
+                if head.last:
+                    self.emit_frame(stream, "aborted" if head.frame.aborted else "ok", c)
+            elif stream.inside:
+                frame = stream.current[0]
+                blocks[e][j] = ERROR
+                stream.inside = False
+                self.counters["UNDERRUNS"] += 1
+                self.controller_interrupt |= 2
+                stream.current[1].append(ERROR)
+                self.emit_frame(stream, "underrun", c)
+                while ring and ring[0].frame is frame:
+                    ring.popleft()
+                    stream.freeing += 1
+                if stream.frame is frame:
+                    stream.discard = True
+            else:
+                blocks[e][j] = IDLE
+                if ring or stream.frame is not None:
+                    self.result.held_slots += 1
+
+    def ring_options(self, stream, c, lanes, taken, budget, pops):
+        """The stream's possible reads this cycle, each (key, block index, sub-bank, completes the cell)."""
+        if stream.completed:
+            return []
+        e = stream.egress
+        if stream.discard:
+            frame = stream.frame
+        else:
+            if not stream.upcoming or taken[e] >= budget[e]:
+                return []
+            frame = stream.frame or self.choose_frame(stream, c)
+            if frame is None:
+                return []
+        first = stream.index if stream.frame is not None else 0
+        got = stream.got if stream.frame is not None else 0
+        known = frame.known_at is not None and frame.known_at <= c
+        if known:
+            size = min(2, frame.length - first)
+        elif first + 1 < MIN_FRAME:
+            size = 2
+        else:
+            return []
+        ring = stream.ring
+        if not stream.discard and not got and len(ring) + stream.freeing + size > self.ring_entries:
+            return []
+        options = []
+        for part in range(size):
+            if got >> part & 1:
+                continue
+            if part and not got and self.cell_order != "any" and not stream.discard:
+                continue
+            i = first + part
+            if not lanes[stream.bank][i & 1]:
+                continue
+            if not known and i >= self.unknown_length_reads:
+                continue
+            completes = (got | 1 << part) == (1 << size) - 1
+            if completes and not pops[stream.bank]:
+                continue
+            if stream.discard:
+                key = NO_DEADLINE
+            else:
+                position = len(ring) - size + part if got else len(ring) + part
+                if self.read_key == "slack":
+                    key = position - sum(1 for due in stream.upcoming if due <= c + POSITIONS)
+                else:
+                    key = stream.upcoming[position] if position < len(stream.upcoming) else NO_DEADLINE - 1
+            options.append((key, i, i & 1, completes))
+        return options
+
+    def ring_reads(self, c, lanes, budget):
+        """One pass in key order over every lane and egress at once: the read with the least key that still finds its
+        sub-bank lane, a packet lane of its egress, ring entries and the bank's pop is issued, until none is left."""
+        count = len(self.streams)
+        rotation = self.rotation
+        self.rotation = (rotation + 1) % count
+        taken = [0] * EGRESSES
+        pops = [True] * BANKS
+        for stream in self.streams:
+            stream.completed = False
+            if stream.frame is None and self.choose_frame(stream, c) is None:
+                stream.starved = True
+        while True:
+            best = None
+            for stream in self.streams:
+                for key, i, sub_bank, completes in self.ring_options(stream, c, lanes, taken, budget, pops):
+                    order = (key, (stream.number - rotation) % count, i)
+                    if best is None or order < best[0]:
+                        best = (order, stream, i, sub_bank, completes)
+            if best is None:
+                break
+            _, stream, i, sub_bank, completes = best
+            lanes[stream.bank][sub_bank] = False
+            if completes:
+                pops[stream.bank] = False
+            if not stream.discard:
+                taken[stream.egress] += 1
+            self.ring_read(stream, c, i, completes)
+
+    def ring_lane_reads(self, c, lanes, budget):
+        """Two stages: each free sub-bank lane ranks the reads of its bank's streams in its sub-bank by key, then each
+        egress accepts the first choices granted to it in key order up to its packet lanes, and a lane whose first
+        choice is refused offers its second choice, of another stream, in a second pass. One stream may win both
+        lanes of its bank with both blocks of its head cell; two streams that would both pop a cell leave the one
+        with the greater key out."""
+        count = len(self.streams)
+        rotation = self.rotation
+        self.rotation = (rotation + 1) % count
+        pops = [True] * BANKS
+        unlimited = [2 * SUB_BANKS * BANKS] * EGRESSES
+        for stream in self.streams:
+            stream.completed = False
+            if stream.frame is None and self.choose_frame(stream, c) is None:
+                stream.starved = True
+        choices = {}
+        for b in range(BANKS):
+            ranked = [[], []]
+            for e in range(EGRESSES):
+                stream = self.stream_of[(e, b)]
+                for key, i, sub_bank, completes in self.ring_options(stream, c, lanes, [0] * EGRESSES, unlimited,
+                                                                     pops):
+                    ranked[sub_bank].append(((key, (stream.number - rotation) % count), stream, i, completes))
+            for k in range(SUB_BANKS):
+                ranked[k].sort(key=lambda offer: offer[0])
+                choices[(b, k)] = ranked[k][:self.lane_choices]
+
+        taken = [0] * EGRESSES
+        served = set()
+        popped = set()
+        for depth in range(self.lane_choices):
+            offers = []
+            for (b, k), ranked in choices.items():
+                if (b, k) in served or len(ranked) <= depth:
+                    continue
+                offers.append((ranked[depth], b, k))
+            for offer, b, k in sorted(offers, key=lambda item: (item[0][0], item[0][2])):
+                order, stream, i, completes = offer
+                if depth and any(choice[1] is stream for choice in choices[(b, k)][:depth]):
+                    continue
+                frame = stream.frame or self.choose_frame(stream, c)
+                first = stream.index if stream.frame is not None else 0
+                got = stream.got if stream.frame is not None else 0
+                if stream.completed or got >> (i - first) & 1:
+                    continue
+                known = frame.known_at is not None and frame.known_at <= c
+                size = min(2, frame.length - first) if known else 2
+                completes = (got | 1 << (i - first)) == (1 << size) - 1
+                if completes and b in popped:
+                    continue
+                if not stream.discard:
+                    if taken[stream.egress] >= budget[stream.egress]:
+                        continue
+                    if not got and len(stream.ring) + stream.freeing + size > self.ring_entries:
+                        continue
+                    taken[stream.egress] += 1
+                served.add((b, k))
+                if completes:
+                    popped.add(b)
+                lanes[b][k] = False
+                self.ring_read(stream, c, i, completes)
+
+    def ring_read(self, stream, c, i, completes):
+        e = stream.egress
+        if stream.frame is None:
+            stream.frame = self.choose_frame(stream, c)
+            stream.index = 0
+            stream.got = 0
+            stream.frame.held = stream.starved
+            stream.starved = False
+        frame = stream.frame
+        first = stream.index
+        known = frame.known_at is not None and frame.known_at <= c
+        size = min(2, frame.length - first) if known else 2
+        ring = stream.ring
+        self.controller_packet_blocks[e] += 1
+        if not stream.discard:
+            if not stream.got:
+                for part in range(size):
+                    ring.append(RingEntry(frame, first + part))
+            entry = ring[len(ring) - size + (i - first)]
+            entry.block = frame.blocks[i]
+            entry.read_at = c
+            entry.last = known and i == frame.length - 1
+            used = len(ring) + stream.freeing
+            if used > self.result.ahead_peak[e]:
+                self.result.ahead_peak[e] = used
+        stream.got |= 1 << (i - first)
+        if i == first:
+            frame.prefix = max(frame.prefix, first + 1)
+        if completes:
+            frame.prefix = first + size
+            stream.completed = True
+            self.banks[stream.bank].free_cells([frame.cells[first >> 1]])
+            stream.index = first + size
+            stream.got = 0
+        if frame.prefix >= min(self.ring_hold, frame.length if known else MIN_FRAME):
+            frame.released = True
+        if completes and known and stream.index >= frame.length:
+            self.end_frame(stream, c)
 
     def resolve_entries(self, c, outputs):
         """Packet slots whose read deadline has passed take their block, an idle or an error."""

@@ -1,4 +1,4 @@
-"""The provisioning rules of the specification, evaluated on one table set."""
+"""The provisioning rules of the specification, evaluated on one table set, and software's choice of sub-banks."""
 
 from fxs_model import (BANKS, EGRESSES, ENTRY_PACKET, ENTRY_TDM, FIRST_SLOT, POSITIONS, SLOT_POSITION, SLOTS,
                        SUB_BANKS, VALID, decode_owner, decode_slot_entry)
@@ -6,8 +6,14 @@ from fxs_model import (BANKS, EGRESSES, ENTRY_PACKET, ENTRY_TDM, FIRST_SLOT, POS
 LONGEST_FRAME_CELLS = 96
 QUOTA_CELLS = 192
 
-# window lengths and margins of the read and lower-cell write rules, and the margin of the stream walk
-RULES = {"read": (8, 1), "write": (6, 1), "walk": 1}
+# window lengths and margins of the read and lower-cell write rules, and the margins of the bank read walk
+# (blocks a round) and the lower-cell write walk (cells a round)
+RULES = {"read": (14, 2), "write": (14, 2), "walk": 2, "cells": 1}
+
+
+def word_slots(position):
+    first = FIRST_SLOT[position]
+    return [first, first + 1] if VALID[position] == 3 else [first]
 
 
 def ceil_half(value):
@@ -51,34 +57,50 @@ def write_profile(slot_map, classes=8):
     return busy, arriving
 
 
-def egress_lanes(owners, egress):
-    """Egress lanes left for packet blocks at each position: two less the egress's TDM slots there."""
-    lanes = [2] * POSITIONS
-    for s in range(SLOTS):
-        if decode_owner(owners[egress][s])[0] == ENTRY_TDM:
-            lanes[SLOT_POSITION[s]] -= 1
-    return lanes
+def bank_walk(free, rounds=3):
+    """Fewest blocks a round that one stream reads from a bank, from any state of its head cell.
 
-
-def stream_walk(free, lanes, rounds=3):
-    """Fewest blocks a lone stream reads in one round, from either starting sub-bank.
-
-    The walk takes the next block wherever its sub-bank is free of TDM reads and the egress has a lane left,
-    and both blocks of a cell where both sub-banks are free and two lanes are left.
+    The stream reads either block of its head cell first, both in one cycle where both sub-banks are free, and
+    the next cell only from the cycle after the read that completes a cell.
     """
     fewest = None
-    for parity in range(SUB_BANKS):
+    for start in (None, 0, 1):
+        need = start
         count = 0
         for turn in range(rounds * POSITIONS):
             if turn == (rounds - 1) * POSITIONS:
                 count = 0
             p = turn % POSITIONS
-            if lanes[p] >= 2 and parity == 0 and free[0][p] and free[1][p]:
-                count += 2
-            elif lanes[p] >= 1 and free[parity][p]:
+            if need is None:
+                if free[0][p] and free[1][p]:
+                    count += 2
+                elif free[0][p] or free[1][p]:
+                    count += 1
+                    need = 1 if free[0][p] else 0
+            elif free[need][p]:
                 count += 1
-                parity ^= 1
+                need = None
         fewest = count if fewest is None else min(fewest, count)
+    return fewest
+
+
+def cell_walk(busy, rounds=3):
+    """Fewest lower cells a round written with the cell queue never empty; busy[k][p] marks TDM writes to macro k."""
+    fewest = None
+    for start in ((False, False), (True, False), (False, True)):
+        written = list(start)
+        cells = 0
+        for turn in range(rounds * POSITIONS):
+            if turn == (rounds - 1) * POSITIONS:
+                cells = 0
+            p = turn % POSITIONS
+            for k in range(SUB_BANKS):
+                if not written[k] and not busy[k][p]:
+                    written[k] = True
+            if all(written):
+                cells += 1
+                written = [False, False]
+        fewest = cells if fewest is None else min(fewest, cells)
     return fewest
 
 
@@ -149,17 +171,16 @@ def check_rules(slot_map, owners, quotas, classes=8, longest_cells=None, rules=R
             findings.append((f"reads in every {length} positions", excess <= 0,
                              f"bank {b} sub-bank {k}: worst window over by {excess}"))
 
-    # stream walks
-    for e in range(EGRESSES):
-        lanes = egress_lanes(owners, e)
-        for b in range(BANKS):
-            slots = sum(1 for s in range(SLOTS) if owned[e][s][0] == ENTRY_PACKET and owned[e][s][1] == b)
-            if not slots:
-                continue
-            free = [[int(reads[b][k][p] == 0) for p in range(POSITIONS)] for k in range(SUB_BANKS)]
-            blocks = stream_walk(free, lanes)
-            findings.append(("stream read walk", blocks >= slots + rules["walk"],
-                             f"egress {e} bank {b}: {blocks} blocks a round for {slots} slots"))
+    # bank read walks
+    for b in range(BANKS):
+        slots = sum(1 for e in range(EGRESSES) for s in range(SLOTS)
+                    if owned[e][s][0] == ENTRY_PACKET and owned[e][s][1] == b)
+        if not slots:
+            continue
+        free = [[int(reads[b][k][p] == 0) for p in range(POSITIONS)] for k in range(SUB_BANKS)]
+        blocks = bank_walk(free)
+        findings.append(("bank read walk", blocks >= slots + rules["walk"],
+                         f"bank {b}: {blocks} blocks a round for {slots} packet slots"))
 
     # lower-cell write windows
     length, margin = rules["write"]
@@ -171,6 +192,13 @@ def check_rules(slot_map, owners, quotas, classes=8, longest_cells=None, rules=R
             excess = write_excess(busy[b][k], arriving[b], length, margin)
             findings.append((f"lower-cell writes in every {length} positions", excess <= 0,
                              f"bank {b} sub-bank {k}: worst window short by {excess}"))
+
+    # lower-cell write walks
+    for b in range(BANKS):
+        if any(arriving[b]):
+            cells = cell_walk(busy[b])
+            findings.append(("lower-cell write walk", 2 * cells >= sum(arriving[b]) + 2 * rules["cells"],
+                             f"bank {b}: {cells} cells a round for {sum(arriving[b])} packet slots"))
 
     # stream rate
     for b in range(BANKS):
@@ -198,3 +226,145 @@ def legal(findings):
 
 def failed(findings):
     return [f"{rule}: {detail}" for rule, passed, detail in findings if not passed]
+
+
+class SubBankChoice:
+    """Software's choice of the TDM sub-banks of one bank, for a given assignment of slots.
+
+    tdm_slots are the bank's ingress TDM slots, readers the (source slot, egress position) of every egress TDM slot
+    that reads the bank, packet_slots its ingress packet slots and stream_positions the positions of the egress
+    packet slots that name it. Two TDM slots of one word, and two reads of one position, must take different
+    sub-banks, so the slots fall into chains of two colourings each.
+    """
+
+    def __init__(self, tdm_slots, readers, packet_slots, stream_positions, rules=RULES):
+        self.rules = rules
+        self.tdm_slots = sorted(tdm_slots)
+        self.read_positions = {s: [] for s in self.tdm_slots}
+        self.arriving = [0] * POSITIONS
+        for s in packet_slots:
+            self.arriving[SLOT_POSITION[s]] += 1
+        self.packet_count = len(packet_slots)
+        self.stream_slots = len(stream_positions)
+        self.due = [0] * POSITIONS
+        for position in stream_positions:
+            self.due[(position - 1) % POSITIONS] += 1
+        self.feasible = True
+        neighbours = {s: [] for s in self.tdm_slots}
+        by_position = {}
+        for s, position in readers:
+            self.read_positions[s].append(position)
+            by_position.setdefault(position, []).append(s)
+        for position, sources in by_position.items():
+            if len(sources) > 2 or len(sources) == 2 and sources[0] == sources[1]:
+                self.feasible = False
+            elif len(sources) == 2:
+                neighbours[sources[0]].append(sources[1])
+                neighbours[sources[1]].append(sources[0])
+        for position in range(POSITIONS):
+            here = [s for s in word_slots(position) if s in neighbours]
+            if len(here) == 2:
+                neighbours[here[0]].append(here[1])
+                neighbours[here[1]].append(here[0])
+        self.chains = []
+        colour = {}
+        for root in self.tdm_slots:
+            if root in colour:
+                continue
+            colour[root] = 0
+            members = [root]
+            for s in members:
+                for t in neighbours[s]:
+                    if t not in colour:
+                        colour[t] = colour[s] ^ 1
+                        members.append(t)
+                    elif colour[t] == colour[s]:
+                        self.feasible = False
+            self.chains.append([(s, colour[s]) for s in members])
+
+    def sub_banks(self, flips):
+        return {s: parity ^ flip for flip, members in zip(flips, self.chains) for s, parity in members}
+
+    def profiles(self, flips):
+        reads = [[0] * POSITIONS for _ in range(SUB_BANKS)]
+        busy = [[0] * POSITIONS for _ in range(SUB_BANKS)]
+        for s, k in self.sub_banks(flips).items():
+            for position in self.read_positions[s]:
+                reads[k][position] += 1
+            busy[k][SLOT_POSITION[s]] = 1
+        return reads, busy
+
+    def shortfall(self, flips, whole_round_only=False):
+        """Sum of the amounts by which the rules are missed (0 keeps every rule)."""
+        reads, busy = self.profiles(flips)
+        rules = self.rules
+        missed = 0
+        for k in range(SUB_BANKS):
+            missed += max(0, read_excess(reads[k], self.due, *rules["read"]))
+            if self.packet_count:
+                missed += max(0, write_excess(busy[k], self.arriving, *rules["write"]))
+        if whole_round_only:
+            return missed
+        if self.stream_slots:
+            free = [[int(reads[k][p] == 0) for p in range(POSITIONS)] for k in range(SUB_BANKS)]
+            missed += max(0, self.stream_slots + rules["walk"] - bank_walk(free))
+        if self.packet_count:
+            missed += max(0, self.packet_count + 2 * rules["cells"] - 2 * cell_walk(busy))
+        return missed
+
+    def choose(self, rng, restarts=40, exhaustive=16):
+        """Sub-banks that keep every rule, or None: hill climbing over chain flips from the first colouring and then
+        from random ones, then every choice when the bank has few chains."""
+        if not self.feasible:
+            return None
+        count = len(self.chains)
+        for attempt in range(restarts):
+            flips = [0] * count if attempt == 0 else [rng.randrange(2) for _ in range(count)]
+            missed = self.shortfall(flips)
+            while missed:
+                best = None
+                for n in range(count):
+                    flips[n] ^= 1
+                    trial = self.shortfall(flips)
+                    flips[n] ^= 1
+                    if trial < missed and (best is None or trial < best[0]):
+                        best = (trial, n)
+                if best is None:
+                    break
+                missed = best[0]
+                flips[best[1]] ^= 1
+            if not missed:
+                return self.sub_banks(flips)
+        if count <= exhaustive:
+            for code in range(1 << count):
+                flips = [code >> n & 1 for n in range(count)]
+                if not self.shortfall(flips):
+                    return self.sub_banks(flips)
+        return None
+
+    def whole_round_feasible(self):
+        """Whether any colouring keeps the whole-round read and write rules, by the counts they depend on."""
+        if not self.feasible:
+            return False
+        reachable = {(0, 0, 0, 0)}
+        for members in self.chains:
+            options = []
+            for flip in range(2):
+                counts = [0, 0, 0, 0]
+                for s, parity in members:
+                    k = parity ^ flip
+                    counts[k] += len(self.read_positions[s])
+                    counts[2 + k] += 1
+                options.append(counts)
+            reachable = {tuple(a + b for a, b in zip(state, option)) for state in reachable for option in options}
+        length, margin = self.rules["read"]
+        write_length, write_margin = self.rules["write"]
+        for reads_0, reads_1, writes_0, writes_1 in reachable:
+            if max(reads_0, reads_1) + ceil_half(self.stream_slots) + margin > length:
+                continue
+            # positions written on sub-bank k: every TDM slot writes its own position, and a word of two TDM
+            # slots writes both sub-banks in one position
+            if self.packet_count and POSITIONS - max(writes_0, writes_1) < ceil_half(self.packet_count) + write_margin:
+                continue
+            return True
+        return False

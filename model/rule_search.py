@@ -9,23 +9,28 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from arrangements import lower_cell_capacity, lower_cell_layout, random_arrangement
-from fxs_model import (ENTRY_LEAD, FIRST_UPPER_CELL, HOLD, PACKET_BUFFER, POSITIONS, READ_AHEAD, SLOT_POSITION,
-                       SUB_BANKS, Switch)
+from arrangements import (assignment_of, lower_cell_capacity, lower_cell_layout, provision, random_assignment,
+                          random_full_load)
+from fxs_model import (ENTRY_LEAD, FIRST_UPPER_CELL, HOLD, PACKET_BUFFER, POSITIONS, READ_AHEAD, RING_ENTRIES,
+                       RING_HOLD, SLOT_POSITION, SUB_BANKS, Switch)
 from provisioning import RULES, check_rules, failed, legal
+from test_model import example_tables
 from traffic import Client, Ingress, Tables, make_frame, seeded
 
 
 def parse_candidate(text):
-    """read=8:1,write=6:1,walk=1,lead=5,entries=16,ahead=4,hold=2,start=held,policy=deadline with any field left
-    out taken from the defaults."""
-    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "lead": ENTRY_LEAD,
-                 "entries": PACKET_BUFFER, "ahead": READ_AHEAD, "hold": HOLD, "start": "held", "policy": "deadline"}
+    """read=14:2,walk=2,cells=1,ring=10,ringhold=9,lanes=own,key=deadline and the like, with any field left out taken
+    from the defaults."""
+    candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "cells": RULES["cells"],
+                 "scheme": "ring", "ring": RING_ENTRIES, "ringhold": RING_HOLD, "lanes": "own", "order": "any",
+                 "ringstart": "starved", "key": "deadline", "arbitration": "lanes", "choices": 2,
+                 "lead": ENTRY_LEAD, "entries": PACKET_BUFFER, "ahead": READ_AHEAD, "hold": HOLD, "start": "held",
+                 "policy": "deadline"}
     for field in filter(None, text.split(",")):
         name, value = field.split("=")
         if name in ("read", "write"):
             candidate[name] = tuple(int(v) for v in value.split(":"))
-        elif name in ("start", "policy"):
+        elif name in ("start", "policy", "scheme", "lanes", "order", "ringstart", "key", "arbitration"):
             candidate[name] = value
         elif name in candidate:
             candidate[name] = int(value)
@@ -36,15 +41,24 @@ def parse_candidate(text):
 
 def run_one(job):
     candidate, seed, rounds, shape = job
-    rules = {"read": candidate["read"], "write": candidate["write"], "walk": candidate["walk"]}
+    rules = {"read": candidate["read"], "write": candidate["write"], "walk": candidate["walk"],
+             "cells": candidate["cells"]}
     started = time.time()
-    arrangement = random_arrangement(seed, rules, rounds=rounds, shape=shape)
+    assignment, arrangement = random_full_load(seed, rules, rounds=rounds, shape=shape)
+    if arrangement is None:
+        return {"seed": seed, "shape": shape or "random", "description": assignment.description, "provisioned": False,
+                "underruns": 0, "aborts": {}, "refused": 0, "overflows": 0, "read_conflicts": 0,
+                "end_without_length": 0, "peak_cells": 0, "buffer_peak": 0, "seconds": time.time() - started}
     tables = arrangement.tables
     findings = check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, arrangement.longest_cells, rules)
     if not legal(findings):
         raise RuntimeError(f"seed {seed} breaks its own rules: {failed(findings)}")
     switch = Switch(classes=8, policy=candidate["policy"], entry_lead=candidate["lead"], buffer_entries=candidate["entries"],
-                    frame_start=candidate["start"], read_ahead=candidate["ahead"], hold=candidate["hold"])
+                    frame_start=candidate["start"], read_ahead=candidate["ahead"], hold=candidate["hold"],
+                    scheme=candidate["scheme"], ring_entries=candidate["ring"], ring_hold=candidate["ringhold"],
+                    packet_lanes=candidate["lanes"], cell_order=candidate["order"],
+                    ring_start=candidate["ringstart"], read_key=candidate["key"],
+                    arbitration=candidate["arbitration"], lane_choices=candidate["choices"])
     tables.apply(switch)
     result = switch.run(rounds * POSITIONS, arrangement.ingress)
     counters = result.counters
@@ -52,12 +66,43 @@ def run_one(job):
     for reasons in result.abort_reasons:
         for reason, count in reasons.items():
             aborts[reason] = aborts.get(reason, 0) + count
-    return {"seed": seed, "shape": shape or "random", "description": arrangement.description,
+    return {"seed": seed, "shape": shape or "random", "description": arrangement.description, "provisioned": True,
             "underruns": counters["controller.UNDERRUNS"], "aborts": aborts,
             "refused": counters["controller.REFUSED_READS"], "overflows": result.buffer_overflows,
             "read_conflicts": counters["controller.TDM_READ_CONFLICTS"],
             "end_without_length": result.end_without_length, "peak_cells": max(result.peak_cells),
-            "buffer_peak": max(result.buffer_peak), "seconds": time.time() - started}
+            "buffer_peak": max(result.ahead_peak),
+            "first_loss": min((f.end_cycle // POSITIONS for frames in result.frames.values() for f in frames
+                               if f.status != "ok"), default=None), "seconds": time.time() - started}
+
+
+def survey_one(job):
+    """Draw one full assignment and provision it; (shape, legal under the whole-round rules, provisioned)."""
+    rules, seed, shape = job
+    rng = seeded(seed)
+    assignment = random_assignment(rng, 8, shape)
+    whole_round = all(choice.whole_round_feasible() for choice in assignment.choices(rules))
+    sub_banks = provision(assignment, rng, rules)
+    return shape or "random", seed, whole_round, sub_banks is not None
+
+
+def survey(pool, rules, count, first_seed):
+    """Provision count random full assignments of each shape, and the assignment of the example case."""
+    jobs = [(rules, seed, shape) for shape in (None, "full", "burst", "clustered")
+            for seed in range(first_seed, first_seed + count)]
+    records = pool.map(survey_one, jobs)
+    lines = []
+    for shape in ("random", "full", "burst", "clustered"):
+        mine = [r for r in records if r[0] == shape]
+        legal_now = [r for r in mine if r[2]]
+        lines.append(f"{shape}: {len(mine)} assignments, {len(legal_now)} with a whole-round provisioning, "
+                     f"{sum(1 for r in legal_now if r[3])} of them provisioned, "
+                     f"{sum(1 for r in mine if r[3] and not r[2])} provisioned without one")
+    missed = [(r[0], r[1]) for r in records if r[2] and not r[3]]
+    example = assignment_of(example_tables())
+    chosen = provision(example, seeded(first_seed), rules)
+    lines.append(f"example case: {'provisioned' if chosen is not None else 'not provisioned'}")
+    return lines, missed or chosen is None
 
 
 def lower_cell_run(job):
@@ -111,14 +156,15 @@ def lower_cell_search(pool, write_rule, samples, simulated, rounds, first_seed):
 
 def summarize(name, records, rounds):
     failing = [r for r in records if r["underruns"] or r["aborts"] or r["refused"] or r["overflows"] or
-               r["read_conflicts"] or r["end_without_length"]]
+               r["read_conflicts"] or r["end_without_length"] or not r["provisioned"]]
     aborts = sum(sum(r["aborts"].values()) for r in records)
     line = (f"{name}: {len(records)} arrangements x {rounds} rounds, {len(failing)} failing, "
+            f"{sum(1 for r in records if not r['provisioned'])} not provisioned, "
             f"underruns {sum(r['underruns'] for r in records)}, aborts {aborts}, "
             f"peak cells {max(r['peak_cells'] for r in records)}, buffer entries {max(r['buffer_peak'] for r in records)}")
     worst = sorted(failing, key=lambda r: -(r["underruns"] + sum(r["aborts"].values())))[:5]
-    return line, [f"  {r['description']} ({r['shape']}): underruns {r['underruns']}, aborts {r['aborts']}"
-                  for r in worst]
+    return line, [f"  seed {r['seed']} {r['description']} ({r['shape']}): underruns {r['underruns']}, "
+                  f"aborts {r['aborts']}" for r in worst]
 
 
 def main(arguments=None):
@@ -127,6 +173,8 @@ def main(arguments=None):
     parser.add_argument("--arrangements", type=int, default=60, help="random arrangements per candidate")
     parser.add_argument("--write-only", action="store_true", help="run only the lower-cell layouts")
     parser.add_argument("--full", type=int, default=0, help="extra arrangements of the full-load shape")
+    parser.add_argument("--burst", type=int, default=0, help="extra arrangements with a 12-slot stream from one bank")
+    parser.add_argument("--clustered", type=int, default=0, help="extra arrangements with TDM reads in runs")
     parser.add_argument("--rounds", type=int, default=300)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--workers", type=int, default=3)
@@ -134,16 +182,31 @@ def main(arguments=None):
     parser.add_argument("--lower-cells", type=int, default=0, metavar="SAMPLES",
                         help="also rank this many single-bank layouts by lower-cell write margin")
     parser.add_argument("--lower-cell-runs", type=int, default=12, help="worst layouts run through the model")
+    parser.add_argument("--survey", type=int, default=0, metavar="COUNT",
+                        help="only provision COUNT random full assignments of each shape, without running them")
     options = parser.parse_args(arguments)
 
     exit_status = 0
     with Pool(options.workers) as pool:
         for text in options.candidates:
             candidate = parse_candidate(text)
+            if options.survey:
+                rules = {name: candidate[name] for name in ("read", "write", "walk", "cells")}
+                lines, missed = survey(pool, rules, options.survey, options.first_seed)
+                for line in lines:
+                    print(f"{text or 'defaults'}: {line}", flush=True)
+                if missed:
+                    print(f"  not provisioned: {missed}", flush=True)
+                    exit_status = 1
+                continue
             seeds = range(options.first_seed, options.first_seed + options.arrangements)
             jobs = [(candidate, seed, options.rounds, None) for seed in seeds]
             jobs += [(candidate, seed, options.rounds, "full") for seed in range(options.first_seed,
                                                                                  options.first_seed + options.full)]
+            jobs += [(candidate, seed, options.rounds, "burst") for seed in range(options.first_seed,
+                                                                                  options.first_seed + options.burst)]
+            jobs += [(candidate, seed, options.rounds, "clustered")
+                     for seed in range(options.first_seed, options.first_seed + options.clustered)]
             if options.write_only:
                 jobs = []
             started = time.time()

@@ -5,8 +5,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ERROR, FIRST_SLOT, IDLE, K, PACKET_BUFFER,
-                       POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, SLOTS, VALID, Switch, Word, decode_owner,
+from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ENTRY_SCHEME, ERROR, FIRST_SLOT, IDLE, K,
+                       PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, RING_ENTRIES, SLOTS, VALID,
+                       Switch, Word, decode_owner,
                        is_start, is_terminate, parity_event, realign_event, reset_event, switch_event, write_event)
 from provisioning import check_rules, failed
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
@@ -220,15 +221,15 @@ def test_strict_priority_between_classes():
     rng = seeded(9)
     tables = Tables()
     ingress = Ingress()
-    first = make_frame(64, rng)
+    first = make_frame(300, rng)
     waiting = {0: make_frame(64, rng), 1: make_frame(64, rng)}
     tables.client(0, [6, 7], 2, 0, 2)
     ingress.client(0, [6, 7], Client([first], delay=4))
     for client, traffic_class, slots in ((0, 1, [0, 3]), (1, 0, [1, 4])):
         tables.client(0, slots, client, 0, traffic_class)
-        ingress.client(0, slots, Client([waiting[client]], delay=16))
+        ingress.client(0, slots, Client([waiting[client]], delay=60))
     tables.packet_slots(0, 0, [8])
-    result = run(tables, ingress, 60)
+    result = run(tables, ingress, 120)
     assert [f.client for f in result.frames[(0, 0)]] == [2, 1, 0]
 
 
@@ -279,7 +280,7 @@ def test_underrun_sends_error_and_counts():
     tables.packet_slots(0, 0, [1, 4, 7, 11])
     frames = [make_frame(400, rng)]
     ingress.client(0, [1, 4, 7, 11], Client(frames, delay=8))
-    assert "stream read walk: egress 0 bank 0: 2 blocks a round for 4 slots" in failed(
+    assert "bank read walk: bank 0: 2 blocks a round for 4 packet slots" in failed(
         check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
     result = run(tables, ingress, 60)
     assert counter(result, "controller.UNDERRUNS") == 1
@@ -290,7 +291,7 @@ def test_underrun_sends_error_and_counts():
     assert counter(result, "bank0.CELLS_IN_USE") == 0
 
 
-def test_all_packet_egress_uses_16_entries_and_its_ahead_entries():
+def test_all_packet_egress_fills_its_ring():
     rng = seeded(11)
     tables = Tables()
     ingress = Ingress()
@@ -298,6 +299,18 @@ def test_all_packet_egress_uses_16_entries_and_its_ahead_entries():
     tables.packet_slots(0, 0, range(SLOTS))
     ingress.client(0, range(SLOTS), Client([make_frame(1518, rng) for _ in range(3)], delay=40))
     result = run(tables, ingress, 60)
+    assert result.ahead_peak[0] == RING_ENTRIES
+    assert [f.status for f in result.frames[(0, 0)]] == ["ok"] * 3
+
+
+def test_entry_scheme_uses_16_entries_and_its_ahead_entries():
+    rng = seeded(11)
+    tables = Tables()
+    ingress = Ingress()
+    tables.client(0, range(SLOTS), 0, 0, 0)
+    tables.packet_slots(0, 0, range(SLOTS))
+    ingress.client(0, range(SLOTS), Client([make_frame(1518, rng) for _ in range(3)], delay=40))
+    result = run(tables, ingress, 60, **ENTRY_SCHEME)
     assert result.buffer_peak[0] == PACKET_BUFFER
     assert result.ahead_peak[0] == READ_AHEAD
     assert result.buffer_overflows == 0
@@ -327,7 +340,7 @@ def test_previous_scheme_underruns_where_deadline_order_does_not():
     tables.client(0, [15, 16, 18, 19], 0, 0, 0)
     tables.packet_slots(0, 0, [5, 8, 9, 12])
     frames = [make_frame(400, rng) for _ in range(2)]
-    for options, underruns in (({}, 0), (PREVIOUS_SCHEME, 2)):
+    for options, underruns in (({}, 0), (ENTRY_SCHEME, 0), (PREVIOUS_SCHEME, 2)):
         ingress.client(0, [15, 16, 18, 19], Client(frames, delay=8))
         result = run(tables, ingress, 80, **options)
         assert counter(result, "controller.UNDERRUNS") == underruns
@@ -353,15 +366,16 @@ def test_reads_ahead_cover_a_window_full_of_tdm_reads():
     rng = seeded(15)
     tables, ingress = tdm_run_tables()
     assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, rules={
-        "read": (14, 2), "write": (14, 2), "walk": 1}))
+        "read": (14, 2), "write": (14, 2), "walk": 0, "cells": 0}))
     frames = [make_frame_of_blocks(191, rng) for _ in range(3)]
-    for options, lost in (({"read_ahead": 0, "frame_start": "oldest"}, True), ({}, False)):
+    for options, lost in (({"read_ahead": 0, "frame_start": "oldest", **ENTRY_SCHEME}, True), (ENTRY_SCHEME, False),
+                          ({}, False)):
         ingress.client(0, [1, 7, 10, 14], Client(frames, delay=8))
         result = run(tables, ingress, 230, **options)
         assert (counter(result, "controller.UNDERRUNS") > 0) == lost
     assert [f.status for f in result.frames[(0, 0)]] == ["ok"] * 3
     assert [f.blocks for f in result.frames[(0, 0)]] == [tuple(frame) for frame in frames]
-    assert result.ahead_peak[0] <= READ_AHEAD
+    assert result.ahead_peak[0] <= RING_ENTRIES
 
 
 def test_stream_without_slots_reads_nothing_ahead():
@@ -471,7 +485,7 @@ def test_rules_refuse_bunched_writes_and_oversized_quotas():
         tables = Tables()
         lower_cell_case(tables, Ingress(), seeded(15), bunched)
         problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
-        assert any(p.startswith("lower-cell writes") for p in problems) == bunched
+        assert any(p.startswith("lower-cell write") for p in problems) == bunched
     for clients, refused in ((2, False), (3, True)):
         tables = Tables()
         for client in range(clients):
@@ -481,3 +495,109 @@ def test_rules_refuse_bunched_writes_and_oversized_quotas():
         longest = [{client: 89 for client in range(clients)}, {}, {}, {}]
         problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
         assert any(p.startswith("quotas") for p in problems) == refused
+
+
+# one full load of 16 TDM slots and a 4-slot client for egress 0 in every bank: T<k> is an ingress TDM slot and its
+# sub-bank, P<c>><e>.<class> a packet slot, T<bank>.<slot>.<k> an egress TDM slot and P<bank> an egress packet slot
+EXAMPLE_BANKS = (
+    "P3>0.0 T1 T1 P3>0.0 T1 P3>0.0 T0 T1 T1 T0 T1 T0 T0 T1 T0 T0 T1 P3>0.0 T1 T1",
+    "T0 T1 T0 T1 T0 T0 T0 P4>0.2 T1 P4>0.2 T0 T1 P4>0.2 T0 T1 P4>0.2 T0 T1 T1 T0",
+    "T1 T0 T0 T0 T1 T0 T0 T1 P5>0.0 T1 T0 P5>0.0 T1 T1 T0 P5>0.0 T1 T0 T1 P5>0.0",
+    "T1 T0 P6>0.0 P6>0.0 T0 T0 T1 T0 T0 T1 T0 P6>0.0 T1 T0 T1 T0 T1 T0 T0 P6>0.0",
+)
+EXAMPLE_EGRESSES = (
+    "T2.17.0 P1 P2 T1.6.0 P3 T3.7.0 P1 P3 T1.10.0 P3 P1 P1 P0 P0 P0 P3 P2 P2 P0 P2",
+    "T1.2.0 T1.14.1 T0.1.1 T0.9.0 T1.8.1 T2.9.1 T2.12.1 T1.0.0 T3.16.1 T2.16.1 T3.14.1 T2.7.1 T3.12.1 T0.7.1 "
+    "T1.3.1 T1.11.1 T0.18.1 T0.11.0 T1.16.0 T3.13.0",
+    "T3.0.1 T2.4.1 T1.1.1 T2.14.0 T3.5.0 T0.13.1 T0.12.0 T2.3.0 T3.17.0 T2.10.0 T0.6.0 T0.2.1 T2.2.0 T0.14.0 "
+    "T2.0.1 T3.4.0 T1.18.1 T1.13.0 T2.1.0 T2.6.0",
+    "T0.19.1 T3.1.0 T3.8.0 T2.13.1 T0.4.1 T1.5.0 T0.10.1 T3.10.0 T0.8.1 T0.15.0 T1.17.1 T3.18.0 T1.19.0 T1.4.0 "
+    "T3.15.0 T3.6.1 T3.9.1 T2.5.0 T0.16.1 T2.18.1",
+)
+
+
+def example_tables():
+    tables = Tables()
+    for b, row in enumerate(EXAMPLE_BANKS):
+        for s, item in enumerate(row.split()):
+            if item.startswith("P"):
+                client, queue = item[1:].split(">")
+                egress, traffic_class = queue.split(".")
+                tables.client(b, [s], int(client), int(egress), int(traffic_class))
+                tables.quotas[b][int(client)] = 96
+    for e, row in enumerate(EXAMPLE_EGRESSES):
+        for s, item in enumerate(row.split()):
+            if item.startswith("P"):
+                tables.packet_slots(e, int(item[1:]), [s])
+            else:
+                b, source, sub_bank = (int(field) for field in item[1:].split("."))
+                assert EXAMPLE_BANKS[b].split()[source] == f"T{sub_bank}"
+                tables.connect(b, source, sub_bank, e, s)
+    return tables
+
+
+def example_ingress(rng):
+    ingress = Ingress()
+    frames = {}
+    for b, row in enumerate(EXAMPLE_BANKS):
+        items = row.split()
+        ingress.tdm(b, [s for s, item in enumerate(items) if item.startswith("T")])
+        slots = [s for s, item in enumerate(items) if item.startswith("P")]
+        frames[b] = [make_frame_of_blocks(rng.randint(10, 191), rng) for _ in range(60)]
+        ingress.client(b, slots, Client(frames[b], delay=len(slots)))
+    return ingress, frames
+
+
+def test_example_full_load_keeps_the_rules():
+    tables = example_tables()
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+
+
+def test_example_full_load_underruns_only_with_the_entry_scheme():
+    tables = example_tables()
+    ingress, _ = example_ingress(seeded(11))
+    result = run(tables, ingress, 60, **ENTRY_SCHEME)
+    assert counter(result, "controller.UNDERRUNS") >= 1
+    assert any(f.status == "underrun" for f in result.frames[(0, 3)])
+
+    ingress, frames = example_ingress(seeded(11))
+    result = run(tables, ingress, 400)
+    assert counter(result, "controller.UNDERRUNS") == 0
+    assert sum(sum(reasons.values()) for reasons in result.abort_reasons) == 0
+    for b in range(4):
+        sent = result.frames[(0, b)]
+        assert len(sent) >= 8 and all(f.status == "ok" for f in sent)
+        assert [f.blocks for f in sent] == [tuple(frame) for frame in frames[b][:len(sent)]]
+    assert max(result.ahead_peak) <= RING_ENTRIES
+
+
+def test_packet_lanes_of_their_own_feed_a_stream_that_tdm_lanes_would_starve():
+    """Bank 1 is read twice in every position where egress 0 has one TDM slot, and is free only where egress 0
+    sends two TDM blocks, so with egress lanes shared with TDM its stream to egress 0 is never read."""
+    rng = seeded(21)
+    tables = Tables()
+    ingress = Ingress()
+    doubles = [p for p in range(POSITIONS) if VALID[p] == 3]
+    singles = [p for p in range(POSITIONS) if VALID[p] == 1]
+    egress_tdm = [FIRST_SLOT[p] + j for p in doubles for j in range(2)]
+    packet = [FIRST_SLOT[p] for p in singles]
+    bank_tdm = [s for s in range(SLOTS) if s not in (0, 2, 3, 5)]
+    sources = iter(bank_tdm)
+    for p in singles:
+        for e, sub_bank in ((1, 0), (2, 1)):
+            tables.connect(1, next(sources), sub_bank, e, FIRST_SLOT[p])
+    for n, s in enumerate(egress_tdm):
+        tables.connect(0, s, n & 1, 0, s)
+    ingress.tdm(0, egress_tdm)
+    ingress.tdm(1, bank_tdm)
+    tables.client(1, [0, 2, 3, 5], 0, 0, 0)
+    tables.packet_slots(0, 1, packet[:4])
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+    frames = [make_frame(1518, rng) for _ in range(2)]
+    for options, sent in ((ENTRY_SCHEME, 0), ({}, 2)):
+        ingress.client(1, [0, 2, 3, 5], Client(frames, delay=8))
+        result = run(tables, ingress, 150, **options)
+        assert counter(result, "controller.FRAMES_SENT") == sent
+        assert counter(result, "controller.UNDERRUNS") == 0
+    assert counter(result, "controller.PACKET_BLOCKS[0]") == 2 * len(frames[0])
+    assert [f.blocks for f in result.frames[(0, 1)]] == [tuple(frame) for frame in frames]
