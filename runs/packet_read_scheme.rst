@@ -1,0 +1,85 @@
+The packet read scheme on random full loads
+===========================================
+
+Full loads that keep every row of the specification's provisioning rules still made packet streams underrun
+and lose frames. One such load, of the full-load shape (16 TDM slots and one 4-slot client for egress 0 in
+every bank, egress 0 with 4 TDM slots and 16 packet slots, 4 naming each bank), sent an error block at block 2
+of a 191-block frame from bank 3 about 580 rounds after the counter started. The reference model showed the
+same on random loads of every shape. These runs, all in the reference model, found the causes and chose the
+scheme that the model now uses by default (commit 647a0b5).
+
+Deeper buffers alone
+--------------------
+
+The first trial kept the scheme and only deepened the read-ahead and the hold (``rule_search.py`` on 100
+random and 100 full-shape loads of 300 rounds, under the candidate walk rules):
+
+=====================================  ================
+read-ahead entries, buffer, hold        loads that fail
+=====================================  ================
+4, 32, 2 (the scheme of the RTL)        21
+8, 48, 2                                11
+16, 80, 2                               12
+16, 80, 8                               6
+=====================================  ================
+
+So the depth was not the cause. Reading the failing runs cycle by cycle then gave three causes.
+
+- A packet read needs a free sub-bank lane of its bank and a free egress lane of its egress in the same cycle.
+  Where a bank's two TDM reads fall exactly in the positions in which the egress has its free lanes, the stream
+  is never read. The model test ``test_packet_lanes_of_their_own_feed_a_stream_that_tdm_lanes_would_starve`` is
+  such a load: it keeps every rule, and the old scheme sends none of its frames.
+- A cell was read sub-bank 0 first. Where sub-bank 0 is free in one run of positions and sub-bank 1 in another,
+  a lone stream got about 2 blocks a round (seeds 5007 and 5036: 8 blocks a round for a 10-slot stream).
+- A frame left after 2 blocks were read ahead, and at a frame start the next free sub-bank 0 cycle could come
+  after the third slot, as in the example. A hold at every frame start loses slots instead, and at full load
+  the backlog then grows until the bank runs out of cells.
+
+The scheme chosen
+-----------------
+
+Two packet lanes per egress that carry no TDM block; the two blocks of a head cell read in either order; a ring
+of 10 buffer entries per stream (40 per egress); reads ranked by the deadline of the slot that will take the
+block, from a list of each stream's slots in the next 14 cycles; a second pass of the egress arbitration for
+lanes whose first read was refused; a hold of 9 blocks only after a stream has run out of frames. Two rules on
+software's choice of TDM sub-banks were added (the bank read walk and the lower-cell write walk), with an
+algorithm that flips linked chains of TDM slots. What each part adds, on 120 loads (seeds from 6001) with that
+part taken out:
+
+=======================================================  ================
+taken out                                                loads that fail
+=======================================================  ================
+nothing                                                  0
+packet lanes of their own (packet blocks on TDM lanes)   6
+either order inside a cell                               61
+hold only after running out (hold at every frame)        87, all aborts
+deadline key (entries in the ring less slots a round)    1
+rings of 10 (rings of 8)                                 2
+all of it (the old scheme)                               54
+=======================================================  ================
+
+Figures
+-------
+
+``rule_search.py "" --arrangements 300 --full 150 --burst 75 --clustered 75 --rounds 1000 --first-seed 10001``::
+
+    : 600 arrangements x 1000 rounds, 0 failing, 0 not provisioned, underruns 0, aborts 0, peak cells 202, buffer entries 10, 260 s
+
+The same with ``--first-seed 20001`` also ended with 0 failing (peak 199 cells). The old scheme on the first
+200 loads of seed 10001 (``"scheme=entries" --arrangements 100 --full 50 --burst 25 --clustered 25``)::
+
+    scheme=entries: 200 arrangements x 1000 rounds, 87 failing, 0 not provisioned, underruns 3290, aborts 15, peak cells 216, buffer entries 4, 77 s
+
+Its first loss came by round 100 in 52 of the 87 loads, by round 300 in 71, at a median of round 76. The
+example load, typed in slot by slot with frames of seed 11, underruns 9 times in 1,000 rounds under the old
+scheme, the first at round 34 on bank 3 to egress 0, and not at all under the new one (158 frames sent).
+``rule_search.py "" --survey 5000 --first-seed 30001`` provisioned all 20,000 random full assignments (5,000
+of each shape) and the example; with a margin no load can meet (``walk=40``) the survey fails.
+
+Not checked
+-----------
+
+These are runs, not proofs: no proof shows that the scheme never underruns, or that the sub-bank algorithm
+always succeeds. The loads are random, not adversarial. Whether the two-pass arbitration closes in one 914 ps
+cycle is not known, since the model does all of it in the cycle of the read. Random and clustered loads of one
+seed share their packet layout. ``--lower-cells`` does not apply the new write walk.
