@@ -242,7 +242,7 @@ test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
 ci: function coverage mutants model-test $(BUILD)/ingress_bank/3_1_global_place.odb early check-floorplan-ingress_bank \
     test-check-floorplan test-flow-checks
 
-# sign-off's lock, design and bench checks of the top; misses listed in tb/pending leave it open
+# sign-off's lock, design and bench checks of the top; misses listed in signoff/pending leave it open
 function: FORCE
 	signoff run signoff/fxs_switch.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/fxs_switch.function
 

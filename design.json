@@ -77,7 +77,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

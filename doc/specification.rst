@@ -444,38 +444,24 @@ what breaks when it is not kept.
        frame that client sends, sum to at most 192 cells.
      - Frames find no free cell and are aborted.
 
-Reads ahead remove the underrun of a slot whose read window the TDM reads fill,
-but the read and lower-cell write rules above, which count whole rounds, still
-do not keep every stream fed. Of 200 random full loads that keep them, each run
-through the reference model for 300 rounds, 132 lose frames with reads ahead
-and all 200 without them. In 28 of the 132 a stream's own free sub-bank cycles
-cannot carry its slots in any order, which no read scheme can mend. In the
-others the TDM reads crowd the sub-banks of several streams of one bank, or
-the lanes of one egress, into a few positions. Under the candidate rules below,
-33 of 200 loads underrun with four ahead entries a stream, 18 with eight, and
-199 without reads ahead:
+These rules do not keep every stream fed, so the packet read scheme is still
+open. The testbench's ``workload`` run takes 17 full loads that keep them,
+drawn by the reference model's generator, and 4 of them underrun. The causes, found in
+the reference model, are three. A packet read needs a free egress lane in the
+cycle in which its sub-bank is free, and TDM blocks can take those lanes in
+every such cycle. A cell is read sub-bank 0 first, so a bank whose two
+sub-banks are free in separate runs of positions gives a stream about two
+blocks a round. A frame leaves after two blocks are read ahead, which a stream
+whose next sub-bank 0 cycle comes late cannot keep up with.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Candidate rule
-     - Reason
-   * - For each bank and sub-bank, in every 8 consecutive positions (cyclic),
-       TDM reads of the sub-bank plus half the packet blocks due from the bank
-       there, rounded up, plus 1 are at most 8.
-     - Streams of the bank underrun.
-   * - For each stream, a walk around the round that takes a block wherever
-       its sub-bank and an egress lane are free reads at least the stream's
-       slots plus 1 blocks.
-     - The stream's own lanes cannot carry its slots.
-   * - For each bank and sub-bank, in every 6 consecutive positions, the
-       positions without a TDM write are at least half the bank's packet slots
-       there, rounded up, plus 1.
-     - Lower cells are written too slowly and frames are aborted.
-
-The packet read scheme is therefore still open. The testbench's workloads keep
-the rules of the table of provisioning rules, and their figures stand only for
-their own tables.
+The reference model's ring scheme (``scheme="ring"``) answers all three, with
+two packet lanes of each egress that carry no TDM block, a ring of 10 buffer
+entries for each stream, reads ranked by the deadline of the slot that takes
+the block, and two more rules on the TDM sub-banks. It passes 1,200 random full
+loads of 1,000 rounds, but it is not the design. Its read arbitration misses the
+core clock by about 1 ns in one cycle, legal loads built to break it still
+underrun, and its crossbar has sixteen outputs where the requirements give
+eight egress lanes.
 
 Buffer sizing
 ~~~~~~~~~~~~~

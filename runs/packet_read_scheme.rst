@@ -5,7 +5,7 @@ Full loads that keep every row of the specification's provisioning rules still m
 and lose frames. One such load, of the full-load shape (16 TDM slots and one 4-slot client for egress 0 in
 every bank, egress 0 with 4 TDM slots and 16 packet slots, 4 naming each bank), sent an error block at block 2
 of a 191-block frame from bank 3 about 580 rounds after the counter started. The reference model showed the
-same on random loads of every shape. These runs, all in the reference model, found the causes and chose the
+same on random loads of every shape. These runs, all in the reference model, found the causes and gave the
 scheme that the model now uses by default (commit 647a0b5).
 
 Deeper buffers alone
@@ -75,6 +75,32 @@ example load, typed in slot by slot with frames of seed 11, underruns 9 times in
 scheme, the first at round 34 on bank 3 to egress 0, and not at all under the new one (158 frames sent).
 ``rule_search.py "" --survey 5000 --first-seed 30001`` provisioned all 20,000 random full assignments (5,000
 of each shape) and the example; with a margin no load can meet (``walk=40``) the survey fails.
+
+A review that tried to break it
+-------------------------------
+
+A search aimed at the scheme's weak points (guided climbs on read slack and on cells in use, and loads built
+by hand) found legal loads that still underrun in the model:
+
+- A static full load: banks 0 and 1 each with one client on slots 10 to 19 for egress 0 and TDM on slots 0 to
+  9, egress 0's slots 0 to 9 naming bank 1 and 10 to 19 naming bank 0, every other slot TDM, both clients
+  sending 11-block frames back to back: 90 underruns in 1,000 rounds. The next frame becomes visible one
+  cycle before the last read of the frame before it, so it is not held, and the stream's 10 slots then come in
+  7 cycles. Of 80 loads of this shape, 3 fail with 11-block frames and 3 with 10 and 11 blocks alternating.
+- A calendar switch between two legal sets that moves a stream's slots half a round earlier: 5 underruns
+  after one switch, 252 when switching every 4 rounds. The move uses up the stream's lead and no hold follows.
+- A climbed random load whose bank 2 has 9 TDM reads on sub-bank 0, the read rule's limit: 33 underruns in
+  1,000 rounds. The bank read walk rule counts a whole round and ignores the egress's other streams.
+- A bank with TDM slots 1, 3, 6, 9, 12, 15 and 18 and 13 packet slots has no sub-bank choice that keeps the
+  new walk rules, so not every full assignment can be provisioned; the data path itself carried such a load
+  without an abort.
+- Cells in use reached 214 of 216 on a climbed load, against 202 on the random loads.
+
+The RTL of the scheme (commit 7e22fd9 on the branch ``ring-read-scheme``, not merged) passes every bench run and the example load
+for 1,000 rounds, but on the synthesized controller its read issue path reads a slack of -969 ps
+(OpenSTA at the slow corner, no wires; -50.3 ps before), from a stream's ring pointer through the deadline
+pick and both arbitration stages into the stream's offset. It grows the controller from 57,518 to 64,993
+cells and 6,943 to 7,538 flops. So the scheme was not taken into the design.
 
 Not checked
 -----------

@@ -116,6 +116,7 @@
                            window_rounds, per_round));
     endtask
 
+    // the fixed workload, then the random full loads, which give the sustained slots
     task automatic test_workload();
         bring_up();
         workload_tables();
@@ -126,12 +127,12 @@
         wait_rounds(60);
         start_window(60);
         wait_window();
-        report_window("sustained_slots", window_blocks, 80);
-        $display("FIGURE sustained_from_ns %0d", longint'(window_start_ns));
-        $display("FIGURE sustained_to_ns %0d", longint'(window_end_ns));
+        report_window("workload_slots", window_blocks, 80);
         for (int egress = 0; egress < egress_limit; egress++)
             note($sformatf("egress %0d: %0d non-idle blocks in the window", egress, window_egress_blocks[egress]));
         final_checks(1'b1);
+        reset_after_load("workload");
+        run_full_loads();
     endtask
 
     // eight clients send aligned back-to-back 1,518-byte frames into egress 0

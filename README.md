@@ -17,41 +17,20 @@ has the same layout), and the top after its detailed route on the routed
 partition views (fxs_switch.17, drawn without its filler cells) in
 `runs/fxs_switch.17.png`.
 
-The design is not signed off: both partitions are, the top is not. The RTL
-is frozen (commit cbfb315, see the specification's "RTL freeze"). Every bench
-run passes, with line and branch coverage above 99%, and the top's mutant draw
-passes with 29 of 30 caught. The bank's own draw passes with 26 of 30 only
-through the bank's extra bench, which a release does not count, and the
-controller's own draw passes with 26 of 30. In the last pass
-(runs/partitions_fifth_pass.rst) every level was built again from an empty
-build folder. The controller came out identical to egress_controller.9 and
-its full `signoff run` ends in SIGNOFF PASS again (egress_controller.10). The
-bank's new pass keeps the core's straps closer to its register files, moves a
-misplaced clock leaf buffer and splits wide leaf nets at the tree stage, and
-its ECO stage no longer loses the wires of swapped cells; its full `signoff
-run` ends in SIGNOFF PASS (ingress_bank.16). The top was built again
-from its floorplan on the partitions' routed views. Its detailed route
-(fxs_switch.16, placement density 0.60, twelve threads) ends with no
-violation after eight passes in 3 h 09 min, with no antenna violation. On
-the routed extraction it missed setup by 90.9 ps (the configuration read
-data from the far bank) and hold by 51.5 ps at bank 1's inputs. The ECO
-stage met setup with 82 threshold swaps and hold with 497 buffers, but its
-scratch route of their nets stayed at 16 to 53 violations and was stopped,
-so the top has no final database and no sign-off run. The hold miss came from
-the clock trunk: bank 1's last trunk buffer had been pushed to the
-controller's north edge, 82 um of wire from the bank's clock pin, routed on
-M3 and M4 (154.5 ps of slew at the pin). The trunk now goes round the
-controller and ends at each pin; on placement parasitics the top's clock
-stages then end at setup +4.0 ps and hold +4.9 ps (fxs_switch.17, against
--133.1 ps and +4.9 ps). fxs_switch.17's global route has no overflow and
-ends at setup +3.9 ps and hold +2.8 ps, and its detailed route ends with no
-violation after 16 passes in 2 h 58 min, with no antenna violation
-(runs/top_route17_and_eco_rounds.rst, picture `runs/fxs_switch.17.png`). Its
-ECO stage's extraction reads setup -67.7 ps and hold -46.2 ps. The ECO's
-scratch route now works in rounds that release the nets at each violation,
-and routed the ECO's 1,833 nets clean in three rounds; on its new extraction
-the top misses setup by 49.5 ps and hold by 4.6 ps, so it has no final
-stage or sign-off run yet. The items under "Open" are the next work.
+The design is not signed off. The RTL changed after its freeze for defects
+that tests found: the reset inputs now clear their synchronizers
+asynchronously, so every pulse resets its domain, a short core reset no longer
+lets stale words out of the east ports, and an APB reset leaves a locked PLL's
+configuration as it is. The west inputs and east outputs are now timed against
+the forwarded clocks `west_clk` and `east_clk`. Every level must therefore be
+laid out and signed off again, and none has been yet. Every layout figure
+below is of a run on the RTL and constraints before these changes (commit
+d508611 or earlier): both partitions signed off there (ingress_bank.16,
+egress_controller.10), and the top (fxs_switch.17) routed clean but missed
+setup by 49.5 ps and hold by 4.6 ps after its ECO stage, with no final stage.
+The packet read scheme is still open: the testbench's random full loads that
+keep the provisioning rules underrun on 4 of 17. The items under "Open" are
+the next work.
 
 ## Targets and measured results
 
@@ -72,10 +51,10 @@ are estimates.
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
-| Sustained slots | at least 80 a round | 80 | sign-off bench check, `test=workload`, commit 96eecd6 |
-| Testbench | every run passes | 12 of 12 runs pass (the new run `stream_timing` among them), `workload` and `egress_merge` with 80 of 80 slots a round and no underrun | sign-off lock, design and bench checks of the top (`make function`), commit a49ae5d |
-| Coverage | 90% of lines and branches | top bench: 99.1% of lines (1,619 of 1,633), 99.3% of branches (707 of 712); the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage checks on the bench of commit 01992d2 (top, `--only coverage`) and in the full runs on commit f1f4099 (partitions) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 29 of 30 and 20 of 20; bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
+| Sustained slots | at least 80 a round | not met: over the `workload` run's 17 random full loads that keep the provisioning rules, 4 underrun; of the 14 loads measured over their last 20 rounds, 12 carry 80 a round, random seed 10009 73.4 (1,468 non-idle blocks) and clustered seed 10008 77.0 (1,539); the run's fixed workload carries 80 | sign-off bench check, `test=workload`, RTL of commit 40712b4 with the random full loads of `tests/cases/full_loads.hex` |
+| Testbench | every run passes | 11 of 12 runs pass; `workload` fails on its random full loads (34 failed checks: 28 frames ending in an error block, 4 underrun counts and 2 rate misses), listed in `signoff/pending`; `core_reset` and `apb_reset` hold the new reset checks | sign-off lock, design and bench checks of the top, RTL of commit 40712b4 with the random full loads |
+| Coverage | 90% of lines and branches | not judged while `workload` fails; before its random full loads, top bench 99.46% of lines and 99.44% of branches; the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage check of the top on commit 40712b4 (`--only coverage`), the partitions in their full runs on commit f1f4099 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while `workload` fails; before its random full loads, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -83,9 +62,9 @@ are estimates.
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | Insertion delay | at most 595 ps | top registers balanced at 510.5 ps from the PLL output pin; the partitions' registers at 491.9 to 501.9 ps by their mean latency (bank pins 200.9 to 205.9 ps plus 296.0 ps inside, controller pin 269.2 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured. On the routed fxs_switch.16, bank 1's pin was reached 51 ps later than the stage's estimate at the fast corner | fxs_switch.17 |
-| Skew across levels | at most 100 ps | by mean latency 18.6 ps (bank pins 8.6 to 13.6 ps early against their target, controller 18.6 ps early); `east_clk` 88.1 ps early and `west_clk` 27.8 ps late against the top's registers (estimates on placement parasitics, fxs_switch.17); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.17, fxs_switch.14 |
+| Skew across levels | at most 100 ps | by mean latency 18.6 ps (bank pins 8.6 to 13.6 ps early against their target, controller 18.6 ps early); `east_clk` 88.1 ps early and `west_clk` 27.8 ps late against the top's registers (estimates on placement parasitics, read in a session with both corners loaded, which mixes a generated clock's latency across them, fxs_switch.17); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.17, fxs_switch.14 |
 | Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.10 sign-off |
-| Four-state reset check | no control output unknown | passes | `make xcheck`, commit edb64b2 |
+| Four-state reset check | no control output unknown | passes (3,281 core samples) | `make xcheck`, RTL of commit 40712b4 |
 | Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.10 |
 
 ## Building and testing
@@ -98,11 +77,11 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through global placement, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through detailed placement with its floorplan and scan check, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
 | `make synth`, `make place`, `make route`, `make gds` | every level through synthesis, detailed placement, routing and its layout stream |
 | `make signoff` | `signoff run` on every level, partitions first, then the project's own checks |
 | `make TOP_VIEWS=early ...` | builds the top's clock and routing stages on the partitions' abstracts and timing from global routing, without waiting for their detailed routes; sign-off still times the top with the routed views |
-| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing at both corners, the layout checks and the bump plan |
+| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing (setup and hold at both corners, in the functional and scan shift modes), the layout checks and the bump plan |
 | `make test-own-checks` | each own check against its planted faults |
 | `python3 model/check_specification.py` | the specification's figures worked through the reference model |
 
@@ -122,24 +101,18 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
-- The top is not signed off. fxs_switch.17 (the trunk round the
-  controller) routes clean in 2 h 58 min; its ECO stage met setup with 67
-  threshold swaps and hold with 429 buffers before routing their nets, and
-  routed those nets in three rounds of scratch sessions that release the
-  nets at each violation (1,833 nets; 4, 3 and 0 violations), but on its new
-  extraction it misses setup by 49.5 ps and hold by 4.6 ps (paths not read).
-  Next: read those paths and repair them by a second ECO pass, then the final stage, the stream, `signoff run`
-  (drc last), flat timing, the insertion and skew checks, the top's layout
-  checks, scan shift and drop. The routed hold misses are at bank 1's inputs:
-  its trunk branch, the longest, arrives 28 ps after its target on routed
-  parasitics, since the balance stage sets the branches' delay on placement
-  parasitics; a balance on routed parasitics is not made. The routed setup
-  misses were again the configuration read data into the bridge, which
-  swaps meet. The trunk nets have no non-default rule (a probe found their
-  wires on M4 to M6 in fxs_switch.17). The `apb_clk` chain's first scan input
-  misses setup in the flow, since the stitcher gives chains their ports by
-  name; the functional mode holds it constant and the scan shift mode times
-  it at 10 ns.
+- The top is not signed off. fxs_switch.17 (the trunk round the controller,
+  on the RTL before the changes above) routes clean in 2 h 58 min; after its
+  ECO stage it misses setup by 49.5 ps (the egress read-address decode into
+  the stage registers) and hold by 4.6 ps, and has no final stage. Its routed
+  hold misses lay at bank 1's inputs, whose trunk branch arrives 28 ps after
+  its target on routed parasitics, since the balance stage sets the branches'
+  delay on placement parasitics; a balance on routed parasitics is not made,
+  and the trunk nets have no non-default rule. The routed setup misses were
+  again the configuration read data into the bridge, which swaps meet. The
+  `apb_clk` chain's first scan input misses setup in the flow, since the
+  stitcher gives chains their ports by name; the functional mode holds it
+  constant and the scan shift mode times it at 10 ns.
 - Flow debt: the top's global route stage is its own copy of the shared
   script, with the port budgets read again on the parasitics and the wire
   length limit always on, because editing the shared script would make the
@@ -188,14 +161,26 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   stream (0, 0) takes in one cycle.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
+- The packet read scheme is still open. The `workload` run takes 17 random
+  full loads that keep the provisioning rules (drawn by `tests/full_loads.py`
+  with the reference model), and 4 of them underrun on this RTL, so the run
+  fails and stands in `signoff/pending`. The reference model's ring scheme passes
+  1,200 such loads, but loads built to break it still underrun, not every
+  full assignment can be provisioned under its rules, its crossbar needs
+  sixteen outputs against the eight egress lanes of the requirements, and its
+  RTL (commit 7e22fd9 on the branch `ring-read-scheme`, not merged) misses the
+  core clock by about 969 ps in the read issue (runs/packet_read_scheme.rst).
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
-  frames of 10 blocks, measured by a bench probe that is not committed), which
-  adds to the open packet read scheme below.
-- The packet read scheme is still open in general: streams read up to four
-  blocks ahead of their slots, which removes the underrun of `egress_merge`,
-  but the reference model still finds random full loads that underrun under
-  the provisioning rules (see the specification).
+  frames of 10 blocks, measured by a bench probe that is not committed).
+- Every level must be laid out and signed off again on the changed RTL and
+  constraints. The forwarded clocks' branches are now balanced against the
+  registers they time, and measured at their trunk buffers, since a session
+  with both corners loaded mixes a generated clock's latency across them; the
+  figures of `east_clk` and `west_clk` in the table were read that way and may
+  not hold at either corner. Flat timing in both modes has been run only on
+  synthesized netlists with stand-in parasitics, to see its checks fail on
+  their planted faults.
 - Every level is two to four times its planned size at synthesis; the top's
   60,573 cells exceed the 42,000 that the size check allows.
 - Flat timing across the levels, the insertion and skew checks on routed
