@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan found five more cases (rows 12 to 16). Each row gives the failing case,
-its severity, the change made, and the test or run that covers it. A run named
+plan found five more cases (rows 12 to 16), and random full loads through the
+reference model found row 17. Each row gives the failing case, its severity,
+the change made, and the test or run that covers it. A run named
 here is a run of the top-level testbench (``+test=NAME``) or a flow or
 sign-off run recorded under ``runs/``. A row whose run does not exist yet says
 so.
@@ -165,5 +166,18 @@ so.
        both sub-banks.
      - ``line_rate`` (bank 1 with 14 TDM slots, one in every word, and two
        3-slot clients); reference model
+   * - 17
+     - Full loads that keep every provisioning rule underrun: a bank's two
+       TDM reads can fill the positions in which its stream's egress has a
+       free lane, a cell read sub-bank 0 first gets about two blocks a round
+       from a bank whose sub-banks are free in separate runs, and a frame
+       that leaves after two blocks read ahead falls behind its slots.
+     - high
+     - None yet. The reference model's ring scheme (packet lanes of their
+       own, a ring per stream, deadline-ranked reads) passes 1,200 random
+       full loads, but loads built to break it still underrun and its read
+       arbitration misses the clock, so it is not in the design.
+     - ``workload`` (17 random full loads, 4 underrun on this design, listed
+       as open); reference model runs recorded in ``runs/``
 
 No requirement was eased by the review.
