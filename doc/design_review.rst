@@ -174,10 +174,11 @@ so.
        that leaves after two blocks read ahead falls behind its slots.
      - high
      - None yet. The reference model's ring scheme (packet lanes of their
-       own, a ring per stream, deadline-ranked reads) passes 1,200 random
-       full loads, but loads built to break it still underrun and its read
-       arbitration misses the clock, so it is not in the design.
-     - ``workload`` (17 random full loads, 4 underrun on this design, listed
+       own, a ring of 20 entries per stream, deadline-ranked reads) passes
+       1,200 random full loads and the loads built to break its first
+       version, but its read arbitration misses the clock and its crossbar
+       needs sixteen outputs, so it is not in the design.
+     - ``workload`` (17 random full loads, 5 underrun on this design, listed
        as open); reference model runs recorded in ``runs/``
 
 No requirement was eased by the review.

@@ -446,7 +446,7 @@ what breaks when it is not kept.
 
 These rules do not keep every stream fed, so the packet read scheme is still
 open. The testbench's ``workload`` run takes 17 full loads that keep them,
-drawn by the reference model's generator, and 4 of them underrun. The causes, found in
+drawn by the reference model's generator, and 5 of them underrun. The causes, found in
 the reference model, are three. A packet read needs a free egress lane in the
 cycle in which its sub-bank is free, and TDM blocks can take those lanes in
 every such cycle. A cell is read sub-bank 0 first, so a bank whose two
@@ -455,13 +455,15 @@ blocks a round. A frame leaves after two blocks are read ahead, which a stream
 whose next sub-bank 0 cycle comes late cannot keep up with.
 
 The reference model's ring scheme (``scheme="ring"``) answers all three, with
-two packet lanes of each egress that carry no TDM block, a ring of 10 buffer
-entries for each stream, reads ranked by the deadline of the slot that takes
-the block, and two more rules on the TDM sub-banks. It passes 1,200 random full
-loads of 1,000 rounds, but it is not the design. Its read arbitration misses the
-core clock by about 1 ns in one cycle, legal loads built to break it still
-underrun, and its crossbar has sixteen outputs where the requirements give
-eight egress lanes.
+two packet lanes of each egress that carry no TDM block, a ring of 20 buffer
+entries for each stream (80 for each egress), reads ranked by the deadline of
+the slot that takes the block, rules on the TDM sub-banks, and calendar
+switches at least 20 rounds apart. In the model it passes 1,200 random full
+loads of 1,000 rounds and the loads built to break a first version with rings
+of 10, and it provisions 20,000 random full assignments. It is not the design:
+the RTL of that first version misses the core clock by about 1 ns in its read
+arbitration, and the crossbar needs sixteen outputs where the requirements
+give eight egress lanes.
 
 Buffer sizing
 ~~~~~~~~~~~~~

@@ -274,9 +274,9 @@ def buffer_depth_figures(report):
                    f"takes the slot's block at the end of T + {BUFFER_WRITE_DELAY}, as for a TDM read at T; the east",
                    f"word is at the ports in T + {EAST_DELAY}, {TDM_READ_OFFSET + EAST_DELAY} cycles after its in_* cycle"])
     total = BANKS * RING_ENTRIES
-    report.figure("packet buffer per egress", f"{total} entries", total == 40,
-                  f"stated 40: a ring of {RING_ENTRIES} for each of the 4 streams",
-                  [f"{RING_ENTRIES} entries for each source bank, entry 16 x bank + n"])
+    report.figure("packet buffer per egress", f"{total} entries", total == 80,
+                  f"stated 80: a ring of {RING_ENTRIES} for each of the 4 streams",
+                  [f"{RING_ENTRIES} entries for each source bank, entry 32 x bank + n"])
     free_read = AHEAD_RELEASE
     written = free_read + BUFFER_WRITE_DELAY
     report.figure("ring entry reuse", f"read at T + {free_read}, written at T + {written}",
@@ -284,8 +284,8 @@ def buffer_depth_figures(report):
                   [f"a slot's block is sent by the egress stage register at the end of T + {BUFFER_WRITE_DELAY};",
                    f"its entry takes a new read from T + {free_read} on, whose block is written at the end of "
                    f"T + {written}"])
-    report.figure("hold after a stream ran out of frames", f"{RING_HOLD} blocks", RING_HOLD == RING_ENTRIES - 1,
-                  "stated the ring less one entry", [f"{PACKET_LANES} packet lanes an egress"])
+    report.figure("hold after a stream ran out of frames", f"{RING_HOLD} blocks", RING_HOLD == UNKNOWN_LENGTH_READS,
+                  "stated 9, the reads of a frame whose length is not known", [f"{PACKET_LANES} packet lanes an egress"])
 
 
 MIXED_CLIENTS = (
@@ -683,7 +683,7 @@ def main():
     print(f"Krakow-FXS specification figures, reference model, CLASSES = {classes}")
     print(f"rules: reads in every {RULES['read'][0]} positions with margin {RULES['read'][1]}, bank read walk margin "
           f"{RULES['walk']} blocks, lower-cell writes in every {RULES['write'][0]} positions with margin "
-          f"{RULES['write'][1]}, lower-cell write walk margin {RULES['cells']} cells, "
+          f"{RULES['write'][1]}, lower-cell write walk margin {RULES['cells']} blocks, "
           f"quotas within {QUOTA_CELLS} cells")
     started = time.time()
     calendar_figures(report)

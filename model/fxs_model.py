@@ -39,8 +39,9 @@ AHEAD_RELEASE = 1
 # a stream reads ahead only this many cycles after a slot of its own was taken
 AHEAD_SPAN = 13
 # packet buffer entries of each stream, blocks of a frame read before it leaves when its stream ran out of frames,
-# packet lanes of each egress, and how far ahead the controller sees the slots of every stream
-RING_ENTRIES = 10
+# packet lanes of each egress, and how far ahead the controller sees the slots of every stream; a ring holds the
+# blocks of the 20 slots that an egress has in any 14 cycles, also across a calendar switch
+RING_ENTRIES = 20
 RING_HOLD = 9
 PACKET_LANES = 2
 SLOT_HORIZON = 14

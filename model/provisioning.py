@@ -6,9 +6,9 @@ from fxs_model import (BANKS, EGRESSES, ENTRY_PACKET, ENTRY_TDM, FIRST_SLOT, POS
 LONGEST_FRAME_CELLS = 96
 QUOTA_CELLS = 192
 
-# window lengths and margins of the read and lower-cell write rules, and the margins of the bank read walk
-# (blocks a round) and the lower-cell write walk (cells a round)
-RULES = {"read": (14, 2), "write": (14, 2), "walk": 2, "cells": 1}
+# window lengths and margins of the read and lower-cell write rules, and the margins of the bank read walk and the
+# lower-cell write walk, both in blocks a round
+RULES = {"read": (14, 2), "write": (14, 2), "walk": 1, "cells": 1}
 
 
 def word_slots(position):
@@ -148,6 +148,33 @@ def check_rules(slot_map, owners, quotas, classes=8, longest_cells=None, rules=R
         findings.append(("TDM writes of a word differ in sub-bank", not clashes,
                          f"bank {b}: positions {clashes or 'none'}"))
 
+    # reads of one bank in a position, and of one ingress slot
+    crowded = []
+    readers = {}
+    for position in range(POSITIONS):
+        count = [0] * BANKS
+        for e in range(EGRESSES):
+            for s in word_slots(position):
+                kind, bank, source, _ = owned[e][s]
+                if kind == ENTRY_TDM:
+                    count[bank] += 1
+                    readers.setdefault((bank, source), []).append((e, s))
+        crowded += [(position, b) for b in range(BANKS) if count[b] > 2]
+    findings.append(("at most two reads of a bank in a position", not crowded,
+                     f"(position, bank) {crowded or 'none'}"))
+    shared = sorted(key for key, slots in readers.items() if len(slots) > 1)
+    findings.append(("an ingress TDM slot has one reader", not shared, f"(bank, slot) {shared or 'none'}"))
+
+    # egress tdm slots name tdm slots on their sub-bank
+    aliased = []
+    for (bank, source), slots in sorted(readers.items()):
+        kind, sub_bank, _, _, _ = entries[bank][source]
+        for e, s in slots:
+            if kind != ENTRY_TDM or owned[e][s][3] != sub_bank:
+                aliased.append((e, s))
+    findings.append(("TDM egress slots name TDM slots on their sub-bank", not aliased,
+                     f"(egress, slot) {aliased or 'none'}"))
+
     # tdm read conflicts
     clashes = []
     for position in range(POSITIONS):
@@ -197,7 +224,7 @@ def check_rules(slot_map, owners, quotas, classes=8, longest_cells=None, rules=R
     for b in range(BANKS):
         if any(arriving[b]):
             cells = cell_walk(busy[b])
-            findings.append(("lower-cell write walk", 2 * cells >= sum(arriving[b]) + 2 * rules["cells"],
+            findings.append(("lower-cell write walk", 2 * cells >= sum(arriving[b]) + rules["cells"],
                              f"bank {b}: {cells} cells a round for {sum(arriving[b])} packet slots"))
 
     # stream rate
@@ -209,15 +236,28 @@ def check_rules(slot_map, owners, quotas, classes=8, longest_cells=None, rules=R
                 findings.append(("stream drains its clients", egress_slots >= client_slots,
                                  f"bank {b} egress {e}: {egress_slots} egress slots for {client_slots} client slots"))
 
-    # quotas
+    # longest frames and quotas
     for b in range(BANKS):
+        if longest_cells:
+            total = sum(longest_cells[b].values())
+            findings.append(("longest frames of a bank", total <= QUOTA_CELLS,
+                             f"bank {b}: {total} of {QUOTA_CELLS} cells"))
         clients = sorted({entries[b][s][2] for s in range(SLOTS) if entries[b][s][0] == ENTRY_PACKET})
         longest = [longest_cells[b].get(c, LONGEST_FRAME_CELLS) if longest_cells else LONGEST_FRAME_CELLS
                    for c in clients]
+        short = [c for c, cells in zip(clients, longest) if quotas[b][c] < cells]
+        if longest_cells:
+            findings.append(("quotas cover the longest frames", not short, f"bank {b}: clients {short or 'none'} short"))
         held = [min(quotas[b][c], cells) for c, cells in zip(clients, longest)]
         findings.append(("quotas", sum(held) <= QUOTA_CELLS,
                          f"bank {b}: clients {clients} hold {held}, sum {sum(held)} of {QUOTA_CELLS}"))
     return findings
+
+
+# findings that depend only on the assignment of clients and connections to slots and on the frames sent, and not
+# on software's choice of sub-banks and quotas
+ASSIGNMENT_CONDITIONS = ("client slots name one queue", "at most two reads of a bank in a position",
+                         "an ingress TDM slot has one reader", "stream drains its clients", "longest frames of a bank")
 
 
 def legal(findings):
@@ -309,7 +349,7 @@ class SubBankChoice:
             free = [[int(reads[k][p] == 0) for p in range(POSITIONS)] for k in range(SUB_BANKS)]
             missed += max(0, self.stream_slots + rules["walk"] - bank_walk(free))
         if self.packet_count:
-            missed += max(0, self.packet_count + 2 * rules["cells"] - 2 * cell_walk(busy))
+            missed += max(0, self.packet_count + rules["cells"] - 2 * cell_walk(busy))
         return missed
 
     def choose(self, rng, restarts=40, exhaustive=16):

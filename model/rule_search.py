@@ -98,7 +98,7 @@ def survey(pool, rules, count, first_seed):
         lines.append(f"{shape}: {len(mine)} assignments, {len(legal_now)} with a whole-round provisioning, "
                      f"{sum(1 for r in legal_now if r[3])} of them provisioned, "
                      f"{sum(1 for r in mine if r[3] and not r[2])} provisioned without one")
-    missed = [(r[0], r[1]) for r in records if r[2] and not r[3]]
+    missed = [(r[0], r[1]) for r in records if not r[3]]
     example = assignment_of(example_tables())
     chosen = provision(example, seeded(first_seed), rules)
     lines.append(f"example case: {'provisioned' if chosen is not None else 'not provisioned'}")

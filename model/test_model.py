@@ -6,10 +6,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ENTRY_SCHEME, ERROR, FIRST_SLOT, IDLE, K,
-                       PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, RING_ENTRIES, SLOTS, VALID,
-                       Switch, Word, decode_owner,
+                       PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, RING_ENTRIES, SLOT_POSITION,
+                       SLOTS, VALID, Switch, Word, decode_owner,
                        is_start, is_terminate, parity_event, realign_event, reset_event, switch_event, write_event)
-from provisioning import check_rules, failed
+from provisioning import RULES, SubBankChoice, check_rules, failed
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
                      tdm_client_block)
 
@@ -516,24 +516,31 @@ EXAMPLE_EGRESSES = (
 )
 
 
-def example_tables():
+def typed_tables(banks, egresses, sets=None):
+    """Tables from rows in the notation above, with "-" for an unused egress slot; sets gives the rows of set B."""
     tables = Tables()
-    for b, row in enumerate(EXAMPLE_BANKS):
-        for s, item in enumerate(row.split()):
-            if item.startswith("P"):
-                client, queue = item[1:].split(">")
-                egress, traffic_class = queue.split(".")
-                tables.client(b, [s], int(client), int(egress), int(traffic_class))
-                tables.quotas[b][int(client)] = 96
-    for e, row in enumerate(EXAMPLE_EGRESSES):
-        for s, item in enumerate(row.split()):
-            if item.startswith("P"):
-                tables.packet_slots(e, int(item[1:]), [s])
-            else:
-                b, source, sub_bank = (int(field) for field in item[1:].split("."))
-                assert EXAMPLE_BANKS[b].split()[source] == f"T{sub_bank}"
-                tables.connect(b, source, sub_bank, e, s)
+    layouts = [((0, 1), banks, egresses)] if sets is None else [((0,), banks, egresses), ((1,), *sets)]
+    for table_sets, bank_rows, egress_rows in layouts:
+        for b, row in enumerate(bank_rows):
+            for s, item in enumerate(row.split()):
+                if item.startswith("P"):
+                    client, queue = item[1:].split(">")
+                    egress, traffic_class = queue.split(".")
+                    tables.client(b, [s], int(client), int(egress), int(traffic_class), table_sets)
+                    tables.quotas[b][int(client)] = 96
+        for e, row in enumerate(egress_rows):
+            for s, item in enumerate(row.split()):
+                if item.startswith("P"):
+                    tables.packet_slots(e, int(item[1:]), [s], table_sets)
+                elif item.startswith("T"):
+                    b, source, sub_bank = (int(field) for field in item[1:].split("."))
+                    assert bank_rows[b].split()[source] == f"T{sub_bank}"
+                    tables.connect(b, source, sub_bank, e, s, table_sets)
     return tables
+
+
+def example_tables():
+    return typed_tables(EXAMPLE_BANKS, EXAMPLE_EGRESSES)
 
 
 def example_ingress(rng):
@@ -601,3 +608,204 @@ def test_packet_lanes_of_their_own_feed_a_stream_that_tdm_lanes_would_starve():
         assert counter(result, "controller.UNDERRUNS") == 0
     assert counter(result, "controller.PACKET_BLOCKS[0]") == 2 * len(frames[0])
     assert [f.blocks for f in result.frames[(0, 1)]] == [tuple(frame) for frame in frames]
+
+
+def typed_ingress(banks, rng, rounds, sizes, delays):
+    """TDM on every T slot, and every client sending frames of the block counts sizes[(bank, client)] in turn."""
+    ingress = Ingress()
+    frames = {}
+    for b, row in enumerate(banks):
+        items = row.split()
+        ingress.tdm(b, [s for s, item in enumerate(items) if item.startswith("T")])
+        for (bank, client), counts in sizes.items():
+            if bank == b:
+                slots = [s for s, item in enumerate(items) if item.startswith(f"P{client}>")]
+                count = len(slots) * rounds // 10 + 8
+                frames[(b, client)] = [make_frame_of_blocks(counts[n % len(counts)], rng) for n in range(count)]
+                ingress.client(b, slots, Client(frames[(b, client)], delay=delays[(b, client)]))
+    return ingress, frames
+
+
+def losses(result):
+    return counter(result, "controller.UNDERRUNS"), sum(sum(reasons.values()) for reasons in result.abort_reasons)
+
+
+# two 10-slot streams of 11-block frames to egress 0, bank 1 in the first half of the round and bank 0 in the second
+ELEVEN_BANKS = (
+    "T0 T1 T0 T0 T1 T1 T1 T0 T0 T0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0",
+    "T0 T1 T0 T0 T1 T0 T0 T1 T1 T0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0",
+    "T0 T1 T0 T1 T0 T0 T0 T1 T1 T0 T1 T0 T0 T1 T0 T0 T0 T1 T0 T1",
+    "T0 T1 T0 T0 T1 T0 T1 T0 T1 T0 T0 T1 T0 T1 T0 T1 T0 T1 T1 T0",
+)
+ELEVEN_EGRESSES = (
+    "P1 P1 P1 P1 P1 P1 P1 P1 P1 P1 P0 P0 P0 P0 P0 P0 P0 P0 P0 P0",
+    "T2.13.1 T3.0.0 T3.12.0 T3.14.0 T2.0.0 T3.4.1 T2.7.1 T3.2.0 T3.7.0 T2.16.0 T3.13.1 T1.1.1 T2.18.0 T0.0.0 "
+    "T0.6.1 T3.10.0 T2.1.1 T1.0.0 T2.5.0 T2.2.0",
+    "T1.6.0 T3.17.1 T2.4.0 T3.15.1 T1.5.0 T1.4.1 T0.1.1 T3.8.1 T3.1.1 T1.7.1 T3.3.0 T0.4.1 T3.16.0 T1.9.0 "
+    "T2.6.0 T2.14.0 T0.5.1 T3.18.1 T1.3.0 T3.11.1",
+    "T1.8.1 T2.9.0 T2.17.1 T0.2.0 T2.3.1 T1.2.0 T2.12.0 T0.8.0 T2.15.0 T3.5.0 T0.9.0 T2.11.0 T2.19.1 T2.8.1 "
+    "T3.19.0 T3.6.1 T0.3.0 T3.9.0 T0.7.0 T2.10.1",
+)
+ELEVEN_SIZES = {(0, 0): (11,), (1, 1): (11,)}
+ELEVEN_DELAYS = {(0, 0): 13, (1, 1): 15}
+
+
+def test_ten_slots_in_seven_cycles_keep_their_frames_across_frame_starts():
+    """Stream (0, 1) takes 10 blocks in 7 cycles from a bank it reads about one block a cycle. A ring of 10 holds
+    too little at the start of those slots when the next frame was chosen just before the last read of the one
+    before, and its block 8 misses T - 1."""
+    tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES)
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+    ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 300, ring_entries=10)
+    assert losses(result)[0] >= 1
+    assert any(f.status == "underrun" for f in result.frames[(0, 1)])
+
+    ingress, frames = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 300)
+    assert losses(result) == (0, 0)
+    for b in (0, 1):
+        sent = result.frames[(0, b)]
+        assert len(sent) >= 200
+        assert [f.blocks for f in sent] == [tuple(frame) for frame in frames[(b, b)][:len(sent)]]
+
+
+SWITCH_BANKS = (
+    "T0 T1 T0 T0 T1 T1 T0 T1 T0 T0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0 P0>0.0",
+    "T0 T1 T0 T0 T1 T0 T0 T1 T0 T0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0 P1>0.0",
+    "T0 T1 T0 T0 T1 T0 T1 T0 T0 T0 T1 T0 T0 T0 T1 T1 T0 T1 T1 T1",
+    "T0 T1 T0 T1 T0 T0 T0 T1 T0 T0 T0 T1 T1 T1 T0 T1 T1 T0 T1 T1",
+)
+SWITCH_EGRESSES = (
+    "P1 P1 P1 P1 P1 P1 P1 P1 P1 P1 P0 P0 P0 P0 P0 P0 P0 P0 P0 P0",
+    "T0.0.0 T3.13.1 T3.6.0 T1.5.0 T2.4.1 T3.9.0 T3.18.1 T1.2.0 T1.9.0 T2.3.0 T2.5.0 T2.15.1 T2.12.0 T3.5.0 "
+    "T3.15.1 T2.17.1 T3.11.1 T3.17.0 T2.18.1 T2.13.0",
+    "T1.4.1 T2.1.1 T2.8.0 T2.11.0 T3.7.1 T3.12.1 T2.19.1 T2.2.0 T3.4.0 T3.0.0 T0.6.0 T1.7.1 T0.2.0 T2.10.1 "
+    "T0.8.0 T3.2.0 T1.6.0 T2.16.0 T2.9.0 T3.16.1",
+    "T0.7.1 T3.8.0 T3.19.1 T3.10.0 T0.9.0 T2.14.1 T0.3.0 T3.14.0 T3.1.1 T3.3.1 T1.0.0 T0.1.1 T0.5.1 T1.3.0 "
+    "T2.7.0 T2.0.0 T1.1.1 T2.6.1 T1.8.0 T0.4.1",
+)
+
+
+def test_switch_that_moves_a_stream_half_a_round_earlier():
+    """Set A gives egress 0 slots 0 to 9 to bank 1 and set B slots 10 to 19, so a switch from B to A gives stream
+    (0, 1) 20 slots in 14 cycles. With a ring of 10 it underruns, though each set alone keeps its frames."""
+    set_b = ("P0 " * 10 + "P1 " * 10).split()
+    tables = typed_tables(SWITCH_BANKS, (" ".join(set_b),) + SWITCH_EGRESSES[1:], (SWITCH_BANKS, SWITCH_EGRESSES))
+    for table_set in range(2):
+        assert not failed(check_rules(tables.slot_maps[table_set], tables.owners[table_set], tables.quotas))
+    events = [switch_event(ROUND * k) for k in range(3, 300, 4)]
+    ingress, _ = typed_ingress(SWITCH_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 300, events, ring_entries=10)
+    assert losses(result)[0] >= 1
+
+    ingress, frames = typed_ingress(SWITCH_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 300, events)
+    assert losses(result) == (0, 0)
+    for b in (0, 1):
+        sent = result.frames[(0, b)]
+        assert len(sent) >= 200 and all(f.status == "ok" for f in sent)
+
+
+def test_switch_every_four_rounds_needs_rings_of_twenty():
+    """The load of 11-block frames with its two streams swapped between the halves of egress 0 every 4 rounds:
+    around each switch from B to A stream (0, 1) has 20 slots in 14 cycles, more than a ring of 16 holds."""
+    set_b = " ".join(["P0"] * 10 + ["P1"] * 10)
+    tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES, (ELEVEN_BANKS, (set_b,) + ELEVEN_EGRESSES[1:]))
+    for table_set in range(2):
+        assert not failed(check_rules(tables.slot_maps[table_set], tables.owners[table_set], tables.quotas))
+    events = [switch_event(ROUND * k) for k in range(3, 300, 4)]
+    for ring, underrun in ((16, True), (RING_ENTRIES, False)):
+        ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
+        result = run(tables, ingress, 300, events, ring_entries=ring)
+        assert (losses(result)[0] >= 1) == underrun
+        assert losses(result)[1] == 0
+
+
+# a full load whose stream (0, 2) has 6 slots from a bank read 9 times on sub-bank 0, while egress 0 also takes 12
+# slots from several clients of bank 0 that share a queue
+CROWDED_BANKS = (
+    "P3>0.2 P1>2.2 P1>2.2 P3>0.2 P3>0.2 T0 P3>0.2 P1>2.2 T0 P0>0.2 P2>0.2 P3>0.2 T1 T0 P2>0.2 P2>0.2 P1>2.2 P3>0.2 "
+    "P3>0.2 P2>0.2",
+    "T0 T1 T0 T0 T1 T0 P0>3.2 P1>1.0 P1>1.0 P0>3.2 T0 P0>3.2 P0>3.2 P0>3.2 P0>3.2 P0>3.2 T1 T0 P1>1.0 T0",
+    "P1>0.0 T0 T0 T0 T1 P0>0.2 T0 T1 T0 T0 T0 T1 T1 T0 T1 P1>0.0 P1>0.0 P1>0.0 T0 P0>0.2",
+    "P0>2.2 T0 T0 T0 T1 T0 T0 T1 T0 P2>2.1 T1 T0 P1>0.0 T0 T1 P3>0.2 T0 T1 T1 T0",
+)
+CROWDED_EGRESSES = (
+    "P0 P0 P2 P0 P2 P0 P2 P2 P0 P0 P0 P0 P2 P0 P3 P2 P0 P0 P0 P3",
+    "T2.2.0 T2.4.1 T2.10.0 P1 T1.2.0 T1.3.0 T3.8.0 P1 T3.4.1 T3.1.0 T2.13.0 T1.10.0 P1 T2.11.1 T1.17.0 T3.16.0 "
+    "T3.10.1 T1.19.0 T2.9.0 T0.8.0",
+    "T3.3.0 T0.13.0 T2.12.1 P3 T3.11.0 T2.18.0 P0 P0 T3.13.0 T2.7.1 T0.12.1 T0.5.0 T2.3.0 P0 T1.1.1 T1.0.0 T3.19.0 "
+    "P0 T1.16.1 P3",
+    "T3.18.1 T1.4.1 P1 T2.1.0 T3.7.1 P1 T3.14.1 T1.5.0 P1 P1 T3.5.0 T2.14.1 T3.6.0 P1 T3.2.0 T3.17.1 T2.8.0 P1 P1 "
+    "T2.6.0",
+)
+CROWDED_SIZES = {(0, 0): (119, 11), (0, 1): (10, 12, 11, 10, 12, 17), (0, 2): (10, 64, 17, 11, 64, 64), (0, 3): (87,),
+                 (1, 0): (191, 11, 191, 11, 11, 191), (1, 1): (10, 11), (2, 0): (187, 11), (2, 1): (183, 11),
+                 (3, 0): (86, 11, 86, 11, 11, 86), (3, 1): (108, 108, 108, 10, 108, 108), (3, 2): (110,),
+                 (3, 3): (75, 11, 75, 11, 11, 75)}
+CROWDED_DELAYS = {(0, 0): 1, (0, 1): 14, (0, 2): 14, (0, 3): 9, (1, 0): 12, (1, 1): 13, (2, 0): 8, (2, 1): 5,
+                  (3, 0): 12, (3, 1): 12, (3, 2): 9, (3, 3): 8}
+
+
+def test_stream_that_reads_one_sub_bank_while_its_egress_serves_earlier_deadlines():
+    """With a ring of 10, stream (0, 2) stays 4 to 5 deep through a 183-block frame, and at the next frame start
+    egress 0's packet lanes go to stream (0, 0) in the one cycle where bank 2 sub-bank 1 is free."""
+    tables = typed_tables(CROWDED_BANKS, CROWDED_EGRESSES)
+    longest = [{}, {}, {}, {}]
+    for (b, client), counts in CROWDED_SIZES.items():
+        longest[b][client] = tables.quotas[b][client] = (max(counts) + 1) // 2
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
+    ingress, _ = typed_ingress(CROWDED_BANKS, seeded(2), 300, CROWDED_SIZES, CROWDED_DELAYS)
+    result = run(tables, ingress, 300, ring_entries=10)
+    assert losses(result)[0] >= 1
+    assert any(f.status == "underrun" for f in result.frames[(0, 2)])
+
+    ingress, frames = typed_ingress(CROWDED_BANKS, seeded(2), 300, CROWDED_SIZES, CROWDED_DELAYS)
+    result = run(tables, ingress, 300)
+    assert losses(result) == (0, 0)
+    assert all(f.status == "ok" for sent in result.frames.values() for f in sent)
+
+
+def single_bank_choice(tdm_reads, due, rules=RULES):
+    """Sub-bank choice of a bank whose TDM slot s is read at egress position tdm_reads[s] and whose other slots are
+    packet slots, with its stream slots at the positions due."""
+    packet = [s for s in range(SLOTS) if s not in tdm_reads]
+    return SubBankChoice(sorted(tdm_reads), list(tdm_reads.items()), packet, due, rules)
+
+
+def test_every_bank_with_seven_tdm_and_thirteen_packet_slots_is_provisioned():
+    """Layouts that no sub-bank choice provisioned under walk margins of 2 blocks: a bank whose TDM slots write
+    every even position and are read in the same slots of an egress that takes its other slots, and three found by
+    a search over single-bank layouts."""
+    even = (1, 3, 6, 9, 12, 15, 18)
+    layouts = (
+        ({s: SLOT_POSITION[s] for s in even}, [SLOT_POSITION[s] for s in range(SLOTS) if s not in even]),
+        ({18: 13, 17: 9, 0: 3, 9: 7, 10: 1, 19: 5, 15: 11}, [13, 0, 4, 10, 8, 9, 3, 8, 2, 5, 4, 12, 8]),
+        ({3: 1, 1: 10, 12: 6, 9: 5, 6: 2, 15: 1, 18: 10}, [7, 3, 7, 7, 0, 8, 1, 9, 11, 4, 8, 13, 9]),
+        ({14: 1, 17: 8, 10: 2, 5: 12, 19: 6, 8: 3, 2: 3}, [4, 1, 5, 6, 3, 1, 6, 12, 3, 2, 10, 0, 10]),
+    )
+    for reads, due in layouts:
+        assert single_bank_choice(reads, due).choose(seeded(1)) is not None
+        assert single_bank_choice(reads, due, dict(RULES, walk=2, cells=2)).choose(seeded(1)) is None
+
+
+def test_assignment_conditions_are_reported():
+    """Three reads of bank 0 in position 0 and one ingress slot read twice have no provisioning, and three clients
+    of 1,518-byte frames in one bank need more cells than any quota can keep."""
+    tables = Tables()
+    for e, source in ((0, 0), (1, 1), (2, 2), (3, 0)):
+        tables.connect(0, source, e & 1, e, 0)
+    problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
+    assert any(p.startswith("at most two reads of a bank in a position") for p in problems)
+    assert any(p.startswith("an ingress TDM slot has one reader") for p in problems)
+
+    tables = Tables()
+    for client, slots in enumerate(([0, 1, 2, 3, 4, 5, 6], [7, 8, 9, 10, 11, 12, 13], [14, 15, 16, 17, 18, 19])):
+        tables.client(0, slots, client, 0, 0)
+        tables.packet_slots(0, 0, slots)
+        tables.quotas[0][client] = 64
+    longest = [{0: 96, 1: 96, 2: 96}, {}, {}, {}]
+    problems = failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
+    assert any(p.startswith("longest frames of a bank: bank 0: 288") for p in problems)
+    assert any(p.startswith("quotas cover the longest frames") for p in problems)

@@ -102,10 +102,33 @@ for 1,000 rounds, but on the synthesized controller its read issue path reads a 
 pick and both arbitration stages into the stream's offset. It grows the controller from 57,518 to 64,993
 cells and 6,943 to 7,538 flops. So the scheme was not taken into the design.
 
+A second version
+----------------
+
+Reading the review's failing runs cycle by cycle showed that the stream's lead was not lost at frame starts
+(holding every frame until it had been visible 14, 20 or 28 cycles left case 1 at 89 to 90 underruns). In
+case 1 the stream reads barely more than its slots a round, so a ring of 10 enters each burst of 10 slots in 7
+cycles with 5 or 6 blocks; a calendar switch can give a stream 20 slots in 14 cycles. The model now keeps a
+ring of 20 entries per stream (80 per egress), the smallest that covers every 14-cycle window of an egress;
+rings of 16 still underran when switches every 3 or 4 rounds swapped case 1's streams (47 and 78 in 1,000
+rounds). The walk margins drop to 1 block, the review's cases 5 and 6 become conditions on the user's
+assignment, and software spaces calendar switches 20 rounds apart, since switching every 2 rounds still
+underran on one of ten loads (7 in 1,000 rounds). With that:
+
+- the review's cases 1 to 3 and its variants: no loss; case 4's layouts are provisioned;
+- ``rule_search.py`` on the 600 loads of seeds 10001 and of 20001: 0 failing, peak 194 cells, 20 ring entries;
+- ``--survey 5000 --first-seed 30001``: all 20,000 assignments and the example provisioned;
+- 62 climbs on read slack found no loss (least slack 3 cycles); climbs on cells in use peaked at 208.
+
+The rings cost about 11,000 flops and 160 clock gates more than the first version's plan across the four
+egresses. Neither the one-cycle arbitration nor the sixteen crossbar outputs is mended, and no RTL of this
+version exists.
+
 Not checked
 -----------
 
 These are runs, not proofs: no proof shows that the scheme never underruns, or that the sub-bank algorithm
-always succeeds. The loads are random, not adversarial. Whether the two-pass arbitration closes in one 914 ps
+always succeeds. The 20-round spacing of switches rests on a rough argument and on periods of 2 to 9 and 20
+rounds only. Whether the two-pass arbitration closes in one 914 ps
 cycle is not known, since the model does all of it in the cycle of the read. Random and clustered loads of one
 seed share their packet layout. ``--lower-cells`` does not apply the new write walk.

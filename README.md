@@ -29,7 +29,7 @@ d508611 or earlier): both partitions signed off there (ingress_bank.16,
 egress_controller.10), and the top (fxs_switch.17) routed clean but missed
 setup by 49.5 ps and hold by 4.6 ps after its ECO stage, with no final stage.
 The packet read scheme is still open: the testbench's random full loads that
-keep the provisioning rules underrun on 4 of 17. The items under "Open" are
+keep the provisioning rules underrun on 5 of 17. The items under "Open" are
 the next work.
 
 ## Targets and measured results
@@ -51,8 +51,8 @@ are estimates.
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
-| Sustained slots | at least 80 a round | not met: over the `workload` run's 17 random full loads that keep the provisioning rules, 4 underrun; of the 14 loads measured over their last 20 rounds, 12 carry 80 a round, random seed 10009 73.4 (1,468 non-idle blocks) and clustered seed 10008 77.0 (1,539); the run's fixed workload carries 80 | sign-off bench check, `test=workload`, RTL of commit 40712b4 with the random full loads of `tests/cases/full_loads.hex` |
-| Testbench | every run passes | 11 of 12 runs pass; `workload` fails on its random full loads (34 failed checks: 28 frames ending in an error block, 4 underrun counts and 2 rate misses), listed in `signoff/pending`; `core_reset` and `apb_reset` hold the new reset checks | sign-off lock, design and bench checks of the top, RTL of commit 40712b4 with the random full loads |
+| Sustained slots | at least 80 a round | not met: over the `workload` run's 17 random full loads that keep the provisioning rules, 5 underrun; of the 14 loads measured over their last 20 rounds, 11 carry 80 a round, random seed 10009 73.4 (1,468 non-idle blocks), clustered seed 10008 77.0 (1,539) and random seed 10005 77.4 (1,547); the run's fixed workload carries 80 | sign-off bench check, `test=workload`, RTL of commit 40712b4 with the random full loads of `tests/cases/full_loads.hex` |
+| Testbench | every run passes | 11 of 12 runs pass; `workload` fails on its random full loads (37 failed checks: 29 frames ending in an error block, 5 underrun counts and 3 rate misses), listed in `signoff/pending`; `core_reset` and `apb_reset` hold the new reset checks | sign-off lock, design and bench checks of the top, RTL of commit 40712b4 with the random full loads |
 | Coverage | 90% of lines and branches | not judged while `workload` fails; before its random full loads, top bench 99.46% of lines and 99.44% of branches; the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage check of the top on commit 40712b4 (`--only coverage`), the partitions in their full runs on commit f1f4099 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while `workload` fails; before its random full loads, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
@@ -163,13 +163,14 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   egresses 0 and 1 open, fills every slot of both at line rate.
 - The packet read scheme is still open. The `workload` run takes 17 random
   full loads that keep the provisioning rules (drawn by `tests/full_loads.py`
-  with the reference model), and 4 of them underrun on this RTL, so the run
-  fails and stands in `signoff/pending`. The reference model's ring scheme passes
-  1,200 such loads, but loads built to break it still underrun, not every
-  full assignment can be provisioned under its rules, its crossbar needs
-  sixteen outputs against the eight egress lanes of the requirements, and its
-  RTL (commit 7e22fd9 on the branch `ring-read-scheme`, not merged) misses the
-  core clock by about 969 ps in the read issue (runs/packet_read_scheme.rst).
+  with the reference model), and 5 of them underrun on this RTL, so the run
+  fails and stands in `signoff/pending`. The reference model's ring scheme, in
+  its second version with rings of 20 entries per stream, passes 1,200 such
+  loads and the loads built to break its first version, but its crossbar
+  needs sixteen outputs against the eight egress lanes of the requirements,
+  and the RTL of the first version (commit 7e22fd9 on the branch
+  `ring-read-scheme`, not merged) misses the core clock by about 969 ps in the
+  read issue (runs/packet_read_scheme.rst).
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
