@@ -46,3 +46,4 @@ fxs_switch.17,fxs_switch,clock trunk round the controller with its last buffer a
 fxs_switch.17,fxs_switch,global route stage (62 hold buffers; 1 h 36 min on eight threads; 1235827 um),3.9,0.0,2.8,0,,,,
 fxs_switch.17,fxs_switch,detailed route on 12 threads (0 violations after 16 passes in 2 h 58 min; 1058621 um; no antenna violation),,,,,0,,,
 fxs_switch.17,fxs_switch,ECO stage (67 swaps; 429 hold buffers before any take-back; 1833 nets routed in 3 scratch rounds with 4/3/0 violations; no antenna violation); figures on the stage's new extraction,-49.5,-572.3,-4.6,,0,,,
+ingress_bank.17,ingress_bank,built again from an empty build folder with the flow of commit 93e4b1a (scan stage exempts reset synchronizer flops; bank unchanged); layout picture identical to ingress_bank.16; full sign-off open only on the checks that need the workload run to pass,6.2,0.0,5.2,0,0,6894.3,14875.1,46403

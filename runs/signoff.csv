@@ -17,7 +17,7 @@ egress_controller,setup_slack_ns,0.003359
 egress_controller,synth_cells,57518
 egress_controller,timed_endpoints,28918
 egress_controller,wire_length_um,332442
-ingress_bank,bench_cycles,7066
+ingress_bank,bench_cycles,7967
 ingress_bank,bench_line_rate_blocks,20
 ingress_bank,bench_merge_slots,80
 ingress_bank,bench_sustained_from_ns,3617

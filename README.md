@@ -22,10 +22,14 @@ that tests found: the reset inputs now clear their synchronizers
 asynchronously, so every pulse resets its domain, a short core reset no longer
 lets stale words out of the east ports, and an APB reset leaves a locked PLL's
 configuration as it is. The west inputs and east outputs are now timed against
-the forwarded clocks `west_clk` and `east_clk`. Every level must therefore be
-laid out and signed off again, and none has been yet. Every layout figure
-below is of a run on the RTL and constraints before these changes (commit
-d508611 or earlier): both partitions signed off there (ingress_bank.16,
+the forwarded clocks `west_clk` and `east_clk`. The bank, whose RTL and
+constraints did not change, was built again from an empty build folder and
+came out identical to ingress_bank.16 (ingress_bank.17); its sign-off is open
+only on the checks that need every bench run to pass. The controller's RTL
+and constraints did not change either, but it has not been built again with
+the changed scan stage, and the top must be laid out and signed off again.
+Their layout figures below are of runs before these changes (commit d508611
+or earlier): both partitions signed off there (ingress_bank.16,
 egress_controller.10), and the top (fxs_switch.17) routed clean but missed
 setup by 49.5 ps and hold by 4.6 ps after its ECO stage, with no final stage.
 The packet read scheme is still open: the testbench's random full loads that
@@ -47,7 +51,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.16, full run with the flow of commit 97c6ad0 and the pending rows removed (commit c4cdf53) |
+| Sign-off, bank | SIGNOFF PASS | ingress_bank.17 (built again, identical layout picture): 22 checks pass, setup +6.2 ps and hold +5.2 ps again; bench, coverage, mutants, gatesim, power and drop open while the `workload` run fails (`signoff/pending`). ingress_bank.16: SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.17, full run on commit d908e37 with the pending rows of the workload run; ingress_bank.16, full run with the flow of commit 97c6ad0 (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
