@@ -56,7 +56,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks scan_clk]
 # as above, from scan_clk to apb
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks apb_clk]
 
-# resets
-set_input_delay {*}$outside 0 [get_ports reset_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_reset_n]
+# resets, driven by the tester like its other inputs
 # scan_mode holds the reset synchronizers' clears inactive, so neither reset port reaches a timed pin in this mode
+set_input_delay {*}$outside -max 4000 [get_ports reset_n]
+set_input_delay {*}$outside -min 0 [get_ports reset_n]
+set_input_delay {*}$apb_outside -max 5000 [get_ports apb_reset_n]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_reset_n]
