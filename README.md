@@ -51,7 +51,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
-| Sign-off, bank | SIGNOFF PASS | ingress_bank.17 (built again, identical layout picture): 22 checks pass, setup +6.2 ps and hold +5.2 ps again; bench, coverage, mutants, gatesim, power and drop open while the `workload` run fails (`signoff/pending`). ingress_bank.16: SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.17, full run on commit d908e37 with the pending rows of the workload run; ingress_bank.16, full run with the flow of commit 97c6ad0 (commit c4cdf53) |
+| Sign-off, bank | SIGNOFF PASS | ingress_bank.17 (built again, identical layout picture): SIGNOFF OPEN, 22 checks pass, setup +6.2 ps and hold +5.2 ps again; bench, coverage, mutants, gatesim, power, drop and the recorded workload figures open while the `workload` run fails (`signoff/pending`). ingress_bank.16: SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.17, full run on commit be81ec0; ingress_bank.16, full run with the flow of commit 97c6ad0 (commit c4cdf53) |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
@@ -61,7 +61,7 @@ are estimates.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while `workload` fails; before its random full loads, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
-| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis | ingress_bank.10, egress_controller.7, fxs_switch.6 |
+| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis; top 60,710 on the RTL with the reset synchronizers (synthesis outside the runs, whose top early sign-off passes sdc, constrained and exceptions) | ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
