@@ -25,9 +25,9 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 650 [get_ports -filter "direction == input" {status_* cfg_* reset_n}]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {status_* cfg_* reset_n}]
 
-# bank requests, calendar, crossbar, egress stage and configuration outputs
-set_output_delay {*}$outside -max 650 [get_ports -filter "direction == output" {read_* calendar_* crossbar_* output_* cfg_*}]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {read_* calendar_* crossbar_* output_* cfg_*}]
+# bank requests, calendar, crossbar, packet lane, egress stage and configuration outputs
+set_output_delay {*}$outside -max 650 [get_ports -filter "direction == output" {read_* calendar_* crossbar_* packet_* output_* cfg_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {read_* calendar_* crossbar_* packet_* output_* cfg_*}]
 
 # scan chains
 set_input_delay {*}$outside -max 650 [get_ports scan_in*]

@@ -5,11 +5,11 @@
     "rtl/controller_arbiter.v",
     "rtl/controller_calendar.v",
     "rtl/controller_commands.v",
-    "rtl/controller_entries.v",
+    "rtl/controller_deadlines.v",
+    "rtl/controller_outputs.v",
     "rtl/controller_queues.v",
     "rtl/controller_registers.v",
     "rtl/controller_stream.v",
-    "rtl/controller_stream_step.v",
     "rtl/controller_tables.v",
     "rtl/controller_tdm.v",
     "rtl/egress_controller.v"

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan found five more cases (rows 12 to 16), and random full loads through the
-reference model found row 17. Each row gives the failing case, its severity,
+plan found five more cases (rows 12 to 16), random full loads through the
+reference model found row 17, and a reading of the ring read scheme that
+followed found rows 18 and 19. Each row gives the failing case, its severity,
 the change made, and the test or run that covers it. A run named
 here is a run of the top-level testbench (``+test=NAME``) or a flow or
 sign-off run recorded under ``runs/``. A row whose run does not exist yet says
@@ -173,12 +174,42 @@ so.
        from a bank whose sub-banks are free in separate runs, and a frame
        that leaves after two blocks read ahead falls behind its slots.
      - high
-     - None yet. The reference model's ring scheme (packet lanes of their
-       own, a ring of 20 entries per stream, deadline-ranked reads) passes
-       1,200 random full loads and the loads built to break its first
-       version, but its read arbitration misses the clock and its crossbar
-       needs sixteen outputs, so it is not in the design.
-     - ``workload`` (17 random full loads, 5 underrun on this design, listed
-       as open); reference model runs recorded in ``runs/``
+     - The ring read scheme: two packet lanes an egress that carry no TDM
+       block, a ring of 20 buffer entries a stream, the two blocks of a cell
+       in either order, reads ranked by the deadline of the slot that takes
+       them, a hold of 9 blocks after a stream runs out, and rules on the TDM
+       sub-banks and on switch spacing. The crossbar gains eight packet
+       outputs beside the eight egress lanes that the requirements name, and
+       the top's packet buffers grow to 80 entries an egress.
+     - ``workload`` (17 random full loads, each checked frame by frame and
+       failing on any underrun), ``stream_timing`` (five loads typed in from
+       the reference model's tests); reference model runs recorded in
+       ``runs/``
+   * - 18
+     - The ring scheme's read arbitration in one cycle takes 1,840 ps on the
+       synthesized controller against the 914 ps clock.
+     - high
+     - One choice per sub-bank lane, no second pass, offers from registered
+       state, and keys formed in the cycle before as if every offered read
+       were granted.
+     - controller synthesis timing (``runs/``); ``stream_timing``
+   * - 19
+     - Loads that keep the rules still underrun. Keys formed as if every
+       offered read were granted rank a refused stream up to two slots late
+       (one of 1,200 random full loads, and a climbed load in 10 of 40 frame
+       draws). A calendar switch that moves a stream's slots earlier, with
+       clients that send at the slot rate, underruns once in 600 rounds with
+       switches 20 rounds apart. A stream of 7 slots whose bank read walk
+       gives 8 blocks a round, and whose egress lanes go to an
+       earlier-deadline stream in many cycles, runs dry at the end of a long
+       frame.
+     - high
+     - None yet. Exact keys remove the first in the reference model but not
+       yet in the RTL; holding every frame start until 9 blocks are read
+       removes the other two in the model but aborts frames for want of cells
+       on other random loads.
+     - reference model test
+       ``test_switch_every_twenty_rounds_that_moves_a_stream_half_a_round``
+       (expected failure); the other loads are not yet tests
 
 No requirement was eased by the review.

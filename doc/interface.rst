@@ -497,13 +497,14 @@ Requests that meet
      - Both take effect; the read sees the queue as it was before the append.
    * - Packet read of an empty queue
      - Refused; the lane carries an error flag, and it is counted.
-   * - A stream's read ahead and another stream's read for a waiting slot on
-       one sub-bank lane or egress lane
-     - The read for the waiting slot is served; reads ahead rank after every
-       read for a slot.
+   * - Reads of several streams on one sub-bank lane, or more lane winners
+       than packet lanes on one egress
+     - The read whose slot comes first is served (specification, "Packet
+       buffer and read scheduling"); the others wait, and a refused lane stays
+       idle in that cycle.
    * - A table switch that leaves a stream without slots while blocks of its
-       frame are read ahead
-     - The blocks wait in their ahead entries and leave in the stream's next
-       slots. The stream stops reading a round after its last slot.
+       frame wait in its ring
+     - The blocks wait in the ring and leave in the stream's next slots. The
+       stream reads nothing while it has no slot in the next 14 cycles.
    * - Software writes ``CLIENT_QUOTA`` during a frame
      - The new quota applies from the frame's next cell.

@@ -367,56 +367,105 @@ no read is refused.
 Packet buffer and read scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each egress stage has a packet buffer of 32 blocks. Entries 0 to 15 are taken in
-slot order: a packet slot receives the next of them 5 cycles before the cycle T
-in which a TDM read for that slot would be issued, and a read that fills it must
-be issued by T - 1. The entry is free again after the slot has left the egress
-stage, so it lives 11 cycles, in which at most 16 slots pass. Entries 16 to 31
-are ahead entries, four for each source bank (entry ``16 + 4 x bank + n``). The
-controller names the entry with the read, so blocks of several streams can
-arrive in any order and leave in slot order.
+Each egress stage has a packet buffer of 80 blocks, a ring of 20 entries for
+each source bank (entry ``32 x bank + n``, n = 0 to 19). The blocks that a
+stream reads wait in its ring in frame order, and each packet slot of the
+stream takes the block at the head of the ring. The controller names the entry
+with every read and with every slot, so blocks of several streams can arrive in
+any order and leave in slot order.
 
-The TDM reads of one sub-bank can fill all five cycles of a slot's read window,
-since the read rule counts a whole round. A stream therefore reads ahead of its
-slots. While none of its slots waits for a block, it may read the next block of
-its frame into its next ahead entry, with at most four ahead entries in use,
-provided that one of its slots was taken in the last 14 cycles. A stream
-without slots reads nothing. A slot taken while blocks of its stream are read
-ahead takes the oldest of them at once and needs no read window, and the block
-leaves from its ahead entry. That ahead entry takes a new read from T + 1 on,
-whose block is written at T + 6, after the egress stage has taken the old one
-at T + 5. A slot waits for a read in its own window only when its stream has
-no block read ahead.
+A ring of 20 holds the blocks of every slot that its stream can have in 14
+consecutive cycles, which is at most the 20 slots of its egress. This holds
+across a calendar switch as well, where the slots of a round can come from two
+table sets. A stream whose ring is full therefore has its blocks for the next
+14 cycles already read, and from then on it needs from its bank only as many
+blocks a round as it has slots, which the bank read walk gives.
 
-A frame that starts after a slot of its stream has passed without a block, or
-as the first frame after the core reset, is held. Its reads all go to ahead
-entries, and the slots taken meanwhile carry idle blocks, until two of its
-blocks are read ahead. It then leaves from the next slot taken. A frame that
-follows the previous one without an idle slot between them is not held.
+Packet blocks reach the buffer on two packet lanes of each egress, which carry
+no TDM block, so the TDM slots of an egress never limit its packet reads. A
+block read in cycle t is written into its entry at the end of t + 5, and the
+egress stage register takes a slot's block at the end of T + 5, where T is the
+cycle in which a TDM read for that slot would be issued. The read of a slot's
+block must therefore be issued by T - 1. The entry that a slot empties takes a
+new read from T + 1 on, and that block is written at T + 6, after the egress
+stage has taken the old one.
 
-In each cycle, TDM reads take their sub-banks and egress lanes first. Each
-remaining sub-bank lane serves at most one stream of its bank whose next block
-lies in that sub-bank and that has a slot waiting or an ahead entry free,
-choosing the stream whose oldest waiting slot is oldest, so the earliest
-deadline goes first. Reads ahead rank after every read for a waiting slot. Each
-egress takes at most as many packet blocks as it has egress lanes left (two
-minus its TDM blocks in that cycle), again earliest deadline first. Remaining
-ties rotate round robin. A stream may read both blocks of its head cell in one
-cycle.
+A stream reads the two blocks of its head cell in either order, and both in one
+cycle where both sub-banks and two packet lanes are free. It reads the next
+cell from the cycle after the read that pops the head cell. The first read of a
+cell takes a ring entry for each block of the cell. A stream reads only blocks
+0 to 8 of a frame whose length has not reached the controller.
 
-A packet slot that takes no block read ahead and whose own read is not issued in
-time carries an idle block if its stream is between frames or holds its frame.
-If its stream is inside a frame, the slot carries an error block,
-``UNDERRUNS`` counts it, and the rest of that frame is read from the bank and
-discarded.
+Every read is ranked by its deadline, the cycle T of the slot that will take
+its block. With n entries of its ring in use, a stream's next block goes to the
+(n + 1)th of its next slots. The controller keeps, for each stream, the cycles
+T of its slots in the next 14 cycles, at most 20, and a block whose slot is not
+among them ranks after every block with a deadline. A stream without slots in
+the next 14 cycles reads nothing.
+
+In each cycle, TDM reads take their sub-banks first. Each remaining sub-bank
+lane then takes, among the reads that its bank's streams can make in its
+sub-bank, the one with the earliest deadline, so one stream can win both lanes
+of its bank with both blocks of its head cell. Each egress accepts the lane
+winners offered to it in deadline order up to its two packet lanes, and a lane
+whose winner is refused stays idle in that cycle. When reads of two streams of
+one bank would both pop a cell, the one with the later deadline is not issued.
+Remaining ties rotate round robin among the 16 streams.
+
+The deadlines that rank the reads of a cycle are formed in the cycle before,
+from each stream's ring and list as they will be once the slots of that cycle
+have taken their blocks and every read that the stream offers in it is
+granted. A stream whose read is refused therefore ranks later than its state
+gives, by up to two slots or with no deadline, until a cycle in which all its
+offered reads are granted. This keeps the deadline lookup and the key
+comparisons out of the cycle that grants the reads.
+
+A stream has run out in every cycle in which it reads no frame, because every
+read of its last frame has been issued, and none of its queues holds a frame
+that the bank has reported complete. Blocks of the last frame can still
+wait in its ring. The first frame that the stream chooses after it has run out
+is held, and its slots carry idle blocks until blocks 0 to 8 of it, or all the
+blocks of a shorter frame, have been read. A frame chosen while its stream has
+not run out is not held. Its block 0 leaves at the first slot after the last
+block of the frame before it for which it was read by T - 1, and every slot in
+between carries an idle block.
+
+A packet slot that finds no block at the head of its stream's ring carries an
+idle block if its stream is between frames or holds its frame. If its stream is
+inside a frame, the slot carries an error block, ``UNDERRUNS`` counts it, the
+frame's blocks in the ring are dropped, and the rest of the frame is read from
+the bank and discarded. On a load that meets the conditions and keeps the rules
+of the next section, no slot underruns.
 
 Provisioning rules
 ~~~~~~~~~~~~~~~~~~
 
-Software keeps these rules. The block does not check them, and each rule says
-what breaks when it is not kept.
+The user assigns clients and TDM connections to ingress and egress slots and
+sends the frames. Software chooses the TDM sub-bank of every ingress TDM slot,
+the quotas and the time of every calendar switch. The block checks neither the
+conditions on the assignment nor the rules on software's choices, and each row
+says what breaks when it is not met.
 
-.. list-table::
+.. list-table:: Conditions on the assignment
+   :header-rows: 1
+
+   * - Condition
+     - Reason
+   * - Every ingress TDM slot is read by at most one egress TDM slot.
+     - The bank keeps one copy of each TDM block.
+   * - At most two egress TDM slots of one position read one bank.
+     - A bank has two sub-banks, so a third read gets an error block.
+   * - For each bank and egress, the packet slots of the egress that name the
+       bank are at least the slots of the bank's clients for that egress.
+     - The bank's buffer fills and frames are aborted.
+   * - The longest frames of a bank's clients, in cells, sum to at most 192.
+     - Frames find no free cell and are aborted.
+
+A full assignment, in which every slot of both directions carries traffic,
+meets the first three. The last limits the frames sent, so three clients of
+1,518-byte frames (96 cells each) cannot share a bank.
+
+.. list-table:: Rules on software's choices
    :header-rows: 1
 
    * - Rule
@@ -437,44 +486,134 @@ what breaks when it is not kept.
        rounded up, plus 2 positions of a round carry no TDM write to that
        sub-bank.
      - Lower cells are not written in time and frames are aborted.
-   * - For each bank and egress, the packet slots of the egress that name the
-       bank are at least the slots of the bank's clients for that egress.
-     - The bank's buffer fills and frames are aborted.
-   * - The quotas of a bank's clients, each capped at the cells of the longest
-       frame that client sends, sum to at most 192 cells.
-     - Frames find no free cell and are aborted.
+   * - For each bank that packet slots name, the bank read walk gives at least
+       the packet slots that name the bank plus 1 blocks a round.
+     - Packet streams of the bank underrun.
+   * - For each bank with packet slots, the lower-cell write walk gives at
+       least the bank's packet slots plus 1 blocks a round.
+     - Lower cells are written too slowly and frames are aborted.
+   * - Every client's quota is at least the cells of the longest frame it
+       sends.
+     - Its longest frames are aborted by the quota.
+   * - A calendar switch takes effect in the controller at least 20 rounds
+       after the one before it.
+     - Packet streams whose slots the switches move underrun.
 
-These rules do not keep every stream fed, so the packet read scheme is still
-open. The testbench's ``workload`` run takes 17 full loads that keep them,
-drawn by the reference model's generator, and 5 of them underrun. The causes, found in
-the reference model, are three. A packet read needs a free egress lane in the
-cycle in which its sub-bank is free, and TDM blocks can take those lanes in
-every such cycle. A cell is read sub-bank 0 first, so a bank whose two
-sub-banks are free in separate runs of positions gives a stream about two
-blocks a round. A frame leaves after two blocks are read ahead, which a stream
-whose next sub-bank 0 cycle comes late cannot keep up with.
+The bank read walk follows one stream that reads every block it can, with the
+sub-bank lanes that the TDM reads of the bank leave free. In a position where
+both sub-banks are free and no block of its head cell is read, it reads both
+blocks. Where one sub-bank is free, it reads that block of a new cell, or the
+missing block of a begun cell, and a cell is done when both its blocks are
+read. The next cell starts in the next position. The walk goes round three
+times, starting with no block of the cell read, or with either block read, and
+the blocks read in the third round, fewest over the three starts, are the
+figure of the rule.
 
-The reference model's ring scheme (``scheme="ring"``) answers all three, with
-two packet lanes of each egress that carry no TDM block, a ring of 20 buffer
-entries for each stream (80 for each egress), reads ranked by the deadline of
-the slot that takes the block, rules on the TDM sub-banks, and calendar
-switches at least 20 rounds apart. In the model it passes 1,200 random full
-loads of 1,000 rounds and the loads built to break a first version with rings
-of 10, and it provisions 20,000 random full assignments. It is not the design:
-the RTL of that first version misses the core clock by about 1 ns in its read
-arbitration, and the crossbar needs sixteen outputs where the requirements
-give eight egress lanes.
+The lower-cell write walk follows the cell queue of a bank that never empties.
+Each half of the head cell is written in the first position from its start in
+which its lower macro takes no TDM write, and the next cell starts in the
+position after the second half is written. The walk goes round three times,
+starting with nothing written or with either half written, and twice the cells
+completed in the third round, fewest over the three starts, is the figure of
+the rule.
+
+A switch can move a stream's slots up to a round earlier, and the stream then
+takes up to 20 blocks in 14 cycles from a ring that its bank refills by at
+least one block a round beyond its slots. The 20 rounds between switches let
+the ring fill again before the next switch moves the slots.
+
+The two TDM slots of a word, and the two TDM slots of one bank that one egress
+position reads, must take different sub-banks. A bank's TDM slots therefore
+fall into chains in which the sub-bank of one slot fixes the others. A slot has
+at most one partner in its word and, under the first two conditions, at most
+one in the position that reads it, so a chain that closes on itself has an
+even number of slots and the three sub-bank rules on words, egress slots and
+positions can always be kept. Software chooses the sub-banks by flipping whole
+chains. The provisioning algorithm works bank by bank. It flips the chain that
+most reduces the amount by which the rules are missed, until no flip helps,
+from one choice and then from 39 random ones. A bank with at most 16 chains
+that is still not provisioned is then searched over every choice. Software
+sets each quota at the cells of its client's longest frame.
+
+Every full assignment that meets the conditions is expected to have a legal
+provisioning, and the algorithm finds one in every case tried. This rests on
+searches, not on a proof. The walk margins of 1 block are what a bank with 7
+TDM slots and 13 packet slots can reach at best, with its TDM writes in every
+other position or its TDM reads one in every other position. The reference
+model's survey (``rule_search.py "" --survey 5000 --first-seed 30001``)
+provisioned all 20,000 random full assignments, 5,000 each of random shape, of
+the full-load shape, with a 12-slot stream from one bank, and with every bank's
+TDM slots read in runs of positions, and the example assignment of the
+testbench. A search that climbed 9,702 single-bank layouts of 2 to 18 TDM
+slots toward layouts that the algorithm cannot provision found none.
+
+On loads that meet the conditions and keep these rules, the reference model
+finds no underrun and no abort on almost all random loads. Its runs
+``rule_search.py "" --arrangements 300 --full 150 --burst 75 --clustered 75
+--rounds 1000`` with
+``--first-seed 10001`` and ``20001`` drew 1,200 full loads provisioned by that
+algorithm, with every client sending frames of 64 to 1,518 bytes back to back:
+300 of random shape, 150 of the full-load shape (16 TDM and 4 packet slots per
+ingress, all packets to egress 0 in 16 slots, 4 naming each bank), 75 with a
+12-slot stream from one bank whose TDM slots one egress reads in runs, and 75
+with every bank's TDM slots read in runs. Each ran for 1,000 rounds, and all
+but one had no underrun and no abort, with at most 198 cells in a bank and 20
+entries in a ring.
+With entries in slot order and packet blocks on the egress lanes that TDM
+leaves, 91 of the first 200 of these loads lose frames within 1,000 rounds
+(``rule_search.py "scheme=entries" ...``).
+
+Three loads built against smaller rings run without loss: 11-block frames on a
+stream that takes 10 slots in 7 cycles, switches every 4 rounds between two
+table sets that move such a stream by half a round, and a stream of 6 slots
+from a bank read 9 times a round on one sub-bank while its egress serves 12
+slots of another bank. Each underruns with rings of 10.
+
+Loads that keep the rules and underrun are still known, so the packet read
+scheme does not yet meet its aim:
+
+* a stream whose read is refused and which then ranks late. One of the 1,200
+  loads above (random seed 10272) underruns 4 times, and a load climbed
+  toward small read slack loses frames in 10 of 40 draws of its frames.
+  Exact deadlines, from the list registered in the cycle before and the ring
+  as the slots of the cycle leave it (model options ``arbitration=
+  "registered"`` and ``"lanes"``), lose nothing on these loads but are not
+  yet in the RTL.
+* a calendar switch that moves a stream's slots earlier while the stream holds
+  only the blocks that its clients have sent, since clients that send at the
+  slot rate never let the ring fill. The first load above, switched every 20
+  rounds, loses one block in 600 rounds.
+* a stream whose egress's two packet lanes go to another stream of earlier
+  deadline in many of the cycles where its sub-bank is free. The bank read
+  walk counts those cycles as the stream's, so a stream of 7 slots from a
+  bank whose walk gives 8 blocks a round can run dry at the end of a long
+  frame.
+
+A test of the reference model keeps the switch load as an expected failure.
+The others were found by searches over random full loads and are not yet
+tests.
 
 Buffer sizing
 ~~~~~~~~~~~~~
 
 A stream whose slots drain at least as fast as its clients fill it holds at
-most one longest frame of each client waiting or in reception, because the read
-of a frame starts as soon as it completes and lags the arrival by at most one
-frame time. Two clients with 1,518-byte frames therefore hold at most
-``2 x 96 = 192`` cells, which leaves 24 of the 216 cells for half cells and for
-frames being read. The reference model's buffer run gives the figure for the
-workload of the testbench.
+most one longest frame of each client waiting or in reception, because the
+read of a frame starts as soon as it completes and lags the arrival by at most
+one frame time. A frame that is held after its stream ran out waits, in
+addition, until blocks 0 to 8 of it are read, and the stream's ring takes up
+to 20 of these blocks out of the bank.
+
+The cells that a backlog takes depend on the frames that carry it. A frame of
+n blocks takes n / 2 cells, rounded up, so 11-block frames take 6 cells for
+every 11 blocks, the most of any frame length. Two clients whose longest
+frames are 1,518 bytes hold at most 2 x 191 blocks, which is 192 cells in
+191-block frames and at most 209 cells in 11-block frames. One half cell for
+each client's frame in reception leaves 6 of the 216 cells for the blocks that
+arrive while a held frame waits for its reads.
+
+The reference model's buffer run, two clients of back-to-back 1,518-byte frames
+in every bank, peaks at 192 cells, and the 1,200 random full loads above at
+198. Neither aborts a frame.
 
 Calendar switch
 ---------------
@@ -659,9 +798,10 @@ Crossbar and egress stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank's two lanes are registered at the top on arrival. The crossbar
-connects the eight sub-bank lanes to eight egress lanes (two per egress) as the
-controller's ``crossbar_*`` commands name, and packet blocks are written into
-their egress's packet buffer at the entry the command names. Each egress stage
+connects the eight sub-bank lanes to eight egress lanes (two per egress) for
+TDM blocks as the controller's ``crossbar_*`` commands name, and to eight
+packet lanes (two per egress) as its ``packet_*`` commands name. Packet blocks
+are written into their egress's packet buffer at the entry the command names. Each egress stage
 then builds the east word from the controller's ``output_*`` commands: a TDM
 block from its egress lane, a packet block from the buffer, an idle block or an
 error block. It sends an error block in place of any block with a parity error,
@@ -835,9 +975,9 @@ Main sizes and margins
      - 9 to 35 cycles
      - 1 to 27 cycles in the TDM region plus K = 8
    * - Packet buffer per egress
-     - 32 blocks
-     - 16 entries in slot order, since an entry lives 11 cycles, in which at
-       most 16 slots pass, and 4 ahead entries for each of the 4 source banks
+     - 80 blocks
+     - a ring of 20 entries for each of the 4 source banks, since a stream can
+       have 20 slots in 14 cycles across a calendar switch
    * - Link entries
      - 16 bits
      - 8-bit next cell and 8-bit next frame length
@@ -989,20 +1129,21 @@ Egress controller
      - in
      - 32 each
      - per bank
-   * - ``crossbar_valid``, ``crossbar_packet``
+   * - ``crossbar_valid``, ``crossbar_source``
      - out
-     - 8 each
-     - per egress lane: take a block, and write it into the packet buffer
-       rather than pass it as a TDM block
-   * - ``crossbar_source``, ``crossbar_address``
+     - 8, 24
+     - per egress lane: take a TDM block from the sub-bank lane (3 bits)
+   * - ``packet_valid``, ``packet_source``, ``packet_address``
      - out
-     - 24, 40
-     - per egress lane: sub-bank lane (3 bits), packet buffer entry (5 bits)
+     - 8, 24, 56
+     - per packet lane (two per egress): take a packet block from the sub-bank
+       lane (3 bits) and write it into the packet buffer entry
+       ``{bank, n}`` (7 bits)
    * - ``output_kind``, ``output_address``
      - out
-     - 16, 40
+     - 16, 56
      - per egress lane: 0 idle, 1 TDM, 2 packet, 3 error, and the buffer entry
-       (5 bits)
+       (7 bits)
    * - ``output_valid``, ``output_slot``, ``output_marker``
      - out
      - 8, 20, 4
@@ -1014,7 +1155,7 @@ Egress controller
 
 A read at the controller's ports in cycle t is at the bank's ports in the same
 cycle. Its block is at the bank's ``lane_*`` in cycle t + 3 and is registered at
-the top at the end of t + 3. The ``crossbar_*`` command for it is at the
+the top at the end of t + 3. The ``crossbar_*`` or ``packet_*`` command for it is at the
 controller's ports in cycle t + 3 and is registered at the top at the end of
 t + 3, beside the data, and the crossbar register takes the block at the end of
 t + 4. The ``output_*`` command for the slot is at the controller's ports in

@@ -28,6 +28,11 @@ FIRST_UPPER_CELL = 128
 CELL_ROWS = 256
 CELLS = CELL_ROWS - FIRST_CELL
 CELL_QUEUE_DEPTH = 8
+# a cell is written from the third cycle after it enters the cell queue (stage, store, head register); a cell
+# popped by a read is free two cycles after the read
+CELL_QUEUE_LATENCY = 3
+POP_FREE_DELAY = 2
+ALLOCATOR_CANDIDATES = 2
 PACKET_BUFFER = 16
 ENTRY_LEAD = 5
 # buffer entries of each stream for blocks read ahead of its slots, and the blocks a frame that starts
@@ -270,19 +275,16 @@ class Timeline:
 
 
 class Frame:
-    __slots__ = ("bank", "client", "sequence", "queue", "taken", "blocks", "cells", "unwritten",
-                 "closed", "aborted", "length", "visible_at", "known_at", "released", "prefix", "held")
+    __slots__ = ("bank", "client", "sequence", "queue", "blocks", "cells", "aborted", "length", "visible_at",
+                 "known_at", "released", "prefix", "held")
 
     def __init__(self, bank, client, sequence, queue):
         self.bank = bank
         self.client = client
         self.sequence = sequence
         self.queue = queue
-        self.taken = 0
         self.blocks = []
         self.cells = []
-        self.unwritten = 0
-        self.closed = False
         self.aborted = False
         self.length = 0
         self.visible_at = None
@@ -292,28 +294,52 @@ class Frame:
         self.held = True
 
 
-class CellWrite:
-    __slots__ = ("frame", "cell", "count", "written", "upper")
+class QueueEntry:
+    """A cell of one or two blocks in the cell queue, or an abort marker (no blocks) for a frame already queued."""
+    __slots__ = ("frame", "client", "blocks", "start", "end", "reason", "ready_at")
 
-    def __init__(self, frame, cell, count):
+    def __init__(self, frame, client, blocks, start, end, reason, ready_at):
         self.frame = frame
-        self.cell = cell
-        self.count = count
-        self.written = [False, count < 2]
-        self.upper = cell >= FIRST_UPPER_CELL
+        self.client = client
+        self.blocks = blocks
+        self.start = start
+        self.end = end
+        self.reason = reason
+        self.ready_at = ready_at
 
 
 class ClientState:
-    __slots__ = ("frame", "residue", "starts")
+    __slots__ = ("frame", "residue", "starts", "sent", "pending")
 
     def __init__(self):
         self.frame = None
         self.residue = None
         self.starts = 0
+        self.sent = False
+        self.pending = None
+
+
+class CellAllocator:
+    """Free cells of one half, lowest first, with up to two candidates found one a cycle ahead of the writes."""
+
+    def __init__(self, first, last):
+        self.free = list(range(first, last))
+        self.candidates = deque()
+
+    def step(self, take):
+        search = self.free and len(self.candidates) < ALLOCATOR_CANDIDATES
+        if take:
+            self.candidates.popleft()
+        if search:
+            self.candidates.append(heapq.heappop(self.free))
+
+    def release(self, cell):
+        heapq.heappush(self.free, cell)
 
 
 BANK_COUNTERS = ("WORDS_RECEIVED", "TDM_BLOCKS", "PACKET_BLOCKS", "BLOCKS_DROPPED", "FRAMES_APPENDED",
                  "FRAMES_ABORTED", "RUNTS", "CALENDAR_ERRORS", "TDM_WRITE_CONFLICTS", "REFUSED_READS")
+EVENT_INTERRUPTS = {"FRAMES_ABORTED": 4, "RUNTS": 16}
 
 
 class Bank:
@@ -334,8 +360,16 @@ class Bank:
         self.packer_input = {}
         self.clients = [ClientState() for _ in range(CLIENTS)]
         self.cell_queue = deque()
-        self.free_upper = list(range(FIRST_UPPER_CELL, CELL_ROWS))
-        self.free_lower = list(range(FIRST_CELL, FIRST_UPPER_CELL))
+        self.upper = CellAllocator(FIRST_UPPER_CELL, CELL_ROWS)
+        self.lower = CellAllocator(FIRST_CELL, FIRST_UPPER_CELL)
+        self.lower_written = [False, False]
+        self.free_count = CELLS
+        self.free_empty = False
+        self.receiving = [None] * CLIENTS
+        self.effects = {}
+        self.mark_cycles = set()
+        self.discard_from = 0
+        self.cycle = 0
         self.queues = [deque() for _ in range(EGRESSES * self.classes)]
         self.abort_reasons = {}
         self.lower_cells_allocated = 0
@@ -346,7 +380,10 @@ class Bank:
         self.quota = [DEFAULT_QUOTA] * CLIENTS
 
     def cells_in_use(self):
-        return CELLS - len(self.free_upper) - len(self.free_lower)
+        return CELLS - self.free_count
+
+    def later(self, cycle, kind, value=None):
+        self.effects.setdefault(cycle, []).append((kind, value))
 
     def capture(self, c, word, timeline):
         """West input register, calendar check and slot-map lookup of the word at in_* in cycle c."""
@@ -387,7 +424,7 @@ class Bank:
             self.tdm_writes[c + WRITE_PIPELINE] = writes
         self.packer_input[c + 2] = (c, None if self.alarm else packets)
 
-    def switch_aborts(self, c, timeline):
+    def switch_aborts(self, c, timeline, edge):
         """Abort the frame of every client that loses a slot at a bank table switch."""
         old_table = self.slot_map[timeline.bank_set[c - 1]]
         new_table = self.slot_map[timeline.bank_set[c]]
@@ -396,142 +433,239 @@ class Bank:
                 continue
             kind, _, client, _, _ = decode_slot_entry(old_table[slot], self.classes)
             if kind == ENTRY_PACKET and self.clients[client].frame is not None:
-                self.abort(self.clients[client], "calendar switch", c)
+                self.abort(self.clients[client], "calendar switch", edge)
 
     def pack(self, edge, timeline):
-        """Packer stage for the word captured two cycles before this edge."""
+        """Packer stage for the word captured two cycles before this edge, then an owed abort marker."""
+        owing = [client for client, state in enumerate(self.clients) if state.pending is not None]
+        room = CELL_QUEUE_DEPTH - len(self.cell_queue)
+        wanted = False
         item = self.packer_input.pop(edge, None)
-        if item is None:
-            return
-        word_cycle, packets = item
-        if word_cycle > 0 and timeline.running[word_cycle - 1] and \
-                timeline.bank_set[word_cycle] != timeline.bank_set[word_cycle - 1]:
-            self.switch_aborts(word_cycle, timeline)
-        if packets is None:
-            for state in self.clients:
-                if state.frame is not None:
-                    self.abort(state, "calendar alarm", edge)
-            return
-        for slot, client, queue, block in packets:
-            self.take(self.clients[client], client, queue, block, edge)
+        if item is not None:
+            word_cycle, packets = item
+            if word_cycle > 0 and timeline.running[word_cycle - 1] and \
+                    timeline.bank_set[word_cycle] != timeline.bank_set[word_cycle - 1]:
+                self.switch_aborts(word_cycle, timeline, edge)
+            if packets is None:
+                for state in self.clients:
+                    if state.frame is not None:
+                        self.abort(state, "calendar alarm", edge)
+                packets = ()
 
-    def take(self, state, client, queue, block, edge):
-        if state.frame is None:
-            if not is_start(block):
-                self.counters["BLOCKS_DROPPED"] += 1
-                return
-        elif is_start(block):
-            self.abort(state, "start inside frame", edge)
-        if state.frame is None:
+            # entries enter in block order, so a refused block 0 also refuses block 1
+            for slot, client, queue, block in packets:
+                want, accepted = self.take(self.clients[client], client, queue, block, edge, room > 0)
+                wanted |= want
+                if accepted:
+                    room -= 1
+                elif want:
+                    room = 0
+
+        # an owed marker waits for a cycle in which no block wants the queue
+        if owing and room > 0 and not wanted:
+            state = self.clients[owing[0]]
+            self.enqueue(QueueEntry(None, owing[0], None, False, False, state.pending, 0), edge)
+            state.pending = None
+
+    def take(self, state, client, queue, block, edge, room):
+        """One packet block of a client; returns whether it wanted a queue entry and whether it got one."""
+        start = is_start(block)
+        if state.frame is None and not start:
+            self.counters["BLOCKS_DROPPED"] += 1
+            return False, False
+        self.counters["PACKET_BLOCKS"] += 1
+
+        if start:
+            want = state.frame is not None and state.sent
+            accepted = want and room and state.pending is None
+            if accepted:
+                self.enqueue(QueueEntry(None, client, None, False, False, "start inside frame", 0), edge)
+                state.sent = False
+            elif state.frame is not None:
+                self.abort(state, "start inside frame", edge)
             state.frame = Frame(self.index, client, state.starts, queue)
             state.starts += 1
-
-        frame = state.frame
-        self.counters["PACKET_BLOCKS"] += 1
-        frame.taken += 1
-        if frame.taken > MAX_FRAME:
-            self.abort(state, "length", edge)
-            return
+            state.residue = block
+            return want, accepted
 
         terminate = is_terminate(block)
         if state.residue is None and not terminate:
             state.residue = block
-            return
-        if state.residue is None:
-            cell_blocks = [block]
-        else:
-            cell_blocks = [state.residue, block]
-            state.residue = None
-        if not self.store_cell(state, cell_blocks, edge):
-            return
+            return False, False
+
+        # a client that owes a marker gets no entry until the marker has gone, so its frame is aborted
+        if not room or state.pending is not None:
+            self.abort(state, "cell queue full", edge)
+            return True, False
+        blocks = [block] if state.residue is None else [state.residue, block]
+        self.enqueue(QueueEntry(state.frame, client, blocks, not state.sent, terminate, None, 0), edge)
+        state.residue = None
+        state.sent = not terminate
         if terminate:
             state.frame = None
-            self.close(frame, edge)
+        return True, True
 
-    def store_cell(self, state, cell_blocks, edge):
-        frame = state.frame
-        if len(frame.cells) >= self.quota[frame.client]:
-            self.abort(state, "quota", edge)
-            return False
-        if not self.free_upper and not self.free_lower:
-            self.abort(state, "no free cell", edge)
-            return False
-        if len(self.cell_queue) >= CELL_QUEUE_DEPTH:
-            self.abort(state, "cell queue full", edge)
-            return False
-        if self.free_upper:
-            cell = heapq.heappop(self.free_upper)
-        else:
-            cell = heapq.heappop(self.free_lower)
-            self.lower_cells_allocated += 1
-        frame.cells.append(cell)
-        frame.blocks.extend(cell_blocks)
-        frame.unwritten += 1
-        self.cell_queue.append(CellWrite(frame, cell, len(cell_blocks)))
-        in_use = self.cells_in_use()
-        if in_use > self.peak_cells:
-            self.peak_cells = in_use
-        return True
+    def enqueue(self, entry, edge):
+        entry.ready_at = edge + CELL_QUEUE_LATENCY
+        self.cell_queue.append(entry)
 
     def abort(self, state, reason, edge):
-        frame = state.frame
+        """Abort at the packer: a frame with cells queued owes a marker, and one without is counted here."""
+        if state.sent:
+            state.pending = reason
+        else:
+            self.later(edge + 2, "FRAMES_ABORTED", reason)
         state.frame = None
         state.residue = None
-        frame.aborted = True
-        self.counters["FRAMES_ABORTED"] += 1
-        self.interrupt_status |= 4
-        self.abort_reasons[reason] = self.abort_reasons.get(reason, 0) + 1
-        self.close(frame, edge)
-
-    def close(self, frame, edge):
-        frame.closed = True
-        if frame.unwritten == 0:
-            self.finish(frame, edge)
-
-    def finish(self, frame, edge):
-        """Append a closed frame whose cells are all written, or free it."""
-        frame.length = len(frame.blocks)
-        if frame.length < MIN_FRAME:
-            if not frame.aborted:
-                self.counters["RUNTS"] += 1
-                self.interrupt_status |= 16
-            self.free_cells(frame.cells)
-            return
-        if frame.aborted:
-            frame.blocks[-1] &= ~3
-        queue = self.queues[frame.queue]
-        frame.visible_at = edge + self.append_notice
-        if not queue:
-            frame.known_at = frame.visible_at
-        queue.append(frame)
-        self.counters["FRAMES_APPENDED"] += 1
-
-    def free_cells(self, cells):
-        for cell in cells:
-            heapq.heappush(self.free_upper if cell >= FIRST_UPPER_CELL else self.free_lower, cell)
+        state.sent = False
 
     def write(self, edge):
-        """Macro writes at one edge: the head cell of the cell queue, then the TDM rows."""
+        """Macro writes at one edge: the head of the cell queue in its allocated cell, then the TDM rows."""
+        self.cycle = edge
         writes = self.tdm_writes.pop(edge, ())
         busy = [False, False]
         for sub_bank, _, _ in writes:
             busy[sub_bank] = True
 
-        if self.cell_queue:
-            head = self.cell_queue[0]
-            for k in range(head.count):
-                if head.upper or not busy[k]:
-                    head.written[k] = True
-            if head.written[0] and head.written[1]:
+        # upper cell while the upper allocator has a candidate, a lower cell half by half around TDM writes
+        take_upper = take_lower = False
+        head = self.cell_queue[0] if self.cell_queue else None
+        stalled = edge in self.mark_cycles
+        self.mark_cycles.discard(edge)
+        if head is not None and head.ready_at <= edge and not stalled:
+            leaves = True
+            cell = None
+            if head.blocks is None:
+                pass
+            elif self.upper.candidates:
+                take_upper = True
+                cell = self.upper.candidates[0]
+            elif self.lower.candidates:
+                for k in range(len(head.blocks)):
+                    if not busy[k]:
+                        self.lower_written[k] = True
+                take_lower = self.lower_written[0] and (len(head.blocks) < 2 or self.lower_written[1])
+                leaves = take_lower
+                cell = self.lower.candidates[0]
+            else:
+                leaves = self.free_empty
+            if leaves:
                 self.cell_queue.popleft()
-                frame = head.frame
-                frame.unwritten -= 1
-                if frame.closed and frame.unwritten == 0:
-                    self.finish(frame, edge)
+                self.lower_written = [False, False]
+                if take_lower:
+                    self.lower_cells_allocated += 1
+                self.decide(head, cell, edge)
+        self.upper.step(take_upper)
+        self.lower.step(take_lower)
 
         for sub_bank, row, content in writes:
             self.rows[sub_bank][row] = content
             self.counters["TDM_BLOCKS"] += 1
+        self.settle(edge)
+
+    def decide(self, entry, cell, edge):
+        """Decision on a cell that left the cell queue, its register effects a cycle or two later."""
+        frame = self.receiving[entry.client]
+        if entry.blocks is None:
+            if frame is not None:
+                self.dispose(frame, entry.reason, edge)
+            return
+        if entry.start:
+            if frame is not None:
+                self.dispose(frame, "start inside frame", edge)
+            frame = entry.frame
+        if frame is None:
+            if cell is not None:
+                self.later(edge + 1, "return", cell)
+            return
+
+        before = len(frame.blocks) if not entry.start else 0
+        if cell is None:
+            reason = "no free cell"
+        elif entry.start and self.quota[entry.client] == 0 or not entry.start and \
+                len(frame.cells) >= self.quota[entry.client]:
+            reason = "quota"
+        elif before + len(entry.blocks) > MAX_FRAME:
+            reason = "length"
+        else:
+            reason = None
+        if reason is not None:
+            if cell is not None:
+                self.later(edge + 1, "return", cell)
+            if entry.start:
+                self.later(edge + 2, "FRAMES_ABORTED", reason)
+            else:
+                self.dispose(frame, reason, edge)
+            return
+
+        frame.cells.append(cell)
+        frame.blocks.extend(entry.blocks)
+        self.receiving[entry.client] = None if entry.end else frame
+        if entry.end and len(frame.blocks) < MIN_FRAME:
+            self.later(edge + 1, "return", cell)
+            self.later(edge + 2, "RUNTS")
+            self.discard(frame.cells[:-1], edge)
+            return
+        self.later(edge + 1, "keep")
+        if entry.end:
+            self.append(frame, edge)
+
+    def dispose(self, frame, reason, edge):
+        """Abort the frame in reception: append it ending in an error block, or free a short one."""
+        self.receiving[frame.client] = None
+        frame.aborted = True
+        self.later(edge + 2, "FRAMES_ABORTED", reason)
+        if len(frame.blocks) < MIN_FRAME:
+            self.discard(frame.cells, edge)
+            return
+        # the header write of the mark takes the cycle after the decision from the cell writes
+        frame.blocks[-1] &= ~3
+        self.mark_cycles.add(edge + 2)
+        self.append(frame, edge)
+
+    def append(self, frame, edge):
+        frame.length = len(frame.blocks)
+        queue = self.queues[frame.queue]
+        frame.visible_at = edge + self.append_notice
+        if not queue:
+            frame.known_at = frame.visible_at
+        queue.append(frame)
+        self.later(edge + 2, "FRAMES_APPENDED")
+
+    def discard(self, cells, edge):
+        """The discard walk frees a chain one link read every other cycle, one chain after another."""
+        if not cells:
+            return
+        start = max(edge + 3, self.discard_from)
+        last = len(cells) - 1
+        for k, cell in enumerate(cells):
+            self.later(start + 2 * k + 1 if k < last else start + 2 * last, "free", cell)
+        self.discard_from = start + 2 * last + 2
+
+    def free_cells(self, cells):
+        """Cells popped by reads issued in this cycle, free two cycles later."""
+        for cell in cells:
+            self.later(self.cycle + POP_FREE_DELAY, "free", cell)
+
+    def settle(self, edge):
+        freed = False
+        for kind, value in self.effects.pop(edge, ()):
+            if kind == "free" or kind == "return":
+                (self.upper if value >= FIRST_UPPER_CELL else self.lower).release(value)
+                if kind == "free":
+                    self.free_count += 1
+                    freed = True
+            elif kind == "keep":
+                self.free_count -= 1
+            else:
+                self.counters[kind] += 1
+                self.interrupt_status |= EVENT_INTERRUPTS.get(kind, 0)
+                if kind == "FRAMES_ABORTED":
+                    self.abort_reasons[value] = self.abort_reasons.get(value, 0) + 1
+        self.free_empty = not freed and self.free_count == 0
+        in_use = CELLS - self.free_count
+        if in_use > self.peak_cells:
+            self.peak_cells = in_use
 
 
 class Entry:
@@ -552,7 +686,7 @@ class Entry:
 class Stream:
     __slots__ = ("number", "egress", "bank", "frame", "index", "discard", "inside", "entries", "passed", "output",
                  "current", "ready", "ahead_used", "releases", "held", "dry", "last_slot", "ring", "freeing",
-                 "upcoming", "got", "completed", "starved")
+                 "upcoming", "got", "completed", "starved", "key_list")
 
     def __init__(self, number, egress, bank):
         self.number = number
@@ -578,6 +712,7 @@ class Stream:
         self.got = 0
         self.completed = False
         self.starved = True
+        self.key_list = ()
 
 
 class RingEntry:
@@ -652,7 +787,7 @@ class Switch:
                  buffer_entries=PACKET_BUFFER, unknown_length_reads=UNKNOWN_LENGTH_READS, frame_start="held",
                  read_ahead=READ_AHEAD, hold=HOLD, scheme="ring", ring_entries=RING_ENTRIES, ring_hold=RING_HOLD,
                  packet_lanes="own", cell_order="any", ring_start="starved", read_key="deadline",
-                 arbitration="lanes", lane_choices=2):
+                 arbitration="speculative", lane_choices=1):
         self.scheme = scheme
         self.ring_entries = ring_entries
         self.ring_hold = ring_hold
@@ -699,6 +834,7 @@ class Switch:
         self.entry_free_at = [[-1] * self.buffer_entries for _ in range(EGRESSES)]
         self.live_entries = [deque() for _ in range(EGRESSES)]
         self.rotation = 0
+        self.offer_keys = {}
 
     def run(self, cycles, ingress, events=()):
         """Simulate cycles of in_* words; ingress(c) gives the four words (or None) at cycle c."""
@@ -818,6 +954,9 @@ class Switch:
                 self.ring_reads(c, lanes, budget)
             else:
                 self.ring_lane_reads(c, lanes, budget)
+            # the stage that forms keys registers each stream's deadline list and ring occupancy
+            for stream in self.streams:
+                stream.key_list = tuple(due for due in stream.upcoming if due > c + 1)
             if outputs is not None:
                 self.pending_output[word_cycle] = outputs
             return
@@ -1030,13 +1169,27 @@ class Switch:
             stream.completed = False
             if stream.frame is None and self.choose_frame(stream, c) is None:
                 stream.starved = True
+        options = {stream: self.ring_options(stream, c, lanes, [0] * EGRESSES, unlimited, pops)
+                   for stream in self.streams}
+        if self.arbitration == "speculative":
+            # keys were formed a cycle earlier, as if every read then offered had been granted
+            keys = self.offer_keys
+            self.offer_keys = {stream: self.speculative_keys(stream, c, options[stream]) for stream in self.streams}
+            for stream in self.streams:
+                if not stream.discard:
+                    options[stream] = [(keys.get(stream, (NO_DEADLINE - 1,) * SUB_BANKS)[sub_bank], i, sub_bank,
+                                        completes) for _, i, sub_bank, completes in options[stream]]
+        elif self.arbitration == "registered":
+            for stream in self.streams:
+                if not stream.discard:
+                    options[stream] = [(self.registered_key(stream, i), i, sub_bank, completes)
+                                       for _, i, sub_bank, completes in options[stream]]
         choices = {}
         for b in range(BANKS):
             ranked = [[], []]
             for e in range(EGRESSES):
                 stream = self.stream_of[(e, b)]
-                for key, i, sub_bank, completes in self.ring_options(stream, c, lanes, [0] * EGRESSES, unlimited,
-                                                                     pops):
+                for key, i, sub_bank, completes in options[stream]:
                     ranked[sub_bank].append(((key, (stream.number - rotation) % count), stream, i, completes))
             for k in range(SUB_BANKS):
                 ranked[k].sort(key=lambda offer: offer[0])
@@ -1076,6 +1229,46 @@ class Switch:
                     popped.add(b)
                 lanes[b][k] = False
                 self.ring_read(stream, c, i, completes)
+
+    def speculative_keys(self, stream, c, options):
+        """The keys of the stream's next read in each sub-bank, from its state as it would be if every read offered
+        in cycle c were granted."""
+        if stream.discard:
+            return (NO_DEADLINE,) * SUB_BANKS
+        ring_length = len(stream.ring)
+        frame = stream.frame or self.choose_frame(stream, c)
+        if frame is None:
+            return (self.ring_key(stream, ring_length), self.ring_key(stream, ring_length + 1))
+        first = stream.index if stream.frame is not None else 0
+        got = stream.got if stream.frame is not None else 0
+        known = frame.known_at is not None and frame.known_at <= c
+        size = min(2, frame.length - first) if known else 2
+        after = got
+        for _, i, _, _ in options:
+            after |= 1 << (i - first)
+        if after and not got:
+            ring_length += size
+        if after == (1 << size) - 1:
+            return (self.ring_key(stream, ring_length), self.ring_key(stream, ring_length + 1))
+        if after:
+            return tuple(self.ring_key(stream, ring_length - size + part) for part in range(SUB_BANKS))
+        return (self.ring_key(stream, ring_length), self.ring_key(stream, ring_length + 1))
+
+    def ring_key(self, stream, position):
+        return stream.upcoming[position] if position < len(stream.upcoming) else NO_DEADLINE - 1
+
+    def registered_key(self, stream, i):
+        """The key of block i from the deadline list registered at the end of the cycle before, without the slots
+        of this cycle, and the ring occupancy after this cycle's slots. Only a slot that enters the list in this
+        cycle is missing from it."""
+        first = stream.index if stream.frame is not None else 0
+        got = stream.got if stream.frame is not None else 0
+        frame = stream.frame or self.choose_frame(stream, self.last_cycle)
+        known = frame.known_at is not None and frame.known_at <= self.last_cycle
+        size = min(2, frame.length - first) if known else 2
+        part = i - first
+        position = len(stream.ring) - size + part if got else len(stream.ring) + part
+        return stream.key_list[position] if position < len(stream.key_list) else NO_DEADLINE - 1
 
     def ring_read(self, stream, c, i, completes):
         e = stream.egress

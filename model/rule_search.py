@@ -23,7 +23,7 @@ def parse_candidate(text):
     from the defaults."""
     candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "cells": RULES["cells"],
                  "scheme": "ring", "ring": RING_ENTRIES, "ringhold": RING_HOLD, "lanes": "own", "order": "any",
-                 "ringstart": "starved", "key": "deadline", "arbitration": "lanes", "choices": 2,
+                 "ringstart": "starved", "key": "deadline", "arbitration": "speculative", "choices": 1,
                  "lead": ENTRY_LEAD, "entries": PACKET_BUFFER, "ahead": READ_AHEAD, "hold": HOLD, "start": "held",
                  "policy": "deadline"}
     for field in filter(None, text.split(",")):

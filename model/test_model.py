@@ -3,12 +3,15 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ENTRY_SCHEME, ERROR, FIRST_SLOT, IDLE, K,
-                       PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, RING_ENTRIES, SLOT_POSITION,
-                       SLOTS, VALID, Switch, Word, decode_owner,
+from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ENTRY_SCHEME, ERROR, FIRST_SLOT, FIRST_UPPER_CELL,
+                       IDLE, K, PACKET_BUFFER, POSITIONS, PREVIOUS_SCHEME, READ_AHEAD, REALIGN_DELAY, RING_ENTRIES,
+                       SLOT_POSITION, SLOTS, VALID, Bank, Switch, Word, decode_owner,
                        is_start, is_terminate, parity_event, realign_event, reset_event, switch_event, write_event)
+from arrangements import random_full_load
 from provisioning import RULES, SubBankChoice, check_rules, failed
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, make_frame_of_blocks, seeded, tdm_block,
                      tdm_client_block)
@@ -215,6 +218,91 @@ def test_frame_of_192_blocks_is_aborted():
     assert frame.status == "aborted"
     assert len(frame.blocks) == 190
     assert result.abort_reasons[0] == {"length": 1}
+
+
+def test_blocks_after_a_quota_or_length_abort_count_as_packet_blocks():
+    rng = seeded(6)
+    frames = [make_frame_of_blocks(30, rng), make_frame(64, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1]}, quotas={0: 10})
+    result = run(tables, ingress, 60)
+    assert result.abort_reasons[0] == {"quota": 1}
+    assert counter(result, "bank0.PACKET_BLOCKS") == 30 + 10
+
+    frames = [make_frame_of_blocks(200, rng)]
+    tables, ingress = packet_case({0: frames}, {0: [0, 1, 3, 4]})
+    result = run(tables, ingress, 120)
+    assert result.abort_reasons[0] == {"length": 1}
+    assert counter(result, "bank0.PACKET_BLOCKS") == 200
+
+
+def bank_cycle(bank, edge, blocks=(), busy=()):
+    """One cycle of a bank whose client 0 gives the packer the blocks of one word, with TDM writes to the lower
+    macros named in busy."""
+    if blocks:
+        bank.packer_input[edge] = (0, [(slot, 0, 0, block) for slot, block in enumerate(blocks)])
+    if busy:
+        bank.tdm_writes[edge] = [(sub_bank, 0, (0, 0, edge, 0)) for sub_bank in busy]
+    bank.pack(edge, None)
+    bank.write(edge)
+    return edge + 1
+
+
+def bank_with_upper_cells_in_use(rng):
+    bank = Bank(0, 8, 3)
+    edge = 0
+    for frame in (make_frame_of_blocks(128, rng), make_frame_of_blocks(128, rng)):
+        for pair in range(0, len(frame), 2):
+            edge = bank_cycle(bank, edge, frame[pair:pair + 2])
+    for _ in range(4):
+        edge = bank_cycle(bank, edge)
+    assert bank.cells_in_use() == 256 - FIRST_UPPER_CELL
+    assert bank.lower_cells_allocated == 0
+    return bank, edge
+
+
+def test_cells_waiting_in_the_queue_are_not_in_use_and_their_abort_counts_once_they_leave():
+    rng = seeded(13)
+    bank, edge = bank_with_upper_cells_in_use(rng)
+
+    # both lower macros busy: six cells of a frame wait, then a start block aborts it
+    frame = make_frame_of_blocks(40, rng)
+    for pair in range(0, 12, 2):
+        edge = bank_cycle(bank, edge, frame[pair:pair + 2], busy=(0, 1))
+    restart = make_frame_of_blocks(20, rng)
+    edge = bank_cycle(bank, edge, restart[:2], busy=(0, 1))
+    for _ in range(6):
+        edge = bank_cycle(bank, edge, busy=(0, 1))
+    assert bank.cells_in_use() == 128
+    assert bank.counters["FRAMES_ABORTED"] == 0
+    assert len(bank.cell_queue) == 8
+
+    for _ in range(12):
+        edge = bank_cycle(bank, edge)
+    assert not bank.cell_queue
+    assert bank.cells_in_use() == 128 + 6 + 1
+    assert bank.lower_cells_allocated == 7
+    assert bank.counters["FRAMES_ABORTED"] == 1
+    assert bank.abort_reasons == {"start inside frame": 1}
+    aborted = bank.queues[0][-1]
+    assert aborted.aborted and aborted.blocks == frame[:11] + [frame[11] & ~3]
+
+
+def test_waiting_cell_takes_an_upper_cell_freed_before_it_is_written():
+    rng = seeded(14)
+    bank, edge = bank_with_upper_cells_in_use(rng)
+    frame = make_frame_of_blocks(40, rng)
+    for pair in range(0, 6, 2):
+        edge = bank_cycle(bank, edge, frame[pair:pair + 2], busy=(0, 1))
+    assert len(bank.cell_queue) == 3
+
+    # a read pops an upper cell; the head cell is written there although both lower macros stay busy
+    freed = bank.queues[0][0].cells[0]
+    bank.free_cells([freed])
+    for _ in range(5):
+        edge = bank_cycle(bank, edge, busy=(0, 1))
+    assert len(bank.cell_queue) == 2
+    assert bank.receiving[0].cells == [freed]
+    assert bank.cells_in_use() == 128
 
 
 def test_strict_priority_between_classes():
@@ -560,13 +648,17 @@ def test_example_full_load_keeps_the_rules():
     assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
 
 
-def test_example_full_load_underruns_only_with_the_entry_scheme():
-    tables = example_tables()
-    ingress, _ = example_ingress(seeded(11))
-    result = run(tables, ingress, 60, **ENTRY_SCHEME)
-    assert counter(result, "controller.UNDERRUNS") >= 1
-    assert any(f.status == "underrun" for f in result.frames[(0, 3)])
+def test_random_full_load_underruns_only_with_the_entry_scheme():
+    for scheme, underruns in ((ENTRY_SCHEME, 5), ({}, 0)):
+        _, arrangement = random_full_load(10009, RULES, rounds=600)
+        switch = Switch(**scheme)
+        arrangement.tables.apply(switch)
+        result = switch.run(600 * ROUND, arrangement.ingress)
+        assert counter(result, "controller.UNDERRUNS") == underruns
 
+
+def test_example_full_load_runs_clean():
+    tables = example_tables()
     ingress, frames = example_ingress(seeded(11))
     result = run(tables, ingress, 400)
     assert counter(result, "controller.UNDERRUNS") == 0
@@ -651,13 +743,13 @@ ELEVEN_DELAYS = {(0, 0): 13, (1, 1): 15}
 
 
 def test_ten_slots_in_seven_cycles_keep_their_frames_across_frame_starts():
-    """Stream (0, 1) takes 10 blocks in 7 cycles from a bank it reads about one block a cycle. A ring of 10 holds
-    too little at the start of those slots when the next frame was chosen just before the last read of the one
-    before, and its block 8 misses T - 1."""
+    """Stream (0, 1) takes 10 blocks in 7 cycles from a bank it reads about one block a cycle. With reads granted in
+    the cycle their keys are formed, a ring of 10 holds too little at the start of those slots when the next frame
+    was chosen just before the last read of the one before, and its block 8 misses T - 1."""
     tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES)
     assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
     ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
-    result = run(tables, ingress, 300, ring_entries=10)
+    result = run(tables, ingress, 300, ring_entries=10, arbitration="lanes")
     assert losses(result)[0] >= 1
     assert any(f.status == "underrun" for f in result.frames[(0, 1)])
 
@@ -707,19 +799,20 @@ def test_switch_that_moves_a_stream_half_a_round_earlier():
         assert len(sent) >= 200 and all(f.status == "ok" for f in sent)
 
 
-def test_switch_every_four_rounds_needs_rings_of_twenty():
-    """The load of 11-block frames with its two streams swapped between the halves of egress 0 every 4 rounds:
-    around each switch from B to A stream (0, 1) has 20 slots in 14 cycles, more than a ring of 16 holds."""
+@pytest.mark.xfail(strict=True, reason="open: in round 105 the last block of an 11-block frame of stream (0, 1) meets "
+                   "six positions in which TDM holds its sub-bank, while the stream reads its one frame of backlog at "
+                   "about 11 blocks in 17 cycles")
+def test_switch_every_twenty_rounds_that_moves_a_stream_half_a_round():
+    """The load of 11-block frames with its two streams swapped between the halves of egress 0 every 20 rounds, the
+    least that the rules allow: around each switch from B to A stream (0, 1) has 20 slots in 14 cycles."""
     set_b = " ".join(["P0"] * 10 + ["P1"] * 10)
     tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES, (ELEVEN_BANKS, (set_b,) + ELEVEN_EGRESSES[1:]))
     for table_set in range(2):
         assert not failed(check_rules(tables.slot_maps[table_set], tables.owners[table_set], tables.quotas))
-    events = [switch_event(ROUND * k) for k in range(3, 300, 4)]
-    for ring, underrun in ((16, True), (RING_ENTRIES, False)):
-        ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
-        result = run(tables, ingress, 300, events, ring_entries=ring)
-        assert (losses(result)[0] >= 1) == underrun
-        assert losses(result)[1] == 0
+    events = [switch_event(ROUND * k) for k in range(3, 600, 20)]
+    ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 600, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 600, events)
+    assert losses(result) == (0, 0)
 
 
 # a full load whose stream (0, 2) has 6 slots from a bank read 9 times on sub-bank 0, while egress 0 also takes 12

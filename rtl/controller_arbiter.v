@@ -1,192 +1,268 @@
 module controller_arbiter (
     input clk,
     input reset_n,
-    input [15:0] request_even,
-    input [15:0] request_odd,
-    input [15:0] request_pair,
-    input [15:0] request_last,
-    input [15:0] request_last_pair,
+    input [31:0] request,
+    input [7:0] lane_free,
+    input [79:0] next_key_first,
+    input [79:0] next_key_second,
+    input [31:0] complete_alone,
+    input [15:0] last_cell,
     input [15:0] request_discard,
-    input [79:0] request_level,
-    input [3:0] egress_free_two,
     output [31:0] grant,
     output [7:0] lane_grant,
     output [15:0] lane_egress,
-    output [7:0] lane_second,
     output [7:0] lane_pop,
     output [7:0] lane_end,
     output [7:0] lane_discard
 );
 
-    // stream s is 4 x bank + egress. The requests already account for the lanes that TDM
-    // reads hold, so the priority comparisons run in parallel with them.
-    reg [7:0] pointer_even;
-    reg [7:0] pointer_odd;
-    reg [7:0] pointer_egress;
+    // a read of part k of stream s = 4 x bank + egress is number 2 x s + k, as the requests are. Ties
+    // rotate round robin over the streams in egress order, one step a cycle.
+    reg [3:0] rotation;
 
-    // a higher level wins, then the stream next after the round-robin pointer
-    function ahead;
-        input [4:0] level_first;
-        input [4:0] level_second;
-        input [1:0] first;
-        input [1:0] second;
-        input [1:0] pointer;
-        reg [1:0] distance_first;
-        reg [1:0] distance_second;
+    wire [3:0] next_rotation = reset_n ? rotation + 4'd1 : 4'd0;
+
+    always @(posedge clk) begin
+        rotation <= next_rotation;
+    end
+
+    function fewer_than_two;
+        input [6:0] bits;
+        reg [2:0] any;
+        reg [2:0] both;
         begin
-            distance_first = first - pointer;
-            distance_second = second - pointer;
-            if (level_first != level_second)
-                ahead = |(level_first & ~level_second);
-            else
-                ahead = distance_first < distance_second;
+            any = {bits[5] | bits[4], bits[3] | bits[2], bits[1] | bits[0]};
+            both = {bits[5] & bits[4], bits[3] & bits[2], bits[1] & bits[0]};
+            fewer_than_two = both == 3'd0 && !(any[0] & any[1] | any[0] & any[2] | any[1] & any[2]) && !(bits[6] & (any != 3'd0));
         end
     endfunction
 
-    function [1:0] encode;
-        input [3:0] one_hot;
-        begin
-            encode = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
-        end
-    endfunction
+    // order of every read in the next cycle: key, then rank and part
+    wire [159:0] next_key;
+    wire [159:0] next_place;
+    wire [31:0] discard;
 
-    wire [15:0] wants_even;
-    wire [15:0] wants_odd;
-    wire [15:0] pair_ok;
-    wire [15:0] win_even;
-    wire [15:0] win_odd;
-    wire [3:0] odd_go;
-    wire [15:0] offer_one;
-    wire [15:0] offer_two;
-    wire [15:0] rival;
-    wire [15:0] top;
-    wire [15:0] second;
-    wire [15:0] accept_one;
-    wire [15:0] accept_two;
-    wire [3:0] top_two;
+    genvar read;
+    genvar rival;
+    genvar pattern;
 
-    genvar stream;
-    genvar other;
-    genvar bank;
-    genvar egress;
-
-    // each free sub-bank lane picks one stream of its bank
     generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : bank_lane
-            assign odd_go[bank] = |wants_odd[4*bank +: 4];
-        end
+        for (read = 0; read < 32; read = read + 1) begin : rank
+            localparam integer STREAM = read / 2;
+            localparam integer PART = read % 2;
+            localparam integer BANK = STREAM / 4;
+            localparam integer EGRESS = STREAM % 4;
+            localparam integer NUMBER = 4 * EGRESS + BANK;
 
-        for (stream = 0; stream < 16; stream = stream + 1) begin : candidate
-            localparam integer BANK = stream / 4;
-            localparam integer EGRESS = stream % 4;
+            wire [3:0] place = NUMBER[3:0] - next_rotation;
 
-            wire [4:0] level = request_level[5*stream +: 5];
-            wire [3:0] over_even;
-            wire [3:0] over_odd;
-            wire [3:0] over_egress;
-            wire [3:0] beaten;
-
-            for (other = 0; other < 4; other = other + 1) begin : rival_of
-                localparam integer OTHER = other;
-
-                if (other == EGRESS) begin : same_bank_self
-                    assign over_even[other] = 1'b1;
-                    assign over_odd[other] = 1'b1;
-                end else begin : same_bank
-                    assign over_even[other] = ahead(level, request_level[5*(4*BANK + other) +: 5], EGRESS[1:0], OTHER[1:0], pointer_even[2*BANK +: 2]);
-                    assign over_odd[other] = ahead(level, request_level[5*(4*BANK + other) +: 5], EGRESS[1:0], OTHER[1:0], pointer_odd[2*BANK +: 2]);
-                end
-
-                if (other == BANK) begin : same_egress_self
-                    assign over_egress[other] = 1'b1;
-                end else begin : same_egress
-                    assign over_egress[other] = ahead(level, request_level[5*(4*other + EGRESS) +: 5], BANK[1:0], OTHER[1:0], pointer_egress[2*EGRESS +: 2]);
-                end
-
-                assign beaten[other] = rival[4*other + EGRESS] & ~over_egress[other];
-            end
-
-            assign wants_odd[stream] = request_odd[stream];
-            assign pair_ok[stream] = request_pair[stream];
-
-            // the last block of an odd frame pops on sub-bank 0, so it waits while sub-bank 1 has a taker
-            assign wants_even[stream] = request_even[stream] & ~(request_last[stream] & odd_go[BANK]);
-
-            assign win_even[stream] = wants_even[stream] & (&(~wants_even[4*BANK +: 4] | over_even));
-            assign win_odd[stream] = wants_odd[stream] & (&(~wants_odd[4*BANK +: 4] | over_odd));
-            assign offer_one[stream] = win_even[stream] | win_odd[stream];
-            assign offer_two[stream] = win_even[stream] & pair_ok[stream] & ~odd_go[BANK];
-
-            // the first stream of an egress takes its offer up to the free lanes, the second one block
-            assign rival[stream] = offer_one[stream] & ~request_discard[stream];
-            assign top[stream] = rival[stream] & ~(|beaten);
-            assign second[stream] = rival[stream] & (beaten == 4'b0001 || beaten == 4'b0010 || beaten == 4'b0100 || beaten == 4'b1000);
-
-            assign accept_one[stream] = request_discard[stream] ? offer_one[stream] : top[stream] | second[stream] & egress_free_two[EGRESS] & ~top_two[EGRESS];
-            assign accept_two[stream] = request_discard[stream] ? offer_two[stream] : top[stream] & offer_two[stream] & egress_free_two[EGRESS];
-            assign grant[2*stream +: 2] = {accept_two[stream], accept_one[stream] & ~accept_two[stream]};
-        end
-
-        for (egress = 0; egress < 4; egress = egress + 1) begin : egress_lane
-            assign top_two[egress] = |(top[egress +: 13] & offer_two[egress +: 13] & 13'b1000100010001);
+            assign next_key[5*read +: 5] = PART == 0 ? next_key_first[5*STREAM +: 5] : next_key_second[5*STREAM +: 5];
+            assign next_place[5*read +: 5] = {place, PART[0]};
+            assign discard[read] = request_discard[STREAM];
         end
     endgenerate
+
+    // the keys are compared a cycle ahead, for every two reads of one bank or one egress, and
+    // ahead[32 x a + b] is set when read a ranks before read b
+    wire [1023:0] ahead;
+
+    generate
+        for (read = 0; read < 32; read = read + 1) begin : compare
+            for (rival = 0; rival < 32; rival = rival + 1) begin : against
+                localparam integer RELATED = read / 8 == rival / 8 || (read / 2) % 4 == (rival / 2) % 4 ? 1 : 0;
+
+                if (read < rival && RELATED != 0) begin : pair
+                    wire [4:0] key = next_key[5*read +: 5];
+                    wire [4:0] other_key = next_key[5*rival +: 5];
+                    wire tie = next_place[5*read +: 5] < next_place[5*rival +: 5];
+                    reg precedes;
+
+                    always @(posedge clk) begin
+                        precedes <= key < other_key || key == other_key && tie;
+                    end
+
+                    assign ahead[32*read + rival] = precedes;
+                    assign ahead[32*rival + read] = ~precedes;
+                end else if (read == rival || RELATED == 0) begin : none
+                    assign ahead[32*read + rival] = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // each sub-bank lane that TDM reads leave free takes the least request among its bank's four
+    // streams
+    wire [31:0] win;
+
+    generate
+        for (read = 0; read < 32; read = read + 1) begin : lane_choice
+            localparam integer BANK = read / 8;
+            localparam integer PART = read % 2;
+            localparam integer EGRESS = (read / 2) % 4;
+
+            wire [3:0] beaten;
+
+            for (rival = 0; rival < 4; rival = rival + 1) begin : against
+                localparam integer OTHER = 8 * BANK + 2 * rival + PART;
+
+                if (rival == EGRESS) begin : self
+                    assign beaten[rival] = 1'b0;
+                end else begin : other
+                    assign beaten[rival] = request[OTHER] & ahead[32*OTHER + read];
+                end
+            end
+
+            assign win[read] = lane_free[2*BANK + PART] & request[read] & (beaten == 4'd0);
+        end
+    endgenerate
+
+    // each egress accepts the lane winners offered to it in order, up to its two packet lanes; a read
+    // in discard mode takes no packet lane. Of two reads of one bank that would both pop a cell, the
+    // later is refused when the earlier is accepted, and a refused read leaves its packet lane to
+    // the reads behind it. Whether the earlier read is accepted can hang on such refusals in other
+    // banks, up to three deep, so every pattern of refusals, one bit a bank, is tried at once. A
+    // refusal hangs only on refusals ahead of it in order, so exactly one pattern reproduces itself.
+    wire [31:0] later;
+    wire [31:0] earlier;
+    wire [32*16-1:0] fits;
+    wire [63:0] refusing;
+    wire [15:0] consistent;
+    wire [3:0] refused;
+    wire [31:0] accepted;
+    wire [31:0] completes;
+
+    generate
+        for (read = 0; read < 32; read = read + 1) begin : conflict
+            localparam integer BANK = read / 8;
+            localparam integer PART = read % 2;
+            localparam integer EGRESS = (read / 2) % 4;
+
+            wire [3:0] popped_before;
+            wire [3:0] popped_after;
+
+            for (rival = 0; rival < 4; rival = rival + 1) begin : partner
+                localparam integer OTHER = 8 * BANK + 2 * rival + 1 - PART;
+
+                if (rival == EGRESS) begin : self
+                    assign popped_before[rival] = 1'b0;
+                    assign popped_after[rival] = 1'b0;
+                end else begin : other
+                    assign popped_before[rival] = win[OTHER] & complete_alone[OTHER] & ahead[32*OTHER + read];
+                    assign popped_after[rival] = win[OTHER] & complete_alone[OTHER] & ahead[32*read + OTHER];
+                end
+            end
+
+            assign later[read] = win[read] & complete_alone[read] & (popped_before != 4'd0);
+            assign earlier[read] = win[read] & complete_alone[read] & (popped_after != 4'd0);
+        end
+
+        // the reads ahead of each read in its egress: those that no refusal can drop, counted once,
+        // and for each other bank the one that a refusal there would drop
+        for (read = 0; read < 32; read = read + 1) begin : count
+            localparam integer BANK = read / 8;
+            localparam integer PART = read % 2;
+            localparam integer EGRESS = (read / 2) % 4;
+
+            wire [6:0] sure;
+            wire [7:0] maybe;
+
+            for (rival = 0; rival < 8; rival = rival + 1) begin : earlier_read
+                localparam integer OTHER = 8 * (rival / 2) + 2 * EGRESS + rival % 2;
+                localparam integer SLOT = rival < 2 * BANK + PART ? rival : rival - 1;
+
+                if (OTHER != read) begin : other
+                    wire counted = win[OTHER] & ~discard[OTHER] & ahead[32*OTHER + read];
+
+                    if (rival / 2 == BANK) begin : own_stream
+                        assign sure[SLOT] = counted;
+                        assign maybe[rival] = 1'b0;
+                    end else begin : other_bank
+                        assign sure[SLOT] = counted & ~later[OTHER];
+                        assign maybe[rival] = counted & later[OTHER];
+                    end
+                end else begin : self
+                    assign maybe[rival] = 1'b0;
+                end
+            end
+
+            wire none_sure = sure == 7'd0;
+            wire one_sure = fewer_than_two(sure);
+            wire [3:0] droppable = {maybe[7] | maybe[6], maybe[5] | maybe[4], maybe[3] | maybe[2], maybe[1] | maybe[0]};
+
+            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
+                localparam [3:0] DROPPED = pattern;
+
+                wire [3:0] kept = droppable & ~DROPPED;
+
+                assign fits[32*pattern + read] = discard[read] | none_sure & fewer_than_two({3'd0, kept}) | one_sure & (kept == 4'd0);
+            end
+        end
+
+        for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
+            for (read = 0; read < 4; read = read + 1) begin : bank
+                assign refusing[4*pattern + read] = (earlier[8*read +: 8] & fits[32*pattern + 8*read +: 8]) != 8'd0;
+            end
+
+            assign consistent[pattern] = refusing[4*pattern +: 4] == pattern;
+        end
+
+        for (read = 0; read < 4; read = read + 1) begin : bank
+            wire [15:0] with_bank;
+
+            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
+                assign with_bank[pattern] = consistent[pattern] & ((pattern >> read) % 2 != 0);
+            end
+
+            assign refused[read] = with_bank != 16'd0;
+        end
+
+        for (read = 0; read < 32; read = read + 1) begin : accept
+            localparam integer BANK = read / 8;
+
+            wire [15:0] fitting;
+
+            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
+                assign fitting[pattern] = consistent[pattern] & fits[32*pattern + read];
+            end
+
+            assign accepted[read] = win[read] & (fitting != 16'd0) & ~(later[read] & refused[BANK]);
+        end
+
+        // the second read of a cell pops it when the stream's first read is accepted ahead of it
+        for (read = 0; read < 32; read = read + 1) begin : pop
+            localparam integer OTHER = read ^ 1;
+
+            assign completes[read] = complete_alone[read] | accepted[OTHER] & ahead[32*OTHER + read];
+        end
+    endgenerate
+
+    assign grant = accepted;
 
     // lane commands
     generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : lane
-            wire [3:0] even = win_even[4*bank +: 4];
-            wire [3:0] odd = win_odd[4*bank +: 4];
-            wire [3:0] one = accept_one[4*bank +: 4];
-            wire [3:0] two = accept_two[4*bank +: 4];
-            wire [3:0] last = request_last[4*bank +: 4];
-            wire [3:0] last_pair = request_last_pair[4*bank +: 4];
-            wire [3:0] discard = request_discard[4*bank +: 4];
+        for (read = 0; read < 8; read = read + 1) begin : command
+            localparam integer BANK = read / 2;
+            localparam integer PART = read % 2;
 
-            assign lane_grant[2*bank] = |(even & one);
-            assign lane_egress[4*bank +: 2] = encode(even);
-            assign lane_second[2*bank] = 1'b0;
-            assign lane_pop[2*bank] = |(even & last & ~two);
-            assign lane_end[2*bank] = |(even & last & ~two);
-            assign lane_discard[2*bank] = |(even & discard);
+            wire [3:0] chosen;
+            wire [3:0] taken;
+            wire [3:0] popping;
+            wire [3:0] dropping;
 
-            assign lane_grant[2*bank + 1] = odd_go[bank] ? |(odd & one) : |(even & two);
-            assign lane_egress[4*bank + 2 +: 2] = odd_go[bank] ? encode(odd) : encode(even);
-            assign lane_second[2*bank + 1] = ~odd_go[bank];
-            assign lane_pop[2*bank + 1] = 1'b1;
-            assign lane_end[2*bank + 1] = odd_go[bank] ? |(odd & last) : |(even & last_pair);
-            assign lane_discard[2*bank + 1] = odd_go[bank] ? |(odd & discard) : |(even & discard);
-        end
-    endgenerate
+            for (rival = 0; rival < 4; rival = rival + 1) begin : stream
+                localparam integer OTHER = 8 * BANK + 2 * rival + PART;
 
-    // round-robin pointers move past the stream served
-    generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : bank_pointer
-            wire [3:0] served_even = win_even[4*bank +: 4] & accept_one[4*bank +: 4];
-            wire [3:0] served_odd = win_odd[4*bank +: 4] & accept_one[4*bank +: 4];
-
-            always @(posedge clk) begin
-                if (!reset_n) begin
-                    pointer_even[2*bank +: 2] <= 2'd0;
-                    pointer_odd[2*bank +: 2] <= 2'd0;
-                end else begin
-                    if (|served_even)
-                        pointer_even[2*bank +: 2] <= encode(served_even) + 2'd1;
-                    if (|served_odd)
-                        pointer_odd[2*bank +: 2] <= encode(served_odd) + 2'd1;
-                end
+                assign chosen[rival] = win[OTHER];
+                assign taken[rival] = accepted[OTHER];
+                assign popping[rival] = accepted[OTHER] & completes[OTHER];
+                assign dropping[rival] = win[OTHER] & discard[OTHER];
             end
-        end
 
-        for (egress = 0; egress < 4; egress = egress + 1) begin : egress_pointer
-            wire [3:0] served = {top[12 + egress], top[8 + egress], top[4 + egress], top[egress]} & {accept_one[12 + egress], accept_one[8 + egress], accept_one[4 + egress], accept_one[egress]};
-
-            always @(posedge clk) begin
-                if (!reset_n)
-                    pointer_egress[2*egress +: 2] <= 2'd0;
-                else if (|served)
-                    pointer_egress[2*egress +: 2] <= encode(served) + 2'd1;
-            end
+            assign lane_grant[read] = taken != 4'd0;
+            assign lane_egress[2*read +: 2] = {chosen[3] | chosen[2], chosen[3] | chosen[1]};
+            assign lane_pop[read] = popping != 4'd0;
+            assign lane_end[read] = (popping & last_cell[4*BANK +: 4]) != 4'd0;
+            assign lane_discard[read] = dropping != 4'd0;
         end
     endgenerate
 

@@ -7,6 +7,8 @@ module controller_calendar (
     output lookup_valid,
     output [3:0] lookup_position,
     output lookup_set,
+    output [3:0] ahead_position,
+    output ahead_set,
     output [1:0] conflict_round,
     output reg calendar_valid,
     output reg [3:0] calendar_position,
@@ -187,6 +189,15 @@ module controller_calendar (
     assign lookup_valid = master[10];
     assign lookup_position = master_position;
     assign lookup_set = master_controller_set;
+
+    // the word that reaches the master eight cycles later, for the slot lookahead. A switch that the
+    // controller takes at the next round start is foreseen, and a realignment is not.
+    wire ahead_wraps = master_position > 4'd5;
+    wire ahead_switch = ahead_wraps & calendar_pending & (master_bank_set == switch_target) & (master_controller_set != switch_target);
+
+    assign ahead_position = ahead_wraps ? master_position - 4'd6 : master_position + 4'd8;
+    assign ahead_set = ahead_switch ? switch_target : master_controller_set;
+
     assign conflict_round = stage[WORD*5+5 +: 2];
     assign running = calendar_valid;
     assign active_set = issue_controller_set;

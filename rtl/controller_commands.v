@@ -8,13 +8,12 @@ module controller_commands (
     input [23:0] tdm_lane_source,
     input [7:0] lane_grant,
     input [15:0] lane_egress,
-    input [7:0] lane_second,
     input [7:0] lane_pop,
     input [7:0] lane_end,
     input [7:0] lane_discard,
     input [47:0] stream_class,
-    input [79:0] head_address_first,
-    input [79:0] head_address_second,
+    input [79:0] entry_first,
+    input [79:0] entry_second,
     output reg [7:0] read_valid,
     output reg [7:0] read_tdm,
     output reg [7:0] read_pop,
@@ -23,9 +22,10 @@ module controller_commands (
     output reg [15:0] read_tag,
     output reg [39:0] read_queue,
     output reg [7:0] crossbar_valid,
-    output reg [7:0] crossbar_packet,
     output reg [23:0] crossbar_source,
-    output reg [39:0] crossbar_address,
+    output reg [7:0] packet_valid,
+    output reg [23:0] packet_source,
+    output reg [55:0] packet_address,
     output reg [2:0] frames_sent,
     output reg [15:0] packet_blocks
 );
@@ -34,10 +34,10 @@ module controller_commands (
 
     // reads toward the banks
     reg [39:0] lane_queue;
-    reg [39:0] entry;
+    reg [55:0] entry;
     reg [7:0] block_valid;
     reg [15:0] block_egress;
-    reg [39:0] block_entry;
+    reg [55:0] block_entry;
     reg [7:0] tdm_won;
     reg [23:0] tdm_source;
     reg [3:0] packet_count [0:3];
@@ -49,7 +49,7 @@ module controller_commands (
         for (lane = 0; lane < 8; lane = lane + 1) begin
             stream = 4 * (lane / 2) + {30'd0, lane_egress[2*lane +: 2]};
             lane_queue[5*lane +: 5] = lane_egress[2*lane +: 2] * CLASSES[4:0] + {2'd0, stream_class[3*stream +: 3]};
-            entry[5*lane +: 5] = lane_second[lane] ? head_address_second[5*stream +: 5] : head_address_first[5*stream +: 5];
+            entry[7*lane +: 7] = {lane[2:1], lane[0] ? entry_second[5*stream +: 5] : entry_first[5*stream +: 5]};
         end
     end
 
@@ -106,25 +106,26 @@ module controller_commands (
         tdm_source <= tdm_lane_source;
     end
 
-    // packet blocks take the egress lanes that no TDM block holds, lowest first
+    // packet blocks take the packet lanes of their egress, lowest sub-bank lane first
     reg [7:0] command_valid;
-    reg [7:0] command_packet;
     reg [23:0] command_source;
-    reg [39:0] command_address;
+    reg [7:0] command_packet;
+    reg [23:0] command_packet_source;
+    reg [55:0] command_address;
     reg first_taken;
     reg [2:0] first_source;
     reg [2:0] second_source;
     reg second_found;
-    integer egress_lane;
 
     always @(*) begin
         command_valid = tdm_won;
-        command_packet = 8'd0;
         command_source = 24'd0;
-        command_address = 40'd0;
-        for (egress_lane = 0; egress_lane < 8; egress_lane = egress_lane + 1) begin
-            if (tdm_won[egress_lane])
-                command_source[3*egress_lane +: 3] = tdm_source[3*egress_lane +: 3];
+        command_packet = 8'd0;
+        command_packet_source = 24'd0;
+        command_address = 56'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            if (tdm_won[lane])
+                command_source[3*lane +: 3] = tdm_source[3*lane +: 3];
         end
 
         for (egress = 0; egress < 4; egress = egress + 1) begin
@@ -143,37 +144,30 @@ module controller_commands (
 
             // the lanes are written at fixed positions. Read by read_slang, a part-select written
             // at a variable position becomes a negative shift, which Verilator simulates as zero.
-            if (first_taken && !tdm_won[2*egress]) begin
-                command_valid[2*egress] = 1'b1;
+            if (first_taken) begin
                 command_packet[2*egress] = 1'b1;
-                command_source[6*egress +: 3] = first_source;
-                command_address[10*egress +: 5] = block_entry[5*first_source +: 5];
-            end
-
-            if (first_taken && tdm_won[2*egress]) begin
-                command_valid[2*egress + 1] = 1'b1;
-                command_packet[2*egress + 1] = 1'b1;
-                command_source[6*egress + 3 +: 3] = first_source;
-                command_address[10*egress + 5 +: 5] = block_entry[5*first_source +: 5];
+                command_packet_source[6*egress +: 3] = first_source;
+                command_address[14*egress +: 7] = block_entry[7*first_source +: 7];
             end
 
             if (second_found) begin
-                command_valid[2*egress + 1] = 1'b1;
                 command_packet[2*egress + 1] = 1'b1;
-                command_source[6*egress + 3 +: 3] = second_source;
-                command_address[10*egress + 5 +: 5] = block_entry[5*second_source +: 5];
+                command_packet_source[6*egress + 3 +: 3] = second_source;
+                command_address[14*egress + 7 +: 7] = block_entry[7*second_source +: 7];
             end
         end
     end
 
     reg [7:0] delayed_valid;
-    reg [7:0] delayed_packet;
     reg [23:0] delayed_source;
-    reg [39:0] delayed_address;
+    reg [7:0] delayed_packet;
+    reg [23:0] delayed_packet_source;
+    reg [55:0] delayed_address;
     reg [7:0] staged_valid;
-    reg [7:0] staged_packet;
     reg [23:0] staged_source;
-    reg [39:0] staged_address;
+    reg [7:0] staged_packet;
+    reg [23:0] staged_packet_source;
+    reg [55:0] staged_address;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -182,24 +176,27 @@ module controller_commands (
             delayed_valid <= 8'd0;
             delayed_packet <= 8'd0;
             crossbar_valid <= 8'd0;
-            crossbar_packet <= 8'd0;
+            packet_valid <= 8'd0;
         end else begin
             staged_valid <= command_valid;
             staged_packet <= command_packet;
             delayed_valid <= staged_valid;
             delayed_packet <= staged_packet;
             crossbar_valid <= delayed_valid;
-            crossbar_packet <= delayed_packet;
+            packet_valid <= delayed_packet;
         end
     end
 
     always @(posedge clk) begin
         staged_source <= command_source;
+        staged_packet_source <= command_packet_source;
         staged_address <= command_address;
         delayed_source <= staged_source;
+        delayed_packet_source <= staged_packet_source;
         delayed_address <= staged_address;
         crossbar_source <= delayed_source;
-        crossbar_address <= delayed_address;
+        packet_source <= delayed_packet_source;
+        packet_address <= delayed_address;
     end
 
 endmodule

@@ -1,6 +1,4 @@
-module controller_stream #(
-    parameter [1:0] BANK = 2'd0
-) (
+module controller_stream (
     input clk,
     input reset_n,
     input [7:0] frames_one,
@@ -9,41 +7,60 @@ module controller_stream #(
     input [63:0] length,
     input [7:0] event_hit,
     input [63:0] event_length,
-    input [7:0] event_ten,
-    input [7:0] event_eleven,
-    input [1:0] push_count,
-    input [3:0] push_address_first,
-    input [3:0] push_address_second,
-    input lane_free_even,
-    input lane_free_odd,
-    input free_one,
-    input free_two,
+    input [1:0] slot,
+    input [1:0] push,
+    input [1:0] next_push,
+    input [1:0] lane_free,
     input [1:0] grant,
-    output reg request_even,
-    output reg request_odd,
-    output reg request_pair,
-    output reg request_last,
-    output reg request_last_pair,
+    output [1:0] request,
+    output [4:0] next_key_first,
+    output [4:0] next_key_second,
+    output [1:0] complete_alone,
+    output last_cell,
     output request_discard,
-    output reg [4:0] request_level,
     output [2:0] stream_class,
     output ending,
-    output [4:0] head_address_first,
-    output [4:0] head_address_second,
-    output reg [1:0] pop_filled,
-    output reg pop_error,
-    output reg [3:0] pop_address_first,
-    output reg [3:0] pop_address_second,
-    output reg pop_ahead_first,
-    output reg pop_ahead_second
+    output [4:0] entry_first,
+    output [4:0] entry_second,
+    output [3:0] slot_kind,
+    output [9:0] slot_entry,
+    output reg underrun
 );
 
     `include "fxs_parameters.vh"
 
-    // blocks read ahead of the stream's entries, in four buffer entries of its own
-    localparam [2:0] AHEAD = 3'd4;
-    localparam [2:0] HOLD = 3'd2;
+    localparam [4:0] ENTRIES = 5'd20;
+    localparam [7:0] UNKNOWN_READS = 8'd9;
+    localparam [7:0] HOLD = 8'd8;
+    localparam [1:0] KIND_IDLE = 2'd0;
+    localparam [1:0] KIND_PACKET = 2'd2;
+    localparam [1:0] KIND_ERROR = 2'd3;
+    localparam [4:0] DISCARD_KEY = 5'b10000;
 
+    function [4:0] step;
+        input [4:0] entry;
+        input [1:0] distance;
+        reg [5:0] sum;
+        begin
+            sum = {1'b0, entry} + {4'd0, distance};
+            step = sum >= {1'b0, ENTRIES} ? sum[4:0] - ENTRIES : sum[4:0];
+        end
+    endfunction
+
+    // a one-hot ring place moved on by up to two entries
+    function [19:0] advance;
+        input [19:0] place;
+        input [1:0] distance;
+        begin
+            case (distance)
+                2'd0: advance = place;
+                2'd1: advance = {place[18:0], place[19]};
+                default: advance = {place[17:0], place[19:18]};
+            endcase
+        end
+    endfunction
+
+    // frame being read
     reg frame_valid;
     reg started;
     reg [2:0] frame_class;
@@ -53,54 +70,28 @@ module controller_stream #(
     reg discard;
     reg just_ended;
     reg [2:0] ended_class;
+    reg [1:0] got;
+    reg [4:0] cell_base;
 
-    // entries waiting for a block, counted by age, oldest in bucket 4
-    reg [9:0] waiting;
-    reg [31:0] fifo;
-    reg [2:0] read_pointer;
-    reg [2:0] write_pointer;
+    // blocks left in the frame, kept as flags so that the offers need no subtraction
+    reg pair;
+    reg final_cell;
 
-    // blocks read ahead and not yet taken by an entry, and ahead entries in use
-    reg [2:0] ahead;
-    reg [2:0] ahead_used;
-    reg [11:0] taken_delay;
-    reg [3:0] slot_seen;
-    reg [1:0] ahead_pointer;
+    // ring of twenty buffer entries
+    reg [4:0] write_pointer;
+    reg [4:0] read_pointer;
+    reg [4:0] used;
+    reg [19:0] read_place;
+    reg [19:0] write_place;
+    reg [19:0] filled;
+    reg [19:0] last;
+    reg in_frame;
+
+    // hold of a frame read after the stream ran out
+    reg starved;
     reg held;
-    reg dry;
-
-    // next pointers are kept to three bits, so that they wrap inside the fifo
-    wire [2:0] read_next = read_pointer + 3'd1;
-    wire [2:0] write_next = write_pointer + 3'd1;
-    wire [1:0] ahead_next = ahead_pointer + 2'd1;
-
-    wire waiting_one = |waiting;
-    wire waiting_two = waiting[1] | waiting[3] | waiting[5] | waiting[7] | waiting[9] | (waiting[1:0] != 2'd0) & (waiting[9:2] != 8'd0) | (waiting[3:2] != 2'd0) & (waiting[9:4] != 6'd0) | (waiting[5:4] != 2'd0) & (waiting[9:6] != 4'd0) | (waiting[7:6] != 2'd0) & (waiting[9:8] != 2'd0);
-
-    // an entry that takes a block read ahead is due five cycles later. Its ahead entry is free
-    // for a read granted two cycles after that, whose block is written after the egress stage
-    // has taken the old one.
-    wire [1:0] release_count = taken_delay[11:10];
-
-    // a stream reads ahead only within a round of its last slot, so that a stream without
-    // slots leaves its queues unserved
-    wire [3:0] slot_seen_next = push_count != 2'd0 ? 4'd14 : slot_seen - {3'd0, slot_seen != 4'd0};
-    wire ahead_allowed = slot_seen_next != 4'd0;
-
-    // a frame that starts after idle slots is held until blocks are read ahead
-    wire holding = held | ~started & dry & (ahead == 3'd0);
-
-    wire [3:0] record_first = fifo[4*read_pointer +: 4];
-    wire [3:0] record_second = fifo[4*read_next +: 4];
-    wire [4:0] ahead_first = {1'b1, BANK, ahead_pointer};
-    wire [4:0] ahead_second = {1'b1, BANK, ahead_next};
-    wire entry_first = ~holding & waiting_one;
-    wire entry_second = ~holding & waiting_two;
-
-    assign request_discard = discard;
-    assign stream_class = frame_class;
-    assign head_address_first = entry_first ? {1'b0, record_first} : ahead_first;
-    assign head_address_second = entry_second ? {1'b0, record_second} : (entry_first ? ahead_first : ahead_second);
+    reg released;
+    reg [19:0] start_place;
 
     // the queue counts lag an end by one cycle, so the frame just ended is left out by hand
     reg [7:0] available;
@@ -132,172 +123,199 @@ module controller_stream #(
     wire choice_known = (reported[choice] | event_hit[choice]) & ~choice_same;
     wire [7:0] choice_length = event_hit[choice] ? event_length[8*choice +: 8] : length[8*choice +: 8];
 
-    // a length that arrives for the frame being read, from a report of this cycle or the queue
     wire current_event = event_hit[frame_class];
     wire known_arrival = ~known & (reported[frame_class] | current_event);
-    wire [7:0] queue_length = length[8*frame_class +: 8];
-    wire [7:0] arrival_length = current_event ? event_length[8*frame_class +: 8] : queue_length;
+    wire [7:0] arrival_length = current_event ? event_length[8*frame_class +: 8] : length[8*frame_class +: 8];
 
-    // a length arrives after at most nine reads and is at least ten, so only lengths of
-    // ten and eleven can end the frame within the next two blocks
-    wire arrival_ten = current_event ? event_ten[frame_class] : queue_length == 8'd10;
-    wire arrival_eleven = current_event ? event_eleven[frame_class] : queue_length == 8'd11;
+    // slots of this cycle take the head of the ring in lane order. The first entry of a held frame
+    // waits for its release, and holds block 0 once it is filled.
+    wire [19:0] takeable = filled & ~(start_place & {20{held & ~released}});
+    wire [19:0] next_place = advance(read_place, 2'd1);
+    wire [4:0] head_first = read_pointer;
+    wire [4:0] head_next = step(read_pointer, 2'd1);
+    wire ready_first = (takeable & read_place) != 20'd0;
+    wire ready_next = (takeable & next_place) != 20'd0;
+    wire last_first = (last & read_place) != 20'd0;
+    wire last_next = (last & next_place) != 20'd0;
+    wire take_first = slot[0] & ready_first;
+    wire miss_first = slot[0] & ~take_first & in_frame;
+    wire inside_first = slot[0] ? take_first & ~last_first : in_frame;
 
-    // the next state for each possible grant, so that the grant only selects
-    wire [2:0] step_frame_valid;
-    wire [2:0] step_started;
-    wire [8:0] step_class;
-    wire [23:0] step_offset;
-    wire [2:0] step_known;
-    wire [23:0] step_limit;
-    wire [2:0] step_discard;
-    wire [29:0] step_waiting;
-    wire [8:0] step_ahead;
-    wire [8:0] step_ahead_used;
-    wire [2:0] step_held;
-    wire [2:0] step_dry;
-    wire [5:0] step_filled;
-    wire [5:0] step_claimed;
-    wire [5:0] step_ahead_reads;
-    wire [5:0] step_expired;
-    wire [2:0] step_dropped;
-    wire [2:0] step_underrun;
-    wire [2:0] step_ended;
-    wire [2:0] step_even;
-    wire [2:0] step_odd;
-    wire [2:0] step_pair;
-    wire [2:0] step_last;
-    wire [2:0] step_last_pair;
-    wire [14:0] step_level;
+    wire [4:0] head_second = take_first ? head_next : head_first;
+    wire take_second = slot[1] & ~miss_first & (take_first ? ready_next : ready_first);
+    wire miss_second = slot[1] & ~miss_first & ~take_second & inside_first;
+    wire last_second = take_first ? last_next : last_first;
+    wire inside_second = slot[1] & ~miss_first ? take_second & ~last_second : inside_first;
 
-    genvar outcome;
+    wire missed = miss_first | miss_second;
+    wire [1:0] pops = {1'b0, take_first} + {1'b0, take_second};
 
-    generate
-        for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : step
-            controller_stream_step #(
-                .GRANT(outcome),
-                .AHEAD(AHEAD),
-                .HOLD(HOLD)
-            ) u_step (
-                .frame_valid(frame_valid),
-                .started(started),
-                .frame_class(frame_class),
-                .offset(offset),
-                .known(known),
-                .limit(limit),
-                .discard(discard),
-                .waiting(waiting),
-                .waiting_one(waiting_one),
-                .waiting_two(waiting_two),
-                .ahead(ahead),
-                .ahead_used(ahead_used),
-                .dry(dry),
-                .holding(holding),
-                .push_count(push_count),
-                .release_count(release_count),
-                .ahead_allowed(ahead_allowed),
-                .choice_valid(choice_valid),
-                .choice(choice),
-                .choice_known(choice_known),
-                .choice_length(choice_length),
-                .known_arrival(known_arrival),
-                .arrival_length(arrival_length),
-                .arrival_ten(arrival_ten),
-                .arrival_eleven(arrival_eleven),
-                .lane_free_even(lane_free_even),
-                .lane_free_odd(lane_free_odd),
-                .free_one(free_one),
-                .free_two(free_two),
-                .next_frame_valid(step_frame_valid[outcome]),
-                .next_started(step_started[outcome]),
-                .next_class(step_class[3*outcome +: 3]),
-                .next_offset(step_offset[8*outcome +: 8]),
-                .next_known(step_known[outcome]),
-                .next_limit(step_limit[8*outcome +: 8]),
-                .next_discard(step_discard[outcome]),
-                .next_waiting(step_waiting[10*outcome +: 10]),
-                .next_ahead(step_ahead[3*outcome +: 3]),
-                .next_ahead_used(step_ahead_used[3*outcome +: 3]),
-                .next_held(step_held[outcome]),
-                .next_dry(step_dry[outcome]),
-                .filled(step_filled[2*outcome +: 2]),
-                .claimed(step_claimed[2*outcome +: 2]),
-                .ahead_reads(step_ahead_reads[2*outcome +: 2]),
-                .expired(step_expired[2*outcome +: 2]),
-                .dropped(step_dropped[outcome]),
-                .underrun(step_underrun[outcome]),
-                .ended(step_ended[outcome]),
-                .next_wants_even(step_even[outcome]),
-                .next_wants_odd(step_odd[outcome]),
-                .next_pair_ok(step_pair[outcome]),
-                .next_last(step_last[outcome]),
-                .next_last_pair(step_last_pair[outcome]),
-                .next_level(step_level[5*outcome +: 5])
-            );
+    assign slot_kind[1:0] = take_first ? KIND_PACKET : (miss_first ? KIND_ERROR : KIND_IDLE);
+    assign slot_kind[3:2] = take_second ? KIND_PACKET : (miss_second ? KIND_ERROR : KIND_IDLE);
+    assign slot_entry = {head_second, head_first};
+
+    // reads offered this cycle, the missing blocks of the head cell, from flags formed a cycle ahead
+    // and the sub-bank lanes that TDM reads leave free. A stream out of discard mode reads only with
+    // a slot in its list.
+    reg [1:0] ready;
+    wire [2:0] size = pair ? 3'd2 : 3'd1;
+    wire opened = got != 2'd0;
+    wire next_listed;
+    wire [1:0] offer = ready & lane_free;
+
+    assign request = ready;
+    assign complete_alone = pair ? {got[0], got[1]} : 2'b01;
+    assign last_cell = final_cell;
+    assign request_discard = discard;
+    assign stream_class = frame_class;
+
+    // keys of the next cycle. A key is the deadline of the slot that will take the block, the
+    // (n + 1)th slot of the stream with n ring entries ahead of it, counted as if this cycle's slots
+    // had left and every offer of this cycle were granted: the next cell's blocks when the offers
+    // complete the head cell, else the head cell's. The list is read at fixed distances from the
+    // ring occupancy, and the offers and the slots only select.
+    wire [1:0] offered = got | offer;
+    wire offered_all = pair ? offered == 2'b11 : offered[0];
+    wire opens = ~opened & (offer != 2'b00);
+    wire stays_open = (offered != 2'b00) & ~offered_all;
+    wire [31:0] around;
+
+    controller_deadlines u_deadlines (
+        .clk(clk),
+        .reset_n(reset_n),
+        .push(push),
+        .place(21'd1 << used),
+        .around(around),
+        .next_listed(next_listed)
+    );
+
+    wire [2:0] centre = 3'd4 + (opens ? size : 3'd0) - (stays_open ? size : 3'd0);
+    wire [4:0] at = {centre, 2'b00};
+    wire [3:0] key_less_two = around[at - 5'd8 +: 4];
+    wire [3:0] key_less_one = around[at - 5'd4 +: 4];
+    wire [3:0] key_here = around[at +: 4];
+    wire [3:0] key_more_one = around[at + 5'd4 +: 4];
+    wire [3:0] key_first = pops == 2'd0 ? key_here : (pops == 2'd1 ? key_less_one : key_less_two);
+    wire [3:0] key_second = pops == 2'd0 ? key_more_one : (pops == 2'd1 ? key_here : key_less_one);
+
+    // a stream in discard mode ranks last, and so does one for a cycle after it leaves it
+    assign next_key_first = discard | missed ? DISCARD_KEY : {1'b0, key_first};
+    assign next_key_second = discard | missed ? DISCARD_KEY : {1'b0, key_second};
+
+    // a cell takes its ring entries when its first block is read
+    wire [4:0] cell_entry = opened ? cell_base : write_pointer;
+
+    assign entry_first = cell_entry;
+    assign entry_second = step(cell_entry, 2'd1);
+
+    // length flags of the next cycle, for the frame chosen, a cell completed or neither
+    wire known_after = known | known_arrival;
+    wire [7:0] limit_after = known_arrival ? arrival_length : limit;
+    wire [7:0] left_keep = limit_after - offset;
+    wire [7:0] left_step = left_keep - {5'd0, size};
+    wire pair_load = ~choice_known | choice_length > 8'd1;
+    wire pair_keep = ~known_after | left_keep > 8'd1;
+    wire pair_step = ~known_after | left_step > 8'd1;
+    wire final_load = choice_known & choice_length < 8'd3;
+    wire final_keep = known_after & left_keep < 8'd3;
+    wire final_step = known_after & left_step < 8'd3;
+    wire [7:0] offset_step = offset + {5'd0, size};
+    wire [4:0] used_kept = used - {3'd0, pops};
+    wire [4:0] used_open = used_kept + {2'd0, size};
+
+    // room in the ring of the next cycle, for each number of slots taken now, so that the slots only
+    // select: a cell of two needs at most 18 entries in use, a cell of one at most 19
+    reg [2:0] kept_pair;
+    reg [2:0] kept_single;
+    reg [2:0] open_pair;
+    reg [2:0] open_single;
+    reg [4:0] after_slots;
+    integer taken;
+
+    always @(*) begin
+        for (taken = 0; taken < 3; taken = taken + 1) begin
+            after_slots = used - taken[4:0];
+            kept_pair[taken] = after_slots <= ENTRIES - 5'd2;
+            kept_single[taken] = after_slots <= ENTRIES - 5'd1;
+            open_pair[taken] = after_slots + {2'd0, size} <= ENTRIES - 5'd2;
+            open_single[taken] = after_slots + {2'd0, size} <= ENTRIES - 5'd1;
         end
-    endgenerate
+    end
 
-    // next state fields: frame valid, started, class, offset, known, limit, discard, waiting, ahead,
-    // ahead used, held, dry, read pointer, ahead pointer, claimed, pop count, pop entries, claim first,
-    // claim second, underrun, ended, even, odd, pair, last, last pair, level
-    localparam integer NEXT = 1 + 1 + 3 + 8 + 1 + 8 + 1 + 10 + 3 + 3 + 1 + 1 + 3 + 2 + 2 + 2 + 8 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 5;
+    wire [4:0] write_step = step(write_pointer, size[1:0]);
+    wire [4:0] read_step = step(read_pointer, pops);
 
-    wire [NEXT-1:0] candidate [0:2];
+    // the state after each of the four grants that this cycle can give, so that the grant only
+    // selects, with the read flags of the next cycle
+    reg [3:0] completes_if;
+    reg [3:0] reload_if;
+    reg [3:0] open_if;
+    reg [3:0] frame_valid_if;
+    reg [11:0] frame_class_if;
+    reg [31:0] offset_if;
+    reg [3:0] known_if;
+    reg [31:0] limit_if;
+    reg [3:0] discard_if;
+    reg [7:0] got_if;
+    reg [3:0] pair_if;
+    reg [3:0] final_if;
+    reg [7:0] ready_if;
+    reg [19:0] used_if;
+    reg [19:0] write_if;
+    reg [79:0] write_place_if;
+    reg [1:0] got_all_if;
+    reg read_if;
+    reg room_if;
+    reg spare_if;
+    reg [1:0] readable_if;
+    integer outcome;
 
-    // pointers and entry updates are worked out for each grant, so that the late grant only selects.
-    // An entry that takes a block read ahead is one of this cycle's new entries, and it comes after
-    // any entry filled by a read.
-    generate
-        for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : pack
-            wire [1:0] filled = step_filled[2*outcome +: 2];
-            wire [1:0] claimed = step_claimed[2*outcome +: 2];
-            wire [2:0] moved = read_pointer + {1'b0, filled} + {1'b0, step_expired[2*outcome +: 2]} + {1'b0, claimed};
-            wire [2:0] read_after = step_dropped[outcome] ? write_pointer + {1'b0, claimed} : moved;
-            wire [1:0] ahead_after = ahead_pointer + step_ahead_reads[2*outcome +: 2];
-            wire [1:0] pop_count = filled + claimed;
-            wire claim_first = filled == 2'd0 & claimed != 2'd0;
-            wire claim_second = filled == 2'd1 & claimed != 2'd0 | claimed == 2'd2;
-            wire [3:0] pop_first = claim_first ? push_address_first : record_first;
-            wire [3:0] pop_second = claim_second ? (claimed == 2'd2 ? push_address_second : push_address_first) : record_second;
+    always @(*) begin
+        for (outcome = 0; outcome < 4; outcome = outcome + 1) begin
+            read_if = outcome != 0;
+            got_all_if = got | outcome[1:0];
+            completes_if[outcome] = read_if & (pair ? got_all_if == 2'b11 : got_all_if[0]);
+            reload_if[outcome] = completes_if[outcome] & final_cell | ~started & ~read_if;
+            open_if[outcome] = read_if & ~opened & ~discard;
 
-            assign candidate[outcome] = {step_frame_valid[outcome], step_started[outcome], step_class[3*outcome +: 3], step_offset[8*outcome +: 8], step_known[outcome], step_limit[8*outcome +: 8], step_discard[outcome], step_waiting[10*outcome +: 10], step_ahead[3*outcome +: 3], step_ahead_used[3*outcome +: 3], step_held[outcome], step_dry[outcome], read_after, ahead_after, claimed, pop_count, pop_first, pop_second, claim_first, claim_second, step_underrun[outcome], step_ended[outcome], step_even[outcome], step_odd[outcome], step_pair[outcome], step_last[outcome], step_last_pair[outcome], step_level[5*outcome +: 5]};
+            frame_valid_if[outcome] = reload_if[outcome] ? choice_valid : frame_valid;
+            frame_class_if[3*outcome +: 3] = reload_if[outcome] ? choice : frame_class;
+            offset_if[8*outcome +: 8] = reload_if[outcome] ? 8'd0 : (completes_if[outcome] ? offset_step : offset);
+            known_if[outcome] = reload_if[outcome] ? choice_known : known_after;
+            limit_if[8*outcome +: 8] = reload_if[outcome] ? (choice_known ? choice_length : UNKNOWN_READS) : limit_after;
+            discard_if[outcome] = ~reload_if[outcome] & (discard | missed);
+            got_if[2*outcome +: 2] = reload_if[outcome] | completes_if[outcome] ? 2'd0 : got_all_if;
+            pair_if[outcome] = reload_if[outcome] ? pair_load : (completes_if[outcome] ? pair_step : pair_keep);
+            final_if[outcome] = reload_if[outcome] ? final_load : (completes_if[outcome] ? final_step : final_keep);
+
+            used_if[5*outcome +: 5] = missed ? 5'd0 : (open_if[outcome] ? used_open : used_kept);
+            write_if[5*outcome +: 5] = open_if[outcome] ? write_step : write_pointer;
+            write_place_if[20*outcome +: 20] = open_if[outcome] ? advance(write_place, size[1:0]) : write_place;
+            if (open_if[outcome])
+                spare_if = pair_if[outcome] ? open_pair[pops] : open_single[pops];
+            else
+                spare_if = pair_if[outcome] ? kept_pair[pops] : kept_single[pops];
+            room_if = discard_if[outcome] | got_if[2*outcome +: 2] != 2'd0 | missed | spare_if;
+            readable_if[0] = room_if & ~got_if[2*outcome] & (known_if[outcome] | offset_if[8*outcome +: 8] < UNKNOWN_READS);
+            readable_if[1] = room_if & ~got_if[2*outcome + 1] & pair_if[outcome] & (known_if[outcome] | offset_if[8*outcome +: 8] < UNKNOWN_READS - 8'd1);
+            ready_if[2*outcome +: 2] = readable_if & {2{discard_if[outcome] | frame_valid_if[outcome] & (next_listed | next_push != 2'b00)}};
         end
-    endgenerate
+    end
 
-    // the grant is one of none, one or two, used as a one-hot select
-    wire [NEXT-1:0] chosen = {NEXT{~grant[0] & ~grant[1]}} & candidate[0] | {NEXT{grant[0]}} & candidate[1] | {NEXT{grant[1]}} & candidate[2];
+    // next state
+    wire read = grant != 2'd0;
+    wire completes = completes_if[grant];
+    wire reload = reload_if[grant];
+    wire open_cell = open_if[grant];
+    wire first_read = read & ~started;
+    wire ended = completes & final_cell;
+    wire [4:0] write_after = write_if[5*grant +: 5];
+    wire [19:0] write_place_after = write_place_if[20*grant +: 20];
 
-    wire chosen_frame_valid;
-    wire chosen_started;
-    wire [2:0] chosen_class;
-    wire [7:0] chosen_offset;
-    wire chosen_known;
-    wire [7:0] chosen_limit;
-    wire chosen_discard;
-    wire [9:0] chosen_waiting;
-    wire [2:0] chosen_ahead;
-    wire [2:0] chosen_ahead_used;
-    wire chosen_held;
-    wire chosen_dry;
-    wire [2:0] chosen_read_pointer;
-    wire [1:0] chosen_ahead_pointer;
-    wire [1:0] chosen_claimed;
-    wire [1:0] chosen_pop_count;
-    wire [3:0] chosen_pop_first;
-    wire [3:0] chosen_pop_second;
-    wire chosen_claim_first;
-    wire chosen_claim_second;
-    wire chosen_underrun;
-    wire chosen_ended;
-    wire chosen_even;
-    wire chosen_odd;
-    wire chosen_pair;
-    wire chosen_last;
-    wire chosen_last_pair;
-    wire [4:0] chosen_level;
+    assign ending = ended;
 
-    assign {chosen_frame_valid, chosen_started, chosen_class, chosen_offset, chosen_known, chosen_limit, chosen_discard, chosen_waiting, chosen_ahead, chosen_ahead_used, chosen_held, chosen_dry, chosen_read_pointer, chosen_ahead_pointer, chosen_claimed, chosen_pop_count, chosen_pop_first, chosen_pop_second, chosen_claim_first, chosen_claim_second, chosen_underrun, chosen_ended, chosen_even, chosen_odd, chosen_pair, chosen_last, chosen_last_pair, chosen_level} = chosen;
-    assign ending = chosen_ended;
+    reg [19:0] fill_clear;
+    reg [19:0] fill_set;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -310,74 +328,70 @@ module controller_stream #(
             discard <= 1'b0;
             just_ended <= 1'b0;
             ended_class <= 3'd0;
-            waiting <= 10'd0;
-            read_pointer <= 3'd0;
-            write_pointer <= 3'd0;
-            ahead <= 3'd0;
-            ahead_used <= 3'd0;
-            ahead_pointer <= 2'd0;
-            taken_delay <= 12'd0;
-            slot_seen <= 4'd0;
+            got <= 2'd0;
+            pair <= 1'b1;
+            final_cell <= 1'b0;
+            ready <= 2'b00;
+            write_pointer <= 5'd0;
+            read_pointer <= 5'd0;
+            write_place <= 20'd1;
+            read_place <= 20'd1;
+            used <= 5'd0;
+            filled <= 20'd0;
+            in_frame <= 1'b0;
+            starved <= 1'b1;
             held <= 1'b0;
-            dry <= 1'b1;
-            request_even <= 1'b0;
-            request_odd <= 1'b0;
-            request_pair <= 1'b0;
-            request_last <= 1'b0;
-            request_last_pair <= 1'b0;
-            request_level <= 5'd0;
-            pop_filled <= 2'd0;
-            pop_error <= 1'b0;
+            released <= 1'b0;
+            underrun <= 1'b0;
         end else begin
-            frame_valid <= chosen_frame_valid;
-            started <= chosen_started;
-            frame_class <= chosen_class;
-            offset <= chosen_offset;
-            known <= chosen_known;
-            limit <= chosen_limit;
-            discard <= chosen_discard;
-            just_ended <= chosen_ended;
+            frame_valid <= frame_valid_if[grant];
+            started <= ~reload;
+            frame_class <= frame_class_if[3*grant +: 3];
+            offset <= offset_if[8*grant +: 8];
+            known <= known_if[grant];
+            limit <= limit_if[8*grant +: 8];
+            discard <= discard_if[grant];
+            just_ended <= ended;
             ended_class <= frame_class;
-            waiting <= chosen_waiting;
-            read_pointer <= chosen_read_pointer;
-            write_pointer <= write_pointer + {1'b0, push_count};
-            ahead <= chosen_ahead;
-            ahead_used <= chosen_ahead_used;
-            ahead_pointer <= chosen_ahead_pointer;
-            taken_delay <= {taken_delay[9:0], chosen_claimed};
-            slot_seen <= slot_seen_next;
-            held <= chosen_held;
-            dry <= chosen_dry;
-            request_even <= chosen_even;
-            request_odd <= chosen_odd;
-            request_pair <= chosen_pair;
-            request_last <= chosen_last;
-            request_last_pair <= chosen_last_pair;
-            request_level <= chosen_level;
-            pop_filled <= chosen_pop_count;
-            pop_error <= chosen_underrun;
+            got <= got_if[2*grant +: 2];
+            pair <= pair_if[grant];
+            final_cell <= final_if[grant];
+            ready <= ready_if[2*grant +: 2];
+            write_pointer <= write_after;
+            read_pointer <= missed ? write_after : read_step;
+            write_place <= write_place_after;
+            read_place <= missed ? write_place_after : advance(read_place, pops);
+            used <= used_if[5*grant +: 5];
+            filled <= missed ? 20'd0 : filled & ~fill_clear | fill_set;
+            in_frame <= ~missed & inside_second;
+            starved <= first_read ? 1'b0 : starved | ~started & ~frame_valid;
+            held <= first_read ? starved : held;
+            released <= first_read ? 1'b0 : released | grant[0] & offset >= HOLD;
+            underrun <= missed;
         end
     end
 
-    // each entry is written at its own fixed position. Read by read_slang, a part-select written
-    // at a variable position becomes a negative shift, which Verilator simulates as zero.
-    integer position;
+    // entries emptied by the slots and filled by the reads
+    integer entry;
 
-    always @(posedge clk) begin
-        for (position = 0; position < 8; position = position + 1) begin
-            if (push_count != 2'd0 && write_pointer == position[2:0])
-                fifo[4*position +: 4] <= push_address_first;
-            else if (push_count == 2'd2 && write_next == position[2:0])
-                fifo[4*position +: 4] <= push_address_second;
+    always @(*) begin
+        for (entry = 0; entry < 20; entry = entry + 1) begin
+            fill_clear[entry] = take_first & read_place[entry] | take_second & (take_first ? next_place[entry] : read_place[entry]);
+            fill_set[entry] = ~discard & (grant[0] & entry_first == entry[4:0] | grant[1] & entry_second == entry[4:0]);
         end
     end
 
-    // entries filled this cycle, for the entry states of the egress
     always @(posedge clk) begin
-        pop_address_first <= chosen_pop_first;
-        pop_address_second <= chosen_pop_second;
-        pop_ahead_first <= chosen_claim_first;
-        pop_ahead_second <= chosen_claim_second;
+        if (open_cell)
+            cell_base <= write_pointer;
+        if (first_read)
+            start_place <= write_place;
+        for (entry = 0; entry < 20; entry = entry + 1) begin
+            if (~discard & grant[0] & entry_first == entry[4:0])
+                last[entry] <= known & offset + 8'd1 == limit;
+            else if (~discard & grant[1] & entry_second == entry[4:0])
+                last[entry] <= known & offset + 8'd2 == limit;
+        end
     end
 
 endmodule

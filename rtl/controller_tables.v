@@ -15,7 +15,11 @@ module controller_tables (
     input [3:0] lookup_position,
     input lookup_set,
     output reg [79:0] lane_entry,
-    output reg [7:0] lane_valid
+    output reg [7:0] lane_valid,
+    input [3:0] ahead_position,
+    input ahead_set,
+    output reg [31:0] ahead_push,
+    output [31:0] next_ahead_push
 );
 
     localparam integer ENTRIES = 160;
@@ -108,6 +112,72 @@ module controller_tables (
             lane_entry <= lookup_entry;
             lane_valid <= {4{pair & lookup_valid, lookup_valid}};
         end
+    end
+
+    // packet slots of the word that reaches the master eight cycles later, for the deadline lists,
+    // decoded to stream 4 x bank + egress and egress lane
+    function [2:0] packet_owner;
+        input set;
+        input integer owner_egress;
+        input integer slot;
+        reg [3:0] value;
+        begin
+            value = set ? entries[10*(80 + 20*owner_egress + slot) +: 4] : entries[10*(20*owner_egress + slot) +: 4];
+            packet_owner = {value[3:2], value[1:0] == 2'd2};
+        end
+    endfunction
+
+    // both table sets are looked up and decoded, and the set is chosen last, since it comes late
+    reg [47:0] ahead_entry;
+    reg ahead_pair;
+    integer set;
+
+    always @(*) begin
+        for (set = 0; set < 2; set = set + 1) begin
+            for (egress = 0; egress < 4; egress = egress + 1) begin
+                case (ahead_position)
+                    4'd0: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 1), packet_owner(set[0], egress, 0)};
+                    4'd1: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 2)};
+                    4'd2: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 4), packet_owner(set[0], egress, 3)};
+                    4'd3: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 5)};
+                    4'd4: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 7), packet_owner(set[0], egress, 6)};
+                    4'd5: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 8)};
+                    4'd6: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 9)};
+                    4'd7: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 11), packet_owner(set[0], egress, 10)};
+                    4'd8: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 12)};
+                    4'd9: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 14), packet_owner(set[0], egress, 13)};
+                    4'd10: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 15)};
+                    4'd11: ahead_entry[24*set + 6*egress +: 6] = {packet_owner(set[0], egress, 17), packet_owner(set[0], egress, 16)};
+                    4'd12: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 18)};
+                    default: ahead_entry[24*set + 6*egress +: 6] = {3'd0, packet_owner(set[0], egress, 19)};
+                endcase
+            end
+        end
+    end
+
+    always @(*) begin
+        case (ahead_position)
+            4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd11: ahead_pair = 1'b1;
+            default: ahead_pair = 1'b0;
+        endcase
+    end
+
+    reg [63:0] push_decode;
+    integer lane;
+    integer bank;
+
+    always @(*) begin
+        for (set = 0; set < 2; set = set + 1)
+            for (bank = 0; bank < 4; bank = bank + 1)
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    push_decode[32*set + 8*bank + lane] = lookup_valid & (lane % 2 == 0 || ahead_pair) & ahead_entry[24*set + 3*lane] & (ahead_entry[24*set + 3*lane + 1 +: 2] == bank[1:0]);
+    end
+
+    // the streams also take the decode a cycle early, to know whether their lists are empty
+    assign next_ahead_push = !reset_n ? 32'd0 : (ahead_set ? push_decode[63:32] : push_decode[31:0]);
+
+    always @(posedge clk) begin
+        ahead_push <= next_ahead_push;
     end
 
 endmodule

@@ -4,17 +4,15 @@ module controller_tdm (
     input [79:0] lane_entry,
     input [7:0] lane_valid,
     input [1:0] conflict_round,
-    output reg [7:0] next_taken,
-    output reg [3:0] next_free_one,
-    output reg [3:0] next_free_two,
     output reg [7:0] read_valid,
     output reg [47:0] read_row,
     output reg [15:0] read_tag,
     output reg [7:0] lane_won,
     output reg [23:0] lane_source,
-    output reg [3:0] egress_free_two,
     output reg [2:0] conflicts,
-    output [15:0] output_kind
+    output [15:0] output_kind,
+    output [7:0] slot_packet,
+    output reg [15:0] slot_bank
 );
 
     localparam [1:0] KIND_IDLE = 2'd0;
@@ -61,12 +59,9 @@ module controller_tdm (
     reg [47:0] row;
     reg [15:0] tag;
     reg [2:0] lost_count;
-    reg [3:0] free_one;
-    reg [3:0] free_two;
     reg [15:0] kind;
     integer other;
     integer sub_bank;
-    integer egress;
 
     wire [1:0] previous_round = conflict_round - 2'd1;
     wire [5:0] row_base = previous_round[0] ? 6'd20 : 6'd0;
@@ -103,11 +98,6 @@ module controller_tdm (
         for (lane = 0; lane < 8; lane = lane + 1)
             lost_count = lost_count + {2'd0, lost[lane]};
 
-        for (egress = 0; egress < 4; egress = egress + 1) begin
-            free_one[egress] = ~(won[2*egress] & won[2*egress + 1]);
-            free_two[egress] = ~(won[2*egress] | won[2*egress + 1]);
-        end
-
         for (lane = 0; lane < 8; lane = lane + 1) begin
             if (won[lane])
                 kind[2*lane +: 2] = KIND_TDM;
@@ -120,7 +110,8 @@ module controller_tdm (
         end
     end
 
-    // the streams see the lanes and egress lanes of a cycle one cycle ahead
+    // lanes taken, a cycle before the reads leave
+    reg [7:0] next_taken;
     reg [7:0] next_won;
     reg [47:0] next_row;
     reg [15:0] next_tag;
@@ -130,21 +121,15 @@ module controller_tdm (
         if (!reset_n) begin
             next_taken <= 8'd0;
             next_won <= 8'd0;
-            next_free_one <= 4'd0;
-            next_free_two <= 4'd0;
             conflicts <= 3'd0;
             read_valid <= 8'd0;
             lane_won <= 8'd0;
-            egress_free_two <= 4'd0;
         end else begin
             next_taken <= taken;
             next_won <= won;
-            next_free_one <= free_one;
-            next_free_two <= free_two;
             conflicts <= lost_count;
             read_valid <= next_taken;
             lane_won <= next_won;
-            egress_free_two <= next_free_two;
         end
     end
 
@@ -168,5 +153,22 @@ module controller_tdm (
     end
 
     assign output_kind = kind_carry[16*5 +: 16];
+
+    // packet slots and their banks in the cycle of their TDM read time
+    reg [15:0] next_bank;
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 8; lane = lane + 1)
+            next_bank[2*lane +: 2] <= target[3*lane + 1 +: 2];
+        slot_bank <= next_bank;
+    end
+
+    genvar slot_lane;
+
+    generate
+        for (slot_lane = 0; slot_lane < 8; slot_lane = slot_lane + 1) begin : slot
+            assign slot_packet[slot_lane] = kind_carry[16 + 2*slot_lane +: 2] == KIND_PACKET;
+        end
+    endgenerate
 
 endmodule

@@ -29,11 +29,12 @@ module egress_controller (
     input [31:0] status_append_length,
     input [31:0] status_head_length,
     output [7:0] crossbar_valid,
-    output [7:0] crossbar_packet,
     output [23:0] crossbar_source,
-    output [39:0] crossbar_address,
+    output [7:0] packet_valid,
+    output [23:0] packet_source,
+    output [55:0] packet_address,
     output [15:0] output_kind,
-    output [39:0] output_address,
+    output [55:0] output_address,
     output [7:0] output_valid,
     output [19:0] output_slot,
     output [3:0] output_marker,
@@ -110,6 +111,8 @@ module egress_controller (
     wire lookup_valid;
     wire [3:0] lookup_position;
     wire lookup_set;
+    wire [3:0] ahead_position;
+    wire ahead_set;
     wire [1:0] conflict_round;
     wire running;
     wire active_set;
@@ -123,6 +126,8 @@ module egress_controller (
         .lookup_valid(lookup_valid),
         .lookup_position(lookup_position),
         .lookup_set(lookup_set),
+        .ahead_position(ahead_position),
+        .ahead_set(ahead_set),
         .conflict_round(conflict_round),
         .calendar_valid(calendar_valid),
         .calendar_position(calendar_position),
@@ -149,6 +154,8 @@ module egress_controller (
     wire [9:0] table_read_data;
     wire [79:0] lane_entry;
     wire [7:0] lane_valid;
+    wire [31:0] ahead_push;
+    wire [31:0] next_ahead_push;
 
     controller_tables u_tables (
         .clk(clk),
@@ -167,21 +174,23 @@ module egress_controller (
         .lookup_position(lookup_position),
         .lookup_set(lookup_set),
         .lane_entry(lane_entry),
-        .lane_valid(lane_valid)
+        .lane_valid(lane_valid),
+        .ahead_position(ahead_position),
+        .ahead_set(ahead_set),
+        .ahead_push(ahead_push),
+        .next_ahead_push(next_ahead_push)
     );
 
     // TDM reads
-    wire [7:0] next_taken;
-    wire [3:0] next_free_one;
-    wire [3:0] next_free_two;
     wire [7:0] tdm_valid;
     wire [47:0] tdm_row;
     wire [15:0] tdm_tag;
     wire [7:0] tdm_lane_won;
     wire [23:0] tdm_lane_source;
-    wire [3:0] egress_free_two;
     wire [2:0] tdm_conflicts;
     wire [15:0] lane_kind;
+    wire [7:0] slot_packet;
+    wire [15:0] slot_bank;
 
     controller_tdm u_tdm (
         .clk(clk),
@@ -189,46 +198,36 @@ module egress_controller (
         .lane_entry(lane_entry),
         .lane_valid(lane_valid),
         .conflict_round(conflict_round),
-        .next_taken(next_taken),
-        .next_free_one(next_free_one),
-        .next_free_two(next_free_two),
         .read_valid(tdm_valid),
         .read_row(tdm_row),
         .read_tag(tdm_tag),
         .lane_won(tdm_lane_won),
         .lane_source(tdm_lane_source),
-        .egress_free_two(egress_free_two),
         .conflicts(tdm_conflicts),
-        .output_kind(lane_kind)
+        .output_kind(lane_kind),
+        .slot_packet(slot_packet),
+        .slot_bank(slot_bank)
     );
 
     // stream state, stream 4 x bank + egress
-    wire [31:0] push_count;
-    wire [63:0] push_address_first;
-    wire [63:0] push_address_second;
-    wire [31:0] grant;
-    wire [15:0] request_even;
-    wire [15:0] request_odd;
-    wire [15:0] request_pair;
-    wire [15:0] request_last;
-    wire [15:0] request_last_pair;
+    wire [31:0] request;
+    wire [79:0] next_key_first;
+    wire [79:0] next_key_second;
+    wire [31:0] complete_alone;
+    wire [15:0] last_cell;
     wire [15:0] request_discard;
-    wire [79:0] request_level;
+    wire [31:0] grant;
     wire [15:0] ending;
     wire [47:0] stream_class;
-    wire [79:0] head_address_first;
-    wire [79:0] head_address_second;
-    wire [31:0] pop_filled;
-    wire [15:0] pop_error;
-    wire [63:0] pop_address_first;
-    wire [63:0] pop_address_second;
-    wire [15:0] pop_ahead_first;
-    wire [15:0] pop_ahead_second;
+    wire [79:0] entry_first;
+    wire [79:0] entry_second;
+    wire [63:0] stream_slot_kind;
+    wire [159:0] stream_slot_entry;
+    wire [15:0] underruns;
 
     // queues of every bank
     wire [7:0] lane_grant;
     wire [15:0] lane_egress;
-    wire [7:0] lane_second;
     wire [7:0] lane_pop;
     wire [7:0] lane_end;
     wire [7:0] lane_discard;
@@ -285,20 +284,6 @@ module egress_controller (
     endgenerate
 
     // packet streams, stream 4 x bank + egress
-    wire [3:0] append_ten;
-    wire [3:0] append_eleven;
-    wire [3:0] head_ten;
-    wire [3:0] head_eleven;
-
-    generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : short_length
-            assign append_ten[bank] = append_length_q[8*bank +: 8] == 8'd10;
-            assign append_eleven[bank] = append_length_q[8*bank +: 8] == 8'd11;
-            assign head_ten[bank] = head_length_q[8*bank +: 8] == 8'd10;
-            assign head_eleven[bank] = head_length_q[8*bank +: 8] == 8'd11;
-        end
-    endgenerate
-
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : bank_streams
             for (egress = 0; egress < 4; egress = egress + 1) begin : streams
@@ -312,8 +297,9 @@ module egress_controller (
                 wire [63:0] stream_length;
                 reg [7:0] event_hit;
                 reg [63:0] event_length;
-                reg [7:0] event_ten;
-                reg [7:0] event_eleven;
+                wire [1:0] slot;
+                wire [1:0] push;
+                wire [1:0] next_push;
                 integer class_index;
 
                 // length reports of this cycle also go straight to the stream
@@ -322,13 +308,9 @@ module egress_controller (
                         if (class_index < CLASSES && append_valid_q[bank] && append_head_q[bank] && append_queue_q[5*bank +: 5] == FIRST_QUEUE[4:0] + class_index[4:0]) begin
                             event_hit[class_index] = 1'b1;
                             event_length[8*class_index +: 8] = append_length_q[8*bank +: 8];
-                            event_ten[class_index] = append_ten[bank];
-                            event_eleven[class_index] = append_eleven[bank];
                         end else begin
                             event_hit[class_index] = class_index < CLASSES && head_valid_q[bank] && head_queue_q[5*bank +: 5] == FIRST_QUEUE[4:0] + class_index[4:0];
                             event_length[8*class_index +: 8] = head_length_q[8*bank +: 8];
-                            event_ten[class_index] = head_ten[bank];
-                            event_eleven[class_index] = head_eleven[bank];
                         end
                     end
                 end
@@ -345,9 +327,13 @@ module egress_controller (
                     assign stream_length = length[8*FIRST +: 64];
                 end
 
-                controller_stream #(
-                    .BANK(bank)
-                ) u_stream (
+                // slots of this cycle and slot deadlines entering the list, by egress lane
+                assign slot[0] = slot_packet[2*egress] & (slot_bank[4*egress +: 2] == bank);
+                assign slot[1] = slot_packet[2*egress + 1] & (slot_bank[4*egress + 2 +: 2] == bank);
+                assign push = ahead_push[2*STREAM +: 2];
+                assign next_push = next_ahead_push[2*STREAM +: 2];
+
+                controller_stream u_stream (
                     .clk(clk),
                     .reset_n(reset_q),
                     .frames_one(stream_frames_one),
@@ -356,102 +342,72 @@ module egress_controller (
                     .length(stream_length),
                     .event_hit(event_hit),
                     .event_length(event_length),
-                    .event_ten(event_ten),
-                    .event_eleven(event_eleven),
-                    .push_count(push_count[2*STREAM +: 2]),
-                    .push_address_first(push_address_first[4*STREAM +: 4]),
-                    .push_address_second(push_address_second[4*STREAM +: 4]),
-                    .lane_free_even(~next_taken[2*bank]),
-                    .lane_free_odd(~next_taken[2*bank + 1]),
-                    .free_one(next_free_one[egress]),
-                    .free_two(next_free_two[egress]),
+                    .slot(slot),
+                    .push(push),
+                    .next_push(next_push),
+                    .lane_free(~tdm_valid[2*bank +: 2]),
                     .grant(grant[2*STREAM +: 2]),
-                    .request_even(request_even[STREAM]),
-                    .request_odd(request_odd[STREAM]),
-                    .request_pair(request_pair[STREAM]),
-                    .request_last(request_last[STREAM]),
-                    .request_last_pair(request_last_pair[STREAM]),
+                    .request(request[2*STREAM +: 2]),
+                    .next_key_first(next_key_first[5*STREAM +: 5]),
+                    .next_key_second(next_key_second[5*STREAM +: 5]),
+                    .complete_alone(complete_alone[2*STREAM +: 2]),
+                    .last_cell(last_cell[STREAM]),
                     .request_discard(request_discard[STREAM]),
-                    .request_level(request_level[5*STREAM +: 5]),
                     .stream_class(stream_class[3*STREAM +: 3]),
                     .ending(ending[STREAM]),
-                    .head_address_first(head_address_first[5*STREAM +: 5]),
-                    .head_address_second(head_address_second[5*STREAM +: 5]),
-                    .pop_filled(pop_filled[2*STREAM +: 2]),
-                    .pop_error(pop_error[STREAM]),
-                    .pop_address_first(pop_address_first[4*STREAM +: 4]),
-                    .pop_address_second(pop_address_second[4*STREAM +: 4]),
-                    .pop_ahead_first(pop_ahead_first[STREAM]),
-                    .pop_ahead_second(pop_ahead_second[STREAM])
+                    .entry_first(entry_first[5*STREAM +: 5]),
+                    .entry_second(entry_second[5*STREAM +: 5]),
+                    .slot_kind(stream_slot_kind[4*STREAM +: 4]),
+                    .slot_entry(stream_slot_entry[10*STREAM +: 10]),
+                    .underrun(underruns[STREAM])
                 );
             end
         end
     endgenerate
 
-    // packet buffer entries of every egress
-    generate
-        for (egress = 0; egress < 4; egress = egress + 1) begin : entries
-            wire [7:0] egress_push_count;
-            wire [15:0] egress_push_first;
-            wire [15:0] egress_push_second;
-            wire [7:0] egress_pop_filled;
-            wire [3:0] egress_pop_error;
-            wire [15:0] egress_pop_first;
-            wire [15:0] egress_pop_second;
-            wire [3:0] egress_ahead_first;
-            wire [3:0] egress_ahead_second;
+    // egress stage commands: each packet slot names one bank, whose stream settles it
+    reg [15:0] slot_kind;
+    reg [55:0] slot_address;
+    integer lane;
+    integer index;
 
-            for (bank = 0; bank < 4; bank = bank + 1) begin : wiring
-                localparam integer STREAM = 4 * bank + egress;
-
-                assign push_count[2*STREAM +: 2] = egress_push_count[2*bank +: 2];
-                assign push_address_first[4*STREAM +: 4] = egress_push_first[4*bank +: 4];
-                assign push_address_second[4*STREAM +: 4] = egress_push_second[4*bank +: 4];
-                assign egress_pop_filled[2*bank +: 2] = pop_filled[2*STREAM +: 2];
-                assign egress_pop_error[bank] = pop_error[STREAM];
-                assign egress_pop_first[4*bank +: 4] = pop_address_first[4*STREAM +: 4];
-                assign egress_pop_second[4*bank +: 4] = pop_address_second[4*STREAM +: 4];
-                assign egress_ahead_first[bank] = pop_ahead_first[STREAM];
-                assign egress_ahead_second[bank] = pop_ahead_second[STREAM];
+    always @(*) begin
+        slot_kind = 16'd0;
+        slot_address = 56'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                if (slot_bank[2*lane +: 2] == index[1:0]) begin
+                    slot_kind[2*lane +: 2] = stream_slot_kind[4*(4*index + lane / 2) + 2*(lane % 2) +: 2];
+                    slot_address[7*lane +: 7] = {index[1:0], stream_slot_entry[10*(4*index + lane / 2) + 5*(lane % 2) +: 5]};
+                end
             end
-
-            controller_entries u_entries (
-                .clk(clk),
-                .reset_n(reset_q),
-                .lane_entry(lane_entry[20*egress +: 20]),
-                .lane_valid(lane_valid[2*egress +: 2]),
-                .push_count(egress_push_count),
-                .push_address_first(egress_push_first),
-                .push_address_second(egress_push_second),
-                .pop_filled(egress_pop_filled),
-                .pop_error(egress_pop_error),
-                .pop_address_first(egress_pop_first),
-                .pop_address_second(egress_pop_second),
-                .pop_ahead_first(egress_ahead_first),
-                .pop_ahead_second(egress_ahead_second),
-                .lane_kind(lane_kind[4*egress +: 4]),
-                .output_kind(output_kind[4*egress +: 4]),
-                .output_address(output_address[10*egress +: 10])
-            );
         end
-    endgenerate
+    end
+
+    controller_outputs u_outputs (
+        .clk(clk),
+        .reset_n(reset_q),
+        .slot_kind(slot_kind),
+        .slot_address(slot_address),
+        .lane_kind(lane_kind),
+        .output_kind(output_kind),
+        .output_address(output_address)
+    );
 
     // read scheduling
     controller_arbiter u_arbiter (
         .clk(clk),
         .reset_n(reset_q),
-        .request_even(request_even),
-        .request_odd(request_odd),
-        .request_pair(request_pair),
-        .request_last(request_last),
-        .request_last_pair(request_last_pair),
+        .request(request),
+        .lane_free(~tdm_valid),
+        .next_key_first(next_key_first),
+        .next_key_second(next_key_second),
+        .complete_alone(complete_alone),
+        .last_cell(last_cell),
         .request_discard(request_discard),
-        .request_level(request_level),
-        .egress_free_two(egress_free_two),
         .grant(grant),
         .lane_grant(lane_grant),
         .lane_egress(lane_egress),
-        .lane_second(lane_second),
         .lane_pop(lane_pop),
         .lane_end(lane_end),
         .lane_discard(lane_discard)
@@ -471,13 +427,12 @@ module egress_controller (
         .tdm_lane_source(tdm_lane_source),
         .lane_grant(lane_grant),
         .lane_egress(lane_egress),
-        .lane_second(lane_second),
         .lane_pop(lane_pop),
         .lane_end(lane_end),
         .lane_discard(lane_discard),
         .stream_class(stream_class),
-        .head_address_first(head_address_first),
-        .head_address_second(head_address_second),
+        .entry_first(entry_first),
+        .entry_second(entry_second),
         .read_valid(read_valid),
         .read_tdm(read_tdm),
         .read_pop(read_pop),
@@ -486,9 +441,10 @@ module egress_controller (
         .read_tag(read_tag),
         .read_queue(read_queue),
         .crossbar_valid(crossbar_valid),
-        .crossbar_packet(crossbar_packet),
         .crossbar_source(crossbar_source),
-        .crossbar_address(crossbar_address),
+        .packet_valid(packet_valid),
+        .packet_source(packet_source),
+        .packet_address(packet_address),
         .frames_sent(frames_sent),
         .packet_blocks(packet_blocks)
     );
@@ -521,7 +477,7 @@ module egress_controller (
         .pending(calendar_pending),
         .bank_set(calendar_table),
         .tdm_conflicts(tdm_conflicts),
-        .underruns(pop_error),
+        .underruns(underruns),
         .refused(refused_q),
         .frames_sent(frames_sent),
         .packet_blocks(packet_blocks),

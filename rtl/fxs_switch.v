@@ -102,11 +102,12 @@ module fxs_switch (
     wire [7:0] lane_parity;
     wire [527:0] lane_data;
     wire [7:0] crossbar_valid;
-    wire [7:0] crossbar_packet;
     wire [23:0] crossbar_source;
-    wire [39:0] crossbar_address;
+    wire [7:0] packet_valid;
+    wire [23:0] packet_source;
+    wire [55:0] packet_address;
     wire [15:0] output_kind;
-    wire [39:0] output_address;
+    wire [55:0] output_address;
     wire [7:0] output_valid;
     wire [19:0] output_slot;
     wire [3:0] output_marker;
@@ -114,8 +115,11 @@ module fxs_switch (
     wire [527:0] block_data;
     wire [7:0] block_parity;
     wire [7:0] block_error;
-    wire [7:0] write_enable;
-    wire [39:0] write_address;
+    wire [527:0] packet_data;
+    wire [7:0] packet_parity;
+    wire [7:0] packet_error;
+    wire [7:0] packet_write_enable;
+    wire [55:0] packet_write_address;
     wire [3:0] parity_inject;
     wire [7:0] parity_error;
     wire [7:0] error_sent;
@@ -477,9 +481,10 @@ module fxs_switch (
         .status_head_length(status_head_length),
         .status_refused(status_refused),
         .crossbar_valid(crossbar_valid),
-        .crossbar_packet(crossbar_packet),
         .crossbar_source(crossbar_source),
-        .crossbar_address(crossbar_address),
+        .packet_valid(packet_valid),
+        .packet_source(packet_source),
+        .packet_address(packet_address),
         .output_kind(output_kind),
         .output_address(output_address),
         .output_valid(output_valid),
@@ -504,14 +509,18 @@ module fxs_switch (
         .lane_parity(lane_parity),
         .lane_data(lane_data),
         .crossbar_valid(crossbar_valid),
-        .crossbar_packet(crossbar_packet),
         .crossbar_source(crossbar_source),
-        .crossbar_address(crossbar_address),
+        .packet_valid(packet_valid),
+        .packet_source(packet_source),
+        .packet_address(packet_address),
         .block_data(block_data),
         .block_parity(block_parity),
         .block_error(block_error),
-        .write_enable(write_enable),
-        .write_address(write_address)
+        .packet_data(packet_data),
+        .packet_parity(packet_parity),
+        .packet_error(packet_error),
+        .packet_write_enable(packet_write_enable),
+        .packet_write_address(packet_write_address)
     );
 
     top_egress_stage u_egress0 (
@@ -521,10 +530,13 @@ module fxs_switch (
         .block_data(block_data[131:0]),
         .block_parity(block_parity[1:0]),
         .block_error(block_error[1:0]),
-        .write_enable(write_enable[1:0]),
-        .write_address(write_address[9:0]),
+        .packet_data(packet_data[131:0]),
+        .packet_parity(packet_parity[1:0]),
+        .packet_error(packet_error[1:0]),
+        .packet_write_enable(packet_write_enable[1:0]),
+        .packet_write_address(packet_write_address[13:0]),
         .output_kind(output_kind[3:0]),
-        .output_address(output_address[9:0]),
+        .output_address(output_address[13:0]),
         .output_valid(output_valid[1:0]),
         .output_slot(output_slot[4:0]),
         .output_marker(output_marker[0]),
@@ -545,10 +557,13 @@ module fxs_switch (
         .block_data(block_data[263:132]),
         .block_parity(block_parity[3:2]),
         .block_error(block_error[3:2]),
-        .write_enable(write_enable[3:2]),
-        .write_address(write_address[19:10]),
+        .packet_data(packet_data[263:132]),
+        .packet_parity(packet_parity[3:2]),
+        .packet_error(packet_error[3:2]),
+        .packet_write_enable(packet_write_enable[3:2]),
+        .packet_write_address(packet_write_address[27:14]),
         .output_kind(output_kind[7:4]),
-        .output_address(output_address[19:10]),
+        .output_address(output_address[27:14]),
         .output_valid(output_valid[3:2]),
         .output_slot(output_slot[9:5]),
         .output_marker(output_marker[1]),
@@ -569,10 +584,13 @@ module fxs_switch (
         .block_data(block_data[395:264]),
         .block_parity(block_parity[5:4]),
         .block_error(block_error[5:4]),
-        .write_enable(write_enable[5:4]),
-        .write_address(write_address[29:20]),
+        .packet_data(packet_data[395:264]),
+        .packet_parity(packet_parity[5:4]),
+        .packet_error(packet_error[5:4]),
+        .packet_write_enable(packet_write_enable[5:4]),
+        .packet_write_address(packet_write_address[41:28]),
         .output_kind(output_kind[11:8]),
-        .output_address(output_address[29:20]),
+        .output_address(output_address[41:28]),
         .output_valid(output_valid[5:4]),
         .output_slot(output_slot[14:10]),
         .output_marker(output_marker[2]),
@@ -593,10 +611,13 @@ module fxs_switch (
         .block_data(block_data[527:396]),
         .block_parity(block_parity[7:6]),
         .block_error(block_error[7:6]),
-        .write_enable(write_enable[7:6]),
-        .write_address(write_address[39:30]),
+        .packet_data(packet_data[527:396]),
+        .packet_parity(packet_parity[7:6]),
+        .packet_error(packet_error[7:6]),
+        .packet_write_enable(packet_write_enable[7:6]),
+        .packet_write_address(packet_write_address[55:42]),
         .output_kind(output_kind[15:12]),
-        .output_address(output_address[39:30]),
+        .output_address(output_address[55:42]),
         .output_valid(output_valid[7:6]),
         .output_slot(output_slot[19:15]),
         .output_marker(output_marker[3]),

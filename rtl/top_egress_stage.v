@@ -5,10 +5,13 @@ module top_egress_stage (
     input [131:0] block_data,
     input [1:0] block_parity,
     input [1:0] block_error,
-    input [1:0] write_enable,
-    input [9:0] write_address,
+    input [131:0] packet_data,
+    input [1:0] packet_parity,
+    input [1:0] packet_error,
+    input [1:0] packet_write_enable,
+    input [13:0] packet_write_address,
     input [3:0] output_kind,
-    input [9:0] output_address,
+    input [13:0] output_address,
     input [1:0] output_valid,
     input [4:0] output_slot,
     input output_marker,
@@ -26,11 +29,12 @@ module top_egress_stage (
     localparam [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
 
     reg [3:0] kind_q;
-    reg [9:0] address_q;
+    reg [13:0] address_q;
     reg [1:0] valid_q;
     reg [4:0] slot_q;
     reg marker_q;
     wire [1:0] block_idle;
+    wire [1:0] packet_idle;
     wire [137:0] buffer_block;
 
     reg [131:0] stage_data;
@@ -72,14 +76,16 @@ module top_egress_stage (
     // idle flag, kept with the block so that the injection choice needs no wide compare at the east register
     assign block_idle[0] = block_data[65:0] == IDLE_BLOCK;
     assign block_idle[1] = block_data[131:66] == IDLE_BLOCK;
+    assign packet_idle[0] = packet_data[65:0] == IDLE_BLOCK;
+    assign packet_idle[1] = packet_data[131:66] == IDLE_BLOCK;
 
     // packet buffer
     top_packet_buffer u_buffer (
         .clk(clk),
         .test_enable(test_enable),
-        .write_enable(write_enable),
-        .write_address(write_address),
-        .write_block({block_idle[1], block_error[1], block_parity[1], block_data[131:66], block_idle[0], block_error[0], block_parity[0], block_data[65:0]}),
+        .write_enable(packet_write_enable),
+        .write_address(packet_write_address),
+        .write_block({packet_idle[1], packet_error[1], packet_parity[1], packet_data[131:66], packet_idle[0], packet_error[0], packet_parity[0], packet_data[65:0]}),
         .read_address(address_q),
         .read_block(buffer_block)
     );

@@ -2,53 +2,62 @@ module top_packet_buffer (
     input clk,
     input test_enable,
     input [1:0] write_enable,
-    input [9:0] write_address,
+    input [13:0] write_address,
     input [137:0] write_block,
-    input [9:0] read_address,
+    input [13:0] read_address,
     output [137:0] read_block
 );
 
-    // entries 0 to 15 follow the slot order, 16 to 31 hold the blocks that streams read ahead
-    localparam integer ENTRIES = 32;
+    // a ring of twenty entries for each source bank, entry {bank, n}
+    localparam integer BANKS = 4;
+    localparam integer RING = 20;
 
-    wire [69*ENTRIES-1:0] entries;
+    wire [69*BANKS*RING-1:0] entries;
     reg [137:0] selected;
+    genvar bank;
     genvar index;
+    integer source;
     integer entry;
 
     // entries, each behind its own clock gate
     generate
-        for (index = 0; index < ENTRIES; index = index + 1) begin : store
-            wire take_first;
-            wire take_second;
-            wire entry_clk;
-            reg [68:0] value;
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : ring
+            for (index = 0; index < RING; index = index + 1) begin : store
+                localparam [6:0] ADDRESS = 32 * bank + index;
 
-            assign take_first = write_enable[0] & write_address[4:0] == index;
-            assign take_second = write_enable[1] & write_address[9:5] == index;
+                wire take_first;
+                wire take_second;
+                wire entry_clk;
+                reg [68:0] value;
 
-            clock_gate u_gate (
-                .clk(clk),
-                .enable(take_first | take_second),
-                .test_enable(test_enable),
-                .gated_clk(entry_clk)
-            );
+                assign take_first = write_enable[0] & write_address[6:0] == ADDRESS;
+                assign take_second = write_enable[1] & write_address[13:7] == ADDRESS;
 
-            always @(posedge entry_clk)
-                value <= take_first ? write_block[68:0] : write_block[137:69];
+                clock_gate u_gate (
+                    .clk(clk),
+                    .enable(take_first | take_second),
+                    .test_enable(test_enable),
+                    .gated_clk(entry_clk)
+                );
 
-            assign entries[69 * index +: 69] = value;
+                always @(posedge entry_clk)
+                    value <= take_first ? write_block[68:0] : write_block[137:69];
+
+                assign entries[69 * (RING * bank + index) +: 69] = value;
+            end
         end
     endgenerate
 
     // read ports
     always @(*) begin
         selected = 138'h0;
-        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-            if (read_address[4:0] == entry[4:0])
-                selected[68:0] = selected[68:0] | entries[69 * entry +: 69];
-            if (read_address[9:5] == entry[4:0])
-                selected[137:69] = selected[137:69] | entries[69 * entry +: 69];
+        for (source = 0; source < BANKS; source = source + 1) begin
+            for (entry = 0; entry < RING; entry = entry + 1) begin
+                if (read_address[6:0] == {source[1:0], entry[4:0]})
+                    selected[68:0] = selected[68:0] | entries[69 * (RING * source + entry) +: 69];
+                if (read_address[13:7] == {source[1:0], entry[4:0]})
+                    selected[137:69] = selected[137:69] | entries[69 * (RING * source + entry) +: 69];
+            end
         end
     end
 

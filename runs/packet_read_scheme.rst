@@ -121,14 +121,82 @@ underran on one of ten loads (7 in 1,000 rounds). With that:
 - 62 climbs on read slack found no loss (least slack 3 cycles); climbs on cells in use peaked at 208.
 
 The rings cost about 11,000 flops and 160 clock gates more than the first version's plan across the four
-egresses. Neither the one-cycle arbitration nor the sixteen crossbar outputs is mended, and no RTL of this
-version exists.
+egresses.
+
+Read issue split over the key and grant stages
+----------------------------------------------
+
+The path above has about 60 gate levels: ring pointer, slot take, deadline pick, lane ranking, both egress
+passes and the stream's next state. Three ways to cut it were run through the reference model (with the bank's
+cell queue as below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arbitration (model option)
+     - 1,200 random full loads (seeds 10001 and 20001)
+     - Typed loads and climbs
+   * - keys and grants in one cycle, two choices a lane (``lanes``, 2)
+     - 0 failing, peak 194 and 193 cells
+     - no loss
+   * - offers made a cycle ahead from the state advanced by the offer in flight, dropped after a partial grant
+     - not run on the model; the RTL of it (scratch) lost 85, 33 and 29 blocks on three typed loads of the bench
+       where one-cycle issue lost 0, 5 and 4
+     -
+   * - keys formed a cycle ahead as if every offered read were granted, one choice (``speculative``)
+     - 1 failing (seed 10272, 4 underruns)
+     - a climbed load lost frames in 10 of 40 frame draws; a refused stream ranked up to two slots late
+   * - keys from the list registered the cycle before and the ring after this cycle's slots, one choice
+       (``registered``, the default)
+     - 0 failing, peak 197 and 193 cells
+     - no loss on the review's stale-key loads
+
+One choice a lane removes the second egress pass, and keys formed a cycle ahead take the deadline pick and the
+key comparisons out of the grant cycle. The RTL forms its keys as if every offered read were granted, the third
+row: a first RTL of exact keys (the fourth row, keys selected in the grant cycle by that cycle's slot take)
+underran on two bench runs (``queue_fill`` 3, ``stream_timing`` 42 underruns) and was not synthesized, so it was
+set aside. OpenSTA at the slow corner on the synthesized controller, no wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Start and end
+     - Slack
+   * - grant loop
+     - a stream's ``ready`` to its ``read_pointer``
+     - +28.6 ps
+   * - key stage
+     - ``u_deadlines.count`` to the arbiter's registered order bits
+     - +55.9 ps
+   * - commands
+     - ``ready`` to ``u_commands.read_end``
+     - +39.4 ps
+   * - worst
+     - ``reset_q`` to ``u_tables.entry[].value`` (a reset net of 160 loads that synthesis leaves unbuffered)
+     - -125.0 ps
+
+The controller grows from 64,993 to 81,818 cells (7,737 to 9,774 um2) and the top, with the partitions as
+black boxes, from 78,047 to 137,252 cells (12,246 to 20,702 um2), most of it the 80-entry packet buffers and
+their 80:1 read selects; the top's worst core path keeps +455.8 ps.
+
+The bank's cell queue
+---------------------
+
+The model wrote a cell into the macros two cycles after the packer, where the RTL takes three more (stage, store,
+head register). With the RTL's timing, frames become visible three cycles later, and the typed load of 11-block
+frames switched every 20 rounds, the least the rules allow, loses one block in 600 rounds under every
+arbitration above (it lost none with the earlier timing). A review of the scheme found a second family: a
+stream of 7 slots whose bank read walk gives 8 blocks a round loses 46 cycles to another stream of its egress
+and runs dry at the end of a 191-block frame (6 underruns in 150 rounds, in all 20 frame draws). Holding every
+frame start until 9 blocks are read removes both in the model, but aborts 3 frames for want of cells on one of
+70 random loads. Both stay open.
 
 Not checked
 -----------
 
 These are runs, not proofs: no proof shows that the scheme never underruns, or that the sub-bank algorithm
 always succeeds. The 20-round spacing of switches rests on a rough argument and on periods of 2 to 9 and 20
-rounds only. Whether the two-pass arbitration closes in one 914 ps
-cycle is not known, since the model does all of it in the cycle of the read. Random and clustered loads of one
+rounds only. The controller's timing is read on its synthesized netlist without wires, and it has not been
+placed; the RTL's keys were not compared with the model's cycle by cycle. Random and clustered loads of one
 seed share their packet layout. ``--lower-cells`` does not apply the new write walk.

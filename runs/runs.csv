@@ -47,3 +47,5 @@ fxs_switch.17,fxs_switch,global route stage (62 hold buffers; 1 h 36 min on eigh
 fxs_switch.17,fxs_switch,detailed route on 12 threads (0 violations after 16 passes in 2 h 58 min; 1058621 um; no antenna violation),,,,,0,,,
 fxs_switch.17,fxs_switch,ECO stage (67 swaps; 429 hold buffers before any take-back; 1833 nets routed in 3 scratch rounds with 4/3/0 violations; no antenna violation); figures on the stage's new extraction,-49.5,-572.3,-4.6,,0,,,
 ingress_bank.17,ingress_bank,built again from an empty build folder with the flow of commit 93e4b1a (scan stage exempts reset synchronizer flops; bank unchanged); layout picture identical to ingress_bank.16; full sign-off open only on the checks that need the workload run to pass,6.2,0.0,5.2,0,0,6894.3,14875.1,46403
+egress_controller.11,egress_controller,synthesis only (ring read scheme; OpenSTA at the slow corner without wires; read issue grant loop +28.6 ps; worst is the reset net into the slot-owner tables),-125.0,,,,,9774,,81818
+fxs_switch.18,fxs_switch,synthesis only (ring read scheme; partitions as black boxes; OpenSTA at the slow corner without wires),455.8,,,,,20702,,137252

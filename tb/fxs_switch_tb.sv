@@ -174,7 +174,7 @@ module fxs_switch_tb;
         // the bridge works at any clock ratio, so most runs program their tables on a fast apb clock
         apb_period_ns = test_name == "apb_reset" ? 10.0 : 1.0;
         void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
-        watchdog_ns = test_name == "workload" ? 120000.0 : 30000.0;
+        watchdog_ns = test_name == "workload" ? 120000.0 : test_name == "stream_timing" ? 100000.0 : 30000.0;
         fail_limit = 60;
         void'($value$plusargs("fail_limit=%d", fail_limit));
         trace_first = -1;

@@ -18,6 +18,9 @@
     // a higher class frame complete this long before a lower one starts must have gone first
     localparam int PRIORITY_SLACK = 64;
 
+    // buffer entries of a stream's ring
+    localparam int RING_ENTRIES = 20;
+
     // east edge
     bit east_armed;
     bit east_quiet;
@@ -69,6 +72,8 @@
     int stream_frame [EGRESSES][BANKS];
     int stream_index [EGRESSES][BANKS];
     bit stream_allow_underrun [EGRESSES][BANKS];
+    int stream_last_end [EGRESSES][BANKS];
+    bit stream_held [EGRESSES][BANKS];
     int client_next_expected [BANKS][CLIENTS];
     int queue_last_end [BANKS][64];
     int frames_intact;
@@ -111,6 +116,8 @@
                 stream_frame[egress][bank] = 0;
                 stream_index[egress][bank] = 0;
                 stream_allow_underrun[egress][bank] = 1'b0;
+                stream_last_end[egress][bank] = -1;
+                stream_held[egress][bank] = 1'b0;
             end
         end
         for (int bank = 0; bank < bank_limit; bank++) begin
@@ -379,6 +386,12 @@
         end
         check_priority(egress, bank, client, frame);
 
+        // a frame that arrived whole after the last frame of its stream left whole, or the first since the core
+        // reset, was chosen after its stream had run out, so that its blocks 0 to 8 were read before it left.
+        // After an error block the rest of that frame may still be read, and nothing is known.
+        stream_held[egress][bank] = stream_last_end[egress][bank] == -1
+                                    || (stream_last_end[egress][bank] >= 0
+                                        && frame_end_cycle[bank][client][frame] > stream_last_end[egress][bank]);
         stream_in_frame[egress][bank] = 1'b1;
         stream_client[egress][bank] = client;
         stream_frame[egress][bank] = frame;
@@ -387,9 +400,19 @@
         window_client_blocks[bank][client] += window_state == 2;
     endfunction
 
-    // no complete frame of a higher class of the stream may wait behind this one
+    // no complete frame of a higher class of the stream may wait behind this one. A stream chooses its next frame
+    // once it has read the frame before, whose last block may then wait in its ring behind 19 others, so a higher
+    // class frame that completes meanwhile is also allowed the rounds that the stream's slots take to empty a
+    // full ring.
     function automatic void check_priority(int egress, int bank, int client, int frame);
         int waiting;
+        int slots;
+        int slack;
+        slots = 0;
+        for (int slot = 0; slot < slot_limit; slot++)
+            if (hw_owner[active_set][egress][slot] == owner_packet(bank))
+                slots++;
+        slack = PRIORITY_SLACK + (slots > 0 ? POSITIONS * ((RING_ENTRIES + slots - 1) / slots) : 0);
         for (int other = 0; other < client_limit; other++) begin
             if (client_egress[bank][other] != egress || client_queue[bank][other] >= client_queue[bank][client])
                 continue;
@@ -397,7 +420,7 @@
             if (waiting >= plan_next[bank][other] || plan_expect[bank][other][waiting] != EXPECT_INTACT)
                 continue;
             if (frame_end_cycle[bank][other][waiting] >= 0
-                && frame_end_cycle[bank][other][waiting] + PRIORITY_SLACK < cycle - EAST_DELAY)
+                && frame_end_cycle[bank][other][waiting] + slack < cycle - EAST_DELAY)
                 fail($sformatf("egress %0d starts frame %0d of bank %0d client %0d (queue %0d) while frame %0d of client %0d (queue %0d) has been complete since cycle %0d",
                                egress, frame, bank, client, client_queue[bank][client], waiting, other,
                                client_queue[bank][other], frame_end_cycle[bank][other][waiting]));
@@ -415,8 +438,12 @@
         index = stream_index[egress][bank];
         expectation = plan_expect[bank][client][frame];
         stream_in_frame[egress][bank] = 1'b0;
+        stream_last_end[egress][bank] = -2;
         frame_error_index[bank][client][frame] = index;
         if (stream_allow_underrun[egress][bank] && expectation == EXPECT_INTACT) begin
+            if (stream_held[egress][bank] && index < 9)
+                fail($sformatf("egress %0d: frame %0d of bank %0d client %0d, held after its stream ran out, underran at block %0d",
+                               egress, frame, bank, client, index));
             frame_outcome[bank][client][frame] = OUTCOME_UNDERRUN;
             frames_underrun++;
             return;
@@ -469,6 +496,7 @@
             stream_index[egress][bank]++;
             if (stream_index[egress][bank] == length) begin
                 stream_in_frame[egress][bank] = 1'b0;
+                stream_last_end[egress][bank] = cycle;
                 frame_outcome[bank][client][frame] = OUTCOME_INTACT;
                 frames_intact++;
                 if (plan_expect[bank][client][frame] != EXPECT_INTACT
@@ -487,6 +515,7 @@
                        describe_block(block)));
         frame_outcome[bank][client][frame] = OUTCOME_CORRUPT;
         stream_in_frame[egress][bank] = 1'b0;
+        stream_last_end[egress][bank] = -2;
         if (kind == KIND_START)
             start_frame(egress, bank, block);
     endfunction

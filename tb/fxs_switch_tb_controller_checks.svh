@@ -168,10 +168,12 @@
     endtask
 
     // the ties come first, while the arbiter's pointers still hold their reset values, so that the
-    // tie sequence is the same in every run
+    // tie sequence is the same in every run. The typed loads follow a core reset.
     task automatic test_stream_timing();
         bring_up();
         tie_step();
         report_timing_step();
         final_checks(1'b1);
+        reset_after_load("length report steps");
+        run_typed_loads();
     endtask

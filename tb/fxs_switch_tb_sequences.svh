@@ -38,6 +38,12 @@
 
     // write what differs into one set
     task automatic program_set(input int set);
+        program_tables(set);
+        program_quotas();
+    endtask
+
+    // the quotas are shared by both sets, so that tables written ahead into the inactive set leave them alone
+    task automatic program_tables(input int set);
         int writes;
         writes = 0;
         for (int bank = 0; bank < bank_limit; bank++)
@@ -54,7 +60,6 @@
                     hw_owner[set][egress][slot] = stage_owner[egress][slot];
                     writes++;
                 end
-        program_quotas();
         note($sformatf("table set %s written, %0d registers", set == 0 ? "A" : "B", writes));
     endtask
 
@@ -108,7 +113,7 @@
         reg_write(REG_CALENDAR_CONTROL, 32'h1);
     endtask
 
-    task automatic complete_switch();
+    task automatic follow_switch();
         int waited;
         reg_poll(REG_CALENDAR_STATUS, 32'h4, 32'h0, 200, "CALENDAR_STATUS.pending");
         waited = 0;
@@ -121,6 +126,10 @@
             switch_pending = 1'b0;
         end
         active_set = set_new;
+    endtask
+
+    task automatic complete_switch();
+        follow_switch();
         reg_expect(REG_CALENDAR_STATUS, {28'd0, active_set[0], 1'b0, active_set[0], 1'b1}, 32'hF, "CALENDAR_STATUS");
         for (int bank = 0; bank < bank_limit; bank++)
             reg_expect(bank_register(bank, BANK_STATUS), {30'd0, active_set[0], 1'b0}, 32'h3, "BANK_STATUS");
@@ -388,8 +397,10 @@
             write_conflicts_sent[bank] = 0;
         end
         for (int egress = 0; egress < egress_limit; egress++) begin
-            for (int bank = 0; bank < bank_limit; bank++)
+            for (int bank = 0; bank < bank_limit; bank++) begin
                 stream_in_frame[egress][bank] = 1'b0;
+                stream_last_end[egress][bank] = -1;
+            end
             east_nonidle[egress] = 0;
             east_errors[egress] = 0;
             inject_seen[egress] = 0;

@@ -21,7 +21,7 @@ set strap_pitch 5.4
 set pin_layer M6
 set pin_groups {
     {west 0.02 0.98 {read_* status_* calendar_*}}
-    {east 0.40 0.98 {crossbar_* output_*}}
+    {east 0.40 0.98 {crossbar_* packet_* output_*}}
     {east 0.02 0.38 {clk reset_n scan_* cfg_*}}
 }
 
