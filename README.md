@@ -25,16 +25,19 @@ configuration as it is. The west inputs and east outputs are now timed against
 the forwarded clocks `west_clk` and `east_clk`. The bank, whose RTL and
 constraints did not change, was built again from an empty build folder and
 came out identical to ingress_bank.16 (ingress_bank.17); its sign-off is open
-only on the checks that need every bench run to pass. The controller's RTL
-and constraints did not change either, but it has not been built again with
-the changed scan stage, and the top must be laid out and signed off again.
+only on the checks that need every bench run to pass. The controller and the
+top changed with the packet read scheme below and must be laid out and signed
+off again.
 Their layout figures below are of runs before these changes (commit d508611
 or earlier): both partitions signed off there (ingress_bank.16,
 egress_controller.10), and the top (fxs_switch.17) routed clean but missed
 setup by 49.5 ps and hold by 4.6 ps after its ECO stage, with no final stage.
-The packet read scheme is still open: the testbench's random full loads that
-keep the provisioning rules underrun on 5 of 17. The items under "Open" are
-the next work.
+The packet read scheme is now the ring scheme of the specification (two
+packet lanes an egress, a ring of 20 buffer entries a stream, deadline-ranked
+reads issued over a key stage and a grant stage). It is in the RTL and the
+testbench but not yet laid out, and loads that keep the provisioning rules
+are still known to underrun (specification, "Provisioning rules"). The
+items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -55,10 +58,10 @@ are estimates.
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
-| Sustained slots | at least 80 a round | not met: over the `workload` run's 17 random full loads that keep the provisioning rules, 5 underrun; of the 14 loads measured over their last 20 rounds, 11 carry 80 a round, random seed 10009 73.4 (1,468 non-idle blocks), clustered seed 10008 77.0 (1,539) and random seed 10005 77.4 (1,547); the run's fixed workload carries 80 | sign-off bench check, `test=workload`, RTL of commit 40712b4 with the random full loads of `tests/cases/full_loads.hex` |
-| Testbench | every run passes | 11 of 12 runs pass; `workload` fails on its random full loads (37 failed checks: 29 frames ending in an error block, 5 underrun counts and 3 rate misses), listed in `signoff/pending`; `core_reset` and `apb_reset` hold the new reset checks | sign-off lock, design and bench checks of the top, RTL of commit 40712b4 with the random full loads |
-| Coverage | 90% of lines and branches | not judged while `workload` fails; before its random full loads, top bench 99.46% of lines and 99.44% of branches; the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage check of the top on commit 40712b4 (`--only coverage`), the partitions in their full runs on commit f1f4099 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while `workload` fails; before its random full loads, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
+| Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; not met by `egress_merge` (4,799 of 4,800 blocks in 60 rounds) and the typed crowded load of `stream_timing` (1,599 of 1,600 in 20 rounds) | sign-off bench check of the top, `test=workload`, commit d9ced5c |
+| Testbench | every run passes | 10 of 12 runs pass; `egress_merge` fails by one block (above) and `stream_timing` fails on three of its five typed loads of the reference model's tests (5 and 4 underruns on the two loads that switch every 4 rounds, one block short on the crowded load), listed in `signoff/pending`; the runs take 43 s together, over the 40 s that sign-off asks | sign-off lock, design and bench checks of the top, commit d9ced5c |
+| Coverage | 90% of lines and branches | not judged while bench runs fail; before the ring read scheme, top bench 99.46% of lines and 99.44% of branches; the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage check of the top on commit 40712b4 (`--only coverage`), the partitions in their full runs on commit f1f4099 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while bench runs fail, and the mutant bench does not build on this RTL's netlist (Verilator BLKANDNBLK); before the ring read scheme, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis; top 60,710 on the RTL with the reset synchronizers (synthesis outside the runs, whose top early sign-off passes sdc, constrained and exceptions) | ingress_bank.10, egress_controller.7, fxs_switch.6 |
@@ -165,16 +168,21 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   stream (0, 0) takes in one cycle.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
-- The packet read scheme is still open. The `workload` run takes 17 random
-  full loads that keep the provisioning rules (drawn by `tests/full_loads.py`
-  with the reference model), and 5 of them underrun on this RTL, so the run
-  fails and stands in `signoff/pending`. The reference model's ring scheme, in
-  its second version with rings of 20 entries per stream, passes 1,200 such
-  loads and the loads built to break its first version, but its crossbar
-  needs sixteen outputs against the eight egress lanes of the requirements,
-  and the RTL of the first version (commit 7e22fd9 on the branch
-  `ring-read-scheme`, not merged) misses the core clock by about 969 ps in the
-  read issue (runs/packet_read_scheme.rst).
+- The packet read scheme does not yet meet its aim. The reference model
+  finds legal loads that underrun: a stream refused a read ranks up to two
+  slots late (one of 1,200 random full loads, random seed 10272, 4
+  underruns, and a climbed load in 10 of 40 frame draws); a calendar switch
+  that moves a stream earlier, 20 rounds after the one before, loses one
+  block in 600 rounds (model test kept as an expected failure); and a stream
+  whose egress lanes go to an earlier-deadline stream runs dry at the end of
+  a long frame. Exact keys remove the first in the model, but their first RTL
+  underran in two bench runs and was set aside. The crossbar has eight packet
+  outputs beside the eight egress lanes that the requirements name
+  (design review row 17). Record: runs/packet_read_scheme.rst.
+- The controller's read issue keeps +28.6 ps on its synthesized netlist
+  without wires (grant loop), and a reset net of 160 loads into the slot-owner
+  tables misses by 125 ps there until the flow buffers it; neither has been
+  placed.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
@@ -186,8 +194,11 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   not hold at either corner. Flat timing in both modes has been run only on
   synthesized netlists with stand-in parasitics, to see its checks fail on
   their planted faults.
-- Every level is two to four times its planned size at synthesis; the top's
-  60,573 cells exceed the 42,000 that the size check allows.
+- Every level is two to ten times its planned size at synthesis. With the
+  ring scheme the controller has 81,818 cells and the top, with the
+  partitions as black boxes, 137,252, most of it the 80-entry packet buffers
+  and their read selects; both exceed what the size check allows (57,000 and
+  42,000), and the top's floorplan must be sized again for them.
 - Flat timing across the levels, the insertion and skew checks on routed
   levels, and the top's layout checks and drop have not been run. The
   partitions' layout checks and scan shift ran on their routed databases.
