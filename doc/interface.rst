@@ -301,7 +301,8 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - 0
      - packet-slot blocks outside frames (idles and others), every
        packet-slot block of a word taken under the calendar alarm, and the
-       rest of a frame aborted by a table switch or by the alarm
+       rest of a frame aborted by a table switch, by the alarm or by a full
+       cell queue
    * - 0x1A0
      - ``FRAMES_APPENDED``
      - RO
