@@ -294,14 +294,15 @@ Offsets are from the bank's base, 0x200 + 0x200 x b.
      - RO
      - 0
      - packet blocks taken into frames, aborted frames included, from the
-       start block to the block of the abort and on to the terminate block
+       start block to the block of the abort and, unless ``BLOCKS_DROPPED``
+       takes them, on to the terminate block
    * - 0x19C
      - ``BLOCKS_DROPPED``
      - RO
      - 0
      - packet-slot blocks outside frames (idles and others), every
        packet-slot block of a word taken under the calendar alarm, and the
-       rest of a frame aborted by a table switch, by the alarm or by a full
+       rest of a frame aborted by a table switch, by the alarm or at a full
        cell queue
    * - 0x1A0
      - ``FRAMES_APPENDED``

@@ -266,8 +266,9 @@ depends on the cause. A shorter one is freed. In both cases
 ``FRAMES_ABORTED`` counts it, ``RUNTS`` does not, and the client drops its
 blocks until its next start block. The block of the abort and the rest of the
 frame up to its terminate block count in ``PACKET_BLOCKS``. After an abort by
-a table switch, by the calendar alarm or by a full cell queue, the rest of the
-frame counts in ``BLOCKS_DROPPED`` instead. A frame that starts again after a start block inside a frame begins
+a table switch or by the calendar alarm they count in ``BLOCKS_DROPPED``
+instead. After an abort at a full cell queue the block of the abort counts in
+``PACKET_BLOCKS`` and the rest in ``BLOCKS_DROPPED``. A frame that starts again after a start block inside a frame begins
 with that start block.
 
 Queues and the dequeue loop

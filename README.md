@@ -17,27 +17,17 @@ has the same layout), and the top after its detailed route on the routed
 partition views (fxs_switch.17, drawn without its filler cells) in
 `runs/fxs_switch.17.png`.
 
-The design is not signed off. The RTL changed after its freeze for defects
-that tests found: the reset inputs now clear their synchronizers
-asynchronously, so every pulse resets its domain, a short core reset no longer
-lets stale words out of the east ports, and an APB reset leaves a locked PLL's
-configuration as it is. The west inputs and east outputs are now timed against
-the forwarded clocks `west_clk` and `east_clk`. The bank, whose RTL and
-constraints did not change, was built again from an empty build folder and
-came out identical to ingress_bank.16 (ingress_bank.17); its sign-off is open
-only on the checks that need every bench run to pass. The controller and the
-top changed with the packet read scheme below and must be laid out and signed
-off again.
-Their layout figures below are of runs before these changes (commit d508611
-or earlier): both partitions signed off there (ingress_bank.16,
-egress_controller.10), and the top (fxs_switch.17) routed clean but missed
-setup by 49.5 ps and hold by 4.6 ps after its ECO stage, with no final stage.
-The packet read scheme is now the ring scheme of the specification (two
-packet lanes an egress, a ring of 20 buffer entries a stream, deadline-ranked
-reads issued over a key stage and a grant stage). It is in the RTL and the
-testbench but not yet laid out, and loads that keep the provisioning rules
-are still known to underrun (specification, "Provisioning rules"). The
-items under "Open" are the next work.
+The design is not signed off. The bank is laid out and signed off on its
+current RTL and constraints (ingress_bank.16, built again identically as
+ingress_bank.17 on commit be81ec0), and its sign-off is now open only on the
+checks that need every bench run to pass. The controller and the top carry
+the ring packet read scheme of commit d9ced5c and are not laid out on it.
+Their layout figures below are of runs on earlier RTL (commit d508611 or
+before), where the controller signed off (egress_controller.10) and the top
+(fxs_switch.17) routed clean but missed setup by 49.5 ps and hold by 4.6 ps
+after its ECO stage, with no final stage. Loads that keep the provisioning
+rules are still known to underrun, and two bench runs fail
+(`signoff/pending`). The items under "Open" are the next work.
 
 ## Targets and measured results
 
