@@ -49,3 +49,4 @@ fxs_switch.17,fxs_switch,ECO stage (67 swaps; 429 hold buffers before any take-b
 ingress_bank.17,ingress_bank,built again from an empty build folder with the flow of commit 93e4b1a (scan stage exempts reset synchronizer flops; bank unchanged); layout picture identical to ingress_bank.16; full sign-off open only on the checks that need the workload run to pass,6.2,0.0,5.2,0,0,6894.3,14875.1,46403
 egress_controller.11,egress_controller,synthesis only (ring read scheme; OpenSTA at the slow corner without wires; read issue grant loop +28.6 ps; worst is the reset net into the slot-owner tables),-125.0,,,,,9774,,81818
 fxs_switch.18,fxs_switch,synthesis only (ring read scheme; partitions as black boxes; OpenSTA at the slow corner without wires),455.8,,,,,20702,,137252
+egress_controller.11,egress_controller,global placement on commit d43202a (timing-driven placer reads worst slack -650 ps before repair; path not read; effective utilization 0.543; 5 scan chains of about 1800 flops against 1500; early sign-off passes lock placement exceptions constrained sdc),-650,,,,,,,

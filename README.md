@@ -171,8 +171,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   (design review row 17). Record: runs/packet_read_scheme.rst.
 - The controller's read issue keeps +28.6 ps on its synthesized netlist
   without wires (grant loop), and a reset net of 160 loads into the slot-owner
-  tables misses by 125 ps there until the flow buffers it; neither has been
-  placed.
+  tables misses by 125 ps there. At global placement (egress_controller.11)
+  the timing-driven placer reads a worst slack of -650 ps before repair, on a
+  path not yet read, and the scan stage makes 5 chains of about 1,800 flops
+  against the 1,500 of the plan, since the controller has 5 scan ports.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
