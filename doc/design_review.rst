@@ -5,11 +5,11 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan found five more cases (rows 12 to 16), random full loads through the
 reference model found row 17, and a reading of the ring read scheme that
-followed found rows 18 and 19. Each row gives the failing case, its severity,
-the change made, and the test or run that covers it. A run named
-here is a run of the top-level testbench (``+test=NAME``) or a flow or
-sign-off run recorded under ``runs/``. A row whose run does not exist yet says
-so.
+followed found rows 18 and 19. Row 20 is the change of architecture that the
+fix of row 19 makes. Each row gives the failing case, its severity, the change
+made, and the test or run that covers it. A run named here is a run of the
+top-level testbench (``+test=NAME``) or a flow or sign-off run recorded under
+``runs/``. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +174,12 @@ so.
        from a bank whose sub-banks are free in separate runs, and a frame
        that leaves after two blocks read ahead falls behind its slots.
      - high
-     - The ring read scheme: two packet lanes an egress that carry no TDM
-       block, a ring of 20 buffer entries a stream, the two blocks of a cell
-       in either order, reads ranked by the deadline of the slot that takes
-       them, a hold of 9 blocks after a stream runs out, and rules on the TDM
-       sub-banks and on switch spacing. The crossbar gains eight packet
-       outputs beside the eight egress lanes that the requirements name, and
-       the top's packet buffers grow to 80 entries an egress.
+     - The ring read scheme: packet lanes that carry no TDM block, a ring of
+       20 buffer entries a stream, the two blocks of a cell in either order,
+       reads ranked by the deadline of the slot that takes them, a hold of 9
+       blocks after a stream runs out, and rules on the TDM sub-banks and on
+       switch spacing. The top's packet buffers grow to 80 entries an egress.
+       Row 20 gives the packet lanes their present form.
      - ``workload`` (17 random full loads, each checked frame by frame and
        failing on any underrun), ``stream_timing`` (five loads typed in from
        the reference model's tests); reference model runs recorded in
@@ -204,12 +203,34 @@ so.
        earlier-deadline stream in many cycles, runs dry at the end of a long
        frame.
      - high
-     - None yet. Exact keys remove the first in the reference model but not
-       yet in the RTL; holding every frame start until 9 blocks are read
-       removes the other two in the model but aborts frames for want of cells
-       on other random loads.
-     - reference model test
+     - Packet rings written from their own bank's lanes (row 20). In the
+       random load of the first kind and in the loads of the other two, the
+       stream that underran had lane winners refused by its egress, whose two
+       packet lanes went to another of its streams of earlier deadline. No
+       egress now limits the packet reads it accepts, so the cycles that the
+       bank read walk counts are the bank's streams' own. Keys are still
+       formed as if every offered read were granted.
+     - reference model tests
        ``test_switch_every_twenty_rounds_that_moves_a_stream_half_a_round``
-       (expected failure); the other loads are not yet tests
+       and
+       ``test_stream_whose_egress_lanes_go_to_another_stream_keeps_its_frames_with_bank_lanes``
+       (a climbed load of the third kind), each failing with two packet lanes
+       an egress; ``rule_search.py`` on the 1,200 random full loads, recorded
+       in ``runs/``. The climbed load of the first kind was not run again.
+   * - 20
+     - The fix of row 19 changes the architecture. The crossbar's eight
+       packet outputs and the egress's choice among its lane winners go, and
+       each egress's packet buffer takes up to eight writes a cycle, two for
+       each ring.
+     - medium
+     - The top registers the eight sub-bank lanes once more, beside the
+       crossbar register, as packet lanes. The controller sends one packet
+       command for each sub-bank lane (valid, egress, entry), and the ring of
+       stream (e, b) is written only from bank b's two packet lanes. The
+       crossbar keeps the eight egress lanes that the requirements name for
+       TDM blocks, and the packet buffers keep 80 entries an egress.
+     - ``stream_timing``, ``egress_merge`` and ``workload`` on the changed
+       RTL, and synthesis of the controller and the top (``runs/``), not run
+       yet
 
 No requirement was eased by the review.

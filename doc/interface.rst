@@ -110,7 +110,7 @@ Ports
      - test mode, scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 39
+     - 50
      - south
      - ``scan_clk``
      - scan chains
@@ -499,8 +499,8 @@ Requests that meet
      - Both take effect; the read sees the queue as it was before the append.
    * - Packet read of an empty queue
      - Refused; the lane carries an error flag, and it is counted.
-   * - Reads of several streams on one sub-bank lane, or more lane winners
-       than packet lanes on one egress
+   * - Reads of several streams on one sub-bank lane, or reads of two streams
+       of one bank that would both pop a cell
      - The read whose slot comes first is served (specification, "Packet
        buffer and read scheduling"); the others wait, and a refused lane stays
        idle in that cycle.

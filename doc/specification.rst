@@ -382,20 +382,23 @@ table sets. A stream whose ring is full therefore has its blocks for the next
 14 cycles already read, and from then on it needs from its bank only as many
 blocks a round as it has slots, which the bank read walk gives.
 
-Packet blocks reach the buffer on two packet lanes of each egress, which carry
-no TDM block, so the TDM slots of an egress never limit its packet reads. A
-block read in cycle t is written into its entry at the end of t + 5, and the
-egress stage register takes a slot's block at the end of T + 5, where T is the
-cycle in which a TDM read for that slot would be issued. The read of a slot's
-block must therefore be issued by T - 1. The entry that a slot empties takes a
-new read from T + 1 on, and that block is written at T + 6, after the egress
-stage has taken the old one.
+Packet blocks reach the buffers on eight packet lanes, one for each sub-bank
+lane. The ring of stream (e, b) takes its entries from bank b's two packet
+lanes only, and a packet lane writes into at most one ring in a cycle. No
+egress therefore limits the packet reads it accepts, and besides the TDM reads
+of its bank, the reads of a stream compete only with those of the other streams
+of its bank. A block read in cycle t is written into its entry at the end of
+t + 5, and the egress stage register takes a slot's block at the end of T + 5,
+where T is the cycle in which a TDM read for that slot would be issued. The
+read of a slot's block must therefore be issued by T - 1. The entry that a slot
+empties takes a new read from T + 1 on, and that block is written at T + 6,
+after the egress stage has taken the old one.
 
 A stream reads the two blocks of its head cell in either order, and both in one
-cycle where both sub-banks and two packet lanes are free. It reads the next
-cell from the cycle after the read that pops the head cell. The first read of a
-cell takes a ring entry for each block of the cell. A stream reads only blocks
-0 to 8 of a frame whose length has not reached the controller.
+cycle where both sub-banks are free. It reads the next cell from the cycle
+after the read that pops the head cell. The first read of a cell takes a ring
+entry for each block of the cell. A stream reads only blocks 0 to 8 of a frame
+whose length has not reached the controller.
 
 Every read is ranked by its deadline, the cycle T of the slot that will take
 its block. With n entries of its ring in use, a stream's next block goes to the
@@ -405,21 +408,22 @@ among them ranks after every block with a deadline. A stream without slots in
 the next 14 cycles reads nothing.
 
 In each cycle, TDM reads take their sub-banks first. Each remaining sub-bank
-lane then takes, among the reads that its bank's streams can make in its
+lane then takes, among the reads that its bank's four streams can make in its
 sub-bank, the one with the earliest deadline, so one stream can win both lanes
-of its bank with both blocks of its head cell. Each egress accepts the lane
-winners offered to it in deadline order up to its two packet lanes, and a lane
-whose winner is refused stays idle in that cycle. When reads of two streams of
-one bank would both pop a cell, the one with the later deadline is not issued.
-Remaining ties rotate round robin among the 16 streams.
+of its bank with both blocks of its head cell. Every lane winner is issued
+except where the winners of a bank's two lanes are reads of two streams that
+would both pop a cell. The one with the later deadline is then not issued, and
+its lane stays idle in that cycle. Remaining ties rotate round robin among the
+16 streams.
 
 The deadlines that rank the reads of a cycle are formed in the cycle before,
 from each stream's ring and list as they will be once the slots of that cycle
-have taken their blocks and every read that the stream offers in it is
-granted. A stream whose read is refused therefore ranks later than its state
-gives, by up to two slots or with no deadline, until a cycle in which all its
-offered reads are granted. This keeps the deadline lookup and the key
-comparisons out of the cycle that grants the reads.
+have taken their blocks and every read that the stream offers in it is granted.
+A stream whose offered read loses its lane or its pop to another stream of its
+bank therefore ranks later than its state gives, by up to two slots or with no
+deadline, until a cycle in which all its offered reads are granted. This keeps
+the deadline lookup and the key comparisons out of the cycle that grants the
+reads.
 
 A stream has run out in every cycle in which it reads no frame, because every
 read of its last frame has been issued, and none of its queues holds a frame
@@ -508,7 +512,9 @@ missing block of a begun cell, and a cell is done when both its blocks are
 read. The next cell starts in the next position. The walk goes round three
 times, starting with no block of the cell read, or with either block read, and
 the blocks read in the third round, fewest over the three starts, are the
-figure of the rule.
+figure of the rule. Because every ring takes its entries from its own bank's
+lanes, the sub-bank cycles that the walk counts go to the streams of that bank
+alone, and no egress refuses a read in them.
 
 The lower-cell write walk follows the cell queue of a bank that never empties.
 Each half of the head cell is written in the first position from its start in
@@ -549,50 +555,38 @@ testbench. A search that climbed 9,702 single-bank layouts of 2 to 18 TDM
 slots toward layouts that the algorithm cannot provision found none.
 
 On loads that meet the conditions and keep these rules, the reference model
-finds no underrun and no abort on almost all random loads. Its runs
-``rule_search.py "" --arrangements 300 --full 150 --burst 75 --clustered 75
---rounds 1000`` with
-``--first-seed 10001`` and ``20001`` drew 1,200 full loads provisioned by that
-algorithm, with every client sending frames of 64 to 1,518 bytes back to back:
-300 of random shape, 150 of the full-load shape (16 TDM and 4 packet slots per
-ingress, all packets to egress 0 in 16 slots, 4 naming each bank), 75 with a
-12-slot stream from one bank whose TDM slots one egress reads in runs, and 75
-with every bank's TDM slots read in runs. Each ran for 1,000 rounds, and all
-but one had no underrun and no abort, with at most 198 cells in a bank and 20
-entries in a ring.
-With entries in slot order and packet blocks on the egress lanes that TDM
-leaves, 91 of the first 200 of these loads lose frames within 1,000 rounds
+finds no underrun and no abort. Its runs ``rule_search.py "" --arrangements 300
+--full 150 --burst 75 --clustered 75 --rounds 1000`` with ``--first-seed
+10001`` and ``20001`` drew 1,200 full loads provisioned by that algorithm, with
+every client sending frames of 64 to 1,518 bytes back to back: 300 of random
+shape, 150 of the full-load shape (16 TDM and 4 packet slots per ingress, all
+packets to egress 0 in 16 slots, 4 naming each bank), 75 with a 12-slot stream
+from one bank whose TDM slots one egress reads in runs, and 75 with every
+bank's TDM slots read in runs. Each ran for 1,000 rounds with no underrun and
+no abort, with at most 194 cells in a bank and 20 entries in a ring. With
+entries in slot order and packet blocks on the egress lanes that TDM leaves,
+91 of the first 200 of these loads lose frames within 1,000 rounds
 (``rule_search.py "scheme=entries" ...``).
 
-Three loads built against smaller rings run without loss: 11-block frames on a
-stream that takes 10 slots in 7 cycles, switches every 4 rounds between two
-table sets that move such a stream by half a round, and a stream of 6 slots
-from a bank read 9 times a round on one sub-bank while its egress serves 12
-slots of another bank. Each underruns with rings of 10.
+Loads built against the scheme's weak points run without loss as well:
 
-Loads that keep the rules and underrun are still known, so the packet read
-scheme does not yet meet its aim:
+* 11-block frames on a stream that takes 10 slots in 7 cycles
+* the same load with its two streams swapped between the halves of their
+  egress every 20 rounds, so that a switch gives a stream 20 slots in 14
+  cycles while its clients send at the slot rate, and the same switched every
+  5 or 10 rounds, closer than the rules allow
+* switches every 4 rounds between two table sets that move such a stream by
+  half a round
+* a stream of 6 slots from a bank read 9 times a round on one sub-bank while
+  its egress serves 12 slots of another bank
+* a stream of 7 slots from a bank whose walk gives 8 blocks a round, with
+  191-block frames among 11-block ones, beside a 9-slot stream of the same
+  egress
 
-* a stream whose read is refused and which then ranks late. One of the 1,200
-  loads above (random seed 10272) underruns 4 times, and a load climbed
-  toward small read slack loses frames in 10 of 40 draws of its frames.
-  Exact deadlines, from the list registered in the cycle before and the ring
-  as the slots of the cycle leave it (model options ``arbitration=
-  "registered"`` and ``"lanes"``), lose nothing on these loads but are not
-  yet in the RTL.
-* a calendar switch that moves a stream's slots earlier while the stream holds
-  only the blocks that its clients have sent, since clients that send at the
-  slot rate never let the ring fill. The first load above, switched every 20
-  rounds, loses one block in 600 rounds.
-* a stream whose egress's two packet lanes go to another stream of earlier
-  deadline in many of the cycles where its sub-bank is free. The bank read
-  walk counts those cycles as the stream's, so a stream of 7 slots from a
-  bank whose walk gives 8 blocks a round can run dry at the end of a long
-  frame.
-
-A test of the reference model keeps the switch load as an expected failure.
-The others were found by searches over random full loads and are not yet
-tests.
+The loads with switches that move a stream by half a round underrun with rings
+of 10 and not with rings of 14 or 20. No load that meets the conditions and
+keeps the rules is known to underrun or abort. This rests on the searches
+above, not on a proof.
 
 Buffer sizing
 ~~~~~~~~~~~~~
@@ -614,7 +608,7 @@ arrive while a held frame waits for its reads.
 
 The reference model's buffer run, two clients of back-to-back 1,518-byte frames
 in every bank, peaks at 192 cells, and the 1,200 random full loads above at
-198. Neither aborts a frame.
+194. Neither aborts a frame.
 
 Calendar switch
 ---------------
@@ -800,17 +794,20 @@ Crossbar and egress stages
 
 Each bank's two lanes are registered at the top on arrival. The crossbar
 connects the eight sub-bank lanes to eight egress lanes (two per egress) for
-TDM blocks as the controller's ``crossbar_*`` commands name, and to eight
-packet lanes (two per egress) as its ``packet_*`` commands name. Packet blocks
-are written into their egress's packet buffer at the entry the command names. Each egress stage
-then builds the east word from the controller's ``output_*`` commands: a TDM
-block from its egress lane, a packet block from the buffer, an idle block or an
-error block. It sends an error block in place of any block with a parity error,
-an invalid sync header or a lane error flag, and counts the parity errors of
-blocks that have a valid sync header and no lane error flag, since a TDM row not
-written since the core reset may hold any payload and parity. A write
-to ``PARITY_INJECT`` inverts one payload bit of the next non-idle block of the
-named egress, for test. The east word is registered at the east edge.
+TDM blocks as the controller's ``crossbar_*`` commands name. Beside the
+crossbar register, the top registers the eight sub-bank lanes once more as the
+packet lanes. The controller sends one ``packet_*`` command for each sub-bank
+lane, with a valid bit, an egress and an entry (0 to 19) of that egress's ring
+for the lane's bank, and the egress stage named writes the lane's block there.
+Each egress stage then builds the east word from the controller's ``output_*``
+commands: a TDM block from its egress lane, a packet block from the buffer, an
+idle block or an error block. It sends an error block in place of any block
+with a parity error, an invalid sync header or a lane error flag, and counts
+the parity errors of blocks that have a valid sync header and no lane error
+flag, since a TDM row not written since the core reset may hold any payload and
+parity. A write to ``PARITY_INJECT`` inverts one payload bit of the next
+non-idle block of the named egress, for test. The east word is registered at
+the east edge.
 
 Latency per connection
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -979,6 +976,10 @@ Main sizes and margins
      - 80 blocks
      - a ring of 20 entries for each of the 4 source banks, since a stream can
        have 20 slots in 14 cycles across a calendar switch
+   * - Packet lanes
+     - 8
+     - one for each sub-bank lane, and a ring takes its entries from its own
+       bank's two
    * - Link entries
      - 16 bits
      - 8-bit next cell and 8-bit next frame length
@@ -1103,7 +1104,7 @@ Egress controller
      - as for the bank
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 7
      - scan chains
    * - ``calendar_*``
      - out
@@ -1134,12 +1135,11 @@ Egress controller
      - out
      - 8, 24
      - per egress lane: take a TDM block from the sub-bank lane (3 bits)
-   * - ``packet_valid``, ``packet_source``, ``packet_address``
+   * - ``packet_valid``, ``packet_egress``, ``packet_address``
      - out
-     - 8, 24, 56
-     - per packet lane (two per egress): take a packet block from the sub-bank
-       lane (3 bits) and write it into the packet buffer entry
-       ``{bank, n}`` (7 bits)
+     - 8, 16, 40
+     - per sub-bank lane: write the lane's packet block into the packet
+       buffer of the egress (2 bits), entry n of the bank's ring (5 bits)
    * - ``output_kind``, ``output_address``
      - out
      - 16, 56
@@ -1247,3 +1247,15 @@ Changes after the freeze:
        bits wide)
      - the top's placement (run fxs_switch.6) stitched up to 2,372 flops into one
        chain, against about 1,500
+   * - the packet read scheme of "Packet buffer and read scheduling": a ring of
+       20 buffer entries for each stream, written from its own bank's two
+       sub-bank lanes, and reads ranked by deadline
+     - full loads that keep the provisioning rules underran (design review rows
+       17 and 19)
+   * - the controller's scan chains from 5 to 7 and the top's own from 10 to 19
+       (``scan_in`` and ``scan_out`` 50 bits wide)
+     - with the rings, synthesis gives 8,928 flops in the controller and 25,822
+       in the top, over 1,500 a chain at 5 and 10 chains
+   * - the controller's core 169.56 um high
+     - the controller's cells grew with the rings, and a taller core keeps the
+       top near 3:2 with room east of the controller

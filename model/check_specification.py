@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from arrangements import fixed_arrangement, lower_cell_capacity, random_full_load
 from fxs_model import (AHEAD_RELEASE, BANKS, BUFFER_WRITE_DELAY, CELLS, EAST_DELAY, EGRESSES, ENTRY_SCHEME, ERROR,
                        FIRST_SLOT, FIRST_UPPER_CELL, IDLE, K, PACKET_LANES, POSITIONS, RING_ENTRIES, RING_HOLD,
-                       READ_PIPELINE, SLOT_POSITION, SLOTS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID,
+                       READ_PIPELINE, SLOT_POSITION, SLOTS, SUB_BANKS, TDM_READ_OFFSET, UNKNOWN_LENGTH_READS, VALID,
                        WRITE_PIPELINE, Switch, realign_event, switch_event, write_event)
 from provisioning import QUOTA_CELLS, RULES, check_rules, failed, legal, write_profile
 from traffic import (Client, Ingress, Tables, TdmClient, make_frame, seeded, tdm_client_block, tdm_origin)
@@ -284,8 +284,13 @@ def buffer_depth_figures(report):
                   [f"a slot's block is sent by the egress stage register at the end of T + {BUFFER_WRITE_DELAY};",
                    f"its entry takes a new read from T + {free_read} on, whose block is written at the end of "
                    f"T + {written}"])
+    scheme = Switch().packet_lanes
+    report.figure("packet lanes", f"{PACKET_LANES}, {scheme} lanes by default", PACKET_LANES == 8 and scheme == "bank",
+                  "stated 8, one for each sub-bank lane, a ring written from its own bank's two",
+                  [f"{BANKS} banks x {SUB_BANKS} sub-bank lanes; every lane winner can go to one egress, so an egress "
+                   f"takes up to {PACKET_LANES} packet blocks a cycle"])
     report.figure("hold after a stream ran out of frames", f"{RING_HOLD} blocks", RING_HOLD == UNKNOWN_LENGTH_READS,
-                  "stated 9, the reads of a frame whose length is not known", [f"{PACKET_LANES} packet lanes an egress"])
+                  "stated 9, the reads of a frame whose length is not known")
 
 
 MIXED_CLIENTS = (

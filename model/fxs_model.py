@@ -44,12 +44,14 @@ AHEAD_RELEASE = 1
 # a stream reads ahead only this many cycles after a slot of its own was taken
 AHEAD_SPAN = 13
 # packet buffer entries of each stream, blocks of a frame read before it leaves when its stream ran out of frames,
-# packet lanes of each egress, and how far ahead the controller sees the slots of every stream; a ring holds the
+# packet lanes at the top, and how far ahead the controller sees the slots of every stream; a ring holds the
 # blocks of the 20 slots that an egress has in any 14 cycles, also across a calendar switch
 RING_ENTRIES = 20
 RING_HOLD = 9
-PACKET_LANES = 2
+PACKET_LANES = SUB_BANKS * BANKS
 SLOT_HORIZON = 14
+# packet lanes of each egress through the crossbar, kept to compare against
+EGRESS_PACKET_LANES = 2
 MIN_FRAME = 10
 MAX_FRAME = 191
 UNKNOWN_LENGTH_READS = 9
@@ -786,7 +788,7 @@ class Switch:
     def __init__(self, classes=8, append_notice=3, head_notice=3, policy="deadline", entry_lead=ENTRY_LEAD,
                  buffer_entries=PACKET_BUFFER, unknown_length_reads=UNKNOWN_LENGTH_READS, frame_start="held",
                  read_ahead=READ_AHEAD, hold=HOLD, scheme="ring", ring_entries=RING_ENTRIES, ring_hold=RING_HOLD,
-                 packet_lanes="own", cell_order="any", ring_start="starved", read_key="deadline",
+                 packet_lanes="bank", cell_order="any", ring_start="starved", read_key="deadline",
                  arbitration="speculative", lane_choices=1):
         self.scheme = scheme
         self.ring_entries = ring_entries
@@ -947,8 +949,10 @@ class Switch:
             if word_cycle >= 0 and timeline.egress[word_cycle]:
                 outputs = self.tdm_reads(c, word_cycle, timeline, lanes, budget, result)
                 self.ring_slots(c, word_cycle, outputs)
-            if self.packet_lanes == "own":
+            if self.packet_lanes == "bank":
                 budget = [PACKET_LANES] * EGRESSES
+            elif self.packet_lanes == "own":
+                budget = [EGRESS_PACKET_LANES] * EGRESSES
             self.ring_lookahead(c)
             if self.arbitration == "greedy":
                 self.ring_reads(c, lanes, budget)
@@ -1127,7 +1131,8 @@ class Switch:
 
     def ring_reads(self, c, lanes, budget):
         """One pass in key order over every lane and egress at once: the read with the least key that still finds its
-        sub-bank lane, a packet lane of its egress, ring entries and the bank's pop is issued, until none is left."""
+        sub-bank lane, a packet read left to its egress, ring entries and the bank's pop is issued, until none is
+        left."""
         count = len(self.streams)
         rotation = self.rotation
         self.rotation = (rotation + 1) % count
@@ -1155,8 +1160,9 @@ class Switch:
             self.ring_read(stream, c, i, completes)
 
     def ring_lane_reads(self, c, lanes, budget):
-        """Two stages: each free sub-bank lane ranks the reads of its bank's streams in its sub-bank by key, then each
-        egress accepts the first choices granted to it in key order up to its packet lanes, and a lane whose first
+        """Two stages: each free sub-bank lane ranks the reads of its bank's streams in its sub-bank by key, then the
+        first choices are granted in key order. Bank lanes write every winner into its ring. Lanes of the egress
+        ("own" or "shared") let each egress accept only as many winners as it has lanes, and a lane whose first
         choice is refused offers its second choice, of another stream, in a second pass. One stream may win both
         lanes of its bank with both blocks of its head cell; two streams that would both pop a cell leave the one
         with the greater key out."""
@@ -1255,6 +1261,10 @@ class Switch:
         return (self.ring_key(stream, ring_length), self.ring_key(stream, ring_length + 1))
 
     def ring_key(self, stream, position):
+        # a slot can take block 0 of the head cell before block 1 is read, which leaves a negative position for
+        # block 0; its key is never used, since that block is not offered again
+        if position < 0:
+            return NO_DEADLINE - 1
         return stream.upcoming[position] if position < len(stream.upcoming) else NO_DEADLINE - 1
 
     def registered_key(self, stream, i):

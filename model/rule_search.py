@@ -22,7 +22,7 @@ def parse_candidate(text):
     """read=14:2,walk=2,cells=1,ring=10,ringhold=9,lanes=own,key=deadline and the like, with any field left out taken
     from the defaults."""
     candidate = {"read": RULES["read"], "write": RULES["write"], "walk": RULES["walk"], "cells": RULES["cells"],
-                 "scheme": "ring", "ring": RING_ENTRIES, "ringhold": RING_HOLD, "lanes": "own", "order": "any",
+                 "scheme": "ring", "ring": RING_ENTRIES, "ringhold": RING_HOLD, "lanes": "bank", "order": "any",
                  "ringstart": "starved", "key": "deadline", "arbitration": "speculative", "choices": 1,
                  "lead": ENTRY_LEAD, "entries": PACKET_BUFFER, "ahead": READ_AHEAD, "hold": HOLD, "start": "held",
                  "policy": "deadline"}

@@ -3,8 +3,6 @@
 import os
 import sys
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fxs_model import (CONTROL_HEADER, DATA_HEADER, ENTRY_PACKET, ENTRY_SCHEME, ERROR, FIRST_SLOT, FIRST_UPPER_CELL,
@@ -743,13 +741,15 @@ ELEVEN_DELAYS = {(0, 0): 13, (1, 1): 15}
 
 
 def test_ten_slots_in_seven_cycles_keep_their_frames_across_frame_starts():
-    """Stream (0, 1) takes 10 blocks in 7 cycles from a bank it reads about one block a cycle. With reads granted in
-    the cycle their keys are formed, a ring of 10 holds too little at the start of those slots when the next frame
-    was chosen just before the last read of the one before, and its block 8 misses T - 1."""
+    """Stream (0, 1) takes 10 blocks in 7 cycles from a bank it reads about one block a cycle. With two packet lanes
+    an egress and reads granted in the cycle their keys are formed, a ring of 10 holds too little at the start of
+    those slots when the next frame was chosen just before the last read of the one before, and its block 8 misses
+    T - 1. Rings written from their own bank's lanes keep this load with 10 entries as well, so the first part
+    shows what the egress lanes cost and the second checks the defaults."""
     tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES)
     assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas))
     ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 300, ELEVEN_SIZES, ELEVEN_DELAYS)
-    result = run(tables, ingress, 300, ring_entries=10, arbitration="lanes")
+    result = run(tables, ingress, 300, ring_entries=10, arbitration="lanes", packet_lanes="own")
     assert losses(result)[0] >= 1
     assert any(f.status == "underrun" for f in result.frames[(0, 1)])
 
@@ -799,20 +799,41 @@ def test_switch_that_moves_a_stream_half_a_round_earlier():
         assert len(sent) >= 200 and all(f.status == "ok" for f in sent)
 
 
-@pytest.mark.xfail(strict=True, reason="open: in round 105 the last block of an 11-block frame of stream (0, 1) meets "
-                   "six positions in which TDM holds its sub-bank, while the stream reads its one frame of backlog at "
-                   "about 11 blocks in 17 cycles")
 def test_switch_every_twenty_rounds_that_moves_a_stream_half_a_round():
     """The load of 11-block frames with its two streams swapped between the halves of egress 0 every 20 rounds, the
-    least that the rules allow: around each switch from B to A stream (0, 1) has 20 slots in 14 cycles."""
+    least that the rules allow: around each switch from B to A stream (0, 1) has 20 slots in 14 cycles, while its
+    clients send at the slot rate. With two packet lanes an egress, stream (0, 0) takes lanes that stream (0, 1)
+    needs, and in round 105 the last block of an 11-block frame of (0, 1) misses T - 1. Its ring written from its
+    own bank's lanes, no read of it waits for the other stream, and it keeps every frame for 600 rounds."""
     set_b = " ".join(["P0"] * 10 + ["P1"] * 10)
     tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES, (ELEVEN_BANKS, (set_b,) + ELEVEN_EGRESSES[1:]))
     for table_set in range(2):
         assert not failed(check_rules(tables.slot_maps[table_set], tables.owners[table_set], tables.quotas))
     events = [switch_event(ROUND * k) for k in range(3, 600, 20)]
     ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 600, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 600, events, packet_lanes="own")
+    assert losses(result) == (1, 0)
+    assert [f.end_cycle // ROUND for f in result.frames[(0, 1)] if f.status != "ok"] == [105]
+
+    ingress, frames = typed_ingress(ELEVEN_BANKS, seeded(1), 600, ELEVEN_SIZES, ELEVEN_DELAYS)
     result = run(tables, ingress, 600, events)
     assert losses(result) == (0, 0)
+    for b in (0, 1):
+        sent = result.frames[(0, b)]
+        assert len(sent) >= 400
+        assert [f.blocks for f in sent] == [tuple(frame) for frame in frames[(b, b)][:len(sent)]]
+
+
+def test_block_taken_before_the_rest_of_its_cell_is_read_leaves_its_key_unused():
+    """Two packet lanes an egress, rings of 10 and switches every 10 rounds: in round 144 a slot of stream (0, 1)
+    has taken block 0 of the head cell before block 1 is read, and the stream has no slot in the next 14 cycles.
+    The key formed for block 0 then points before the ring and is never used."""
+    set_b = " ".join(["P0"] * 10 + ["P1"] * 10)
+    tables = typed_tables(ELEVEN_BANKS, ELEVEN_EGRESSES, (ELEVEN_BANKS, (set_b,) + ELEVEN_EGRESSES[1:]))
+    events = [switch_event(ROUND * k) for k in range(3, 150, 10)]
+    ingress, _ = typed_ingress(ELEVEN_BANKS, seeded(1), 150, ELEVEN_SIZES, ELEVEN_DELAYS)
+    result = run(tables, ingress, 150, events, packet_lanes="own", ring_entries=10)
+    assert losses(result)[0] >= 1
 
 
 # a full load whose stream (0, 2) has 6 slots from a bank read 9 times on sub-bank 0, while egress 0 also takes 12
@@ -842,15 +863,17 @@ CROWDED_DELAYS = {(0, 0): 1, (0, 1): 14, (0, 2): 14, (0, 3): 9, (1, 0): 12, (1, 
 
 
 def test_stream_that_reads_one_sub_bank_while_its_egress_serves_earlier_deadlines():
-    """With a ring of 10, stream (0, 2) stays 4 to 5 deep through a 183-block frame, and at the next frame start
-    egress 0's packet lanes go to stream (0, 0) in the one cycle where bank 2 sub-bank 1 is free."""
+    """With two packet lanes an egress and a ring of 10, stream (0, 2) stays 4 to 5 deep through a 183-block frame,
+    and at the next frame start egress 0's packet lanes go to stream (0, 0) in the one cycle where bank 2 sub-bank 1
+    is free. With rings written from their own bank's lanes no egress refuses a read, and rings of 10 keep this load
+    as well, so the first part shows what the egress lanes cost and the second checks the defaults."""
     tables = typed_tables(CROWDED_BANKS, CROWDED_EGRESSES)
     longest = [{}, {}, {}, {}]
     for (b, client), counts in CROWDED_SIZES.items():
         longest[b][client] = tables.quotas[b][client] = (max(counts) + 1) // 2
     assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
     ingress, _ = typed_ingress(CROWDED_BANKS, seeded(2), 300, CROWDED_SIZES, CROWDED_DELAYS)
-    result = run(tables, ingress, 300, ring_entries=10)
+    result = run(tables, ingress, 300, ring_entries=10, packet_lanes="own")
     assert losses(result)[0] >= 1
     assert any(f.status == "underrun" for f in result.frames[(0, 2)])
 
@@ -858,6 +881,50 @@ def test_stream_that_reads_one_sub_bank_while_its_egress_serves_earlier_deadline
     result = run(tables, ingress, 300)
     assert losses(result) == (0, 0)
     assert all(f.status == "ok" for sent in result.frames.values() for f in sent)
+
+
+# a load climbed toward small read slack: stream (0, 0) has 7 slots in 5 cycles from bank 0, whose bank read walk
+# gives 8 blocks a round, with 191-block frames between 11-block ones, and stream (0, 1) 9 slots from bank 1
+CLIMBED_BANKS = (
+    "P0>0.0 P0>0.0 P0>0.0 T0 T1 T0 T0 T1 T0 T1 T1 T0 T0 T0 T1 P0>0.0 T0 P0>0.0 P0>0.0 P0>0.0",
+    "P0>0.1 T0 P0>0.1 T0 T1 T0 T1 T0 T0 T1 T0 T1 P0>0.1 T1 P0>0.1 P0>0.1 P0>0.1 P0>0.1 P0>0.1 P0>0.1",
+    "P0>1.1 T0 T1 T0 T1 T1 T0 T1 T0 T0 P0>1.1 P0>1.1 T1 P0>1.1 T0 T0 P0>1.1 T0 P0>1.1 P0>1.1",
+    "T0 T1 T0 T0 T1 T0 T1 T0 T1 T1 T0 T1 T1 T0 T1 T0 P0>1.2 T0 T0 T0",
+)
+CLIMBED_EGRESSES = (
+    "P0 P0 P0 P0 P0 P0 P0 P1 P1 P1 T3.1.1 T3.13.0 T2.15.0 T0.6.0 P1 P1 P1 P1 P1 P1",
+    "P2 T0.11.0 T0.4.1 P2 T2.4.1 T2.2.1 P3 T1.4.1 P2 T2.6.0 P2 P2 T1.10.0 P2 T0.14.1 T2.3.0 P2 T3.17.0 T2.8.0 "
+    "T3.15.0",
+    "T1.7.0 T0.7.1 T1.5.0 T3.3.0 T3.9.1 T3.5.0 T2.9.0 T0.9.1 T3.10.0 T0.12.0 T0.16.0 T2.17.0 T1.11.1 T1.9.1 "
+    "T3.2.0 T0.3.0 T1.1.0 T0.8.0 T3.8.1 T3.11.1",
+    "T2.5.1 T3.19.0 T2.14.0 T2.1.0 T0.10.1 T3.6.1 T0.5.0 T3.7.0 T3.12.1 T3.18.0 T1.13.1 T1.8.0 T0.13.0 T3.4.1 "
+    "T1.3.0 T2.12.1 T1.6.1 T3.14.1 T3.0.0 T2.7.1",
+)
+CLIMBED_SIZES = {(0, 0): (11, 11, 191), (1, 0): (10, 11), (2, 0): (10, 11), (3, 0): (191,)}
+CLIMBED_DELAYS = {(0, 0): 11, (1, 0): 10, (2, 0): 18, (3, 0): 3}
+
+
+def test_stream_whose_egress_lanes_go_to_another_stream_keeps_its_frames_with_bank_lanes():
+    """With two packet lanes an egress, egress 0 refuses the lane winners of stream (0, 0) in cycles where its lanes
+    go to stream (0, 1), of earlier deadline, and from round 61 on (0, 0) underruns in the 11-block frames that
+    follow a 191-block one. Its ring written from its own bank's lanes takes every read that its bank's lanes
+    grant it, and no frame is lost."""
+    tables = typed_tables(CLIMBED_BANKS, CLIMBED_EGRESSES)
+    longest = [{0: 96} for _ in range(4)]
+    assert not failed(check_rules(tables.slot_maps[0], tables.owners[0], tables.quotas, 8, longest))
+    ingress, _ = typed_ingress(CLIMBED_BANKS, seeded(3), 300, CLIMBED_SIZES, CLIMBED_DELAYS)
+    result = run(tables, ingress, 300, packet_lanes="own")
+    assert losses(result)[0] >= 10
+    lost = [f for f in result.frames[(0, 0)] if f.status != "ok"]
+    assert len(lost) == losses(result)[0] and min(f.end_cycle // ROUND for f in lost) == 61
+
+    ingress, frames = typed_ingress(CLIMBED_BANKS, seeded(3), 300, CLIMBED_SIZES, CLIMBED_DELAYS)
+    result = run(tables, ingress, 300)
+    assert losses(result) == (0, 0)
+    for b in range(3):
+        sent = result.frames[(b // 2, b)]
+        assert len(sent) >= 20
+        assert [f.blocks for f in sent] == [tuple(frame) for frame in frames[(b, 0)][:len(sent)]]
 
 
 def single_bank_choice(tdm_reads, due, rules=RULES):

@@ -26,17 +26,6 @@ module controller_arbiter (
         rotation <= next_rotation;
     end
 
-    function fewer_than_two;
-        input [6:0] bits;
-        reg [2:0] any;
-        reg [2:0] both;
-        begin
-            any = {bits[5] | bits[4], bits[3] | bits[2], bits[1] | bits[0]};
-            both = {bits[5] & bits[4], bits[3] & bits[2], bits[1] & bits[0]};
-            fewer_than_two = both == 3'd0 && !(any[0] & any[1] | any[0] & any[2] | any[1] & any[2]) && !(bits[6] & (any != 3'd0));
-        end
-    endfunction
-
     // order of every read in the next cycle: key, then rank and part
     wire [159:0] next_key;
     wire [159:0] next_place;
@@ -44,7 +33,6 @@ module controller_arbiter (
 
     genvar read;
     genvar rival;
-    genvar pattern;
 
     generate
         for (read = 0; read < 32; read = read + 1) begin : rank
@@ -62,14 +50,14 @@ module controller_arbiter (
         end
     endgenerate
 
-    // the keys are compared a cycle ahead, for every two reads of one bank or one egress, and
-    // ahead[32 x a + b] is set when read a ranks before read b
+    // the keys are compared a cycle ahead, for every two reads of one bank, and ahead[32 x a + b] is
+    // set when read a ranks before read b
     wire [1023:0] ahead;
 
     generate
         for (read = 0; read < 32; read = read + 1) begin : compare
             for (rival = 0; rival < 32; rival = rival + 1) begin : against
-                localparam integer RELATED = read / 8 == rival / 8 || (read / 2) % 4 == (rival / 2) % 4 ? 1 : 0;
+                localparam integer RELATED = read / 8 == rival / 8 ? 1 : 0;
 
                 if (read < rival && RELATED != 0) begin : pair
                     wire [4:0] key = next_key[5*read +: 5];
@@ -116,18 +104,9 @@ module controller_arbiter (
         end
     endgenerate
 
-    // each egress accepts the lane winners offered to it in order, up to its two packet lanes; a read
-    // in discard mode takes no packet lane. Of two reads of one bank that would both pop a cell, the
-    // later is refused when the earlier is accepted, and a refused read leaves its packet lane to
-    // the reads behind it. Whether the earlier read is accepted can hang on such refusals in other
-    // banks, up to three deep, so every pattern of refusals, one bit a bank, is tried at once. A
-    // refusal hangs only on refusals ahead of it in order, so exactly one pattern reproduces itself.
-    wire [31:0] later;
-    wire [31:0] earlier;
-    wire [32*16-1:0] fits;
-    wire [63:0] refusing;
-    wire [15:0] consistent;
-    wire [3:0] refused;
+    // every lane winner is granted, except that of two winners of one bank from different streams
+    // that would each pop a cell, the later is refused and leaves its lane idle
+    wire [31:0] refused;
     wire [31:0] accepted;
     wire [31:0] completes;
 
@@ -138,97 +117,22 @@ module controller_arbiter (
             localparam integer EGRESS = (read / 2) % 4;
 
             wire [3:0] popped_before;
-            wire [3:0] popped_after;
 
             for (rival = 0; rival < 4; rival = rival + 1) begin : partner
                 localparam integer OTHER = 8 * BANK + 2 * rival + 1 - PART;
 
                 if (rival == EGRESS) begin : self
                     assign popped_before[rival] = 1'b0;
-                    assign popped_after[rival] = 1'b0;
                 end else begin : other
                     assign popped_before[rival] = win[OTHER] & complete_alone[OTHER] & ahead[32*OTHER + read];
-                    assign popped_after[rival] = win[OTHER] & complete_alone[OTHER] & ahead[32*read + OTHER];
                 end
             end
 
-            assign later[read] = win[read] & complete_alone[read] & (popped_before != 4'd0);
-            assign earlier[read] = win[read] & complete_alone[read] & (popped_after != 4'd0);
+            assign refused[read] = complete_alone[read] & (popped_before != 4'd0);
+            assign accepted[read] = win[read] & ~refused[read];
         end
 
-        // the reads ahead of each read in its egress: those that no refusal can drop, counted once,
-        // and for each other bank the one that a refusal there would drop
-        for (read = 0; read < 32; read = read + 1) begin : count
-            localparam integer BANK = read / 8;
-            localparam integer PART = read % 2;
-            localparam integer EGRESS = (read / 2) % 4;
-
-            wire [6:0] sure;
-            wire [7:0] maybe;
-
-            for (rival = 0; rival < 8; rival = rival + 1) begin : earlier_read
-                localparam integer OTHER = 8 * (rival / 2) + 2 * EGRESS + rival % 2;
-                localparam integer SLOT = rival < 2 * BANK + PART ? rival : rival - 1;
-
-                if (OTHER != read) begin : other
-                    wire counted = win[OTHER] & ~discard[OTHER] & ahead[32*OTHER + read];
-
-                    if (rival / 2 == BANK) begin : own_stream
-                        assign sure[SLOT] = counted;
-                        assign maybe[rival] = 1'b0;
-                    end else begin : other_bank
-                        assign sure[SLOT] = counted & ~later[OTHER];
-                        assign maybe[rival] = counted & later[OTHER];
-                    end
-                end else begin : self
-                    assign maybe[rival] = 1'b0;
-                end
-            end
-
-            wire none_sure = sure == 7'd0;
-            wire one_sure = fewer_than_two(sure);
-            wire [3:0] droppable = {maybe[7] | maybe[6], maybe[5] | maybe[4], maybe[3] | maybe[2], maybe[1] | maybe[0]};
-
-            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
-                localparam [3:0] DROPPED = pattern;
-
-                wire [3:0] kept = droppable & ~DROPPED;
-
-                assign fits[32*pattern + read] = discard[read] | none_sure & fewer_than_two({3'd0, kept}) | one_sure & (kept == 4'd0);
-            end
-        end
-
-        for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
-            for (read = 0; read < 4; read = read + 1) begin : bank
-                assign refusing[4*pattern + read] = (earlier[8*read +: 8] & fits[32*pattern + 8*read +: 8]) != 8'd0;
-            end
-
-            assign consistent[pattern] = refusing[4*pattern +: 4] == pattern;
-        end
-
-        for (read = 0; read < 4; read = read + 1) begin : bank
-            wire [15:0] with_bank;
-
-            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
-                assign with_bank[pattern] = consistent[pattern] & ((pattern >> read) % 2 != 0);
-            end
-
-            assign refused[read] = with_bank != 16'd0;
-        end
-
-        for (read = 0; read < 32; read = read + 1) begin : accept
-            localparam integer BANK = read / 8;
-
-            wire [15:0] fitting;
-
-            for (pattern = 0; pattern < 16; pattern = pattern + 1) begin : trial
-                assign fitting[pattern] = consistent[pattern] & fits[32*pattern + read];
-            end
-
-            assign accepted[read] = win[read] & (fitting != 16'd0) & ~(later[read] & refused[BANK]);
-        end
-
-        // the second read of a cell pops it when the stream's first read is accepted ahead of it
+        // the second read of a cell pops it when the stream's first read is granted ahead of it
         for (read = 0; read < 32; read = read + 1) begin : pop
             localparam integer OTHER = read ^ 1;
 

@@ -24,8 +24,8 @@ module controller_commands (
     output reg [7:0] crossbar_valid,
     output reg [23:0] crossbar_source,
     output reg [7:0] packet_valid,
-    output reg [23:0] packet_source,
-    output reg [55:0] packet_address,
+    output reg [15:0] packet_egress,
+    output reg [39:0] packet_address,
     output reg [2:0] frames_sent,
     output reg [15:0] packet_blocks
 );
@@ -34,10 +34,10 @@ module controller_commands (
 
     // reads toward the banks
     reg [39:0] lane_queue;
-    reg [55:0] entry;
+    reg [39:0] entry;
     reg [7:0] block_valid;
     reg [15:0] block_egress;
-    reg [55:0] block_entry;
+    reg [39:0] block_entry;
     reg [7:0] tdm_won;
     reg [23:0] tdm_source;
     reg [3:0] packet_count [0:3];
@@ -49,7 +49,7 @@ module controller_commands (
         for (lane = 0; lane < 8; lane = lane + 1) begin
             stream = 4 * (lane / 2) + {30'd0, lane_egress[2*lane +: 2]};
             lane_queue[5*lane +: 5] = lane_egress[2*lane +: 2] * CLASSES[4:0] + {2'd0, stream_class[3*stream +: 3]};
-            entry[7*lane +: 7] = {lane[2:1], lane[0] ? entry_second[5*stream +: 5] : entry_first[5*stream +: 5]};
+            entry[5*lane +: 5] = lane[0] ? entry_second[5*stream +: 5] : entry_first[5*stream +: 5];
         end
     end
 
@@ -88,8 +88,7 @@ module controller_commands (
         read_queue <= lane_queue;
     end
 
-    // crossbar commands follow the reads by three cycles
-
+    // crossbar and packet commands follow the reads by three cycles
     always @(posedge clk) begin
         if (!reset_n) begin
             block_valid <= 8'd0;
@@ -106,68 +105,30 @@ module controller_commands (
         tdm_source <= tdm_lane_source;
     end
 
-    // packet blocks take the packet lanes of their egress, lowest sub-bank lane first
+    // crossbar sources
     reg [7:0] command_valid;
     reg [23:0] command_source;
-    reg [7:0] command_packet;
-    reg [23:0] command_packet_source;
-    reg [55:0] command_address;
-    reg first_taken;
-    reg [2:0] first_source;
-    reg [2:0] second_source;
-    reg second_found;
 
     always @(*) begin
         command_valid = tdm_won;
         command_source = 24'd0;
-        command_packet = 8'd0;
-        command_packet_source = 24'd0;
-        command_address = 56'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
             if (tdm_won[lane])
                 command_source[3*lane +: 3] = tdm_source[3*lane +: 3];
         end
-
-        for (egress = 0; egress < 4; egress = egress + 1) begin
-            first_taken = 1'b0;
-            second_found = 1'b0;
-            first_source = 3'd0;
-            second_source = 3'd0;
-            for (lane = 7; lane >= 0; lane = lane - 1) begin
-                if (block_valid[lane] && block_egress[2*lane +: 2] == egress[1:0]) begin
-                    second_found = first_taken;
-                    second_source = first_source;
-                    first_taken = 1'b1;
-                    first_source = lane[2:0];
-                end
-            end
-
-            // the lanes are written at fixed positions. Read by read_slang, a part-select written
-            // at a variable position becomes a negative shift, which Verilator simulates as zero.
-            if (first_taken) begin
-                command_packet[2*egress] = 1'b1;
-                command_packet_source[6*egress +: 3] = first_source;
-                command_address[14*egress +: 7] = block_entry[7*first_source +: 7];
-            end
-
-            if (second_found) begin
-                command_packet[2*egress + 1] = 1'b1;
-                command_packet_source[6*egress + 3 +: 3] = second_source;
-                command_address[14*egress + 7 +: 7] = block_entry[7*second_source +: 7];
-            end
-        end
     end
 
+    // a packet command names the egress and ring entry of its sub-bank lane's block
     reg [7:0] delayed_valid;
     reg [23:0] delayed_source;
     reg [7:0] delayed_packet;
-    reg [23:0] delayed_packet_source;
-    reg [55:0] delayed_address;
+    reg [15:0] delayed_egress;
+    reg [39:0] delayed_address;
     reg [7:0] staged_valid;
     reg [23:0] staged_source;
     reg [7:0] staged_packet;
-    reg [23:0] staged_packet_source;
-    reg [55:0] staged_address;
+    reg [15:0] staged_egress;
+    reg [39:0] staged_address;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -179,7 +140,7 @@ module controller_commands (
             packet_valid <= 8'd0;
         end else begin
             staged_valid <= command_valid;
-            staged_packet <= command_packet;
+            staged_packet <= block_valid;
             delayed_valid <= staged_valid;
             delayed_packet <= staged_packet;
             crossbar_valid <= delayed_valid;
@@ -189,13 +150,13 @@ module controller_commands (
 
     always @(posedge clk) begin
         staged_source <= command_source;
-        staged_packet_source <= command_packet_source;
-        staged_address <= command_address;
+        staged_egress <= block_egress;
+        staged_address <= block_entry;
         delayed_source <= staged_source;
-        delayed_packet_source <= staged_packet_source;
+        delayed_egress <= staged_egress;
         delayed_address <= staged_address;
         crossbar_source <= delayed_source;
-        packet_source <= delayed_packet_source;
+        packet_egress <= delayed_egress;
         packet_address <= delayed_address;
     end
 

@@ -243,6 +243,7 @@ module controller_stream (
     end
 
     wire [4:0] write_step = step(write_pointer, size[1:0]);
+    wire [19:0] write_place_step = advance(write_place, size[1:0]);
     wire [4:0] read_step = step(read_pointer, pops);
 
     // the state after each of the four grants that this cycle can give, so that the grant only
@@ -290,7 +291,7 @@ module controller_stream (
 
             used_if[5*outcome +: 5] = missed ? 5'd0 : (open_if[outcome] ? used_open : used_kept);
             write_if[5*outcome +: 5] = open_if[outcome] ? write_step : write_pointer;
-            write_place_if[20*outcome +: 20] = open_if[outcome] ? advance(write_place, size[1:0]) : write_place;
+            write_place_if[20*outcome +: 20] = open_if[outcome] ? write_place_step : write_place;
             if (open_if[outcome])
                 spare_if = pair_if[outcome] ? open_pair[pops] : open_single[pops];
             else

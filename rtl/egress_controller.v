@@ -3,8 +3,8 @@ module egress_controller (
     input reset_n,
     input scan_mode,
     input scan_enable,
-    input [4:0] scan_in,
-    output [4:0] scan_out,
+    input [6:0] scan_in,
+    output [6:0] scan_out,
     output calendar_valid,
     output [3:0] calendar_position,
     output [1:0] calendar_round,
@@ -31,8 +31,8 @@ module egress_controller (
     output [7:0] crossbar_valid,
     output [23:0] crossbar_source,
     output [7:0] packet_valid,
-    output [23:0] packet_source,
-    output [55:0] packet_address,
+    output [15:0] packet_egress,
+    output [39:0] packet_address,
     output [15:0] output_kind,
     output [55:0] output_address,
     output [7:0] output_valid,
@@ -50,7 +50,7 @@ module egress_controller (
 
     `include "fxs_parameters.vh"
 
-    assign scan_out = 5'd0;
+    assign scan_out = 7'd0;
 
     wire test_enable = scan_mode & scan_enable;
 
@@ -443,7 +443,7 @@ module egress_controller (
         .crossbar_valid(crossbar_valid),
         .crossbar_source(crossbar_source),
         .packet_valid(packet_valid),
-        .packet_source(packet_source),
+        .packet_egress(packet_egress),
         .packet_address(packet_address),
         .frames_sent(frames_sent),
         .packet_blocks(packet_blocks)

@@ -48,8 +48,8 @@ module fxs_switch (
     input reset_n,
     input scan_mode,
     input scan_enable,
-    input [38:0] scan_in,
-    output [38:0] scan_out
+    input [49:0] scan_in,
+    output [49:0] scan_out
 );
 
 `include "fxs_parameters.vh"
@@ -104,8 +104,8 @@ module fxs_switch (
     wire [7:0] crossbar_valid;
     wire [23:0] crossbar_source;
     wire [7:0] packet_valid;
-    wire [23:0] packet_source;
-    wire [55:0] packet_address;
+    wire [15:0] packet_egress;
+    wire [39:0] packet_address;
     wire [15:0] output_kind;
     wire [55:0] output_address;
     wire [7:0] output_valid;
@@ -118,8 +118,9 @@ module fxs_switch (
     wire [527:0] packet_data;
     wire [7:0] packet_parity;
     wire [7:0] packet_error;
-    wire [7:0] packet_write_enable;
-    wire [55:0] packet_write_address;
+    wire [7:0] packet_idle;
+    wire [31:0] packet_write_enable;
+    wire [39:0] packet_write_address;
     wire [3:0] parity_inject;
     wire [7:0] parity_error;
     wire [7:0] error_sent;
@@ -455,8 +456,8 @@ module fxs_switch (
         .reset_n(controller_reset_n),
         .scan_mode(scan_mode),
         .scan_enable(scan_enable),
-        .scan_in(scan_in[28:24]),
-        .scan_out(scan_out[28:24]),
+        .scan_in(scan_in[30:24]),
+        .scan_out(scan_out[30:24]),
         .calendar_valid(calendar_valid),
         .calendar_position(calendar_position),
         .calendar_round(calendar_round),
@@ -483,7 +484,7 @@ module fxs_switch (
         .crossbar_valid(crossbar_valid),
         .crossbar_source(crossbar_source),
         .packet_valid(packet_valid),
-        .packet_source(packet_source),
+        .packet_egress(packet_egress),
         .packet_address(packet_address),
         .output_kind(output_kind),
         .output_address(output_address),
@@ -511,7 +512,7 @@ module fxs_switch (
         .crossbar_valid(crossbar_valid),
         .crossbar_source(crossbar_source),
         .packet_valid(packet_valid),
-        .packet_source(packet_source),
+        .packet_egress(packet_egress),
         .packet_address(packet_address),
         .block_data(block_data),
         .block_parity(block_parity),
@@ -519,6 +520,7 @@ module fxs_switch (
         .packet_data(packet_data),
         .packet_parity(packet_parity),
         .packet_error(packet_error),
+        .packet_idle(packet_idle),
         .packet_write_enable(packet_write_enable),
         .packet_write_address(packet_write_address)
     );
@@ -530,11 +532,12 @@ module fxs_switch (
         .block_data(block_data[131:0]),
         .block_parity(block_parity[1:0]),
         .block_error(block_error[1:0]),
-        .packet_data(packet_data[131:0]),
-        .packet_parity(packet_parity[1:0]),
-        .packet_error(packet_error[1:0]),
-        .packet_write_enable(packet_write_enable[1:0]),
-        .packet_write_address(packet_write_address[13:0]),
+        .packet_data(packet_data),
+        .packet_parity(packet_parity),
+        .packet_error(packet_error),
+        .packet_idle(packet_idle),
+        .packet_write_enable(packet_write_enable[7:0]),
+        .packet_write_address(packet_write_address),
         .output_kind(output_kind[3:0]),
         .output_address(output_address[13:0]),
         .output_valid(output_valid[1:0]),
@@ -557,11 +560,12 @@ module fxs_switch (
         .block_data(block_data[263:132]),
         .block_parity(block_parity[3:2]),
         .block_error(block_error[3:2]),
-        .packet_data(packet_data[263:132]),
-        .packet_parity(packet_parity[3:2]),
-        .packet_error(packet_error[3:2]),
-        .packet_write_enable(packet_write_enable[3:2]),
-        .packet_write_address(packet_write_address[27:14]),
+        .packet_data(packet_data),
+        .packet_parity(packet_parity),
+        .packet_error(packet_error),
+        .packet_idle(packet_idle),
+        .packet_write_enable(packet_write_enable[15:8]),
+        .packet_write_address(packet_write_address),
         .output_kind(output_kind[7:4]),
         .output_address(output_address[27:14]),
         .output_valid(output_valid[3:2]),
@@ -584,11 +588,12 @@ module fxs_switch (
         .block_data(block_data[395:264]),
         .block_parity(block_parity[5:4]),
         .block_error(block_error[5:4]),
-        .packet_data(packet_data[395:264]),
-        .packet_parity(packet_parity[5:4]),
-        .packet_error(packet_error[5:4]),
-        .packet_write_enable(packet_write_enable[5:4]),
-        .packet_write_address(packet_write_address[41:28]),
+        .packet_data(packet_data),
+        .packet_parity(packet_parity),
+        .packet_error(packet_error),
+        .packet_idle(packet_idle),
+        .packet_write_enable(packet_write_enable[23:16]),
+        .packet_write_address(packet_write_address),
         .output_kind(output_kind[11:8]),
         .output_address(output_address[41:28]),
         .output_valid(output_valid[5:4]),
@@ -611,11 +616,12 @@ module fxs_switch (
         .block_data(block_data[527:396]),
         .block_parity(block_parity[7:6]),
         .block_error(block_error[7:6]),
-        .packet_data(packet_data[527:396]),
-        .packet_parity(packet_parity[7:6]),
-        .packet_error(packet_error[7:6]),
-        .packet_write_enable(packet_write_enable[7:6]),
-        .packet_write_address(packet_write_address[55:42]),
+        .packet_data(packet_data),
+        .packet_parity(packet_parity),
+        .packet_error(packet_error),
+        .packet_idle(packet_idle),
+        .packet_write_enable(packet_write_enable[31:24]),
+        .packet_write_address(packet_write_address),
         .output_kind(output_kind[15:12]),
         .output_address(output_address[55:42]),
         .output_valid(output_valid[7:6]),

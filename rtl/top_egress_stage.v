@@ -5,11 +5,12 @@ module top_egress_stage (
     input [131:0] block_data,
     input [1:0] block_parity,
     input [1:0] block_error,
-    input [131:0] packet_data,
-    input [1:0] packet_parity,
-    input [1:0] packet_error,
-    input [1:0] packet_write_enable,
-    input [13:0] packet_write_address,
+    input [527:0] packet_data,
+    input [7:0] packet_parity,
+    input [7:0] packet_error,
+    input [7:0] packet_idle,
+    input [7:0] packet_write_enable,
+    input [39:0] packet_write_address,
     input [3:0] output_kind,
     input [13:0] output_address,
     input [1:0] output_valid,
@@ -34,7 +35,7 @@ module top_egress_stage (
     reg [4:0] slot_q;
     reg marker_q;
     wire [1:0] block_idle;
-    wire [1:0] packet_idle;
+    wire [551:0] packet_block;
     wire [137:0] buffer_block;
 
     reg [131:0] stage_data;
@@ -55,6 +56,7 @@ module top_egress_stage (
     wire [1:0] replace;
     reg [131:0] checked_data;
     integer lane;
+    genvar packet_lane;
 
     // command registers
     always @(posedge clk) begin
@@ -76,16 +78,20 @@ module top_egress_stage (
     // idle flag, kept with the block so that the injection choice needs no wide compare at the east register
     assign block_idle[0] = block_data[65:0] == IDLE_BLOCK;
     assign block_idle[1] = block_data[131:66] == IDLE_BLOCK;
-    assign packet_idle[0] = packet_data[65:0] == IDLE_BLOCK;
-    assign packet_idle[1] = packet_data[131:66] == IDLE_BLOCK;
 
     // packet buffer
+    generate
+        for (packet_lane = 0; packet_lane < 8; packet_lane = packet_lane + 1) begin : packet
+            assign packet_block[69 * packet_lane +: 69] = {packet_idle[packet_lane], packet_error[packet_lane], packet_parity[packet_lane], packet_data[66 * packet_lane +: 66]};
+        end
+    endgenerate
+
     top_packet_buffer u_buffer (
         .clk(clk),
         .test_enable(test_enable),
         .write_enable(packet_write_enable),
         .write_address(packet_write_address),
-        .write_block({packet_idle[1], packet_error[1], packet_parity[1], packet_data[131:66], packet_idle[0], packet_error[0], packet_parity[0], packet_data[65:0]}),
+        .write_block(packet_block),
         .read_address(address_q),
         .read_block(buffer_block)
     );

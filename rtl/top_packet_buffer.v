@@ -1,14 +1,15 @@
 module top_packet_buffer (
     input clk,
     input test_enable,
-    input [1:0] write_enable,
-    input [13:0] write_address,
-    input [137:0] write_block,
+    input [7:0] write_enable,
+    input [39:0] write_address,
+    input [551:0] write_block,
     input [13:0] read_address,
     output [137:0] read_block
 );
 
-    // a ring of twenty entries for each source bank, entry {bank, n}
+    // a ring of twenty entries for each source bank, entry {bank, n}, written from the bank's two
+    // sub-bank lanes
     localparam integer BANKS = 4;
     localparam integer RING = 20;
 
@@ -23,15 +24,15 @@ module top_packet_buffer (
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : ring
             for (index = 0; index < RING; index = index + 1) begin : store
-                localparam [6:0] ADDRESS = 32 * bank + index;
+                localparam [4:0] ENTRY = index;
 
                 wire take_first;
                 wire take_second;
                 wire entry_clk;
                 reg [68:0] value;
 
-                assign take_first = write_enable[0] & write_address[6:0] == ADDRESS;
-                assign take_second = write_enable[1] & write_address[13:7] == ADDRESS;
+                assign take_first = write_enable[2 * bank] & write_address[10 * bank +: 5] == ENTRY;
+                assign take_second = write_enable[2 * bank + 1] & write_address[10 * bank + 5 +: 5] == ENTRY;
 
                 clock_gate u_gate (
                     .clk(clk),
@@ -40,8 +41,10 @@ module top_packet_buffer (
                     .gated_clk(entry_clk)
                 );
 
+                // the first lane wins without a check, since the two lanes of a bank name this egress in
+                // one cycle only for the two blocks of one cell, which take different entries
                 always @(posedge entry_clk)
-                    value <= take_first ? write_block[68:0] : write_block[137:69];
+                    value <= take_first ? write_block[138 * bank +: 69] : write_block[138 * bank + 69 +: 69];
 
                 assign entries[69 * (RING * bank + index) +: 69] = value;
             end

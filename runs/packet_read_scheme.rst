@@ -192,6 +192,84 @@ and runs dry at the end of a 191-block frame (6 underruns in 150 rounds, in all 
 frame start until 9 blocks are read removes both in the model, but aborts 3 frames for want of cells on one of
 70 random loads. Both stay open.
 
+Rings written from their own bank's lanes
+-----------------------------------------
+
+Three of the open loads were run again in the model with a count of the lane winners that each egress refused:
+the random load of seed 10272, the load of 11-block frames switched every 20 rounds, and a load climbed toward
+small read slack with a 7-slot stream from a bank whose read walk gives 8 blocks a round, of the family of the
+last section. In each, the stream that underran had winners refused shortly before, because its egress's two
+packet lanes went to another of its streams with an earlier deadline:
+
+- random load of seed 10272: 4 to 6 winners of stream (0, 3) refused in the 10 rounds before each of its 4
+  underruns, most of them while stream (0, 2) took both lanes;
+- the load of 11-block frames switched every 20 rounds: 21 winners of stream (0, 1) refused in rounds 95 to 105,
+  and in round 105 the last block of an 11-block frame missed T - 1;
+- the climbed load as typed into the model tests, whose stream (0, 0) has 7 slots in 5 cycles: 28 of its winners
+  refused in its first 60 rounds, most of them while stream (0, 1) took the lanes, and underruns from round 61
+  on.
+
+The bank read walk counts the cycles of those refused winners as the stream's. A ring only ever holds blocks of
+its own bank, so its entries can be written from that bank's two sub-bank lanes. In the changed scheme the top
+registers the eight sub-bank lanes once more as packet lanes, the controller sends one packet command per
+sub-bank lane (valid, egress, entry), and every lane winner is issued except the later of two reads of one bank
+that would both pop a cell. The crossbar's packet outputs and the egress's choice among its lane winners go.
+Rings stay at 20 entries a stream, and the keys are still formed a cycle ahead as if every offered read were
+granted. In the model this is ``packet_lanes="bank"``, the default, and ``"own"`` keeps two packet lanes an
+egress for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model run (keys formed a cycle ahead, rings of 20 unless named)
+     - Two packet lanes an egress (``lanes=own``)
+     - Rings written from their own bank's lanes
+   * - ``rule_search.py "" --arrangements 300 --full 150 --burst 75 --clustered 75 --rounds 1000 --first-seed
+       10001``, 600 loads
+     - 1 failing (seed 10272, 4 underruns), peak 198 cells
+     - 0 failing, peak 194 cells, 20 ring entries
+   * - the same with ``--first-seed 20001``
+     - 0 failing, peak 194 cells
+     - 0 failing, peak 193 cells
+   * - both with ``arbitration=registered``
+     - not run again
+     - 0 failing, peak 194 and 193 cells
+   * - both with ``ring=10``
+     - not run
+     - 0 failing, peak 199 and 201 cells
+   * - typed loads: 11-block frames (300 rounds), switches every 4 rounds (300), crowded load (300), example
+       full load (400)
+     - no loss
+     - no loss
+   * - the 11-block load switched every 20, 10 and 5 rounds, 600 rounds each
+     - 1 (round 105), 7 and 5 underruns
+     - no loss
+   * - the climbed load for 1,000 rounds, as climbed and as typed into the model tests
+     - 42 and 51 underruns (47 on the first with ``arbitration=registered``)
+     - no loss, also with ``arbitration=registered``
+   * - typed loads with rings of 14
+     - 1, 7 and 24 underruns on the 11-block load switched every 20, 10 and 5 rounds, 34 on the typed climbed load
+     - no loss
+   * - typed loads with rings of 10: switches every 4 rounds, the 11-block load switched every 20, 10 and 5
+       rounds
+     - 95, 172, 68 and 59 underruns
+     - 64, 52, 15 and 59 underruns
+   * - typed loads with rings of 10: 11-block frames, crowded load, typed climbed load
+     - 27, 4 and 53 underruns
+     - no loss
+
+On the 120 loads of seed 6001 (``--arrangements 60 --full 20 --burst 20 --clustered 20``, keys from the list
+registered the cycle before), two packet lanes an egress lose nothing either (peak 195 cells against 194). With
+the rings written from their own bank's lanes, a hold at every frame start and provisioning without the walk
+rules lose no frame on these loads, where the earlier runs with two packet lanes an egress lost frames on 2 and 1
+loads. ``check_specification.py`` passes its 58 figures, and ``tests/full_loads.py`` writes the same file as
+before, since the steady rounds that moved (48 and 49 from 50) lie under its floor of 100 rounds.
+
+Not run: the testbench and the RTL of the change, which is being written beside these runs; the climbed load
+that lost frames in 10 of 40 frame draws when a refused stream ranked late, which is not among the loads kept;
+new climbs against the changed scheme; and the survey and the entry scheme, which do not depend on the packet
+lanes. The 20-round spacing of switches still rests on the periods tried (4, 5, 10 and 20 rounds).
+
 Not checked
 -----------
 

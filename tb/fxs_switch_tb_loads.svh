@@ -271,16 +271,17 @@
                        load_file));
     endtask
 
-    // loads of the reference model's tests that lose frames with rings of fewer than 20 entries or with packet
-    // blocks on the egress lanes that tdm leaves, typed in as its tests write them: T<k> an ingress tdm slot on
-    // sub-bank k, P<client>><egress>.<class> an ingress packet slot, T<bank>.<slot>.<k> an egress tdm slot,
-    // P<bank> an egress packet slot and - an unused slot
+    // loads of the reference model's tests that lose frames with rings of fewer than 20 entries, with packet
+    // blocks on the egress lanes that tdm leaves or with two packet lanes an egress, typed in as its tests write
+    // them: T<k> an ingress tdm slot on sub-bank k, P<client>><egress>.<class> an ingress packet slot,
+    // T<bank>.<slot>.<k> an egress tdm slot, P<bank> an egress packet slot and - an unused slot
     localparam int TYPED_LANES = 0;
     localparam int TYPED_CROWDED = 1;
-    localparam int TYPED_ELEVEN = 2;
-    localparam int TYPED_SWITCH_FOUR = 3;
-    localparam int TYPED_SWITCH = 4;
-    localparam int TYPED_LOADS = 5;
+    localparam int TYPED_CLIMBED = 2;
+    localparam int TYPED_ELEVEN = 3;
+    localparam int TYPED_SWITCH_FOUR = 4;
+    localparam int TYPED_SWITCH = 5;
+    localparam int TYPED_LOADS = 6;
     localparam int TYPED_WINDOW = 20;
     localparam int SWITCH_PERIOD = 4;
 
@@ -450,6 +451,42 @@
         stage_typed_egress(3, "- - - - - - - - - - - - - - - - - - - -");
     endfunction
 
+    // stream (0, 0) has 7 slots in 5 cycles from bank 0 and sends frames of 191 blocks between 11-block ones, while
+    // stream (0, 1) takes 9 slots of the same egress from bank 1
+    function automatic void stage_climbed();
+        stage_typed_bank(0, {"P0>0.0 P0>0.0 P0>0.0 T0 T1 T0 T0 T1 T0 T1 T1 T0 T0 T0 T1 P0>0.0 T0 P0>0.0 P0>0.0 ",
+                             "P0>0.0"});
+        stage_typed_bank(1, {"P0>0.1 T0 P0>0.1 T0 T1 T0 T1 T0 T0 T1 T0 T1 P0>0.1 T1 P0>0.1 P0>0.1 P0>0.1 P0>0.1 ",
+                             "P0>0.1 P0>0.1"});
+        stage_typed_bank(2, {"P0>1.1 T0 T1 T0 T1 T1 T0 T1 T0 T0 P0>1.1 P0>1.1 T1 P0>1.1 T0 T0 P0>1.1 T0 P0>1.1 ",
+                             "P0>1.1"});
+        stage_typed_bank(3, "T0 T1 T0 T0 T1 T0 T1 T0 T1 T1 T0 T1 T1 T0 T1 T0 P0>1.2 T0 T0 T0");
+        stage_typed_egress(0, "P0 P0 P0 P0 P0 P0 P0 P1 P1 P1 T3.1.1 T3.13.0 T2.15.0 T0.6.0 P1 P1 P1 P1 P1 P1");
+        stage_typed_egress(1, {"P2 T0.11.0 T0.4.1 P2 T2.4.1 T2.2.1 P3 T1.4.1 P2 T2.6.0 P2 P2 T1.10.0 P2 T0.14.1 ",
+                               "T2.3.0 P2 T3.17.0 T2.8.0 T3.15.0"});
+        stage_typed_egress(2, {"T1.7.0 T0.7.1 T1.5.0 T3.3.0 T3.9.1 T3.5.0 T2.9.0 T0.9.1 T3.10.0 T0.12.0 T0.16.0 ",
+                               "T2.17.0 T1.11.1 T1.9.1 T3.2.0 T0.3.0 T1.1.0 T0.8.0 T3.8.1 T3.11.1"});
+        stage_typed_egress(3, {"T2.5.1 T3.19.0 T2.14.0 T2.1.0 T0.10.1 T3.6.1 T0.5.0 T3.7.0 T3.12.1 T3.18.0 T1.13.1 ",
+                               "T1.8.0 T0.13.0 T3.4.1 T1.3.0 T2.12.1 T1.6.1 T3.14.1 T3.0.0 T2.7.1"});
+    endfunction
+
+    function automatic size_list climbed_sizes(int bank);
+        case (bank)
+            0: return '{11, 11, 191};
+            1, 2: return '{10, 11};
+            default: return '{191};
+        endcase
+    endfunction
+
+    function automatic int climbed_delay(int bank);
+        case (bank)
+            0: return 11;
+            1: return 10;
+            2: return 18;
+            default: return 3;
+        endcase
+    endfunction
+
     function automatic size_list crowded_sizes(int bank, int client);
         case (bank * CLIENTS + client)
             0: return '{119, 11};
@@ -494,6 +531,7 @@
             TYPED_ELEVEN, TYPED_SWITCH_FOUR: stage_eleven(layout);
             TYPED_SWITCH: stage_switch(layout);
             TYPED_CROWDED: stage_crowded();
+            TYPED_CLIMBED: stage_climbed();
             default: stage_lanes();
         endcase
 
@@ -550,6 +588,8 @@
                     TYPED_CROWDED: plan_typed_client(bank, client, crowded_delay(bank, client), rounds,
                                                      client_slots(bank, client) * rounds / 10 + 8,
                                                      crowded_sizes(bank, client));
+                    TYPED_CLIMBED: plan_typed_client(bank, client, climbed_delay(bank), rounds,
+                                                     client_slots(bank, client) * rounds / 10 + 8, climbed_sizes(bank));
                     TYPED_LANES: plan_typed_client(bank, client, 8, rounds, 2, '{191});
                     default: plan_typed_client(bank, client, bank == 0 ? 13 : 15, rounds,
                                                client_slots(bank, client) * rounds / 10 + 8, '{11});
@@ -563,17 +603,19 @@
             TYPED_SWITCH: return "typed load of half-round switches";
             TYPED_SWITCH_FOUR: return "typed load of switches every 4 rounds";
             TYPED_CROWDED: return "typed crowded load";
+            TYPED_CLIMBED: return "typed climbed load";
             default: return "typed load of packet lanes";
         endcase
     endfunction
 
     // the model's tests run 300 rounds, and 150 for the packet lanes. The bench's time allows fewer, which still
-    // hold the losses of smaller rings and shared lanes. Each full load is measured over 20 rounds from the given
-    // one, inside rounds in which the model carries 80 blocks in every round.
+    // hold the losses of smaller rings, shared lanes and egress packet lanes. Each full load is measured over 20
+    // rounds from the given one.
     function automatic int typed_rounds(int load);
         case (load)
             TYPED_LANES: return 150;
             TYPED_CROWDED, TYPED_ELEVEN: return 170;
+            TYPED_CLIMBED: return 100;
             default: return 80;
         endcase
     endfunction
@@ -585,6 +627,17 @@
             TYPED_SWITCH_FOUR: return 59;
             TYPED_SWITCH: return 57;
             default: return 0;
+        endcase
+    endfunction
+
+    // a window must carry at least the non-idle blocks that the reference model's run of the same load carries in
+    // the same rounds. In two rounds of the crowded load's window a stream that has run out holds its next frame
+    // and its slots carry idle blocks. The model gives the same count for windows that start up to four rounds
+    // earlier or later.
+    function automatic int typed_window_blocks(int load);
+        case (load)
+            TYPED_CROWDED: return 1598;
+            default: return 80 * TYPED_WINDOW;
         endcase
     endfunction
 
@@ -675,11 +728,12 @@
 
         if (typed_window(load) > 0) begin
             wait_window();
-            note($sformatf("%s: %0d non-idle blocks in %0d rounds, window %.1f to %.1f ns", name, window_blocks,
-                           window_rounds, window_start_ns, window_end_ns));
-            if (window_rounds == 0 || window_blocks < 80 * window_rounds)
-                fail($sformatf("%s: %0d blocks in %0d rounds, 80 a round expected", name, window_blocks,
-                               window_rounds));
+            note($sformatf("%s: %0d non-idle blocks in %0d rounds (%0d, %0d, %0d and %0d by egress), window %.1f to %.1f ns",
+                           name, window_blocks, window_rounds, window_egress_blocks[0], window_egress_blocks[1],
+                           window_egress_blocks[2], window_egress_blocks[3], window_start_ns, window_end_ns));
+            if (window_rounds != TYPED_WINDOW || window_blocks < typed_window_blocks(load))
+                fail($sformatf("%s: %0d blocks in %0d rounds, the reference model carries %0d in %0d", name,
+                               window_blocks, window_rounds, typed_window_blocks(load), TYPED_WINDOW));
         end
         drain(150 * POSITIONS);
         check_load_losses(name);
