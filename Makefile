@@ -76,13 +76,15 @@ fxs_switch_place_views = views/core_pll.lef views/core_pll_ss.lib views/core_pll
     $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef _early_slow.lib _early_fast.lib))
 stage_views = $(if $(filter $(2),$(closure_stages)),$($(1)_views),$($(1)_place_views))
 
+# a stage reads its input through the digest, by content, so the input is only ordered before it and a file
+# written again with the same content reruns nothing
 define stage
 $(BUILD)/$(1)/$(2).digest: FORCE $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
 	scripts/digest $$@ $(call stage_script,$(1),$(3)) flow/load.tcl flow/checks.tcl $($(3)_sources) $($(1)_$(3)_sources) flow/$(1)/settings.tcl \
 	    $(if $(filter $(3),$(closure_stages)),flow/$(1)/closure.tcl $(wildcard flow/$(1)/clock_procs.tcl)) \
 	    constraints/$(1).func.sdc $(BUILD)/$(1)/$(4) $(call stage_views,$(1),$(3))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest $(BUILD)/$(1)/$(4)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest | $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@.partial VIEWS=$(BUILD)/$(1)/$(2) \
 	    VIEW_SET=$(if $(filter $(3),$(closure_stages)),$(if $(filter fxs_switch,$(1)),$(TOP_VIEWS),routed),early) \

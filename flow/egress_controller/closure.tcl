@@ -1,3 +1,8 @@
+# the reset port reaches about twenty input registers through one gate each. Hold buffers on its shared net
+# (three deep at the global route of egress_controller.12) took 84 ps of setup from all of them, so the net is
+# left as it is and hold is mended on each register's own net
+set_dont_touch [get_nets reset_n]
+
 # clock tree
 # SLVT buffers take about 36 ps off the registers' latency (345 to 309 ps at placement in the bank), which the top's insertion target needs
 set macro_clock_pins {}

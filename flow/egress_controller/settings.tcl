@@ -5,7 +5,7 @@ set macro_libs [dict create slow {} typical {} fast {}]
 # floorplan
 set utilization 0.58
 # a tall outline keeps the top at 3:2, since the controller grew with the reads ahead
-set core_height 140.4
+set core_height 169.56
 
 # macros
 set macro_halo 2.0

@@ -15,7 +15,7 @@ set macro_libs [dict create \
 set edge_margin 8.0
 set bank_channel 8.0
 set controller_channel 10.0
-set east_region 100.0
+set east_region 120.0
 set aspect 1.5
 
 # macros
