@@ -17,12 +17,13 @@ egress_controller,setup_slack_ns,0.003359
 egress_controller,synth_cells,57518
 egress_controller,timed_endpoints,28918
 egress_controller,wire_length_um,332442
-ingress_bank,bench_cycles,7967
+ingress_bank,bench_cycles,90881
 ingress_bank,bench_line_rate_blocks,20
 ingress_bank,bench_merge_slots,80
-ingress_bank,bench_sustained_from_ns,3617
+ingress_bank,bench_sustained_from_ns,9902
 ingress_bank,bench_sustained_slots,80
-ingress_bank,bench_sustained_to_ns,4385
+ingress_bank,bench_sustained_to_ns,10158
+ingress_bank,bench_workload_slots,80
 ingress_bank,cell_area_um2,6894.34
 ingress_bank,core_area_um2,14875.1
 ingress_bank,die_area_um2,15194.2
@@ -30,7 +31,7 @@ ingress_bank,excepted_endpoints,12
 ingress_bank,exceptions,6
 ingress_bank,hold_slack_ns,0.005198
 ingress_bank,period_ns,0.914286
-ingress_bank,power_mw,59.5411
+ingress_bank,power_mw,58.892
 ingress_bank,setup_slack_ns,0.006236
 ingress_bank,synth_cells,41907
 ingress_bank,timed_endpoints,34546
