@@ -1,5 +1,5 @@
-# the top's ECO: threshold swaps for setup and slew (flow/eco_in_place.tcl), then hold buffers only where hold
-# misses, whose nets are routed in rounds of scratch sessions (flow/eco_route.tcl).
+# ECO of the top and the controller: threshold swaps for setup and slew (flow/eco_in_place.tcl), then hold buffers
+# only where hold misses, whose nets are routed in rounds of scratch sessions (flow/eco_route.tcl).
 # it differs from the bank's ECO file in two ways, both from fxs_switch.16's ECO: the hold buffers come before any
 # setup swap is taken back, since that ECO took back a swap whose hold slack was under the margin and lost 21.8 ps
 # of setup that a buffer on the hold path would have kept; and the scratch route releases held nets round by round,
@@ -33,9 +33,13 @@ remove_fillers
 set moved {}
 set changed {}
 
-# hold, as at global route, may not break setup; buffers come only where hold misses, with the full margin
+# hold, as at global route, may not break setup; buffers come only where hold misses, with the full margin. nets
+# that a level kept from hold buffers before routing are open to them here
 set hold_repair [expr {[sta::worst_slack -min] < 0}]
 if {$hold_repair} {
+    if {[info exists eco_hold_nets]} {
+        unset_dont_touch [get_nets $eco_hold_nets]
+    }
     global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 }

@@ -50,3 +50,9 @@ ingress_bank.17,ingress_bank,built again from an empty build folder with the flo
 egress_controller.11,egress_controller,synthesis only (ring read scheme; OpenSTA at the slow corner without wires; read issue grant loop +28.6 ps; worst is the reset net into the slot-owner tables),-125.0,,,,,9774,,81818
 fxs_switch.18,fxs_switch,synthesis only (ring read scheme; partitions as black boxes; OpenSTA at the slow corner without wires),455.8,,,,,20702,,137252
 egress_controller.11,egress_controller,global placement on commit d43202a (timing-driven placer reads worst slack -650 ps before repair; path not read; effective utilization 0.543; 5 scan chains of about 1800 flops against 1500; early sign-off passes lock placement exceptions constrained sdc),-650,,,,,,,
+egress_controller.12,egress_controller,synthesis only (rings written from their own bank's lanes; OpenSTA at the slow corner without wires; grant loop +233.1 ps; key stage +161.3 ps; worst is the reset net into the slot-owner tables),-122.7,,,,,9196,,76802
+egress_controller.12,egress_controller,global placement on commit 578ee08 (core 100.170 x 169.560 um; 7 scan chains of 1265 to 1279 flops; OpenSTA on placement parasitics),-76.1,-1695.8,,,,,16984.8,
+egress_controller.12,egress_controller,global route stage first pass (three hold buffers on the shared reset_n net cost request_valid_q 84 ps of setup; stopped before detailed route),-84.3,-149.0,12.0,0,,,,
+egress_controller.12,egress_controller,global route stage with the reset_n net kept from hold buffers (reset_q hold left at -11.3 ps),-15.9,-56.0,-11.3,0,,,,
+ingress_bank.18,ingress_bank,sign-off only on commit 578ee08 of the layout of ingress_bank.16 (SIGNOFF PASS; every bench run passes),6.2,0.0,5.2,0,0,6894.3,14875.1,46403
+fxs_switch.19,fxs_switch,synthesis only (rings written from their own bank's lanes; partitions as black boxes; 19 own scan chains),,,,,,20209,,133097

@@ -1,0 +1,1 @@
+source flow/eco_hold.tcl

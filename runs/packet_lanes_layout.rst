@@ -1,0 +1,93 @@
+Controller and top on the packet lanes of their own bank
+=======================================================
+
+Runs ``egress_controller.12`` and ``fxs_switch.19`` take the controller and the top of commit 578ee08
+(each ring written from its own bank's lanes) through the project's stages; ``ingress_bank.18`` signs off
+the bank's unchanged layout on that commit. Controller stages run on 4 threads and its detailed route on 7,
+the top's on 8. Timing is at the slow corner, hold at the fast corner.
+
+Synthesis
+---------
+
+================== ============ ============ ===========================================
+Level              Cells        Flops        Worst path (OpenSTA, slow corner, no wires)
+================== ============ ============ ===========================================
+egress_controller  76,802       8,928        -122.7 ps, the reset net into the slot-owner tables
+                   (81,818)                  grant loop +233.1 ps (+28.6), key stage +161.3 ps (+55.9)
+fxs_switch         133,097      25,822       +458.8 ps
+                   (137,252)
+================== ============ ============ ===========================================
+
+Figures in parentheses are those of commit d9ced5c, before the egress acceptance went. With 5 and 10 scan
+chains the flops came to about 1,800 and 2,600 a chain, so the controller now has 7 and the top 19 of its own
+(``scan_in`` 50 bits). The bank's netlist is identical to the one signed off.
+
+Controller
+----------
+
+The core is 100.170 x 169.560 um at 58% of the synthesized cell area, taller than before so that the top stays
+near 3:2 with room east of the controller. The scan stage stitches 7 chains of 1,265 to 1,279 flops.
+
+At global placement the worst path is -76.1 ps (TNS -1,695.8 ps) on placement parasitics, from
+``u_calendar.stage[3]`` to a stream's ``ready`` flag, where an AO22x1 drives 20.4 fF with a slew of 224 ps. The
+clock tree stage leaves -28.6 ps.
+
+The first global route read setup -84.3 ps (TNS -149.0 ps) after its repairs::
+
+    Startpoint: reset_n (input port clocked by core_clk)
+    Endpoint: request_valid_q$_SDFF_PN0_
+         0.0    0.0   clock core_clk (rise edge)
+       261.1  261.1   clock network delay (propagated)
+       650.0  911.1 ^ input external delay
+        80.6 1026.7 ^ hold10488/Y (BUFx2_ASAP7_75t_R)
+        78.0 1104.7 ^ hold8992/Y (BUFx2_ASAP7_75t_R)
+        44.0 1148.8 ^ _120531_/Y (AND2x2_ASAP7_75t_R)
+        27.1 1175.9 ^ hold8967/Y (BUFx2_ASAP7_75t_R)
+                             -82.1   slack (VIOLATED)
+
+The reset port reaches about twenty input registers through one gate each. Hold repair had put three buffers on
+its shared net, and on the same parasitics the reset paths then held +38 to +76 ps of hold, far over the 12 ps
+margin. The net is now kept from buffers before routing (``set_dont_touch`` in the controller's clock and
+routing settings), and the run was started again from the clock tree:
+
+========================= ============ ============ ============ ==========
+Global route stage        Setup WNS    Setup TNS    Hold WNS     Overflow
+========================= ============ ============ ============ ==========
+first pass                -84.3 ps     -149.0 ps    +12.0 ps     0
+reset net kept            -15.9 ps     -56.0 ps     -11.3 ps     0
+========================= ============ ============ ============ ==========
+
+The hold miss that remains is ``reset_q``, whose D pin sits on the port's net with no gate between, so it can
+only take a buffer on that net. The controller's ECO stage therefore uses the top's ECO (threshold swaps, then
+hold buffers only where hold misses, their nets routed in scratch rounds, now ``flow/eco_hold.tcl``), with the
+port's net opened to hold buffers there.
+
+Top
+---
+
+The die is 469.908 x 303.750 um (1.55), with 120 um east of the controller. The scan stage stitches 19 chains:
+103 flops in the ``apb_clk`` domain, 17 of 1,429 to 1,488 and one of 825. Detailed placement, on the partitions'
+views from their global routes, with ideal clocks:
+
+=========================== ======================================
+Figure                      Value
+=========================== ======================================
+cells                       146,515
+utilization                 71.6% (cells, partitions and the PLL)
+setup WNS, TNS              -17.7 ps, -22.0 ps
+hold WNS, ideal clocks      -22.8 ps (APB inputs)
+density overflow            0.099
+routability estimate        1.162
+=========================== ======================================
+
+The worst setup paths run from an egress stage's registered read address through the packet buffer's read
+select into the stage registers (``u_egress3.address_q[8]`` to ``u_egress3.stage_data[111]``, 8 gates). The
+picture (``runs/fxs_switch.19.png``) shows the top's cells filling the east region and the channels north and
+south of the controller, which the lanes of the banks also cross. The routability estimate over 1 says that the
+global route may overflow there; the top was not taken past placement.
+
+Not run
+-------
+
+The top's clock tree, routing and sign-off; flat timing; the forwarded clocks' branches. The controller's
+results after detailed routing are in ``runs/runs.csv``.

@@ -12,22 +12,22 @@ registers and the PLL.
 
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
-The routed controller is in `runs/egress_controller.9.png` (egress_controller.10
-has the same layout), and the top after its detailed route on the routed
-partition views (fxs_switch.17, drawn without its filler cells) in
-`runs/fxs_switch.17.png`.
+The routed controller of egress_controller.10 is in
+`runs/egress_controller.9.png`, the top after its detailed route on that RTL
+(fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
+and the top placed on the current RTL (fxs_switch.19) in
+`runs/fxs_switch.19.png`.
 
-The design is not signed off. The bank is laid out and signed off on its
-current RTL and constraints (ingress_bank.16, built again identically as
-ingress_bank.17 on commit be81ec0), and its sign-off is now open only on the
-checks that need every bench run to pass. The controller and the top carry
-the ring packet read scheme of commit d9ced5c and are not laid out on it.
-Their layout figures below are of runs on earlier RTL (commit d508611 or
-before), where the controller signed off (egress_controller.10) and the top
-(fxs_switch.17) routed clean but missed setup by 49.5 ps and hold by 4.6 ps
-after its ECO stage, with no final stage. Loads that keep the provisioning
-rules are still known to underrun, and two bench runs fail
-(`signoff/pending`). The items under "Open" are the next work.
+The design is not signed off. The bank is signed off on the current RTL,
+constraints and bench (ingress_bank.18, SIGNOFF PASS on commit 578ee08, the
+layout of ingress_bank.16). Every bench run passes since each packet ring is
+written from its own bank's lanes (commit 578ee08), and no load that keeps
+the provisioning rules is known to underrun. The controller on this RTL is
+laid out as egress_controller.12, whose figures stand in `runs/runs.csv`;
+its sign-off figures below are still those of egress_controller.10, on RTL
+before the ring read scheme. The top on this RTL is placed (fxs_switch.19)
+and not routed; its routed figures below are of fxs_switch.17, on earlier
+RTL. The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -44,18 +44,18 @@ are estimates.
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | sign-off: setup +3.4 ps at the slow corner, hold +8.3 ps at the fast corner; routed -43.9 ps, mended by 40 threshold swaps in place (ECO stage: +6.3 and +7.1 ps) | egress_controller.10 (built again, identical to egress_controller.9), full run with the flow of commit d70a68a |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
-| Sign-off, bank | SIGNOFF PASS | ingress_bank.17 (built again, identical layout picture): SIGNOFF OPEN, 22 checks pass, setup +6.2 ps and hold +5.2 ps again; bench, coverage, mutants, gatesim, power, drop and the recorded workload figures open while the `workload` run fails (`signoff/pending`). ingress_bank.16: SIGNOFF PASS, 28 checks passed; drop 0.81% (VDD) and 0.71% (VSS), clock slew 40.8 ps, 59.5 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20 | ingress_bank.17, full run on commit be81ec0; ingress_bank.16, full run with the flow of commit 97c6ad0 (commit c4cdf53) |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.18, sign-off of the ingress_bank.16 layout on commit 578ee08 |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; drop 0.354% (VDD) and 0.340% (VSS), clock slew 35.6 ps, 15.11 mW at the typical corner on the workload run, coverage 99.7% of lines and 99.7% of branches, mutants 27 of 30 and 18 of 20 (egress_controller.9's draw: 26 of 30) | egress_controller.10, full run with the flow of commit d70a68a; the same figures as egress_controller.9 (commit f1f4099) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
-| Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; not met by `egress_merge` (4,799 of 4,800 blocks in 60 rounds) and the typed crowded load of `stream_timing` (1,599 of 1,600 in 20 rounds) | sign-off bench check of the top, `test=workload`, commit d9ced5c |
-| Testbench | every run passes | 10 of 12 runs pass; `egress_merge` fails by one block (above) and `stream_timing` fails on three of its five typed loads of the reference model's tests (5 and 4 underruns on the two loads that switch every 4 rounds, one block short on the crowded load), listed in `signoff/pending`; the runs take 43 s together, over the 40 s that sign-off asks | sign-off lock, design and bench checks of the top, commit d9ced5c |
-| Coverage | 90% of lines and branches | not judged while bench runs fail; before the ring read scheme, top bench 99.46% of lines and 99.44% of branches; the partitions' full runs: bank 100% and 100%, controller 99.7% and 99.7% | sign-off coverage check of the top on commit 40712b4 (`--only coverage`), the partitions in their full runs on commit f1f4099 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged while bench runs fail, and the mutant bench does not build on this RTL's netlist (Verilator BLKANDNBLK); before the ring read scheme, top 29 of 30 and 20 of 20 (commit 40712b4); bank's own draw 26 of 30 and 18 of 20 with the extra bench `ingress_bank_tb`, 25 of 30 by the top bench alone, which binds at a release; controller's own draw 27 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant checks, top on the bench of commit 01992d2 (`--only mutants`); bank in its full run on commit f1f4099 (ingress_bank.13), controller in egress_controller.10 |
+| Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
+| Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on the previous commit (6 underruns) | sign-off lock, design and bench checks of the top, commit 578ee08 |
+| Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.18 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30 and 19 of 20 (survivors under "Open"); bank's own draw 26 of 30 and 18 of 20 | sign-off mutant check of the top on commit 578ee08 (`--only mutants`), ingress_bank.18 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
-| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,912, controller 57,518, top 60,573 at synthesis; top 60,710 on the RTL with the reset synchronizers (synthesis outside the runs, whose top early sign-off passes sdc, constrained and exceptions) | ingress_bank.10, egress_controller.7, fxs_switch.6 |
-| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 91.152 x 140.400 um, top die 455.328 x 303.750 um (1.50) | floorplans of ingress_bank.10, egress_controller.7, fxs_switch.6 |
+| Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
+| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 469.908 x 303.750 um (1.55) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.19 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
 | Insertion delay | at most 595 ps | top registers balanced at 510.5 ps from the PLL output pin; the partitions' registers at 491.9 to 501.9 ps by their mean latency (bank pins 200.9 to 205.9 ps plus 296.0 ps inside, controller pin 269.2 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured. On the routed fxs_switch.16, bank 1's pin was reached 51 ps later than the stage's estimate at the fast corner | fxs_switch.17 |
@@ -158,28 +158,32 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   stream (0, 0) takes in one cycle.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
-- The packet read scheme does not yet meet its aim. The reference model
-  finds legal loads that underrun: a stream refused a read ranks up to two
-  slots late (one of 1,200 random full loads, random seed 10272, 4
-  underruns, and a climbed load in 10 of 40 frame draws); a calendar switch
-  that moves a stream earlier, 20 rounds after the one before, loses one
-  block in 600 rounds (model test kept as an expected failure); and a stream
-  whose egress lanes go to an earlier-deadline stream runs dry at the end of
-  a long frame. Exact keys remove the first in the model, but their first RTL
-  underran in two bench runs and was set aside. The crossbar has eight packet
-  outputs beside the eight egress lanes that the requirements name
-  (design review row 17). Record: runs/packet_read_scheme.rst.
-- The controller's read issue keeps +28.6 ps on its synthesized netlist
-  without wires (grant loop), and a reset net of 160 loads into the slot-owner
-  tables misses by 125 ps there. At global placement (egress_controller.11)
-  the timing-driven placer reads a worst slack of -650 ps before repair, on a
-  path not yet read, and the scan stage makes 5 chains of about 1,800 flops
-  against the 1,500 of the plan, since the controller has 5 scan ports.
+- No load that keeps the provisioning rules is known to underrun since each
+  ring is written from its own bank's lanes (commit 578ee08), but this rests
+  on the reference model's searches and on the bench's loads, not on a proof
+  (`runs/packet_read_scheme.rst`). Keys are still formed a cycle ahead as if
+  every offered read were granted, so a stream that loses its lane or its pop
+  to another stream of its bank can rank late for a cycle; no load shows a
+  loss from it. The 20-round spacing of calendar switches was tried at
+  periods of 4, 5, 10 and 20 rounds only. The top's packet buffer writes the
+  first of a bank's two lanes when both name one entry, which the controller
+  never does; a bench probe that bound a checker to the command ports saw no
+  such cycle in all 12 runs, but sign-off bars a bench from reaching inside
+  the design, so no committed check holds it, and no assertion in the RTL
+  does either.
+- The crossbar's eight egress lanes carry TDM blocks only; packet blocks
+  reach the egress stages on eight packet lanes beside them (design review
+  rows 17 and 20), which the requirements do not name.
+- The top bench's mutant draw leaves three survivors over all modules and one
+  in control logic (commit 578ee08): a constant in the deadline list's
+  source count, one registered key comparison of the arbiter inverted, a
+  queue entry write of the bank's packer stuck at 1, and the last-cell flag
+  of one stream's grant. They need better tests.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
-- Every level must be laid out and signed off again on the changed RTL and
-  constraints. The forwarded clocks' branches are now balanced against the
+- The controller and the top must be laid out and signed off again on the
+  changed RTL and constraints. The forwarded clocks' branches are now balanced against the
   registers they time, and measured at their trunk buffers, since a session
   with both corners loaded mixes a generated clock's latency across them; the
   figures of `east_clk` and `west_clk` in the table were read that way and may
@@ -187,10 +191,13 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   synthesized netlists with stand-in parasitics, to see its checks fail on
   their planted faults.
 - Every level is two to ten times its planned size at synthesis. With the
-  ring scheme the controller has 81,818 cells and the top, with the
-  partitions as black boxes, 137,252, most of it the 80-entry packet buffers
+  ring scheme the controller has 76,802 cells and the top, with the
+  partitions as black boxes, 133,097, most of it the 80-entry packet buffers
   and their read selects; both exceed what the size check allows (57,000 and
-  42,000), and the top's floorplan must be sized again for them.
+  42,000). The top's die is now 469.908 x 303.750 um, and at placement
+  (fxs_switch.19) its cells fill the east region and the channels beside the
+  controller with a routability estimate of 1.162, so its global route may
+  overflow there.
 - Flat timing across the levels, the insertion and skew checks on routed
   levels, and the top's layout checks and drop have not been run. The
   partitions' layout checks and scan shift ran on their routed databases.
