@@ -229,8 +229,8 @@ top-level testbench (``+test=NAME``) or a flow or sign-off run recorded under
        stream (e, b) is written only from bank b's two packet lanes. The
        crossbar keeps the eight egress lanes that the requirements name for
        TDM blocks, and the packet buffers keep 80 entries an egress.
-     - ``stream_timing``, ``egress_merge`` and ``workload`` on the changed
-       RTL, and synthesis of the controller and the top (``runs/``), not run
-       yet
+     - ``stream_timing`` (with the climbed load that underran before),
+       ``egress_merge`` and ``workload`` on the changed RTL; synthesis and
+       placement of the controller and the top (``runs/``)
 
 No requirement was eased by the review.

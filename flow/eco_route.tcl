@@ -76,8 +76,8 @@ proc hold_as_special {net} {
 if {[info exists ::env(SCRATCH_OUTPUT)]} {
     set level $::env(LEVEL)
     set platform $::env(FLOW_HOME)/platforms/asap7
+    # the level's settings only: this session links no netlist, so the timing commands of its closure file fail
     source flow/$level/settings.tcl
-    source flow/$level/closure.tcl
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -62,6 +62,36 @@ only take a buffer on that net. The controller's ECO stage therefore uses the to
 hold buffers only where hold misses, their nets routed in scratch rounds, now ``flow/eco_hold.tcl``), with the
 port's net opened to hold buffers there.
 
+Detailed routing on 7 threads ended with 0 violations after 7 passes in 1 h 55 min (22,791 after the first,
+3,273 after the second). The ECO stage's extraction read setup -21.8 ps and hold -12.5 ps (``reset_q``). Its first
+run stopped in the scratch route: the scratch session sourced the level's closure file, whose ``set_dont_touch``
+needs a linked netlist that the session does not have (STA-1570), so the session now reads the settings only. The
+second run swapped 20 cells, put 2 hold buffers in with ``reset_n`` open to them, and routed 142 nets in 3
+scratch rounds (6, 4 and 0 violations):
+
+=============================== ============ ============ ============
+Stage                           Setup WNS    Setup TNS    Hold WNS
+=============================== ============ ============ ============
+ECO, before its repairs         -21.8 ps     -77.6 ps     -12.5 ps
+ECO, new extraction             -12.8 ps     -48.1 ps     +8.3 ps
+final stage                     -15.0 ps                  +8.3 ps
+sign-off (slack check)          -13.1 ps     -49.2 ps     passes
+=============================== ============ ============ ============
+
+Sign-off (``--only lock,size,placement,electrical,parasitics,slack,routing,clocks``) fails three checks::
+
+    FAIL  size         fail cells: 70329 cells (at most 57000), buffers and ties aside; 38000 planned
+    FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: reset_n, status_marker[0]
+    FAIL  slack        fail setup/func/SS: -0.01307 ns (at least 0), reset_n to refused_q[0]$_SDFF_PN0_/D;
+                       7 of 18073 endpoints miss, by 0.04917 ns in all
+    PASS  clocks       10 of 10 items passed
+
+The worst path leaves the port through four buffers that placement had put on its net before the clock tree
+stage kept it from repairs (``wire247``, ``rebuffer8818``, ``_081450_``, ``rebuffer10369``), and its capture
+clock arrives 36 ps before the port's reference register (198.8 against 234.7 ps). The next pass needs the port's
+own input buffer from the floorplan on and no other buffer on its net, or a reset budget moved between the top
+and the controller; either restarts the layout.
+
 Top
 ---
 
@@ -89,5 +119,5 @@ global route may overflow there; the top was not taken past placement.
 Not run
 -------
 
-The top's clock tree, routing and sign-off; flat timing; the forwarded clocks' branches. The controller's
-results after detailed routing are in ``runs/runs.csv``.
+The top's clock tree, routing and sign-off; flat timing; the forwarded clocks' branches; the controller's
+checks other than those named above (bench, gate simulation, equivalence, drop, power, DRC and LVS among them).

@@ -56,3 +56,8 @@ egress_controller.12,egress_controller,global route stage first pass (three hold
 egress_controller.12,egress_controller,global route stage with the reset_n net kept from hold buffers (reset_q hold left at -11.3 ps),-15.9,-56.0,-11.3,0,,,,
 ingress_bank.18,ingress_bank,sign-off only on commit 578ee08 of the layout of ingress_bank.16 (SIGNOFF PASS; every bench run passes),6.2,0.0,5.2,0,0,6894.3,14875.1,46403
 fxs_switch.19,fxs_switch,synthesis only (rings written from their own bank's lanes; partitions as black boxes; 19 own scan chains),,,,,,20209,,133097
+egress_controller.12,egress_controller,detailed route on 7 threads (0 violations after 7 passes in 1 h 55 min; 406548 um); figures from the ECO stage's extraction before its repairs,-21.8,-77.6,-12.5,,0,,,
+egress_controller.12,egress_controller,ECO stage (20 swaps; 2 hold buffers with reset_n open to them; 142 nets routed in 3 scratch rounds with 6/4/0 violations); figures on the stage's new extraction,-12.8,-48.1,8.3,,0,,,
+egress_controller.12,egress_controller,final stage (worst paths: reset_n input budget of 650 ps into refused_q alarm_q and head_valid_q; the port net was buffered at placement before it was kept from repairs),-15.0,,8.3,,0,,,
+fxs_switch.19,fxs_switch,detailed placement on the partitions' global-route views (die 469.908 x 303.750 um; 19 own scan chains; routability estimate 1.162; worst path egress 3 read address into its stage registers),-17.7,-22.0,-22.8,,,,141900.2,146515
+egress_controller.12,egress_controller,sign-off in part (lock size placement electrical parasitics slack routing clocks) on commit 578ee08: setup fails on 7 endpoints; size and port buffers fail; clocks pass,-13.1,-49.2,,,,,,
