@@ -116,6 +116,14 @@ picture (``runs/fxs_switch.19.png``) shows the top's cells filling the east regi
 south of the controller, which the lanes of the banks also cross. The routability estimate over 1 says that the
 global route may overflow there; the top was not taken past placement.
 
+Checks
+------
+
+``make check-floorplan-egress_controller`` and ``make check-floorplan-fxs_switch`` pass on the placed databases
+(chains, keep-outs, pin sides, channels of 7.968 to 9.990 um, macro orientation, the PLL's ring). The
+controller's early sign-off on its global placement passes lock, placement, exceptions, constrained and sdc, and
+the top's on its synthesized netlist passes exceptions, constrained and sdc.
+
 Not run
 -------
 
