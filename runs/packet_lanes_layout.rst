@@ -78,13 +78,19 @@ final stage                     -15.0 ps                  +8.3 ps
 sign-off (slack check)          -13.1 ps     -49.2 ps     passes
 =============================== ============ ============ ============
 
-Sign-off (``--only lock,size,placement,electrical,parasitics,slack,routing,clocks``) fails three checks::
+Sign-off (``--only lock,size,placement,electrical,parasitics,slack,routing,clocks``) fails four checks, and reads
+hold at +8.8 ps::
 
     FAIL  size         fail cells: 70329 cells (at most 57000), buffers and ties aside; 38000 planned
     FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: reset_n, status_marker[0]
     FAIL  slack        fail setup/func/SS: -0.01307 ns (at least 0), reset_n to refused_q[0]$_SDFF_PN0_/D;
                        7 of 18073 endpoints miss, by 0.04917 ns in all
     PASS  clocks       10 of 10 items passed
+    FAIL  routing      fail rules/Corner_Spacing/M2: 38 in .../routing/violations.txt
+                       fail rules/Corner_Spacing/M3: 86 in .../routing/violations.txt
+
+The detailed router reported none of the 124 corner-spacing markers, which lie across the core; whether they come
+from the detailed route or from the ECO's scratch rounds was not read.
 
 The worst path leaves the port through four buffers that placement had put on its net before the clock tree
 stage kept it from repairs (``wire247``, ``rebuffer8818``, ``_081450_``, ``rebuffer10369``), and its capture

@@ -60,4 +60,4 @@ egress_controller.12,egress_controller,detailed route on 7 threads (0 violations
 egress_controller.12,egress_controller,ECO stage (20 swaps; 2 hold buffers with reset_n open to them; 142 nets routed in 3 scratch rounds with 6/4/0 violations); figures on the stage's new extraction,-12.8,-48.1,8.3,,0,,,
 egress_controller.12,egress_controller,final stage (worst paths: reset_n input budget of 650 ps into refused_q alarm_q and head_valid_q; the port net was buffered at placement before it was kept from repairs),-15.0,,8.3,,0,,,
 fxs_switch.19,fxs_switch,detailed placement on the partitions' global-route views (die 469.908 x 303.750 um; 19 own scan chains; routability estimate 1.162; worst path egress 3 read address into its stage registers),-17.7,-22.0,-22.8,,,,141900.2,146515
-egress_controller.12,egress_controller,sign-off in part (lock size placement electrical parasitics slack routing clocks) on commit 578ee08: setup fails on 7 endpoints; size and port buffers fail; clocks pass,-13.1,-49.2,,,,,,
+egress_controller.12,egress_controller,sign-off in part (lock size placement electrical parasitics slack routing clocks) on commit 578ee08: setup fails on 7 endpoints; size and port buffers fail; routing fails on 124 corner-spacing markers; clocks pass,-13.1,-49.2,8.8,,124,,,

@@ -24,9 +24,10 @@ layout of ingress_bank.16). Every bench run passes since each packet ring is
 written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.12) and misses setup by 13.1 ps on its reset
-input budget at sign-off, besides the size check and two unbuffered input
-ports. The top on this RTL is placed (fxs_switch.19) and not routed; its routed figures below are of fxs_switch.17, on earlier
-RTL. The items under "Open" are the next work.
+input budget at sign-off, and fails the size check, two unbuffered input
+ports and 124 corner-spacing markers. The top on this RTL is placed
+(fxs_switch.19) and not routed; its routed figures below are of
+fxs_switch.17, on earlier RTL. The items under "Open" are the next work.
 
 ## Targets and measured results
 
@@ -44,7 +45,7 @@ are estimates.
 | Core clock, controller | 914.286 ps | on commit 578ee08 (egress_controller.12), sign-off's slack check: setup -13.1 ps at the slow corner (7 of 18,073 endpoints, 49.2 ps in all: the `reset_n` input budget of 650 ps into `refused_q`, `alarm_q` and `head_valid_q`, and two streams' `ready` flags), hold passes; routed 0 violations after 7 passes in 1 h 55 min on seven threads; ECO stage 20 threshold swaps and 2 hold buffers. egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.12 (`--only lock,size,placement,electrical,parasitics,slack,routing,clocks`), egress_controller.10 |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.18, sign-off of the ingress_bank.16 layout on commit 578ee08 |
-| Sign-off, controller | SIGNOFF PASS | on commit 578ee08 (egress_controller.12) a partial run fails setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and port buffers (`reset_n` and `status_marker[0]` meet logic with no buffer between); the other checks were not run. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.12, egress_controller.10 (flow of commit d70a68a) |
+| Sign-off, controller | SIGNOFF PASS | on commit 578ee08 (egress_controller.12) a partial run fails setup (above), size (70,329 cells, buffers and ties aside, against 57,000), port buffers (`reset_n` and `status_marker[0]` meet logic with no buffer between) and routing (124 corner-spacing markers on M2 and M3 that the router did not report); hold +8.8 ps, clocks pass; the other checks were not run. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.12, egress_controller.10 (flow of commit d70a68a) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
@@ -189,7 +190,9 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   clock tree stage kept it from repairs; two streams' `ready` flags miss by 5
   and 1.4 ps. Sign-off's electrical check also finds `reset_n` and
   `status_marker[0]` meeting logic with no buffer between, and the size
-  check 70,329 cells against 57,000. The port net needs its buffer from the
+  check 70,329 cells against 57,000. Its routing check finds 124
+  corner-spacing markers on M2 and M3 that the detailed router did not
+  report, whose cause was not read. The port net needs its buffer from the
   floorplan on and no repair buffers, or the reset's budget between the top
   and the controller must move; both restart the controller's layout.
 - The controller and the top must be laid out and signed off again on the
