@@ -542,51 +542,14 @@ from one choice and then from 39 random ones. A bank with at most 16 chains
 that is still not provisioned is then searched over every choice. Software
 sets each quota at the cells of its client's longest frame.
 
-Every full assignment that meets the conditions is expected to have a legal
-provisioning, and the algorithm finds one in every case tried. This rests on
-searches, not on a proof. The walk margins of 1 block are what a bank with 7
-TDM slots and 13 packet slots can reach at best, with its TDM writes in every
-other position or its TDM reads one in every other position. The reference
-model's survey (``rule_search.py "" --survey 5000 --first-seed 30001``)
-provisioned all 20,000 random full assignments, 5,000 each of random shape, of
-the full-load shape, with a 12-slot stream from one bank, and with every bank's
-TDM slots read in runs of positions, and the example assignment of the
-testbench. A search that climbed 9,702 single-bank layouts of 2 to 18 TDM
-slots toward layouts that the algorithm cannot provision found none.
+The walk margins of 1 block are what a bank with 7 TDM slots and 13 packet
+slots can reach at best, with its TDM writes in every other position or its
+TDM reads one in every other position.
 
-On loads that meet the conditions and keep these rules, the reference model
-finds no underrun and no abort. Its runs ``rule_search.py "" --arrangements 300
---full 150 --burst 75 --clustered 75 --rounds 1000`` with ``--first-seed
-10001`` and ``20001`` drew 1,200 full loads provisioned by that algorithm, with
-every client sending frames of 64 to 1,518 bytes back to back: 300 of random
-shape, 150 of the full-load shape (16 TDM and 4 packet slots per ingress, all
-packets to egress 0 in 16 slots, 4 naming each bank), 75 with a 12-slot stream
-from one bank whose TDM slots one egress reads in runs, and 75 with every
-bank's TDM slots read in runs. Each ran for 1,000 rounds with no underrun and
-no abort, with at most 194 cells in a bank and 20 entries in a ring. With
-entries in slot order and packet blocks on the egress lanes that TDM leaves,
-91 of the first 200 of these loads lose frames within 1,000 rounds
-(``rule_search.py "scheme=entries" ...``).
-
-Loads built against the scheme's weak points run without loss as well:
-
-* 11-block frames on a stream that takes 10 slots in 7 cycles
-* the same load with its two streams swapped between the halves of their
-  egress every 20 rounds, so that a switch gives a stream 20 slots in 14
-  cycles while its clients send at the slot rate, and the same switched every
-  5 or 10 rounds, closer than the rules allow
-* switches every 4 rounds between two table sets that move such a stream by
-  half a round
-* a stream of 6 slots from a bank read 9 times a round on one sub-bank while
-  its egress serves 12 slots of another bank
-* a stream of 7 slots from a bank whose walk gives 8 blocks a round, with
-  191-block frames among 11-block ones, beside a 9-slot stream of the same
-  egress
-
-The loads with switches that move a stream by half a round underrun with rings
-of 10 and not with rings of 14 or 20. No load that meets the conditions and
-keeps the rules is known to underrun or abort. This rests on the searches
-above, not on a proof.
+No full assignment that meets the conditions is known to lack a legal
+provisioning, and no load that meets them and keeps the rules is known to
+underrun or abort. Both rest on searches with the reference model, recorded in
+the run records, not on a proof.
 
 Buffer sizing
 ~~~~~~~~~~~~~
@@ -605,10 +568,6 @@ frames are 1,518 bytes hold at most 2 x 191 blocks, which is 192 cells in
 191-block frames and at most 209 cells in 11-block frames. One half cell for
 each client's frame in reception leaves 6 of the 216 cells for the blocks that
 arrive while a held frame waits for its reads.
-
-The reference model's buffer run, two clients of back-to-back 1,518-byte frames
-in every bank, peaks at 192 cells, and the 1,200 random full loads above at
-194. Neither aborts a frame.
 
 Calendar switch
 ---------------

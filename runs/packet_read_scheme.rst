@@ -278,3 +278,47 @@ always succeeds. The 20-round spacing of switches rests on a rough argument and 
 rounds only. The controller's timing is read on its synthesized netlist without wires, and it has not been
 placed; the RTL's keys were not compared with the model's cycle by cycle. Random and clustered loads of one
 seed share their packet layout. ``--lower-cells`` does not apply the new write walk.
+
+Searches behind the provisioning rules and the buffer sizing
+------------------------------------------------------------
+
+The specification states that no full assignment that meets its conditions is known to lack a legal
+provisioning, that no load that meets them and keeps the provisioning rules is known to underrun or abort, and
+how many cells the backlog of two clients can take. These are the reference model's runs that those statements
+rest on, as the specification gave them until it stated only their conclusions: the survey and the comparison with
+entries in slot order date from before the packet lanes of their own bank (commit 578ee08), which they do not
+depend on, and the rest were run on that commit.
+
+The reference model's survey (``rule_search.py "" --survey 5000 --first-seed 30001``) provisioned all 20,000 random
+full assignments, 5,000 each of random shape, of the full-load shape, with a 12-slot stream from one bank, and with
+every bank's TDM slots read in runs of positions, and the example assignment of the testbench. A search that climbed
+9,702 single-bank layouts of 2 to 18 TDM slots toward layouts that the algorithm cannot provision found none.
+
+On loads that meet the conditions and keep these rules, the reference model finds no underrun and no abort. Its runs
+``rule_search.py "" --arrangements 300 --full 150 --burst 75 --clustered 75 --rounds 1000`` with ``--first-seed
+10001`` and ``20001`` drew 1,200 full loads provisioned by that algorithm, with every client sending frames of 64 to
+1,518 bytes back to back: 300 of random shape, 150 of the full-load shape (16 TDM and 4 packet slots per ingress,
+all packets to egress 0 in 16 slots, 4 naming each bank), 75 with a 12-slot stream from one bank whose TDM slots one
+egress reads in runs, and 75 with every bank's TDM slots read in runs. Each ran for 1,000 rounds with no underrun
+and no abort, with at most 194 cells in a bank and 20 entries in a ring. With entries in slot order and packet
+blocks on the egress lanes that TDM leaves, 91 of the first 200 of these loads lose frames within 1,000 rounds
+(``rule_search.py "scheme=entries" ...``).
+
+Loads built against the scheme's weak points run without loss as well:
+
+* 11-block frames on a stream that takes 10 slots in 7 cycles
+* the same load with its two streams swapped between the halves of their egress every 20 rounds, so that a switch
+  gives a stream 20 slots in 14 cycles while its clients send at the slot rate, and the same switched every 5 or 10
+  rounds, closer than the rules allow
+* switches every 4 rounds between two table sets that move such a stream by half a round
+* a stream of 6 slots from a bank read 9 times a round on one sub-bank while its egress serves 12 slots of another
+  bank
+* a stream of 7 slots from a bank whose walk gives 8 blocks a round, with 191-block frames among 11-block ones,
+  beside a 9-slot stream of the same egress
+
+The loads with switches that move a stream by half a round underrun with rings of 10 and not with rings of 14 or 20.
+No load that meets the conditions and keeps the rules is known to underrun or abort. This rests on the searches
+above, not on a proof.
+
+The reference model's buffer run, two clients of back-to-back 1,518-byte frames in every bank, peaks at 192 cells,
+and the 1,200 random full loads above at 194. Neither aborts a frame.
