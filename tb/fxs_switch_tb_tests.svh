@@ -650,6 +650,7 @@
         plan_short_reset_frames();
         wait_rounds(10);
         final_checks(1'b1);
+        held_queue_step();
     endtask
 
     function automatic real core_period();
@@ -762,6 +763,44 @@
             stage_map[2][position_slot[position]] = map_tdm(0);
         stage_client(2, slot_list(1, 4, 7, 11, 14, 17), 0, 2, 0);
     endfunction
+
+    // bank 0 writes a tdm slot to sub-bank 0 in every position and has client 0 on the other slot of
+    // the six two-slot words, to egress 1. Egress 2 reads bank 0 slot 0 in position 0, and slot 2 once
+    // egress 1 opens, so that the switch shows. Open, rule 3 gives 1 + 10 + 2 = 13. Rule 4 is broken
+    // on purpose, since no lower cell can be written.
+    function automatic void held_queue_tables(bit open);
+        clear_stage();
+        for (int position = 0; position < POSITIONS; position++)
+            stage_map[0][position_slot[position]] = map_tdm(0);
+        stage_client(0, slot_list(1, 4, 7, 11, 14, 17), 0, 1, 0);
+        stage_owner[2][0] = owner_tdm(0, open ? 2 : 0, 0);
+        if (open)
+            stage_stream(1, slot_set(0, 19, 1), 0);
+        else
+            stage_unused(1, slot_set(0, 19, 1));
+    endfunction
+
+    // after a core reset, a runt and two frames take the 128 upper cells while egress 1 is closed, and
+    // the eight cells of a 16-block frame then fill the cell queue, which must hold them whole until
+    // egress 1 opens and frees upper cells. The runt's four cells make the queue's write place come to
+    // rest on its first store entry, 132 cells after the reset.
+    task automatic held_queue_step();
+        reset_after_load("short core resets");
+        held_queue_tables(1'b0);
+        register_clients();
+        switch_tables(1'b0);
+        wait_round_start();
+        void'(plan_frame(0, 0, 8, 0, 0, EXPECT_RUNT));
+        void'(plan_frame(0, 0, 191, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(0, 0, 64, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(0, 0, 16, 0, 0, EXPECT_INTACT));
+        wait_generators(1000);
+        expect_bank_cells(0, 128, "with eight cells held in its cell queue");
+        held_queue_tables(1'b1);
+        switch_tables(1'b0);
+        drain(3000);
+        final_checks(1'b1);
+    endtask
 
     // bank 0 is all tdm to egress 0 (10 + 10, 12 reads), and bank 1 has two clients of 2 slots to
     // egress 1 (rule 3 gives 0 + 2 + 2, rule 6 96 + 96). The tables are small, so that a run can
@@ -1175,19 +1214,27 @@
         return cells;
     endfunction
 
+    // egress 0 closes last, so that its streams lose slots that they have used. EGRESSES stands for
+    // none closed.
+    function automatic int queue_closed(int step);
+        return step < EGRESSES ? (step + 1) % EGRESSES : EGRESSES;
+    endfunction
+
     // each egress in turn is closed while its clients queue four frames each, then opened while the
     // next one is closed. The clients of the egresses that stay open are inside frames at each switch
     // between two closed egresses. The last switch opens all of them with no frame in reception, since
     // a newly opened egress with four full queues beside frames on the other three underran.
     task automatic test_queue_fill();
         int waited;
+        int closed;
         int next_closed;
         bring_up();
-        queue_tables(0, 0);
+        queue_tables(0, queue_closed(0));
         register_clients();
         switch_tables(1'b0);
         wait_round_start();
-        for (int closed = 0; closed < EGRESSES; closed++) begin
+        for (int step = 0; step < EGRESSES; step++) begin
+            closed = queue_closed(step);
             plan_queue_frames(closed, QUEUE_DEPTH);
             waited = 0;
             while (!queues_settled(closed) && waited < 4000) begin
@@ -1206,8 +1253,8 @@
                            $sformatf("bank %0d REFUSED_READS with egress %0d closed", bank, closed));
             end
 
-            next_closed = closed + 1;
-            queue_tables(closed + 1, next_closed);
+            next_closed = queue_closed(step + 1);
+            queue_tables(step + 1, next_closed);
             void'(check_provisioning(1'b0));
             program_set(1 - active_set);
             for (int egress = 0; egress < egress_limit; egress++)
