@@ -167,11 +167,41 @@
         wait_client_left(2, 3, 3000);
     endtask
 
+    // bank 3 sends frames of 10 and 12 blocks from client 0 on 4 slots to egress 1, which takes bank 3
+    // on all 20 slots, so that the stream runs out before each frame completes and reads it into an
+    // empty ring. No tdm read takes a lane of bank 3, so every frame is read in pairs on both
+    // sub-banks in consecutive cycles, its last pair included, and the slot after its last block must
+    // be idle. The lengths alternate so that the last blocks fall on eight different ring entries.
+    // Bank 0 writes tdm slots 0 and 1 for egress 0 at position 0, which shows the switch.
+    localparam int BURST_FRAMES = 8;
+
+    function automatic void burst_tables();
+        clear_stage();
+        stage_tdm(0, slot_list(0, 1));
+        stage_client(3, slot_list(2, 7, 12, 17), 0, 1, 0);
+        stage_owner[0][0] = owner_tdm(0, 0, 0);
+        stage_owner[0][1] = owner_tdm(0, 1, 1);
+        stage_stream(1, slot_set(0, 19, 1), 3);
+    endfunction
+
+    task automatic burst_step();
+        burst_tables();
+        register_clients();
+        switch_tables(1'b1);
+        for (int frame = 0; frame < BURST_FRAMES; frame++)
+            void'(plan_frame(3, 0, 10 + 2 * (frame % 2), 0, 0, EXPECT_INTACT));
+        wait_client_left(3, 0, 2000);
+
+        // calendar switches stay 20 rounds apart
+        wait_rounds(20);
+    endtask
+
     // the ties come first, while the arbiter's pointers still hold their reset values, so that the
     // tie sequence is the same in every run. The typed loads follow a core reset.
     task automatic test_stream_timing();
         bring_up();
         tie_step();
+        burst_step();
         report_timing_step();
         final_checks(1'b1);
         reset_after_load("length report steps");
