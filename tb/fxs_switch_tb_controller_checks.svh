@@ -52,13 +52,14 @@
                     watch_line_rate(egress);
     end
 
-    // banks 2 and 3 each write tdm slots 0, 1, 3 and 4 and send frames of 10 to 12 blocks on their
-    // other 16 slots, bank 2 to egress 0 class 0 and bank 3 to egress 1 class 3. Egresses 2 and 3 read
-    // those slots at positions 0 and 2. Both queues fill while their egresses are closed and then
-    // drain at line rate, where a stream has read eight blocks of a frame when the frame's length
-    // arrives and needs it at once for its next pair, so that a report one cycle late costs a pair
-    // read and then a slot. Rule 3 gives 2 + 10 + 2 = 14, and rule 4 leaves 12 >= 8 + 2 positions
-    // free of tdm writes.
+    // banks 2 and 3 each write tdm slots 0, 1, 3 and 4 and send frames of 11 blocks on their other 16
+    // slots, bank 2 to egress 0 class 0 and bank 3 to egress 1 class 3. Egresses 2 and 3 read those
+    // slots at positions 0 and 2. Both queues fill while their egresses are closed and then drain at
+    // line rate, where a stream has read eight blocks of a frame when the frame's length arrives and
+    // needs it at once for its next read. A stream reads an 11-block frame in 7 cycles, and in 8 when
+    // the length comes a cycle late, which is fewer blocks a cycle than 20 slots in 14 cycles take, so
+    // that a late report runs the ring dry. Rule 3 gives 2 + 10 + 2 = 14, and rule 4 leaves
+    // 12 >= 8 + 2 positions free of tdm writes.
     localparam int REPORT_CLIENT = 4;
     localparam int REPORT_FRAMES = 30;
 
@@ -98,7 +99,7 @@
         wait_round_start();
         for (int bank = 2; bank < BANKS; bank++)
             for (int frame = 0; frame < REPORT_FRAMES; frame++)
-                void'(plan_frame(bank, REPORT_CLIENT, 10 + frame % 3, 0, 0, EXPECT_INTACT));
+                void'(plan_frame(bank, REPORT_CLIENT, 11, 0, 0, EXPECT_INTACT));
         wait_rounds(20);
 
         // egresses 0 and 1 open on full queues
@@ -196,11 +197,53 @@
         wait_rounds(20);
     endtask
 
+    // bank 2 sends frames from client 1 on 6 slots to egress 1 and from client 3 on 6 slots to egress
+    // 3, each egress takes bank 2 on 12 slots, and every frame after the first follows two idle
+    // rounds, so that both rings run dry after every frame and their slots must then be idle. Both
+    // rings stand at entry 0 after the tie step. The frames of egress 3 end on entries 3, 14 and 5, so
+    // that its ring runs dry at entry 4 and a last block alone in its cell lands on an entry that the
+    // first frame used for block 1 of a cell. The frames of egress 1 end on entries 10, 0, 11 and 1,
+    // so that a last block 1 lands on an entry that the frame before used for block 0. Position 0 of
+    // egress 0 trades the two reads of bank 0 that the burst step makes, which shows both switches.
+    localparam int RING_GAP = 12;
+
+    function automatic void ring_tables();
+        clear_stage();
+        stage_tdm(0, slot_list(0, 1));
+        stage_client(2, slot_set(2, 17, 3), 1, 1, 0);
+        stage_client(2, slot_set(3, 18, 3), 3, 3, 0);
+        stage_owner[0][0] = owner_tdm(0, 1, 1);
+        stage_owner[0][1] = owner_tdm(0, 0, 0);
+        stage_stream(1, slot_set(0, 11, 1), 2);
+        stage_stream(3, slot_set(8, 19, 1), 2);
+    endfunction
+
+    task automatic ring_step();
+        int first;
+        ring_tables();
+        register_clients();
+        switch_tables(1'b1);
+        first = ingress_round[0];
+        void'(plan_frame(2, 1, 11, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 1, 10, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 1, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 1, 10, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 3, 24, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 3, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 3, 11, RING_GAP, 0, EXPECT_INTACT));
+        wait_client_left(2, 1, 2000);
+        wait_client_left(2, 3, 2000);
+
+        // calendar switches stay 20 rounds apart
+        wait_round_position(first + 20, 0);
+    endtask
+
     // the ties come first, while the arbiter's pointers still hold their reset values, so that the
     // tie sequence is the same in every run. The typed loads follow a core reset.
     task automatic test_stream_timing();
         bring_up();
         tie_step();
+        ring_step();
         burst_step();
         report_timing_step();
         final_checks(1'b1);

@@ -158,6 +158,8 @@
     // bank 1 has 14 tdm slots, one per word (7 + 7), and clients 0 and 1 of 3 slots each on the
     // second slots of the two-slot words, both to egress 0 class 0. Rule 3 gives 7 + 3 + 2 = 12, and
     // rule 4 leaves 7 >= 5.
+    // bank 0 sends to egress 1 on slot 0 of table set B alone, a stream of one slot a round, whose
+    // deadline list holds at most that slot and which reads nothing without it.
     function automatic void line_rate_tables();
         clear_stage();
         stage_client(2, slot_set(0, 18, 2), 0, 2, 0);
@@ -169,6 +171,9 @@
         stage_client(1, slot_list(4, 11, 17), 1, 0, 0);
         stage_stream(0, slot_list(3, 6, 10, 13, 16, 19), 1);
         void'(connect_tdm(1, 0, 14, 2));
+
+        stage_client(0, slot_list(0), 0, 1, 0);
+        stage_stream(1, slot_list(0), 0);
     endfunction
 
     task automatic test_line_rate();
@@ -183,6 +188,8 @@
             for (int frame = 0; frame < 2; frame++)
                 void'(plan_frame(1, client, 191, 0, 0, EXPECT_INTACT));
         end
+        for (int frame = 0; frame < 3; frame++)
+            void'(plan_frame(0, 0, 10, 0, 0, EXPECT_INTACT));
         wait_rounds(20);
         start_window(60);
         wait_window();
