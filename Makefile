@@ -60,8 +60,8 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 eco_sources = flow/extract.tcl flow/eco_in_place.tcl
 # the top mends hold with buffers only where hold misses, their nets routed in rounds of scratch sessions
-fxs_switch_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
-egress_controller_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
+fxs_switch_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_edits.tcl
+egress_controller_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_edits.tcl
 # stages after placement also read the level's clock tree and routing settings
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 # the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist

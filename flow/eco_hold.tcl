@@ -6,10 +6,13 @@
 # since with every old wire held it stayed at 16 to 53 violations for 42 passes
 source flow/eco_in_place.tcl
 source flow/eco_route.tcl
+source flow/eco_edits.tcl
 
-# scratch rounds and the detailed route passes in each
+# scratch rounds and the detailed route passes in each, and the passes that route again the nets named by the
+# block's own check
 set scratch_rounds 4
 set scratch_passes 12
+set marker_passes 4
 
 proc net_pins {} {
     set pins {}
@@ -33,14 +36,41 @@ remove_fillers
 set moved {}
 set changed {}
 
-# hold, as at global route, may not break setup; buffers come only where hold misses, with the full margin. nets
-# that a level kept from hold buffers before routing are open to them here
+# nets that a level kept from hold buffers before routing are open to the edits and to hold buffers here
+if {[info exists eco_hold_nets]} {
+    unset_dont_touch [get_nets $eco_hold_nets]
+}
+set incremental 0
+
+# structural edits (flow/eco_edits.tcl) where a level asks for them: a buffer at each port in eco_port_buffers
+# (eco_port_buffer names its master), and the buffer trees of the ports in eco_port_trees trimmed. their timing is
+# reported on placement estimates of every net, since the extraction holds none of their new nets
+set edited {}
+if {[info exists eco_port_buffers]} {
+    global_route -start_incremental -allow_congestion
+    set incremental 1
+    lappend edited {*}[buffer_ports_named $eco_port_buffers $eco_port_buffer]
+    if {[info exists eco_port_trees]} {
+        foreach port $eco_port_trees {
+            lappend edited {*}[trim_port_tree $port]
+        }
+    }
+    estimate_parasitics -placement
+    foreach port $eco_port_buffers {
+        report_checks -path_delay max -from [get_ports $port] -format end -group_path_count 5
+        report_checks -path_delay min -from [get_ports $port] -format end -group_path_count 5
+    }
+    read_parasitics $spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# hold, as at global route, may not break setup; buffers come only where hold misses, with the full margin
 set hold_repair [expr {[sta::worst_slack -min] < 0}]
 if {$hold_repair} {
-    if {[info exists eco_hold_nets]} {
-        unset_dont_touch [get_nets $eco_hold_nets]
+    if {!$incremental} {
+        global_route -start_incremental -allow_congestion
     }
-    global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 }
 
@@ -73,12 +103,25 @@ if {[info exists swap_list]} {
     report_worst_slack -min -digits 1
 }
 
-if {$hold_repair} {
-    # new cells are legalized with every other cell locked
+if {$incremental} {
+    # new cells and cells of another width are legalized with every other cell locked; a threshold swap keeps the
+    # cell's footprint and every pin shape
+    set db [ord::get_db]
+    proc displaced {name place} {
+        global places_before db
+        if {![dict exists $places_before $name]} {
+            return 1
+        }
+        lassign [dict get $places_before $name] x y orient master
+        lassign $place new_x new_y new_orient new_master
+        return [expr {$x != $new_x || $y != $new_y || $orient ne $new_orient ||
+            [[$db findMaster $master] getWidth] != [[$db findMaster $new_master] getWidth]}]
+    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] &&
-            [dict get $places_before [$inst getName]] eq [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" &&
+            ![displaced $name [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -90,36 +133,78 @@ if {$hold_repair} {
 
     # nets whose pins changed or whose cells moved lose their wires
     dict for {name place} [locations] {
-        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        if {[displaced $name $place]} {
             dict set moved $name 1
         }
     }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+    proc pins_kept {net} {
+        global pins_before moved
         set name [$net getName]
-        set touched [expr {![dict exists $pins_before $name] ||
-            [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+        if {![dict exists $pins_before $name] ||
+            [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+            return 0
+        }
         foreach iterm [$net getITerms] {
             if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set touched 1
+                return 0
             }
         }
-        if {$touched && [$net getWire] ne "NULL"} {
+        return 1
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![pins_kept $net] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental -allow_congestion
-    # the incremental route also drops the wires of the nets of every swapped cell, so the nets to route are those
-    # left without wires
+
+    # the incremental route also drops the wires of the nets of every swapped cell; those whose pins and cells
+    # stayed take their wires back from the routed input, and the nets to route are the others left without wires
+    # (egress_controller.12's ECO routed 84 nets again for 20 swaps and 2 hold buffers)
+    set restored {}
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend changed [$net getName]
+            if {[pins_kept $net]} {
+                lappend restored [$net getName]
+            } else {
+                lappend changed [$net getName]
+            }
         }
     }
+    copy_wires $::env(INPUT) $restored
 }
 utl::info FLW 623 "[dict size $moved] cells new or moved, [llength $changed] nets to route"
 if {[llength $changed] > 0} {
     set changed [route_changed $changed [dict keys $moved] $scratch_rounds $scratch_passes]
+    # the scratch router judges no corner spacing between the nets that it routes and the held nets, which it
+    # takes for special wiring (egress_controller.12's ECO left 124 such markers on M2 and M3). the block's own
+    # check finds them, and both signal nets of each marker are routed again together, so that the scratch
+    # router sees the pair; routed alone, a net came back on the same wires. sign-off judges what remains
+    for {set pass 1} {$pass <= $marker_passes} {incr pass} {
+        set markers [check_in_block $changed $::env(VIEWS).check.$pass.rpt]
+        utl::info FLW 650 "pass $pass: [llength $markers] violations in the block beside the routed nets"
+        set again {}
+        foreach marker $markers {
+            foreach name [lindex $marker 4] {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
+                    [llength [$net getITerms]] > $release_fanout} continue
+                if {$name ni $again} {
+                    lappend again $name
+                }
+            }
+        }
+        if {[llength $again] == 0} {
+            break
+        }
+        foreach name $again {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set changed [lsort -unique [concat $changed [route_changed $again {} $scratch_rounds $scratch_passes]]]
+    }
 }
 
 # every net of two pins or more leaves the stage wired

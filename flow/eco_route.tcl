@@ -277,6 +277,91 @@ proc route_changed {changed new_cells rounds passes} {
     return [dict keys $routed]
 }
 
+proc iota {count} {
+    set list {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend list $index
+    }
+    return $list
+}
+
+# the router's own check of the block's wiring in the box of the named nets' pins grown by 2 um. the check works
+# a gcell at a time and reports cuts of shapes at the gcells' and the box's edges as violations (on 6_final of
+# egress_controller.12, 212 markers on the routing grid's 0.57 um gcells, where sign-off, on gcells of 1.9 to
+# 3 um, kept only its 124 corner-spacing markers), so it runs on gcells of 1.871 and 2.428 um, and a violation is
+# a marker found alike on both, more than 0.5 um inside the box. the routing grid is put back afterwards
+proc check_in_block {names file} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set x1 inf
+    set y1 inf
+    set x2 -inf
+    set y2 -inf
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 639 "no net $name to check"
+        }
+        set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        foreach box $boxes {
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+    }
+    set die [$block getDieArea]
+    set grow [expr {2 * $units}]
+    set x1 [expr {max([$die xMin], int($x1) - $grow)}]
+    set y1 [expr {max([$die yMin], int($y1) - $grow)}]
+    set x2 [expr {min([$die xMax], int($x2) + $grow)}]
+    set y2 [expr {min([$die yMax], int($y2) + $grow)}]
+    utl::info FLW 645 "checking the box $x1 $y1 $x2 $y2"
+    set grid [$block getGCellGrid]
+    set routing_x [lmap index [iota [$grid getNumGridPatternsX]] {$grid getGridPatternX $index}]
+    set routing_y [lmap index [iota [$grid getNumGridPatternsY]] {$grid getGridPatternY $index}]
+    set edge [expr {round(0.5 * $units)}]
+    set found {}
+    foreach step_um {1.871 2.428} {
+        set step [expr {round($step_um * $units)}]
+        $grid resetGrid
+        $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+        $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+        file delete -force $file.$step_um
+        drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $file.$step_um
+        if {![file exists $file.$step_um]} {
+            utl::error FLW 638 "the check of the block wrote no report $file.$step_um"
+        }
+        set markers {}
+        foreach violation [read_violations $file.$step_um] {
+            lassign $violation vx1 vy1 vx2 vy2
+            if {($vx1 - $x1 < $edge && $x1 > [$die xMin]) || ($x2 - $vx2 < $edge && $x2 < [$die xMax]) ||
+                ($vy1 - $y1 < $edge && $y1 > [$die yMin]) || ($y2 - $vy2 < $edge && $y2 < [$die yMax])} continue
+            dict set markers [lrange $violation 0 3] $violation
+        }
+        lappend found $markers
+    }
+    # the routing grid again, from its patterns
+    $grid resetGrid
+    foreach pattern $routing_x {
+        $grid addGridPatternX {*}$pattern
+    }
+    foreach pattern $routing_y {
+        $grid addGridPatternY {*}$pattern
+    }
+    set both {}
+    dict for {box violation} [lindex $found 0] {
+        if {[dict exists [lindex $found 1] $box]} {
+            lappend both $violation
+        }
+    }
+    utl::info FLW 646 "[dict size [lindex $found 0]] and [dict size [lindex $found 1]] markers on the two grids, [llength $both] on both"
+    return $both
+}
+
 # copy the wires of the named nets from a scratch database into the block
 proc copy_wires {database names} {
     set block [ord::get_db_block]
@@ -339,5 +424,5 @@ proc copy_wires {database names} {
         $encoder end
     }
     odb::dbDatabase_destroy $scratch
-    utl::info FLW 627 "wires of [llength $names] nets copied from the scratch route"
+    utl::info FLW 627 "wires of [llength $names] nets copied from [file tail $database]"
 }
