@@ -61,3 +61,6 @@ egress_controller.12,egress_controller,ECO stage (20 swaps; 2 hold buffers with 
 egress_controller.12,egress_controller,final stage (worst paths: reset_n input budget of 650 ps into refused_q alarm_q and head_valid_q; the port net was buffered at placement before it was kept from repairs),-15.0,,8.3,,0,,,
 fxs_switch.19,fxs_switch,detailed placement on the partitions' global-route views (die 469.908 x 303.750 um; 19 own scan chains; routability estimate 1.162; worst path egress 3 read address into its stage registers),-17.7,-22.0,-22.8,,,,141900.2,146515
 egress_controller.12,egress_controller,sign-off in part (lock size placement electrical parasitics slack routing clocks) on commit 578ee08: setup fails on 7 endpoints; size and port buffers fail; routing fails on 124 corner-spacing markers; clocks pass,-13.1,-49.2,8.8,,124,,,
+egress_controller.13,egress_controller,ECO stage on the detailed route of egress_controller.12 (port buffers at reset_n and status_marker[0]; reset tree without its single-load buffers; 20 swaps and 2 hold buffers; 94 nets of swapped cells take their routed wires back; 9 nets routed; four passes on the block's own corner-spacing check left 14 markers); figures on the stage's new extraction,-3.0,-3.0,8.2,,14,,,
+egress_controller.13,egress_controller,full sign-off on commit 887691c (--record): fails mutants (22 of 30) and goals (outline); size routing (10 corner-spacing markers) and slack open; electrical and record fail only on stale pending rows,-3.2,-3.2,8.6,,10,10335.6,16984.8,
+ingress_bank.19,ingress_bank,sign-off of the ingress_bank.16 layout on commit 887691c (bench with the steps added for mutants): SIGNOFF PASS 29 checks; mutants 26 of 30 and 18 of 20; bench runs 44 s in all,6.2,,5.2,,0,6894.3,14875,

@@ -12,20 +12,21 @@ registers and the PLL.
 
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
-The controller routed on the current RTL (egress_controller.12) is in
-`runs/egress_controller.12.png`, the top after its detailed route on earlier RTL
+The controller routed on the current RTL (egress_controller.13) is in
+`runs/egress_controller.13.png`, the top after its detailed route on earlier RTL
 (fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
 and the top placed on the current RTL (fxs_switch.19) in
 `runs/fxs_switch.19.png`.
 
 The design is not signed off. The bank is signed off on the current RTL,
-constraints and bench (ingress_bank.18, SIGNOFF PASS on commit 578ee08, the
+constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
 layout of ingress_bank.16). Every bench run passes since each packet ring is
 written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
-routed (egress_controller.12) and misses setup by 13.1 ps on its reset
-input budget at sign-off, and fails the size check, two unbuffered input
-ports and 124 corner-spacing markers. The top on this RTL is placed
+routed (egress_controller.13, the ECO stage again on the detailed route of
+egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
+reset input budget, and fails the mutant check (22 of 30), the size check,
+the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is placed
 (fxs_switch.19) and not routed; its routed figures below are of
 fxs_switch.17, on earlier RTL. The items under "Open" are the next work.
 
@@ -42,16 +43,16 @@ are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
-| Core clock, controller | 914.286 ps | on commit 578ee08 (egress_controller.12), sign-off's slack check: setup -13.1 ps at the slow corner (7 of 18,073 endpoints, 49.2 ps in all: the `reset_n` input budget of 650 ps into `refused_q`, `alarm_q` and `head_valid_q`, and two streams' `ready` flags), hold passes; routed 0 violations after 7 passes in 1 h 55 min on seven threads; ECO stage 20 threshold swaps and 2 hold buffers. egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.12 (`--only lock,size,placement,electrical,parasitics,slack,routing,clocks`), egress_controller.10 |
+| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.13), sign-off: setup -3.2 ps at the slow corner (1 of 18,073 endpoints: `reset_n` into `head_valid_q[3]`, through a gate 54 um from its buffer), hold +8.6 ps; routed 0 violations after 7 passes in 1 h 55 min on seven threads (egress_controller.12); ECO stage with buffers at `reset_n` and `status_marker[0]`, the reset tree without its single-load buffers, 20 threshold swaps and 2 hold buffers (setup -13.1 ps in egress_controller.12). egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.13 (full run on commit 887691c), egress_controller.10 |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.18, sign-off of the ingress_bank.16 layout on commit 578ee08 |
-| Sign-off, controller | SIGNOFF PASS | on commit 578ee08 (egress_controller.12) a partial run fails setup (above), size (70,329 cells, buffers and ties aside, against 57,000), port buffers (`reset_n` and `status_marker[0]` meet logic with no buffer between) and routing (124 corner-spacing markers on M2 and M3 that the router did not report); hold +8.8 ps, clocks pass; the other checks were not run. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.12, egress_controller.10 (flow of commit d70a68a) |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (bench, coverage, gate simulation, equivalence, drop, power 17.98 mW, DRC, LVS, clocks and crossings among them); mutants fail (22 of 30, at least 85% needed) and the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480); setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and routing (10 corner-spacing markers on M2 and M3 beside nets of the ECO's scratch route) are listed as open. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.13 (commit 887691c), egress_controller.10 (flow of commit d70a68a) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
-| Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on the previous commit (6 underruns) | sign-off lock, design and bench checks of the top, commit 578ee08 |
-| Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.18 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30 and 19 of 20 (survivors under "Open"); bank's own draw 26 of 30 and 18 of 20 | sign-off mutant check of the top on commit 578ee08 (`--only mutants`), ingress_bank.18 |
+| Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), and the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`; the runs take 45 to 51 s in all, against 40 s | sign-off bench check in egress_controller.13's full run, commit 887691c |
+| Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30 and 19 of 20 (commit 578ee08; three of its survivors caught since on instance-exact builds); controller's own draw 22 of 30 and 16 of 20 (fails); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 578ee08 (`--only mutants`), egress_controller.13, ingress_bank.19 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
@@ -141,21 +142,24 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   last block is marked with the sync header 2'b00 that the top turns into an
   error block, and the owed abort marker flag of block 0, which no run
   brings to a visible difference.
-- The controller's own draw in egress_controller.10 catches 27 of 30 and 18
-  of 20 (three of the 30 are proved equivalent). Three survivors remain in
-  the first draw. Bit 20 of the register read data is set only by a counter
-  past about a million events, and the fastest one, an egress's packet blocks
-  at two a cycle, needs about 520,000 cycles, well beyond the time that all
-  runs share. The no-grant step's test for nine reads, turned into eleven,
-  matters only for a length that arrives after the ninth read of its frame,
-  and the report comes while at most eight are read, which is the timing that
-  `stream_timing` holds at line rate. The pair step's test for a frame at its
-  limit, held at false, matters only for a pair at an odd offset or a frame
-  that ends, and a pair always starts at an even offset while an end reloads
-  the stream. The last two rest on analysis and are not proved. The control
-  draw leaves a frame counter that counts down when an append and an end meet
-  on bank 3's queue 9, and a lost entry write for the second of two slots that
-  stream (0, 0) takes in one cycle.
+- The controller's own draw catches 22 of 30 (at least 85% needed, two more
+  proved equivalent) and 16 of 20 in control logic in egress_controller.13
+  (commit 887691c), after three bench steps added for its first run, which
+  caught 18 of 30. Of the
+  eight survivors over all modules, two change what the bench sees without
+  breaking a promise of the specification: the arbiter's tie between reads 10
+  and 15 held true, and a deadline list that reorders reads 13 or more cycles
+  from their deadline, each move a frame by one slot with no loss, which only
+  a cycle-exact reference would catch. Three deadline-list survivors (a place
+  bit of bank 2's stream to egress 3, a constant of bank 0's stream to egress
+  1, and the first push into an empty list) and the pair-keep flag of bank 0's
+  stream to egress 0 showed no difference at the ports on the loads tried.
+  Bit 20 of the register read data is set only by a counter past 2^20, about
+  37 s of simulation at the fastest. Bank 2's last-flag mutant (stream to
+  egress 3) survives the draw although an instance-exact build of it fails the
+  ring step; the difference was not read. The control draw leaves the last
+  flag of two streams, a frame counter of bank 3's queue 9 and the arbiter's
+  rotation constant. These rest on reasoning and probes, not on proofs.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
 - No load that keeps the provisioning rules is known to underrun since each
@@ -174,27 +178,32 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - The crossbar's eight egress lanes carry TDM blocks only; packet blocks
   reach the egress stages on eight packet lanes beside them (design review
   rows 17 and 20), which the requirements do not name.
-- The top bench's mutant draw leaves three survivors over all modules and one
-  in control logic (commit 578ee08): a constant in the deadline list's
-  source count, one registered key comparison of the arbiter inverted, a
-  queue entry write of the bank's packer stuck at 1, and the last-cell flag
-  of one stream's grant. They need better tests.
+- The top bench's mutant draw of commit 578ee08 left three survivors over all
+  modules and one in control logic. Bench steps added since catch three of
+  them on instance-exact builds (a deadline-list constant, a packer queue
+  write and one stream's last flag); the arbiter's pop-order comparison
+  between bank 3's streams to egresses 1 and 2 still survives, since no load
+  tried brings both pops into one cycle. Sign-off's mutant check of the top
+  was not run again on the new bench.
+- The bench's 12 runs take 45 to 51 s in all on a loaded machine, against
+  the 40 s that the design file asks; sign-off notes that this slows its gate
+  simulation and mutant checks.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
-- The controller on commit 578ee08 (egress_controller.12) misses setup by
-  13.1 ps at sign-off on seven endpoints: the `reset_n` input, whose budget
-  leaves 264 ps inside, reaches `refused_q`, `alarm_q` and `head_valid_q`,
-  whose clocks arrive 36 ps before the port's reference register, through
-  four buffers that the placement stage put on the port's net before the
-  clock tree stage kept it from repairs; two streams' `ready` flags miss by 5
-  and 1.4 ps. Sign-off's electrical check also finds `reset_n` and
-  `status_marker[0]` meeting logic with no buffer between, and the size
-  check 70,329 cells against 57,000. Its routing check finds 124
-  corner-spacing markers on M2 and M3 that the detailed router did not
-  report, whose cause was not read. The port net needs its buffer from the
-  floorplan on and no repair buffers, or the reset's budget between the top
-  and the controller must move; both restart the controller's layout.
+- The controller (egress_controller.13) misses setup by 3.2 ps at sign-off
+  on one endpoint: `reset_n` enters on the east edge, 160 um from the input
+  registers along the west edge, and reaches `head_valid_q[3]` through a gate
+  54 um from its buffer, with 264 ps inside the partition after its 650 ps
+  budget. The ECO's edits took the miss from 13.1 ps on seven endpoints; a
+  pin nearer the input registers or a budget moved between the top and the
+  controller would restart its layout. Its routing check finds 10
+  corner-spacing markers on M2 and M3 beside nets that the ECO's scratch
+  route laid; the detailed route has none, the block's own check in the ECO
+  finds them while the scratch database's check does not at the same place
+  with the same wires, and routing both nets again left them as they were
+  (`runs/controller_eco_edits.rst`). Its die exceeds the RTL freeze outline
+  (101.25 x 170.64 um against 92.232 x 141.480 um).
 - The controller and the top must be laid out and signed off again on the
   changed RTL and constraints. The forwarded clocks' branches are now balanced against the
   registers they time, and measured at their trunk buffers, since a session
