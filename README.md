@@ -52,7 +52,7 @@ are estimates.
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
 | Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), and the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`; the runs take 45 to 51 s in all, against 40 s | sign-off bench check in egress_controller.13's full run, commit 887691c |
 | Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30 and 19 of 20 (commit 578ee08; three of its survivors caught since on instance-exact builds); controller's own draw 22 of 30 and 16 of 20 (fails); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 578ee08 (`--only mutants`), egress_controller.13, ingress_bank.19 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 22 of 30 and 16 of 20 (fails); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.13, ingress_bank.19 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
@@ -178,13 +178,14 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - The crossbar's eight egress lanes carry TDM blocks only; packet blocks
   reach the egress stages on eight packet lanes beside them (design review
   rows 17 and 20), which the requirements do not name.
-- The top bench's mutant draw of commit 578ee08 left three survivors over all
-  modules and one in control logic. Bench steps added since catch three of
-  them on instance-exact builds (a deadline-list constant, a packer queue
-  write and one stream's last flag); the arbiter's pop-order comparison
-  between bank 3's streams to egresses 1 and 2 still survives, since no load
-  tried brings both pops into one cycle. Sign-off's mutant check of the top
-  was not run again on the new bench.
+- The top bench's mutant draw leaves two survivors over all modules (28 of
+  30, commit 887691c), where commit 578ee08 left three and one in control
+  logic. The arbiter's pop-order comparison between bank 3's streams to
+  egresses 1 and 2 survives, since no load tried brings both pops into one
+  cycle. A constant of the deadline list of bank 3's stream to egress 0
+  survives the draw although an instance-exact build of it fails
+  `queue_fill`; the difference between that build and sign-off's mutant was
+  not read.
 - The bench's 12 runs take 45 to 51 s in all on a loaded machine, against
   the 40 s that the design file asks; sign-off notes that this slows its gate
   simulation and mutant checks.
