@@ -64,3 +64,8 @@ egress_controller.12,egress_controller,sign-off in part (lock size placement ele
 egress_controller.13,egress_controller,ECO stage on the detailed route of egress_controller.12 (port buffers at reset_n and status_marker[0]; reset tree without its single-load buffers; 20 swaps and 2 hold buffers; 94 nets of swapped cells take their routed wires back; 9 nets routed; four passes on the block's own corner-spacing check left 14 markers); figures on the stage's new extraction,-3.0,-3.0,8.2,,14,,,
 egress_controller.13,egress_controller,full sign-off on commit 887691c (--record): fails mutants (22 of 30) and goals (outline); size routing (10 corner-spacing markers) and slack open; electrical and record fail only on stale pending rows,-3.2,-3.2,8.6,,10,10335.6,16984.8,
 ingress_bank.19,ingress_bank,sign-off of the ingress_bank.16 layout on commit 887691c (bench with the steps added for mutants): SIGNOFF PASS 29 checks; mutants 26 of 30 and 18 of 20; bench runs 44 s in all,6.2,,5.2,,0,6894.3,14875,
+fxs_switch.20,fxs_switch,clock tree stages on fxs_switch.19's placement with egress_controller.12's routed views (1937 hold buffers); figures after the clock repair stage on placement parasitics,-63.3,,4.9,,,,141900.2,
+fxs_switch.20,fxs_switch,global route stopped after 27 of 100 extra iterations against overflow (about an hour); two runs outside the flow (M4 0.3 or 0.15 and M5 to M7 0.15 or 0.05) stopped after 31 iterations each; no overflow figure printed,,,,not converged,,,,
+fxs_switch.21,fxs_switch,detailed placement with the east region at 160 um and density 0.50 (die 509.976 x 303.750 um; congestion estimate 1.200; worst path egress 3 read address into its stage registers),-8.6,-16.3,-37.4,0.0993,,101931.6,154027.6,149768
+fxs_switch.21,fxs_switch,clock tree stages with egress_controller.13's routed views (branches within 13 ps of their targets; 75 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-117.7,,5.0,,,,,
+fxs_switch.21,fxs_switch,global route with M5 to M7 at 0.05 stopped after 27 of 100 extra iterations against overflow; no overflow figure printed,,,,not converged,,,,

@@ -23,5 +23,6 @@ set eco_hold_margin 5
 # routing
 # the detailed route at 0.5, 0.4 and 0.2 on M2 to M4 left 33,428 violations after its first pass, two thirds of
 # them end-of-line and spacing errors on M2 to M4, as the bank's had at those settings
-set routing_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+# M5 to M7 at 0.05, since the global route of fxs_switch.19 did not converge with 0.15
+set routing_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.05 M6 0.05 M7 0.05}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -15,7 +15,9 @@ set macro_libs [dict create \
 set edge_margin 8.0
 set bank_channel 8.0
 set controller_channel 10.0
-set east_region 120.0
+# fxs_switch.19 filled the east region and the channels beside the controller to 50 to 60% of their sites, and
+# its global route still had overflow after 30 extra iterations, so the region is wider and placement less dense
+set east_region 160.0
 set aspect 1.5
 
 # macros
@@ -35,7 +37,7 @@ set pin_layer M6
 set vertical_pin_layer M7
 
 # placement
-set place_density 0.60
+set place_density 0.50
 
 # scan
 set sync_first_stage {*stage?0?.sync_q*}

@@ -15,8 +15,8 @@ registers and the PLL.
 The controller routed on the current RTL (egress_controller.13) is in
 `runs/egress_controller.13.png`, the top after its detailed route on earlier RTL
 (fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
-and the top placed on the current RTL (fxs_switch.19) in
-`runs/fxs_switch.19.png`.
+and the top placed on the current RTL with its wider east region
+(fxs_switch.21) in `runs/fxs_switch.21.png`.
 
 The design is not signed off. The bank is signed off on the current RTL,
 constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
@@ -26,9 +26,10 @@ the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.13, the ECO stage again on the detailed route of
 egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
 reset input budget, and fails the mutant check (22 of 30), the size check,
-the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is placed
-(fxs_switch.19) and not routed; its routed figures below are of
-fxs_switch.17, on earlier RTL. The items under "Open" are the next work.
+the RTL freeze outline and 10 corner-spacing markers. The top on this RTL has
+its clock tree (fxs_switch.21) but its global route does not converge; its
+routed figures below are of fxs_switch.17, on earlier RTL. The items under
+"Open" are the next work.
 
 ## Targets and measured results
 
@@ -56,14 +57,14 @@ are estimates.
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
-| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 469.908 x 303.750 um (1.55) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.19 |
-| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.4% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
-| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 14.6% (8,811 of 60,276), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.10 |
-| Insertion delay | at most 595 ps | top registers balanced at 510.5 ps from the PLL output pin; the partitions' registers at 491.9 to 501.9 ps by their mean latency (bank pins 200.9 to 205.9 ps plus 296.0 ps inside, controller pin 269.2 ps plus 222.7 ps), estimate on placement parasitics at the clock repair stage; single registers not measured. On the routed fxs_switch.16, bank 1's pin was reached 51 ps later than the stage's estimate at the fast corner | fxs_switch.17 |
-| Skew across levels | at most 100 ps | by mean latency 18.6 ps (bank pins 8.6 to 13.6 ps early against their target, controller 18.6 ps early); `east_clk` 88.1 ps early and `west_clk` 27.8 ps late against the top's registers (estimates on placement parasitics, read in a session with both corners loaded, which mixes a generated clock's latency across them, fxs_switch.17); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.17, fxs_switch.14 |
-| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.354%, VSS 0.340%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.10 sign-off |
+| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 509.976 x 303.750 um (1.68) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.21 |
+| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
+| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,474 of 80,858), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
+| Insertion delay | at most 595 ps | top registers balanced at 518.0 ps from the PLL output pin; the partitions' registers at 505.2 to 522.0 ps by their mean latency (bank pins 209.2 to 226.0 ps plus 296.0 ps inside, controller pin 294.8 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.21 |
+| Skew across levels | at most 100 ps | by mean latency 16.8 ps (bank pins 12.8 ps early to 4.0 ps late against their target, controller 5.2 ps early); `east_clk` 7.9 ps early and `west_clk` 4.9 ps late against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.21, fxs_switch.14 |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.340%, VSS 0.379%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.13 sign-off |
 | Four-state reset check | no control output unknown | passes (3,281 core samples) | `make xcheck`, RTL of commit 40712b4 |
-| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 5 of 1,380 to 1,396 (6,943) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.10 |
+| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 7 of 1,265 to 1,279 (8,928) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.13 |
 
 ## Building and testing
 
@@ -205,22 +206,26 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   with the same wires, and routing both nets again left them as they were
   (`runs/controller_eco_edits.rst`). Its die exceeds the RTL freeze outline
   (101.25 x 170.64 um against 92.232 x 141.480 um).
-- The controller and the top must be laid out and signed off again on the
-  changed RTL and constraints. The forwarded clocks' branches are now balanced against the
-  registers they time, and measured at their trunk buffers, since a session
-  with both corners loaded mixes a generated clock's latency across them; the
-  figures of `east_clk` and `west_clk` in the table were read that way and may
-  not hold at either corner. Flat timing in both modes has been run only on
-  synthesized netlists with stand-in parasitics, to see its checks fail on
-  their planted faults.
+- The top must be routed and signed off on the current RTL. On fxs_switch.19's
+  placement (469.908 um wide) the global route did not converge in 27 extra
+  iterations, nor in two runs outside the flow with lighter upper-layer
+  adjustments; fxs_switch.21 (160 um east of the controller, placement at 50%
+  density, M5 to M7 at 0.05) has its clock tree, with the branches within
+  13 ps of their targets and 75 hold buffers, and its global route did not
+  converge in 27 extra iterations either. The router prints no overflow until
+  it ends, so how far either is from routing is not known; a route run to its
+  end with a congestion report is the next step. The forwarded clocks' branches are balanced against the
+  registers they time and measured at their trunk buffers, on placement
+  parasitics. Flat timing in both modes has been run only on synthesized
+  netlists with stand-in parasitics, to see its checks fail on their planted
+  faults.
 - Every level is two to ten times its planned size at synthesis. With the
   ring scheme the controller has 76,802 cells and the top, with the
   partitions as black boxes, 133,097, most of it the 80-entry packet buffers
   and their read selects; both exceed what the size check allows (57,000 and
-  42,000). The top's die is now 469.908 x 303.750 um, and at placement
-  (fxs_switch.19) its cells fill the east region and the channels beside the
-  controller with a routability estimate of 1.162, so its global route may
-  overflow there.
+  42,000). The top's die is now 509.976 x 303.750 um, wider than the RTL
+  freeze outline (455.328 um), with 160 um east of the controller, and its
+  global route still does not converge (`runs/fxs_switch_wider_east.rst`).
 - Flat timing across the levels, the insertion and skew checks on routed
   levels, and the top's layout checks and drop have not been run. The
   partitions' layout checks and scan shift ran on their routed databases.
