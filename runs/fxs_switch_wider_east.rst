@@ -62,11 +62,26 @@ The clock tree balanced the branches closer: top registers 518.0 ps; banks' pins
 chain (``u_bridge.address_q[8]`` SI), which the functional mode holds constant, and hold repair needed 75 buffers
 where ``fxs_switch.20`` needed 1,937 (hold +5.0 ps).
 
-The global route did not converge either: it was stopped after 27 of its 100 extra iterations against overflow
-(about an hour, as for ``fxs_switch.20``), so the wider region and the lighter upper layers did not bring it to a
-routable state within the time tried, and how much overflow remains is not known. The next step is to read the
-congestion of a route run to its end with ``-allow_congestion`` and a report, rather than to widen the die again
-unread.
+The global route did not converge either: the stage was stopped after 27 of its 100 extra iterations against
+overflow (about an hour, as for ``fxs_switch.20``).
+
+A route of ``fxs_switch.21``'s clock tree database outside the flow, with the stage's settings and one extra
+iteration with ``-allow_congestion``, ended in 2 min 9 s of routing and shows where the demand lies::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              859712        815869           94.90%            11 /  1 / 217946
+    M3             1759293       1098214           62.42%             3 /  8 / 6759
+    M4             1812439       1485546           81.96%            16 /  1 / 215341
+    M5             2388605       1150961           48.19%             3 /  7 / 4124
+    M6             1635946       1191015           72.80%            10 /  1 / 118349
+    M7             1630951        337824           20.71%             1 / 18 / 13214
+    Total         10086946       6079429           60.27%            44 / 36 / 575733
+
+The overflow lies on the horizontal layers (M2, M4 and M6 carry 96% of it), while the vertical layers M3, M5 and
+M7 use 62%, 48% and 21% of theirs. The top's traffic runs east and west, from the banks' lanes to the egress
+stages and their ports, across a die that is 1.68 times wider than high, so more area at the same aspect does
+not help; the next pass needs more horizontal capacity (M2 and M4 derated less, or a horizontal signal layer
+above M7) or a floorplan that shortens the east-west runs.
 
 Picture: ``runs/fxs_switch.21.png`` (placed).
 

@@ -69,3 +69,4 @@ fxs_switch.20,fxs_switch,global route stopped after 27 of 100 extra iterations a
 fxs_switch.21,fxs_switch,detailed placement with the east region at 160 um and density 0.50 (die 509.976 x 303.750 um; congestion estimate 1.200; worst path egress 3 read address into its stage registers),-8.6,-16.3,-37.4,0.0993,,101931.6,154027.6,149768
 fxs_switch.21,fxs_switch,clock tree stages with egress_controller.13's routed views (branches within 13 ps of their targets; 75 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-117.7,,5.0,,,,,
 fxs_switch.21,fxs_switch,global route with M5 to M7 at 0.05 stopped after 27 of 100 extra iterations against overflow; no overflow figure printed,,,,not converged,,,,
+fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with the stage's settings and one extra iteration allowing congestion: M2 94.9% M4 82.0% M6 72.8% used (overflow 217946 / 215341 / 118349) against M3 62.4% M5 48.2% M7 20.7%,,,,575733,,,,

@@ -212,9 +212,12 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   adjustments; fxs_switch.21 (160 um east of the controller, placement at 50%
   density, M5 to M7 at 0.05) has its clock tree, with the branches within
   13 ps of their targets and 75 hold buffers, and its global route did not
-  converge in 27 extra iterations either. The router prints no overflow until
-  it ends, so how far either is from routing is not known; a route run to its
-  end with a congestion report is the next step. The forwarded clocks' branches are balanced against the
+  converge in 27 extra iterations either. A route of the same database with
+  one extra iteration and congestion allowed ends with 575,733 of overflow,
+  96% of it on the horizontal layers M2, M4 and M6 (95%, 82% and 73% used)
+  while M3, M5 and M7 use 62%, 48% and 21%: the east-west traffic from the
+  banks' lanes to the egress stages needs more horizontal capacity or a
+  floorplan with shorter east-west runs (`runs/fxs_switch_wider_east.rst`). The forwarded clocks' branches are balanced against the
   registers they time and measured at their trunk buffers, on placement
   parasitics. Flat timing in both modes has been run only on synthesized
   netlists with stand-in parasitics, to see its checks fail on their planted
