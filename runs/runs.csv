@@ -70,3 +70,9 @@ fxs_switch.21,fxs_switch,detailed placement with the east region at 160 um and d
 fxs_switch.21,fxs_switch,clock tree stages with egress_controller.13's routed views (branches within 13 ps of their targets; 75 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-117.7,,5.0,,,,,
 fxs_switch.21,fxs_switch,global route with M5 to M7 at 0.05 stopped after 27 of 100 extra iterations against overflow; no overflow figure printed,,,,not converged,,,,
 fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with the stage's settings and one extra iteration allowing congestion: M2 94.9% M4 82.0% M6 72.8% used (overflow 217946 / 215341 / 118349) against M3 62.4% M5 48.2% M7 20.7%,,,,575733,,,,
+fxs_switch.22,fxs_switch,detailed placement with the lane channels north and south of the controller without rows (die 515.376 x 343.710 um; density 0.56; routability estimate 1.121; worst path crossbar write address into a packet buffer entry),-153.8,-976.5,,,,101747.4,176213.2,148578
+fxs_switch.22,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3385587 um; horizontal overflow over the controller and vertical over the banks' east ends),,,,159785,,,,
+fxs_switch.22,fxs_switch,clock tree stages (529 hold buffers left hold at -121.4 ps from -229.1 ps on 15007 endpoints; packet buffer entries clocked 295 ps after the lane registers); without -no_insertion_delay the tree builder stopped with signal 11,-215.6,,-121.4,,,,,
+fxs_switch.23,fxs_switch,detailed placement with no rows in the lane channels nor between the banks beside the controller (routability estimate 1.076; worst path configuration address into egress_status),-221.2,-320.7,-38.0,0.0993,,101590.9,176213.2,147800
+fxs_switch.23,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3275036 um; M2 28013 M4 46266 M6 35198 M7 13638),,,,123612,,,,
+fxs_switch.23,fxs_switch,clock tree stages (branches within 13 ps of their targets; top registers 531.9 ps; 2258 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-216.8,,4.8,,,,,

@@ -49,7 +49,7 @@ dict for {name figures} $targets {
     utl::info FLW 415 "$name: $count delay buffers for [format %.1f $delay] ps"
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 check_supplies {VDD VSS}
 

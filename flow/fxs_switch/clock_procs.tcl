@@ -8,9 +8,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# a point outside every macro and its halo, moved to the nearest edge
+# lane channels north and south of the controller, which have no rows, so a trunk crosses them without a buffer
+set lane_channels {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "egress_controller"} continue
+    set box [$inst getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set halo [expr {round($macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    lappend lane_channels [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}] [$die yMax]]
+    lappend lane_channels [list [expr {[$box xMin] - $halo}] [$die yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}]]
+}
+
+# a point outside every macro and its halo, moved to the nearest edge, and outside the lane channels, moved to
+# the nearer of their west and east edges
 proc free_point {x y} {
-    global macro_boxes dbu
+    global macro_boxes lane_channels dbu
+    foreach channel $lane_channels {
+        lassign $channel left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set x [expr {$x - $left < $right - $x ? $left - round(2.0 * $dbu) : $right + round(2.0 * $dbu)}]
+        }
+    }
     foreach entry $macro_boxes {
         lassign $entry box clearance
         set clearance [expr {round($clearance * $dbu)}]

@@ -17,13 +17,13 @@ report_worst_slack -min -digits 1
 
 # setup and hold repair on placement parasitics, both corners
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_min_period

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     incr gates
 }
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 utl::info FLW 413 "$gates clock gates moved to their registers"
 
 # top tree
@@ -186,7 +186,7 @@ dict for {name head} $branch_heads {
     add_buffer $trunk_buffer trunk_${label}_root {*}[sink_location $pll_out] $root $head
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_supplies {VDD VSS}
 
 write_db $::env(OUTPUT)

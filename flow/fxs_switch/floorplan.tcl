@@ -10,7 +10,7 @@ set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set controller_width [expr {double([$controller getWidth]) / $dbu}]
 
 # banks stacked on the west, the controller east of them, the crossbar, egress stage and PLL east of that
-set height [expr {2 * $edge_margin + 4 * $bank_height + 3 * $bank_channel}]
+set height [expr {2 * $edge_margin + 2 * $lane_band + 4 * $bank_height + 3 * $bank_channel}]
 # the outline is 3:2, and the east region takes what the partitions leave, at least east_region
 set width [expr {max($edge_margin + $bank_width + $controller_channel + $controller_width + $east_region, $aspect * $height)}]
 set row_height 0.27

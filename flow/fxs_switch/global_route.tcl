@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 # of wire, with 2.3 ns of slew at the pin (fxs_switch.11)
 repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -48,7 +48,7 @@ repair_timing -setup -setup_margin 0 -max_passes 10
 # enables, which then missed setup by up to 89.4 ps (fxs_switch.14). hold misses that it leaves go to the ECO stage
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_timing.rpt
 
 # antennas

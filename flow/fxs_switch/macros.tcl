@@ -57,10 +57,11 @@ set bank_master [[lindex $banks 0 1] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set column_top [expr {($die_height + 4 * $bank_height + 3 * $bank_channel) / 2}]
 set index 0
 foreach entry $banks {
     set orientation [expr {$index < 2 ? "R0" : "MX"}]
-    set y [pin_track_y [lindex $entry 1] [expr {$die_height - $edge_margin - ($index + 1) * $bank_height - $index * $bank_channel}] $orientation]
+    set y [pin_track_y [lindex $entry 1] [expr {$column_top - ($index + 1) * $bank_height - $index * $bank_channel}] $orientation]
     place_macro -macro_name [lindex $entry 0] -location [list [snap $edge_margin 0.108] $y] -orientation $orientation -exact
     incr index
 }
@@ -92,34 +93,53 @@ foreach inst [concat [lmap entry $banks {lindex $entry 1}] $controller] {
 }
 set box [$pll getBBox]
 set ring [expr {round($pll_ring * $dbu)}]
-odb::dbBlockage_create $block [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
-    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+set pll_keepout [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
+odb::dbBlockage_create $block {*}$pll_keepout
+
+# lane channels: the banks' lanes pass the controller north and south of it on the horizontal layers, which
+# the controller closes, so no cell stands in the channels
+set box [$controller getBBox]
+set bank_box [[lindex $banks 0 1] getBBox]
+set halo [expr {round($macro_halo * $dbu)}]
+set north_channel [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}] [$die yMax]]
+set south_channel [list [expr {[$box xMin] - $halo}] [$die yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}]]
+odb::dbBlockage_create $block {*}$north_channel
+odb::dbBlockage_create $block {*}$south_channel
+# the nets of a cell between the banks beside the controller would have to go round it, so the channels between
+# the banks hold none either; the column between the banks and the controller keeps its rows for the trunk
+set west_channels [list [expr {[$bank_box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$bank_box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+odb::dbBlockage_create $block {*}$west_channels
 check_macros
 
-# rows leave the partitions and their halo, and the whole PLL ring
+# rows leave the partitions and their halo, the PLL ring and the lane channels, since the global placer
+# places cells on any row, blockage or not
+proc cut_rows_from {left bottom right top} {
+    global block
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top} continue
+        if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set left_sites [expr {([$row_box xMin] < $left) ? ($left - [$row_box xMin]) / $step : 0}]
+        set right_start [expr {[$row_box xMin] + (($right - [$row_box xMin] + $step - 1) / $step) * $step}]
+        set right_sites [expr {([$row_box xMax] > $right_start) ? ([$row_box xMax] - $right_start) / $step : 0}]
+        set origin_x [$row_box xMin]
+        set origin_y [$row_box yMin]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $origin_y $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-lassign [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]] \
-    ring_left ring_bottom ring_right ring_top
-foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMax] <= $ring_bottom || [$row_box yMin] >= $ring_top} continue
-    if {[$row_box xMax] <= $ring_left || [$row_box xMin] >= $ring_right} continue
-    set site [$row getSite]
-    set step [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set left_sites [expr {([$row_box xMin] < $ring_left) ? ($ring_left - [$row_box xMin]) / $step : 0}]
-    set right_start [expr {[$row_box xMin] + (($ring_right - [$row_box xMin] + $step - 1) / $step) * $step}]
-    set right_sites [expr {([$row_box xMax] > $right_start) ? ([$row_box xMax] - $right_start) / $step : 0}]
-    set origin_x [$row_box xMin]
-    set origin_y [$row_box yMin]
-    odb::dbRow_destroy $row
-    if {$left_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $step
-    }
-    if {$right_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $right_start $origin_y $orient HORIZONTAL $right_sites $step
-    }
+foreach keepout [list $pll_keepout $north_channel $south_channel $west_channels] {
+    cut_rows_from {*}$keepout
 }
 
 write_db $::env(OUTPUT)

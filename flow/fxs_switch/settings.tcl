@@ -15,10 +15,10 @@ set macro_libs [dict create \
 set edge_margin 8.0
 set bank_channel 8.0
 set controller_channel 10.0
-# fxs_switch.19 filled the east region and the channels beside the controller to 50 to 60% of their sites, and
-# its global route still had overflow after 30 extra iterations, so the region is wider and placement less dense
 set east_region 160.0
 set aspect 1.5
+# height added north and south of the bank column for the lane channels beside the controller
+set lane_band 20.0
 
 # macros
 set macro_halo 2.0
@@ -37,7 +37,10 @@ set pin_layer M6
 set vertical_pin_layer M7
 
 # placement
-set place_density 0.50
+set place_density 0.56
+# the lane channels have no rows, and placement and repair leave cells in them up to 55 um from the nearest site,
+# beyond the legalizer's default reach
+set legalize_reach {80 40}
 
 # scan
 set sync_first_stage {*stage?0?.sync_q*}

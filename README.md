@@ -15,8 +15,8 @@ registers and the PLL.
 The controller routed on the current RTL (egress_controller.13) is in
 `runs/egress_controller.13.png`, the top after its detailed route on earlier RTL
 (fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
-and the top placed on the current RTL with its wider east region
-(fxs_switch.21) in `runs/fxs_switch.21.png`.
+and the top placed on the current RTL with lane channels free of cells beside
+the controller (fxs_switch.23) in `runs/fxs_switch.23.png`.
 
 The design is not signed off. The bank is signed off on the current RTL,
 constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
@@ -27,7 +27,7 @@ routed (egress_controller.13, the ECO stage again on the detailed route of
 egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
 reset input budget, and fails the mutant check (22 of 30), the size check,
 the RTL freeze outline and 10 corner-spacing markers. The top on this RTL has
-its clock tree (fxs_switch.21) but its global route does not converge; its
+its clock tree (fxs_switch.23) but its global route still overflows; its
 routed figures below are of fxs_switch.17, on earlier RTL. The items under
 "Open" are the next work.
 
@@ -57,11 +57,11 @@ are estimates.
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
-| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 509.976 x 303.750 um (1.68) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.21 |
+| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 515.376 x 343.710 um (1.50) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.23 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,474 of 80,858), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
-| Insertion delay | at most 595 ps | top registers balanced at 518.0 ps from the PLL output pin; the partitions' registers at 505.2 to 522.0 ps by their mean latency (bank pins 209.2 to 226.0 ps plus 296.0 ps inside, controller pin 294.8 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.21 |
-| Skew across levels | at most 100 ps | by mean latency 16.8 ps (bank pins 12.8 ps early to 4.0 ps late against their target, controller 5.2 ps early); `east_clk` 7.9 ps early and `west_clk` 4.9 ps late against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.21, fxs_switch.14 |
+| Insertion delay | at most 595 ps | top registers balanced at 531.9 ps from the PLL output pin; the partitions' registers at 532.9 to 544.9 ps by their mean latency (bank pins 236.9 to 241.8 ps plus 296.0 ps inside, controller pin 326.9 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.23 |
+| Skew across levels | at most 100 ps | by mean latency 13.0 ps (bank pins 1.0 to 5.9 ps late against their target, controller 13.0 ps late); `east_clk` 1.4 ps early and `west_clk` 6.7 ps late against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.23, fxs_switch.14 |
 | Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.340%, VSS 0.379%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.13 sign-off |
 | Four-state reset check | no control output unknown | passes (3,281 core samples) | `make xcheck`, RTL of commit 40712b4 |
 | Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 7 of 1,265 to 1,279 (8,928) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.13 |
@@ -116,7 +116,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   script, with the port budgets read again on the parasitics and the wire
   length limit always on, because editing the shared script would make the
   signed-off partitions' stages stale; the copies should merge at the
-  partitions' next full pass. The final stage reads the constraints before
+  partitions' next full pass. The top's detailed placement is such a copy
+  too, with the legalizer's reach raised for the cells that global
+  placement leaves in the channels without rows. The final stage reads the
+  constraints before
   its parasitics, so its port-path figures differ from sign-off's (bank setup
   -31.5 ps there, +6.2 ps at sign-off). The register that the constraints
   take as the port reference depends on the timing state when they are read:
@@ -175,7 +178,11 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   never does; a bench probe that bound a checker to the command ports saw no
   such cycle in all 12 runs, but sign-off bars a bench from reaching inside
   the design, so no committed check holds it, and no assertion in the RTL
-  does either.
+  does either. An immediate assertion in each buffer entry fired in 7 of the
+  12 runs on a planted fault that gave both lanes of bank 0 one address, and
+  passed all 12 on the real RTL, but the flow's Verilog reader takes it in
+  and synthesis then gives a different netlist (132,790 cells against
+  133,097), so it waits for the top's next synthesis.
 - The crossbar's eight egress lanes carry TDM blocks only; packet blocks
   reach the egress stages on eight packet lanes beside them (design review
   rows 17 and 20), which the requirements do not name.
@@ -187,9 +194,13 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   survives the draw although an instance-exact build of it fails
   `queue_fill`; the difference between that build and sign-off's mutant was
   not read.
-- The bench's 12 runs take 45 to 51 s in all on a loaded machine, against
-  the 40 s that the design file asks; sign-off notes that this slows its gate
-  simulation and mutant checks.
+- The bench's 12 runs take 45 to 51 s in all under sign-off on a loaded
+  machine, against the 40 s that sign-off asks, and 34.4 s when each run
+  goes alone (the fastest of two passes, commit f99bc0d). Nearly all of it is
+  the design's own simulation, and about 45% of the simulated core cycles are
+  register writes through the bridge, 41,000 of the 91,000 cycles of
+  `workload` among them. A bench that slows the APB clock to 10 ns while the
+  bus is idle saved 4 to 7% and was not taken.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
@@ -206,29 +217,33 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   with the same wires, and routing both nets again left them as they were
   (`runs/controller_eco_edits.rst`). Its die exceeds the RTL freeze outline
   (101.25 x 170.64 um against 92.232 x 141.480 um).
-- The top must be routed and signed off on the current RTL. On fxs_switch.19's
-  placement (469.908 um wide) the global route did not converge in 27 extra
-  iterations, nor in two runs outside the flow with lighter upper-layer
-  adjustments; fxs_switch.21 (160 um east of the controller, placement at 50%
-  density, M5 to M7 at 0.05) has its clock tree, with the branches within
-  13 ps of their targets and 75 hold buffers, and its global route did not
-  converge in 27 extra iterations either. A route of the same database with
-  one extra iteration and congestion allowed ends with 575,733 of overflow,
-  96% of it on the horizontal layers M2, M4 and M6 (95%, 82% and 73% used)
-  while M3, M5 and M7 use 62%, 48% and 21%: the east-west traffic from the
-  banks' lanes to the egress stages needs more horizontal capacity or a
-  floorplan with shorter east-west runs (`runs/fxs_switch_wider_east.rst`). The forwarded clocks' branches are balanced against the
-  registers they time and measured at their trunk buffers, on placement
-  parasitics. Flat timing in both modes has been run only on synthesized
-  netlists with stand-in parasitics, to see its checks fail on their planted
-  faults.
+- The top must be routed and signed off on the current RTL. Its global route
+  did not converge on fxs_switch.19 and fxs_switch.21, because the
+  controller, 170.64 um high, closes M2 to M6 over 56% of the die's height
+  and the top's cells placed beside it sent their nets straight across it.
+  fxs_switch.23 keeps the channels north and south of the controller and
+  between the banks beside it free of rows, on a die 40 um higher
+  (515.376 x 343.710 um). A route of its placed database with one extra
+  iteration and congestion allowed ends with 123,612 of overflow, against
+  575,733 for fxs_switch.21, but 558 nets still cross the controller from
+  cells in the 6 um column between the banks and the controller, which keeps
+  its rows for the trunk; that column is the next change
+  (`runs/fxs_switch_lane_channels.rst`). Its clock tree needs 2,258 hold
+  buffers (fxs_switch.21: 75), since the packet buffer entries are clocked
+  through their gates up to 295 ps after the lane registers that write them
+  (fxs_switch.22); the tree builder stops in its latency balancer when asked
+  to balance the gates' own delay. The forwarded clocks' branches are
+  balanced against the registers they time and measured at their trunk
+  buffers, on placement parasitics. Flat timing in both modes has been run
+  only on synthesized netlists with stand-in parasitics, to see its checks
+  fail on their planted faults.
 - Every level is two to ten times its planned size at synthesis. With the
   ring scheme the controller has 76,802 cells and the top, with the
   partitions as black boxes, 133,097, most of it the 80-entry packet buffers
   and their read selects; both exceed what the size check allows (57,000 and
-  42,000). The top's die is now 509.976 x 303.750 um, wider than the RTL
-  freeze outline (455.328 um), with 160 um east of the controller, and its
-  global route still does not converge (`runs/fxs_switch_wider_east.rst`).
+  42,000). The top's die is now 515.376 x 343.710 um, larger than the RTL
+  freeze outline (455.328 x 303.750 um), with 160 um east of the controller
+  and channels free of cells beside it (`runs/fxs_switch_lane_channels.rst`).
 - Flat timing across the levels, the insertion and skew checks on routed
   levels, and the top's layout checks and drop have not been run. The
   partitions' layout checks and scan shift ran on their routed databases.
