@@ -24,6 +24,20 @@ two passages from the banks to the east region.
 The controller, 170.64 um high since the ring read scheme, closes every horizontal layer over 56% of the die's
 height, where the plan of record had a controller of about 75 um and the lanes in the channels beside it.
 
+Derating the horizontal layers less does not cure it. The same route of the same database with other
+adjustments (M3 at 0.5 and M5 at 0.05 in each) ended with:
+
+================================================ ============
+Adjustments on M2, M4, M6 and M7                 Overflow
+================================================ ============
+0.65, 0.3, 0.05, 0.05 (the stage's)              575,733
+0.5, 0.2, 0.05, 0.05                             302,076
+0.4, 0.1, 0.0, 0.05                              150,554
+0.3, 0.1, 0.0, 0.05                              126,442
+================================================ ============
+
+and the overflow over the controller stayed, since there is no horizontal track there to add.
+
 Lane channels without rows (fxs_switch.22)
 ------------------------------------------
 

@@ -70,6 +70,9 @@ fxs_switch.21,fxs_switch,detailed placement with the east region at 160 um and d
 fxs_switch.21,fxs_switch,clock tree stages with egress_controller.13's routed views (branches within 13 ps of their targets; 75 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-117.7,,5.0,,,,,
 fxs_switch.21,fxs_switch,global route with M5 to M7 at 0.05 stopped after 27 of 100 extra iterations against overflow; no overflow figure printed,,,,not converged,,,,
 fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with the stage's settings and one extra iteration allowing congestion: M2 94.9% M4 82.0% M6 72.8% used (overflow 217946 / 215341 / 118349) against M3 62.4% M5 48.2% M7 20.7%,,,,575733,,,,
+fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with one extra iteration allowing congestion and M2 0.5 M4 0.2 M6 0.05 M7 0.05 (wire 4019935 um),,,,302076,,,,
+fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with one extra iteration allowing congestion and M2 0.4 M4 0.1 M6 0.0 M7 0.05 (wire 3980218 um),,,,150554,,,,
+fxs_switch.21,fxs_switch,global route outside the flow on the clock tree database with one extra iteration allowing congestion and M2 0.3 M4 0.1 M6 0.0 M7 0.05; overflow stays over the controller (wire 3963208 um),,,,126442,,,,
 fxs_switch.22,fxs_switch,detailed placement with the lane channels north and south of the controller without rows (die 515.376 x 343.710 um; density 0.56; routability estimate 1.121; worst path crossbar write address into a packet buffer entry),-153.8,-976.5,,,,101747.4,176213.2,148578
 fxs_switch.22,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3385587 um; horizontal overflow over the controller and vertical over the banks' east ends),,,,159785,,,,
 fxs_switch.22,fxs_switch,clock tree stages (529 hold buffers left hold at -121.4 ps from -229.1 ps on 15007 endpoints; packet buffer entries clocked 295 ps after the lane registers); without -no_insertion_delay the tree builder stopped with signal 11,-215.6,,-121.4,,,,,
