@@ -674,7 +674,7 @@ target share of it. The die adds two rows on every side.
      - banks stacked on the west, the southern two mirrored about the x axis,
        the controller 10 um east of them and centred on them, the crossbar,
        egress stages and PLL in the east region; no rows north and south of
-       the controller nor between the banks beside it, so that the lanes pass
+       the controller nor west of it over its height, so that the lanes pass
        the controller in channels free of cells
 
 A partition stands at the top where its M6 signal pins fall on the top's M6
@@ -1222,7 +1222,7 @@ Changes after the freeze:
      - the controller's cells grew with the rings, and a taller core keeps the
        top near 3:2 with room east of the controller
    * - the top's die 40 um higher, with channels without rows north and south
-       of the controller and between the banks beside it
+       of the controller and west of it over its height
      - the controller closes M2 to M6 over 56% of the die's height, and the
        top's cells beside it sent their nets across it, so the top's global
        route did not converge (run fxs_switch.21)

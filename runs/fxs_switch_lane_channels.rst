@@ -1,11 +1,11 @@
 Top lane channels beside the controller
 =======================================
 
-Runs ``fxs_switch.22`` and ``fxs_switch.23`` take the top of commit 578ee08's RTL from the floorplan again,
-with the channels north and south of the controller kept free of cells. Both read the controller's views of
+Runs ``fxs_switch.22`` to ``fxs_switch.24`` take the top of commit 578ee08's RTL from the floorplan again,
+with the channels north and south of the controller kept free of cells. All read the controller's views of
 ``egress_controller.13`` and the bank's of ``ingress_bank.16``. Their stages ran on 8 threads with the flow's
-stage scripts, outside make and in folders of their own, and ``fxs_switch.23``'s databases up to the clock
-repair stage were then taken into the build under the digests of the committed flow. Timing is at the slow
+stage scripts, outside make and in folders of their own, and ``fxs_switch.24``'s databases up to detailed
+placement were then taken into the build under the digests of the committed flow. Timing is at the slow
 corner, hold at the fast corner, on placement parasitics.
 
 Where the overflow of fxs_switch.21 lay
@@ -120,8 +120,34 @@ which the functional mode holds constant; the core clock's shortest period read 
 
 Picture: ``runs/fxs_switch.23.png`` (placed).
 
+No cells beside the controller (fxs_switch.24)
+----------------------------------------------
+
+The column between the banks and the controller, over the controller's height, keeps no rows either, and a
+trunk buffer that would fall in it stands north or south of it. Its databases up to detailed placement are in
+the build; its clock tree was not built.
+
+=========================== ====================== ======================
+Figure                      fxs_switch.23          fxs_switch.24
+=========================== ====================== ======================
+cells                       147,800                146,119
+setup WNS, ideal clocks     -221.2 ps              -326.8 ps
+setup TNS                   -320.7 ps              -1,391.0 ps
+routability estimate        1.076                  1.093
+overflow, one iteration     123,612                86,754
+wire, one iteration         3,275,036 um           3,294,528 um
+=========================== ====================== ======================
+
+By layer, M2 18,052, M4 34,049, M6 23,924 and M7 10,341 of overflow, M3 and M5 under 200. The worst placed
+paths now run from the banks' clock pins into the bridge's read data registers (``u_bank0/clk`` to
+``u_bridge.response_rdata_q[6]``, -326.8 ps), the configuration read data that the banks return; they were not
+read further.
+
+Picture: ``runs/fxs_switch.24.png`` (placed).
+
 Not run
 -------
 
-The global route stage of ``fxs_switch.23`` (its one-iteration route has 123,612 of overflow, so a stage run
-would not converge), and the detailed route, ECO, final stage and sign-off of the top.
+The global route stage of ``fxs_switch.23`` and ``fxs_switch.24`` (their one-iteration routes still have 123,612
+and 86,754 of overflow, so a stage run would not converge), the clock tree of ``fxs_switch.24``, and the
+detailed route, ECO, final stage and sign-off of the top.

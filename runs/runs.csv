@@ -79,3 +79,5 @@ fxs_switch.22,fxs_switch,clock tree stages (529 hold buffers left hold at -121.4
 fxs_switch.23,fxs_switch,detailed placement with no rows in the lane channels nor between the banks beside the controller (routability estimate 1.076; worst path configuration address into egress_status),-221.2,-320.7,-38.0,0.0993,,101590.9,176213.2,147800
 fxs_switch.23,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3275036 um; M2 28013 M4 46266 M6 35198 M7 13638),,,,123612,,,,
 fxs_switch.23,fxs_switch,clock tree stages (branches within 13 ps of their targets; top registers 531.9 ps; 2258 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-216.8,,4.8,,,,,
+fxs_switch.24,fxs_switch,detailed placement with no rows beside the controller either (routability estimate 1.093; worst paths bank configuration read data into the bridge),-326.8,-1391.0,-38.9,0.0996,,101554.3,176213.2,146119
+fxs_switch.24,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3294528 um; M2 18052 M4 34049 M6 23924 M7 10341),,,,86754,,,,

@@ -8,25 +8,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# lane channels north and south of the controller, which have no rows, so a trunk crosses them without a buffer
+# channels without rows north and south of the controller and west of it, so a trunk crosses them without a
+# buffer: each with the axis along which a buffer leaves it
 set lane_channels {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "egress_controller"} continue
-    set box [$inst getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    set halo [expr {round($macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    lappend lane_channels [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}] [$die yMax]]
-    lappend lane_channels [list [expr {[$box xMin] - $halo}] [$die yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}]]
+    switch [[$inst getMaster] getName] {
+        egress_controller { set box [$inst getBBox] }
+        ingress_bank { set bank_box [$inst getBBox] }
+    }
 }
+set die [[ord::get_db_block] getDieArea]
+set halo [expr {round($macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+lappend lane_channels [list x [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}] [$die yMax]]
+lappend lane_channels [list x [expr {[$box xMin] - $halo}] [$die yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}]]
+lappend lane_channels [list y [expr {[$bank_box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
 
-# a point outside every macro and its halo, moved to the nearest edge, and outside the lane channels, moved to
-# the nearer of their west and east edges
+# a point outside every macro and its halo, moved to the nearest edge, and outside the channels without rows,
+# moved to the nearer of their edges along the channel's axis
 proc free_point {x y} {
     global macro_boxes lane_channels dbu
+    set step [expr {round(2.0 * $dbu)}]
     foreach channel $lane_channels {
-        lassign $channel left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-            set x [expr {$x - $left < $right - $x ? $left - round(2.0 * $dbu) : $right + round(2.0 * $dbu)}]
+        lassign $channel axis left bottom right top
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        if {$axis eq "x"} {
+            set x [expr {$x - $left < $right - $x ? $left - $step : $right + $step}]
+        } else {
+            set y [expr {$y - $bottom < $top - $y ? $bottom - $step : $top + $step}]
         }
     }
     foreach entry $macro_boxes {

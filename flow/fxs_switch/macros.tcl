@@ -105,9 +105,9 @@ set north_channel [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}
 set south_channel [list [expr {[$box xMin] - $halo}] [$die yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}]]
 odb::dbBlockage_create $block {*}$north_channel
 odb::dbBlockage_create $block {*}$south_channel
-# the nets of a cell between the banks beside the controller would have to go round it, so the channels between
-# the banks hold none either; the column between the banks and the controller keeps its rows for the trunk
-set west_channels [list [expr {[$bank_box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$bank_box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+# the nets of a cell west of the controller and beside it would have to go round it, so the channels between the
+# banks and the column between the banks and the controller hold none either
+set west_channels [list [expr {[$bank_box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
 odb::dbBlockage_create $block {*}$west_channels
 check_macros
 

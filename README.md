@@ -15,8 +15,8 @@ registers and the PLL.
 The controller routed on the current RTL (egress_controller.13) is in
 `runs/egress_controller.13.png`, the top after its detailed route on earlier RTL
 (fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
-and the top placed on the current RTL with lane channels free of cells beside
-the controller (fxs_switch.23) in `runs/fxs_switch.23.png`.
+and the top placed on the current RTL with channels free of cells beside
+the controller (fxs_switch.24) in `runs/fxs_switch.24.png`.
 
 The design is not signed off. The bank is signed off on the current RTL,
 constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
@@ -26,8 +26,9 @@ the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.13, the ECO stage again on the detailed route of
 egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
 reset input budget, and fails the mutant check (22 of 30), the size check,
-the RTL freeze outline and 10 corner-spacing markers. The top on this RTL has
-its clock tree (fxs_switch.23) but its global route still overflows; its
+the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is
+placed with channels free of cells beside the controller (fxs_switch.24, its
+clock tree built on fxs_switch.23), but its global route still overflows; its
 routed figures below are of fxs_switch.17, on earlier RTL. The items under
 "Open" are the next work.
 
@@ -57,7 +58,7 @@ are estimates.
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
-| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 515.376 x 343.710 um (1.50) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.23 |
+| Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 515.376 x 343.710 um (1.50) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.24 |
 | Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
 | SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,474 of 80,858), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
 | Insertion delay | at most 595 ps | top registers balanced at 531.9 ps from the PLL output pin; the partitions' registers at 532.9 to 544.9 ps by their mean latency (bank pins 236.9 to 241.8 ps plus 296.0 ps inside, controller pin 326.9 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.23 |
@@ -221,15 +222,15 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   did not converge on fxs_switch.19 and fxs_switch.21, because the
   controller, 170.64 um high, closes M2 to M6 over 56% of the die's height
   and the top's cells placed beside it sent their nets straight across it.
-  fxs_switch.23 keeps the channels north and south of the controller and
-  between the banks beside it free of rows, on a die 40 um higher
-  (515.376 x 343.710 um). A route of its placed database with one extra
-  iteration and congestion allowed ends with 123,612 of overflow, against
-  575,733 for fxs_switch.21, but 558 nets still cross the controller from
-  cells in the 6 um column between the banks and the controller, which keeps
-  its rows for the trunk; that column is the next change
-  (`runs/fxs_switch_lane_channels.rst`). Its clock tree needs 2,258 hold
-  buffers (fxs_switch.21: 75), since the packet buffer entries are clocked
+  fxs_switch.24 keeps the channels north and south of the controller,
+  between the banks beside it and between the banks and the controller free
+  of rows, on a die 40 um higher (515.376 x 343.710 um). A route of its
+  placed database with one extra iteration and congestion allowed ends with
+  86,754 of overflow, against 575,733 for fxs_switch.21, still too much for
+  the global route stage, and its placed setup reads -326.8 ps on the banks'
+  configuration read data into the bridge; its clock tree is not built
+  (`runs/fxs_switch_lane_channels.rst`). fxs_switch.23's clock tree needed 2,258
+  hold buffers (fxs_switch.21: 75), since the packet buffer entries are clocked
   through their gates up to 295 ps after the lane registers that write them
   (fxs_switch.22); the tree builder stops in its latency balancer when asked
   to balance the gates' own delay. The forwarded clocks' branches are
