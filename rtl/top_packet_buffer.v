@@ -46,6 +46,11 @@ module top_packet_buffer (
                 always @(posedge entry_clk)
                     value <= take_first ? write_block[138 * bank +: 69] : write_block[138 * bank + 69 +: 69];
 
+`ifndef SYNTHESIS
+                always @(posedge clk)
+                    assert (!(take_first && take_second));
+`endif
+
                 assign entries[69 * (RING * bank + index) +: 69] = value;
             end
         end

@@ -176,14 +176,12 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   loss from it. The 20-round spacing of calendar switches was tried at
   periods of 4, 5, 10 and 20 rounds only. The top's packet buffer writes the
   first of a bank's two lanes when both name one entry, which the controller
-  never does; a bench probe that bound a checker to the command ports saw no
-  such cycle in all 12 runs, but sign-off bars a bench from reaching inside
-  the design, so no committed check holds it, and no assertion in the RTL
-  does either. An immediate assertion in each buffer entry fired in 7 of the
-  12 runs on a planted fault that gave both lanes of bank 0 one address, and
-  passed all 12 on the real RTL, but the flow's Verilog reader takes it in
-  and synthesis then gives a different netlist (132,790 cells against
-  133,097), so it waits for the top's next synthesis.
+  never does. An immediate assertion in each buffer entry, outside synthesis,
+  holds it in every bench run: on a planted fault that gave both lanes of
+  bank 0 one address it fired in 7 of the 12 runs and an eighth failed on
+  its data, and all 12 runs pass on the real RTL (sign-off bench checks of
+  the tree that adds it, on commit 37be1aa). The top's synthesis gives the same 133,097 cells
+  with it.
 - The crossbar's eight egress lanes carry TDM blocks only; packet blocks
   reach the egress stages on eight packet lanes beside them (design review
   rows 17 and 20), which the requirements do not name.
