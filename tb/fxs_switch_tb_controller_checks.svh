@@ -200,11 +200,14 @@
     // bank 2 sends frames from client 1 on 6 slots to egress 1 and from client 3 on 6 slots to egress
     // 3, each egress takes bank 2 on 12 slots, and every frame after the first follows two idle
     // rounds, so that both rings run dry after every frame and their slots must then be idle. Both
-    // rings stand at entry 0 after the tie step. The frames of egress 3 end on entries 3, 14 and 5, so
-    // that its ring runs dry at entry 4 and a last block alone in its cell lands on an entry that the
-    // first frame used for block 1 of a cell. The frames of egress 1 end on entries 10, 0, 11 and 1,
-    // so that a last block 1 lands on an entry that the frame before used for block 0. Position 0 of
-    // egress 0 trades the two reads of bank 0 that the burst step makes, which shows both switches.
+    // rings stand at entry 0 after the tie step. The frames of egress 3 end on entries 3, 14, 5, 16
+    // and 19, so that its ring runs dry at entry 4 and its last blocks alone in their cells land on
+    // entries that an earlier frame used for a block that was not last. The frames of egress 1 end on
+    // entries 10, 0, 11, 1, 12 and 8, so that a last block 1 lands on entries 0, 1 and 8, which the
+    // frame before used for block 0. Bank 3 sends frames of 24, 11 and 24 blocks from client 1 on 4
+    // slots to egress 0, which takes bank 3 on 12 slots from entry 0, so that the last block 1 of the
+    // third lands on entry 18, where the first had block 0 of a cell. Position 0 of egress 0 trades
+    // the two reads of bank 0 that the burst step makes, which shows both switches.
     localparam int RING_GAP = 12;
 
     function automatic void ring_tables();
@@ -216,6 +219,8 @@
         stage_owner[0][1] = owner_tdm(0, 0, 0);
         stage_stream(1, slot_set(0, 11, 1), 2);
         stage_stream(3, slot_set(8, 19, 1), 2);
+        stage_client(3, slot_list(2, 7, 12, 17), 1, 0, 0);
+        stage_stream(0, slot_set(2, 13, 1), 3);
     endfunction
 
     task automatic ring_step();
@@ -228,11 +233,20 @@
         void'(plan_frame(2, 1, 10, RING_GAP, 0, EXPECT_INTACT));
         void'(plan_frame(2, 1, 11, RING_GAP, 0, EXPECT_INTACT));
         void'(plan_frame(2, 1, 10, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 1, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 1, 16, RING_GAP, 0, EXPECT_INTACT));
         void'(plan_frame(2, 3, 24, 0, 0, EXPECT_INTACT));
         void'(plan_frame(2, 3, 11, RING_GAP, 0, EXPECT_INTACT));
         void'(plan_frame(2, 3, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 3, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(2, 3, 23, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 1, 24, 0, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 1, 11, RING_GAP, 0, EXPECT_INTACT));
+        void'(plan_frame(3, 1, 24, RING_GAP, 0, EXPECT_INTACT));
+        wait_generators(2000);
         wait_client_left(2, 1, 2000);
         wait_client_left(2, 3, 2000);
+        wait_client_left(3, 1, 2000);
 
         // calendar switches stay 20 rounds apart
         wait_round_position(first + 20, 0);
