@@ -25,7 +25,7 @@ written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.13, the ECO stage again on the detailed route of
 egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
-reset input budget, and fails the mutant check (22 of 30), the size check,
+reset input budget, and fails the mutant check (23 of 30), the size check,
 the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is
 placed with channels free of cells beside the controller (fxs_switch.24, its
 clock tree built on fxs_switch.23), but its global route still overflows; its
@@ -54,7 +54,7 @@ are estimates.
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
 | Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), and the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`; the runs take 45 to 51 s in all, against 40 s | sign-off bench check in egress_controller.13's full run, commit 887691c |
 | Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 22 of 30 and 16 of 20 (fails); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.13, ingress_bank.19 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 23 of 30 and 18 of 20 (fails; bench of commit 50a5ac1); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.13, ingress_bank.19 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
@@ -147,24 +147,30 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   last block is marked with the sync header 2'b00 that the top turns into an
   error block, and the owed abort marker flag of block 0, which no run
   brings to a visible difference.
-- The controller's own draw catches 22 of 30 (at least 85% needed, two more
-  proved equivalent) and 16 of 20 in control logic in egress_controller.13
-  (commit 887691c), after three bench steps added for its first run, which
-  caught 18 of 30. Of the
-  eight survivors over all modules, two change what the bench sees without
-  breaking a promise of the specification: the arbiter's tie between reads 10
-  and 15 held true, and a deadline list that reorders reads 13 or more cycles
-  from their deadline, each move a frame by one slot with no loss, which only
-  a cycle-exact reference would catch. Three deadline-list survivors (a place
-  bit of bank 2's stream to egress 3, a constant of bank 0's stream to egress
-  1, and the first push into an empty list) and the pair-keep flag of bank 0's
-  stream to egress 0 showed no difference at the ports on the loads tried.
-  Bit 20 of the register read data is set only by a counter past 2^20, about
-  37 s of simulation at the fastest. Bank 2's last-flag mutant (stream to
-  egress 3) survives the draw although an instance-exact build of it fails the
-  ring step; the difference was not read. The control draw leaves the last
-  flag of two streams, a frame counter of bank 3's queue 9 and the arbiter's
-  rotation constant. These rest on reasoning and probes, not on proofs.
+- The controller's own draw catches 23 of 30 (at least 85% needed, two more
+  proved equivalent) and 18 of 20 in control logic (sign-off mutant check,
+  `--only mutants`, on the RTL of commit 233fef3 with the bench of commit
+  50a5ac1). Most of the draw's mutants act on one unrolled copy of an
+  expression (one ring entry or one list index), and the ring step now ends
+  frames on the entries of three of them. Of the seven survivors over all
+  modules, none has a test:
+  - `pair_keep` of bank 0's stream to egress 0 without `~known_after` acts
+    only when a stream reaches block 8 of a frame in a cycle in which the
+    frame's length has not come. The next frame's length comes five cycles
+    after an end read is granted, when the stream reaches block 8 at the
+    earliest, so no legal bank timing reaches it (reasoning, not a proof).
+  - Bit 20 of the register read data is set only by a counter past 2^20,
+    about 223,000 cycles at the fastest counter's rate.
+  - The arbiter's tie between reads 10 and 15 held true, and three
+    deadline-list mutants (bank 2 to egress 3, bank 2 to egress 0 twice, and
+    bank 0 to egress 1 at list index 7) change how one stream's reads rank
+    against the other streams of its bank. Random tables that keep the
+    provisioning rules (25 to 70 seeds for each) and copies of the tie step
+    on other banks showed no loss from any of them.
+  The two survivors of the control draw are a frame counter of bank 3's
+  queue 9 that counts down when an append and an end read meet in one cycle,
+  which no load brings about, and the arbiter's rotation after reset, whose
+  phase the specification leaves free.
 - The run `stream_timing`, whose queues hold 30 frames of 10 to 12 blocks when
   egresses 0 and 1 open, fills every slot of both at line rate.
 - No load that keeps the provisioning rules is known to underrun since each
