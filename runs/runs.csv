@@ -81,3 +81,8 @@ fxs_switch.23,fxs_switch,global route outside the flow on the placed database wi
 fxs_switch.23,fxs_switch,clock tree stages (branches within 13 ps of their targets; top registers 531.9 ps; 2258 hold buffers; one setup miss at the apb_clk chain's first scan input held constant in functional mode),-216.8,,4.8,,,,,
 fxs_switch.24,fxs_switch,detailed placement with no rows beside the controller either (routability estimate 1.093; worst paths bank configuration read data into the bridge),-326.8,-1391.0,-38.9,0.0996,,101554.3,176213.2,146119
 fxs_switch.24,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3294528 um; M2 18052 M4 34049 M6 23924 M7 10341),,,,86754,,,,
+ingress_bank.20,ingress_bank,built again from an empty build folder on a new machine with the flow of commit 233fef3 (bank unchanged since ingress_bank.16); full sign-off SIGNOFF PASS 29 checks with figures equal to ingress_bank.19 (setup +6.236 ps; hold +5.198 ps; 58.892 mW),6.2,,5.2,,0,6894.3,14875,
+fxs_switch.24,fxs_switch,built again from an empty build folder on the partitions' early views (ingress_bank.20; egress_controller.14 at global route): detailed placement identical in cells and routability estimate (1.0929); worst paths bank configuration read data into the bridge,-356.6,-1751.2,-25.1,0.0996,,101554.3,176213.2,146119
+fxs_switch.24,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3283727 um; 4303 of the 4995 overflowing gcells over the controller carry lane_data of banks 1 and 2),,,,84445,,,,
+fxs_switch.24,fxs_switch,the same route of the placed database written as DEF and read again with the controller's west pins permuted into bank order (wire 3266834 um; M7 1617 against 10362; lanes still over the controller),,,,76100,,,,
+fxs_switch.25,fxs_switch,detailed placement with 200 um east of the controller and 31.5 um bands (die 549.936 x 366.660 um; routability estimate 1.0952) and its one-iteration global route (M4 80894 M6 36515; wire 3495323 um): not taken,,,,197478,,,,

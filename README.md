@@ -20,7 +20,8 @@ the controller (fxs_switch.24) in `runs/fxs_switch.24.png`.
 
 The design is not signed off. The bank is signed off on the current RTL,
 constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
-layout of ingress_bank.16). Every bench run passes since each packet ring is
+layout of ingress_bank.16; built again from an empty build folder as
+ingress_bank.20 on commit 233fef3, SIGNOFF PASS with the same figures). Every bench run passes since each packet ring is
 written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.13, the ECO stage again on the detailed route of
@@ -28,7 +29,8 @@ egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
 reset input budget, and fails the mutant check (23 of 30), the size check,
 the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is
 placed with channels free of cells beside the controller (fxs_switch.24, its
-clock tree built on fxs_switch.23), but its global route still overflows; its
+clock tree built on fxs_switch.23), but its global route still overflows where
+the lanes of banks 1 and 2 cross the controller; its
 routed figures below are of fxs_switch.17, on earlier RTL. The items under
 "Open" are the next work.
 
@@ -47,7 +49,7 @@ are estimates.
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
 | Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.13), sign-off: setup -3.2 ps at the slow corner (1 of 18,073 endpoints: `reset_n` into `head_valid_q[3]`, through a gate 54 um from its buffer), hold +8.6 ps; routed 0 violations after 7 passes in 1 h 55 min on seven threads (egress_controller.12); ECO stage with buffers at `reset_n` and `status_marker[0]`, the reset tree without its single-load buffers, 20 threshold swaps and 2 hold buffers (setup -13.1 ps in egress_controller.12). egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.13 (full run on commit 887691c), egress_controller.10 |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (ingress_bank.20, built again from an empty build folder on commit 233fef3: the same figures), with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c; ingress_bank.20 |
 | Sign-off, controller | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (bench, coverage, gate simulation, equivalence, drop, power 17.98 mW, DRC, LVS, clocks and crossings among them); mutants fail (22 of 30, at least 85% needed) and the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480); setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and routing (10 corner-spacing markers on M2 and M3 beside nets of the ECO's scratch route) are listed as open. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.13 (commit 887691c), egress_controller.10 (flow of commit d70a68a) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
@@ -230,10 +232,20 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   between the banks beside it and between the banks and the controller free
   of rows, on a die 40 um higher (515.376 x 343.710 um). A route of its
   placed database with one extra iteration and congestion allowed ends with
-  86,754 of overflow, against 575,733 for fxs_switch.21, still too much for
-  the global route stage, and its placed setup reads -326.8 ps on the banks'
-  configuration read data into the bridge; its clock tree is not built
-  (`runs/fxs_switch_lane_channels.rst`). fxs_switch.23's clock tree needed 2,258
+  84,445 of overflow (built again on the partitions' early views), against
+  575,733 for fxs_switch.21, still too much for the global route stage, and
+  its placed setup reads -356.6 ps on the banks' configuration read data into
+  the bridge; its clock tree is not built. The overflow over the controller
+  is the lane and configuration nets of banks 1 and 2, whose pins all stand
+  within the controller's height, so that 432 nets must pass through the
+  10 um column beside it, whose vertical tracks also carry every bank's
+  status and read nets to controller pins in name order. With the
+  controller's west pins reordered by bank in a probe, the overflow fell to
+  76,100 and M7's from 10,362 to 1,617, but the lanes still crossed the
+  controller; a wider east region made it worse (197,478). A controller with
+  its west pins in bank order and a height that leaves the lane pins of
+  banks 1 and 2 outside it is the next layout (`runs/top_lanes_over_controller.rst`,
+  `runs/fxs_switch_lane_channels.rst`). fxs_switch.23's clock tree needed 2,258
   hold buffers (fxs_switch.21: 75), since the packet buffer entries are clocked
   through their gates up to 295 ps after the lane registers that write them
   (fxs_switch.22); the tree builder stops in its latency balancer when asked
