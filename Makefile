@@ -173,7 +173,7 @@ $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib):
 	        $(OPENROAD) $($(notdir $(@D))_THREADS) flow/abstract.tcl > $(@D)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-# reports and pictures of the placed levels
+# reports and pictures of the placed levels, on the views that placement read
 
 $(BUILD)/%/reports/placed.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
 	scripts/digest $@ flow/report.tcl flow/load.tcl flow/checks.tcl flow/$*/settings.tcl constraints/$*.func.sdc \
@@ -181,7 +181,7 @@ $(BUILD)/%/reports/placed.digest: FORCE $(BUILD)/%/3_2_detail_place.odb
 
 $(BUILD)/%/reports/placed.txt: $(BUILD)/%/reports/placed.digest
 	LEVEL=$* INPUT=$(BUILD)/$*/3_2_detail_place.odb GLOBAL_PLACE_LOG=$(BUILD)/$*/logs/3_1_global_place.log OUTPUT=$@.partial \
-	    $(OPENROAD) $($*_THREADS) flow/report.tcl > $(BUILD)/$*/logs/report.log 2>&1
+	    VIEW_SET=early $(OPENROAD) $($*_THREADS) flow/report.tcl > $(BUILD)/$*/logs/report.log 2>&1
 	for part in setup hold electrical def; do mv $@.partial.$$part $(BUILD)/$*/reports/placed.$$part; done
 	mv $@.partial $@
 
