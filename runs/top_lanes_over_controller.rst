@@ -16,8 +16,12 @@ ingress_bank                ``ingress_bank.20`` (flow of commit 233fef3) SIGNOFF
                                                                          hold +5.198 ps, 58.892 mW, equal to
                                                                          ``ingress_bank.19``; detailed route clean
                                                                          after 1 h 13 min on seven threads
-egress_controller           ``egress_controller.14``                     detailed route 22,791 violations after the
-                                                                         first pass, as ``egress_controller.12``
+egress_controller           ``egress_controller.14``                     detailed route clean after 2 h 24 min on a
+                                                                         loaded machine (22,791 violations after
+                                                                         the first pass, as ``egress_controller.12``);
+                                                                         ECO and final stages as
+                                                                         ``egress_controller.13``; sign-off on
+                                                                         commit 44d81c2 SIGNOFF OPEN
 fxs_switch, to placement    ``fxs_switch.24`` again, on the partitions'  146,119 cells, routability estimate
                             early views                                  1.0929, as before
 =========================== ============================================ ==========================================

@@ -25,9 +25,11 @@ ingress_bank.20 on commit 233fef3, SIGNOFF PASS with the same figures). Every be
 written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
 routed (egress_controller.13, the ECO stage again on the detailed route of
-egress_controller.12) and at its full sign-off misses setup by 3.2 ps on its
-reset input budget, and fails the mutant check (23 of 30), the size check,
-the RTL freeze outline and 10 corner-spacing markers. The top on this RTL is
+egress_controller.12; built again from an empty build folder as
+egress_controller.14 with the same layout figures) and its full sign-off ends
+SIGNOFF OPEN on commit 44d81c2: it misses setup by 3.2 ps on its reset input
+budget and fails the mutant check (23 of 30), the size check, the RTL freeze
+outline and 10 corner-spacing markers, each listed in `signoff/pending`. The top on this RTL is
 placed with channels free of cells beside the controller (fxs_switch.24, its
 clock tree built on fxs_switch.23), but its global route still overflows where
 the lanes of banks 1 and 2 cross the controller; its
@@ -47,10 +49,10 @@ are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
-| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.13), sign-off: setup -3.2 ps at the slow corner (1 of 18,073 endpoints: `reset_n` into `head_valid_q[3]`, through a gate 54 um from its buffer), hold +8.6 ps; routed 0 violations after 7 passes in 1 h 55 min on seven threads (egress_controller.12); ECO stage with buffers at `reset_n` and `status_marker[0]`, the reset tree without its single-load buffers, 20 threshold swaps and 2 hold buffers (setup -13.1 ps in egress_controller.12). egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.13 (full run on commit 887691c), egress_controller.10 |
+| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.13), sign-off: setup -3.2 ps at the slow corner (1 of 18,073 endpoints: `reset_n` into `head_valid_q[3]`, through a gate 54 um from its buffer), hold +8.6 ps; routed 0 violations after 7 passes in 1 h 55 min on seven threads (egress_controller.12); ECO stage with buffers at `reset_n` and `status_marker[0]`, the reset tree without its single-load buffers, 20 threshold swaps and 2 hold buffers (setup -13.1 ps in egress_controller.12). egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.13 (full run on commit 887691c), egress_controller.14 (the same figures, built again, sign-off on commit 44d81c2), egress_controller.10 |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (ingress_bank.20, built again from an empty build folder on commit 233fef3: the same figures), with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c; ingress_bank.20 |
-| Sign-off, controller | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (bench, coverage, gate simulation, equivalence, drop, power 17.98 mW, DRC, LVS, clocks and crossings among them); mutants fail (22 of 30, at least 85% needed) and the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480); setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and routing (10 corner-spacing markers on M2 and M3 beside nets of the ECO's scratch route) are listed as open. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.13 (commit 887691c), egress_controller.10 (flow of commit d70a68a) |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench, coverage, gate simulation, equivalence, electrical, drop, power 17.98 mW, DRC, LVS, clocks and crossings among them); open on `signoff/pending`: mutants (23 of 30, at least 85% needed), the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480), setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and routing (10 corner-spacing markers on M2 and M3 beside nets of the ECO's scratch route) (egress_controller.14, commit 44d81c2). egress_controller.13 on commit 887691c: the same with mutants 22 of 30. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.14, egress_controller.13 (commit 887691c), egress_controller.10 (flow of commit d70a68a) |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
