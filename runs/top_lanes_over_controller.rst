@@ -92,5 +92,7 @@ controller at one iteration.
 Not run
 -------
 
-The top's clock tree, global route stage, detailed route and sign-off on this placement; a controller with its
+Routes of the same two DEF copies with 25 extra iterations were started to see whether the lanes leave the
+controller when the router has room to rip them up, and had not ended when this record was written. The top's
+clock tree, global route stage, detailed route and sign-off on this placement; a controller with its
 west pins in bank order, or with a height that leaves banks 1 and 2's lane pins outside it.
