@@ -271,9 +271,10 @@ include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 include scripts/bumps.mk
 
-own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) check-layout-$(level)) xcheck flat-timing-slow flat-timing-fast \
+own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) check-layout-$(level)) $(foreach level,$(GAP_LEVELS),check-gaps-$(level)) \
+    xcheck flat-timing-slow flat-timing-fast \
     check-bump-plan
-test-own-checks: test-scan-shift test-xcheck test-check-layout test-flat-timing test-bump-plan test-check-floorplan
+test-own-checks: test-scan-shift test-xcheck test-check-layout test-check-gaps test-flat-timing test-bump-plan test-check-floorplan
 
 # sign-off of every level, partitions first, each whole and in a folder of its own, then the project's own checks
 SIGNOFF_LEVELS = $(foreach level,$(LEVELS),signoff-$(level))

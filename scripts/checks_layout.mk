@@ -130,3 +130,32 @@ test-check-layout:
 	    grep "^FAIL.*$${expected//_/ }" $(OWN)/faults/$$fault.check || { echo "$$check did not report the $$fault fault"; exit 1; }; \
 	done
 	echo "test-check-layout: every layout fault failed its check"
+
+# M2 and M3 gaps by edge length over the whole stream of each partition, the DEF naming the supply shapes; the
+# top's stream holds its partitions, whose supply shapes only their own DEFs name, so it is not measured here
+GAP_LEVELS = ingress_bank egress_controller
+
+.PHONY: test-check-gaps $(foreach level,$(GAP_LEVELS),check-gaps-$(level))
+
+$(foreach level,$(GAP_LEVELS),check-gaps-$(level)): check-gaps-%:
+	mkdir -p $(OWN)/$*
+	test -f $(BUILD)/$*/6_final.gds || { echo "FAIL no stream of $* in $(BUILD)/$*"; exit 1; }
+	$(PYTHON_EXE) scripts/check_metal_gaps.py $(BUILD)/$*/6_final.gds $(BUILD)/$*/6_final.def $(OWN)/$*/metal_gaps.tsv \
+	    $(PLATFORM_LEFS) $($*_lefs) 2>&1 | tee $(OWN)/$*/metal_gaps.log
+
+# the clean stream must pass, and each stream of scripts/metal_gap_faults.py must fail with the rule that it names
+test-check-gaps:
+	rm -rf $(OWN)/gap_faults
+	$(PYTHON_EXE) scripts/metal_gap_faults.py $(OWN)/gap_faults
+	$(PYTHON_EXE) scripts/check_metal_gaps.py $(OWN)/gap_faults/clean.gds $(OWN)/gap_faults/clean.def \
+	    $(OWN)/gap_faults/clean.tsv $(firstword $(PLATFORM_LEFS)) > $(OWN)/gap_faults/clean.check 2>&1 \
+	    || { echo "check_metal_gaps failed the clean stream"; exit 1; }
+	while read -r fault expected; do \
+	    run=$(OWN)/gap_faults/$$fault; \
+	    if $(PYTHON_EXE) scripts/check_metal_gaps.py $$run.gds $$run.def $$run.tsv $(firstword $(PLATFORM_LEFS)) \
+	        > $$run.check 2>&1; then \
+	        echo "check_metal_gaps passed the $$fault fault"; exit 1; \
+	    fi; \
+	    grep "^FAIL.*$${expected//_/ }" $$run.check || { echo "check_metal_gaps did not report the $$fault fault"; exit 1; }; \
+	done < $(OWN)/gap_faults/faults.txt
+	echo "test-check-gaps: every gap fault failed its check"
