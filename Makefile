@@ -58,10 +58,11 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
+global_route_sources = flow/port_buffers.tcl
 eco_sources = flow/extract.tcl flow/eco_in_place.tcl
 # the top mends hold with buffers only where hold misses, their nets routed in rounds of scratch sessions
-fxs_switch_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_edits.tcl
-egress_controller_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_edits.tcl
+fxs_switch_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
+egress_controller_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
 # stages after placement also read the level's clock tree and routing settings
 closure_stages = clock_tree clock_balance clock_repair global_route detail_route eco final
 # the top's floorplan and placement read the partitions' abstracts and their timing on global routes, which exist
@@ -240,10 +241,10 @@ test-flow-checks: $(BUILD)/ingress_bank/3_2_detail_place.odb
 
 # continuous integration: the bank through detailed placement, whose stages stop on an unmatched constraint,
 # an illegal macro, an unconnected supply or an unconstrained endpoint, the floorplan and scan targets on the
-# placed bank, and the early sign-off of every level
+# placed bank, the early sign-off of every level, and the fault tests of the floorplan, flow and gap checks
 
 ci: function coverage mutants model-test $(BUILD)/ingress_bank/3_1_global_place.odb early check-floorplan-ingress_bank \
-    test-check-floorplan test-flow-checks
+    test-check-floorplan test-flow-checks test-check-gaps
 
 # sign-off's lock, design and bench checks of the top; misses listed in signoff/pending leave it open
 function: FORCE

@@ -81,11 +81,11 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through detailed placement with its floorplan and scan check, the early sign-off of every level, and the fault tests of the floorplan and flow checks |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants of the top, the reference model's tests, the ingress bank through detailed placement with its floorplan and scan check, the early sign-off of every level, and the fault tests of the floorplan, flow and metal gap checks |
 | `make synth`, `make place`, `make route`, `make gds` | every level through synthesis, detailed placement, routing and its layout stream |
 | `make signoff` | `signoff run` on every level, partitions first, then the project's own checks |
 | `make TOP_VIEWS=early ...` | builds the top's clock and routing stages on the partitions' abstracts and timing from global routing, without waiting for their detailed routes; sign-off still times the top with the routed views |
-| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing (setup and hold at both corners, in the functional and scan shift modes), the layout checks and the bump plan |
+| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing (setup and hold at both corners, in the functional and scan shift modes), the layout checks, the M2 and M3 gap check of each partition's stream and the bump plan |
 | `make test-own-checks` | each own check against its planted faults |
 | `python3 model/check_specification.py` | the specification's figures worked through the reference model |
 
