@@ -6,7 +6,6 @@
 # since with every old wire held it stayed at 16 to 53 violations for 42 passes
 source flow/eco_in_place.tcl
 source flow/eco_route.tcl
-source flow/eco_edits.tcl
 
 # scratch rounds and the detailed route passes in each, and the passes that route again the nets named by the
 # block's own check
@@ -36,41 +35,15 @@ remove_fillers
 set moved {}
 set changed {}
 
-# nets that a level kept from hold buffers before routing are open to the edits and to hold buffers here
+# nets that a level kept from hold buffers before routing are open to hold buffers here
 if {[info exists eco_hold_nets]} {
     unset_dont_touch [get_nets $eco_hold_nets]
 }
-set incremental 0
-
-# structural edits (flow/eco_edits.tcl) where a level asks for them: a buffer at each port in eco_port_buffers
-# (eco_port_buffer names its master), and the buffer trees of the ports in eco_port_trees trimmed. their timing is
-# reported on placement estimates of every net, since the extraction holds none of their new nets
-set edited {}
-if {[info exists eco_port_buffers]} {
-    global_route -start_incremental -allow_congestion
-    set incremental 1
-    lappend edited {*}[buffer_ports_named $eco_port_buffers $eco_port_buffer]
-    if {[info exists eco_port_trees]} {
-        foreach port $eco_port_trees {
-            lappend edited {*}[trim_port_tree $port]
-        }
-    }
-    estimate_parasitics -placement
-    foreach port $eco_port_buffers {
-        report_checks -path_delay max -from [get_ports $port] -format end -group_path_count 5
-        report_checks -path_delay min -from [get_ports $port] -format end -group_path_count 5
-    }
-    read_parasitics $spef
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-}
 
 # hold, as at global route, may not break setup; buffers come only where hold misses, with the full margin
-set hold_repair [expr {[sta::worst_slack -min] < 0}]
-if {$hold_repair} {
-    if {!$incremental} {
-        global_route -start_incremental -allow_congestion
-    }
+set incremental [expr {[sta::worst_slack -min] < 0}]
+if {$incremental} {
+    global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 }
 

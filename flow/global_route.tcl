@@ -5,6 +5,24 @@ unset_case_analysis [get_ports {scan_mode scan_enable}]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_wire_rc -clock -layer M5
 
+# buffers at the ports that a level names, and the trimmed trees below them (flow/port_buffers.tcl)
+if {[info exists port_buffers]} {
+    source flow/port_buffers.tcl
+    set port_nets [lmap port $port_buffers {[[ord::get_db_block] findBTerm $port] getNet}]
+    foreach net $port_nets {
+        $net setDoNotTouch 0
+    }
+    buffer_ports_named $port_buffers $port_buffer
+    foreach port $port_trees {
+        trim_port_tree $port
+    }
+    # each port net now joins its port to its buffer alone
+    foreach net $port_nets {
+        $net setDoNotTouch 1
+    }
+    detailed_placement
+}
+
 # routing
 pin_access
 # the lower layers are derated most, so that the router takes longer nets up to M4 and above and the detailed

@@ -2,6 +2,15 @@
 # (three deep at the global route of egress_controller.12) took 84 ps of setup from all of them, so the net is
 # left as it is and hold is mended on each register's own net
 set_dont_touch [get_nets reset_n]
+# sign-off's electrical check asks for a buffer at each port that meets logic. reset_n enters on the east edge, and
+# all but two of its twenty input registers lie along the west edge, up to 160 um away. placement's tree reached
+# three of them through five buffers, the last a BUFx3 for one gate, and missed the 650 ps input budget by 13.1 ps;
+# the port buffer, which takes the long wire from the port's driver, and the tree without its single-load buffers
+# gave -2.7 ps on placement estimates (egress_controller.12). both edits are made ahead of the global route, so
+# that their nets are routed with every other net
+set port_buffers {reset_n status_marker[0]}
+set port_buffer BUFx12f_ASAP7_75t_SL
+set port_trees {reset_n}
 
 # clock tree
 # SLVT buffers take about 36 ps off the registers' latency (345 to 309 ps at placement in the bank), which the top's insertion target needs

@@ -1,7 +1,6 @@
-# structural edits of an ECO on a routed database, ahead of its hold repair: a buffer at each port that a level
-# names in eco_port_buffers, and the trimmed buffer trees of the ports that it names in eco_port_trees. the cells
-# that they add are placed by the hold repair's legalization with every other cell locked, and their nets routed
-# in its scratch rounds (flow/eco_hold.tcl). every name that an edit gives starts with eco_
+# a buffer at each port that a level names in port_buffers, and the trimmed buffer trees of the ports that it
+# names in port_trees, made at the global route stage ahead of the routes (flow/global_route.tcl). every name that
+# an edit gives starts with port_
 
 # loads of a net that are not buffers, found through every buffer below it; returns {sinks buffers}, lists of
 # iterms and instances
@@ -68,7 +67,7 @@ proc buffer_ports_named {ports master_name} {
         }
         set net [$bterm getNet]
         set box [$bterm getBBox]
-        set name eco_port_buffer_[llength $added]
+        set name port_buffer_[llength $added]
         lassign [new_buffer $name $master_name [$box xMin] [$box yMin]] inst new_net
         # the gates move to the buffer's net: its output net for an input port, its input net for an output port,
         # whose own net then joins the buffer's output to the port
@@ -98,7 +97,7 @@ proc trim_port_tree {port} {
     lassign [tree_below $net] sinks buffers
     set changed {}
     foreach inst $buffers {
-        if {[string match eco_* [$inst getName]]} continue
+        if {[string match port_* [$inst getName]]} continue
         set input [pin_of $inst A]
         set output [pin_of $inst Y]
         set in_net [$input getNet]
