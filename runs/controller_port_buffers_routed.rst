@@ -90,6 +90,6 @@ with the figures of ``ingress_bank.20`` (setup +6.236 ps, hold +5.198 ps, 58.892
 Not run
 -------
 
-The flow's deck over the whole die of either partition (sign-off runs it on 40 of the controller's 198 windows);
+The flow's deck over the whole die of either partition (sign-off runs it on 40 of the controller's 198 windows; a whole-die run of the controller was stopped unfinished after four hours);
 flat timing and the scan shift check on this layout; the top, whose stream holds both partitions and is not
 built.

@@ -87,3 +87,5 @@ fxs_switch.24,fxs_switch,global route outside the flow on the placed database wi
 fxs_switch.24,fxs_switch,the same route of the placed database written as DEF and read again with the controller's west pins permuted into bank order (wire 3266834 um; M7 1617 against 10362; lanes still over the controller),,,,76100,,,,
 fxs_switch.25,fxs_switch,detailed placement with 200 um east of the controller and 31.5 um bands (die 549.936 x 366.660 um; routability estimate 1.0952) and its one-iteration global route (M4 80894 M6 36515; wire 3495323 um): not taken,,,,197478,,,,
 egress_controller.14,egress_controller,built again from an empty build folder with the flow of commit 233fef3 (controller unchanged since egress_controller.13): detailed route clean after 2 h 24 min on a loaded machine; ECO stage setup -3.0 ps and hold +8.2 ps with 14 markers in its own check as before; full sign-off on commit 44d81c2 SIGNOFF OPEN (23 passed; mutants 23 of 30; size routing slack and goals open),-3.2,-3.2,8.6,,10,10336,16985,
+egress_controller.15,egress_controller,built from an empty build folder with the flow of commit 9693e31 (port buffers and trimmed reset tree at the global route stage): detailed route clean after 7 passes in 2 h 4 min; ECO stage unchanged; full sign-off on commit cd5a5e5 SIGNOFF OPEN (24 passed; mutants size goals open); own gap check no judged gap on M2 or M3,6.1,0.0,7.1,,0,10335,16985,
+ingress_bank.21,ingress_bank,built again beside egress_controller.15 with the flow of commit 9693e31; full sign-off SIGNOFF PASS 29 checks with the figures of ingress_bank.20; own gap check no judged gap,6.2,,5.2,,0,6894.3,14875,

@@ -12,8 +12,8 @@ registers and the PLL.
 
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
-The controller routed on the current RTL (egress_controller.13) is in
-`runs/egress_controller.13.png`, the top after its detailed route on earlier RTL
+The controller routed on the current RTL (egress_controller.15) is in
+`runs/egress_controller.15.png`, the top after its detailed route on earlier RTL
 (fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
 and the top placed on the current RTL with channels free of cells beside
 the controller (fxs_switch.24) in `runs/fxs_switch.24.png`.
@@ -21,15 +21,15 @@ the controller (fxs_switch.24) in `runs/fxs_switch.24.png`.
 The design is not signed off. The bank is signed off on the current RTL,
 constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
 layout of ingress_bank.16; built again from an empty build folder as
-ingress_bank.20 on commit 233fef3, SIGNOFF PASS with the same figures). Every bench run passes since each packet ring is
+ingress_bank.21 with the flow of commit 9693e31, SIGNOFF PASS with the same
+figures). Every bench run passes since each packet ring is
 written from its own bank's lanes (commit 578ee08), and no load that keeps
 the provisioning rules is known to underrun. The controller on this RTL is
-routed (egress_controller.13, the ECO stage again on the detailed route of
-egress_controller.12; built again from an empty build folder as
-egress_controller.14 with the same layout figures) and its full sign-off ends
-SIGNOFF OPEN on commit 44d81c2: it misses setup by 3.2 ps on its reset input
-budget and fails the mutant check (23 of 30), the size check, the RTL freeze
-outline and 10 corner-spacing markers, each listed in `signoff/pending`. The top on this RTL is
+routed with its port buffers in place before the detailed route
+(egress_controller.15, flow of commit 9693e31) and its full sign-off ends
+SIGNOFF OPEN on commit cd5a5e5: setup, hold, the router check and DRC pass,
+and it fails the mutant check (23 of 30), the size check and the RTL freeze
+outline, each listed in `signoff/pending`. The top on this RTL is
 placed with channels free of cells beside the controller (fxs_switch.24, its
 clock tree built on fxs_switch.23), but its global route still overflows where
 the lanes of banks 1 and 2 cross the controller; its
@@ -49,25 +49,25 @@ are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
-| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.13), sign-off: setup -3.2 ps at the slow corner (1 of 18,073 endpoints: `reset_n` into `head_valid_q[3]`, through a gate 54 um from its buffer), hold +8.6 ps; routed 0 violations after 7 passes in 1 h 55 min on seven threads (egress_controller.12); ECO stage with buffers at `reset_n` and `status_marker[0]`, the reset tree without its single-load buffers, 20 threshold swaps and 2 hold buffers (setup -13.1 ps in egress_controller.12). egress_controller.10, on RTL before the ring read scheme: setup +3.4 ps, hold +8.3 ps | egress_controller.13 (full run on commit 887691c), egress_controller.14 (the same figures, built again, sign-off on commit 44d81c2), egress_controller.10 |
+| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.15), sign-off: setup +6.1 ps at the slow corner, hold +7.1 ps at the fast corner; port buffers at `reset_n` and `status_marker[0]` and the reset tree without its single-load buffers made at the global route stage (setup -3.2 ps, hold +12.0 ps there on global-route parasitics); routed 0 violations after 7 passes in 2 h 4 min on seven threads; the ECO stage found nothing to mend. egress_controller.13, with those edits in its ECO stage: setup -3.2 ps, hold +8.6 ps | egress_controller.15 (full run, sign-off on commit cd5a5e5), egress_controller.13 (commit 887691c) |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (ingress_bank.20, built again from an empty build folder on commit 233fef3: the same figures), with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c; ingress_bank.20 |
-| Sign-off, controller | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench, coverage, gate simulation, equivalence, electrical, drop, power 17.98 mW, DRC, LVS, clocks and crossings among them); open on `signoff/pending`: mutants (23 of 30, at least 85% needed), the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480), setup (above), size (70,329 cells, buffers and ties aside, against 57,000) and routing (10 corner-spacing markers on M2 and M3 beside nets of the ECO's scratch route) (egress_controller.14, commit 44d81c2). egress_controller.13 on commit 887691c: the same with mutants 22 of 30. egress_controller.10, on RTL before the ring read scheme: SIGNOFF PASS, 27 checks passed | egress_controller.14, egress_controller.13 (commit 887691c), egress_controller.10 (flow of commit d70a68a) |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (bench, coverage, gate simulation, equivalence, electrical, slack, routing, drop 0.386%, power 17.97 mW, DRC on 40 of 198 windows, LVS, clocks and crossings among them); open on `signoff/pending`: mutants (23 of 30, at least 85% needed), the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480) and size (70,329 cells, buffers and ties aside, against 57,000). The own gap check finds no M2 or M3 gap to judge over the whole stream (1,672 tip-to-side gaps at the grid's M3 via pads counted, as the stock design has them) | egress_controller.15 (commit cd5a5e5), `make check-gaps-egress_controller` |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
 | Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), and the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`; the runs take 45 to 51 s in all, against 40 s | sign-off bench check in egress_controller.13's full run, commit 887691c |
 | Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 23 of 30 and 18 of 20 (fails; bench of commit 50a5ac1); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.13, ingress_bank.19 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 23 of 30 and 18 of 20 (fails; bench of commit 50a5ac1); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.15, ingress_bank.19 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 515.376 x 343.710 um (1.50) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.24 |
-| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
-| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,474 of 80,858), routed | `make check-layout-LEVEL` on ingress_bank.16 and egress_controller.13 |
+| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.15 |
+| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,508 of 80,852), routed | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.15 |
 | Insertion delay | at most 595 ps | top registers balanced at 531.9 ps from the PLL output pin; the partitions' registers at 532.9 to 544.9 ps by their mean latency (bank pins 236.9 to 241.8 ps plus 296.0 ps inside, controller pin 326.9 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.23 |
 | Skew across levels | at most 100 ps | by mean latency 13.0 ps (bank pins 1.0 to 5.9 ps late against their target, controller 13.0 ps late); `east_clk` 1.4 ps early and `west_clk` 6.7 ps late against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.23, fxs_switch.14 |
-| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.340%, VSS 0.379%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.13 sign-off |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.336%, VSS 0.386%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.15 sign-off |
 | Four-state reset check | no control output unknown | passes (3,281 core samples) | `make xcheck`, RTL of commit 40712b4 |
 | Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 7 of 1,265 to 1,279 (8,928) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.13 |
 
@@ -213,19 +213,18 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
-- The controller (egress_controller.13) misses setup by 3.2 ps at sign-off
-  on one endpoint: `reset_n` enters on the east edge, 160 um from the input
-  registers along the west edge, and reaches `head_valid_q[3]` through a gate
-  54 um from its buffer, with 264 ps inside the partition after its 650 ps
-  budget. The ECO's edits took the miss from 13.1 ps on seven endpoints; a
-  pin nearer the input registers or a budget moved between the top and the
-  controller would restart its layout. Its routing check finds 10
-  corner-spacing markers on M2 and M3 beside nets that the ECO's scratch
-  route laid; the detailed route has none, the block's own check in the ECO
-  finds them while the scratch database's check does not at the same place
-  with the same wires, and routing both nets again left them as they were
-  (`runs/controller_eco_edits.rst`). Its die exceeds the RTL freeze outline
+- The controller's die (egress_controller.15) exceeds the RTL freeze outline
   (101.25 x 170.64 um against 92.232 x 141.480 um).
+- Sign-off's DRC runs the flow's deck on 40 of the controller's 198 windows,
+  and the deck drops every corner marker that touches an 18 nm side-to-side
+  gap. The own gap check measures M2 and M3 over the whole stream of each
+  partition; other layers and rules outside the windows are not measured,
+  and the top's stream, which holds both partitions, is not built. The check
+  counts, and does not judge, tip-to-side gaps of 21 nm at the 34 nm ends of
+  the grid's M3 via pads (1,672 in the controller, 1,080 in the bank), which
+  the technology LEF allows and rule S.2 does not; the flow's stock gcd
+  design has 7 and no other gap. Clearing them would need grid vias whose
+  M3 pads have no end of 36 nm or less beside a signal track.
 - The top must be routed and signed off on the current RTL. Its global route
   did not converge on fxs_switch.19 and fxs_switch.21, because the
   controller, 170.64 um high, closes M2 to M6 over 56% of the die's height
