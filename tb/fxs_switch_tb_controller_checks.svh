@@ -252,6 +252,192 @@
         wait_round_position(first + 20, 0);
     endtask
 
+    // a bank sends frames of 10 blocks from clients 0 and 3 to two egresses on the same 8 slots, as in
+    // the tie step, and then again with the two egresses traded. The two streams then differ only in their
+    // place in the round robin, where streams 4 x egress + bank of egresses two apart stand 8 steps
+    // apart. The traded run therefore starts 56 cycles (4 rounds, 8 rotation steps) after the first,
+    // modulo 112, and each egress must show, cycle for cycle, what the other showed in the first run. This
+    // holds for any phase of the rotation, and a key or a tie that favours one stream of the pair breaks it.
+    localparam int MIRROR_FRAMES = 16;
+    localparam int MIRROR_CYCLES = 3500;
+    localparam int MIRROR_SHIFT = 56;
+    localparam int MIRROR_PERIOD = 112;
+
+    int mirror_bank;
+    bit mirror_odd;
+    int mirror_egress [2];
+    int mirror_state = 0;
+    int mirror_start;
+    int mirror_base [2];
+    int mirror_token [2][2][MIRROR_CYCLES];
+    int mirror_last;
+    int mirror_failures;
+    bit mirror_single = 1'b0;
+    string mirror_name;
+
+    // the one-slot load. Bank 2 sends frames of 10 blocks with gaps of 4 blocks from client 0 on slot 6
+    // and client 3 on slot 7, and egresses 0 and 2 each take bank 2 on slot 19 alone. Each stream then
+    // lists one deadline, and for one cycle in every round none, when the next round's slot enters. The
+    // rings run dry between frames, so every frame is held and read into an empty ring. Egress 3 reads
+    // bank 2's tdm slots 8 to 19, which leaves sub-bank 0 free only at positions 0 to 4, so that a read
+    // that changes rank can move a block 0 by a round. Rule 3 gives 9 + 1 + 2 = 12 for sub-bank 0, and
+    // rule 4 leaves 5 >= 1 + 2 positions free of its tdm writes.
+    localparam int SINGLE_FRAMES = 6;
+    localparam int SINGLE_GAP = 4;
+
+    function automatic void single_tables(int reader, bit traded, bit open);
+        int bank;
+        bank = mirror_bank;
+        clear_stage();
+        stage_client(bank, slot_list(6), 0, mirror_egress[traded], 0);
+        stage_client(bank, slot_list(7), 3, mirror_egress[!traded], 0);
+        for (int slot = 8; slot < SLOTS; slot++)
+            stage_map[bank][slot] = map_tdm(slot_lane[slot]);
+        stage_tdm(3, slot_list(0, 1));
+        for (int egress = 0; egress < EGRESSES; egress++)
+            if (egress != reader)
+                stage_unused(egress, slot_set(0, 19, 1));
+        stage_stream(mirror_egress[0], slot_list(19), bank);
+        stage_stream(mirror_egress[1], slot_list(19), bank);
+        stage_owner[reader][open ? 1 : 0] = owner_tdm(3, 0, 0);
+        stage_owner[reader][open ? 0 : 1] = owner_tdm(3, 1, 1);
+        void'(connect_tdm(bank, reader, 12, 0));
+    endfunction
+
+    function automatic void mirror_tables(int reader, bit traded, bit open);
+        int bank;
+        bank = mirror_bank;
+        if (mirror_single) begin
+            single_tables(reader, traded, open);
+            return;
+        end
+        clear_stage();
+        stage_client(bank, mirror_odd ? slot_list(1, 3, 6, 10, 13, 16, 18) : slot_list(0, 2, 4, 7, 11, 14, 17), 0,
+                     mirror_egress[traded], 0);
+        stage_client(bank, mirror_odd ? slot_list(0, 2, 4, 7, 11, 14, 17) : slot_list(1, 3, 6, 10, 13, 16, 18), 3,
+                     mirror_egress[!traded], 0);
+        stage_map[bank][5] = map_tdm(0);
+        stage_map[bank][9] = map_tdm(0);
+        stage_map[bank][8] = map_tdm(1);
+        stage_map[bank][12] = map_tdm(1);
+        stage_map[bank][15] = map_tdm(1);
+        stage_map[bank][19] = map_tdm(1);
+        stage_tdm(3, slot_list(0, 1));
+        for (int egress = 0; egress < EGRESSES; egress++)
+            if (egress != reader)
+                stage_unused(egress, slot_set(0, 19, 1));
+        stage_stream(mirror_egress[0], slot_list(0, 3, 4, 7, 10, 11, 12, 17), bank);
+        stage_stream(mirror_egress[1], slot_list(0, 3, 4, 7, 10, 11, 12, 17), bank);
+        stage_owner[reader][open ? 1 : 0] = owner_tdm(3, 0, 0);
+        stage_owner[reader][open ? 0 : 1] = owner_tdm(3, 1, 1);
+        stage_owner[reader][2] = owner_tdm(bank, 8, 1);
+        stage_owner[reader][3] = owner_tdm(bank, 19, 1);
+        stage_owner[reader][5] = owner_tdm(bank, 15, 1);
+        stage_owner[reader][6] = owner_tdm(bank, 12, 1);
+        stage_owner[reader][7] = owner_tdm(bank, 5, 0);
+        stage_owner[reader][12] = owner_tdm(bank, 9, 0);
+    endfunction
+
+    // frames are numbered on from the first run, so blocks are compared by client, frame of the run and index
+    function automatic int mirror_block(logic [65:0] block);
+        int kind;
+        int client;
+        kind = block_kind(block);
+        if (kind != KIND_START && kind != KIND_DATA && kind != KIND_TERMINATE)
+            return kind << 28;
+        client = field_client(block);
+        return kind << 28 | client << 20 | (field_sequence(block) - mirror_base[client == 3]) << 8 | field_index(block);
+    endfunction
+
+    function automatic void watch_mirror();
+        int at;
+        int token;
+        at = cycle - mirror_start;
+        if (at < 0 || at >= (mirror_state == 1 ? MIRROR_CYCLES : mirror_last))
+            return;
+        for (int side = 0; side < 2; side++)
+            for (int lane = 0; lane < 2; lane++) begin
+                token = egress_valid[mirror_egress[side]][lane] ? mirror_block(lane == 0 ? egress_data[mirror_egress[side]][65:0]
+                                                                                : egress_data[mirror_egress[side]][131:66]) : -1;
+                if (mirror_state == 1) begin
+                    mirror_token[side][lane][at] = token;
+                end else if (token != mirror_token[1 - side][lane][at]) begin
+                    mirror_failures++;
+                    if (mirror_failures <= 4)
+                        fail($sformatf("%s: egress %0d lane %0d shows %s %0d cycles into the traded run, egress %0d showed token %h in the first",
+                                       mirror_name, mirror_egress[side], lane,
+                                       describe_block(lane == 0 ? egress_data[mirror_egress[side]][65:0]
+                                                      : egress_data[mirror_egress[side]][131:66]),
+                                       at, mirror_egress[1 - side], mirror_token[1 - side][lane][at]));
+                end
+            end
+    endfunction
+
+    always @(negedge west_clk) begin
+        if (traffic_enable && !finished && mirror_state != 0)
+            watch_mirror();
+    end
+
+    task automatic mirror_run(input int reader, input bit traded);
+        mirror_tables(reader, traded, 1'b0);
+        register_clients();
+        switch_tables(1'b1);
+        if (!traded) begin
+            wait_round_start();
+            mirror_start = cycle;
+        end else begin
+            do
+                wait_round_start();
+            while ((cycle - mirror_start) % MIRROR_PERIOD != MIRROR_SHIFT);
+            mirror_start = cycle;
+        end
+        mirror_state = traded ? 2 : 1;
+        for (int client = 0; client < 4; client += 3) begin
+            mirror_base[client == 3] = plan_count[mirror_bank][client];
+            for (int frame = 0; frame < (mirror_single ? SINGLE_FRAMES : MIRROR_FRAMES); frame++)
+                void'(plan_frame(mirror_bank, client, 10, mirror_single ? SINGLE_GAP : 0, 0, EXPECT_INTACT));
+        end
+        mirror_tables(reader, traded, 1'b1);
+        switch_tables(1'b1);
+        wait_client_left(mirror_bank, 0, 3000);
+        wait_client_left(mirror_bank, 3, 3000);
+        wait_rounds(2);
+        if (!traded)
+            mirror_last = cycle - mirror_start;
+        if (mirror_last >= MIRROR_CYCLES)
+            fail($sformatf("%s: the first run took %0d cycles, more than the %0d recorded", mirror_name, mirror_last,
+                           MIRROR_CYCLES));
+        while (cycle - mirror_start < mirror_last)
+            @(negedge west_clk);
+        mirror_state = 0;
+    endtask
+
+    task automatic mirror_step(input int bank, input int first, input int second, input int reader, input bit odd,
+                               input bit single = 1'b0);
+        int waited;
+        waited = 0;
+        while (!(traffic_idle() && frames_settled()) && waited < 4000) begin
+            wait_cycles(POSITIONS);
+            waited += POSITIONS;
+        end
+        if (!(traffic_idle() && frames_settled()))
+            fail("frames of the earlier tables still in flight before the mirror step");
+        mirror_bank = bank;
+        mirror_odd = odd;
+        mirror_single = single;
+        if (single)
+            mirror_name = $sformatf("bank %0d one-slot mirror", bank);
+        else
+            mirror_name = $sformatf("bank %0d mirror", bank);
+        mirror_egress[0] = first;
+        mirror_egress[1] = second;
+        mirror_failures = 0;
+        mirror_run(reader, 1'b0);
+        mirror_run(reader, 1'b1);
+        note($sformatf("%s of egresses %0d and %0d: %0d cycles differ", mirror_name, first, second, mirror_failures));
+        mirror_single = 1'b0;
+    endtask
+
     // the ties come first, while the arbiter's pointers still hold their reset values, so that the
     // tie sequence is the same in every run. The typed loads follow a core reset.
     task automatic test_stream_timing();
@@ -261,6 +447,9 @@
         burst_step();
         report_timing_step();
         final_checks(1'b1);
-        reset_after_load("length report steps");
+        mirror_step(1, 1, 3, 0, 1'b1);
+        mirror_step(2, 0, 2, 3, 1'b0);
+        mirror_step(2, 0, 2, 3, 1'b0, 1'b1);
+        reset_after_load("length report and mirror steps");
         run_typed_loads();
     endtask
