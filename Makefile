@@ -12,7 +12,7 @@ ingress_bank_THREADS = 4
 egress_controller_THREADS = 4
 fxs_switch_THREADS = 8
 ingress_bank_detail_route_THREADS = 7
-egress_controller_detail_route_THREADS = 7
+egress_controller_detail_route_THREADS = 9
 # the top's detailed route took 38 GB on 12 threads in its second pass, so it runs with nothing beside it
 fxs_switch_detail_route_THREADS = 12
 # the ECO stage's detailed route visits every tile again, so it gets the detailed route's threads
@@ -60,7 +60,9 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 global_place_sources = flow/scan_stitch.tcl
 global_route_sources = flow/port_buffers.tcl
 eco_sources = flow/extract.tcl flow/eco_in_place.tcl
-# the top mends hold with buffers only where hold misses, their nets routed in rounds of scratch sessions
+# the top and the controller mend hold with buffers only where hold misses; every level routes an ECO's nets in
+# the block
+ingress_bank_eco_sources = flow/eco_route.tcl
 fxs_switch_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
 egress_controller_eco_sources = flow/eco_route.tcl flow/eco_hold.tcl
 # stages after placement also read the level's clock tree and routing settings

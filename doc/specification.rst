@@ -414,7 +414,9 @@ of its bank with both blocks of its head cell. Every lane winner is issued
 except where the winners of a bank's two lanes are reads of two streams that
 would both pop a cell. The one with the later deadline is then not issued, and
 its lane stays idle in that cycle. Remaining ties rotate round robin among the
-16 streams.
+16 streams, numbered 4e + b for the stream from bank b to egress e. The first
+place among ties passes to the next-numbered stream every cycle, and the phase
+of this rotation after reset is free.
 
 The deadlines that rank the reads of a cycle are formed in the cycle before,
 from each stream's ring and list as they will be once the slots of that cycle
@@ -672,7 +674,7 @@ target share of it. The die adds two rows on every side.
      - four banks and three 8 um channels, 28 um margins north and south and
        8 um on the west
      - banks stacked on the west, the southern two mirrored about the x axis,
-       the controller 10 um east of them and centred on them, the crossbar,
+       the controller 12 um east of them and centred on them, the crossbar,
        egress stages and PLL in the east region; no rows north and south of
        the controller nor west of it over its height, so that the lanes pass
        the controller in channels free of cells
@@ -680,6 +682,14 @@ target share of it. The die adds two rows on every side.
 A partition stands at the top where its M6 signal pins fall on the top's M6
 tracks, upright or mirrored, and its own rows need not meet the top's. Each
 partition has a 2 um halo at the top, and the PLL a 10 um ring.
+
+The lane pins of banks 1 and 2 stand within the controller's height, so their
+lanes climb (bank 1) or fall (bank 2) through the column between the banks and
+the controller, on M3, M5 and M7, to reach the lane channels. The column is
+12 um wide, the widest channel that the requirements allow. The controller's
+west pins are grouped by bank, each group facing its bank's read and status
+pins, with the calendar between banks 2 and 1, so that the column carries no
+bank's status or reads past another bank.
 
 Clock trees
 ~~~~~~~~~~~

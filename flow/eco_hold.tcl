@@ -1,17 +1,9 @@
 # ECO of the top and the controller: threshold swaps for setup and slew (flow/eco_in_place.tcl), then hold buffers
-# only where hold misses, whose nets are routed in rounds of scratch sessions (flow/eco_route.tcl).
-# it differs from the bank's ECO file in two ways, both from fxs_switch.16's ECO: the hold buffers come before any
-# setup swap is taken back, since that ECO took back a swap whose hold slack was under the margin and lost 21.8 ps
-# of setup that a buffer on the hold path would have kept; and the scratch route releases held nets round by round,
-# since with every old wire held it stayed at 16 to 53 violations for 42 passes
+# only where hold misses, whose nets are routed in the block (flow/eco_route.tcl).
+# the hold buffers come before any setup swap is taken back, since fxs_switch.16's ECO took back a swap whose hold
+# slack was under the margin and lost 21.8 ps of setup that a buffer on the hold path would have kept
 source flow/eco_in_place.tcl
 source flow/eco_route.tcl
-
-# scratch rounds and the detailed route passes in each, and the passes that route again the nets named by the
-# block's own check
-set scratch_rounds 4
-set scratch_passes 12
-set marker_passes 4
 
 proc net_pins {} {
     set pins {}
@@ -148,36 +140,7 @@ if {$incremental} {
 }
 utl::info FLW 623 "[dict size $moved] cells new or moved, [llength $changed] nets to route"
 if {[llength $changed] > 0} {
-    set changed [route_changed $changed [dict keys $moved] $scratch_rounds $scratch_passes]
-    # the scratch router judges no corner spacing between the nets that it routes and the held nets, which it
-    # takes for special wiring (egress_controller.12's ECO left 124 such markers on M2 and M3). the block's own
-    # check finds them, and both signal nets of each marker are routed again together, so that the scratch
-    # router sees the pair; routed alone, a net came back on the same wires. sign-off judges what remains
-    for {set pass 1} {$pass <= $marker_passes} {incr pass} {
-        set markers [check_in_block $changed $::env(VIEWS).check.$pass.rpt]
-        utl::info FLW 650 "pass $pass: [llength $markers] violations in the block beside the routed nets"
-        set again {}
-        foreach marker $markers {
-            foreach name [lindex $marker 4] {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
-                    [llength [$net getITerms]] > $release_fanout} continue
-                if {$name ni $again} {
-                    lappend again $name
-                }
-            }
-        }
-        if {[llength $again] == 0} {
-            break
-        }
-        foreach name $again {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        set changed [lsort -unique [concat $changed [route_changed $again {} $scratch_rounds $scratch_passes]]]
-    }
+    route_in_block $changed
 }
 
 # every net of two pins or more leaves the stage wired

@@ -34,18 +34,33 @@ foreach y [$grid getGridY] {
     }
 }
 
-# groups in the order of the table, each spread evenly over its span of the edge
+# bus widths, for groups that take one slice of each bus
+set bus_width [dict create]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+        set width [expr {[dict exists $bus_width $bus] ? [dict get $bus_width $bus] : 0}]
+        dict set bus_width $bus [expr {max($bit + 1, $width)}]
+    }
+}
+
+# groups in the order of the table, each spread evenly over its span of the edge; a group with a slice {index
+# count} takes bit i of a bus of width w only where i * count / w is index, so that the bits of one bus that
+# serve one bank stand together
 set placed {}
 foreach group $pin_groups {
-    lassign $group edge from to patterns
+    lassign $group edge from to patterns slice
     set ports {}
     foreach pattern $patterns {
         foreach bterm [$block getBTerms] {
             set name [$bterm getName]
-            if {[string match $pattern $name] && [lsearch -exact $placed $name] < 0} {
-                lappend ports $name
-                lappend placed $name
+            if {![string match $pattern $name] || [lsearch -exact $placed $name] >= 0} continue
+            if {$slice ne ""} {
+                lassign $slice slice_index slice_count
+                if {![regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} continue
+                if {$bit * $slice_count / [dict get $bus_width $bus] != $slice_index} continue
             }
+            lappend ports $name
+            lappend placed $name
         }
     }
     set ports [lsort -dictionary $ports]

@@ -1,93 +1,7 @@
-# scratch session: route only the nets that the repair below left without wires
-# every other net is held as special wiring, which the router keeps and routes around, since a detailed route of the
-# whole routed bank takes 46 minutes a pass and stopped on DRT-1231 at pins that no repair had touched. it reads a
-# DEF, since from the database the router crashed as it wrote its access points back
-# wire decoder codes: 0 to 3 path, 4 point, 5 point with extension, 6 via, 7 technology via, 8 rectangle, 11 rule,
-# 12 end
-if {[info exists ::env(SCRATCH_OUTPUT)]} {
-    set level $::env(LEVEL)
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    source flow/$level/settings.tcl
-    source flow/$level/closure.tcl
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {L R SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach lef $macro_lefs {
-        read_lef $lef
-    }
-    read_def $::env(INPUT)
-    set block [ord::get_db_block]
-    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    set held 0
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set wire [$net getWire]
-        set special [odb::dbSWire_create $net ROUTED]
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $shape]} {
-                set box [$shape cget -shape]
-                if {[$box isVia]} {
-                    set point [$shape cget -point]
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getVia]
-                    }
-                    odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-                }
-            }
-        }
-        # patches are no path shapes, so they come from the wire's codes, whose rectangle is the four values
-        # that follow its code
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set layer NULL
-        set x 0
-        set y 0
-        while {[set opcode [$decoder next]] != 12} {
-            switch $opcode {
-                0 - 1 - 2 - 3 {
-                    set layer [$decoder getLayer]
-                }
-                4 {
-                    lassign [$decoder getPoint] x y
-                }
-                5 {
-                    lassign [$decoder getPoint_ext] x y
-                }
-                6 - 7 {
-                    set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-                    set bottom [$via getBottomLayer]
-                    set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
-                }
-                8 {
-                    set index [$decoder getJunctionId]
-                    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
-                    odb::dbSBox_create $special $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-                }
-            }
-        }
-        odb::dbWire_destroy $wire
-        $net clearGuides
-        $net setSpecial
-        incr held
-    }
-    utl::info FLW 621 "$held nets held as special wiring"
-    global_route -allow_congestion
-    detailed_route -output_drc $::env(SCRATCH_OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
-    write_db $::env(SCRATCH_OUTPUT)
-    exit
-}
-
 source flow/eco_in_place.tcl
+source flow/eco_route.tcl
 
-# hold needs new cells, whose nets are routed in the scratch session above
+# hold needs new cells, whose nets are routed in the block
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -136,10 +50,8 @@ set moved {}
 set changed {}
 
 # hold, as at global route, may not break setup
-# buffers come only where hold misses, and then with the full margin, since their nets are routed in the scratch
-# session, which left corner spacing errors (ingress_bank.15) and a short (ingress_bank.16) against the held wires.
-# without them nothing is routed again, and the incremental route, which would drop the wires of every swapped
-# cell's nets, is not started
+# buffers come only where hold misses, and then with the full margin. without them nothing is routed again, and the
+# incremental route, which would drop the wires of every swapped cell's nets, is not started
 if {[sta::worst_slack -min] < 0} {
     global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
@@ -189,73 +101,9 @@ if {[sta::worst_slack -min] < 0} {
 }
 utl::info FLW 623 "[dict size $moved] cells new or moved, [llength $changed] nets to route"
 
-# route them in the scratch session and copy their wires back
 if {[llength $changed] > 0} {
-    set patched $::env(VIEWS).patched.def
-    set routed $::env(VIEWS).scratch.odb
-    write_def $patched
-    exec env SCRATCH_OUTPUT=$routed INPUT=$patched openroad -exit -no_init -threads [ord::thread_count] flow/$level/eco.tcl \
-        >& $::env(VIEWS).scratch.log
-    if {![file exists $routed.drc.rpt] || [file size $routed.drc.rpt] > 0} {
-        utl::error FLW 628 "the scratch route left violations, see $routed.drc.rpt"
-    }
-    set scratch [odb::dbDatabase_create]
-    odb::read_db $scratch $routed
-    set scratch_block [[$scratch getChip] getBlock]
+    route_in_block $changed
 }
-set tech [[ord::get_db] getTech]
-foreach name $changed {
-    set source [$scratch_block findNet $name]
-    set target [$block findNet $name]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
-        utl::error FLW 624 "the scratch route left $name without wires"
-    }
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $target]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$source getWire]
-    while {[set opcode [$decoder next]] != 12} {
-        switch $opcode {
-            0 {
-                set layer [$tech findLayer [[$decoder getLayer] getName]]
-                set type [$decoder getWireType]
-                if {[$decoder peek] == 11} {
-                    $decoder next
-                    set rule [$decoder getRule]
-                    set ndr [$block findNonDefaultRule [[$rule getNonDefaultRule] getName]]
-                    $encoder newPath $layer $type [$ndr getLayerRule $layer]
-                } else {
-                    $encoder newPath $layer $type
-                }
-            }
-            4 {
-                $encoder addPoint {*}[$decoder getPoint]
-            }
-            5 {
-                $encoder addPoint {*}[$decoder getPoint_ext]
-            }
-            6 {
-                set via [$block findVia [[$decoder getVia] getName]]
-                if {$via eq "NULL"} {
-                    utl::error FLW 625 "via [[$decoder getVia] getName] of $name is not in the database"
-                }
-                $encoder addVia $via
-            }
-            7 {
-                $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
-            }
-            8 {
-                set index [$decoder getJunctionId]
-                $encoder addRect {*}[lmap offset {0 1 2 3} {[$source getWire] getData [expr {$index + $offset}]}]
-            }
-            default {
-                utl::error FLW 626 "wire code $opcode of $name is not copied"
-            }
-        }
-    }
-    $encoder end
-}
-utl::info FLW 627 "wires of [llength $changed] nets copied from the scratch route"
 
 # every net of two pins or more leaves the stage wired
 set unwired {}

@@ -28,8 +28,10 @@ the provisioning rules is known to underrun. The controller on this RTL is
 routed with its port buffers in place before the detailed route
 (egress_controller.15, flow of commit 9693e31) and its full sign-off ends
 SIGNOFF OPEN on commit cd5a5e5: setup, hold, the router check and DRC pass,
-and it fails the mutant check (23 of 30), the size check and the RTL freeze
-outline, each listed in `signoff/pending`. The top on this RTL is
+and it fails the mutant check (23 of 30 with that run's bench), the size
+check and the RTL freeze outline. The size and the outline are listed in
+`signoff/pending`, and the mutant check alone passes on the current bench
+(26 of 30). The top on this RTL is
 placed with channels free of cells beside the controller (fxs_switch.24, its
 clock tree built on fxs_switch.23), but its global route still overflows where
 the lanes of banks 1 and 2 cross the controller; its
@@ -56,9 +58,9 @@ are estimates.
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
 | Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
-| Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), and the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`; the runs take 45 to 51 s in all, against 40 s | sign-off bench check in egress_controller.13's full run, commit 887691c |
+| Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`, and three mirror steps in `stream_timing` (banks 1 and 2 on the tie step's load, bank 2 on the one-slot load); the runs took 40 s in all against 40 s, and 42 s in a run of the same loads (47 s before the one-slot step and 45 to 51 s before the mirror steps, times that vary with the machine's load); `stream_timing` takes 45,758 cycles, 3,920 more than before the one-slot step | sign-off bench check of the top with the one-slot mirror step (`--only bench`); before the mirror steps, egress_controller.13's full run, commit 887691c |
 | Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 23 of 30 and 18 of 20 (fails; bench of commit 50a5ac1); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), egress_controller.15, ingress_bank.19 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 20 of 20; controller's own draw 26 of 30 and 18 of 20 (passes, at least 85% needed); bank's own draw 26 of 30 and 18 of 20 (survivors under "Open") | sign-off mutant check of the top on commit 887691c (`--only mutants`), the controller's sign-off mutant check with the one-slot mirror step (`--only mutants`), ingress_bank.19 |
 | TDM latency | under two rounds plus 12 cycles | 9 to 35 cycles by the pipeline, constant per connection | reference model check |
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
@@ -130,9 +132,25 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   take as the port reference depends on the timing state when they are read:
   two probes of the same routed bank read one port path's hold at -11.7 and
   +17.5 ps, so the stages' figures on port paths are guides only. The
-  top's ECO file and `flow/eco_route.tcl` repeat much of the bank's ECO
-  file, which stays as signed off; the bank's file should source the shared
-  one at the partitions' next full pass.
+  bank's ECO file repeats much of `flow/eco_hold.tcl`.
+- Every level's ECO stage now routes the nets that it changes in the block
+  itself (`flow/eco_route.tcl`), where the detailed router judges every rule,
+  corner spacing included, against every other wire. The router takes every
+  net from its guides again, so this costs about a detailed route of the
+  level, and it can stop on DRT-1231 at a pin that no edit touched; the nets
+  of such pins then lose their wires and the route runs again. This path has
+  not run to its end on any level: a probe on egress_controller.15's routed
+  database with hold buffers for a 9 ps margin (219 nets to route, 3 threads)
+  stopped on DRT-1231 at a scan enable pin 12 minutes into its first pass,
+  and was stopped a minute later, for memory, before any second attempt was
+  seen, so the retry is untried. The
+  bank's ECO stage ran again with it and wrote a database identical to
+  ingress_bank.21's, since it adds no buffer and routes nothing. The scratch
+  routes that the ECO used before hold every other net as special wiring and
+  judge no corner spacing against it; they stay outside the build as
+  `eco/scratch_route.tcl` (the top's and controller's, which ran as
+  `flow/eco_route.tcl` at commit 1ca3e52) and `eco/ingress_bank_scratch_eco.tcl`
+  (the bank's ECO file at that commit, as ingress_bank.16 was signed off).
 - The bank's own mutant draw catches 26 of 30 and 18 of 20 (sign-off mutant
   check on commit 580f8e5). The reset tag of one TDM row is caught only by the
   bank's extra bench `ingress_bank_tb`, because at the top the row's invalid
@@ -151,26 +169,51 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   last block is marked with the sync header 2'b00 that the top turns into an
   error block, and the owed abort marker flag of block 0, which no run
   brings to a visible difference.
-- The controller's own draw catches 23 of 30 (at least 85% needed, two more
+- The controller's own draw catches 26 of 30 (at least 85% needed, two more
   proved equivalent) and 18 of 20 in control logic (sign-off mutant check,
-  `--only mutants`, on the RTL of commit 233fef3 with the bench of commit
-  50a5ac1). Most of the draw's mutants act on one unrolled copy of an
-  expression (one ring entry or one list index), and the ring step now ends
-  frames on the entries of three of them. Of the seven survivors over all
-  modules, none has a test:
+  `--only mutants`, on the RTL of commit 233fef3 with the bench that adds the
+  one-slot mirror step to `stream_timing`). Most of the draw's mutants act on
+  one unrolled copy of an expression (one ring entry or one list index). The
+  mirror steps send a load through two streams of one bank and then again
+  with their egresses traded, 56 cycles later modulo 112, which moves the
+  traded pair 8 places round the rotation of streams 4 x egress + bank. Each
+  egress must then show what the other showed, cycle for cycle, whatever the
+  rotation's phase. This follows from the arbitration rule of the
+  specification ("Packet buffer and read scheduling"), where remaining ties
+  rotate round robin among the streams numbered 4 x egress + bank and the
+  first place passes to the next stream every cycle. The streams of banks 1
+  (egresses 1 and 3) and 2 (egresses 0 and 2) are mirrored on the tie step's
+  load. Bank 2's pair is mirrored again on a load that gives each stream the
+  one slot 19, so that its deadline list is empty for one cycle a round while
+  the next slot enters, and every frame is held and read into an empty ring.
+  The mirrors caught the arbiter's tie between reads 10 and 15 held true,
+  list entry 9 of bank 2's stream to egress 0 read beyond its count, and list
+  entry 0 of the same stream left at no deadline when a slot enters an empty
+  list. A hand-built copy of the last mutant broke the one-slot mirror with
+  the step started in each of 16 consecutive rounds, and the RTL passed in
+  all 16 (probe runs of the step alone on the testbench). Of the four
+  survivors over all modules, none has a test:
   - `pair_keep` of bank 0's stream to egress 0 without `~known_after` acts
     only when a stream reaches block 8 of a frame in a cycle in which the
     frame's length has not come. The next frame's length comes five cycles
     after an end read is granted, when the stream reaches block 8 at the
     earliest, so no legal bank timing reaches it (reasoning, not a proof).
   - Bit 20 of the register read data is set only by a counter past 2^20,
-    about 223,000 cycles at the fastest counter's rate.
-  - The arbiter's tie between reads 10 and 15 held true, and three
-    deadline-list mutants (bank 2 to egress 3, bank 2 to egress 0 twice, and
-    bank 0 to egress 1 at list index 7) change how one stream's reads rank
-    against the other streams of its bank. Random tables that keep the
-    provisioning rules (25 to 70 seeds for each) and copies of the tie step
-    on other banks showed no loss from any of them.
+    about 223,000 cycles at the fastest counter's rate (TDM read conflicts
+    on a misprovisioned table), which would about double the bench's time.
+    No register presets or loads a counter.
+  - Two deadline-list mutants change how one stream's reads rank against
+    the other streams of its bank: bit 2 of the key four entries before
+    the place of bank 2's stream to egress 3, which acts only while the
+    stream holds one block of its head cell and two of its slots take
+    blocks in one cycle, and list entry 7 of bank 0's stream to egress 1,
+    which takes the next entry's value. Neither changed an east word in any
+    bench run, in tie-step copies on banks 0, 1 and 2 with six egress pairs,
+    or in the first two mirror steps (runs of the testbench on hand-built
+    copies of the RTL, each mutant on its one instance). The one-slot load
+    was not tried on their streams. A hand-built copy of the tie mutant
+    (reads 10 and 15) did not break the bank 1 mirror, though sign-off's
+    mutant does, and the difference was not read.
   The two survivors of the control draw are a frame counter of bank 3's
   queue 9 that counts down when an append and an end read meet in one cycle,
   which no load brings about, and the arbiter's rotation after reset, whose
