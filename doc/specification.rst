@@ -674,7 +674,7 @@ target share of it. The die adds two rows on every side.
      - four banks and three 8 um channels, 28 um margins north and south and
        8 um on the west
      - banks stacked on the west, the southern two mirrored about the x axis,
-       the controller 12 um east of them and centred on them, the crossbar,
+       the controller 11.934 um east of them and centred on them, the crossbar,
        egress stages and PLL in the east region; no rows north and south of
        the controller nor west of it over its height, so that the lanes pass
        the controller in channels free of cells
@@ -686,7 +686,7 @@ partition has a 2 um halo at the top, and the PLL a 10 um ring.
 The lane pins of banks 1 and 2 stand within the controller's height, so their
 lanes climb (bank 1) or fall (bank 2) through the column between the banks and
 the controller, on M3, M5 and M7, to reach the lane channels. The column is
-12 um wide, the widest channel that the requirements allow. The controller's
+11.934 um wide, as wide as the requirements' 12 um allows on the site grid. The controller's
 west pins are grouped by bank, each group facing its bank's read and status
 pins, with the calendar between banks 2 and 1, so that the column carries no
 bank's status or reads past another bank.

@@ -89,3 +89,10 @@ fxs_switch.25,fxs_switch,detailed placement with 200 um east of the controller a
 egress_controller.14,egress_controller,built again from an empty build folder with the flow of commit 233fef3 (controller unchanged since egress_controller.13): detailed route clean after 2 h 24 min on a loaded machine; ECO stage setup -3.0 ps and hold +8.2 ps with 14 markers in its own check as before; full sign-off on commit 44d81c2 SIGNOFF OPEN (23 passed; mutants 23 of 30; size routing slack and goals open),-3.2,-3.2,8.6,,10,10336,16985,
 egress_controller.15,egress_controller,built from an empty build folder with the flow of commit 9693e31 (port buffers and trimmed reset tree at the global route stage): detailed route clean after 7 passes in 2 h 4 min; ECO stage unchanged; full sign-off on commit cd5a5e5 SIGNOFF OPEN (24 passed; mutants size goals open); own gap check no judged gap on M2 or M3,6.1,0.0,7.1,,0,10335,16985,
 ingress_bank.21,ingress_bank,built again beside egress_controller.15 with the flow of commit 9693e31; full sign-off SIGNOFF PASS 29 checks with the figures of ingress_bank.20; own gap check no judged gap,6.2,,5.2,,0,6894.3,14875,
+egress_controller.16,egress_controller,global route stage with the west pins grouped by bank (191 hold buffers; four threads),-6.3,-17.1,12.0,,,,,
+egress_controller.16,egress_controller,detailed route on nine threads: 0 violations after 7 passes in 1 h 34 min (15831 2759 2317 73 1 1 0; 26.0 GB peak); a first attempt on seven threads was killed out of memory in its second pass beside a probe,,,,,0,,,
+egress_controller.16,egress_controller,ECO stage (no swap kept; no hold buffer; nothing routed) on the stage's extraction,6.9,0.0,5.6,,0,,,
+ingress_bank.21,ingress_bank,ECO stage again with the ECO route in the block (flow of commit 2a3cdfe): database identical to the earlier stage's (no hold buffer; nothing routed),6.3,0.0,1.8,,,,,
+fxs_switch.26,fxs_switch,detailed placement on the controller with pins by bank and a 12.042 um column (fails the floorplan check's 12 um channel limit; 11.934 um in the flow since); repair from -305.1 ps,1.2,0.0,,,,,,135902
+fxs_switch.26,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3349996 um; M2 36970 M4 41324 M6 30516 M7 1146; most of it in the east region),,,,110501,,,,
+fxs_switch.26,fxs_switch,clock stages on the early views (bank 1's branch 280.1 ps against 131.6; every branch delayed 148.6 ps; top registers at 610.1 ps against 595; 3119 hold buffers; worst paths at the bridge),-602.1,,4.9,,,,,144826

@@ -180,8 +180,16 @@ foreach inst $macros {
 if {![info exists pin_groups]} {
     set pin_groups {}
 }
+# a group with a slice {index count} holds bit i of a bus of width w only where i * count / w is index
+set bus_width [dict create]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+        set width [expr {[dict exists $bus_width $bus] ? [dict get $bus_width $bus] : 0}]
+        dict set bus_width $bus [expr {max($bit + 1, $width)}]
+    }
+}
 foreach group $pin_groups {
-    lassign $group edge from to patterns
+    lassign $group edge from to patterns slice
     set low [expr {[$die yMin] + $from * [$die dy]}]
     set high [expr {[$die yMin] + $to * [$die dy]}]
     set count 0
@@ -191,6 +199,13 @@ foreach group $pin_groups {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 set member 1
+            }
+        }
+        if {$member && $slice ne ""} {
+            lassign $slice slice_index slice_count
+            if {![regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] ||
+                $bit * $slice_count / [dict get $bus_width $bus] != $slice_index} {
+                set member 0
             }
         }
         if {!$member} continue
@@ -205,7 +220,7 @@ foreach group $pin_groups {
             fail "pin $name is not on $pin_layer"
         }
     }
-    pass "$count pins of $patterns checked on the $edge edge"
+    pass "$count pins of $patterns[expr {$slice ne "" ? " (slice $slice)" : ""}] checked on the $edge edge"
 }
 
 # scan chains, traced from each scan input through the shift pins and any repair buffers on the way

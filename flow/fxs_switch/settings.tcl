@@ -15,8 +15,9 @@ set macro_libs [dict create \
 set edge_margin 8.0
 set bank_channel 8.0
 # the lanes of banks 1 and 2 leave their banks beside the controller and climb this column to the lane
-# channels, so it takes the widest channel that the specification allows
-set controller_channel 12.0
+# channels, so it is as wide as the requirements' 12 um allows once the controller's x is snapped to the site
+# grid (12.0 came out at 12.042 um)
+set controller_channel 11.9
 set east_region 160.0
 set aspect 1.5
 # height added north and south of the bank column for the lane channels beside the controller
