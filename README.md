@@ -12,31 +12,37 @@ registers and the PLL.
 
 ![Ingress bank after its ECO and final stages, with its row of five register files, run ingress_bank.16](runs/ingress_bank.16.png)
 
-The controller routed on the current RTL (egress_controller.15) is in
-`runs/egress_controller.15.png`, the top after its detailed route on earlier RTL
-(fxs_switch.17, drawn without its filler cells) in `runs/fxs_switch.17.png`,
-and the top placed on the current RTL with channels free of cells beside
-the controller (fxs_switch.24) in `runs/fxs_switch.24.png`.
+The controller on the current RTL with its west pins grouped by bank
+(egress_controller.16) is in `runs/egress_controller.16.png`, the top after its
+detailed route on earlier RTL (fxs_switch.17, drawn without its filler cells) in
+`runs/fxs_switch.17.png`, and the top placed on the current RTL (fxs_switch.26)
+in `runs/fxs_switch.26.png`.
 
-The design is not signed off. The bank is signed off on the current RTL,
-constraints and bench (ingress_bank.19, SIGNOFF PASS on commit 887691c, the
-layout of ingress_bank.16; built again from an empty build folder as
-ingress_bank.21 with the flow of commit 9693e31, SIGNOFF PASS with the same
-figures). Every bench run passes since each packet ring is
-written from its own bank's lanes (commit 578ee08), and no load that keeps
-the provisioning rules is known to underrun. The controller on this RTL is
-routed with its port buffers in place before the detailed route
-(egress_controller.15, flow of commit 9693e31) and its full sign-off ends
-SIGNOFF OPEN on commit cd5a5e5: setup, hold, the router check and DRC pass,
-and it fails the mutant check (23 of 30 with that run's bench), the size
-check and the RTL freeze outline. The size and the outline are listed in
-`signoff/pending`, and the mutant check alone passes on the current bench
-(26 of 30). The top on this RTL is
-placed with channels free of cells beside the controller (fxs_switch.24, its
-clock tree built on fxs_switch.23), but its global route still overflows where
-the lanes of banks 1 and 2 cross the controller; its
-routed figures below are of fxs_switch.17, on earlier RTL. The items under
-"Open" are the next work.
+The design is not signed off, and no layout of the top carries the current
+RTL. The bank is signed off on the current RTL, constraints and bench
+(ingress_bank.19, SIGNOFF PASS on commit 887691c, the layout of
+ingress_bank.16; built again from an empty build folder as ingress_bank.21
+with the flow of commit 9693e31, SIGNOFF PASS with the same figures). Every
+bench run passes since each packet ring is written from its own bank's lanes
+(commit 578ee08), and no load that keeps the provisioning rules is known to
+underrun. The controller on this RTL is routed again with its west pins
+grouped by bank (egress_controller.16, flow of commit 2a3cdfe). Its full
+sign-off on commit 2a3cdfe ends SIGNOFF OPEN with 26 checks passed: setup,
+hold, the router check, DRC and the mutant check (26 of 30) pass, and the size
+check and the RTL freeze outline fail, both listed in `signoff/pending`.
+The top on this RTL is placed on that controller (fxs_switch.26) and its clock
+stages are built, but its global route stage had not ended after 2 h 37 min
+and 84 of its 100 extra iterations when this was written. The last finished
+layout of the top is fxs_switch.17: detailed route clean and an ECO stage, no
+final stage, never signed off, on the RTL of commit 6da0ef0 with the flow of
+commit 7a8d632. That RTL is older than the ring read scheme of commits
+d9ced5c and 578ee08, which ends the packet underruns on full legal loads, and
+than commit 93e4b1a, whose reset synchronizers reset a domain on a pulse of
+any width and phase, which keeps stale valid words off the east ports after a
+short core reset, and which keeps the PLL configuration through an APB reset
+while the PLL is locked. fxs_switch.17 carries none of these repairs; its
+figures below are of that earlier RTL. The items under "Open" are the next
+work.
 
 ## Targets and measured results
 
@@ -51,12 +57,12 @@ are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 914.286 ps | sign-off: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner; routed -4.5 ps, mended by 17 threshold swaps in place (ECO stage: +6.3 ps), no hold buffer added after routing | ingress_bank.16, full run with the flow of commit 97c6ad0 |
-| Core clock, controller | 914.286 ps | on commit 578ee08's RTL (egress_controller.15), sign-off: setup +6.1 ps at the slow corner, hold +7.1 ps at the fast corner; port buffers at `reset_n` and `status_marker[0]` and the reset tree without its single-load buffers made at the global route stage (setup -3.2 ps, hold +12.0 ps there on global-route parasitics); routed 0 violations after 7 passes in 2 h 4 min on seven threads; the ECO stage found nothing to mend. egress_controller.13, with those edits in its ECO stage: setup -3.2 ps, hold +8.6 ps | egress_controller.15 (full run, sign-off on commit cd5a5e5), egress_controller.13 (commit 887691c) |
+| Core clock, controller | 914.286 ps | on commit 578ee08's RTL with the west pins grouped by bank (egress_controller.16), sign-off: setup +6.9 ps at the slow corner, hold +5.8 ps at the fast corner; global route stage setup -6.3 ps, hold +12.0 ps on global-route parasitics; routed 0 violations after 7 passes in 1 h 34 min on nine threads; the ECO stage kept no swap and added no buffer. egress_controller.15 (pins in name order): setup +6.1 ps, hold +7.1 ps | egress_controller.16 (full run, sign-off on commit 2a3cdfe), egress_controller.15 (commit cd5a5e5) |
 | Core clock, top | 914.286 ps | routed, on the ECO stage's extraction before its repairs: setup -67.7 ps, hold -46.2 ps (all worst at `u_bank1` inputs: bank 1's trunk branch arrives 28 ps after its target on routed parasitics), tns -2,749.3 ps; 67 threshold swaps gave setup +6.1 ps, then 429 hold buffers gave setup +4.7 ps and hold +5.0 ps on the same extraction, before their nets were routed; after the three scratch rounds, on the stage's new extraction, setup -49.5 ps, hold -4.6 ps, tns -572.3 ps (paths not read) (fxs_switch.17). At global route setup +3.9 ps and hold +2.8 ps after 62 hold buffers (fxs_switch.17); fxs_switch.16 routed: setup -90.9 ps, hold -51.5 ps (all estimates) | fxs_switch.17, fxs_switch.16 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (ingress_bank.20, built again from an empty build folder on commit 233fef3: the same figures), with every bench run passing: setup +6.2 ps at the slow corner (`read_end[0]`), hold +5.2 ps at the fast corner, drop 0.784% (VDD) and 0.705% (VSS), clock slew 40.8 ps, 58.89 mW at the typical corner on the workload run, coverage 100% of lines and branches, mutants 26 of 30 and 18 of 20, gate simulation of all 12 runs on both netlists | ingress_bank.19, sign-off of the ingress_bank.16 layout on commit 887691c; ingress_bank.20 |
-| Sign-off, controller | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (bench, coverage, gate simulation, equivalence, electrical, slack, routing, drop 0.386%, power 17.97 mW, DRC on 40 of 198 windows, LVS, clocks and crossings among them); open on `signoff/pending`: mutants (23 of 30, at least 85% needed), the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480) and size (70,329 cells, buffers and ties aside, against 57,000). The own gap check finds no M2 or M3 gap to judge over the whole stream (1,672 tip-to-side gaps at the grid's M3 via pads counted, as the stock design has them) | egress_controller.15 (commit cd5a5e5), `make check-gaps-egress_controller` |
+| Sign-off, controller | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (bench, coverage, mutants 26 of 30 and 18 of 20, gate simulation, equivalence, electrical, slack, routing, drop 0.333%, power 18.02 mW, DRC on sign-off's windows, LVS, clocks and crossings among them); open on `signoff/pending`: the RTL freeze outline (die 101.25 x 170.64 um against 92.232 x 141.480) and size (70,329 cells, buffers and ties aside, against 57,000). The own gap check finds no M2 or M3 gap to judge over the whole stream (1,660 tip-to-side gaps at the grid's M3 via pads counted, as the stock design has them) | egress_controller.16 (commit 2a3cdfe), `make check-gaps-egress_controller` |
 | Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 1 h 54 min on seven threads; top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min); fxs_switch.16's ECO scratch route of 2,437 nets stayed at 16 to 53 violations in one round, and a probe of the new rounds on the same input ended clean in round 2 | ingress_bank.16, egress_controller.10, fxs_switch.17, fxs_switch.16 |
+| Detailed routing | no violation | bank: 0 violations after 1 h 10 min on seven threads (15,187 after the first pass, 2,197 after the second); controller: 0 violations after 7 passes in 1 h 34 min on nine threads (15,831, 2,759, 2,317, 73, 1, 1, 0; 26.0 GB peak; a first attempt on seven threads was killed out of memory in its second pass, beside a probe); top: 0 violations after 16 passes in 2 h 58 min on twelve threads (25,983, 3,802, 2,623, 102, 40, 33, 33, then 12 and 6; 39.1 GB peak), no antenna violation (fxs_switch.16: eight passes, 3 h 09 min) | ingress_bank.16, egress_controller.16, fxs_switch.17 |
 | Sustained slots | at least 80 a round | 80 over the `workload` run's 17 random full loads that keep the provisioning rules, each checked frame by frame with no underrun (least of the 14 measured loads over their last 20 rounds) and over its fixed workload; `egress_merge` 80; the typed loads of `stream_timing` carry the reference model's own count (1,600 in 20 rounds, 1,599 against the model's 1,598 on the crowded load, where held frames idle two slots) | sign-off bench check of the top, `test=workload`, commit 578ee08 |
 | Testbench | every run passes | all 12 runs pass (16 of 16 items), among them six typed loads of the reference model's tests in `stream_timing`, one of which fails on commit cf1e304 (6 underruns), the steps added for mutants in `stream_timing`, `line_rate`, `queue_fill` and `core_reset`, and three mirror steps in `stream_timing` (banks 1 and 2 on the tie step's load, bank 2 on the one-slot load); the runs took 40 s in all against 40 s, and 42 s in a run of the same loads (47 s before the one-slot step and 45 to 51 s before the mirror steps, times that vary with the machine's load); `stream_timing` takes 45,758 cycles, 3,920 more than before the one-slot step | sign-off bench check of the top with the one-slot mirror step (`--only bench`); before the mirror steps, egress_controller.13's full run, commit 887691c |
 | Coverage | 90% of lines and branches | top bench 99.58% of lines and 99.32% of branches; bank 100% and 100% | sign-off coverage check of the top on commit 578ee08 (`--only coverage`), ingress_bank.19 |
@@ -65,13 +71,13 @@ are estimates.
 | Dequeue loop | at most eight gates besides the read | 5 logic gates and 3 buffers (estimate, unit placement) | bank buffer unit placement |
 | Cells | about 113,000 (bank 20,000, controller 19,000, top 14,000) | bank 41,907, controller 76,802, top 133,097 (partitions as black boxes) at synthesis | ingress_bank.10, egress_controller.12, fxs_switch.19 |
 | Outline | bank 52%, controller 58%, top 3:2 | bank core 229.554 x 64.800 um, controller 100.170 x 169.560 um, top die 515.376 x 343.710 um (1.50) | floorplans of ingress_bank.10, egress_controller.12, fxs_switch.24 |
-| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.15 |
-| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 13.0% (10,508 of 80,852), routed | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.15 |
-| Insertion delay | at most 595 ps | top registers balanced at 531.9 ps from the PLL output pin; the partitions' registers at 532.9 to 544.9 ps by their mean latency (bank pins 236.9 to 241.8 ps plus 296.0 ps inside, controller pin 326.9 ps plus 218.0 ps), estimates on placement parasitics at the clock repair stage; single registers not measured | fxs_switch.23 |
-| Skew across levels | at most 100 ps | by mean latency 13.0 ps (bank pins 1.0 to 5.9 ps late against their target, controller 13.0 ps late); `east_clk` 1.4 ps early and `west_clk` 6.7 ps late against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.23, fxs_switch.14 |
-| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.336%, VSS 0.386%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.15 sign-off |
+| Utilization | bank 52%, controller 58% | bank 55.8%, controller 61.3% (cells, taps and macros over the core, routed; the own layout check allows ten points over the target) | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.16 |
+| SLVT share | at most 32% of cells | bank 7.4% (3,419 of 46,403), controller 12.9% (10,486 of 80,982), routed | `make check-layout-LEVEL` on ingress_bank.21 and egress_controller.16 |
+| Insertion delay | at most 595 ps | misses on fxs_switch.26: top registers balanced at 610.1 ps from the PLL output pin, since bank 1's trunk branch came out at 280.1 ps against its target of 131.6 ps and the balance stage delays every other branch by 148.6 ps to match it (the top's registers were at 454.7 ps before); partitions by their mean latency 595.0 to 613.4 ps: bank pins 271.9 to 290.3 ps plus 323.1 ps inside, controller pin 357.3 ps plus 256.1 ps (the partitions' early views); estimates on placement parasitics at the clock repair stage. fxs_switch.23, on the previous placement: top registers 531.9 ps, partitions 532.9 to 544.9 ps; single registers not measured | fxs_switch.26, fxs_switch.23 |
+| Skew across levels | at most 100 ps | by mean latency 18.4 ps on fxs_switch.26 (bank 0's pin 15.1 ps early against its target, the controller's 3.3 ps late); `east_clk` 3.3 ps late and `west_clk` 8.6 ps early against their targets (estimates on placement parasitics at the clock repair stage, read in a session with both corners loaded, which mixes a generated clock's latency across them); fxs_switch.23: 13.0 ps; the egress FIFOs' gated registers about 70 ps after the crossbar registers on global-route parasitics before hold repair (fxs_switch.14) | fxs_switch.26, fxs_switch.23, fxs_switch.14 |
+| Static IR drop | 1.5% top, 1.0% partitions | bank VDD 0.81%, VSS 0.71%; controller VDD 0.27%, VSS 0.33%; top not run; bump plan for the top of the freeze in `signoff/fxs_switch.power.toml` | ingress_bank.16 and egress_controller.16 sign-off |
 | Four-state reset check | no control output unknown | passes (3,281 core samples) | `make xcheck`, RTL of commit 40712b4 |
-| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 7 of 1,265 to 1,279 (8,928) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.13 |
+| Scan shift | every chain | passes on the routed netlists, 128 bits through each chain with none wrong: bank 6 chains of 1,363 to 1,386 flops (8,259 in all), controller 7 of 1,264 to 1,284 (8,928) | `make scan-shift-LEVEL` on ingress_bank.16 and egress_controller.16 |
 
 ## Building and testing
 
@@ -107,6 +113,26 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 
 ## Open
 
+- The top on the current RTL, fxs_switch.26, is placed on the controller with
+  its pins grouped by bank, with setup +1.2 ps after the placement's repair,
+  and its clock stages are built on the partitions' early views. A global
+  route of the placed database with one extra iteration overflows by 110,501
+  (84,445 on fxs_switch.24): M7 falls from 10,341 to 1,146, since the column
+  beside the controller no longer carries any bank's status or reads past
+  another bank, but most of the horizontal overflow now lies in the east
+  region, where the top's 133,097 synthesized cells stand 160 um wide, and
+  about a sixth of it (in the congestion report's first 10,208 entries) over
+  the controller on the lanes and configuration read data of banks 1 and 2. The global route stage itself, with up to 100
+  extra iterations to remove overflow, had not ended after 84 of them
+  (2 h 37 min on eight threads). Bank 1's trunk branch
+  came out at 280.1 ps against its target of 131.6 ps, and the balance stage
+  delayed every other branch to match, so the top's registers stand at
+  610.1 ps from the PLL output pin, over the 595 ps limit; the cause was not
+  read. The clock repair stage then added 3,119 hold buffers and left setup at
+  -602.1 ps at the bridge. fxs_switch.26 was placed with a 12.042 um column,
+  which fails the floorplan check's 12 um channel limit; the flow now gives
+  11.934 um, and the top was not placed again. The west inputs and east outputs
+  have no routed timing against `west_clk` and `east_clk`.
 - The top is not signed off. fxs_switch.17 (the trunk round the controller,
   on the RTL before the changes above) routes clean in 2 h 58 min; after its
   ECO stage it misses setup by 49.5 ps (the egress read-address decode into
@@ -256,7 +282,7 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
 - A stream that drains one queue of back-to-back short frames does not fill
   its slots (82 of 160 blocks in eight rounds from bank 2 to egress 0 with
   frames of 10 blocks, measured by a bench probe that is not committed).
-- The controller's die (egress_controller.15) exceeds the RTL freeze outline
+- The controller's die (egress_controller.16) exceeds the RTL freeze outline
   (101.25 x 170.64 um against 92.232 x 141.480 um).
 - Sign-off's DRC runs the flow's deck on 40 of the controller's 198 windows,
   and the deck drops every corner marker that touches an 18 nm side-to-side
