@@ -122,11 +122,14 @@ Global route stage
 ------------------
 
 The flow's global route stage (``make TOP_VIEWS=early``, eight threads) runs with up to 100 extra iterations to
-remove overflow and prints no figure between them. It started at 19:22 and had run 84 of them after 2 h 37 min,
-when this record was written::
+remove overflow and prints no figure between them. It started at 19:22, ran a first series of 55 extra
+iterations, then began a second series of up to 100, and was stopped at its 43rd after 3 h 8 min, since it would
+not have ended within the session::
 
     [INFO GRT-0101] Running extra iterations to remove overflow.
-    [INFO GRT-0102] Start extra iteration 84/100
+    [INFO GRT-0102] Start extra iteration 55/100
+    [INFO GRT-0102] Start extra iteration 1/100
+    [INFO GRT-0102] Start extra iteration 43/100
 
 ECO route in the block
 ----------------------

@@ -96,4 +96,4 @@ ingress_bank.21,ingress_bank,ECO stage again with the ECO route in the block (fl
 fxs_switch.26,fxs_switch,detailed placement on the controller with pins by bank and a 12.042 um column (fails the floorplan check's 12 um channel limit; 11.934 um in the flow since); repair from -305.1 ps,1.2,0.0,,,,,,135902
 fxs_switch.26,fxs_switch,global route outside the flow on the placed database with the stage's settings and one extra iteration allowing congestion (wire 3349996 um; M2 36970 M4 41324 M6 30516 M7 1146; most of it in the east region),,,,110501,,,,
 fxs_switch.26,fxs_switch,clock stages on the early views (bank 1's branch 280.1 ps against 131.6; every branch delayed 148.6 ps; top registers at 610.1 ps against 595; 3119 hold buffers; worst paths at the bridge),-602.1,,4.9,,,,,144826
-fxs_switch.26,fxs_switch,global route stage with up to 100 extra iterations on the clock repair stage's database: not ended after 84 iterations in 2 h 37 min (eight threads),,,,,,,,
+fxs_switch.26,fxs_switch,global route stage with up to 100 extra iterations on the clock repair stage's database: stopped unfinished after 3 h 8 min on eight threads: a first series of 55 extra iterations then 43 of a second series of up to 100,,,,,,,,

@@ -31,8 +31,9 @@ sign-off on commit 2a3cdfe ends SIGNOFF OPEN with 26 checks passed: setup,
 hold, the router check, DRC and the mutant check (26 of 30) pass, and the size
 check and the RTL freeze outline fail, both listed in `signoff/pending`.
 The top on this RTL is placed on that controller (fxs_switch.26) and its clock
-stages are built, but its global route stage had not ended after 2 h 37 min
-and 84 of its 100 extra iterations when this was written. The last finished
+stages are built, but its global route stage did not end: one series of 55
+extra iterations to remove overflow gave way to a second series of up to 100,
+which was at its 43rd when the stage was stopped after 3 h 8 min. The last finished
 layout of the top is fxs_switch.17: detailed route clean and an ECO stage, no
 final stage, never signed off, on the RTL of commit 6da0ef0 with the flow of
 commit 7a8d632. That RTL is older than the ring read scheme of commits
@@ -122,9 +123,10 @@ the bank's early sign-off after 66 minutes, 21 of them in the mutant check.
   another bank, but most of the horizontal overflow now lies in the east
   region, where the top's 133,097 synthesized cells stand 160 um wide, and
   about a sixth of it (in the congestion report's first 10,208 entries) over
-  the controller on the lanes and configuration read data of banks 1 and 2. The global route stage itself, with up to 100
-  extra iterations to remove overflow, had not ended after 84 of them
-  (2 h 37 min on eight threads). Bank 1's trunk branch
+  the controller on the lanes and configuration read data of banks 1 and 2. The global route stage itself ran a series of 55
+  extra iterations to remove overflow and began a second series, and was
+  stopped at its 43rd after 3 h 8 min on eight threads; it prints no overflow
+  figure between iterations. Bank 1's trunk branch
   came out at 280.1 ps against its target of 131.6 ps, and the balance stage
   delayed every other branch to match, so the top's registers stand at
   610.1 ps from the PLL output pin, over the 595 ps limit; the cause was not
